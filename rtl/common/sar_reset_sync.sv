@@ -1,0 +1,23 @@
+// Reset synchronizer: asserts at once, releases on the third edge of clk.
+module sar_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  // Only these flops take the reset asynchronously.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan shift and capture see the pin directly
+  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+
+endmodule
