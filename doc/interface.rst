@@ -117,7 +117,7 @@ Port                                     Dir    Meaning
 Demapper and mapper
 -------------------
 
-A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. The demapper delivers at most 8 words of one tributary slot (TS) per calendar round, that is at most ``8 x k`` words for a context of ``k`` TS between two visits of the same TS, and at most one word each rx_clk cycle. Words for a context that is not enabled are dropped and counted.
+A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. The demapper delivers at most ``7n + 1`` words of one tributary slot (TS) in any ``n`` consecutive calendar rounds (so at most 8 in one round), and at most one word each rx_clk cycle. Words for a context that is not enabled are dropped and counted.
 
 The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them.
 
@@ -148,7 +148,7 @@ Each plane carries one cell every 4 fab_clk cycles in each direction, as 4 conse
 Rounds, slots and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells: the cells of ports 0 and 1 start in cycle 5 of the period (port 0 on plane ``r mod 2`` and port 1 on the other, where ``r`` counts slot periods), and the cells of ports 2 and 3 start in cycle 1 of the next period, alike. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in it, both planes carry a marker cell in the first cell slot and an idle cell in the second. The marker's frame number counts rounds modulo 256 and is the same on both planes.
+A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells. The cells of ports 0 and 1 for calendar slot ``s`` start on the planes in one cycle, a fixed latency after their first beat, with port 0 on plane ``s mod 2`` and port 1 on the other. The cells of ports 2 and 3 for slot ``s`` start four cycles later, with port 2 on plane ``s mod 2`` and port 3 on the other. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in its slot period both planes carry a marker cell where the cells of ports 0 and 1 would be, and an idle cell where those of ports 2 and 3 would be. The marker's frame number counts rounds modulo 256 and is the same on both planes.
 
 The top asserts a port's ``slot_sync`` one cycle at the start of each round (ports 0 and 1 at cycle 0 of the round, ports 2 and 3 four cycles later). If ``slot_sync`` is asserted in cycle ``T``, the partition sends the beats of calendar slot ``s`` in cycles ``T + 8 + 8s`` to ``T + 15 + 8s``, or sends nothing in that slot.
 
@@ -160,12 +160,12 @@ The block relies on these rules, which the switch's software and fabric keep:
 - All instances in the switch share one round phase, so calendar slot ``s`` starts at the same time in every port.
 - In each slot period, every egress port of the switch is the destination of at most one cell.
 - The fabric delays the two planes of one instance by the same amount within 12 words, and varies that delay by at most 16 cycles.
-- A one-TS context's egress slot lies 40 to 50 slots after the slot of its cell's arrival, counted from the egress round start; ``EGRESS_OFFSET`` is set to the fabric latency so that the egress round follows the ingress round of the sending port.
+- ``EGRESS_OFFSET`` covers the time from a marker's release by the aligner to the commit of a cell released with it (about 24 cycles), so a cell sent in ingress slot ``s`` commits before egress slot ``s + 1`` (modulo 90) begins. A one-TS context's egress slot is placed 40 to 50 slots after that.
 
 Alignment
 ~~~~~~~~~
 
-The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after reset. It locks when both planes present a marker cell with the same frame number at their FIFO heads, and then releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). Idle cells are released and discarded. Once locked it expects a marker pair every 90 slot periods, with frame number one higher than the last. A missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A correct marker pair clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once.
+The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after reset. It locks when both planes present a marker cell with the same frame number at their FIFO heads, and then releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). Idle cells are released and discarded. Once locked it expects a marker pair every 90 slot periods, with frame number one higher than the last. A missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A correct marker pair clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases a marker pair, and while no marker pair is released it repeats ``egress_sync`` every 720 cycles from the last one.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Address    Name                Type  Reset        Fields
 0x0008     ``PORT_READY``      RO    0            [3:0] port ready
 0x000C     ``INSTANCE``        RW    0            [1:0] this instance's port group ``n``
                                                   (switch ports 4n to 4n+3)
-0x0010     ``EGRESS_OFFSET``   RW    16           [9:0] cycles from a released marker to the
+0x0010     ``EGRESS_OFFSET``   RW    24           [9:0] cycles from a released marker to the
                                                   egress round start
 0x0014     ``ALIGN_STATUS``    RO    0            [0] locked, [15:8] last frame number
 0x0018     ``MARKER_MISS``     RO    0            missed or wrong markers
@@ -278,7 +278,7 @@ For each ``wreq`` the partition answers with ``wgnt`` 4 cycles later:
 
 A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes not yet released.
 
-At each egress calendar slot (the egress round starts with ``egress_sync``), the pacer visits the slot's context. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
+At each egress calendar slot, the pacer visits the slot's context. The egress round starts with ``egress_sync``, and without one the egress calendar keeps counting rounds of 720 cycles. All 90 egress slots may be used. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
 
 .. code-block:: text
 
@@ -287,7 +287,7 @@ At each egress calendar slot (the egress round starts with ``egress_sync``), the
    e2 = e1
    e1 = clamp(v - y, -512, 511)
 
-and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 112``; before that ``y`` is 0. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
+and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it); before that ``y`` is 0. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
 
 Requests that meet on one resource
 ----------------------------------
