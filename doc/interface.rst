@@ -117,7 +117,7 @@ Port                                     Dir    Meaning
 Demapper and mapper
 -------------------
 
-A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. The demapper delivers at most ``7n + 1`` words of one tributary slot (TS) in any ``n`` consecutive calendar rounds (so at most 8 in one round), and at most one word each rx_clk cycle. Words for a context that is not enabled are dropped and counted.
+A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
 
 The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them.
 
@@ -159,25 +159,26 @@ The block relies on these rules, which the switch's software and fabric keep:
 
 - All instances in the switch share one round phase, so calendar slot ``s`` starts at the same time in every port.
 - In each slot period, every egress port of the switch is the destination of at most one cell.
+- The ``k`` ingress slots of a context are spaced evenly (``90 / k`` slots apart, within one slot), and so are its ``k`` egress slots.
 - The fabric delays the two planes of one instance by the same amount within 12 words, and varies that delay by at most 16 cycles.
-- ``EGRESS_OFFSET`` covers the time from a marker's release by the aligner to the commit of a cell released with it (about 24 cycles), so a cell sent in ingress slot ``s`` commits before egress slot ``s + 1`` (modulo 90) begins. A one-TS context's egress slot is placed 40 to 50 slots after that.
+- ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a context is placed 40 to 50 slots after the slot of one of its arrivals, which absorbs the commit latency and the stated fabric jitter.
 
 Alignment
 ~~~~~~~~~
 
-The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after reset. It locks when both planes present a marker cell with the same frame number at their FIFO heads, and then releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). Idle cells are released and discarded. Once locked it expects a marker pair every 90 slot periods, with frame number one higher than the last. A missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A correct marker pair clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases a marker pair, and while no marker pair is released it repeats ``egress_sync`` every 720 cycles from the last one.
+The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after reset. It locks when both planes present a marker cell with the same frame number at their FIFO heads, and then releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). Idle cells are released and discarded. Once locked it expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with frame number one higher than the last. A missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A correct marker pair clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~
 
-For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. If the top can't take a cell into its write queue it drops the cell before the request and counts it in ``CONGESTION_DROP``.
+For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell that arrives while two earlier cells of the same port are between request and ``wdone`` is dropped before its request and counted in ``CONGESTION_DROP``. Traffic that keeps the switch-wide rule never meets this.
 
-A read request returns the bank word as last written. A read of a word that a queued write will change returns the old word, whose committed bytes are correct, because the partition never releases bytes that are not committed.
+The partition never sends read requests for the same bank in two consecutive cycles (consecutive words of a ring lie in alternate banks). A read request returns the bank word as last written. A read of a word that a queued write will change returns the old word, whose committed bytes are correct, because the partition never releases bytes that are not committed.
 
 Registers
 ---------
 
-The APB slave answers every access, with ``apb_pready`` after at least one wait state. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Reads of unmapped addresses in the top window return 0. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect.
+The APB slave answers every access, with ``apb_pready`` after at least one wait state. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Reads of unmapped addresses in the top window return 0. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -190,7 +191,7 @@ Address    Name                Type  Reset        Fields
 0x0008     ``PORT_READY``      RO    0            [3:0] port ready
 0x000C     ``INSTANCE``        RW    0            [1:0] this instance's port group ``n``
                                                   (switch ports 4n to 4n+3)
-0x0010     ``EGRESS_OFFSET``   RW    24           [9:0] cycles from a released marker to the
+0x0010     ``EGRESS_OFFSET``   RW    32           [9:0] cycles from a released marker to the
                                                   egress round start
 0x0014     ``ALIGN_STATUS``    RO    0            [0] locked, [15:8] last frame number
 0x0018     ``MARKER_MISS``     RO    0            missed or wrong markers
@@ -278,16 +279,18 @@ For each ``wreq`` the partition answers with ``wgnt`` 4 cycles later:
 
 A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes not yet released.
 
-At each egress calendar slot, the pacer visits the slot's context. The egress round starts with ``egress_sync``, and without one the egress calendar keeps counting rounds of 720 cycles. All 90 egress slots may be used. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
+At each egress calendar slot, the pacer visits the slot's context. The egress round starts with ``egress_sync``, and the egress calendar keeps counting rounds of 720 cycles until the next one. All 90 egress slots may be used. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
 
 .. code-block:: text
 
    v  = (A - T) + 2 e1 - e2
-   y  = 16 x floor(clamp(v, 0, min(A, 192)) / 16)
+   m  = min(A, 192)
+   y  = 16 x floor(clamp(v, 0, m) / 16)
+   y  = max(y, 16 x floor(clamp(A - T - 24 + 15, 0, m) / 16))
    e2 = e1
-   e1 = clamp(v - y, -512, 511)
+   e1 = clamp(v - y, -32, 31)
 
-and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it); before that ``y`` is 0. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
+and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it). Before that ``y`` is 0 and ``e1`` and ``e2`` stay 0. The second ``y`` line bounds the bytes left after a release to ``T + 24`` at most (rounded to words), and the narrow clamp of ``e1`` keeps the modulator from winding up while cells are lost. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
 
 Requests that meet on one resource
 ----------------------------------
