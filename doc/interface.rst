@@ -171,7 +171,7 @@ The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after re
 Egress write path
 ~~~~~~~~~~~~~~~~~
 
-For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell that arrives while two earlier cells of the same port are between request and ``wdone`` is dropped before its request and counted in ``CONGESTION_DROP``. Traffic that keeps the switch-wide rule never meets this.
+For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell that arrives while three earlier cells of the same port are between request and ``wdone`` is dropped before its request and counted in ``CONGESTION_DROP``. Traffic that keeps the switch-wide rule never meets this.
 
 The partition never sends read requests for the same bank in two consecutive cycles (consecutive words of a ring lie in alternate banks). A read request returns the bank word as last written. A read of a word that a queued write will change returns the old word, whose committed bytes are correct, because the partition never releases bytes that are not committed.
 
