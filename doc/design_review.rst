@@ -127,7 +127,7 @@ A row stays open until a run shows its case handled, and the state column is the
 Changes since the architecture plan
 -----------------------------------
 
-The decisions below changed the architecture after its first review. Six of them are the fixes of rows S1 to S6. They get the same review as the plan, and its findings are added to the table above.
+The decisions below changed the architecture after its first review. Six of them are the fixes of rows S1 to S6. They got the same review as the plan, whose findings C1 to C8 follow.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,67 @@ The decisions below changed the architecture after its first review. Six of them
      - S6
    * - ports 0 and 1 send in cycle 5 of a slot period and ports 2 and 3 four cycles later, one port of each pair on each plane, alternating per period
      - none (a timing choice), plane timing checked in bench run workload
+
+Review of the changes
+---------------------
+
+The changes below went through the same review, by a reviewer who had no part in them and got only the requirements, the plan and the interface. Its findings were worked out by hand and with small recurrences of the rules, and each fix is in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - high
+     - A three-TS context given three adjacent egress slots: the first visit releases 192 bytes, the next two release nothing, and about one cell in nine is refused for space at every rate.
+     - The ``k`` egress slots of a context are spaced evenly, and so are its ingress slots.
+     - Bench run rate offsets with multi-TS contexts.
+     - open
+   * - C2
+     - high
+     - A legal pair of cells 4 cycles apart for one port needs 6 queued words in one bank while reads of that bank win every cycle, so a 4-word queue overflows or drops legal cells.
+     - The partition never reads one bank in two consecutive cycles, which bounds a bank's queue at 3 words; a cell arriving with three cells of its port in flight is dropped and counted.
+     - Bench runs workload and second-review cases; assertion of no queue overflow.
+     - open
+   * - C3
+     - medium
+     - Four lost cells wind the modulator's error state to -157, after which two visits release nothing and the next two cells are refused.
+     - Error state clamped to -32..31 and frozen until start, and a release never leaves more than ``T + 24`` bytes.
+     - Bench run marker loss and stray marker (lost cells), no ``EG_DROP_SPACE``.
+     - open
+   * - C4
+     - medium
+     - Every marker pair restarted the egress round, so a marker 8 to 16 cycles early skipped slots 88 and 89 and a late one visited slot 0 twice, each time refusing a cell.
+     - ``egress_sync`` only at lock; the egress calendars then run free. The aligner expects the next marker 180 cells after the last, not by cycle count.
+     - Bench run plane delay step and skew change.
+     - open
+   * - C5
+     - medium
+     - A burst limit per round lets a word written just after a visit make 10 words in a 9-word ring, and uneven slots of a two-TS context need 23 words of 18.
+     - The burst limit counts ``7n + 1`` words in ``n x 720 + 16`` cycles at the pins, with evenly spaced slots.
+     - Bench run rate offsets, ring fill within 9 words per TS.
+     - open
+   * - C6
+     - medium
+     - An access forwarded just before its port's ready falls could be answered after the port comes back, completing a later access, and an access to a top counter during fab reset had no answer.
+     - Tagged answers, a request to a port that isn't ready is dropped on the fab side, and fab_clk registers answer ``apb_pslverr`` at once while fab reset is seen.
+     - Bench runs port disable and enable, and each reset alone.
+     - open
+   * - C7
+     - low
+     - A cell can't start on a plane in cycle 5 of its slot period once the beats and the plane outputs are registered.
+     - The start is a fixed latency after the first beat, set by the sprayer.
+     - Bench run workload (plane monitor).
+     - open
+   * - C8
+     - low
+     - ``EGRESS_OFFSET`` of 24 is shorter than the release of the cells of ports 2 and 3 after a marker.
+     - Reset value 32 (at least 28), and egress slots placed 40 to 50 slots after an arrival.
+     - Bench run workload.
+     - open

@@ -74,7 +74,7 @@ Ingress ring
 
 Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies in SRAM ``(p + t) mod 3``. Contexts that run in step then spread their writes over all three SRAMs. The 48 spare words (6,144 bits) can hold both calendars' two pages (3,072 bits), where that is cheaper than flops.
 
-A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. In general the ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n`` consecutive rounds. The interface's burst limit of 8 words a round alone doesn't give this bound. Two rounds of 8 words after a visit that left 16 bytes reach 160 bytes, and the word beyond 144 is dropped in ``IN_DROP_RING``.
+A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover a word that arrives just before a visit and is written just after it. A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
 
 While a context waits to start, its ring keeps only the newest 8 words per TS and counts the older words it discards in ``IN_DISCARD_WAIT``. A start then finds at most 128 bytes, sends ``fill - 16`` and leaves 16, which is the state the bound above starts from. With a 9-word limit while waiting, a start could leave 32 bytes and the next full round would overflow. A visit below 104 bytes puts a running context back into the waiting state.
 
@@ -136,7 +136,7 @@ The boundary merge takes the newest matching word from the write pipeline and fr
 Egress round
 ~~~~~~~~~~~~
 
-``egress_sync`` starts the partition's egress calendar round ``EGRESS_OFFSET`` cycles after the aligner releases a marker pair. The egress slot of a one-TS context lies 40 to 50 slots after its cell's arrival, which puts the arrival near the middle of the 90-slot gap between two visits. Fabric delay changes move an arrival by up to 16 cycles (2 slots), which leaves at least 38 slots on either side. Without this placement, a late cell can pass its visit, two cells then land between visits, and the 192-byte ring overflows.
+``egress_sync`` starts the partition's egress calendar round once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, since the whole switch runs on one fab_clk, so a delay step or a lost marker never moves or repeats a visit. Each egress slot of a context lies 40 to 50 slots after the slot of one of its arrivals, which puts the arrival near the middle of the gap between two visits. Fabric delay changes move an arrival by up to 16 cycles (2 slots), which leaves at least 38 slots on either side. Without this placement, a late cell can pass its visit, two cells then land between visits, and the 192-byte ring overflows. A context's ``k`` egress slots are evenly spaced, because adjacent slots make the modulator release 192 bytes and then nothing, and the ring then refuses cells.
 
 Sizes
 -----
@@ -185,7 +185,7 @@ Marker loss and relock
 
 Once locked, the aligner expects a marker pair every 90 slot periods with the next frame number. A missing, one-sided or wrong marker counts a miss, and three in a row (2,160 cycles) declare loss. Both deskew FIFOs are then flushed, no data cell is released, and the aligner locks again on the next matching pair, within one round. A deskew FIFO that overflows while locked declares loss at once.
 
-During the outage the egress rings drain and their pacers count ``EG_UNDERRUN``. Cells lost in the fabric show up as sequence gaps. We expect the egress calendar to keep counting 720-cycle rounds while no ``egress_sync`` arrives, and the partition then needs no special state.
+During the outage the egress rings drain and their pacers count ``EG_UNDERRUN``. Cells lost in the fabric show up as sequence gaps. The egress calendars keep counting 720-cycle rounds, so the partition needs no special state. The pacer's error state is clamped to 32 bytes, and a release never leaves more than ``T + 24`` bytes, so a gap of lost cells doesn't wind the modulator up and the cells after it are not refused.
 
 Floorplan
 ---------
@@ -334,7 +334,4 @@ standard-cell power                                       workload run
 Open points
 -----------
 
-- The egress start threshold in the Bitterling-SAR interface (section "Egress behaviour") is ``T + 112``, 152 bytes for a one-TS context. One cell gives at most 112 bytes, and a second is refused because the ring can't hold 208. Such a context never starts. The threshold must be at most 104 bytes for one TS, for example ``T + 64``.
-- The interface states that ``EGRESS_OFFSET`` is set to the fabric latency, but the register counts from the marker release, which already trails the fabric latency. The offset only has to cover the write path from release to ``wdone``, about 20 cycles.
-- The demapper's burst limit needs the cumulative form given under the ingress ring for the 9-word bound to hold.
 - The top's flop estimate exceeds what its 16 scan chains of 1,000 flops hold. If the first synthesis confirms it, the top needs more or longer chains, which changes the scan ports and goes through review.
