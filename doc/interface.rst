@@ -171,7 +171,7 @@ The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after re
 Egress write path
 ~~~~~~~~~~~~~~~~~
 
-For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell that arrives while three earlier cells of the same port are between request and ``wdone`` is dropped before its request and counted in ``CONGESTION_DROP``. Traffic that keeps the switch-wide rule never meets this.
+For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell is dropped before its request and counted in ``CONGESTION_DROP`` when two cells of its port were requested in the 10 cycles before, when a write queue of its port is full, or when the other lane carries a cell for the same port in the same cell slot (lane 1's cell is then dropped). Traffic that keeps the switch-wide rule meets none of these.
 
 The partition never sends read requests for the same bank in two consecutive cycles (consecutive words of a ring lie in alternate banks). A read request returns the bank word as last written. A read of a word that a queued write will change returns the old word, whose committed bytes are correct, because the partition never releases bytes that are not committed.
 
@@ -269,15 +269,15 @@ A calendar page switch written to ``IN_CAL_CTRL`` takes effect at the next round
 Egress behaviour
 ----------------
 
-A context's egress ring is ``size`` bank words (32 bytes each, ``6 x k`` for ``k`` TS) from ``base``, in the port's bank pair (words 0 to 511, even words in bank 0). Enabling a context empties its ring and clears its sequence state, so its first cell sets the expected sequence number.
+A context's egress ring is ``size`` bank words (32 bytes each, ``6 x k`` for ``k`` TS) from ``base``, in the port's bank pair (words 0 to 511, even words in bank 0). The size must be even. Enabling a context empties its ring and clears its sequence state, so its first cell sets the expected sequence number.
 
 For each ``wreq`` the partition answers with ``wgnt`` 4 cycles later:
 
 - context not enabled: drop, ``EG_DROP_DISABLED``;
-- ring occupancy plus ``count`` not below the ring's size in bytes: drop, ``EG_DROP_SPACE``;
+- ring occupancy plus ``count`` above the ring's size in bytes less 32: drop, ``EG_DROP_SPACE`` (the 32 bytes keep the rest of a cell's last bank word, which the top writes whole, off unread data);
 - otherwise accept at the allocation pointer, which advances by ``count``.
 
-A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes not yet released.
+A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes whose read request has not been sent.
 
 At each egress calendar slot, the pacer visits the slot's context. The egress round starts with ``egress_sync``, and the egress calendar keeps counting rounds of 720 cycles until the next one. All 90 egress slots may be used. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
 
@@ -286,11 +286,11 @@ At each egress calendar slot, the pacer visits the slot's context. The egress ro
    v  = (A - T) + 2 e1 - e2
    m  = min(A, 192)
    y  = 16 x floor(clamp(v, 0, m) / 16)
-   y  = max(y, 16 x floor(clamp(A - T - 24 + 15, 0, m) / 16))
+   y  = max(y, 16 x floor(clamp(A - T - 8 + 15, 0, m) / 16))
    e2 = e1
    e1 = clamp(v - y, -32, 31)
 
-and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it). Before that ``y`` is 0 and ``e1`` and ``e2`` stay 0. The second ``y`` line bounds the bytes left after a release to ``T + 24`` at most (rounded to words), and the narrow clamp of ``e1`` keeps the modulator from winding up while cells are lost. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
+and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it). Before that ``y`` is 0 and ``e1`` and ``e2`` stay 0. The second ``y`` line bounds the bytes left after a release to ``T + 8`` at most, so a cell of 112 bytes always finds room, and the narrow clamp of ``e1`` keeps the modulator from winding up while cells are lost. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
 
 Requests that meet on one resource
 ----------------------------------
@@ -300,8 +300,8 @@ Case                                                        Outcome
 ==========================================================  ===================================================
 An ingress write and a cell read of one ring word           The read sees the word only if its write reached the
                                                             SRAM earlier, because fill counts written words only.
-Two cells of one context in one plane cycle                 Lane 0 (plane 0) is granted first, then lane 1; both
-                                                            follow in ring order.
+Two cells for one port in one cell slot                     Breaks the switch-wide rule. Lane 0's cell is written,
+                                                            lane 1's is dropped and counted in ``CONGESTION_DROP``.
 Boundary word of a cell while the previous cell's tail     The merge takes the newest matching word from the
 is still queued                                             write pipeline or the write queue.
 A bank read and a bank write in one cycle                   The read has priority; the write waits in the queue.
