@@ -76,41 +76,41 @@ Partition ports
 
 All partition ports but the line ports and scan are in fab_clk. The partition's ``fab_clk`` pin is fed from the regional gate ``u_gate_portN``.
 
-=======================================  =====  =============================================================
-Port                                     Dir    Meaning
-=======================================  =====  =============================================================
-``fab_clk``, ``rx_clk``, ``tx_clk``      in     clocks
-``fab_rst_n``, ``rx_rst_n``, ``tx_rst_n``  in   resets of the three domains
-``demap_data[127:0]``, ``demap_ctx[6:0]``, in   demapper words (rx_clk)
-``demap_valid``
-``map_data[127:0]``, ``map_ctx[6:0]``,   out    mapper words (tx_clk)
-``map_valid``
-``slot_sync``                            in     one-cycle pulse at the start of the ingress round
-``egress_sync``                          in     one-cycle pulse at the start of the egress round
-``cell_data[127:0]``                     out    cell beat, 16 bytes
-``cell_first``                           out    beat 0 (the header) of a cell
-``cell_valid``                           out    beat valid
-``wreq_valid``                           in     write request for one data cell
-``wreq_ctx[6:0]``, ``wreq_count[6:0]``,  in     its context, byte count and sequence number
-``wreq_seq[15:0]``
-``wgnt_valid``                           out    grant, exactly 4 cycles after ``wreq_valid``
-``wgnt_accept``                          out    1: write the cell; 0: drop it
-``wgnt_addr[8:0]``                       out    bank word of the cell's first payload byte
-``wgnt_offset[4:0]``                     out    byte offset of that byte in the word
-``wgnt_base[8:0]``, ``wgnt_last[8:0]``   out    first and last bank word of the context's ring
-``wdone_valid``                          in     a granted cell has been written into the banks
-``wdone_ctx[6:0]``, ``wdone_count[6:0]`` in     its context and byte count
-``rreq_valid``, ``rreq_addr[8:0]``       out    read request of one bank word
-``rdata[255:0]``, ``rdata_valid``        in     read data, 4 cycles after the request at the pins
-``cfg_req``                              in     configuration access, held until ``cfg_ack``
-``cfg_write``, ``cfg_addr[9:0]``,        in     direction, word address, write data
-``cfg_wdata[31:0]``
-``cfg_ack``                              out    one-cycle answer; ``cfg_rdata`` is valid with it
-``cfg_rdata[31:0]``                      out    read data
-``reset_done``                           out    1 once the fab_clk logic is out of reset
-``scan_en``, ``test_mode``               in     scan controls
-``scan_in[15:0]``, ``scan_out[15:0]``    both   scan chains
-=======================================  =====  =============================================================
+==============================================  =====  =============================================================
+Port                                            Dir    Meaning
+==============================================  =====  =============================================================
+``fab_clk``, ``rx_clk``, ``tx_clk``             in     clocks
+``fab_rst_n``, ``rx_rst_n``, ``tx_rst_n``       in     resets of the three domains
+``demap_data[127:0]``, ``demap_ctx[6:0]``,      in     demapper words (rx_clk)
+``demap_valid``                                        
+``map_data[127:0]``, ``map_ctx[6:0]``,          out    mapper words (tx_clk)
+``map_valid``                                          
+``slot_sync``                                   in     one-cycle pulse at the start of the ingress round
+``egress_sync``                                 in     one-cycle pulse at the start of the egress round
+``cell_data[127:0]``                            out    cell beat, 16 bytes
+``cell_first``                                  out    beat 0 (the header) of a cell
+``cell_valid``                                  out    beat valid
+``wreq_valid``                                  in     write request for one data cell
+``wreq_ctx[6:0]``, ``wreq_count[6:0]``,         in     its context, byte count and sequence number
+``wreq_seq[15:0]``                                     
+``wgnt_valid``                                  out    grant, exactly 4 cycles after ``wreq_valid``
+``wgnt_accept``                                 out    1: write the cell; 0: drop it
+``wgnt_addr[8:0]``                              out    bank word of the cell's first payload byte
+``wgnt_offset[4:0]``                            out    byte offset of that byte in the word
+``wgnt_base[8:0]``, ``wgnt_last[8:0]``          out    first and last bank word of the context's ring
+``wdone_valid``                                 in     a granted cell has been written into the banks
+``wdone_ctx[6:0]``, ``wdone_count[6:0]``        in     its context and byte count
+``rreq_valid``, ``rreq_addr[8:0]``              out    read request of one bank word
+``rdata[255:0]``, ``rdata_valid``               in     read data, 4 cycles after the request at the pins
+``cfg_req``                                     in     configuration access, held until ``cfg_ack``
+``cfg_write``, ``cfg_addr[9:0]``,               in     direction, word address, write data
+``cfg_wdata[31:0]``                                    
+``cfg_ack``                                     out    one-cycle answer; ``cfg_rdata`` is valid with it
+``cfg_rdata[31:0]``                             out    read data
+``reset_done``                                  out    1 once the fab_clk logic is out of reset
+``scan_en``, ``test_mode``                      in     scan controls
+``scan_in[15:0]``, ``scan_out[15:0]``           both   scan chains
+==============================================  =====  =============================================================
 
 ``cfg_req`` is only asserted while ``reset_done`` is 1, and ``cfg_ack`` comes at most 8 cycles after ``cfg_req`` rises. ``cfg_req`` falls in the cycle after ``cfg_ack``. The partition ignores ``wreq_valid``, ``wdone_valid`` and ``cfg_req`` while ``reset_done`` is 0, and drives ``cell_valid``, ``wgnt_valid``, ``rreq_valid`` and ``cfg_ack`` to 0.
 
@@ -183,26 +183,26 @@ The APB slave answers every access, with ``apb_pready`` after at least one wait 
 Top registers
 ~~~~~~~~~~~~~
 
-=========  ==================  ====  ===========  =============================================
-Address    Name                Type  Reset        Fields
-=========  ==================  ====  ===========  =============================================
-0x0000     ``SAR_ID``          RO    0x5A520001   block identifier
-0x0004     ``PORT_ENABLE``     RW    0            [3:0] port enable
-0x0008     ``PORT_READY``      RO    0            [3:0] port ready
-0x000C     ``INSTANCE``        RW    0            [1:0] this instance's port group ``n``
-                                                  (switch ports 4n to 4n+3)
-0x0010     ``EGRESS_OFFSET``   RW    32           [9:0] cycles from a released marker to the
-                                                  egress round start
-0x0014     ``ALIGN_STATUS``    RO    0            [0] locked, [15:8] last frame number
-0x0018     ``MARKER_MISS``     RO    0            missed or wrong markers
-0x001C     ``ALIGN_LOSS``      RO    0            loss declarations
-0x0020     ``HEADER_ERR``      RO    0            cells dropped for a bad header
-0x0024     ``CELL_FILTERED``   RO    0            data cells not for a ready, accepted port
-0x0028     ``CONGESTION_DROP`` RO    0            cells dropped for write-queue space
-0x002C     ``CELLS_RX``        RO    0            data cells released by the aligner
-0x0030     ``CELLS_TX``        RO    0            data cells sent on the planes
-0x0034     ``RX_FILTER``       RW    0xF          [3:0] accept returning cells for the port
-=========  ==================  ====  ===========  =============================================
+=========  ======================  ====  ===========  =============================================
+Address    Name                    Type  Reset        Fields
+=========  ======================  ====  ===========  =============================================
+0x0000     ``SAR_ID``              RO    0x5A520001   block identifier
+0x0004     ``PORT_ENABLE``         RW    0            [3:0] port enable
+0x0008     ``PORT_READY``          RO    0            [3:0] port ready
+0x000C     ``INSTANCE``            RW    0            [1:0] this instance's port group ``n``
+                                                      (switch ports 4n to 4n+3)
+0x0010     ``EGRESS_OFFSET``       RW    32           [9:0] cycles from a released marker to the
+                                                      egress round start
+0x0014     ``ALIGN_STATUS``        RO    0            [0] locked, [15:8] last frame number
+0x0018     ``MARKER_MISS``         RO    0            missed or wrong markers
+0x001C     ``ALIGN_LOSS``          RO    0            loss declarations
+0x0020     ``HEADER_ERR``          RO    0            cells dropped for a bad header
+0x0024     ``CELL_FILTERED``       RO    0            data cells not for a ready, accepted port
+0x0028     ``CONGESTION_DROP``     RO    0            cells dropped before their write request
+0x002C     ``CELLS_RX``            RO    0            data cells released by the aligner
+0x0030     ``CELLS_TX``            RO    0            data cells sent on the planes
+0x0034     ``RX_FILTER``           RW    0xF          [3:0] accept returning cells for the port
+=========  ======================  ====  ===========  =============================================
 
 Counters are 32 bits, wrap, and are cleared by ``fab_rst_n``. Registers in pclk are cleared by ``prst_n``.
 
