@@ -301,8 +301,8 @@ Case                                                        Outcome
 An ingress write and a cell read of one ring word           The read sees the word only if its write reached the
                                                             SRAM earlier, because fill counts written words only.
 Two cells for one port in one cell slot                     Breaks the switch-wide rule. Lane 0's cell is written,
-                                                            lane 1's is dropped and counted in ``CONGESTION_DROP``.
-Boundary word of a cell while the previous cell's tail     The merge takes the newest matching word from the
+                                                            lane 1's is dropped, counted in ``CONGESTION_DROP``.
+Boundary word of a cell while the previous cell's tail      The merge takes the newest matching word from the
 is still queued                                             write pipeline or the write queue.
 A bank read and a bank write in one cycle                   The read has priority; the write waits in the queue.
 A configuration write to a context in traffic               Takes effect at once; see ingress and egress rules.
