@@ -148,7 +148,7 @@ Each plane carries one cell every 4 fab_clk cycles in each direction, as 4 conse
 Rounds, slots and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells. The cells of ports 0 and 1 for calendar slot ``s`` start on the planes in one cycle, a fixed latency after their first beat, with port 0 on plane ``s mod 2`` and port 1 on the other. The cells of ports 2 and 3 for slot ``s`` start four cycles later, with port 2 on plane ``s mod 2`` and port 3 on the other. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in its slot period both planes carry a marker cell where the cells of ports 0 and 1 would be, and an idle cell where those of ports 2 and 3 would be. The marker's frame number counts rounds modulo 256 and is the same on both planes.
+A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells. The cells of ports 0 and 1 for calendar slot ``s`` start on the planes in round cycle ``8s + 13``, five cycles after their first beat, with port 0 on plane ``s mod 2`` and port 1 on the other. The cells of ports 2 and 3 for slot ``s`` start four cycles later, with port 2 on plane ``s mod 2`` and port 3 on the other. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in its slot period both planes carry a marker cell where the cells of ports 0 and 1 would be, and an idle cell where those of ports 2 and 3 would be. The marker's frame number counts rounds modulo 256 and is the same on both planes. The first marker leaves right after the sprayer's reset, with frame number 0.
 
 The top asserts a port's ``slot_sync`` one cycle at the start of each round (ports 0 and 1 at cycle 0 of the round, ports 2 and 3 four cycles later). If ``slot_sync`` is asserted in cycle ``T``, the partition sends the beats of calendar slot ``s`` in cycles ``T + 8 + 8s`` to ``T + 15 + 8s``, or sends nothing in that slot.
 
@@ -178,7 +178,7 @@ The partition never sends read requests for the same bank in two consecutive cyc
 Registers
 ---------
 
-The APB slave answers every access, with ``apb_pready`` after at least one wait state. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Reads of unmapped addresses in the top window return 0. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
+The APB slave answers every access, with ``apb_pready`` after at least one wait state. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Every address outside the partition windows is in the top window. Reads of unmapped addresses there return 0, and writes to them or to read-only registers are ignored without an error. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -313,4 +313,4 @@ A configuration write and a read of the same table entry    Served in the order 
 Port enable and disable
 -----------------------
 
-``PORT_ENABLE`` bit ``N`` is synchronized into fab_clk. Disabling a port asserts its partition's ``fab_rst_n``, runs its feed clock for 16 more cycles, then closes ``u_gate_portN``. Enabling opens the gate, and releases the reset 16 cycles later. ``PORT_READY`` bit ``N`` rises once the partition's ``reset_done`` is 1, and falls at once when disabling starts. While a port is not ready, the top drops its cells from the planes (counted in ``CELL_FILTERED``), masks its cell, grant and read outputs, and sends idle cells in its slots.
+``PORT_ENABLE`` bit ``N`` is synchronized into fab_clk. Disabling a port waits for the end of the port's current slot period, so no cell is cut, then asserts its partition's ``fab_rst_n``, runs its feed clock for 16 more cycles, and closes ``u_gate_portN``. Enabling opens the gate, and releases the reset 16 cycles later. ``PORT_READY`` bit ``N`` rises once the partition's ``reset_done`` is 1, and falls with the partition's reset. While a port is not ready, the top drops its cells from the planes (counted in ``CELL_FILTERED``), masks its cell, grant and read outputs, and sends idle cells in its slots.
