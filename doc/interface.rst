@@ -112,7 +112,7 @@ Port                                            Dir    Meaning
 ``scan_in[15:0]``, ``scan_out[15:0]``           both   scan chains
 ==============================================  =====  =============================================================
 
-``cfg_req`` is only asserted while ``reset_done`` is 1, and ``cfg_ack`` comes at most 8 cycles after ``cfg_req`` rises. ``cfg_req`` falls in the cycle after ``cfg_ack``. The partition ignores ``wreq_valid``, ``wdone_valid`` and ``cfg_req`` while ``reset_done`` is 0, and drives ``cell_valid``, ``wgnt_valid``, ``rreq_valid`` and ``cfg_ack`` to 0.
+``reset_done`` rises at most 160 cycles after the partition's ``fab_rst_n`` is released, once the partition has cleared its tables and the pacer's state. ``cfg_req`` is only asserted while ``reset_done`` is 1, and ``cfg_ack`` comes at most 8 cycles after ``cfg_req`` rises. ``cfg_req`` falls in the cycle after ``cfg_ack``. The partition ignores ``wreq_valid``, ``wdone_valid`` and ``cfg_req`` while ``reset_done`` is 0, and drives ``cell_valid``, ``wgnt_valid``, ``rreq_valid`` and ``cfg_ack`` to 0.
 
 Demapper and mapper
 -------------------
