@@ -277,7 +277,7 @@ For each ``wreq`` the partition answers with ``wgnt`` 4 cycles later:
 - ring occupancy plus ``count`` above the ring's size in bytes less 32: drop, ``EG_DROP_SPACE`` (the 32 bytes keep the rest of a cell's last bank word, which the top writes whole, off unread data);
 - otherwise accept at the allocation pointer, which advances by ``count``.
 
-A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes whose read request has not been sent.
+A sequence number other than the expected one counts ``EG_SEQ_GAP``, and the expected number becomes the cell's plus one, whether the cell is accepted or not. The committed pointer advances by ``count`` at each ``wdone``. Occupancy is allocated bytes not yet handed back by the reader. The bytes of one release come back together, one or a few cycles after the read request of its last bank word has been sent.
 
 At each egress calendar slot, the pacer visits the slot's context. The egress round starts with ``egress_sync``, and the egress calendar keeps counting rounds of 720 cycles until the next one. All 90 egress slots may be used. With ``R`` the ring size in bytes, ``A`` the committed bytes not yet released and ``T = (R - 112) / 2``, it computes
 
