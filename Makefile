@@ -1,0 +1,134 @@
+# Bitterling-SAR build: synthesis, floorplan, power grid, scan and placement
+# of the port partition (sar_port) and the top (sar_top).
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+BUILD := $(abspath $(BUILD_DIR))
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS := 4
+
+include tools/tools.mk
+include tools/sim.mk
+
+# SOURCES
+PACKAGES := $(wildcard $(RTL_DIR)/*/*_pkg.sv)
+RTL_COMMON := $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/common/*.sv))
+RTL_sar_port := $(PACKAGES) $(RTL_COMMON) $(wildcard $(RTL_DIR)/port/*.sv)
+# The top is built with the partition as a black box, declared by its RTL
+RTL_sar_top := $(RTL_sar_port) $(wildcard $(RTL_DIR)/top/*.sv)
+
+CONSTRAINTS_sar_port := $(wildcard constraints/sar_port.*.sdc)
+CONSTRAINTS_sar_top := $(wildcard constraints/sar_top.*.sdc)
+CLOCKS_sar_port := fab_clk rx_clk tx_clk
+RESETS_sar_port := fab_rst_n rx_rst_n tx_rst_n
+
+FLOW_COMMON := flow/common.tcl flow/settings/platform.tcl
+
+# Slow-corner views of a level, as the flow reads them
+views_of = $(shell echo 'source flow/settings/platform.tcl; source flow/settings/$(1).tcl; \
+  puts [concat [cell_liberty slow] [lindex [macro_views $$macro_masters] 1]]' | tclsh)
+
+# STAGES
+# Each stage is redone when the content of its inputs changes: its stamp
+# holds a hash of the previous stage's stamp, its own scripts, settings,
+# constraints and sources, and the tool versions, and is rewritten only when
+# that hash changes.
+LAYOUT_STAGES := 2_1_floorplan 2_2_scan_replace 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_place
+script_2_1_floorplan := floorplan
+script_2_2_scan_replace := scan_replace
+script_2_3_pdn := pdn
+script_3_1_global_place := global_place
+script_3_2_scan_stitch := scan_stitch
+script_3_place := place
+previous_2_1_floorplan := 1_synth
+previous_2_2_scan_replace := 2_1_floorplan
+previous_2_3_pdn := 2_2_scan_replace
+previous_3_1_global_place := 2_3_pdn
+previous_3_2_scan_stitch := 3_1_global_place
+previous_3_place := 3_2_scan_stitch
+
+# $(call stamp,INPUTS,TEXT): rewrite $@ only if the hash changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) \
+  REPORTS_DIR=$(BUILD)/$(1)/reports \
+  SDC_FILE=$(CURDIR)/constraints/$(1).func.sdc \
+  LIMITS_FILE=$(CURDIR)/signoff/$(1).limits.toml \
+  RTL_FILES="$(abspath $(RTL_$(1)))"
+
+define level_rules
+$(BUILD)/$(1)/.1_synth.sha: FORCE
+	$$(call stamp,$(RTL_$(1)) $(CONSTRAINTS_$(1)) tools/synth.tcl flow/settings/platform.tcl flow/settings/$(1).tcl /opt/signoff/sdc.tcl,$(THREADS))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/.1_synth.sha
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	@echo "synthesis of $(1)"
+	@$(call level_env,$(1)) $$(call synthesize,$(1),$$(@D)/logs/1_synth.log)
+endef
+
+# Hardened blocks of a level, whose abstracts its floorplan reads
+BLOCKS_sar_top := sar_port
+block_stamps = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/.abstract.sha))
+block_views = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef))
+
+define stage_rules
+$(BUILD)/$(1)/.$(2).sha: $(BUILD)/$(1)/.$(previous_$(2)).sha $(block_stamps) FORCE
+	$$(call stamp,$$(filter %.sha,$$^) $(CONSTRAINTS_$(1)) flow/$(script_$(2)).tcl $(wildcard flow/$(script_$(2))_$(1).tcl) $(FLOW_COMMON) flow/settings/$(1).tcl /opt/signoff/sdc.tcl,$(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).sha | $(BUILD)/$(1)/$(if $(filter 1_synth,$(previous_$(2))),1_synth.v,$(previous_$(2)).odb) $(block_views)
+	@echo "$(script_$(2)) of $(1)"
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	@$(call level_env,$(1)) $$(call layout_stage,$(FLOW_DIR)/$(script_$(2)).tcl,$$(@D)/logs/$(2).log)
+endef
+
+# Abstract and timing model of a hardened level, for the level above
+define abstract_rules
+$(BUILD)/$(1)/.abstract.sha: $(BUILD)/$(1)/.3_place.sha FORCE
+	$$(call stamp,$$< flow/abstract.tcl $(FLOW_COMMON) flow/settings/$(1).tcl,$(THREADS))
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/.abstract.sha | $(BUILD)/$(1)/3_place.odb
+	@echo "abstract and timing models of $(1)"
+	@$(call level_env,$(1)) VIEW_CORNER=fast $$(call layout_stage,$(FLOW_DIR)/abstract.tcl,$$(@D)/logs/abstract_fast.log)
+	@$(call level_env,$(1)) VIEW_CORNER=typical $$(call layout_stage,$(FLOW_DIR)/abstract.tcl,$$(@D)/logs/abstract_typical.log)
+	@$(call level_env,$(1)) VIEW_CORNER=slow $$(call layout_stage,$(FLOW_DIR)/abstract.tcl,$$(@D)/logs/abstract_slow.log)
+endef
+$(eval $(call abstract_rules,sar_port))
+
+LEVELS := sar_port sar_top
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# TARGETS
+.PHONY: synth-port floorplan-port place-port check-port equiv-port \
+        synth-top floorplan-top place-top check-top flow-ci FORCE
+
+synth-port: $(BUILD)/sar_port/1_synth.v
+floorplan-port: $(BUILD)/sar_port/2_3_pdn.odb
+place-port: $(BUILD)/sar_port/3_place.odb
+synth-top: $(BUILD)/sar_top/1_synth.v
+floorplan-top: $(BUILD)/sar_top/2_3_pdn.odb
+place-top: $(BUILD)/sar_top/3_place.odb
+
+# The placed design against the floorplan and scan targets
+check-%: LEVEL = $(if $(filter port,$*),sar_port,sar_top)
+check-port check-top: check-%: place-%
+	@mkdir -p $(BUILD)/$(LEVEL)/logs
+	@$(call level_env,$(LEVEL)) CHECK_DEF=$(BUILD)/$(LEVEL)/3_place.def \
+	  $(call floorplan_check,$(BUILD)/$(LEVEL)/logs/floorplan_check.log)
+
+# The placed netlist against the RTL
+equiv-port: EQUIVALENCE_LIBS = $(call views_of,sar_port)
+equiv-port: place-port
+	$(call equivalence,sar_port,$(realpath $(BUILD))/sar_port/equivalence,$(BUILD)/sar_port/3_place.v,$(CLOCKS_sar_port),$(BUILD)/sar_port/logs/equivalence.log,$(RESETS_sar_port))
+
+flow-ci: place-port check-port

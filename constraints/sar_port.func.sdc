@@ -1,0 +1,34 @@
+# CLOCKS
+set fab_period 941.0
+set line_period 1144.8
+
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+create_clock -name rx_clk -period $line_period [get_ports rx_clk]
+create_clock -name tx_clk -period $line_period [get_ports tx_clk]
+
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup 28.3 [get_clocks fab_clk]
+set_clock_uncertainty -setup 34.4 [get_clocks {rx_clk tx_clk}]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# MODE
+# Test mode opens every clock gate and bypasses the reset synchronizers, so it
+# is held off in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+
+# SCAN PORTS
+# Scan pins are static in functional operation and reach flops of every
+# clock, so each is timed from the start of every clock's period.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+foreach clock {fab_clk rx_clk tx_clk} {
+  set_input_delay -clock $clock -add_delay 0.0 $scan_inputs
+}
+# They keep a bound of one fab_clk period, and hold is not checked because
+# nothing captures them in this mode.
+set_max_delay $fab_period -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+# Same reason for the chain outputs
+set_max_delay $fab_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+source [file join [file dirname [info script]] sar_port.interface.sdc]

@@ -1,0 +1,37 @@
+# CORE GRID
+# Rails and the M5 and M6 straps feed the standard cells. M7 straps cross the
+# whole die, partitions included, and M8 and M9 form the mesh that the bumps
+# will feed on a 50 um pitch. The supply pins are on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 \
+  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 \
+  -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 and between M8 and M9 at the default pitch stand
+# closer than the kit's rules allow.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The M7 straps land on the partitions' M6 supply pins
+define_pdn_grid -name partitions -macro -cells $hardened_blocks -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# BANKS
+define_pdn_grid -name banks -macro -cells $macro_masters -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 \
+  -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

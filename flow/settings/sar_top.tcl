@@ -1,0 +1,62 @@
+# SYNTHESIS
+set macro_masters {fakeram7_256x256}
+set blackbox_modules {sar_port}
+set hardened_blocks {sar_port}
+
+# FLOORPLAN
+# An L: a 1.3:1 box whose north-east quarter is notched for the framer. Each
+# arm holds two partitions side by side with a channel between them and a
+# margin to the arm's edges: W = 2 (2 s + c) + 4 m, H = W / 1.3.
+set aspect_ratio 1.3
+set partition_channel 12.0            ;# c, at most 12 um
+set arm_margin 3.5                    ;# m
+set core_margin 1.08
+set bank_master fakeram7_256x256
+set bank_channel 8.0                  ;# pin channel east of each bank
+set bank_row_gap 10.8                 ;# between the two bank rows
+set macro_orientations {fakeram7_256x256 MY sar_port R0}
+set macro_halo 1.08
+set tap_distance 25.0
+
+# Regional clock gates: the east branch gates sit just south of their
+# partition's fab_clk pin, the others at the hub by the inside corner.
+set east_gates {u_gate_port2 u_port2 u_gate_port3 u_port3}
+set hub_gates {u_gate_port0 u_gate_port1 u_gate_pair0 u_gate_pair1 u_gate_pair2 u_gate_pair3}
+set gate_pitch 2.16
+set gate_reach 10.0                   ;# east gate to its partition's fab_clk pin
+set hub_reach 120.0                   ;# hub gate to the inside corner
+
+# PINS
+# Line ports on the notch's inner edges: ports 0 and 1 on the upper part of
+# its vertical edge, ports 2 and 3 on its horizontal edge above their
+# partitions, in the order of the partitions' own pins.
+set pin_layers {M4 M5}
+set pin_pitch 0.192
+set line_patterns {demap%d_* rx_clk%d rx_rst%d_n map%d_* tx_clk%d tx_rst%d_n}
+set pin_stretches {
+  bottom 0.04 0.46 {plane0_*}
+  bottom 0.54 0.96 {plane1_*}
+  bottom 0.46 0.54 {fab_rst_n}
+  left   0.10 0.40 {apb_* pclk prst_n}
+  left   0.02 0.10 {scan_en test_mode scan_in[*] scan_out[*]}
+}
+set center_pin fab_clk
+
+# SCAN
+set scan_chain_count 16
+set scan_chain_limit 2000
+set sync_first_stage_pattern {*.meta$*}
+set scan_strip_height 10.8
+
+# POWER
+set grid_pin_layer M9
+set strap_pitch 5.4                   ;# twenty rows, M5 and M6
+set macro_strap_pitch 2.7             ;# M5 over the banks
+set upper_strap_pitch 10.8            ;# M7
+set mesh_pitch 25.0                   ;# M8 and M9, two pairs per bump pitch
+
+# PLACEMENT
+set place_density 0.62
+set max_placed_utilization 0.70       ;# after scan, taps and repair, for routing
+set routing_layers {M2 M7}
+set clock_routing_layers {M4 M7}
