@@ -14,6 +14,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export THREADS := 4
 
 include tools/tools.mk
+include model/model.mk
 include tools/sim.mk
 
 # SOURCES

@@ -143,7 +143,7 @@ Unused header bits and invalid payload bytes are 0. A cell whose header check fa
 Fabric planes
 -------------
 
-Each plane carries one cell every 4 fab_clk cycles in each direction, as 4 consecutive words with ``valid`` = 1 and ``sop`` = 1 on word 0. ``mark`` is 1 on all 4 words of a marker cell. The transmit side sends a cell in every cell slot, idle cells included, so ``valid`` is 1 in every cycle once the sprayer runs. On the receive side ``valid`` may drop between cells, and the skew between the two planes may be up to 12 words.
+Each plane carries one cell every 4 fab_clk cycles in each direction, as 4 consecutive words with ``valid`` = 1 and ``sop`` = 1 on word 0. ``mark`` is 1 on all 4 words of a marker cell. The transmit side sends a cell in every cell slot, idle cells included, so ``valid`` is 1 in every cycle once the sprayer runs. On the receive side ``valid`` may drop between cells, and the skew between the two planes may be up to 8 words.
 
 Rounds, slots and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,18 +160,20 @@ The block relies on these rules, which the switch's software and fabric keep:
 - All instances in the switch share one round phase, so calendar slot ``s`` starts at the same time in every port.
 - In each slot period, every egress port of the switch is the destination of at most one cell.
 - The ``k`` ingress slots of a context are spaced evenly (``90 / k`` slots apart, within one slot), and so are its ``k`` egress slots.
-- The fabric delays the two planes of one instance by the same amount within 12 words, and varies that delay by at most 16 cycles.
+- The fabric delays the two planes of one instance by the same amount within 8 words, and varies that delay by at most 16 cycles.
 - ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a context is placed 40 to 50 slots after the slot of one of its arrivals, which absorbs the commit latency and the stated fabric jitter.
 
 Alignment
 ~~~~~~~~~
 
-The aligner keeps one deskew FIFO of 16 words per plane. It is unlocked after reset. It locks when both planes present a marker cell with the same frame number at their FIFO heads, and then releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). Idle cells are released and discarded. Once locked it expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with frame number one higher than the last. A missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A correct marker pair clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
+The aligner keeps one deskew FIFO of 16 words per plane, which holds the legal skew of 8 words plus two cells. A FIFO keeps every cell of its plane, idle cells included, so cells are paired by position, and idle cells are discarded only when they are released. No cell is dropped ahead of the aligner, because a lost cell would pair the planes one slot apart. The header check is made after the aligner.
+
+The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~
 
-For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and then sends ``wdone`` with the cell's context and count. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell is dropped before its request and counted in ``CONGESTION_DROP`` when two cells of its port were requested in the 10 cycles before, when a write queue of its port is full, or when the other lane carries a cell for the same port in the same cell slot (lane 1's cell is then dropped). Traffic that keeps the switch-wide rule meets none of these.
+For each released data cell whose destination port is one of the instance's (``dest[3:2]`` = ``INSTANCE``) and whose port is ready and enabled in ``RX_FILTER``, the top sends ``wreq`` to that partition. Other data cells are counted in ``CELL_FILTERED``. The partition answers 4 cycles later. On ``wgnt_accept`` = 1 the top writes the ``count`` payload bytes to the bank pair from byte ``wgnt_offset`` of word ``wgnt_addr`` on, wrapping from ``wgnt_last`` to ``wgnt_base``, and sends ``wdone`` with the cell's context and count once every word of the cell has been written into its bank. The bytes of the first word below ``wgnt_offset`` keep their committed contents. ``wdone`` for one port come in grant order. A cell is dropped before its request and counted in ``CONGESTION_DROP`` when two cells of its port were requested in the 10 cycles before, when a write queue of its port is full, or when the other lane carries a cell for the same port in the same cell slot (lane 1's cell is then dropped). Traffic that keeps the switch-wide rule meets none of these.
 
 The partition never sends read requests for the same bank in two consecutive cycles (consecutive words of a ring lie in alternate banks). A read request returns the bank word as last written. A read of a word that a queued write will change returns the old word, whose committed bytes are correct, because the partition never releases bytes that are not committed.
 

@@ -122,7 +122,7 @@ A marker cell goes out once a round, in slot 89, on both planes in the first cel
 Alignment
 ~~~~~~~~~
 
-The fabric delays the two planes by the same amount within 12 words. The deskew FIFO of each plane holds those 12 words plus the 4 words of the cell being paired, 16 words. A change of the common delay, up to 16 cycles, moves both planes and doesn't use deskew depth.
+The fabric delays the two planes by the same amount within 8 words. The deskew FIFO of each plane holds those 8 words plus two cells, 16 words: the protocol model showed that a FIFO of skew plus one cell overflows when the late plane loses a marker, so the stated skew is 8 words rather than the 12 first planned. A change of the common delay, up to 16 cycles, moves both planes and doesn't use deskew depth.
 
 Egress writes
 ~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ An APB access to a partition that is not ready ends at once with ``apb_pslverr``
 Marker loss and relock
 ----------------------
 
-Once locked, the aligner expects a marker pair every 90 slot periods with the next frame number. A missing, one-sided or wrong marker counts a miss, and three in a row (2,160 cycles) declare loss. Both deskew FIFOs are then flushed, no data cell is released, and the aligner locks again on the next matching pair, within one round. A deskew FIFO that overflows while locked declares loss at once.
+Once locked, the aligner expects a marker pair every 90 slot periods with the next frame number. A missing, one-sided or wrong marker counts a miss, and three in a row (2,160 cycles) declare loss. Both deskew FIFOs are then flushed, no data cell is released, and the aligner locks again on the next matching pair, at most one round plus the plane skew (732 cycles) after the last fault, as the protocol model shows. A deskew FIFO that overflows while locked declares loss at once.
 
 During the outage the egress rings drain and their pacers count ``EG_UNDERRUN``. Cells lost in the fabric show up as sequence gaps. The egress calendars keep counting 720-cycle rounds, so the partition needs no special state. The pacer's error state is clamped to 32 bytes, and a release never leaves more than ``T + 24`` bytes, so a gap of lost cells doesn't wind the modulator up and the cells after it are not refused.
 
