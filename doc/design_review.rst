@@ -147,7 +147,7 @@ The decisions below changed the architecture after its first review. Six of them
      - S5
    * - ``apb_pslverr`` for an access caught by a fab reset or a falling ready
      - S6
-   * - scan chains of up to 2,000 flops (16 per partition, 16 of the top's own), since the first synthesis counted about 21,000 flops in a partition and 30,000 in the top
+   * - scan chains of up to 2,200 flops (16 per partition, 16 of the top's own), since the first synthesis counted about 21,000 flops in a partition and 30,000 in the top
      - R10
    * - ports 0 and 1 send in cycle 5 of a slot period and ports 2 and 3 four cycles later, one port of each pair on each plane, alternating per period
      - none (a timing choice), plane timing checked in bench run workload

@@ -171,7 +171,7 @@ Clock             Source                Entry and loads
 
 The clocks are mutually asynchronous, and every domain has its own reset. A reset of one domain alone has the effect listed in the Bitterling-SAR interface, section "Clocks and resets". Every asynchronous FIFO and the configuration bridge is reset as a unit, because a reset of one side alone would leave the other side's pointer stale and replay old words. No port accepts a transfer while the logic behind it is in reset. Each reset is tested alone in mid-traffic, with an access in the first cycle after it ends.
 
-A reset synchronizer wrapper asserts asynchronously and releases synchronously, and every other flop takes the synchronized reset as a synchronous input, since the kit's scan flops have no asynchronous reset. In ``shift`` every clock runs at 10 ns and ``test_mode`` holds every clock gate open and bypasses the reset synchronizers. Chains hold one clock domain each. The scan ports give 16 chains to each partition and 16 to the top's own flops, and the first synthesis counted about 21,000 flops in a partition (18,600 in fab_clk) and 30,000 in the top, so a chain holds at most 2,000 flops rather than the 1,000 first planned. A load then takes 20 us at 100 MHz.
+A reset synchronizer wrapper asserts asynchronously and releases synchronously, and every other flop takes the synchronized reset as a synchronous input, since the kit's scan flops have no asynchronous reset. In ``shift`` every clock runs at 10 ns and ``test_mode`` holds every clock gate open and bypasses the reset synchronizers. Chains hold one clock domain each. The scan ports give 16 chains to each partition and 16 to the top's own flops, and the first synthesis counted about 21,000 flops in a partition (18,600 in fab_clk) and 30,000 in the top, so a chain holds at most 2,200 flops rather than the 1,000 first planned (the top's own fab_clk flops need 15 chains of about 2,010 beside one pclk chain). A load then takes 22 us at 100 MHz.
 
 Port disable and enable
 -----------------------

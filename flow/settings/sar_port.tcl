@@ -34,7 +34,7 @@ set center_pin fab_clk
 # Chains are divided among the clock domains by flop count. Each domain's
 # scan pins sit on the stretch of the edge where its logic lies.
 set scan_chain_count 16
-set scan_chain_limit 2000
+set scan_chain_limit 2200
 set scan_pin_stretches {
   fab_clk {bottom 0.40 0.60}
   rx_clk  {top 0.00 0.50}

@@ -44,7 +44,7 @@ set center_pin fab_clk
 
 # SCAN
 set scan_chain_count 16
-set scan_chain_limit 2000
+set scan_chain_limit 2200
 set sync_first_stage_pattern {*.meta$*}
 set scan_strip_height 10.8
 
