@@ -2,7 +2,7 @@
 package sar_pkg;
 
   // CONTEXTS AND CALENDAR
-  localparam int N_CTX        = 80;   // tributary contexts per port
+  localparam int N_CTX        = 64;   // tributary contexts per port, set by the first synthesis
   localparam int CTX_W        = 7;
   localparam int N_TS         = 80;   // tributary slots per port
   localparam int TS_W         = 7;

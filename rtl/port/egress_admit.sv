@@ -58,6 +58,7 @@ module egress_admit
   output logic                 ev_eg_drop_disabled
 );
 
+  localparam int         INDEX_W   = $clog2(N_CTX);
   localparam logic [2:0] PAGE_CTX  = 3'b100;  // 0x200
   localparam logic [2:0] PAGE_STAT = 3'b101;  // 0x280
 
@@ -83,7 +84,7 @@ module egress_admit
 
   assign config_ctx   = tbl_addr[CTX_W-1:0];
   assign config_write = tbl_write && (tbl_addr[9:7] == PAGE_CTX) && (int'(tbl_addr[6:0]) < N_CTX);
-  assign config_clear = config_write && tbl_wdata[31] && !ctx_enable[config_ctx];
+  assign config_clear = config_write && tbl_wdata[31] && !ctx_enable[config_ctx[INDEX_W-1:0]];
 
   // PIN REGISTERS
   logic                 request_valid;
@@ -235,7 +236,7 @@ module egress_admit
     decide_words   <= held_words;
     decide_seq     <= request_seq;
     decide_cleared <= op_cleared;
-    decide_current <= held_generation == ctx_generation[op_ctx];
+    decide_current <= held_generation == ctx_generation[op_ctx[INDEX_W-1:0]];
 
     // configuration written in this cycle wins over the table
     if (config_write && config_ctx == op_ctx) begin
@@ -243,9 +244,9 @@ module egress_admit
       decide_base   <= tbl_wdata[24:16];
       decide_size   <= tbl_wdata[8:0];
     end else begin
-      decide_enable <= ctx_enable[op_ctx] && (int'(op_ctx) < N_CTX);
-      decide_base   <= ctx_base[op_ctx];
-      decide_size   <= ctx_size[op_ctx];
+      decide_enable <= ctx_enable[op_ctx[INDEX_W-1:0]] && (int'(op_ctx) < N_CTX);
+      decide_base   <= ctx_base[op_ctx[INDEX_W-1:0]];
+      decide_size   <= ctx_size[op_ctx[INDEX_W-1:0]];
     end
 
     // newest ring space: enabling, then the two operations ahead, then the table
@@ -259,8 +260,8 @@ module egress_admit
       decide_to_end <= write_to_end;
       decide_free   <= write_free;
     end else begin
-      decide_to_end <= ctx_to_end[op_ctx];
-      decide_free   <= ctx_free[op_ctx];
+      decide_to_end <= ctx_to_end[op_ctx[INDEX_W-1:0]];
+      decide_free   <= ctx_free[op_ctx[INDEX_W-1:0]];
     end
   end
 
@@ -454,11 +455,11 @@ module egress_admit
   assign port_ctx = tbl_read ? tbl_addr[CTX_W-1:0] : lookup_ctx;
 
   always_ff @(posedge clk) begin
-    port_enable     <= ctx_enable[port_ctx] && (int'(port_ctx) < N_CTX);
-    port_generation <= ctx_generation[port_ctx];
-    port_base   <= ctx_base[port_ctx];
-    port_size   <= ctx_size[port_ctx];
-    port_free   <= ctx_free[port_ctx];
+    port_enable     <= ctx_enable[port_ctx[INDEX_W-1:0]] && (int'(port_ctx) < N_CTX);
+    port_generation <= ctx_generation[port_ctx[INDEX_W-1:0]];
+    port_base   <= ctx_base[port_ctx[INDEX_W-1:0]];
+    port_size   <= ctx_size[port_ctx[INDEX_W-1:0]];
+    port_free   <= ctx_free[port_ctx[INDEX_W-1:0]];
   end
 
   assign lookup_enable     = port_enable;
