@@ -28,9 +28,10 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 foreach clock [all_clocks] {
   set_input_delay -clock $clock -add_delay 0.0 $scan_inputs
 }
-# They keep a bound of one fab_clk period, and hold is not checked because
-# nothing captures them in this mode.
-set_max_delay $fab_period -ignore_clock_latency -from $scan_inputs
+# They only change in test, where every clock runs at 10 ns, so they keep a
+# bound of half that period, and hold is not checked because nothing captures
+# them in this mode.
+set_max_delay 5000.0 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold -from $scan_inputs
 # Same reason for the chain outputs
 set_max_delay $fab_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
