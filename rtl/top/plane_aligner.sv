@@ -43,6 +43,9 @@ module plane_aligner
   logic              frames_equal;
 
   logic              pop_pair;
+  logic              step;
+  logic              at_marker;      // word 0 of the marker position
+  logic [1:0]        strip;
   logic              first_word;
   logic [1:0]        word_index;
   logic [CELL_INDEX_W-1:0] cell_index;
@@ -50,6 +53,8 @@ module plane_aligner
   logic [1:0]        miss_run;
   logic              marker_due;
   logic              marker_good;
+  logic              marker_one;
+  logic              marker_none;
   logic              miss;
   logic              loss;
   logic              overflow;
@@ -136,14 +141,26 @@ module plane_aligner
   end
 
   // POP CONTROL
+  // A marker facing a cell at the marker position is removed alone, word by word, while
+  // the other plane waits (strip). Where neither head is a marker nothing is removed and
+  // the heads count as the next position, so the planes stay paired by position.
   assign pop_pair = head_valid[0] & head_valid[1];
-  assign pop[0]   = hunt_lock | (locked & pop_pair & (flush == 2'b00));
-  assign pop[1]   = pop[0];
+  assign step     = locked & (flush == 2'b00) & ((strip == 2'b00) ? pop_pair : |(strip & head_valid));
+
+  // The pops are written flat rather than from step, to keep the FIFO pointer paths short.
+  always_comb begin
+    for (int plane = 0; plane < 2; plane++) begin
+      pop[plane] = hunt_lock | (locked & (flush == 2'b00) & ((strip[plane] & head_valid[plane]) |
+                   ((strip == 2'b00) & pop_pair & (~at_marker | marker_head[plane]))));
+    end
+  end
 
   // MARKER CHECK
-  assign first_word  = locked & (flush == 2'b00) & pop_pair & (word_index == 2'd0);
-  assign marker_due  = first_word & (cell_index == '0);
+  assign first_word  = step & (word_index == 2'd0);
+  assign marker_due  = step & at_marker;
   assign marker_good = marker_head[0] & marker_head[1] & frames_equal & (head_frame[0] == expected_frame);
+  assign marker_one  = marker_due & (marker_head[0] ^ marker_head[1]);
+  assign marker_none = marker_due & (marker_head == 2'b00);
   assign miss        = marker_due & ~marker_good;
   assign overflow    = locked & (flush == 2'b00) & (|(push & full & ~pop));
   assign loss        = (miss & (miss_run == 2'd2)) | overflow;
@@ -154,6 +171,8 @@ module plane_aligner
       flush          <= '0;
       word_index     <= '0;
       cell_index     <= '0;
+      strip          <= '0;
+      at_marker      <= 1'b0;
       expected_frame <= '0;
       last_frame     <= '0;
       miss_run       <= '0;
@@ -171,14 +190,25 @@ module plane_aligner
         locked         <= 1'b1;
         word_index     <= 2'd1;
         cell_index     <= CELL_INDEX_W'(1);
+        strip          <= '0;
+        at_marker      <= 1'b0;
         expected_frame <= head_frame[0] + 8'd1;
         last_frame     <= head_frame[0];
         miss_run       <= '0;
       end else if (loss) begin
         locked   <= 1'b0;
+        strip    <= '0;
         miss_run <= '0;
-      end else if (locked & (flush == 2'b00) & pop_pair) begin
-        word_index <= word_index + 2'd1;
+      end else if (step) begin
+        if (!marker_none) begin
+          word_index <= word_index + 2'd1;
+        end
+        at_marker <= (word_index == 2'd3) & (cell_index == '0);
+        if (marker_one) begin
+          strip <= marker_head;
+        end else if (word_index == 2'd3) begin
+          strip <= '0;
+        end
         if (word_index == 2'd0) begin
           if (cell_index == CELL_INDEX_W'(CELLS_PER_ROUND - 1)) begin
             cell_index <= '0;
@@ -200,10 +230,11 @@ module plane_aligner
   end
 
   // LANE OUTPUTS
-  // Idle and marker cells stop here. The header check is left to the egress path.
+  // Idle and marker cells stop here, and so does every head at the marker position. The
+  // header check is left to the egress path.
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
-      pass_now[plane] = head_sop[plane] & ~head_mark[plane] & head_data_cell[plane] & ~loss;
+      pass_now[plane] = head_sop[plane] & ~head_mark[plane] & head_data_cell[plane] & ~loss & ~marker_due;
     end
   end
 
@@ -226,7 +257,7 @@ module plane_aligner
         pass       <= pass_now;
         lane_valid <= pass_now;
         lane_sop   <= pass_now;
-      end else if (locked & (flush == 2'b00) & pop_pair) begin
+      end else if (step) begin
         lane_valid <= pass;
         lane_sop   <= '0;
       end else begin
@@ -242,5 +273,17 @@ module plane_aligner
 
   sop_with_valid : assert property (@(posedge clk)
     !rst_n || ((lane_sop & ~lane_valid) == 2'b00));
+
+  pop_with_head : assert property (@(posedge clk)
+    !rst_n || ((pop & ~head_valid) == 2'b00));
+
+  marker_position : assert property (@(posedge clk)
+    !rst_n || !locked || (at_marker == ((word_index == 2'd0) & (cell_index == '0))));
+
+  strip_one_plane : assert property (@(posedge clk)
+    !rst_n || (strip != 2'b11));
+
+  cell_where_expected : assert property (@(posedge clk)
+    !rst_n || !(first_word & (cell_index != '0) & (marker_head != 2'b00)));
 
 endmodule
