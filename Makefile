@@ -130,6 +130,20 @@ check-port check-top: check-%: place-%
 # The placed netlist against the RTL
 equiv-port: EQUIVALENCE_LIBS = $(call views_of,sar_port)
 equiv-port: place-port
-	$(call equivalence,sar_port,$(realpath $(BUILD))/sar_port/equivalence,$(BUILD)/sar_port/3_place.v,$(CLOCKS_sar_port),$(BUILD)/sar_port/logs/equivalence.log,$(RESETS_sar_port))
+	$(call equivalence,sar_port,$(realpath $(BUILD))/sar_port/equivalence,$(BUILD)/sar_port/3_place.v,$(CLOCKS_sar_port),$(BUILD)/sar_port/logs/equivalence.log,$(RESETS_sar_port),scan_en test_mode,scan_out)
 
 flow-ci: place-port check-port
+
+# PICTURES
+# The placed layout of each level, drawn by OpenROAD, for runs/ and the README
+picture-port: place-port
+	cd $(BUILD) && FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=sar_port BLOCK_LEFS= \
+	  PICTURE_DEF=$(BUILD)/sar_port/3_place.def PICTURE_PNG=$(CURDIR)/runs/sar_port_placed.png \
+	  PICTURE_WIDTH=500 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/sar_port/logs/picture.log 2>&1
+
+picture-top: place-top
+	cd $(BUILD) && FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=sar_top BLOCK_LEFS=$(BUILD)/sar_port/sar_port.lef \
+	  PICTURE_DEF=$(BUILD)/sar_top/3_place.def PICTURE_PNG=$(CURDIR)/runs/sar_top_placed.png \
+	  PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/sar_top/logs/picture.log 2>&1

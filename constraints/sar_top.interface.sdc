@@ -58,13 +58,6 @@ foreach port {0 1 2 3} {
 set_max_delay $fab_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# The port sequencers drive each partition's fab reset from a register. The
-# partition asserts it asynchronously and releases it through its own
-# synchronizer, so it is bounded by one period without a hold check.
-set partition_resets [get_pins u_port*/fab_rst_n]
-set_max_delay $fab_period -ignore_clock_latency -to $partition_resets
-set_false_path -hold -to $partition_resets
-
 # CROSSINGS
 # Configuration accesses cross from pclk to fab_clk by a request and
 # acknowledge handshake with held data, and the port enables through

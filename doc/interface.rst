@@ -315,4 +315,4 @@ A configuration write and a read of the same table entry    Served in the order 
 Port enable and disable
 -----------------------
 
-``PORT_ENABLE`` bit ``N`` is synchronized into fab_clk. Disabling a port waits for the end of the port's current slot period, so no cell is cut, then asserts its partition's ``fab_rst_n``, runs its feed clock for 16 more cycles, and closes ``u_gate_portN``. Enabling opens the gate, and releases the reset 16 cycles later. ``PORT_READY`` bit ``N`` rises once the partition's ``reset_done`` is 1, and falls with the partition's reset. While a port is not ready, the top drops its cells from the planes (counted in ``CELL_FILTERED``), masks its cell, grant and read outputs, and sends idle cells in its slots.
+``PORT_ENABLE`` bit ``N`` is synchronized into fab_clk. Disabling a port waits for the end of the port's current slot period, so no cell is cut, then asserts its partition's ``fab_rst_n``, runs its feed clock for 16 more cycles, and closes ``u_gate_portN``. Enabling opens the gate, and releases the reset 16 cycles later. ``PORT_READY`` bit ``N`` rises once the partition's ``reset_done`` is 1, and falls one cycle before the partition's reset pin is asserted. While a port is not ready, the top drops its cells from the planes (counted in ``CELL_FILTERED``), masks its cell, grant and read outputs, and sends idle cells in its slots.

@@ -42,9 +42,3 @@ reason = "scan chains are stitched after global placement"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]

@@ -101,6 +101,7 @@ module sar_top
   logic [3:0]                 port_gate_enable;
   logic [3:0]                 port_clk;
   logic [3:0]                 port_rst_n;
+  logic [3:0]                 partition_rst_n;
   logic [3:0]                 reset_done;
 
   // CELLS AND ROUNDS
@@ -293,12 +294,24 @@ module sar_top
     .port_rst_n  (port_rst_n[3]),
     .ready       (port_ready[3])
   );
+  // PARTITION RESET REGISTERS
+  // A second register lets the placer split the long wire from the hub to the
+  // far partitions. The partition synchronizes the release, so the extra cycle
+  // only delays both edges.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_sync_n) begin
+      partition_rst_n <= 4'b0000;
+    end else begin
+      partition_rst_n <= port_rst_n;
+    end
+  end
+
   // PORT PARTITIONS
   sar_port u_port0 (
     .fab_clk     (port_clk[0]),
     .rx_clk      (rx_clk0),
     .tx_clk      (tx_clk0),
-    .fab_rst_n   (port_rst_n[0]),
+    .fab_rst_n   (partition_rst_n[0]),
     .rx_rst_n    (rx_rst0_n),
     .tx_rst_n    (tx_rst0_n),
     .demap_data  (demap0_data),
@@ -346,7 +359,7 @@ module sar_top
     .fab_clk     (port_clk[1]),
     .rx_clk      (rx_clk1),
     .tx_clk      (tx_clk1),
-    .fab_rst_n   (port_rst_n[1]),
+    .fab_rst_n   (partition_rst_n[1]),
     .rx_rst_n    (rx_rst1_n),
     .tx_rst_n    (tx_rst1_n),
     .demap_data  (demap1_data),
@@ -394,7 +407,7 @@ module sar_top
     .fab_clk     (port_clk[2]),
     .rx_clk      (rx_clk2),
     .tx_clk      (tx_clk2),
-    .fab_rst_n   (port_rst_n[2]),
+    .fab_rst_n   (partition_rst_n[2]),
     .rx_rst_n    (rx_rst2_n),
     .tx_rst_n    (tx_rst2_n),
     .demap_data  (demap2_data),
@@ -442,7 +455,7 @@ module sar_top
     .fab_clk     (port_clk[3]),
     .rx_clk      (rx_clk3),
     .tx_clk      (tx_clk3),
-    .fab_rst_n   (port_rst_n[3]),
+    .fab_rst_n   (partition_rst_n[3]),
     .rx_rst_n    (rx_rst3_n),
     .tx_rst_n    (tx_rst3_n),
     .demap_data  (demap3_data),

@@ -1,0 +1,30 @@
+# Layout picture of a placed or routed level, from its DEF
+
+source $::env(FLOW_DIR)/settings/platform.tcl
+source $::env(FLOW_DIR)/settings/$::env(DESIGN_NAME).tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+lassign [macro_views $macro_masters] macro_lefs macro_libs
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach block $::env(BLOCK_LEFS) {
+  read_lef $block
+}
+read_def $::env(PICTURE_DEF)
+
+# Macros and the placement density: wires and the grid would hide the placement
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
+    lappend options -display_option [list "Layers/[$layer getName]" false]
+  }
+}
+foreach control {"Misc/Instances/names"} {
+  lappend options -display_option [list $control false]
+}
+lappend options -display_option [list "Heat Maps/Placement Density" true]
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
