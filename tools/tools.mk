@@ -24,18 +24,25 @@ define layout_stage
 endef
 
 # EQUIVALENCE
-# The reference is the RTL as gatesyn reads it, where the scan outputs are
-# tied low. The placed netlist is proved against it with scan_en held low,
-# its chain outputs tied low in a copy, and the synthesis stages as hints.
-# Inputs must lie one folder below the folder the job runs in, and no path
-# may pass a symbolic link.
-# $(call equivalence,LEVEL,FOLDER,NETLIST,CLOCKS,LOG,RESETS)
+# The reference is the RTL as gatesyn reads it, and the placed netlist is
+# proved against it in mode replace with the synthesis stages as hints. Scan
+# is held off (scan_en and test_mode low) and the chain outputs are taken off
+# both sides: --remove-port on the reference, the port and its pins in a copy
+# of the netlist. The RTL reads past the ends of some arrays, so the findings
+# name x and the job takes golden_x: dont_care; with clean findings it stays
+# free. eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so FOLDER must be a real path and the inputs go into FOLDER/in.
+# $(call equivalence,LEVEL,FOLDER,NETLIST,CLOCKS,LOG,RESETS,HELD_LOW,SCAN_OUTPUTS)
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	  $(foreach port,$(8),--remove-port $(port)) \
 	  -o $(2)/in/ref.v --findings $(2)/in/ref.found $(RTL_$(1)) \
 	  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
-	sed -e "s/\.Y(scan_out\[\([0-9]*\)\]));/.Y());\n  assign scan_out[\1] = 1'b0;/" $(3) > $(2)/in/net.v
+	sed $(foreach port,$(8),-e '/^ *$(port),$$/d' -e '/^ *output .*\b$(port);$$/d' \
+	  -e 's/\.\([A-Z][A-Z0-9]*\)($(port)\(\[[0-9]*\]\)\?)/.\1()/g') $(3) > $(2)/in/net.v
+	! grep -nE '[ (]($(subst $(space),|,$(strip $(8))))(\[[0-9]+\])?[,;)]' $(2)/in/net.v \
+	  || { echo "scan outputs left in $(2)/in/net.v"; exit 1; }
 	cp -r $(dir $(3))synth_stages $(2)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -45,20 +52,25 @@ define equivalence
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.found && echo dont_care || echo free)" \
 	  "coarse_cells: true" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
+	  "constants: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach port,$(7),$(port):@0)))}" \
 	  "reset: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach reset,$(6),$(reset):@0)))}" \
 	  "reset_cycles: 4" \
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(4),'$(clock)'))]" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1800" > $(2)/job.yaml
+	  "budget_wall_s: $(EQUIVALENCE_BUDGET)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(2)/job.yaml
 	cd $(2) && $(EQUIVALENCE_TOOL) --config job.yaml >> $(5) 2>&1 \
-	  || { tail -30 $(5); exit 1; }
-	@tail -5 $(5)
+	  || { grep -E 'Verdict|diagnosis' $(5) | cut -c1-2000; exit 1; }
+	@grep -E 'Verdict' $(5)
 endef
+
+# Wall-clock limit of one proof in seconds; the port partition takes under a minute
+EQUIVALENCE_BUDGET := 900
 
 # $(call floorplan_check,LOG)
 define floorplan_check
