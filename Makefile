@@ -147,3 +147,22 @@ picture-top: place-top
 	  PICTURE_DEF=$(BUILD)/sar_top/3_place.def PICTURE_PNG=$(CURDIR)/runs/sar_top_placed.png \
 	  PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
 	  > $(BUILD)/sar_top/logs/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Sign-off judges the RTL and bench, the early
+# constraints of both levels, and the partition through global placement with
+# its floorplan and scan check, then the placed netlist is proved equal to the
+# RTL.
+SIGNOFF := signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: check check-rtl check-early
+check: check-rtl flow-ci check-early equiv-port
+
+check-rtl:
+	$(SIGNOFF) run signoff/sar_port.toml --only lock,design --out $(SIGNOFF_OUT)/sar_port.rtl
+	$(SIGNOFF) run signoff/sar_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sar_top.rtl
+
+check-early: place-port synth-top
+	$(SIGNOFF) run signoff/sar_port.toml --early $(BUILD)/sar_port/3_place.def --out $(SIGNOFF_OUT)/sar_port.early
+	$(SIGNOFF) run signoff/sar_top.toml --early $(BUILD)/sar_top/1_synth.v --out $(SIGNOFF_OUT)/sar_top.early
