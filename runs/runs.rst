@@ -3,16 +3,16 @@ Runs
 
 Every run at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty and 5% derates, scan flops in place and ideal clocks. Placement timing is the flow's own report after global and detailed placement with repair. Hold, global-route overflow and DRC are not measured before the clock tree and routing, and stand as "not run".
 
-=====================  ========  =========  ==========  ============  =========  ========  ========  =====  ==========================================
-Run                    Commit    Level      Stage       fab_clk WNS   TNS (ps)   Hold      Overflow  DRC    Size
-=====================  ========  =========  ==========  ============  =========  ========  ========  =====  ==========================================
-port-synth-ctx80       f43c5b7   sar_port   synthesis   -240.8 (est)  n/a        not run   not run   not    45,048 cells, 21,119 flops (N_CTX 80)
-port-place-ctx80       4e04a12   sar_port   placement   +53.8         0          not run   not run   not    core 157.95 um square, 54.0%
-port-place-ctx64       ff5d490   sar_port   placement   +55.3         0          not run   not run   not    41,055 cells, 19,055 flops, core 152.82 um
-top-place-1            4e04a12   sar_top    placement   -63.3         -1,496     not run   not run   not    119,345 cells, 30,292 flops
-top-place-2            ff5d490   sar_top    placement   +6.7          0          not run   not run   not    die 657.72 x 505.98 um, notched L
-top-place-3            ed5371f   sar_top    placement   -47.2         -3,042     not run   not run   not    119,345 cells, 30,296 flops
-=====================  ========  =========  ==========  ============  =========  ========  ========  =====  ==========================================
+=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
+Run                    Commit    Level      Stage       fab_clk WNS   TNS (ps)   Hold      Overflow  DRC      Size
+=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
+port-synth-ctx80       f43c5b7   sar_port   synthesis   -240.8 (est)  n/a        not run   not run   not run  45,048 cells, 21,119 flops (N_CTX 80)
+port-place-ctx80       4e04a12   sar_port   placement   +53.8         0          not run   not run   not run  core 157.95 um square, 54.0%
+port-place-ctx64       ff5d490   sar_port   placement   +55.3         0          not run   not run   not run  41,055 cells, 19,055 flops, core 152.82 um
+top-place-1            4e04a12   sar_top    placement   -63.3         -1,496     not run   not run   not run  119,345 cells, 30,292 flops
+top-place-2            ff5d490   sar_top    placement   +6.7          0          not run   not run   not run  die 657.72 x 505.98 um, notched L
+top-place-3            ed5371f   sar_top    placement   -47.2         -3,042     not run   not run   not run  119,345 cells, 30,296 flops
+=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 
 The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair.
 
