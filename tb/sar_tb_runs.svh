@@ -1,0 +1,674 @@
+  // CONTEXTS PER PORT
+  localparam int CONTEXTS = sar_pkg::N_CTX;
+
+  // Client rates in Gb/s. A full TS gives 110.2 bytes a round and an ODU0
+  // client 105.4; SEVEN_WORDS gives exactly 112 bytes a round.
+  function automatic real seven_words_gbps();
+    return 112.0 * 8.0 / (ROUND_CYCLES * fab_period_ns);
+  endfunction
+
+  // Four full ports in loopback. With fewer contexts than the 80 TS of a
+  // port, some contexts take two TS, in slots s and s + 45, so that every
+  // slot of the round but the ten spare ones still carries a TS.
+  task automatic plan_full_ports(real ppm);
+    int pairs = (CONTEXTS >= 80) ? 0 : 80 - CONTEXTS;
+    for (int p = 0; p < NPORT; p++) begin
+      int c = 0;
+      int ts = 0;
+      for (int j = 0; j < pairs; j++) begin
+        plan_context(p, c, 2, j, 45, 2 * TS_GBPS, ppm, 4 * instance_id + p, c, 22, 0);
+        c++;
+        ts += 2;
+      end
+      for (int s = 0; s < MARKER_SLOT && ts < 80; s++) begin
+        if (s < pairs || (s >= 45 && s < 45 + pairs)) continue;
+        plan_loop(p, c, s, TS_GBPS, ppm);
+        c++;
+        ts++;
+      end
+    end
+  endtask
+
+  // PAYLOAD THROUGHPUT
+  // Bytes shown at the four mapper ports over whole rounds
+  task automatic measure_payload(int rounds, output real gbps);
+    int words_from = 0;
+    int words_to = 0;
+    int from;
+    int to;
+    for (int p = 0; p < NPORT; p++) words_from += eg_words_port[p];
+    from = now_cycle();
+    wait_rounds(rounds);
+    to = now_cycle();
+    for (int p = 0; p < NPORT; p++) words_to += eg_words_port[p];
+    gbps = 128.0 * (words_to - words_from) / ((to - from) * fab_period_ns);
+    $display("FIGURE window_start_ns %0d", int'(from * fab_period_ns));
+    $display("FIGURE window_end_ns %0d", int'(to * fab_period_ns));
+  endtask
+
+  task automatic require_clean_ports();
+    for (int p = 0; p < NPORT; p++) begin
+      if (!port_ready[p]) continue;
+      require_zero(p, C_IN_UNDERRUN);
+      require_zero(p, C_EG_UNDERRUN);
+      require_zero(p, C_IN_DROP_RING);
+      require_zero(p, C_EG_DROP_SPACE);
+    end
+  endtask
+
+  // Egress state of a few contexts while traffic runs
+  task automatic sample_eg_stat(int p, int count);
+    int n = 0;
+    for (int c = 0; c < NCTX && n < count; c++)
+      if (eg_ctx[p][c].en && eg_cells[p][c].size() > 0) begin
+        check_eg_stat(p, c, 0);
+        n++;
+      end
+  endtask
+
+  task automatic expect_align(bit locked);
+    logic [31:0] value;
+    apb_read(REG_ALIGN_STATUS, value);
+    if (value[0] !== locked) fail($sformatf("ALIGN_STATUS %08h, expected locked %0d", value, locked));
+    if (locked) begin
+      int d = (int'(value[15:8]) - aligner_frame) & 8'hFF;
+      if (d > 1 && d < 255)
+        fail($sformatf("ALIGN_STATUS frame %0d, the last marker pair had frame %0d", value[15:8], aligner_frame));
+    end
+  endtask
+
+  // 1. WORKLOAD
+  // Four full ports, all TS in step, with a window of whole rounds
+  task automatic run_workload();
+    real gbps;
+    watchdog_us = 400;
+    reset_all();
+    bring_up(4'hF);
+    plan_full_ports(0.0);
+    provision();
+    start_traffic(1);
+    wait_rounds(6);
+    measure_payload(24, gbps);
+    $display("FIGURE payload_gbps %0.2f", gbps);
+    if (gbps < 412.0) fail($sformatf("payload %0.2f Gb/s, below 412", gbps));
+    require_clean_ports();
+    end_of_run();
+  endtask
+
+  // 2. RATE OFFSETS
+  // Nominal, +20 ppm and -20 ppm clients, ODU0 clients at -20 ppm and a
+  // context of four TS, with random phases
+  task automatic run_rates();
+    real odu0 = ODU0_GBPS;
+    watchdog_us = 200;
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++) begin
+      plan_loop(p, 0, 0 + p, TS_GBPS, 0.0);
+      plan_loop(p, 1, 11 + p, TS_GBPS, 20.0);
+      plan_loop(p, 2, 22 + p, TS_GBPS, -20.0);
+      plan_loop(p, 3, 33 + p, odu0, -20.0);
+      plan_loop(p, 4, 44 + p, odu0, -20.0);
+      plan_loop(p, 5, 55 + p, odu0, 20.0);
+      plan_loop(p, 6, 66 + p, TS_GBPS, 20.0);
+    end
+    plan_context(1, 9, 4, 5, 22, 4 * TS_GBPS, 20.0, 4 * instance_id + 1, 9, 56, 0);
+    plan_context(2, 9, 2, 8, 45, 2 * odu0, -20.0, 4 * instance_id + 2, 9, 56, 0);
+    provision();
+    start_traffic(0);
+    wait_rounds(5);
+    for (int i = 0; i < 3; i++) begin
+      wait_rounds(2);
+      for (int p = 0; p < NPORT; p++) sample_eg_stat(p, 3);
+    end
+    require_clean_ports();
+    for (int p = 0; p < NPORT; p++) require_zero(p, C_IN_DROP_RX);
+    end_of_run();
+  endtask
+
+  // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS
+  task automatic run_first_cell();
+    watchdog_us = 200;
+    reset_all();
+    bring_up(4'hF);
+    // Port 2 carries a single context
+    plan_loop(2, 0, 40, TS_GBPS, 0.0);
+    // Port 1: one group's cells arrive while the other group's visits read
+    for (int c = 0; c < 8; c++) begin
+      plan_loop(1, c, c, TS_GBPS, 0.0);
+      plan_loop(1, 8 + c, 45 + c, TS_GBPS, 10.0);
+    end
+    provision();
+    start_traffic(0);
+    wait_rounds(6);
+    // Port 3 has seen no cell since reset; the first arrives now
+    plan_context(0, 5, 1, 60, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 7);
+    provision();
+    start_traffic(0);
+    wait_rounds(7);
+    if (eg_words[3][7] == 0) fail("no word reached mapper 3 from its first cells");
+    if (eg_words[2][0] == 0) fail("no word reached mapper 2 from its only context");
+    require_clean_ports();
+    end_of_run();
+  endtask
+
+  // 4. STEP IN PLANE DELAY, CHANGE OF SKEW
+  task automatic run_delay_step();
+    watchdog_us = 200;
+    loop_delay = '{24, 27};
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++)
+      for (int c = 0; c < 6; c++) plan_loop(p, c, 14 * c + p, (c % 2) ? ODU0_GBPS : TS_GBPS, (c % 3 - 1) * 20.0);
+    provision();
+    start_traffic(0);
+    wait_rounds(5);
+    // Both planes 8 cycles longer
+    loop_delay = '{32, 35};
+    info("plane delay stepped by 8 cycles");
+    wait_rounds(4);
+    // Plane 1 another 8 cycles: skew 11 words, plane 1 has moved 16 cycles
+    loop_delay = '{32, 43};
+    info("plane skew changed to 11 words");
+    wait_rounds(4);
+    require_clean_ports();
+    expect_align(1);
+    end_of_run();
+  endtask
+
+  // 5. MARKER FAULTS
+  task automatic run_markers();
+    watchdog_us = 200;
+    reset_all();
+    bring_up(4'h3);
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 4; c++) plan_loop(p, c, 20 * c + p, TS_GBPS, 0.0);
+    provision();
+    start_traffic(0);
+    wait_rounds(4);
+
+    // One marker becomes an idle cell on plane 0
+    add_fault(F_MARKER_TO_IDLE, 0, now_cycle());
+    wait_rounds(2);
+    apb_expect(REG_MARKER_MISS, 1, "MARKER_MISS after one lost marker");
+    apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after one lost marker");
+    expect_align(1);
+
+    // One wrong frame number on plane 1
+    add_fault(F_FRAME, 1, now_cycle());
+    wait_rounds(2);
+    apb_expect(REG_MARKER_MISS, 2, "MARKER_MISS after a wrong frame number");
+    apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after a wrong frame number");
+
+    // Three markers in a row lost on plane 1: loss, flush and a new lock
+    for (int i = 0; i < 3; i++) add_fault(F_MARKER_TO_IDLE, 1, now_cycle() + i * ROUND_CYCLES);
+    wait_rounds(5);
+    apb_expect(REG_MARKER_MISS, 5, "MARKER_MISS after three misses in a row");
+    apb_expect(REG_ALIGN_LOSS, 1, "ALIGN_LOSS after three misses in a row");
+    expect_align(1);
+    if (aligner_lock_count != 2) fail($sformatf("bench: aligner model locked %0d times", aligner_lock_count));
+
+    // A marker cell lost from plane 0 leaves the planes one cell apart.
+    // Whether the aligner pairs its FIFO heads on (three misses and a new
+    // lock) or drops the lone marker (one miss) is not specified, so the
+    // cells around it are optional and the counters take either outcome.
+    // Egress must not stop.
+    add_fault(F_MARKER_REMOVE, 0, now_cycle());
+    rx_drop_window.push_back('{from: now_cycle(), to: now_cycle() + 5 * ROUND_CYCLES});
+    mark_optional_since(now_cycle(), OPT_FLUSH);
+    wait_rounds(5);
+    expect_top(T_MARKER_MISS, -2, 0);
+    expect_top(T_ALIGN_LOSS, -1, 0);
+    expect_align(1);
+    wait_rounds(3);
+    end_of_run();
+  endtask
+
+  // 6. PORT DISABLE AND ENABLE IN TRAFFIC
+  task automatic run_port_disable();
+    logic [31:0] value;
+    watchdog_us = 200;
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++)
+      for (int c = 0; c < 4; c++) plan_loop(p, c, 10 * c + p, TS_GBPS, 0.0);
+    // Cells from port 1 for port 0, in a slot where port 0 receives nothing else
+    plan_context(1, 10, 1, 50, 1, TS_GBPS, 0.0, 4 * instance_id + 0, 20);
+    provision();
+    start_traffic(0);
+    wait_rounds(4);
+
+    // The access right after the disable finds the port not ready
+    disable_ports(4'h1);
+    apb_read(port_addr(0, W_IN_CTX + 0), value, 1);
+    apb_write(port_addr(0, W_IN_CTX + 1), 32'h8000_0001, 1);
+    apb_read(REG_PORT_READY, value);
+    if (value[0] !== 1'b0) fail($sformatf("PORT_READY %0h after disabling port 0", value));
+    wait_rounds(3);
+    apb_read(port_addr(0, W_EG_CTX + 2), value, 1);
+
+    // Back up: tables are empty and must be written again
+    enable_ports(4'h1);
+    apb_expect(port_addr(0, W_IN_CTX + 0), 0, "IN_CTX[0] after the port came back");
+    apb_expect(port_addr(0, W_COUNTERS + C_CELLS_SENT), 0, "CELLS_SENT after the port came back");
+    for (int c = 0; c < NCTX; c++) begin
+      plan_done[0][c] = 0;
+      client_rate[0][c] = 0.0;
+    end
+    plan_done[1][10] = 0;
+    next_block[0] = 0;
+    next_word[0] = 0;
+    provision_egress(1, 10);
+    plan_done[1][10] = 1;
+    provision();
+    start_traffic(0);
+    wait_rounds(6);
+    end_of_run();
+  endtask
+
+  // 7. RESET OF EACH DOMAIN ALONE
+  task automatic reprovision_all();
+    for (int p = 0; p < NPORT; p++) begin
+      next_block[p] = 0;
+      next_word[p] = 0;
+      for (int c = 0; c < NCTX; c++) plan_done[p][c] = 0;
+    end
+    provision();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit err;
+    bit aborted;
+    watchdog_us = 300;
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++)
+      for (int c = 0; c < 3; c++) plan_loop(p, c, 25 * c + 2 * p, TS_GBPS, 0.0);
+    provision();
+    start_traffic(0);
+    wait_rounds(5);
+
+    // rx of port 1: its words are dropped around the reset, its contexts
+    // underrun and restart, and the driver sends in the first cycle after it
+    pulse_rx_reset(1, 6);
+    wait_rounds(4);
+
+    // tx of port 2: mapper valid is 0 during the reset
+    pulse_tx_reset(2, 6);
+    wait_rounds(4);
+
+    // fab: an access in flight to a partition ends with pslverr
+    fork
+      begin
+        u_apb.access(0, port_addr(0, W_IN_CTX + 0), 0, value, err, aborted);
+        if (aborted || !err) fail($sformatf("partition read caught by fab reset: pslverr %0d, aborted %0d", err, aborted));
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        assert_fab_reset();
+      end
+    join
+    repeat (12) @(negedge fab_clk);
+    release_fab_reset();
+    ports_back(4'hF);
+    // First access after PORT_READY: the tables are empty
+    apb_expect(port_addr(0, W_IN_CTX + 0), 0, "IN_CTX[0] after fab reset");
+    for (int i = 0; i < T_NUM; i++)
+      if (i != T_MARKER_MISS) apb_expect(REG_MARKER_MISS + 16'(4 * i), 0, {top_counter_name(i), " after fab reset"});
+    reprovision_all();
+    wait_rounds(5);
+
+    // prst: an access in flight is abandoned, the pclk registers return to
+    // their reset values, and the ports are disabled
+    fork
+      begin
+        u_apb.access(0, port_addr(1, W_IN_CTX + 0), 0, value, err, aborted);
+        if (!aborted) fail("bench: access was not caught by prst_n");
+      end
+      begin
+        wait (apb_psel && apb_penable);
+        @(negedge pclk);
+        prst_n = 0;
+        for (int p = 0; p < NPORT; p++) begin
+          port_ready[p] = 0;
+          port_check_from[p] = now_cycle() + 400;
+          port_transition[p].push_back('{from: now_cycle(), to: now_cycle() + 400});
+          rx_loss[p].push_back('{from: now_cycle() - 64, to: now_cycle() + 400});
+          partition_reset(p);
+          for (int c = 0; c < NCTX; c++) plan_done[p][c] = 0;
+        end
+      end
+    join
+    repeat (6) @(negedge pclk);
+    prst_n = 1;
+    repeat (3) @(posedge pclk);
+    port_enable_mask = 0;
+    instance_id = 0;
+    egress_offset = 16;
+    rx_filter = 'hF;
+    apb_expect(REG_SAR_ID, SAR_ID_VALUE, "SAR_ID, first access after prst_n");
+    apb_expect(REG_PORT_ENABLE, 0, "PORT_ENABLE after prst_n");
+    apb_expect(REG_INSTANCE, 0, "INSTANCE after prst_n");
+    apb_expect(REG_EGRESS_OFFSET, 16, "EGRESS_OFFSET after prst_n");
+    apb_expect(REG_RX_FILTER, 'hF, "RX_FILTER after prst_n");
+    wait_cycles(200);
+    apb_expect(REG_PORT_READY, 0, "PORT_READY after prst_n");
+    bring_up(4'hF);
+    reprovision_all();
+    wait_rounds(5);
+    end_of_run();
+  endtask
+
+  // 8. PAGE SWITCH, WRITES IN TRAFFIC, SEQUENCE GAP, HEADER ERRORS, COUNT LIMITS
+  task automatic run_traffic_changes();
+    watchdog_us = 250;
+    reset_all();
+    bring_up(4'h3);
+    for (int c = 0; c < 8; c++) plan_loop(0, c, c, TS_GBPS, (c % 3 - 1) * 20.0);
+    plan_loop(0, 8, 8, seven_words_gbps(), 0.0);
+    plan_loop(0, 9, 9, ODU0_GBPS, -20.0);
+    for (int c = 0; c < 4; c++) plan_loop(1, c, 30 + 2 * c, TS_GBPS, 0.0);
+    provision();
+
+    // Page 1 of port 0 swaps slot pairs, on both sides
+    for (int g = 0; g < 2; g++)
+      for (int e = 0; e < CAL_ENTRIES; e++) begin
+        int ctx = (g == 0) ? in_cal[0][0][e ^ 1] : eg_cal[0][0][e ^ 1];
+        if (ctx < 0 || (e ^ 1) == MARKER_SLOT || e == MARKER_SLOT) continue;
+        if (g == 0) write_in_cal(0, 1, e, ctx);
+        else        write_eg_cal(0, 1, e, ctx);
+      end
+    // Context 10 is provisioned but not enabled; its client already sends
+    write_in_cal(0, 0, 12, 10);
+    write_in_cal(0, 1, 13, 10);
+    plan_loop(0, 10, 12, TS_GBPS, 0.0);
+    plan_done[0][10] = 1;
+    provision_egress(0, 10);
+    write_eg_cal(0, 1, eg_page_slot(0, 10) ^ 1, 10);
+    start_traffic(0);
+    wait_rounds(5);
+
+    // Page switch on both sides
+    switch_in_page(0, 1);
+    switch_eg_page(0, 1);
+    wait_rounds(3);
+
+    // Writes in traffic: the same value again, an enable and a disable
+    write_in_ctx(0, 2, 1, in_ctx[0][2].dport, in_ctx[0][2].dctx, in_ctx[0][2].base, in_ctx[0][2].ts);
+    write_in_ctx(0, 10, 1, 4 * instance_id, 10, 20, 1);
+    write_in_ctx(0, 3, 0, in_ctx[0][3].dport, in_ctx[0][3].dctx, in_ctx[0][3].base, in_ctx[0][3].ts);
+    wait_rounds(2);
+
+    // Lost data cell, bad header check, type 3, count 103
+    add_fault(F_DATA_TO_IDLE, -1, now_cycle(), 4 * instance_id, 4);
+    add_fault(F_BIP, -1, now_cycle(), 4 * instance_id, 5);
+    add_fault(F_TYPE3, -1, now_cycle(), 4 * instance_id, 6);
+    add_fault(F_COUNT, -1, now_cycle(), 4 * instance_id, 7);
+    wait_rounds(3);
+    foreach (faults[i]) if (faults[i].done_cycle < 0) fail($sformatf("bench: fault %0d not applied", faults[i].kind));
+    apb_expect(REG_HEADER_ERR, 3, "HEADER_ERR after three bad headers");
+    if (ig_counts[0][8][MAX_COUNT] == 0 || ig_cells[0][8] != ig_counts[0][8][MAX_COUNT])
+      fail($sformatf("context of 112 bytes a round: %0d of %0d cells of 112 bytes", ig_counts[0][8][MAX_COUNT], ig_cells[0][8]));
+    if (ig_counts[0][9][MIN_COUNT] == 0) fail("ODU0 context at -20 ppm sent no cell of 104 bytes");
+
+    // Page 0 is emptied so that the end of the run can park on it
+    for (int e = 0; e < CAL_ENTRIES; e++) begin
+      if (in_cal[0][0][e] >= 0) write_in_cal(0, 0, e, -1);
+      if (eg_cal[0][0][e] >= 0) write_eg_cal(0, 0, e, -1);
+    end
+    end_of_run();
+  endtask
+
+  function automatic int eg_page_slot(int p, int ctx);
+    for (int e = 0; e < CAL_ENTRIES; e++) if (eg_cal[p][0][e] == ctx) return e;
+    return -1;
+  endfunction
+
+  // 9. REGISTERS
+  // Field masks of the read-write tables
+  localparam logic [31:0] MASK_IN_CTX = 32'h8F7F_7F7F;
+  localparam logic [31:0] MASK_EG_CTX = 32'h81FF_01FF;
+  localparam logic [31:0] MASK_CAL    = 32'h0000_00FF;
+
+  // Every field bit takes both values across a table. An entry that
+  // enables a context or a slot holds a legal ring or context number, so
+  // that the design is never left with an impossible table.
+  function automatic logic [31:0] pattern(int word, int i, logic [31:0] mask);
+    logic [31:0] v = mix32((word + i) ^ 32'h5A5A_0000);
+    if (i % 4 == 0) v = 32'hFFFF_FFFF;
+    if (i % 4 == 1) v = 32'h5555_5555;
+    if (i % 4 == 2) v = 32'hAAAA_AAAA;
+    if (word == W_IN_CTX && v[31]) begin
+      v[14:8] = 7'(i % 72);
+      v[6:0]  = 7'(1 + i % 8);
+    end
+    if (word == W_EG_CTX && v[31]) begin
+      v[24:16] = 9'((6 * i) % 480);
+      v[8:0]   = 9'(6 * (1 + i % 4));
+    end
+    if (word >= W_IN_CAL0 && v[7]) v[6:0] = 7'(i % CONTEXTS);
+    return v & mask;
+  endfunction
+
+  // Every entry of a table is written and read back once, entry i on
+  // port i mod 4, so that each index and each partition is covered
+  task automatic check_table(int word, int entries, logic [31:0] mask);
+    for (int i = 0; i < entries; i++) apb_write(port_addr(i % NPORT, word + i), pattern(word, i, 32'hFFFF_FFFF));
+    for (int i = 0; i < entries; i++)
+      apb_expect(port_addr(i % NPORT, word + i), pattern(word, i, mask), $sformatf("port %0d word %03h", i % NPORT, word + i));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int unmapped [$];
+    watchdog_us = 300;
+    loop_connected = 0;
+    reset_all();
+
+    // Reset values of the top
+    apb_expect(REG_SAR_ID, SAR_ID_VALUE, "SAR_ID");
+    apb_expect(REG_PORT_ENABLE, 0, "PORT_ENABLE");
+    apb_expect(REG_PORT_READY, 0, "PORT_READY");
+    apb_expect(REG_INSTANCE, 0, "INSTANCE");
+    apb_expect(REG_EGRESS_OFFSET, 16, "EGRESS_OFFSET");
+    apb_expect(REG_ALIGN_STATUS, 0, "ALIGN_STATUS");
+    for (int i = 0; i < T_NUM; i++) apb_expect(REG_MARKER_MISS + 16'(4 * i), 0, top_counter_name(i));
+    apb_expect(REG_RX_FILTER, 'hF, "RX_FILTER");
+
+    // Read-write top registers and their widths
+    apb_write(REG_INSTANCE, 32'hFFFF_FFFF);
+    apb_expect(REG_INSTANCE, 3, "INSTANCE all ones");
+    apb_write(REG_INSTANCE, 32'h0000_0002);
+    apb_expect(REG_INSTANCE, 2, "INSTANCE 2");
+    apb_write(REG_EGRESS_OFFSET, 32'hFFFF_FFFF);
+    apb_expect(REG_EGRESS_OFFSET, 'h3FF, "EGRESS_OFFSET all ones");
+    apb_write(REG_EGRESS_OFFSET, 32'h0000_0155);
+    apb_expect(REG_EGRESS_OFFSET, 'h155, "EGRESS_OFFSET 155");
+    apb_write(REG_EGRESS_OFFSET, 32'h0000_02AA);
+    apb_expect(REG_EGRESS_OFFSET, 'h2AA, "EGRESS_OFFSET 2AA");
+    apb_write(REG_RX_FILTER, 32'hFFFF_FFF5);
+    apb_expect(REG_RX_FILTER, 'h5, "RX_FILTER 5");
+    apb_write(REG_RX_FILTER, 32'h0000_000A);
+    apb_expect(REG_RX_FILTER, 'hA, "RX_FILTER A");
+    apb_write(REG_RX_FILTER, 32'h0000_000F);
+    apb_write(REG_PORT_ENABLE, 32'hFFFF_FFF0);
+    apb_expect(REG_PORT_ENABLE, 0, "PORT_ENABLE upper bits");
+
+    // Byte address bits [1:0] are ignored
+    apb_expect(16'h0003, SAR_ID_VALUE, "SAR_ID at 0003");
+    apb_write(16'h000E, 1);
+    apb_expect(16'h000C, 1, "INSTANCE written at 000E");
+
+    // Read-only registers keep their value
+    apb_write(REG_SAR_ID, 0);
+    apb_expect(REG_SAR_ID, SAR_ID_VALUE, "SAR_ID after a write");
+    apb_write(REG_CELLS_TX, 32'h1234);
+    apb_expect(REG_CELLS_TX, 0, "CELLS_TX after a write");
+    apb_write(REG_PORT_READY, 'hF);
+    apb_expect(REG_PORT_READY, 0, "PORT_READY after a write");
+
+    // Unmapped top addresses read 0 and keep nothing
+    unmapped = '{'h0038, 'h003C, 'h0040, 'h0100, 'h0800, 'h0FFC};
+    foreach (unmapped[i]) begin
+      apb_write(16'(unmapped[i]), 32'hFFFF_FFFF);
+      apb_expect(16'(unmapped[i]), 0, $sformatf("unmapped %04h", unmapped[i]));
+    end
+
+    // A window whose port is not ready ends with pslverr at once
+    for (int p = 0; p < NPORT; p++) begin
+      apb_read(port_addr(p, W_IN_CTX), value, 1);
+      apb_write(port_addr(p, W_EG_CTX + 3), 32'h8000_0006, 1);
+    end
+
+    // Reset values of each partition, then every table entry
+    enable_ports(4'hF);
+    for (int p = 0; p < NPORT; p++) begin
+      for (int i = 0; i < C_NUM; i++) apb_expect(port_addr(p, W_COUNTERS + i), 0, port_counter_name(i));
+      apb_expect(port_addr(p, W_IN_CAL_CTRL), 0, "IN_CAL_CTRL");
+      apb_expect(port_addr(p, W_EG_CAL_CTRL), 0, "EG_CAL_CTRL");
+      for (int i = p; i < CONTEXTS; i += 13) begin
+        apb_expect(port_addr(p, W_IN_CTX + i), 0, "IN_CTX reset");
+        apb_expect(port_addr(p, W_EG_CTX + i), 0, "EG_CTX reset");
+        apb_expect(port_addr(p, W_EG_STAT + i), 0, "EG_STAT reset");
+        apb_expect(port_addr(p, W_IN_CAL1 + i), 0, "IN_CAL1 reset");
+        apb_expect(port_addr(p, W_EG_CAL0 + i), 0, "EG_CAL0 reset");
+      end
+    end
+    // Read-only words keep their value, while the tables are still empty
+    for (int p = 0; p < NPORT; p++) begin
+      apb_write(port_addr(p, W_COUNTERS + C_IN_WORDS), 32'h55);
+      apb_expect(port_addr(p, W_COUNTERS + C_IN_WORDS), 0, "IN_WORDS after a write");
+      apb_write(port_addr(p, W_EG_STAT + 1), 32'h55);
+      apb_expect(port_addr(p, W_EG_STAT + 1), 0, "EG_STAT after a write");
+    end
+    check_table(W_IN_CTX, CONTEXTS, MASK_IN_CTX);
+    check_table(W_EG_CTX, CONTEXTS, MASK_EG_CTX);
+    check_table(W_IN_CAL0, CAL_ENTRIES, MASK_CAL);
+    check_table(W_IN_CAL1, CAL_ENTRIES, MASK_CAL);
+    check_table(W_EG_CAL0, CAL_ENTRIES, MASK_CAL);
+    check_table(W_EG_CAL1, CAL_ENTRIES, MASK_CAL);
+
+    // Unmapped words of each partition
+    for (int p = 0; p < NPORT; p++) begin
+      unmapped = '{CONTEXTS, 'h05F, 'h06D, 'h0EF, 'h0F8, 'h0FC, 'h200 + CONTEXTS, 'h27F, 'h280 + CONTEXTS,
+                   'h2FF, 'h360, 'h37F, 'h3E0, 'h3FF};
+      for (int i = p; i < unmapped.size(); i += 2) begin
+        apb_write(port_addr(p, unmapped[i]), 32'hFFFF_FFFF);
+        apb_expect(port_addr(p, unmapped[i]), 0, $sformatf("port %0d unmapped word %03h", p, unmapped[i]));
+      end
+      // Byte address bits [1:0] are ignored in a window too
+      apb_expect(port_addr(p, W_IN_CAL0 + p) + 16'h3, pattern(W_IN_CAL0, p, MASK_CAL), "IN_CAL0 entry at byte 3");
+    end
+
+    // Calendar control: bit 0 as written, bit 8 follows at a round start.
+    // The egress side needs a locked aligner for its rounds.
+    loop_connected = 1;
+    for (int p = 0; p < NPORT; p++) begin
+      apb_write(port_addr(p, W_IN_CAL_CTRL), 1);
+      apb_write(port_addr(p, W_EG_CAL_CTRL), 1);
+    end
+    wait_rounds(3);
+    for (int p = 0; p < NPORT; p++) begin
+      apb_expect(port_addr(p, W_IN_CAL_CTRL), 32'h101, "IN_CAL_CTRL after a round");
+      apb_expect(port_addr(p, W_EG_CAL_CTRL), 32'h101, "EG_CAL_CTRL after a round");
+    end
+    expect_align(1);
+  endtask
+
+  // 10. CONGESTION AND THE BOUNDARY MERGE
+  task automatic run_congestion();
+    logic [31:0] value;
+    watchdog_us = 250;
+    reset_all();
+    bring_up(4'hF);
+    // Each port sends to egress port 0 in slots 70 to 81: four cells a slot period
+    for (int p = 0; p < NPORT; p++)
+      for (int c = 0; c < 12; c++)
+        plan_context(p, c, 1, 70 + c, 1, TS_GBPS, 0.0, 4 * instance_id + 0, 12 * p + c, 45, 0);
+    // Port 1: a context of four TS in two pairs of adjacent slots, so that
+    // a cell's boundary word follows the previous cell's tail by one slot,
+    // while visits of port 1's other contexts read the bank pair
+    plan_context(1, 40, 4, 15, 1, 4 * TS_GBPS, 0.0, 4 * instance_id + 1, 40);
+    plan_slot_at(1, 40, 2, 60);
+    plan_slot_at(1, 40, 3, 61);
+    plan_egress_slots(1, 40, 5, 22);
+    for (int c = 0; c < 3; c++) begin
+      plan_loop(1, 50 + c, 12 + c, TS_GBPS, 0.0);
+      plan_egress_slots(1, 50 + c, 59 + c, 0);
+    end
+    for (int c = 0; c < 2; c++) begin
+      plan_loop(1, 53 + c, 58 + c, TS_GBPS, 0.0);
+      plan_egress_slots(1, 53 + c, 15 + c, 0);
+    end
+    for (int c = 0; c < 4; c++) plan_loop(2, 50 + c, 40 + c, TS_GBPS, 0.0);
+    eg_congestion_window = 1;
+    eg_congestion_ports[0] = 1;
+    provision();
+    start_traffic(0);
+    wait_rounds(8);
+    apb_read(REG_CONGESTION_DROP, value);
+    if (value == 0) fail("CONGESTION_DROP did not count with four cells a slot period for egress port 0");
+    require_zero(1, C_EG_DROP_SPACE);
+    require_zero(2, C_EG_DROP_SPACE);
+    end_of_run();
+  endtask
+
+  // 11. LATE CELL, WAITING START
+  task automatic run_late_and_wait();
+    int slot = 30;
+    int visit;
+    int enable_at;
+    watchdog_us = 250;
+    reset_all();
+    bring_up(4'hC);
+    // Port 2: egress visits at the earliest the rule allows, and a context
+    // of two TS visited one slot after its other cell arrives
+    for (int c = 0; c < 4; c++) plan_context(2, c, 1, 5 + 20 * c, 1, TS_GBPS, 20.0, 4 * instance_id + 2, c, 40);
+    plan_context(2, 8, 2, 12, 45, 2 * TS_GBPS, 0.0, 4 * instance_id + 2, 8, 46, 0);
+    // Port 3: context 5 waits for its enable while its client sends
+    for (int c = 0; c < 3; c++) plan_loop(3, c, 50 + c, TS_GBPS, 0.0);
+    provision();
+    plan_loop(3, 5, slot, TS_GBPS, 0.0);
+    plan_done[3][5] = 1;
+    provision_egress(3, 5);
+    write_in_cal(3, 0, slot, 5);
+    start_traffic(0);
+    wait_rounds(4);
+
+    // The fabric delay grows by the 16 cycles the switch allows
+    loop_delay = '{loop_delay[0] + 16, loop_delay[1] + 16};
+    info("plane delay stepped by 16 cycles");
+
+    // Enable context 5 about five words before a visit of its slot, so that
+    // the visit finds 48 to 112 bytes
+    visit = round_start_cycle + 4 + 8 * slot;
+    while (visit - now_cycle() < 1200) visit += ROUND_CYCLES;
+    enable_at = visit - 560 - 70;
+    wait_cycles(enable_at - now_cycle());
+    write_in_ctx(3, 5, 1, 4 * instance_id + 3, 5, 10, 1);
+    wait_rounds(4);
+    if (ig_cells[3][5] == 0) fail("context 5 of port 3 did not start");
+    else if (first_visit_idle[3][5] != 1)
+      fail($sformatf("bench: context 5 of port 3 had %0d visits without a cell before its start, expected 1", first_visit_idle[3][5]));
+    wait_rounds(3);
+    require_zero(2, C_EG_DROP_SPACE);
+    require_zero(3, C_IN_DROP_RING);
+    end_of_run();
+  endtask
+
+  // 12. CONTROL OUTPUTS AFTER RESET
+  // Short, for the four-state simulator as well
+  task automatic run_xcheck();
+    watchdog_us = 60;
+    reset_all();
+    repeat (10) @(posedge pclk);
+    xcheck_on = 1;
+    bring_up(4'h1);
+    plan_loop(0, 0, 3, TS_GBPS, 0.0);
+    provision();
+    start_traffic(0);
+    wait_rounds(6);
+    if (eg_words[0][0] == 0) fail("no word reached the mapper");
+    end_of_run();
+  endtask

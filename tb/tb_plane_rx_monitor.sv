@@ -1,0 +1,271 @@
+`timescale 1ns/1ps
+module tb_plane_rx_monitor (
+  input logic         fab_clk,
+  input logic         fab_rst_n,
+  input logic [255:0] plane0_data,
+  input logic         plane0_sop,
+  input logic         plane0_mark,
+  input logic         plane0_valid,
+  input logic [255:0] plane1_data,
+  input logic         plane1_sop,
+  input logic         plane1_mark,
+  input logic         plane1_valid
+);
+  import sar_tb_pkg::*;
+  import sar_tb_env::*;
+
+  localparam int PAIRS_PER_ROUND = 2 * ROUND_SLOTS;
+  localparam int RING_INFLIGHT   = 256;   // bytes released but not yet shown at the mapper
+
+  typedef struct {
+    cell_bits_t bits;
+    int         t;
+  } rx_cell_t;
+
+  rx_cell_t   fifo [2][$];
+  cell_bits_t capture [2];
+  int         capture_word [2] = '{4, 4};
+  int         capture_cycle [2];
+  int         pairs;          // pairs released since the last marker position
+  int         misses;
+
+  function automatic void restart();
+    fifo[0].delete();
+    fifo[1].delete();
+    capture_word   = '{4, 4};
+    aligner_locked = 0;
+    misses         = 0;
+  endfunction
+
+  // EGRESS ROUND
+  // A page switch holds for rounds that start clearly after its write. In
+  // a round near the write, a slot whose entry differs between the pages
+  // may be visited for either context.
+  function automatic void egress_round(int t, bit unsure);
+    int start = t + egress_offset;
+    if (verbose) info($sformatf("egress round from the marker at %0d starts at %0d", t, start));
+    for (int p = 0; p < NPORT; p++) begin
+      int page;
+      int other = -1;
+      if (!port_ready[p] || t < port_check_from[p]) continue;
+      if (eg_switch[p].pending) begin
+        if (start > eg_switch[p].to + 64) begin
+          eg_page[p] = eg_switch[p].page;
+          eg_switch[p].pending = 0;
+        end else if (start >= eg_switch[p].from - 64) begin
+          other = eg_switch[p].page;
+        end
+      end
+      page = eg_page[p];
+      for (int e = 0; e < CAL_ENTRIES; e++) begin
+        int ctx = eg_cal[p][page][e];
+        bit differs = other >= 0 && eg_cal[p][other][e] != ctx;
+        if (ctx >= 0 && eg_ctx[p][ctx].en) add_visit(p, ctx, start + 8 + 8 * e, unsure || differs);
+        if (differs) begin
+          ctx = eg_cal[p][other][e];
+          if (ctx >= 0 && eg_ctx[p][ctx].en) add_visit(p, ctx, start + 8 + 8 * e, 1);
+        end
+      end
+    end
+  endfunction
+
+  // EGRESS DISPATCH
+  function automatic void dispatch(cell_bits_t c, int t);
+    header_t  h = decode_header(c);
+    int       optional = in_rx_drop(t) ? OPT_FLUSH : 0;
+    int       port;
+    int       ctx;
+    int       ring;
+    int       held_hi;
+    int       held_lo;
+    eg_cell_t ec;
+
+    if (!header_accepted(c)) begin
+      expect_top(T_HEADER_ERR, (optional != 0) ? 0 : 1, 1);
+      expect_top(T_CELLS_RX, 0, 1);
+      return;
+    end
+    if (h.kind != TYPE_DATA) return;
+    expect_top(T_CELLS_RX, (optional != 0) ? 0 : 1, 1);
+
+    port = h.dport & 3;
+    ctx  = h.dctx;
+    if ((h.dport >> 2) != instance_id || !rx_filter[port] || !port_ready[port] ||
+        in_port_transition(port, t) || t < port_check_from[port]) begin
+      bit unsure = optional != 0 || in_port_transition(port, t) ||
+                   (port_ready[port] && t < port_check_from[port]);
+      expect_top(T_CELL_FILTERED, unsure ? 0 : 1, 1);
+      return;
+    end
+
+    if (eg_congestion_window && eg_congestion_ports[port]) optional |= OPT_CONGESTION;
+    if (in_eg_transition(port, ctx, t)) optional |= OPT_DISABLED;
+
+    if (!eg_ctx[port][ctx].en) begin
+      if ((optional & OPT_DISABLED) == 0) begin
+        expect_port(port, C_EG_DROP_DISABLED, (optional != 0) ? 0 : 1, 1);
+        if (optional & OPT_CONGESTION) expect_top(T_CONGESTION_DROP, 0, 1);
+        return;
+      end
+    end
+
+    ec.payload    = cell_payload(c);
+    ec.count      = h.count;
+    ec.seq        = h.seq;
+    ec.t_rx       = t;
+    ec.state      = CELL_PENDING;
+    ec.space_drop = 0;
+
+    // Ring space: a cell is refused when occupancy plus count reaches the ring
+    ring    = 32 * eg_ctx[port][ctx].size;
+    held_hi = eg_alloc[port][ctx] + eg_alloc_opt[port][ctx] - eg_released[port][ctx];
+    held_lo = eg_alloc[port][ctx] - eg_released[port][ctx] - RING_INFLIGHT;
+    if (held_hi + h.count >= ring) begin
+      if (held_lo + h.count >= ring) begin
+        ec.space_drop = 1;
+        ec.state = CELL_DROPPED;
+      end else begin
+        optional |= OPT_SPACE;
+      end
+    end
+    ec.room     = ring - held_hi - h.count;
+    ec.optional = optional;
+    if (ec.state != CELL_DROPPED) begin
+      if (optional != 0) eg_alloc_opt[port][ctx] += h.count;
+      else               eg_alloc[port][ctx] += h.count;
+    end
+    eg_cells[port][ctx].push_back(ec);
+    if (verbose) info($sformatf("egress %0d context %0d: cell seq %0d count %0d arrives", port, ctx, h.seq, h.count));
+  endfunction
+
+  // ALIGNER MODEL
+  function automatic bit is_marker(cell_bits_t c);
+    return decode_header(c).kind == TYPE_MARKER;
+  endfunction
+
+  function automatic int frame_of(cell_bits_t c);
+    return decode_header(c).frame;
+  endfunction
+
+  function automatic void release_pairs();
+    while (fifo[0].size() > 0 && fifo[1].size() > 0) begin
+      if (!aligner_locked) begin
+        bit m0 = is_marker(fifo[0][0].bits);
+        bit m1 = is_marker(fifo[1][0].bits);
+        if (m0 && m1 && frame_of(fifo[0][0].bits) == frame_of(fifo[1][0].bits)) begin
+          int t = (fifo[0][0].t > fifo[1][0].t) ? fifo[0][0].t : fifo[1][0].t;
+          aligner_locked = 1;
+          aligner_lock_count++;
+          aligner_frame = frame_of(fifo[0][0].bits);
+          pairs  = 0;
+          misses = 0;
+          void'(fifo[0].pop_front());
+          void'(fifo[1].pop_front());
+          info($sformatf("aligner model locked on frame %0d", aligner_frame));
+          // The locking marker may or may not start an egress round
+          egress_round(t, 1);
+        end else begin
+          // No data cell leaves while unlocked, but inside a window of doubt
+          // the design may still be locked and release it
+          for (int p = 0; p < 2; p++)
+            if (!(p ? m1 : m0) && decode_header(fifo[p][0].bits).kind == TYPE_DATA && in_rx_drop(fifo[p][0].t))
+              pair_data(fifo[p][0].bits, fifo[p][0].t, 1);
+          if (!m0) void'(fifo[0].pop_front());
+          if (!m1) void'(fifo[1].pop_front());
+          if (m0 && m1) begin
+            // Different frame numbers: keep the newer one waiting
+            if (((frame_of(fifo[0][0].bits) - frame_of(fifo[1][0].bits)) & 8'hFF) < 128) void'(fifo[1].pop_front());
+            else void'(fifo[0].pop_front());
+          end
+        end
+      end else begin
+        rx_cell_t c0 = fifo[0].pop_front();
+        rx_cell_t c1 = fifo[1].pop_front();
+        int t = (c0.t > c1.t) ? c0.t : c1.t;
+        pairs++;
+        if (pairs == PAIRS_PER_ROUND) begin
+          bit good = is_marker(c0.bits) && is_marker(c1.bits) &&
+                     frame_of(c0.bits) == frame_of(c1.bits) &&
+                     frame_of(c0.bits) == (aligner_frame + 1) % 256;
+          pairs = 0;
+          aligner_frame = (aligner_frame + 1) % 256;
+          if (good) begin
+            misses = 0;
+            egress_round(t, 0);
+          end else begin
+            misses++;
+            expect_top(T_MARKER_MISS, 1, 1);
+            info($sformatf("aligner model: marker miss %0d", misses));
+            // Whether an egress round starts without its marker is not specified
+            egress_round(t, 1);
+            if (!is_marker(c0.bits) && decode_header(c0.bits).kind == TYPE_DATA) pair_data(c0.bits, t, 1);
+            if (!is_marker(c1.bits) && decode_header(c1.bits).kind == TYPE_DATA) pair_data(c1.bits, t, 1);
+            if (misses == 3) begin
+              expect_top(T_ALIGN_LOSS, 1, 1);
+              info("aligner model: loss of alignment, both deskew FIFOs flushed");
+              aligner_locked = 0;
+              misses = 0;
+              // The design's deskew FIFOs may hold a cell more or less than the
+              // model's at the flush, so cells on either side of it are optional.
+              mark_optional_since(t - 24, OPT_FLUSH);
+              expect_top(T_CELLS_RX, -8, 0);
+              expect_top(T_CELL_FILTERED, -8, 0);
+              for (int p = 0; p < 2; p++)
+                for (int i = 0; i < fifo[p].size(); i++)
+                  if (decode_header(fifo[p][i].bits).kind == TYPE_DATA) pair_data(fifo[p][i].bits, t, 1);
+              fifo[0].delete();
+              fifo[1].delete();
+              return;
+            end
+          end
+        end else begin
+          if (decode_header(c0.bits).kind != TYPE_MARKER && decode_header(c0.bits).kind != TYPE_IDLE) pair_data(c0.bits, t, 0);
+          if (decode_header(c1.bits).kind != TYPE_MARKER && decode_header(c1.bits).kind != TYPE_IDLE) pair_data(c1.bits, t, 0);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void pair_data(cell_bits_t c, int t, bit unsure);
+    if (unsure) rx_drop_window.push_back('{from: t, to: t});
+    dispatch(c, t);
+  endfunction
+
+  // WORD CAPTURE
+  event arrived;
+  bit   complete [2];
+
+  function automatic void take(int plane, logic [255:0] data, logic sop, logic valid, int t);
+    if (valid !== 1'b1) return;
+    if (sop === 1'b1) begin
+      capture_word[plane]  = 0;
+      capture_cycle[plane] = t;
+    end
+    if (capture_word[plane] >= 4) return;
+    capture[plane][1023 - 256 * capture_word[plane] -: 256] = data;
+    capture_word[plane]++;
+    if (capture_word[plane] == 4) complete[plane] = 1;
+  endfunction
+
+  always @(arrived) begin
+    for (int p = 0; p < 2; p++)
+      if (complete[p]) begin
+        automatic rx_cell_t rc = '{bits: capture[p], t: capture_cycle[p]};
+        fifo[p].push_back(rc);
+        complete[p] = 0;
+      end
+    release_pairs();
+  end
+
+  always @(posedge fab_clk) begin
+    automatic int t = now_cycle();
+    if (fab_rst_n !== 1'b1) begin
+      restart();
+    end else begin
+      take(0, plane0_data, plane0_sop, plane0_valid, t);
+      take(1, plane1_data, plane1_sop, plane1_valid, t);
+      if (complete[0] || complete[1]) -> arrived;
+    end
+  end
+
+endmodule
