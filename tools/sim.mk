@@ -1,7 +1,5 @@
-# Commands of the simulator, poppy, for the project's own runs of the
-# top-level testbench: every run in four states, and the short run that
-# checks the control outputs after reset. The main Makefile includes this
-# file after it has set BUILD.
+# Simulator commands for the project's own testbench runs, included by the
+# main Makefile after it sets BUILD.
 
 SIMULATOR := poppy
 BENCH_DIR := $(BUILD)/bench
