@@ -31,7 +31,7 @@ On the way out:
 
 Configuration travels from ``apb_regs`` on pclk through ``cfg_bridge`` to each partition's ``port_config``. One ``port_sequencer`` per port starts and stops the partition and its clock gate.
 
-The contexts per port are the package constant ``N_CTX``, planned at 80 and accepted from 64 to 84. Throughput doesn't depend on it, because calendars and rings count tributary slots (TS) and a context may own several. The first synthesis of ``sar_port`` sets it to bring the partition nearest 24,000 cells.
+The contexts per port are the package constant ``N_CTX``, planned at 80 and accepted from 64 to 84. Throughput doesn't depend on it, because calendars and rings count tributary slots (TS) and a context may own several. The first synthesis of ``sar_port`` set it to 64, which brings the partition nearest 24,000 cells (41,055 cells at 64 against 45,048 at 80, run port-place-ctx64).
 
 Traffic figures
 ---------------
@@ -155,7 +155,7 @@ read return                  4 pairs x 2 x 256 bits              2,000          
 registers, counters, bridge                                      1,000           pclk, ungated
 ===========================  ==================================  ==============  =============
 
-The top's storage alone is about 27,000 flops (estimate), well above the 18,000 cells of the requirements and the 16,000 flops that 16 chains of 1,000 hold. The first synthesis of ``sar_top`` sets the real count.
+The top's storage alone was estimated at about 27,000 flops, well above the 18,000 cells of the requirements. The first synthesis of ``sar_top`` counted 30,292 flops (run top-place-3).
 
 Clocks and resets
 -----------------
@@ -200,9 +200,9 @@ Item                                           Area (um2)
 =============================================  ===========
 3 ``fakeram_256x128``, 16.72 x 84 um           4,213
 ``fakeregfile_128x64``, 8.36 x 33.6 um         281
-24,000 cells at about 0.24 um2 (estimate)      5,800
-total                                          10,294
-core at 54%, side 138 um (estimate)            19,063
+41,055 cells as synthesized                    8,100
+total                                          12,594
+core at 54%, side 152.82 um                    23,354
 =============================================  ===========
 
 The three SRAMs stand upright side by side along the west edge, mirrored so their M4 pins face east, each with its own pin channel, in a band of about 80 by 84 um at mid-height. Ingress runs north to south beside the band and egress south to north through the east half, with the register file next to the pacer. The partition routes to M6 and has its supply pins on M6. All four instances are placed R0, and one abstract serves every instance.
@@ -316,20 +316,21 @@ macros of one partition         9.0 mW                     14.3 mA
 
 The top gets the larger share because it carries every partition's current from the bumps over the longer distances. Inside a partition the current only has to reach the cells from the M6 pins, which the top feeds from above. Standard-cell power comes from the workload run's activity.
 
-Estimates to be replaced
-------------------------
+Estimates and their measured values
+-----------------------------------
 
-=======================  ===============================  ==============================================
-Figure                   Estimate                         Set by
-=======================  ===============================  ==============================================
-``N_CTX``                80                               first synthesis of ``sar_port`` (cells, flops)
-partition side           138 um                           first synthesis of ``sar_port``, at 54%
-die outline              590 by 455 um, L-shaped          partition side and channels, after that run
-top cells and flops      18,000 cells, 27,000 flops       first synthesis of ``sar_top``
-gated share              76%                              first synthesis of both levels
-trunk and gate latency   250 ps                           top clock tree synthesis, trunk arrival report
-standard-cell power                                       workload run
-=======================  ===============================  ==============================================
+=======================  ===============================  =============================================================
+Figure                   Estimate                         Measured (run)
+=======================  ===============================  =============================================================
+``N_CTX``                80                               64 (port-place-ctx64)
+partition side           138 um                           152.82 um core, 154.98 um die (port-place-ctx64)
+die outline              590 by 455 um, L-shaped          657.72 by 505.98 um, notch 328.86 by 252.99 um (top-place-3)
+top cells and flops      18,000 cells, 27,000 flops       119,345 cells, 30,292 flops (top-place-3)
+gated share              76%                              at least 68.7% from the partitions alone (66,148 of 96,254
+                                                          fab_clk flops), about 77% with the bank queues (not counted)
+trunk and gate latency   250 ps                           not yet, needs the clock tree
+standard-cell power                                       not yet, needs the workload on the final netlist
+=======================  ===============================  =============================================================
 
 Open points
 -----------
