@@ -99,14 +99,26 @@ module bank_queue #(
 
   // PUSH AND COALESCE
   // A first word whose boundary word is still queued is merged into that entry, so the
-  // boundary needs no bank read. The entry written in this cycle is left out.
+  // boundary needs no bank read. The entry written to the bank in this cycle is left out.
+  // Every push is written into the free tail entry, which stays free when the push merges.
+  // This keeps the merge decision off the tail's write enables.
+  logic [DEPTH-1:0] written;      // entry goes to the bank in this cycle
+  logic [DEPTH-1:0] live;
   logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] fill;
+  logic [31:0]      upper;        // bytes at and above the push offset
   logic             coalesce;
   logic             allocate;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      match[e] = valid[e] && (row[e] == push_row) && !(head_write && (PTR_W'(e) == head));
+      written[e] = (PTR_W'(e) == head) && !read_now && !(first[e] && !boundary_done);
+      live[e]    = valid[e] && !written[e];
+      match[e]   = live[e] && (row[e] == push_row);
+      fill[e]    = push_valid && (PTR_W'(e) == tail) && !live[e];
+    end
+    for (int b = 0; b < 32; b++) begin
+      upper[b] = 5'(b) >= push_offset;
     end
   end
 
@@ -116,17 +128,15 @@ module bank_queue #(
 
   always_ff @(posedge gclk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (allocate && (PTR_W'(e) == tail)) begin
-        data[e]      <= push_data;
+      if (fill[e]) begin
         row[e]       <= push_row;
         first[e]     <= push_first;
         offset[e]    <= push_offset;
         last_word[e] <= push_end;
-      end else if (coalesce && match[e]) begin
-        for (int b = 0; b < 32; b++) begin
-          if (b >= push_offset) begin
-            data[e][255-8*b -: 8] <= push_data[255-8*b -: 8];
-          end
+      end
+      for (int b = 0; b < 32; b++) begin
+        if (fill[e] || (push_valid && push_first && match[e] && upper[b])) begin
+          data[e][255-8*b -: 8] <= push_data[255-8*b -: 8];
         end
       end
     end

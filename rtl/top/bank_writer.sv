@@ -66,10 +66,11 @@ module bank_writer
 
   // SOURCE SELECT
   // Word 0 of a cell for this port is at a delay-line output when its grant is in the
-  // grant register. The destination is decoded again from the header.
+  // grant register. The destination is decoded again from the header. The lane of the
+  // following words comes from a register, so only the start decode is ahead of the rotator.
   logic [1:0]   start_source;
   logic         start;
-  logic [1:0]   source_q;
+  logic [1:0]   follow_q;         // lane of the next word of a running cell
   logic [1:0]   select;
   logic [255:0] word;
   logic         busy;
@@ -79,7 +80,7 @@ module bank_writer
   assign start_source[1] = lane1_start && (lane1_data[249:248] == PORT);
   assign start           = start_source != '0;
 
-  assign select = start ? start_source : ((busy && (arrival != 3'd4)) ? source_q : 2'b00);
+  assign select = start_source | follow_q;
   assign word   = ({256{select[0]}} & lane0_data)
                 | ({256{select[1]}} & lane1_data);
 
@@ -88,6 +89,7 @@ module bank_writer
   // offset ^ 16 bytes, and splice consecutive words at that byte.
   logic [4:0]   shift;
   logic [255:0] rotated;
+  logic [255:0] current;          // rotated word of the previous cycle
   logic [255:0] previous;
 
   assign shift = grant_offset ^ 5'd16;
@@ -102,7 +104,8 @@ module bank_writer
   end
 
   always_ff @(posedge clk) begin
-    previous <= rotated;
+    current  <= rotated;
+    previous <= current;
   end
 
   // CELL STATE
@@ -133,23 +136,27 @@ module bank_writer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy    <= 1'b0;
-      arrival <= 3'd0;
+      busy     <= 1'b0;
+      arrival  <= 3'd0;
+      follow_q <= 2'b00;
     end else begin
       if (start && accept) begin
-        busy    <= 1'b1;
-        arrival <= 3'd1;
+        busy     <= 1'b1;
+        arrival  <= 3'd1;
+        follow_q <= start_source;
       end else if (busy && (arrival == 3'd4)) begin
-        busy    <= 1'b0;
+        busy     <= 1'b0;
       end else if (busy) begin
-        arrival <= arrival + 1'b1;
+        arrival  <= arrival + 1'b1;
+        if (arrival == 3'd3) begin
+          follow_q <= 2'b00;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      source_q     <= start_source;
       splice_q     <= shift;
       offset_q     <= grant_offset;
       high_q       <= high;
@@ -161,41 +168,22 @@ module bank_writer
     end
   end
 
-  // PUSHES OF THE NEXT CYCLE
-  logic [2:0] next_index;
-  logic       next_main;
-  logic       next_bank;
-
-  assign next_index = high_q ? arrival + 1'b1 : arrival;
-  assign next_main  = five_q || (next_index != 3'd4);
-
-  always_comb begin
-    push_next = 2'b00;
-    if (start && accept) begin
-      next_bank = high ? start_next[0] : grant_addr[0];
-      push_next[next_bank] = 1'b1;
-      if (high) begin
-        push_next[grant_addr[0]] = 1'b1;
-      end
-    end else begin
-      next_bank = addr_next[0];
-      if (busy && (arrival != 3'd4) && next_main) begin
-        push_next[next_bank] = 1'b1;
-      end
-    end
-  end
-
   // EMIT
-  // In each of arrivals 1 to 4 one spliced word is written; a cell with an offset above 16
-  // also writes word 0 alone in arrival 1, to the other bank.
-  logic [2:0]   main_index;
-  logic         main_valid;
-  logic         main_bank;
-  logic         main_first;
-  logic         main_end;
-  logic         lone_valid;
-  logic         lone_bank;
-  logic [255:0] spliced;
+  // In each of arrivals 1 to 4 one spliced word is emitted; a cell with an offset above 16
+  // also emits word 0 alone in arrival 1, to the other bank.
+  logic [2:0]       main_index;
+  logic             main_valid;
+  logic             main_bank;
+  logic             main_first;
+  logic             main_end;
+  logic             lone_valid;
+  logic             lone_bank;
+  logic [31:0]      newer;          // bytes of a spliced word taken from the newer word
+  logic [1:0]       emit_valid;
+  logic [1:0][7:0]  emit_row;
+  logic [1:0]       emit_first;
+  logic [1:0]       emit_end;
+  logic [1:0][31:0] emit_newer;
 
   assign main_index = high_q ? arrival : arrival - 1'b1;
   assign main_valid = busy && (five_q || (main_index != 3'd4));
@@ -207,28 +195,53 @@ module bank_writer
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      if ((splice_q == 5'd0) || (b < splice_q)) begin
-        spliced[255-8*b -: 8] = previous[255-8*b -: 8];
-      end else begin
-        spliced[255-8*b -: 8] = rotated[255-8*b -: 8];
-      end
+      newer[b] = (splice_q != 5'd0) && (b >= splice_q);
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_push
+  for (genvar b = 0; b < 2; b++) begin : g_emit
     logic main_here;
     logic lone_here;
 
     assign main_here     = main_valid && (main_bank == 1'(b));
     assign lone_here     = lone_valid && (lone_bank == 1'(b));
-    assign push_valid[b] = main_here || lone_here;
-    assign push_row[b]   = main_here ? addr_q[8:1] : first_addr_q[8:1];
-    assign push_data[b]  = main_here ? spliced : previous;
-    assign push_first[b] = main_here ? main_first : 1'b1;
-    assign push_end[b]   = main_here && main_end;
+    assign emit_valid[b] = main_here || lone_here;
+    assign emit_row[b]   = main_here ? addr_q[8:1] : first_addr_q[8:1];
+    assign emit_first[b] = main_here ? main_first : 1'b1;
+    assign emit_end[b]   = main_here && main_end;
+    assign emit_newer[b] = main_here ? newer : '0;
   end
 
-  assign push_offset = offset_q;
+  assign push_next = emit_valid;
+
+  // PUSH STAGE
+  // Emitted words are registered before the bank queues, so the rotator and the queues'
+  // merge fall in separate cycles. The splice mux sits after the register.
+  logic [1:0][31:0] push_newer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 2'b00;
+    end else begin
+      push_valid <= emit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_row    <= emit_row;
+    push_first  <= emit_first;
+    push_end    <= emit_end;
+    push_newer  <= emit_newer;
+    push_offset <= offset_q;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 32; b++) begin
+        push_data[k][255-8*b -: 8] = push_newer[k][b] ? current[255-8*b -: 8] : previous[255-8*b -: 8];
+      end
+    end
+  end
 
   // WRITE DONE
   // A cell is written when the last of its words has left both bank queues; queues are
