@@ -161,7 +161,7 @@ The block relies on these rules, which the switch's software and fabric keep:
 - In each slot period, every egress port of the switch is the destination of at most one cell.
 - The ``k`` ingress slots of a context are spaced evenly (``90 / k`` slots apart, within one slot), and so are its ``k`` egress slots.
 - The fabric delays the two planes of one instance by the same amount within 8 words, and varies that delay by at most 16 cycles.
-- ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a context is placed 40 to 50 slots after the slot of one of its arrivals, which absorbs the commit latency and the stated fabric jitter.
+- ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a ``k``-TS context is placed half-way between two arrivals of its cells, ``45 / k`` slots after one of them, within 5 slots (so 40 to 50 slots for one TS). This absorbs the commit latency and the stated fabric jitter, and keeps every arrival away from the visit of the context's other slots, whose released bytes still count in the ring's occupancy until they are read.
 
 Alignment
 ~~~~~~~~~
@@ -255,7 +255,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). Ring word ``p`` (0 to 8) of block ``t`` lies in SRAM ``(p + t) mod 3`` at address ``3t + (p div 3)``. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM.
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit.
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 

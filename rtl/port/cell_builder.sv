@@ -31,6 +31,7 @@ module cell_builder
   output logic [CTX_W-1:0]          visit_ctx,
   output logic [4:0][LIMIT_W-1:0]   visit_limit,
   output logic                      visit_late,
+  output logic                      visit_pending,    // words of the context still on the way
   input  logic                      commit_send,
   input  logic [COUNT_W-1:0]        commit_count,
   input  logic [3:0]                commit_offset,
@@ -156,7 +157,8 @@ module cell_builder
   end
 
   always_ff @(posedge clk) begin
-    visit_late <= hit3;
+    visit_late    <= hit3;
+    visit_pending <= stage3_pending != 6'(FILL_BASE);
   end
 
   // READ ADDRESS START

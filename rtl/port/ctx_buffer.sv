@@ -300,14 +300,14 @@ module ctx_buffer
 
   // CHECKS
   for (genvar q = 0; q < 3; q++) begin : g_check
-    page_port_free: assert property (@(posedge clk) disable iff (!rst_n)
-      !(read_hit[q] && (page_read_hit[q] || page_write_hit[q])));
+    page_port_free: assert property (@(posedge clk)
+      (rst_n !== 1'b1) || !(read_hit[q] && (page_read_hit[q] || page_write_hit[q])));
 
-    queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !push[q] || (queue_count[q] < 3'(QUEUE_DEPTH)));
+    queue_overflow: assert property (@(posedge clk)
+      (rst_n !== 1'b1) || !push[q] || (queue_count[q] < 3'(QUEUE_DEPTH)));
   end
 
-  order_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !order_push || (order_count < (ORDER_W + 1)'(ORDER_DEPTH)));
+  order_overflow: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !order_push || (order_count < (ORDER_W + 1)'(ORDER_DEPTH)));
 
 endmodule

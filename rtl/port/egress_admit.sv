@@ -502,12 +502,12 @@ module egress_admit
   // CHECKS
   // The pin register is wreq_valid one cycle later, so this is the pin-to-pin latency
   grant_latency: assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, GRANT_LATENCY - 1) ||
+    (rst_n !== 1'b1) || ($past(rst_n, GRANT_LATENCY - 1) !== 1'b1) ||
     (wgnt_valid == $past(request_valid, GRANT_LATENCY - 1)));
   reset_held_once: assert property (@(posedge clk)
-    !rst_n || !config_clear || !reset_pending);
+    (rst_n !== 1'b1) || !config_clear || !reset_pending);
   // Consecutive ring words must alternate between the banks across the wrap
   ring_even: assert property (@(posedge clk)
-    !rst_n || !(config_write && tbl_wdata[31]) || !tbl_wdata[0]);
+    (rst_n !== 1'b1) || !(config_write && tbl_wdata[31]) || !tbl_wdata[0]);
 
 endmodule

@@ -688,10 +688,10 @@ module egress_pacer
   end
 
   // CHECKS
-  single_writer: assert property (@(posedge clk) !rst_n || !(v5_valid && op_write));
+  single_writer: assert property (@(posedge clk) (rst_n !== 1'b1) || !(v5_valid && op_write));
   entry_accepted: assert property (@(posedge clk)
-    !rst_n || !entry_write || !entry_pending || entry_issue);
+    (rst_n !== 1'b1) || !entry_write || !entry_pending || entry_issue);
   clear_accepted: assert property (@(posedge clk)
-    !rst_n || !clear_valid || !clear_pending || clear_issue);
+    (rst_n !== 1'b1) || !clear_valid || !clear_pending || clear_issue);
 
 endmodule

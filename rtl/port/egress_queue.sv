@@ -62,6 +62,6 @@ module egress_queue #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) !rst_n || !push || !full);
+  no_overflow: assert property (@(posedge clk) (rst_n !== 1'b1) || !push || !full);
 
 endmodule

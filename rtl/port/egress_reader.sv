@@ -218,10 +218,10 @@ module egress_reader
 
   // CHECKS
   read_latency: assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, READ_LATENCY) || (data_loaded == $past(rreq_valid, READ_LATENCY)));
+    (rst_n !== 1'b1) || ($past(rst_n, READ_LATENCY) !== 1'b1) || (data_loaded == $past(rreq_valid, READ_LATENCY)));
   fifo_bound: assert property (@(posedge clk)
-    !rst_n || fifo_flush || (used <= PTR_W'(FIFO_DEPTH)));
+    (rst_n !== 1'b1) || fifo_flush || (used <= PTR_W'(FIFO_DEPTH)));
   banks_alternate: assert property (@(posedge clk)
-    !rst_n || !rreq_valid || !$past(rreq_valid) || (rreq_addr[0] != $past(rreq_addr[0])));
+    (rst_n !== 1'b1) || !rreq_valid || !$past(rreq_valid) || (rreq_addr[0] != $past(rreq_addr[0])));
 
 endmodule

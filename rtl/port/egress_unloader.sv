@@ -176,6 +176,6 @@ module egress_unloader
 
   // CHECKS
   no_overflow: assert property (@(posedge clk)
-    !fab_run || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
+    (fab_run !== 1'b1) || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
 
 endmodule

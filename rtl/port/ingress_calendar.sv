@@ -432,7 +432,7 @@ module ingress_calendar
   end
 
   // CHECKS
-  page_port_free: assert property (@(posedge clk) disable iff (!rst_n)
-    ((page_read | page_write) & cell_read_on) == 2'b00);
+  page_port_free: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || ((page_read | page_write) & cell_read_on) == 2'b00);
 
 endmodule

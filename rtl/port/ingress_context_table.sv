@@ -40,6 +40,7 @@ module ingress_context_table
   input  logic [CTX_W-1:0]          visit_ctx,
   input  logic [4:0][LIMIT_W-1:0]   visit_limit,
   input  logic                      visit_late,
+  input  logic                      visit_pending,
   output logic                      commit_send,
   output logic [COUNT_W-1:0]        commit_count,
   output logic [3:0]                commit_offset,
@@ -438,6 +439,9 @@ module ingress_context_table
   logic               fill_7;
   logic               fill_8;
   logic               fill_9;
+  logic               count_one;
+  logic               fill_8_seen;
+  logic               fill_9_seen;
   logic [3:0]         offset_now;
   logic [7:0]         fill_bytes;
   logic [7:0]         taken;
@@ -470,15 +474,22 @@ module ingress_context_table
     endcase
   end
 
+  // A word that arrives at a full waiting ring discards the oldest word at once but is
+  // counted only once written, so a waiting context counts one word still on its way.
+  // The start cell leaves the newest word unread, so it never reads that word.
+  assign count_one   = !snap_ring.running && (visit_pending || visit_late || late_accept || late_discard);
+  assign fill_8_seen = fill_8 || (fill_7 && count_one);
+  assign fill_9_seen = fill_9 || (fill_8 && count_one);
+
   assign offset_now    = late_discard ? 4'd0 : snap_ring.offset;
   assign visit_enabled = snap_setup.enable && context_ok && !late_setup;
 
   // The fill in bytes is exact for 7 and 8 committed words. From 9 words on it only needs
   // to exceed every threshold.
   always_comb begin
-    if (fill_9) begin
+    if (fill_9_seen) begin
       fill_bytes = 8'(16 * 9) - 8'(offset_now);
-    end else if (fill_8) begin
+    end else if (fill_8_seen) begin
       fill_bytes = 8'(16 * 8) - 8'(offset_now);
     end else if (fill_7) begin
       fill_bytes = 8'(16 * 7) - 8'(offset_now);
@@ -730,17 +741,17 @@ module ingress_context_table
   end
 
   // CHECKS
-  ring_limit: assert property (@(posedge clk) disable iff (!rst_n)
-    !(op_valid && context_ok && setup_next.enable)
+  ring_limit: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !(op_valid && context_ok && setup_next.enable)
     || (32'(ring_next.space) <= RING_WORDS_PER_TS * 32'(setup_next.size)));
 
   // The pending setup register feeds the flops until the write has left the lane.
-  setup_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tbl_write && table_hit)
+  setup_spacing: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !(tbl_write && table_hit)
     || !(setup_pending || (issue_valid && (issue_kind == OP_SETUP))
          || (op_valid && (op_kind == OP_SETUP)) || (record_valid && (record_kind == OP_SETUP))));
 
-  accept_space: assert property (@(posedge clk) disable iff (!rst_n)
-    !accept || (ring_now.space != '0));
+  accept_space: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !accept || (ring_now.space != '0));
 
 endmodule

@@ -95,6 +95,7 @@ module ingress_path
   logic [CTX_W-1:0]          visit_ctx;
   logic [4:0][LIMIT_W-1:0]   visit_limit;
   logic                      visit_late;
+  logic                      visit_pending;
   logic                      commit_send;
   logic [COUNT_W-1:0]        commit_count;
   logic [3:0]                commit_offset;
@@ -138,6 +139,7 @@ module ingress_path
     .visit_ctx       (visit_ctx),
     .visit_limit     (visit_limit),
     .visit_late      (visit_late),
+    .visit_pending   (visit_pending),
     .commit_send     (commit_send),
     .commit_count    (commit_count),
     .commit_offset   (commit_offset),
@@ -255,6 +257,7 @@ module ingress_path
     .visit_ctx         (visit_ctx),
     .visit_limit       (visit_limit),
     .visit_late        (visit_late),
+    .visit_pending     (visit_pending),
     .commit_send       (commit_send),
     .commit_count      (commit_count),
     .commit_offset     (commit_offset),

@@ -175,6 +175,6 @@ module port_config
 
   // CHECKS
   answer_in_time: assert property (@(posedge clk)
-    !rst_n || !$past(rst_n, 4) || (cfg_ack == $past(start, 4)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (cfg_ack == $past(start, 4)));
 
 endmodule
