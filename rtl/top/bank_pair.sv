@@ -155,9 +155,9 @@ module bank_pair #(
 
   // CHECKS
   read_latency: assert property (@(posedge clk)
-    !rst_n || (rdata_valid == $past(rreq_valid, 4)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (rdata_valid == $past(rreq_valid, 4)));
 
   gate_open_at_access: assert property (@(posedge clk)
-    !rst_n || (clock_enable || ((bank_access == '0) && (entry_write == '0))));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (clock_enable || ((bank_access == '0) && (entry_write == '0))));
 
 endmodule

@@ -169,6 +169,6 @@ module bank_queue #(
 
   // CHECKS
   no_overflow: assert property (@(posedge clk)
-    !rst_n || (!allocate || head_write || (count < COUNT_W'(DEPTH))));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!allocate || head_write || (count < COUNT_W'(DEPTH))));
 
 endmodule

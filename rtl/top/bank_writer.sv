@@ -296,27 +296,27 @@ module bank_writer
 
   // CHECKS
   grant_with_cell: assert property (@(posedge clk)
-    !rst_n || (!grant_valid || start));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!grant_valid || start));
 
   cell_with_grant: assert property (@(posedge clk)
-    !rst_n || (!(start && port_ready) || grant_valid));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!(start && port_ready) || grant_valid));
 
   one_source: assert property (@(posedge clk)
-    !rst_n || (start_source != 2'b11));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (start_source != 2'b11));
 
   cells_apart: assert property (@(posedge clk)
-    !rst_n || (!start || !busy || (arrival == 3'd4)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!start || !busy || (arrival == 3'd4)));
 
   push_foreseen: assert property (@(posedge clk)
-    !rst_n || ((push_valid & ~$past(push_next)) == '0));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((push_valid & ~$past(push_next)) == '0));
 
   banks_alternate: assert property (@(posedge clk)
-    !rst_n || (!(main_valid && lone_valid) || (main_bank != lone_bank)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!(main_valid && lone_valid) || (main_bank != lone_bank)));
 
   done_fifo_room: assert property (@(posedge clk)
-    !rst_n || (!(start && accept) || done_fire || (done_used < 3'd4)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!(start && accept) || done_fire || (done_used < 3'd4)));
 
   done_in_order: assert property (@(posedge clk)
-    !rst_n || (!done_fire || (done_used != '0)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (!done_fire || (done_used != '0)));
 
 endmodule

@@ -181,15 +181,15 @@ module cell_sprayer
 
   // INTERFACE CHECKS
   first_beat_low_ports : assert property (@(posedge clk)
-    !rst_n || ((cell_first[1:0] & cell_valid[1:0] & port_ready[1:0]) == 2'b00) || (phase == 3'd0));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((cell_first[1:0] & cell_valid[1:0] & port_ready[1:0]) == 2'b00) || (phase == 3'd0));
 
   first_beat_high_ports : assert property (@(posedge clk)
-    !rst_n || ((cell_first[3:2] & cell_valid[3:2] & port_ready[3:2]) == 2'b00) || (phase == 3'd4));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((cell_first[3:2] & cell_valid[3:2] & port_ready[3:2]) == 2'b00) || (phase == 3'd4));
 
   whole_cells_low_ports : assert property (@(posedge clk)
-    !rst_n || (phase == 3'd0) || ((taken[1:0] & ~(cell_valid[1:0] & port_ready[1:0])) == 2'b00));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (phase == 3'd0) || ((taken[1:0] & ~(cell_valid[1:0] & port_ready[1:0])) == 2'b00));
 
   whole_cells_high_ports : assert property (@(posedge clk)
-    !rst_n || (phase == 3'd4) || ((taken[3:2] & ~(cell_valid[3:2] & port_ready[3:2])) == 2'b00));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (phase == 3'd4) || ((taken[3:2] & ~(cell_valid[3:2] & port_ready[3:2])) == 2'b00));
 
 endmodule

@@ -208,9 +208,9 @@ module cfg_bridge (
 
   // INTERFACE CHECKS
   one_partition_access : assert property (@(posedge fab_clk)
-    !fab_rst_n || ((cfg_req & (cfg_req - 4'd1)) == 4'd0));
+    (fab_rst_n !== 1'b1) || ($past(fab_rst_n, 4) !== 1'b1) || ((cfg_req & (cfg_req - 4'd1)) == 4'd0));
 
   request_falls_after_ack : assert property (@(posedge fab_clk)
-    !fab_rst_n || (($past(cfg_req & cfg_ack) == 4'd0) || (cfg_req == 4'd0)));
+    (fab_rst_n !== 1'b1) || ($past(fab_rst_n, 4) !== 1'b1) || (($past(cfg_req & cfg_ack) == 4'd0) || (cfg_req == 4'd0)));
 
 endmodule

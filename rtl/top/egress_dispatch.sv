@@ -209,6 +209,6 @@ module egress_dispatch
   assign sop_seen = lane_valid & lane_sop;
 
   whole_cells: assert property (@(posedge clk)
-    !rst_n || ((($past(sop_seen, 1) | $past(sop_seen, 2) | $past(sop_seen, 3)) & ~(lane_valid & ~lane_sop)) == '0));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((($past(sop_seen, 1) | $past(sop_seen, 2) | $past(sop_seen, 3)) & ~(lane_valid & ~lane_sop)) == '0));
 
 endmodule

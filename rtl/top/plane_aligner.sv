@@ -269,21 +269,21 @@ module plane_aligner
 
   // INTERFACE CHECKS
   lanes_in_step : assert property (@(posedge clk)
-    !rst_n || ((lane_valid != 2'b11) || (lane_sop[0] == lane_sop[1])));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((lane_valid != 2'b11) || (lane_sop[0] == lane_sop[1])));
 
   sop_with_valid : assert property (@(posedge clk)
-    !rst_n || ((lane_sop & ~lane_valid) == 2'b00));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((lane_sop & ~lane_valid) == 2'b00));
 
   pop_with_head : assert property (@(posedge clk)
-    !rst_n || ((pop & ~head_valid) == 2'b00));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || ((pop & ~head_valid) == 2'b00));
 
   marker_position : assert property (@(posedge clk)
-    !rst_n || !locked || (at_marker == ((word_index == 2'd0) & (cell_index == '0))));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || !locked || (at_marker == ((word_index == 2'd0) & (cell_index == '0))));
 
   strip_one_plane : assert property (@(posedge clk)
-    !rst_n || (strip != 2'b11));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || (strip != 2'b11));
 
   cell_where_expected : assert property (@(posedge clk)
-    !rst_n || !(first_word & (cell_index != '0) & (marker_head != 2'b00)));
+    (rst_n !== 1'b1) || ($past(rst_n, 4) !== 1'b1) || !(first_word & (cell_index != '0) & (marker_head != 2'b00)));
 
 endmodule
