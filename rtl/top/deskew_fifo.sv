@@ -24,7 +24,7 @@ module deskew_fifo #(
   logic [PTR_W-1:0]                  write_ptr;
   logic [PTR_W-1:0]                  read_ptr;
   logic [COUNT_W-1:0]                store_count;
-  logic                              store_empty;
+  logic                              store_empty;  // a flop, because it selects all WIDTH bits of the head
   logic                              head_free;
   logic                              accept;
   logic                              load_head;
@@ -32,7 +32,6 @@ module deskew_fifo #(
   logic                              store_write;
   logic                              store_read;
 
-  assign store_empty = (store_count == '0);
   assign full        = head_valid & (store_count == COUNT_W'(STORE_DEPTH));
   assign head_free   = ~head_valid | pop;
   assign accept      = push & (~full | pop);
@@ -61,6 +60,7 @@ module deskew_fifo #(
       write_ptr   <= '0;
       read_ptr    <= '0;
       store_count <= '0;
+      store_empty <= 1'b1;
       head_valid  <= 1'b0;
     end else begin
       if (store_write) begin
@@ -71,8 +71,10 @@ module deskew_fifo #(
       end
       if (store_write & ~store_read) begin
         store_count <= store_count + COUNT_W'(1);
+        store_empty <= 1'b0;
       end else if (store_read & ~store_write) begin
         store_count <= store_count - COUNT_W'(1);
+        store_empty <= (store_count == COUNT_W'(1));
       end
       if (head_free) begin
         head_valid <= ~store_empty | accept;
