@@ -73,9 +73,15 @@ module sar_tb;
   assign {rx_clk0, rx_clk1, rx_clk2, rx_clk3} = {4{line_clk}};
   assign {tx_clk0, tx_clk1, tx_clk2, tx_clk3} = {4{line_clk}};
 
+  // +pclk_ns=N runs the APB faster where a run needs no real pclk
+  real pclk_half_ns = 5.0;
+
   initial begin
+    real period;
+    if ($value$plusargs("pclk_ns=%f", period)) pclk_half_ns = period / 2.0;
+    u_apb.sample_ns = 0.8 * pclk_half_ns;
     #0.05;
-    forever #5.0 pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = ~pclk;
   end
 
   // BENCH COMPONENTS

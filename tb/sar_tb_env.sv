@@ -21,6 +21,14 @@ package sar_tb_env;
     $display("[%0d] %s", now_cycle(), msg);
   endfunction
 
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
   // CONFIGURATION AS WRITTEN
   typedef struct {
     bit en;
@@ -41,7 +49,7 @@ package sar_tb_env;
   int      in_cal [NPORT][2][CAL_ENTRIES];   // context, or -1
   int      eg_cal [NPORT][2][CAL_ENTRIES];
   int      instance_id;
-  int      egress_offset = 16;
+  int      egress_offset = 32;
   int      rx_filter = 'hF;
   bit      port_ready [NPORT];                // as the bench has brought it up
 
@@ -266,8 +274,7 @@ package sar_tb_env;
 
   // PACER MODEL
   // Each context keeps the modulator states that still agree with what
-  // the mapper has shown. Two start rules are carried until the data
-  // tells them apart.
+  // the mapper has shown.
   pacer_t pac [NPORT][NCTX][$];
   bit     pac_exact [NPORT][NCTX];
   int     pac_obs   [NPORT][NCTX];        // words seen since the last visit's sample
@@ -277,9 +284,7 @@ package sar_tb_env;
   function automatic void pacer_reset(int port, int ctx);
     pacer_t s;
     pac[port][ctx].delete();
-    s = '{held: 0, e1: 0, e2: 0, started: 0, underruns: 0, committed: 0, hold_before_start: 0};
-    pac[port][ctx].push_back(s);
-    s.hold_before_start = 1;
+    s = '{held: 0, e1: 0, e2: 0, started: 0, underruns: 0, committed: 0};
     pac[port][ctx].push_back(s);
     pac_exact[port][ctx]  = 1;
     pac_obs[port][ctx]    = 0;
@@ -345,20 +350,54 @@ package sar_tb_env;
     return (cycles >= 0) ? cycles / 8 : -((-cycles + 7) / 8);
   endfunction
 
-  // Free egress slot lying 'lead' slots after the arrival, or the nearest
-  // one within 40 to 50 slots; slot 89 is never used.
-  function automatic int place_egress_slot(int dport, int page, int src_port, int slot, int lead, bit strict);
-    int a = arrival_slot(src_port, slot, egress_offset);
-    int reach = strict ? 5 : 44;
-    for (int i = 0; i <= 2 * reach; i++) begin
-      int d = lead + ((i % 2) ? (i + 1) / 2 : -(i / 2));
-      int e = ((a + d) % ROUND_SLOTS + ROUND_SLOTS) % ROUND_SLOTS;
-      if (strict && (d < 40 || d > 50)) continue;
-      if (e == MARKER_SLOT) continue;
-      if (eg_cal[dport][page][e] >= 0) continue;
-      return e;
+  // Egress slots of one context: the same lead after each of its arrivals,
+  // within 40 to 50 slots, so evenly spaced ingress slots give evenly
+  // spaced egress slots. With several TS a lead of 40 to 50 slots puts a
+  // visit near another arrival, so the lead is taken that leaves the
+  // commit latency (3 slots) behind the last arrival and the most room
+  // before the next one, up to 8 slots. A run whose traffic breaks the switch-wide rule
+  // anyway may take any lead. Returns the lead, or -1.
+  function automatic int egress_slot_of(int src_port, int slot, int lead);
+    return ((arrival_slot(src_port, slot, egress_offset) + lead) % ROUND_SLOTS + ROUND_SLOTS) % ROUND_SLOTS;
+  endfunction
+
+  function automatic int lead_margin(int src_port, int slots [8], int k, int d);
+    int margin = ROUND_SLOTS;
+    for (int j = 0; j < k; j++) begin
+      int e = egress_slot_of(src_port, slots[j], d);
+      for (int i = 0; i < k; i++) begin
+        int since = ((e - egress_slot_of(src_port, slots[i], 0)) % ROUND_SLOTS + ROUND_SLOTS) % ROUND_SLOTS;
+        int ahead = (ROUND_SLOTS - since) % ROUND_SLOTS;
+        margin = min_int(margin, min_int(since - 3, ahead));
+      end
     end
-    return -1;
+    // Beyond 8 slots the planned lead decides
+    return min_int(margin, 8);
+  endfunction
+
+  function automatic int place_egress_lead(int dport, int page, int src_port, int slots [8], int k, int lead, bit strict);
+    int  margin [ROUND_SLOTS];
+    bit  tried [ROUND_SLOTS];
+    for (int d = 0; d < ROUND_SLOTS; d++) begin
+      margin[d] = lead_margin(src_port, slots, k, d);
+      tried[d]  = strict && (d < 40 || d > 50);
+    end
+    forever begin
+      int best = -1;
+      bit ok = 1;
+      for (int d = 0; d < ROUND_SLOTS; d++)
+        if (!tried[d] && (best < 0 || margin[d] > margin[best] ||
+                          (margin[d] == margin[best] && (d - lead) * (d - lead) < (best - lead) * (best - lead))))
+          best = d;
+      if (best < 0) return -1;
+      tried[best] = 1;
+      for (int j = 0; j < k && ok; j++) begin
+        int e = egress_slot_of(src_port, slots[j], best);
+        if (eg_cal[dport][page][e] >= 0) ok = 0;
+        for (int m = 0; m < j && ok; m++) if (egress_slot_of(src_port, slots[m], best) == e) ok = 0;
+      end
+      if (ok) return best;
+    end
   endfunction
 
   // PLANE LOOP
@@ -445,14 +484,6 @@ package sar_tb_env;
   // Measured lag between a word at the demapper pins and a visit that counts it
   int lookback_min = 0;
   int lookback_max = 1 << 30;
-
-  function automatic int max_int(int a, int b);
-    return (a > b) ? a : b;
-  endfunction
-
-  function automatic int min_int(int a, int b);
-    return (a < b) ? a : b;
-  endfunction
 
   // SUMMARY OF RESULTS
   int words_checked;

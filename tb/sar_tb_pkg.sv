@@ -237,7 +237,6 @@ package sar_tb_pkg;
     bit  started;
     int  underruns;
     int  committed; // cells of the context counted so far
-    bit  hold_before_start;  // modulator state kept until the start
   } pacer_t;
 
   function automatic int clamp_int(int v, int lo, int hi);
@@ -245,22 +244,22 @@ package sar_tb_pkg;
   endfunction
 
   // One visit: returns the released bytes and updates the state.
+  // The modulator states stay 0 until the start.
   function automatic int pacer_visit(inout pacer_t s, input int ring_bytes);
     int target = (ring_bytes - 112) / 2;
+    int m = (s.held < 192) ? s.held : 192;
     int v;
     int y;
-    if (!s.started && s.held >= target + 112) s.started = 1;
+    int floor_y;
+    if (!s.started && s.held >= target + 64) s.started = 1;
+    if (!s.started) return 0;
     v = (s.held - target) + 2 * s.e1 - s.e2;
-    if (s.started) begin
-      y = 16 * (clamp_int(v, 0, (s.held < 192) ? s.held : 192) / 16);
-      if (s.held < 16) s.underruns++;
-    end else begin
-      y = 0;
-    end
-    if (s.started || !s.hold_before_start) begin
-      s.e2 = s.e1;
-      s.e1 = clamp_int(v - y, -512, 511);
-    end
+    y = 16 * (clamp_int(v, 0, m) / 16);
+    floor_y = 16 * (clamp_int(s.held - target - 8 + 15, 0, m) / 16);
+    if (floor_y > y) y = floor_y;
+    if (s.held < 16) s.underruns++;
+    s.e2 = s.e1;
+    s.e1 = clamp_int(v - y, -32, 31);
     s.held -= y;
     return y;
   endfunction

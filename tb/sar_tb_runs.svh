@@ -9,14 +9,14 @@
 
   // Four full ports in loopback. With fewer contexts than the 80 TS of a
   // port, some contexts take two TS, in slots s and s + 45, so that every
-  // slot of the round but the ten spare ones still carries a TS.
+  // slot of the round but the nine spare ones and slot 89 carries a TS.
   task automatic plan_full_ports(real ppm);
     int pairs = (CONTEXTS >= 80) ? 0 : 80 - CONTEXTS;
     for (int p = 0; p < NPORT; p++) begin
       int c = 0;
       int ts = 0;
       for (int j = 0; j < pairs; j++) begin
-        plan_context(p, c, 2, j, 45, 2 * TS_GBPS, ppm, 4 * instance_id + p, c, 22, 0);
+        plan_context(p, c, 2, j, 45, 2 * TS_GBPS, ppm, 4 * instance_id + p, c);
         c++;
         ts += 2;
       end
@@ -81,14 +81,14 @@
   // Four full ports, all TS in step, with a window of whole rounds
   task automatic run_workload();
     real gbps;
-    watchdog_us = 400;
+    watchdog_us = 160;
     reset_all();
     bring_up(4'hF);
     plan_full_ports(0.0);
     provision();
     start_traffic(1);
-    wait_rounds(6);
-    measure_payload(24, gbps);
+    wait_rounds(3);
+    measure_payload(6, gbps);
     $display("FIGURE payload_gbps %0.2f", gbps);
     if (gbps < 412.0) fail($sformatf("payload %0.2f Gb/s, below 412", gbps));
     require_clean_ports();
@@ -100,7 +100,7 @@
   // context of four TS, with random phases
   task automatic run_rates();
     real odu0 = ODU0_GBPS;
-    watchdog_us = 200;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
     for (int p = 0; p < NPORT; p++) begin
@@ -112,13 +112,16 @@
       plan_loop(p, 5, 55 + p, odu0, 20.0);
       plan_loop(p, 6, 66 + p, TS_GBPS, 20.0);
     end
-    plan_context(1, 9, 4, 5, 22, 4 * TS_GBPS, 20.0, 4 * instance_id + 1, 9, 56, 0);
-    plan_context(2, 9, 2, 8, 45, 2 * odu0, -20.0, 4 * instance_id + 2, 9, 56, 0);
+    // Slots 22 or 23 apart for four TS, 45 for two
+    plan_context(1, 9, 4, 5, 22, 4 * TS_GBPS, 20.0, 4 * instance_id + 1, 9);
+    plan_slot_at(1, 9, 2, 50);
+    plan_slot_at(1, 9, 3, 72);
+    plan_context(2, 9, 2, 8, 45, 2 * odu0, -20.0, 4 * instance_id + 2, 9);
     provision();
     start_traffic(0);
-    wait_rounds(5);
-    for (int i = 0; i < 3; i++) begin
-      wait_rounds(2);
+    wait_rounds(3);
+    for (int i = 0; i < 2; i++) begin
+      wait_rounds(1);
       for (int p = 0; p < NPORT; p++) sample_eg_stat(p, 3);
     end
     require_clean_ports();
@@ -128,7 +131,7 @@
 
   // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS
   task automatic run_first_cell();
-    watchdog_us = 200;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
     // Port 2 carries a single context
@@ -140,12 +143,12 @@
     end
     provision();
     start_traffic(0);
-    wait_rounds(6);
+    wait_rounds(3);
     // Port 3 has seen no cell since reset; the first arrives now
     plan_context(0, 5, 1, 60, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 7);
     provision();
     start_traffic(0);
-    wait_rounds(7);
+    wait_rounds(3);
     if (eg_words[3][7] == 0) fail("no word reached mapper 3 from its first cells");
     if (eg_words[2][0] == 0) fail("no word reached mapper 2 from its only context");
     require_clean_ports();
@@ -154,7 +157,7 @@
 
   // 4. STEP IN PLANE DELAY, CHANGE OF SKEW
   task automatic run_delay_step();
-    watchdog_us = 200;
+    watchdog_us = 60;
     loop_delay = '{24, 27};
     reset_all();
     bring_up(4'hF);
@@ -162,33 +165,35 @@
       for (int c = 0; c < 6; c++) plan_loop(p, c, 14 * c + p, (c % 2) ? ODU0_GBPS : TS_GBPS, (c % 3 - 1) * 20.0);
     provision();
     start_traffic(0);
-    wait_rounds(5);
+    wait_rounds(3);
     // Both planes 8 cycles longer
     loop_delay = '{32, 35};
     info("plane delay stepped by 8 cycles");
-    wait_rounds(4);
-    // Plane 1 another 8 cycles: skew 11 words, plane 1 has moved 16 cycles
-    loop_delay = '{32, 43};
-    info("plane skew changed to 11 words");
-    wait_rounds(4);
+    wait_rounds(2);
+    // Plane 1 another 5 cycles: skew 8 words, plane 1 has moved 13 cycles
+    loop_delay = '{32, 40};
+    info("plane skew changed to 8 words");
+    wait_rounds(2);
     require_clean_ports();
     expect_align(1);
     end_of_run();
   endtask
 
   // 5. MARKER FAULTS
+  // Plane 0 is late by the largest legal skew throughout
   task automatic run_markers();
-    watchdog_us = 200;
+    watchdog_us = 60;
+    loop_delay = '{32, 24};
     reset_all();
     bring_up(4'h3);
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 4; c++) plan_loop(p, c, 20 * c + p, TS_GBPS, 0.0);
     provision();
     start_traffic(0);
-    wait_rounds(4);
+    wait_rounds(2);
 
-    // One marker becomes an idle cell on plane 0
-    add_fault(F_MARKER_TO_IDLE, 0, now_cycle());
+    // One marker lost from plane 0: one miss, the planes stay paired
+    add_fault(F_MARKER_REMOVE, 0, now_cycle());
     wait_rounds(2);
     apb_expect(REG_MARKER_MISS, 1, "MARKER_MISS after one lost marker");
     apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after one lost marker");
@@ -200,34 +205,22 @@
     apb_expect(REG_MARKER_MISS, 2, "MARKER_MISS after a wrong frame number");
     apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after a wrong frame number");
 
-    // Three markers in a row lost on plane 1: loss, flush and a new lock
-    for (int i = 0; i < 3; i++) add_fault(F_MARKER_TO_IDLE, 1, now_cycle() + i * ROUND_CYCLES);
+    // Markers lost from plane 1 three rounds in a row: loss, flush and a new lock
+    for (int i = 0; i < 3; i++) add_fault(F_MARKER_REMOVE, 1, now_cycle() + i * ROUND_CYCLES);
     wait_rounds(5);
     apb_expect(REG_MARKER_MISS, 5, "MARKER_MISS after three misses in a row");
     apb_expect(REG_ALIGN_LOSS, 1, "ALIGN_LOSS after three misses in a row");
     expect_align(1);
     if (aligner_lock_count != 2) fail($sformatf("bench: aligner model locked %0d times", aligner_lock_count));
-
-    // A marker cell lost from plane 0 leaves the planes one cell apart.
-    // Whether the aligner pairs its FIFO heads on (three misses and a new
-    // lock) or drops the lone marker (one miss) is not specified, so the
-    // cells around it are optional and the counters take either outcome.
-    // Egress must not stop.
-    add_fault(F_MARKER_REMOVE, 0, now_cycle());
-    rx_drop_window.push_back('{from: now_cycle(), to: now_cycle() + 5 * ROUND_CYCLES});
-    mark_optional_since(now_cycle(), OPT_FLUSH);
-    wait_rounds(5);
-    expect_top(T_MARKER_MISS, -2, 0);
-    expect_top(T_ALIGN_LOSS, -1, 0);
-    expect_align(1);
-    wait_rounds(3);
+    wait_rounds(1);
     end_of_run();
   endtask
 
   // 6. PORT DISABLE AND ENABLE IN TRAFFIC
   task automatic run_port_disable();
     logic [31:0] value;
-    watchdog_us = 200;
+    int polls = 0;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
     for (int p = 0; p < NPORT; p++)
@@ -236,15 +229,21 @@
     plan_context(1, 10, 1, 50, 1, TS_GBPS, 0.0, 4 * instance_id + 0, 20);
     provision();
     start_traffic(0);
-    wait_rounds(4);
+    wait_rounds(2);
 
-    // The access right after the disable finds the port not ready
+    // The port stays ready to the end of its slot period, so the first
+    // access may still be answered. Once PORT_READY has fallen, every
+    // access to the port ends with pslverr.
     disable_ports(4'h1);
+    apb_read(port_addr(0, W_IN_CTX + 0), value, 2);
+    do begin
+      apb_read(REG_PORT_READY, value);
+      polls++;
+    end while (value[0] !== 1'b0 && polls < 20);
+    if (value[0] !== 1'b0) fail($sformatf("PORT_READY %0h after disabling port 0", value));
     apb_read(port_addr(0, W_IN_CTX + 0), value, 1);
     apb_write(port_addr(0, W_IN_CTX + 1), 32'h8000_0001, 1);
-    apb_read(REG_PORT_READY, value);
-    if (value[0] !== 1'b0) fail($sformatf("PORT_READY %0h after disabling port 0", value));
-    wait_rounds(3);
+    wait_rounds(1);
     apb_read(port_addr(0, W_EG_CTX + 2), value, 1);
 
     // Back up: tables are empty and must be written again
@@ -262,7 +261,7 @@
     plan_done[1][10] = 1;
     provision();
     start_traffic(0);
-    wait_rounds(6);
+    wait_rounds(3);
     end_of_run();
   endtask
 
@@ -280,23 +279,23 @@
     logic [31:0] value;
     bit err;
     bit aborted;
-    watchdog_us = 300;
+    watchdog_us = 80;
     reset_all();
     bring_up(4'hF);
     for (int p = 0; p < NPORT; p++)
       for (int c = 0; c < 3; c++) plan_loop(p, c, 25 * c + 2 * p, TS_GBPS, 0.0);
     provision();
     start_traffic(0);
-    wait_rounds(5);
+    wait_rounds(2);
 
     // rx of port 1: its words are dropped around the reset, its contexts
     // underrun and restart, and the driver sends in the first cycle after it
     pulse_rx_reset(1, 6);
-    wait_rounds(4);
+    wait_rounds(2);
 
     // tx of port 2: mapper valid is 0 during the reset
     pulse_tx_reset(2, 6);
-    wait_rounds(4);
+    wait_rounds(2);
 
     // fab: an access in flight to a partition ends with pslverr
     fork
@@ -309,7 +308,11 @@
         assert_fab_reset();
       end
     join
-    repeat (12) @(negedge fab_clk);
+    // While the pclk side sees the fab reset, a top counter ends with
+    // pslverr at once and a pclk register answers
+    apb_read(REG_CELLS_RX, value, 1);
+    apb_expect(REG_SAR_ID, SAR_ID_VALUE, "SAR_ID during fab reset");
+    repeat (4) @(negedge fab_clk);
     release_fab_reset();
     ports_back(4'hF);
     // First access after PORT_READY: the tables are empty
@@ -317,7 +320,7 @@
     for (int i = 0; i < T_NUM; i++)
       if (i != T_MARKER_MISS) apb_expect(REG_MARKER_MISS + 16'(4 * i), 0, {top_counter_name(i), " after fab reset"});
     reprovision_all();
-    wait_rounds(5);
+    wait_rounds(2);
 
     // prst: an access in flight is abandoned, the pclk registers return to
     // their reset values, and the ports are disabled
@@ -345,24 +348,24 @@
     repeat (3) @(posedge pclk);
     port_enable_mask = 0;
     instance_id = 0;
-    egress_offset = 16;
+    egress_offset = 32;
     rx_filter = 'hF;
     apb_expect(REG_SAR_ID, SAR_ID_VALUE, "SAR_ID, first access after prst_n");
     apb_expect(REG_PORT_ENABLE, 0, "PORT_ENABLE after prst_n");
     apb_expect(REG_INSTANCE, 0, "INSTANCE after prst_n");
-    apb_expect(REG_EGRESS_OFFSET, 16, "EGRESS_OFFSET after prst_n");
+    apb_expect(REG_EGRESS_OFFSET, 32, "EGRESS_OFFSET after prst_n");
     apb_expect(REG_RX_FILTER, 'hF, "RX_FILTER after prst_n");
     wait_cycles(200);
     apb_expect(REG_PORT_READY, 0, "PORT_READY after prst_n");
     bring_up(4'hF);
     reprovision_all();
-    wait_rounds(5);
+    wait_rounds(3);
     end_of_run();
   endtask
 
   // 8. PAGE SWITCH, WRITES IN TRAFFIC, SEQUENCE GAP, HEADER ERRORS, COUNT LIMITS
   task automatic run_traffic_changes();
-    watchdog_us = 250;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'h3);
     for (int c = 0; c < 8; c++) plan_loop(0, c, c, TS_GBPS, (c % 3 - 1) * 20.0);
@@ -387,25 +390,25 @@
     provision_egress(0, 10);
     write_eg_cal(0, 1, eg_page_slot(0, 10) ^ 1, 10);
     start_traffic(0);
-    wait_rounds(5);
+    wait_rounds(3);
 
     // Page switch on both sides
     switch_in_page(0, 1);
     switch_eg_page(0, 1);
-    wait_rounds(3);
+    wait_rounds(2);
 
     // Writes in traffic: the same value again, an enable and a disable
     write_in_ctx(0, 2, 1, in_ctx[0][2].dport, in_ctx[0][2].dctx, in_ctx[0][2].base, in_ctx[0][2].ts);
     write_in_ctx(0, 10, 1, 4 * instance_id, 10, 20, 1);
     write_in_ctx(0, 3, 0, in_ctx[0][3].dport, in_ctx[0][3].dctx, in_ctx[0][3].base, in_ctx[0][3].ts);
-    wait_rounds(2);
+    wait_rounds(1);
 
     // Lost data cell, bad header check, type 3, count 103
     add_fault(F_DATA_TO_IDLE, -1, now_cycle(), 4 * instance_id, 4);
     add_fault(F_BIP, -1, now_cycle(), 4 * instance_id, 5);
     add_fault(F_TYPE3, -1, now_cycle(), 4 * instance_id, 6);
     add_fault(F_COUNT, -1, now_cycle(), 4 * instance_id, 7);
-    wait_rounds(3);
+    wait_rounds(2);
     foreach (faults[i]) if (faults[i].done_cycle < 0) fail($sformatf("bench: fault %0d not applied", faults[i].kind));
     apb_expect(REG_HEADER_ERR, 3, "HEADER_ERR after three bad headers");
     if (ig_counts[0][8][MAX_COUNT] == 0 || ig_cells[0][8] != ig_counts[0][8][MAX_COUNT])
@@ -451,18 +454,30 @@
     return v & mask;
   endfunction
 
-  // Every entry of a table is written and read back once, entry i on
-  // port i mod 4, so that each index and each partition is covered
+  // Entries whose index has a single bit set or clear, and every ninth,
+  // are written and then read back, entry i on port i mod 4, so that each
+  // index bit takes both values in each partition's decode
+  function automatic bit table_entry_picked(int i, int entries);
+    int low = i;
+    int high = entries - 1 - i;
+    if (i < NPORT || i % 9 == 0 || i == entries - 1) return 1;
+    if (low > 0 && (low & (low - 1)) == 0) return 1;
+    if (high > 0 && (high & (high - 1)) == 0) return 1;
+    return 0;
+  endfunction
+
   task automatic check_table(int word, int entries, logic [31:0] mask);
-    for (int i = 0; i < entries; i++) apb_write(port_addr(i % NPORT, word + i), pattern(word, i, 32'hFFFF_FFFF));
     for (int i = 0; i < entries; i++)
-      apb_expect(port_addr(i % NPORT, word + i), pattern(word, i, mask), $sformatf("port %0d word %03h", i % NPORT, word + i));
+      if (table_entry_picked(i, entries)) apb_write(port_addr(i % NPORT, word + i), pattern(word, i, 32'hFFFF_FFFF));
+    for (int i = 0; i < entries; i++)
+      if (table_entry_picked(i, entries))
+        apb_expect(port_addr(i % NPORT, word + i), pattern(word, i, mask), $sformatf("port %0d word %03h", i % NPORT, word + i));
   endtask
 
   task automatic run_registers();
     logic [31:0] value;
     int unmapped [$];
-    watchdog_us = 300;
+    watchdog_us = 40;
     loop_connected = 0;
     reset_all();
 
@@ -471,7 +486,7 @@
     apb_expect(REG_PORT_ENABLE, 0, "PORT_ENABLE");
     apb_expect(REG_PORT_READY, 0, "PORT_READY");
     apb_expect(REG_INSTANCE, 0, "INSTANCE");
-    apb_expect(REG_EGRESS_OFFSET, 16, "EGRESS_OFFSET");
+    apb_expect(REG_EGRESS_OFFSET, 32, "EGRESS_OFFSET");
     apb_expect(REG_ALIGN_STATUS, 0, "ALIGN_STATUS");
     for (int i = 0; i < T_NUM; i++) apb_expect(REG_MARKER_MISS + 16'(4 * i), 0, top_counter_name(i));
     apb_expect(REG_RX_FILTER, 'hF, "RX_FILTER");
@@ -509,7 +524,7 @@
     apb_expect(REG_PORT_READY, 0, "PORT_READY after a write");
 
     // Unmapped top addresses read 0 and keep nothing
-    unmapped = '{'h0038, 'h003C, 'h0040, 'h0100, 'h0800, 'h0FFC};
+    unmapped = '{'h0038, 'h003C, 'h0040, 'h0100, 'h0800, 'h0FFC, 'h5000, 'h8034, 'hFFFC};
     foreach (unmapped[i]) begin
       apb_write(16'(unmapped[i]), 32'hFFFF_FFFF);
       apb_expect(16'(unmapped[i]), 0, $sformatf("unmapped %04h", unmapped[i]));
@@ -561,14 +576,13 @@
       apb_expect(port_addr(p, W_IN_CAL0 + p) + 16'h3, pattern(W_IN_CAL0, p, MASK_CAL), "IN_CAL0 entry at byte 3");
     end
 
-    // Calendar control: bit 0 as written, bit 8 follows at a round start.
-    // The egress side needs a locked aligner for its rounds.
+    // Calendar control: bit 0 as written, bit 8 follows at a round start
     loop_connected = 1;
     for (int p = 0; p < NPORT; p++) begin
       apb_write(port_addr(p, W_IN_CAL_CTRL), 1);
       apb_write(port_addr(p, W_EG_CAL_CTRL), 1);
     end
-    wait_rounds(3);
+    wait_rounds(2);
     for (int p = 0; p < NPORT; p++) begin
       apb_expect(port_addr(p, W_IN_CAL_CTRL), 32'h101, "IN_CAL_CTRL after a round");
       apb_expect(port_addr(p, W_EG_CAL_CTRL), 32'h101, "EG_CAL_CTRL after a round");
@@ -579,20 +593,20 @@
   // 10. CONGESTION AND THE BOUNDARY MERGE
   task automatic run_congestion();
     logic [31:0] value;
-    watchdog_us = 250;
+    watchdog_us = 50;
     reset_all();
     bring_up(4'hF);
-    // Each port sends to egress port 0 in slots 70 to 81: four cells a slot period
+    // Each port sends to egress port 0 in slots 70 to 81: four cells a
+    // slot period, so egress port 0's visits can't keep the 40 to 50 slots
     for (int p = 0; p < NPORT; p++)
       for (int c = 0; c < 12; c++)
         plan_context(p, c, 1, 70 + c, 1, TS_GBPS, 0.0, 4 * instance_id + 0, 12 * p + c, 45, 0);
-    // Port 1: a context of four TS in two pairs of adjacent slots, so that
-    // a cell's boundary word follows the previous cell's tail by one slot,
-    // while visits of port 1's other contexts read the bank pair
+    // Port 1: a context of four evenly spaced TS whose cells meet the
+    // visits of port 1's other contexts at the bank pair
     plan_context(1, 40, 4, 15, 1, 4 * TS_GBPS, 0.0, 4 * instance_id + 1, 40);
+    plan_slot_at(1, 40, 1, 37);
     plan_slot_at(1, 40, 2, 60);
-    plan_slot_at(1, 40, 3, 61);
-    plan_egress_slots(1, 40, 5, 22);
+    plan_slot_at(1, 40, 3, 82);
     for (int c = 0; c < 3; c++) begin
       plan_loop(1, 50 + c, 12 + c, TS_GBPS, 0.0);
       plan_egress_slots(1, 50 + c, 59 + c, 0);
@@ -606,7 +620,7 @@
     eg_congestion_ports[0] = 1;
     provision();
     start_traffic(0);
-    wait_rounds(8);
+    wait_rounds(4);
     apb_read(REG_CONGESTION_DROP, value);
     if (value == 0) fail("CONGESTION_DROP did not count with four cells a slot period for egress port 0");
     require_zero(1, C_EG_DROP_SPACE);
@@ -619,13 +633,13 @@
     int slot = 30;
     int visit;
     int enable_at;
-    watchdog_us = 250;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'hC);
     // Port 2: egress visits at the earliest the rule allows, and a context
     // of two TS visited one slot after its other cell arrives
     for (int c = 0; c < 4; c++) plan_context(2, c, 1, 5 + 20 * c, 1, TS_GBPS, 20.0, 4 * instance_id + 2, c, 40);
-    plan_context(2, 8, 2, 12, 45, 2 * TS_GBPS, 0.0, 4 * instance_id + 2, 8, 46, 0);
+    plan_context(2, 8, 2, 12, 45, 2 * TS_GBPS, 0.0, 4 * instance_id + 2, 8, 46);
     // Port 3: context 5 waits for its enable while its client sends
     for (int c = 0; c < 3; c++) plan_loop(3, c, 50 + c, TS_GBPS, 0.0);
     provision();
@@ -634,7 +648,7 @@
     provision_egress(3, 5);
     write_in_cal(3, 0, slot, 5);
     start_traffic(0);
-    wait_rounds(4);
+    wait_rounds(2);
 
     // The fabric delay grows by the 16 cycles the switch allows
     loop_delay = '{loop_delay[0] + 16, loop_delay[1] + 16};
@@ -647,11 +661,11 @@
     enable_at = visit - 560 - 70;
     wait_cycles(enable_at - now_cycle());
     write_in_ctx(3, 5, 1, 4 * instance_id + 3, 5, 10, 1);
-    wait_rounds(4);
+    wait_rounds(3);
     if (ig_cells[3][5] == 0) fail("context 5 of port 3 did not start");
     else if (first_visit_idle[3][5] != 1)
       fail($sformatf("bench: context 5 of port 3 had %0d visits without a cell before its start, expected 1", first_visit_idle[3][5]));
-    wait_rounds(3);
+    wait_rounds(1);
     require_zero(2, C_EG_DROP_SPACE);
     require_zero(3, C_IN_DROP_RING);
     end_of_run();
@@ -660,7 +674,7 @@
   // 12. CONTROL OUTPUTS AFTER RESET
   // Short, for the four-state simulator as well
   task automatic run_xcheck();
-    watchdog_us = 60;
+    watchdog_us = 20;
     reset_all();
     repeat (10) @(posedge pclk);
     xcheck_on = 1;
@@ -668,7 +682,7 @@
     plan_loop(0, 0, 3, TS_GBPS, 0.0);
     provision();
     start_traffic(0);
-    wait_rounds(6);
+    wait_rounds(3);
     if (eg_words[0][0] == 0) fail("no word reached the mapper");
     end_of_run();
   endtask

@@ -38,21 +38,22 @@
   endtask
 
   // APB ACCESS
-  task automatic apb_write(input logic [15:0] addr, input logic [31:0] data, input bit expect_err = 0);
+  // expect_err 2 takes either answer
+  task automatic apb_write(input logic [15:0] addr, input logic [31:0] data, input int expect_err = 0);
     logic [31:0] rdata;
     bit err;
     bit aborted;
     u_apb.access(1, addr, data, rdata, err, aborted);
     if (aborted) fail($sformatf("APB write of %04h did not complete", addr));
-    else if (err != expect_err) fail($sformatf("APB write of %04h: pslverr %0d, expected %0d", addr, err, expect_err));
+    else if (expect_err < 2 && err != expect_err) fail($sformatf("APB write of %04h: pslverr %0d, expected %0d", addr, err, expect_err));
   endtask
 
-  task automatic apb_read(input logic [15:0] addr, output logic [31:0] data, input bit expect_err = 0);
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] data, input int expect_err = 0);
     bit err;
     bit aborted;
     u_apb.access(0, addr, 32'h0, data, err, aborted);
     if (aborted) fail($sformatf("APB read of %04h did not complete", addr));
-    else if (err != expect_err) fail($sformatf("APB read of %04h: pslverr %0d, expected %0d", addr, err, expect_err));
+    else if (expect_err < 2 && err != expect_err) fail($sformatf("APB read of %04h: pslverr %0d, expected %0d", addr, err, expect_err));
   endtask
 
   task automatic apb_expect(input logic [15:0] addr, input logic [31:0] value, input string name);
@@ -105,7 +106,6 @@
 
   task automatic bring_up(int mask, int instance_value = 2);
     write_instance(instance_value);
-    write_egress_offset(loop_delay[0]);
     enable_ports(mask);
   endtask
 
@@ -235,16 +235,21 @@
     eg_cal[p][page][e] = ctx;
   endtask
 
+  // The switch is pending from the start of the write, since a round may
+  // start while the write is still in flight
   task automatic switch_in_page(int p, int page);
     int from = now_cycle();
+    in_switch[p] = '{pending: 1, page: page, from: from, to: 32'h7FFF_FFFF};
     apb_write(port_addr(p, W_IN_CAL_CTRL), page);
-    in_switch[p] = '{pending: 1, page: page, from: from, to: now_cycle()};
+    in_switch[p].to = now_cycle();
+    if (verbose) info($sformatf("port %0d ingress page %0d written from %0d", p, page, from));
   endtask
 
   task automatic switch_eg_page(int p, int page);
     int from = now_cycle();
+    eg_switch[p] = '{pending: 1, page: page, from: from, to: 32'h7FFF_FFFF};
     apb_write(port_addr(p, W_EG_CAL_CTRL), page);
-    eg_switch[p] = '{pending: 1, page: page, from: from, to: now_cycle()};
+    eg_switch[p].to = now_cycle();
   endtask
 
   function automatic void plan_context(int port, int ctx, int ts, int first_slot, int step, real gbps, real ppm,
@@ -292,14 +297,18 @@
     int q = plan_dport[p][c] & 3;
     int size = 6 * plan_ts[p][c];
     int dctx = plan_dctx[p][c];
+    int lead = 0;
     if ((plan_dport[p][c] >> 2) != instance_id || !port_ready[q]) return;
-    for (int i = 0; i < plan_ts[p][c]; i++) begin
-      int e = (plan_eg_first[p][c] >= 0) ? (plan_eg_first[p][c] + i * plan_eg_step[p][c]) % ROUND_SLOTS
-                                          : place_egress_slot(q, 0, p, plan_slot[p][c][i], plan_lead[p][c], plan_strict[p][c]);
-      if (e < 0) begin
-        fail($sformatf("bench: no egress slot for port %0d context %0d", q, dctx));
+    if (plan_eg_first[p][c] < 0) begin
+      lead = place_egress_lead(q, 0, p, plan_slot[p][c], plan_ts[p][c], plan_lead[p][c], plan_strict[p][c]);
+      if (lead < 0) begin
+        fail($sformatf("bench: no egress slots for port %0d context %0d", q, dctx));
         return;
       end
+    end
+    for (int i = 0; i < plan_ts[p][c]; i++) begin
+      int e = (plan_eg_first[p][c] >= 0) ? (plan_eg_first[p][c] + i * plan_eg_step[p][c]) % ROUND_SLOTS
+                                          : ((arrival_slot(p, plan_slot[p][c][i], egress_offset) + lead) % ROUND_SLOTS + ROUND_SLOTS) % ROUND_SLOTS;
       write_eg_cal(q, 0, e, dctx);
     end
     pac_gap[q][dctx] = cyclic_gap(q, dctx, 0);
@@ -409,8 +418,8 @@
     held_hi = eg_alloc[p][c] + eg_alloc_opt[p][c] - released_before;
     held_lo = final_state ? eg_alloc[p][c] - eg_released[p][c] : alloc_before - eg_released[p][c] - 384;
     if (held_lo < 0) held_lo = 0;
-    if (int'(value[29:16]) >= ring)
-      fail($sformatf("port %0d EG_STAT[%0d]: occupancy %0d bytes in a ring of %0d", p, c, value[29:16], ring));
+    if (int'(value[29:16]) > ring - 32)
+      fail($sformatf("port %0d EG_STAT[%0d]: occupancy %0d bytes in a ring of %0d, above the ring less 32", p, c, value[29:16], ring));
     if (int'(value[29:16]) < held_lo || int'(value[29:16]) > held_hi)
       fail($sformatf("port %0d EG_STAT[%0d]: occupancy %0d, expected %0d to %0d", p, c, value[29:16], held_lo, held_hi));
     // The expected sequence number follows the last cell that met the
@@ -443,7 +452,9 @@
       page = 1 - eg_page[p];
       switch_eg_page(p, page);
     end
-    wait_rounds(3);
+    // Both page switches hold from the next round, and the last cells are
+    // committed soon after
+    wait_cycles(ROUND_CYCLES + 200);
   endtask
 
   task automatic check_all_counters(int stat_samples = 4);

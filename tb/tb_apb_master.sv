@@ -13,11 +13,12 @@ module tb_apb_master (
 );
   import sar_tb_env::*;
 
-  localparam int  MAX_WAITS = 400;
-  localparam real SAMPLE_NS = 4.0;   // after the falling edge of the 10 ns pclk
+  localparam int MAX_WAITS = 400;
 
-  bit busy;
-  int accesses;
+  real sample_ns = 4.0;   // after the falling edge of pclk, 0.4 of the period
+  bit  busy;
+  int  accesses;
+  real idle_from = -1.0;  // falling edge at which the last access ended
 
   initial begin
     paddr   = '0;
@@ -68,10 +69,12 @@ module tb_apb_master (
       answer_aborted = 1;
     end else begin
       // Inputs change at the falling edge of pclk and the slave's outputs
-      // are sampled 1 ns before the rising edge that takes them. A process
-      // that drives at the rising edge races with the design's registers in
-      // some simulators.
-      @(negedge pclk);
+      // are sampled a tenth of a period before the rising edge that takes
+      // them. A process that drives at the rising edge races with the
+      // design's registers in some simulators. An access asked for at the
+      // edge that ended the last one starts its setup phase there, back to
+      // back.
+      if ($realtime != idle_from) @(negedge pclk);
       paddr   = request_addr;
       pwrite  = request_write;
       pwdata  = request_write ? request_wdata : 32'h0;
@@ -81,7 +84,7 @@ module tb_apb_master (
       @(negedge pclk);
       penable = 1'b1;
       forever begin
-        #(SAMPLE_NS);
+        #(sample_ns);
         if (prst_n !== 1'b1) begin
           answer_aborted = 1;
           break;
@@ -105,8 +108,9 @@ module tb_apb_master (
       end
       if (!answer_aborted && waits == 0) fail($sformatf("APB access to %04h answered without a wait state", request_addr));
       @(negedge pclk);
-      psel    = 1'b0;
-      penable = 1'b0;
+      psel      = 1'b0;
+      penable   = 1'b0;
+      idle_from = $realtime;
       accesses++;
     end
     done = 1;

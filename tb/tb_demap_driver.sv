@@ -13,6 +13,7 @@ module tb_demap_driver #(
   // OTU4 row of 255 words: one overhead word, 238 payload words, 16 FEC words
   localparam int ROW_WORDS    = 255;
   localparam int ROW_PAYLOAD  = 239;
+  localparam int BURST_ROUNDS = 4;
 
   typedef struct {
     real due;
@@ -99,7 +100,7 @@ module tb_demap_driver #(
     if (traffic_on && (send_now[PORT] || (row_position != 0 && row_position < ROW_PAYLOAD)) && due.size() > 0) begin
       automatic int c = due.pop_front();
       automatic int n = sent[PORT][c];
-      automatic int limit = 8 * ((in_ctx[PORT][c].ts > 0) ? in_ctx[PORT][c].ts : 1);
+      automatic int k = (in_ctx[PORT][c].ts > 0) ? in_ctx[PORT][c].ts : 1;
       data  <= stream_word(PORT, c, n);
       ctx   <= 7'(c);
       valid <= 1'b1;
@@ -109,13 +110,17 @@ module tb_demap_driver #(
       if (send_now[PORT]) info($sformatf("demapper %0d: word of context %0d in the first cycle after the reset", PORT, c));
       send_now[PORT] = 0;
 
-      // Demapper burst limit, a fault of the bench itself if broken
+      // Demapper burst limit of 7n + 1 words per TS in n x 720 + 16 cycles,
+      // checked up to n = 4; a fault of the bench itself if broken
       burst_cycle[c].push_back(cycle);
-      if (burst_cycle[c].size() > limit) begin
-        if (cycle - burst_cycle[c][0] < ROUND_CYCLES)
-          fail($sformatf("bench: port %0d context %0d sent over %0d words in one round", PORT, c, limit));
-        void'(burst_cycle[c].pop_front());
+      for (int n = 1; n <= BURST_ROUNDS; n++) begin
+        automatic int words = k * (7 * n + 1);
+        automatic int size = burst_cycle[c].size();
+        if (size > words && cycle - burst_cycle[c][size - 1 - words] < n * ROUND_CYCLES + 16)
+          fail($sformatf("bench: port %0d context %0d sent %0d words in %0d cycles", PORT, c, words + 1,
+                         cycle - burst_cycle[c][size - 1 - words]));
       end
+      if (burst_cycle[c].size() > k * (7 * BURST_ROUNDS + 1) + 1) void'(burst_cycle[c].pop_front());
     end
   end
 

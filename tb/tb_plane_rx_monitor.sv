@@ -16,6 +16,7 @@ module tb_plane_rx_monitor (
 
   localparam int PAIRS_PER_ROUND = 2 * ROUND_SLOTS;
   localparam int RING_INFLIGHT   = 256;   // bytes released but not yet shown at the mapper
+  localparam int DESKEW_CELLS    = 4;     // 16 words
 
   typedef struct {
     cell_bits_t bits;
@@ -28,6 +29,7 @@ module tb_plane_rx_monitor (
   int         capture_cycle [2];
   int         pairs;          // pairs released since the last marker position
   int         misses;
+  int         eg_next_round = -1;  // start of the next egress round, -1 before the first lock
 
   function automatic void restart();
     fifo[0].delete();
@@ -35,21 +37,24 @@ module tb_plane_rx_monitor (
     capture_word   = '{4, 4};
     aligner_locked = 0;
     misses         = 0;
+    eg_next_round  = -1;
   endfunction
 
   // EGRESS ROUND
-  // A page switch holds for rounds that start clearly after its write. In
-  // a round near the write, a slot whose entry differs between the pages
-  // may be visited for either context.
-  function automatic void egress_round(int t, bit unsure);
-    int start = t + egress_offset;
-    if (verbose) info($sformatf("egress round from the marker at %0d starts at %0d", t, start));
+  // egress_sync comes once, EGRESS_OFFSET cycles after the locking marker
+  // pair, and the calendars then count 720-cycle rounds. A page switch
+  // holds for rounds that start clearly after its write. In a round near
+  // the write, a slot whose entry differs between the pages may be visited
+  // for either context.
+
+  function automatic void egress_round(int start);
+    if (verbose) info($sformatf("egress round starts at %0d", start));
     for (int p = 0; p < NPORT; p++) begin
       int page;
       int other = -1;
-      if (!port_ready[p] || t < port_check_from[p]) continue;
+      if (!port_ready[p] || start < port_check_from[p]) continue;
       if (eg_switch[p].pending) begin
-        if (start > eg_switch[p].to + 64) begin
+        if (start - 64 > eg_switch[p].to) begin
           eg_page[p] = eg_switch[p].page;
           eg_switch[p].pending = 0;
         end else if (start >= eg_switch[p].from - 64) begin
@@ -60,7 +65,7 @@ module tb_plane_rx_monitor (
       for (int e = 0; e < CAL_ENTRIES; e++) begin
         int ctx = eg_cal[p][page][e];
         bit differs = other >= 0 && eg_cal[p][other][e] != ctx;
-        if (ctx >= 0 && eg_ctx[p][ctx].en) add_visit(p, ctx, start + 8 + 8 * e, unsure || differs);
+        if (ctx >= 0 && eg_ctx[p][ctx].en) add_visit(p, ctx, start + 8 + 8 * e, differs);
         if (differs) begin
           ctx = eg_cal[p][other][e];
           if (ctx >= 0 && eg_ctx[p][ctx].en) add_visit(p, ctx, start + 8 + 8 * e, 1);
@@ -68,6 +73,22 @@ module tb_plane_rx_monitor (
       end
     end
   endfunction
+
+  // A new egress_sync cuts the running round short. Visits of the old
+  // phase near the new start may or may not happen.
+  function automatic void egress_sync_at(int start);
+    for (int p = 0; p < NPORT; p++)
+      for (int i = visits[p].size() - 1; i >= 0; i--)
+        if (visits[p][i].t >= start + 16) visits[p].delete(i);
+        else if (visits[p][i].t >= start - 16) visits[p][i].unsure = 1;
+    eg_next_round = start;
+  endfunction
+
+  always @(posedge fab_clk)
+    if (eg_next_round >= 0 && now_cycle() >= eg_next_round) begin
+      egress_round(eg_next_round);
+      eg_next_round += ROUND_CYCLES;
+    end
 
   // EGRESS DISPATCH
   function automatic void dispatch(cell_bits_t c, int t);
@@ -116,12 +137,13 @@ module tb_plane_rx_monitor (
     ec.state      = CELL_PENDING;
     ec.space_drop = 0;
 
-    // Ring space: a cell is refused when occupancy plus count reaches the ring
-    ring    = 32 * eg_ctx[port][ctx].size;
+    // Ring space: a cell is refused when occupancy plus count passes the
+    // ring less 32 bytes
+    ring    = 32 * eg_ctx[port][ctx].size - 32;
     held_hi = eg_alloc[port][ctx] + eg_alloc_opt[port][ctx] - eg_released[port][ctx];
     held_lo = eg_alloc[port][ctx] - eg_released[port][ctx] - RING_INFLIGHT;
-    if (held_hi + h.count >= ring) begin
-      if (held_lo + h.count >= ring) begin
+    if (held_hi + h.count > ring) begin
+      if (held_lo + h.count > ring) begin
         ec.space_drop = 1;
         ec.state = CELL_DROPPED;
       end else begin
@@ -143,16 +165,33 @@ module tb_plane_rx_monitor (
     return decode_header(c).kind == TYPE_MARKER;
   endfunction
 
+  // Data cells and type 3 cells leave the aligner; the header check follows
+  function automatic bit carries_data(cell_bits_t c);
+    int kind = decode_header(c).kind;
+    return kind != TYPE_IDLE && kind != TYPE_MARKER;
+  endfunction
+
   function automatic int frame_of(cell_bits_t c);
     return decode_header(c).frame;
   endfunction
 
   function automatic void release_pairs();
-    while (fifo[0].size() > 0 && fifo[1].size() > 0) begin
+    forever begin
       if (!aligner_locked) begin
-        bit m0 = is_marker(fifo[0][0].bits);
-        bit m1 = is_marker(fifo[1][0].bits);
-        if (m0 && m1 && frame_of(fifo[0][0].bits) == frame_of(fifo[1][0].bits)) begin
+        // While unlocked a FIFO takes a cell only behind a marker, and one
+        // that fills while holding a marker is flushed whole. Inside a
+        // window of doubt the design may still be locked and release the
+        // cell.
+        for (int p = 0; p < 2; p++) begin
+          while (fifo[p].size() > 0 && !is_marker(fifo[p][0].bits)) begin
+            if (decode_header(fifo[p][0].bits).kind == TYPE_DATA && in_rx_drop(fifo[p][0].t))
+              pair_data(fifo[p][0].bits, fifo[p][0].t, 1);
+            void'(fifo[p].pop_front());
+          end
+          if (fifo[p].size() > DESKEW_CELLS) fifo[p].delete();
+        end
+        if (fifo[0].size() == 0 || fifo[1].size() == 0) return;
+        if (frame_of(fifo[0][0].bits) == frame_of(fifo[1][0].bits)) begin
           int t = (fifo[0][0].t > fifo[1][0].t) ? fifo[0][0].t : fifo[1][0].t;
           aligner_locked = 1;
           aligner_lock_count++;
@@ -162,44 +201,44 @@ module tb_plane_rx_monitor (
           void'(fifo[0].pop_front());
           void'(fifo[1].pop_front());
           info($sformatf("aligner model locked on frame %0d", aligner_frame));
-          // The locking marker may or may not start an egress round
-          egress_round(t, 1);
+          egress_sync_at(t + egress_offset);
         end else begin
-          // No data cell leaves while unlocked, but inside a window of doubt
-          // the design may still be locked and release it
-          for (int p = 0; p < 2; p++)
-            if (!(p ? m1 : m0) && decode_header(fifo[p][0].bits).kind == TYPE_DATA && in_rx_drop(fifo[p][0].t))
-              pair_data(fifo[p][0].bits, fifo[p][0].t, 1);
-          if (!m0) void'(fifo[0].pop_front());
-          if (!m1) void'(fifo[1].pop_front());
-          if (m0 && m1) begin
-            // Different frame numbers: keep the newer one waiting
-            if (((frame_of(fifo[0][0].bits) - frame_of(fifo[1][0].bits)) & 8'hFF) < 128) void'(fifo[1].pop_front());
-            else void'(fifo[0].pop_front());
-          end
+          fifo[0].delete();
+          fifo[1].delete();
         end
       end else begin
-        rx_cell_t c0 = fifo[0].pop_front();
-        rx_cell_t c1 = fifo[1].pop_front();
-        int t = (c0.t > c1.t) ? c0.t : c1.t;
+        rx_cell_t c0;
+        rx_cell_t c1;
+        int t;
+        if (fifo[0].size() == 0 || fifo[1].size() == 0) return;
+        c0 = fifo[0][0];
+        c1 = fifo[1][0];
+        t = (c0.t > c1.t) ? c0.t : c1.t;
         pairs++;
-        if (pairs == PAIRS_PER_ROUND) begin
-          bit good = is_marker(c0.bits) && is_marker(c1.bits) &&
-                     frame_of(c0.bits) == frame_of(c1.bits) &&
+        if (pairs < PAIRS_PER_ROUND) begin
+          void'(fifo[0].pop_front());
+          void'(fifo[1].pop_front());
+          if (carries_data(c0.bits)) pair_data(c0.bits, t, 0);
+          if (carries_data(c1.bits)) pair_data(c1.bits, t, 0);
+        end else begin
+          // Expected marker position
+          bit m0 = is_marker(c0.bits);
+          bit m1 = is_marker(c1.bits);
+          bit good = m0 && m1 && frame_of(c0.bits) == frame_of(c1.bits) &&
                      frame_of(c0.bits) == (aligner_frame + 1) % 256;
+          bit cells_out = !m0 && !m1;
           pairs = 0;
           aligner_frame = (aligner_frame + 1) % 256;
+          // A marker on one plane alone is removed by itself, so that the
+          // planes stay paired
+          if (m0 || !m1) void'(fifo[0].pop_front());
+          if (m1 || !m0) void'(fifo[1].pop_front());
           if (good) begin
             misses = 0;
-            egress_round(t, 0);
           end else begin
             misses++;
             expect_top(T_MARKER_MISS, 1, 1);
-            info($sformatf("aligner model: marker miss %0d", misses));
-            // Whether an egress round starts without its marker is not specified
-            egress_round(t, 1);
-            if (!is_marker(c0.bits) && decode_header(c0.bits).kind == TYPE_DATA) pair_data(c0.bits, t, 1);
-            if (!is_marker(c1.bits) && decode_header(c1.bits).kind == TYPE_DATA) pair_data(c1.bits, t, 1);
+            info($sformatf("aligner model: marker miss %0d (markers %0d%0d)", misses, m1, m0));
             if (misses == 3) begin
               expect_top(T_ALIGN_LOSS, 1, 1);
               info("aligner model: loss of alignment, both deskew FIFOs flushed");
@@ -210,17 +249,22 @@ module tb_plane_rx_monitor (
               mark_optional_since(t - 24, OPT_FLUSH);
               expect_top(T_CELLS_RX, -8, 0);
               expect_top(T_CELL_FILTERED, -8, 0);
+              if (cells_out) begin
+                if (carries_data(c0.bits)) pair_data(c0.bits, t, 1);
+                if (carries_data(c1.bits)) pair_data(c1.bits, t, 1);
+              end
               for (int p = 0; p < 2; p++)
                 for (int i = 0; i < fifo[p].size(); i++)
                   if (decode_header(fifo[p][i].bits).kind == TYPE_DATA) pair_data(fifo[p][i].bits, t, 1);
               fifo[0].delete();
               fifo[1].delete();
-              return;
+              continue;
             end
           end
-        end else begin
-          if (decode_header(c0.bits).kind != TYPE_MARKER && decode_header(c0.bits).kind != TYPE_IDLE) pair_data(c0.bits, t, 0);
-          if (decode_header(c1.bits).kind != TYPE_MARKER && decode_header(c1.bits).kind != TYPE_IDLE) pair_data(c1.bits, t, 0);
+          if (cells_out) begin
+            if (carries_data(c0.bits)) pair_data(c0.bits, t, 0);
+            if (carries_data(c1.bits)) pair_data(c1.bits, t, 0);
+          end
         end
       end
     end

@@ -29,6 +29,7 @@ module tb_plane_tx_monitor (
   int         sop_cycle;
   int         cell_slot;            // cell slots since the sprayer started
   bit         have_marker;
+  bit         any_marker;           // since the sprayer's reset
   int         marker_slot;
   int         marker_frame;
   int         plane_parity [2];     // port 2q is on plane (slot + parity) mod 2, -1 unknown
@@ -44,6 +45,7 @@ module tb_plane_tx_monitor (
     word         = 0;
     cell_slot    = 0;
     have_marker  = 0;
+    any_marker   = 0;
     plane_parity = '{-1, -1};
   endfunction
 
@@ -194,8 +196,8 @@ module tb_plane_tx_monitor (
         if (fill_hi > 128 * k) fill_hi = 128 * k;
         if (fill_lo > 128 * k) fill_lo = 128 * k;
         if (start / 16 < sent_lo - 8 * k)
-          fail($sformatf("%s: first cell starts at word %0d, but a waiting ring keeps only the newest %0d of %0d words",
-                         where, start / 16, 8 * k, sent_lo));
+          fail($sformatf("%s: first cell starts at word %0d, but a waiting ring keeps only the newest %0d of %0d words (cell at %0d, word %0d sent at %0d, enabled by %0d)",
+                         where, start / 16, 8 * k, sent_lo, t, sent_lo - 1, sent_cycle[port][ctx][sent_lo - 1], ig_enable_cycle[port][ctx]));
       end
       count_lo = visit_count(waiting, fill_lo, underrun);
       if (!waiting && underrun) count_lo = MIN_COUNT;
@@ -265,8 +267,9 @@ module tb_plane_tx_monitor (
         fill_lo = 16 * sent_by(port, ctx, t - FILL_WINDOW) - ig_offset[port][ctx];
       if (fill_lo > 128 * k) fill_lo = 128 * k;
       if (fill_lo >= START_FILL)
-        fail($sformatf("%s: no start at the visit of the cell slot of cycle %0d, although at least %0d bytes had been sent %0d cycles before",
-                       where, t, fill_lo, FILL_WINDOW));
+        fail($sformatf("%s: no start at the visit of the cell slot of cycle %0d, although at least %0d bytes had been sent %0d cycles before (enabled by %0d, %0d words sent by then, %0d by the visit, last at %0d)",
+                       where, t, fill_lo, FILL_WINDOW, ig_enable_cycle[port][ctx], sent_by(port, ctx, ig_enable_cycle[port][ctx] + ENABLE_SETTLE),
+                       sent_by(port, ctx, t), (sent[port][ctx] > 0) ? sent_cycle[port][ctx][sent[port][ctx] - 1] : -1));
     end
   endfunction
 
@@ -352,8 +355,14 @@ module tb_plane_tx_monitor (
         if (h[0].frame != (marker_frame + 1) % 256)
           fail($sformatf("transmit frame number %0d after %0d", h[0].frame, marker_frame));
       end
-      if (!have_marker) info($sformatf("first transmit marker, frame %0d", h[0].frame));
+      if (!any_marker) begin
+        info($sformatf("first transmit marker, frame %0d", h[0].frame));
+        if (cell_slot > 1 || h[0].frame != 0)
+          fail($sformatf("first transmit marker after the sprayer's reset in cell slot %0d with frame %0d, expected one of the first two with frame 0",
+                         cell_slot, h[0].frame));
+      end
       have_marker   = 1;
+      any_marker    = 1;
       marker_slot   = cell_slot;
       marker_frame  = h[0].frame;
       return;
