@@ -185,7 +185,7 @@ Marker loss and relock
 
 Once locked, the aligner expects a marker pair every 90 slot periods with the next frame number. A missing, one-sided or wrong marker counts a miss, and three in a row (2,160 cycles) declare loss. Both deskew FIFOs are then flushed, no data cell is released, and the aligner locks again on the next matching pair, at most one round plus the plane skew (732 cycles) after the last fault, as the protocol model shows. A deskew FIFO that overflows while locked declares loss at once.
 
-During the outage the egress rings drain and their pacers count ``EG_UNDERRUN``. Cells lost in the fabric show up as sequence gaps. The egress calendars keep counting 720-cycle rounds, so the partition needs no special state. The pacer's error state is clamped to 32 bytes, and a release never leaves more than ``T + 24`` bytes, so a gap of lost cells doesn't wind the modulator up and the cells after it are not refused.
+During the outage the egress rings drain and their pacers count ``EG_UNDERRUN``. Cells lost in the fabric show up as sequence gaps. The egress calendars keep counting 720-cycle rounds, so the partition needs no special state. The pacer's error state is clamped to 32 bytes, and a release never leaves more than ``T + 8`` bytes, so a gap of lost cells doesn't wind the modulator up and the cells after it are not refused.
 
 Floorplan
 ---------
