@@ -12,6 +12,10 @@ port-place-ctx64       ff5d490   sar_port   placement   +55.3         0         
 top-place-1            4e04a12   sar_top    placement   -63.3         -1,496     not run   not run   not run  119,345 cells, 30,292 flops
 top-place-2            ff5d490   sar_top    placement   +6.7          0          not run   not run   not run  die 657.72 x 505.98 um, notched L
 top-place-3            ed5371f   sar_top    placement   -47.2         -3,042     not run   not run   not run  119,345 cells, 30,296 flops
+port-place-wait        f55f4ba   sar_port   placement   +62.7         0          not run   not run   not run  41,171 cells, 19,056 flops
+top-place-4            e3bf27d   sar_top    placement   +3.3          0          not run   not run   not run  115,396 cells, 31,684 flops
+top-place-5            f55f4ba   sar_top    placement   -71.5         -950.5     not run   not run   not run  115,396 cells, 31,684 flops
+top-place-6            56ef293   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
 =====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 
 The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair.

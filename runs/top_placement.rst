@@ -20,7 +20,16 @@ Top-place-3 then missed fab_clk by 47.2 ps, on the paths from the bank writers' 
      -> u_egress_path.u_bank_pair1.g_bank[0].u_queue.data[1][150]    -47.2 ps
    (rotator select fan-out 35 through four BUFx12, then 12 gates of merge)
 
-That is at the limit of the 5% target (-47 ps). The fix is a register stage between the bank writer and the queues, in the RTL.
+That is at the limit of the 5% target (-47 ps). We added a register stage between the bank writer and the queues, so the rotator and the merge lie in separate cycles (1,388 more flops for four ports). Top-place-4 met timing with 3.3 ps to spare.
+
+Top-place-5 placed the same top netlist beside a partition whose ingress logic had changed, and the new abstract moved the placement: it missed by 71.5 ps on another path, from a deskew FIFO's count through its empty test to the select of all 258 bits of the FIFO's head register:
+
+.. code-block:: text
+
+   u_plane_aligner.u_fifo1.store_count[1] -> u_plane_aligner.u_fifo1.head[91]   -71.5 ps
+   (count compare, then a buffer tree of about 600 ps across the FIFO to the head mux)
+
+The empty flag is now a flop of its own, updated with the count, so the select starts at a register. Top-place-6 met timing with 34.9 ps to spare and no negative slack.
 
 =============  ======================  ======================
 Run            fab_clk WNS (ps)        TNS (ps)
@@ -28,4 +37,9 @@ Run            fab_clk WNS (ps)        TNS (ps)
 top-place-1    -63.3                   -1,496
 top-place-2    +6.7                    0
 top-place-3    -47.2                   -3,042
+top-place-4    +3.3                    0
+top-place-5    -71.5                   -950.5
+top-place-6    +34.9                   0
 =============  ======================  ======================
+
+The swing between top-place-4 and top-place-5 on one top netlist shows that placement alone moves the worst path by some 70 ps here, so a run that meets timing by a few picoseconds is not yet a margin.
