@@ -192,10 +192,16 @@ module tb_plane_tx_monitor (
       int  count_lo;
       int  count_hi;
       bit  underrun;
+      int  lossy;
       if (waiting) begin
         if (fill_hi > 128 * k) fill_hi = 128 * k;
         if (fill_lo > 128 * k) fill_lo = 128 * k;
-        if (start / 16 < sent_lo - 8 * k)
+        // words dropped in a reset flush never reach the ring
+        lossy = 0;
+        for (int n = start / 16; n < sent_lo; n++) begin
+          if (word_may_be_lost(port, ctx, n)) lossy++;
+        end
+        if (start / 16 < sent_lo - 8 * k - lossy)
           fail($sformatf("%s: first cell starts at word %0d, but a waiting ring keeps only the newest %0d of %0d words (cell at %0d, word %0d sent at %0d, enabled by %0d)",
                          where, start / 16, 8 * k, sent_lo, t, sent_lo - 1, sent_cycle[port][ctx][sent_lo - 1], ig_enable_cycle[port][ctx]));
       end
