@@ -20,109 +20,109 @@ A row stays open until a run shows its case handled, and the state column is the
      - With ``count = min(fill, 112)`` and 6 or 7 words a round, the fill runs down to zero. A 6-word round then leaves 96 bytes, an idle cell goes out and the next visit finds 208 bytes in a 144-byte ring, so words are lost without a sequence gap.
      - ``count = clamp(fill - 16, 104, 112)``, start at 120 bytes, and a stated demapper burst limit.
      - Bench run rate offsets (nominal and +/-20 ppm with OTU4-like gaps, at most ``7n + 1`` words of a TS in ``n`` rounds): no underrun, fill within 9 words per TS.
-     - open
+     - bench run rates passes (1455d34)
    * - R2
      - high
      - An 88-slot round gives ODU0 103.05, ODU1 103.5 and ODU2 103.9 bytes a cell, under the 104-byte minimum. These clients underrun and then overflow.
      - 90-slot round of 720 cycles (ODU0 105.4, full TS 110.3 bytes). Plane load 88.9% instead of 91% at the same port throughput.
      - Bench runs workload and rate offsets (ODU0 at -20 ppm, full TS at +20 ppm): every count within 104 to 112.
-     - open
+     - bench runs workload and rates pass (1455d34)
    * - R3
      - high
      - The pair gate opens for one cycle at header decode, before the boundary read and the writes, and the first cell to an idle port is never written. Reads also overtake queued writes, and the pacer releases bytes that are granted but not yet written.
      - Pair gate enabled one cycle ahead from the first write stage (held to the last word), a non-empty write queue or the registered read request. The pacer counts only committed bytes (``wdone``).
      - Bench run first cell, idle port and read burst, with an assertion that no bank access meets a closed gate.
-     - open
+     - bench run first_cell passes (1455d34), with the gate assertion
    * - R4
      - medium
      - A pacer target of half the ring (102 bytes) before release keeps no reserve, and the ring overflows when a 112-byte cell lands after a release.
      - Target the bytes left after release at ``(R - 112) / 2``, 40 bytes for one TS.
      - Bench run plane delay step and skew change: no mapper underrun, no egress ring overflow.
-     - open
+     - bench run delay_step passes (1455d34)
    * - R5
      - high
      - With all TS in step and ring bases at multiples of 9, every write of a pass goes to one SRAM, which takes at most 0.67 writes a cycle against 0.766 arriving, and the CDC FIFO overflows.
      - Ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``.
      - Bench run workload with all TS in step at full rate: no SRAM write queue overflow.
-     - open
+     - bench run workload passes (1455d34), with the write-queue assertion
    * - R6
      - high
      - Gating a disabled port freezes its outputs. The sprayer then repeats a stale beat onto the planes and an APB access to the port never completes. The gate enable also comes from a pclk register.
      - Port sequencer in fab_clk on the ungated trunk, reset with the clock running for 16 cycles before gating, gate open 16 cycles before release, a ready flag that masks the outputs, ``apb_pslverr`` for a port that is not ready.
      - Bench run port disable and enable, mid-traffic, with APB accesses to the disabled port.
-     - open
+     - bench run port_disable passes (1455d34)
    * - R7
      - high
      - A reset of one side of an asynchronous FIFO leaves the other side's pointer stale, and old words are replayed or written into other contexts' rings.
      - Each FIFO and the configuration bridge reset as a unit, both sides flushed until both are out of reset.
      - Bench run each reset alone, mid-traffic, with an access in the first cycle after each reset.
-     - open
+     - bench run resets passes (1455d34)
    * - R8
      - high
      - One lost marker on one plane fills the other plane's deskew FIFO and stops egress for good. A stray marker bit is taken for the matching marker.
      - Frame numbers in markers, misses counted once locked, loss after three in a row, both FIFOs flushed and a new lock.
      - Bench runs marker loss and stray marker, and plane delay step and skew change.
-     - open
+     - bench runs markers and delay_step pass (1455d34)
    * - R9
      - high
      - Three 84 um tall 256x128 SRAMs in a column need 252 um in a 125 um core, and turned sideways their M4 pins can't be reached.
      - Upright side by side along the west edge, mirrored with pins facing east, each with a pin channel (a band of about 80 by 84 um).
      - CI floorplan check (orientation, pin side, keep-outs) and placement.
-     - open
+     - floorplan check passes in CI (run port-place-ctx64)
    * - R10
      - medium
      - About 12,700 flops per partition, more than 24,000 cells allow and more than eight chains of 1,000 hold.
      - Both levels sized from the flop count of the first synthesis, calendar pages in spare SRAM words where cheaper, 16 chains per partition and 16 in the top, gated share recounted.
      - First synthesis run of each level, with cells, flops and the chosen ``N_CTX``.
-     - open
+     - closed by the first synthesis report (runs, first synthesis)
    * - R11
      - medium
      - A trunk from mid-south to the inside corner and back to the south-east partitions is about 540 um, so trunk and gate take 310 to 570 ps and insertion exceeds 590 ps once the pins are matched.
      - Trunk split at the entry into an east branch for ``u_port2`` and ``u_port3`` with their gates and a north branch to the hub.
      - Trunk arrival report at every partition pin and gate, and insertion per clock from flat timing.
-     - open
+     - open: no clock tree built yet
    * - R12
      - high
      - A read request from ``u_port3`` must enable its pair gate at the hub in the next cycle, across about 330 um with a launch clock 400 ps later than the gate's, about -130 ps of slack.
      - Request registered at the hub and the enable taken from that register. A read then takes 5 cycles, within the 6 allowed.
      - Enable slack report at every gate, and the read latency assertion in bench run first cell, idle port and read burst.
-     - open
+     - open: read latency asserted in the RTL; enable slack needs the clock tree
    * - S1
      - high
      - Bunched cells for one egress port. Nothing limits how many cells the fabric sends one port, and 80 cells in 160 cycles need about 400 bank accesses against 320, a backlog that no buffer of the top's size holds.
      - One round phase for all instances, at most one cell per egress port in each slot period, and cells that the write queue can't absorb dropped at dispatch and counted in ``CONGESTION_DROP``.
      - Bench run second-review cases (cells beyond the rule are counted and nothing else is lost) and workload (``CONGESTION_DROP`` stays at zero).
-     - open
+     - bench run congestion passes (1455d34)
    * - S2
      - high
      - A late cell overflows a 192-byte egress ring. When jitter moves a one-TS context's arrival past its visit, two cells land between visits on top of the reserve.
      - ``egress_sync`` starts the egress round ``EGRESS_OFFSET`` cycles after a released marker pair, and the egress slot lies 40 to 50 slots after the arrival, so 16 cycles of jitter can't cross a visit.
      - Bench runs second-review cases (arrivals moved by 16 cycles) and plane delay step and skew change.
-     - open
+     - bench run late_and_wait passes (1455d34)
    * - S3
      - high
      - Stale boundary merge. While the previous cell's tail still waits in the write queue, the merge reads the old bank word and writes it back over the tail.
      - The merge forwards the newest matching word from the write pipeline and from the write queue, and ``wdone`` follows the cell's last word into the bank.
      - Bench runs second-review cases (back-to-back cells of one context behind a read burst) and first cell, idle port and read burst.
-     - open
+     - bench run congestion passes (1455d34), and the protocol model
    * - S4
      - high
      - Markers without a slot of their own. A marker every 64 cell slots falls every 256 cycles, on a different calendar slot each round, and collides with data in most of them.
      - One marker cell a round in slot 89, reserved in every port's calendar, on both planes in the first cell slot of that period.
      - Bench runs marker loss and stray marker, and workload (slot 89 never carries data, no data cell displaced).
-     - open
+     - bench run workload passes (1455d34)
    * - S5
      - medium
      - The nine-word ingress ring overflows while a context waits to start. A visit below 120 bytes leaves it waiting another round, in which up to 8 more words arrive.
      - While waiting, the ring keeps the newest 8 words per TS and counts the discarded ones in ``IN_DISCARD_WAIT``. An underrun puts a running context back into the waiting state.
      - Bench runs second-review cases and rate offsets.
-     - open
+     - bench run late_and_wait passes (1455d34)
    * - S6
      - high
      - An APB access to a partition is caught by a fab reset or a port disable. The acknowledge never comes and the APB bus hangs.
      - The pclk side of the bridge ends the pending access once with ``apb_pslverr`` when fab reset is asserted or the port's ready falls. An interrupted write may or may not have taken effect.
      - Bench runs second-review cases, port disable and enable, each reset alone, and APB readback.
-     - open
+     - bench runs port_disable and resets pass (1455d34)
 
 Changes since the architecture plan
 -----------------------------------
@@ -172,46 +172,75 @@ The changes below went through the same review, by a reviewer who had no part in
      - A three-TS context given three adjacent egress slots: the first visit releases 192 bytes, the next two release nothing, and about one cell in nine is refused for space at every rate.
      - The ``k`` egress slots of a context are spaced evenly, and so are its ingress slots.
      - Bench run rate offsets with multi-TS contexts.
-     - open
+     - bench run rates passes (1455d34)
    * - C2
      - high
      - A legal pair of cells 4 cycles apart for one port needs 6 queued words in one bank while reads of that bank win every cycle, so a 4-word queue overflows or drops legal cells.
      - The partition never reads one bank in two consecutive cycles, which bounds a bank's queue at 3 words; a cell arriving with three cells of its port in flight is dropped and counted.
      - Bench runs workload and second-review cases; assertion of no queue overflow.
-     - open
+     - bench runs workload and congestion pass (1455d34)
    * - C3
      - medium
      - Four lost cells wind the modulator's error state to -157, after which two visits release nothing and the next two cells are refused.
      - Error state clamped to -32..31 and frozen until start, and a release never leaves more than ``T + 24`` bytes.
      - Bench run marker loss and stray marker (lost cells), no ``EG_DROP_SPACE``.
-     - open
+     - bench run markers passes (1455d34)
    * - C4
      - medium
      - Every marker pair restarted the egress round, so a marker 8 to 16 cycles early skipped slots 88 and 89 and a late one visited slot 0 twice, each time refusing a cell.
      - ``egress_sync`` only at lock; the egress calendars then run free. The aligner expects the next marker 180 cells after the last, not by cycle count.
      - Bench run plane delay step and skew change.
-     - open
+     - bench run delay_step passes (1455d34)
    * - C5
      - medium
      - A burst limit per round lets a word written just after a visit make 10 words in a 9-word ring, and uneven slots of a two-TS context need 23 words of 18.
      - The burst limit counts ``7n + 1`` words in ``n x 720 + 16`` cycles at the pins, with evenly spaced slots.
      - Bench run rate offsets, ring fill within 9 words per TS.
-     - open
+     - bench run rates passes (1455d34)
    * - C6
      - medium
      - An access forwarded just before its port's ready falls could be answered after the port comes back, completing a later access, and an access to a top counter during fab reset had no answer.
      - Tagged answers, a request to a port that isn't ready is dropped on the fab side, and fab_clk registers answer ``apb_pslverr`` at once while fab reset is seen.
      - Bench runs port disable and enable, and each reset alone.
-     - open
+     - bench runs port_disable and resets pass (1455d34)
    * - C7
      - low
      - A cell can't start on a plane in cycle 5 of its slot period once the beats and the plane outputs are registered.
      - The start is a fixed latency after the first beat, set by the sprayer.
      - Bench run workload (plane monitor).
-     - open
+     - bench run workload passes (1455d34)
    * - C8
      - low
      - ``EGRESS_OFFSET`` of 24 is shorter than the release of the cells of ports 2 and 3 after a marker.
      - Reset value 32 (at least 28), and egress slots placed 40 to 50 slots after an arrival.
      - Bench run workload.
+     - bench run workload passes (1455d34)
+
+Weaknesses found during implementation
+--------------------------------------
+
+These were found by reasoning and by the engineers' own unit benches, not by a review, and stay listed until a test shows them handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - medium
+     - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
+     - None yet. Provisioning that spreads the blocks of active contexts avoids it.
+     - No bench run yet.
      - open
+   * - W2
+     - low
+     - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
+     - Guard the indexes or size the arrays to powers of two.
+     - Equivalence proof with ``golden_x: free``.
+     - open
+
