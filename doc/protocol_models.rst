@@ -88,6 +88,8 @@ A5     Locked at skew 0. Plane 1 falls behind by the full skew, then     No miss
        plane 0 falls behind by the same amount.
 =====  ================================================================  ==================================================
 
+The bench run ``markers`` covers A1 (plane 0 late by the largest legal skew, one marker lost), A3 (three markers lost in a row) and A4 (one wrong frame number), and ``delay_step`` changes the skew as A5 does. A2 is not yet a bench run.
+
 Egress write pipeline
 ---------------------
 
@@ -201,3 +203,5 @@ E4     A cell whose last word lands in one bank while the other bank's   ``wdone
 E5     Fill a ring until a cell is dropped for space, then skip one      One ``EG_DROP_SPACE``, one ``EG_SEQ_GAP``, and the
        sequence number.                                                  ring goes on with the next cell.
 =====  ================================================================  ==================================================
+
+E1 to E5 are not yet bench runs of their own. The bench run ``congestion`` merges a boundary word while the previous cell's tail waits behind a read burst, which is nearest to E2, and the top's unit benches ran E1 to E4 as directed cases with byte checks, outside the project. The RTL has since moved the merge one register stage later, so the model's timing is one cycle off the RTL's; the merge rule itself is unchanged.
