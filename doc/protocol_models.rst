@@ -204,4 +204,4 @@ E5     Fill a ring until a cell is dropped for space, then skip one      One ``E
        sequence number.                                                  ring goes on with the next cell.
 =====  ================================================================  ==================================================
 
-E1 to E5 are not yet bench runs of their own. The bench run ``congestion`` merges a boundary word while the previous cell's tail waits behind a read burst, which is nearest to E2, and the top's unit benches ran E1 to E4 as directed cases with byte checks, outside the project. The RTL has since moved the merge one register stage later, so the model's timing is one cycle off the RTL's; the merge rule itself is unchanged.
+E1 to E5 are not yet bench runs of their own. The bench run ``congestion`` merges a boundary word while the previous cell's tail waits behind a read burst, which is nearest to E2. Scratch unit benches of the write path, outside the project, checked that case byte by byte, but none replays E1 to E4 cycle by cycle. The RTL has since moved the merge one register stage later, so the model's timing is one cycle off the RTL's; the merge rule itself is unchanged.

@@ -12,15 +12,15 @@ Figures are from commit COMMIT (placement of both levels, runs table in [runs/ru
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| fab_clk at SS with 5% OCV, placed, partition | WNS within 5% of 941 ps (-47 ps) | +55.3 ps | port-place-ctx64 |
-| fab_clk at SS with 5% OCV, placed, top | WNS within 5% of 941 ps (-47 ps) | TOP_WNS | TOP_RUN |
-| rx_clk, tx_clk, pclk, placed | met | at least +230 ps | port-place-ctx64, TOP_RUN |
-| Partition cells (requirements' estimate) | 24,000 | 41,055 at N_CTX = 64 | port-place-ctx64 |
-| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 119,345 | TOP_RUN |
+| fab_clk at SS with 5% OCV, placed, partition | WNS within 5% of 941 ps (-47 ps) | +62.7 ps | port-place-wait |
+| fab_clk at SS with 5% OCV, placed, top | WNS within 5% of 941 ps (-47 ps) | +34.9 ps, no negative slack | top-place-6 |
+| rx_clk, tx_clk, pclk, placed | met | at least +230 ps | port-place-wait, top-place-6 |
+| Partition cells (requirements' estimate; sign-off allows 72,000) | 24,000 | 41,171 at N_CTX = 64 | port-place-wait |
+| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 120,451 | top-place-6 |
 | Partition utilization, square outline | 54% | 53.9%, 152.82 um core | port-place-ctx64 |
-| Top channels | at most 12 um | 11.96 um | TOP_RUN |
-| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | TOP_RUN |
-| Payload of four full ports (bench) | at least 412 Gb/s | BENCH_FIGURE | bench workload |
+| Top channels | at most 12 um | 11.96 um | top-place-6 |
+| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-place-6 |
+| Payload of four full ports (bench) | at least 412 Gb/s | 418.4 Gb/s over 6 rounds | bench workload |
 | Setup and hold at SS and FF after routing, insertion 590 ps, partition pins within 20 ps, skew 80/100 ps, gated share 70%, SLVT 25%, static IR 2% | as stated | not measured yet (needs the clock tree, routing and sign-off) | |
 
 
