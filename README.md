@@ -26,11 +26,11 @@ Figures are from commit COMMIT (placement of both levels, runs table in [runs/ru
 
 ## State
 
-Closed: the specification and its review; the protocol models of plane ordering and the egress write pipeline (`make model`); the RTL of both levels at full size; the constraints of both modes; synthesis, floorplans, power grids, scan insertion and placement of both levels; equivalence of the placed partition netlist with the RTL.
+Closed: the specification and its review; the protocol models of plane ordering and the egress write pipeline (`make model`); the RTL of both levels at full size; the self-checking testbench, whose twelve runs pass on the RTL (payload 418.4 Gb/s in the workload run); the constraints of both modes; synthesis, floorplans, power grids, scan insertion and placement of both levels; equivalence of the placed partition netlist with the RTL.
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off judges it):
 
-- BENCH_STATE
+- The testbench passes all twelve runs on the RTL, but takes about 51 s against the 40 s that gate simulation and mutants want. The mutation check does not run yet: the RTL as Yosys reads it fails the bench (no word reaches the mapper), so some construct means something else to Yosys than to Verilator. Coverage, gate-level simulation and the four-state run through the simulator for every run are not run.
 - The top's own cell count is 6.6 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). The partition is 1.7 times its estimate at the smallest accepted N_CTX.
 - Clock trees, routing, GDS, abstracts and timing views after routing, the power and IR analysis, and the whole sign-off of both levels have not been run.
 - Known weakness: single-TS contexts whose buffer blocks are equal modulo 3 and that are fed in step, word by word, can fill one SRAM's write queue; the words are then dropped and counted in `IN_DROP_RING`. The plan's 80-context in-step case does not show it.
