@@ -25,4 +25,5 @@ Records
 
 - `First synthesis and the choice of N_CTX <first_synthesis.rst>`_
 - `Placement of the top <top_placement.rst>`_
+- `Bench on the RTL <bench.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
