@@ -161,7 +161,7 @@ check: check-rtl flow-ci check-early equiv-port
 
 check-rtl:
 	$(SIGNOFF) run signoff/sar_port.toml --only lock,design --out $(SIGNOFF_OUT)/sar_port.rtl
-	$(SIGNOFF) run signoff/sar_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/sar_top.rtl
+	$(SIGNOFF) run signoff/sar_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/sar_top.rtl
 
 check-early: place-port synth-top
 	$(SIGNOFF) run signoff/sar_port.toml --early $(BUILD)/sar_port/3_place.def --out $(SIGNOFF_OUT)/sar_port.early
