@@ -425,7 +425,12 @@ module egress_pacer
     op_word = word;
     case (op_kind)
       OP_CAL: begin
-        op_word[8 * op_byte +: 8] = op_entry;
+        // Lane by lane to avoid a part-select write with a variable index
+        for (int b = 0; b < 8; b++) begin
+          if (op_byte == 3'(b)) begin
+            op_word[8 * b +: 8] = op_entry;
+          end
+        end
       end
       OP_DONE: begin
         op_word[FILL_LSB +: EG_PTR_W] = word[FILL_LSB +: EG_PTR_W] + EG_PTR_W'(op_count);

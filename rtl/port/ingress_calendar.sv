@@ -361,8 +361,11 @@ module ingress_calendar
     end else begin
       back_data = '0;
     end
-    merged = back_data;
-    merged[8 * merge_byte +: 8] = merge_value;
+    // The byte is merged lane by lane to avoid a part-select write with a variable index,
+    // which synthesis writes back as a select at a negative offset that simulators misread.
+    for (int b = 0; b < 16; b++) begin
+      merged[8 * b +: 8] = (merge_byte == 4'(b)) ? merge_value : back_data[8 * b +: 8];
+    end
   end
 
   always_ff @(posedge clk) begin
