@@ -16,9 +16,11 @@ port-place-wait        f55f4ba   sar_port   placement   +62.7         0         
 top-place-4            e3bf27d   sar_top    placement   +3.3          0          not run   not run   not run  115,396 cells, 31,684 flops
 top-place-5            f55f4ba   sar_top    placement   -71.5         -950.5     not run   not run   not run  115,396 cells, 31,684 flops
 top-place-6            56ef293   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
+port-place-final      384a49c   sar_port   placement   +62.7         0          not run   not run   not run  41,171 cells, 19,056 flops
+top-place-final       384a49c   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
 =====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 
-The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair.
+The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
 
 Records
 -------

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (figures, floorplan, clocki
 
 ## Targets and results
 
-Figures are from commit COMMIT (placement of both levels, runs table in [runs/runs.rst](runs/runs.rst)). Nothing is signed off yet: the layout ends at placement, and the whole sign-off has not been run.
+Figures are from commit 384a49c (runs port-place-final and top-place-final in [runs/runs.rst](runs/runs.rst), which repeat port-place-wait and top-place-6 exactly). Nothing is signed off yet: the layout ends at placement, and the whole sign-off has not been run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
