@@ -30,7 +30,7 @@ Closed: the specification and its review; the protocol models of plane ordering 
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off judges it):
 
-- The testbench passes all twelve runs on the RTL, but takes about 51 s against the 40 s that gate simulation and mutants want. The mutation check does not run yet: the RTL as Yosys reads it fails the bench (no word reaches the mapper), so some construct means something else to Yosys than to Verilator. Coverage, gate-level simulation and the four-state run through the simulator for every run are not run.
+- The testbench passes all twelve runs on the RTL, but takes 51 to 68 s against the 40 s that gate simulation and mutants want. The mutation check catches 24 of 30 mutants over all modules (80%, at least 85 needed) and 16 of 20 in control logic (80%, at least 70); the six survivors over all modules need better tests. Coverage, gate-level simulation and the four-state run through the simulator for every run are not run.
 - The top's own cell count is 6.6 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). The partition is 1.7 times its estimate at the smallest accepted N_CTX.
 - Clock trees, routing, GDS, abstracts and timing views after routing, the power and IR analysis, and the whole sign-off of both levels have not been run.
 - Known weakness: single-TS contexts whose buffer blocks are equal modulo 3 and that are fed in step, word by word, can fill one SRAM's write queue; the words are then dropped and counted in `IN_DROP_RING`. The plan's 80-context in-step case does not show it.
