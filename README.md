@@ -44,6 +44,6 @@ The test command, which CI runs on a clean clone:
 
     make check
 
-It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants`; the mutation check is open, see State), the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run takes about 20 minutes.
+It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants`; the mutation check is open, see State), the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run takes about 40 minutes, 16 of them in the mutation check.
 
 Other targets: `make synth-port place-port synth-top place-top` build the levels stage by stage, `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator. `build/` holds every result and is rebuilt from the committed files.
