@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := $(CURDIR)/flow
 export THREADS := 4
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 include model/model.mk
@@ -40,7 +41,10 @@ views_of = $(shell echo 'source flow/settings/platform.tcl; source flow/settings
 # holds a hash of the previous stage's stamp, its own scripts, settings,
 # constraints and sources, and the tool versions, and is rewritten only when
 # that hash changes.
-LAYOUT_STAGES := 2_1_floorplan 2_2_scan_replace 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_place
+LAYOUT_STAGES := 2_1_floorplan 2_2_scan_replace 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_place \
+  4_cts 5_1_global_route 5_2_route 5_3_repair 6_final
+# Stages from the clock tree on also read the level's routing settings
+LATE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_repair 6_final
 script_2_1_floorplan := floorplan
 script_2_2_scan_replace := scan_replace
 script_2_3_pdn := pdn
@@ -53,6 +57,20 @@ previous_2_3_pdn := 2_2_scan_replace
 previous_3_1_global_place := 2_3_pdn
 previous_3_2_scan_stitch := 3_1_global_place
 previous_3_place := 3_2_scan_stitch
+script_4_cts := cts
+script_5_1_global_route := global_route
+script_5_2_route := route
+script_5_3_repair := repair
+script_6_final := final
+previous_4_cts := 3_place
+previous_5_1_global_route := 4_cts
+previous_5_2_route := 5_1_global_route
+previous_5_3_repair := 5_2_route
+previous_6_final := 5_3_repair
+# Detailed routing takes more threads; each stage keeps a fixed count, so that
+# its result repeats
+threads_5_2_route := 8
+threads_5_3_repair := 8
 
 # $(call stamp,INPUTS,TEXT): rewrite $@ only if the hash changes
 define stamp
@@ -82,22 +100,25 @@ BLOCKS_sar_top := sar_port
 block_stamps = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/.abstract.sha))
 block_views = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef))
 
+late_inputs = $(if $(filter $(LATE_STAGES),$(2)),flow/corners.tcl flow/settings/$(1)_route.tcl)
+stage_threads = $(or $(threads_$(1)),$(THREADS))
+
 define stage_rules
 $(BUILD)/$(1)/.$(2).sha: $(BUILD)/$(1)/.$(previous_$(2)).sha $(block_stamps) FORCE
-	$$(call stamp,$$(filter %.sha,$$^) $(CONSTRAINTS_$(1)) flow/$(script_$(2)).tcl $(wildcard flow/$(script_$(2))_$(1).tcl) $(FLOW_COMMON) flow/settings/$(1).tcl /opt/signoff/sdc.tcl,$(THREADS))
+	$$(call stamp,$$(filter %.sha,$$^) $(CONSTRAINTS_$(1)) flow/$(script_$(2)).tcl $(wildcard flow/$(script_$(2))_$(1).tcl) $(FLOW_COMMON) flow/settings/$(1).tcl $(late_inputs) /opt/signoff/sdc.tcl,$(call stage_threads,$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).sha | $(BUILD)/$(1)/$(if $(filter 1_synth,$(previous_$(2))),1_synth.v,$(previous_$(2)).odb) $(block_views)
 	@echo "$(script_$(2)) of $(1)"
 	@mkdir -p $$(@D)/reports $$(@D)/logs
-	@$(call level_env,$(1)) $$(call layout_stage,$(FLOW_DIR)/$(script_$(2)).tcl,$$(@D)/logs/$(2).log)
+	@$(call level_env,$(1)) THREADS=$(call stage_threads,$(2)) $$(call layout_stage,$(FLOW_DIR)/$(script_$(2)).tcl,$$(@D)/logs/$(2).log)
 endef
 
 # Abstract and timing model of a hardened level, for the level above
 define abstract_rules
-$(BUILD)/$(1)/.abstract.sha: $(BUILD)/$(1)/.3_place.sha FORCE
-	$$(call stamp,$$< flow/abstract.tcl $(FLOW_COMMON) flow/settings/$(1).tcl,$(THREADS))
+$(BUILD)/$(1)/.abstract.sha: $(BUILD)/$(1)/.6_final.sha FORCE
+	$$(call stamp,$$< flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) flow/settings/$(1).tcl flow/settings/$(1)_route.tcl,$(THREADS))
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/.abstract.sha | $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/.abstract.sha | $(BUILD)/$(1)/6_final.odb
 	@echo "abstract and timing models of $(1)"
 	@$(call level_env,$(1)) VIEW_CORNER=fast $$(call layout_stage,$(FLOW_DIR)/abstract.tcl,$$(@D)/logs/abstract_fast.log)
 	@$(call level_env,$(1)) VIEW_CORNER=typical $$(call layout_stage,$(FLOW_DIR)/abstract.tcl,$$(@D)/logs/abstract_typical.log)
@@ -109,9 +130,28 @@ LEVELS := sar_port sar_top
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
+# GDS
+# The routed DEF with the cells' layouts merged in, by KLayout with the kit's
+# technology file. The memories have no layout in the kit.
+GDS_LIBRARIES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs = $(shell echo 'source flow/settings/platform.tcl; source flow/settings/$(1).tcl; \
+  puts [concat $$tech_lef $$cell_lefs [lindex [macro_views $$macro_masters] 0]]' | tclsh)
+GDS_BLOCKS_sar_top := $(BUILD)/sar_port/6_final.gds
+GDS_BLOCK_LEFS_sar_top := $(BUILD)/sar_port/sar_port.lef
+
+define gds_rules
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/gds.py $(GDS_BLOCKS_$(1))
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$(BUILD)/$(1)/6_final.def \
+	  GDS_LEFS="$$(call gds_lefs,$(1)) $(GDS_BLOCK_LEFS_$(1))" GDS_CELLS="$(GDS_LIBRARIES) $(GDS_BLOCKS_$(1))" \
+	  GDS_ALLOW_EMPTY='fake(ram|regfile).*' GDS_OUT=$$@ \
+	  $$(PYTHON_EXE) flow/gds.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
 # TARGETS
 .PHONY: synth-port floorplan-port place-port check-port equiv-port \
-        synth-top floorplan-top place-top check-top flow-ci FORCE
+        synth-top floorplan-top place-top check-top flow-ci FORCE \
+        cts-port route-port final-port gds-port cts-top route-top final-top gds-top
 
 synth-port: $(BUILD)/sar_port/1_synth.v
 floorplan-port: $(BUILD)/sar_port/2_3_pdn.odb
@@ -119,6 +159,14 @@ place-port: $(BUILD)/sar_port/3_place.odb
 synth-top: $(BUILD)/sar_top/1_synth.v
 floorplan-top: $(BUILD)/sar_top/2_3_pdn.odb
 place-top: $(BUILD)/sar_top/3_place.odb
+cts-port: $(BUILD)/sar_port/4_cts.odb
+route-port: $(BUILD)/sar_port/5_2_route.odb
+final-port: $(BUILD)/sar_port/6_final.odb
+gds-port: $(BUILD)/sar_port/6_final.gds
+cts-top: $(BUILD)/sar_top/4_cts.odb
+route-top: $(BUILD)/sar_top/5_2_route.odb
+final-top: $(BUILD)/sar_top/6_final.odb
+gds-top: $(BUILD)/sar_top/6_final.gds
 
 # The placed design against the floorplan and scan targets
 check-%: LEVEL = $(if $(filter port,$*),sar_port,sar_top)

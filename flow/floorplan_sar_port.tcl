@@ -88,6 +88,6 @@ foreach {clock chains} $chain_plan {
 
 lassign $pin_layers horizontal_layer vertical_layer
 place_pin -pin_name $center_pin -layer $vertical_layer \
-  -location [list [expr {$die_side / 2}] 0] -pin_size {0.024 0.24}
+  -location [list [expr {$die_side / 2}] 0] -pin_size {0.024 0.24} -force_to_die_boundary
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
 

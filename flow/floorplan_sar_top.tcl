@@ -200,5 +200,5 @@ foreach {edge first last patterns} $pin_stretches {
   set_io_pin_constraint -pin_names [get_ports $patterns] -region [stretch_region $edge $first $last]
 }
 place_pin -pin_name $center_pin -layer $vertical_layer \
-  -location [list $half_width 0] -pin_size {0.024 0.24}
+  -location [list $half_width 0] -pin_size {0.024 0.24} -force_to_die_boundary
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer

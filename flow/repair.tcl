@@ -1,0 +1,58 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+open_corner_stage 5_2_route $clock_corners
+
+lassign $routing_layers bottom_layer top_layer
+lassign $clock_routing_layers clock_bottom_layer clock_top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$clock_top_layer
+
+# Places of the routed cells, to find what the repair moves
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# The last hold misses, mostly at ports and memory pins, are mended by
+# buffers and sizing on the routed design.
+extract_for_timing $results/5_2_route.spef
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+
+# Nets whose cells were added, moved or resized lose their wires and are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_repair_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# CHECKS
+check_placement -verbose
+check_antennas -report_file $reports/5_3_antennas.txt
+extract_for_timing $results/5_3_repair.spef
+report_stage_timing 5_3_repair
+
+save_stage 5_3_repair
