@@ -17,6 +17,7 @@ PYTHON_EXE ?= python3
 include tools/tools.mk
 include model/model.mk
 include tools/sim.mk
+include checks/scan.mk
 
 # SOURCES
 PACKAGES := $(wildcard $(RTL_DIR)/*/*_pkg.sv)
