@@ -18,6 +18,7 @@ include tools/tools.mk
 include model/model.mk
 include tools/sim.mk
 include checks/scan.mk
+include checks/metrics.mk
 
 # SOURCES
 PACKAGES := $(wildcard $(RTL_DIR)/*/*_pkg.sv)

@@ -147,7 +147,8 @@ proc check_constrained_late {stage} {
   set unloaded {}
   foreach line $lines {
     set name [string trim $line]
-    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $name]} {
+    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $name]
+        || [string match {\[INFO *} $name]} {
       continue
     }
     set port [get_ports -quiet $name]
