@@ -7,3 +7,8 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The flow stopped on a constraint naming a port that does not exist, on 5,416 unconstrained endpoints of an early constraint file, on an unconnected supply pin, and on a macro left unfixed, turned R0 and overlapping its neighbour.
 - The equivalence proof of the placed partition, on a copy of the netlist with the inverter that drives ``cfg_rdata[3]`` swapped for a buffer, ended NOT-EQUIVALENT (exit 1) with a 9-frame counterexample at ``cfg_rdata[3]``, after 4 min 23 s. With an internal AND2 swapped for an OR2 it gave no answer within its 600 s budget (exit 2), which also fails.
 - The protocol models each have a negative case (a merge into a queue entry written in the same cycle, and ``wdone`` before the queued words are written) that ``make model`` requires to fail with the data invariant.
+- The scan shift check, on a copy of the placed partition netlist with the scan enable of one chain-5 flop tied low, passed the chain trace but failed the simulation: the first bit arrived after 1,225 cycles instead of 1,273, with 45 unknown and 10 wrong bits (``SCAN SHIFT FAIL``, exit 2). With that flop's scan input left open, or with the scan-input nets of two flops on chains 3 and 4 exchanged, the trace failed ("chain 5 reaches no scan input"; "chain 3 ends at ``scan_out[4]``"). At the top, exchanging the nets on ``u_port0`` ``scan_in[14]`` and ``[15]`` failed with "chain 30 reaches ``u_port0 scan_in[15]``", and holding ``test_mode`` low left 14 chains without a bit.
+- The cell metrics, on a copy of the placed partition DEF with every RVT cell renamed SLVT, failed at 90.4% SLVT and exit 1. On a copy of the top DEF with ``u_port1``'s ``fab_clk`` moved from ``u_gate_port1`` onto the ungated trunk, they failed for that pin and for a 61.7% gated share.
+- The outline metrics, on a copy of the top DEF with ``u_port3`` moved 10 um east, failed for two channels of 21.964 um and exit 1.
+- The clock metrics, given the placed partition without a clock tree as the clock stage, failed at 10,327 ps of insertion, 7,774 ps of skew and 333 enables missing setup, and exit 1.
+- Flat timing stopped with a SPEF syntax error (exit 1) on a top SPEF cut short at 40 MB, and on an untuned trial clock tree failed at a setup WNS of -1,437 ps and 1,279 ps of skew.
