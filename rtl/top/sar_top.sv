@@ -297,12 +297,17 @@ module sar_top
   // PARTITION RESET REGISTERS
   // A second register lets the placer split the long wire from the hub to the
   // far partitions. The partition synchronizes the release, so the extra cycle
-  // only delays both edges.
-  always_ff @(posedge fab_clk) begin
-    if (!fab_rst_sync_n) begin
-      partition_rst_n <= 4'b0000;
-    end else begin
-      partition_rst_n <= port_rst_n;
+  // only delays both edges. Each register runs on its partition's feed, which
+  // arrives with the partition's pin rather than with the top's registers, so
+  // that the partition's deep reset paths start as early as its own. The
+  // sequencer keeps the gate open while either edge passes, and during reset.
+  for (genvar port = 0; port < 4; port++) begin : g_partition_reset
+    always_ff @(posedge port_clk[port]) begin
+      if (!fab_rst_sync_n) begin
+        partition_rst_n[port] <= 1'b0;
+      end else begin
+        partition_rst_n[port] <= port_rst_n[port];
+      end
     end
   end
 
