@@ -43,8 +43,15 @@ set reset_pins [get_ports {fab_rst_n rx_rst_n tx_rst_n}]
 set_input_delay -clock fab_clk 0.0 [get_ports fab_rst_n]
 set_input_delay -clock rx_clk 0.0 [get_ports rx_rst_n]
 set_input_delay -clock tx_clk 0.0 [get_ports tx_rst_n]
+# Reset pins: one fab_clk period from the pin, no hold check
 set_max_delay $fab_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+# A reset's assertion reaches the registers of its domain through the clear
+# of the domain's reset synchronizer, at any time, and every register then
+# stays in reset for at least two edges, so that arc is not timed. The release
+# is timed through the synchronizer's stages. The synchronizers' flops are the
+# only cells with an asynchronous clear.
+set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQNx1_ASAP7_75t_*"]
 
 # CROSSINGS
 # Ingress words and their Gray write pointer reach fab_clk only through the

@@ -29,12 +29,17 @@ foreach clock [all_clocks] {
   set_input_delay -clock $clock -add_delay 0.0 $scan_inputs
 }
 # They only change in test, where every clock runs at 10 ns, so they keep a
-# bound of half that period, and hold is not checked because nothing captures
-# them in this mode.
+# bound of half that period. The scan enable has no hold check because
+# nothing captures it in this mode.
 set_max_delay 5000.0 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
-# Same reason for the chain outputs
-set_max_delay $fab_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports scan_en]
+# The scan inputs keep their hold check: in shift the clock reaches each
+# chain's first flop well after the pin changes, and the flow repairs hold
+# in this mode only.
+
+# The chain outputs keep the same bound, and no hold check because nothing
+# captures them in this mode.
+set_max_delay 5000.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] sar_top.interface.sdc]

@@ -55,8 +55,15 @@ foreach port {0 1 2 3} {
   set_input_delay -clock rx_clk$port 0.0 [get_ports rx_rst${port}_n]
   set_input_delay -clock tx_clk$port 0.0 [get_ports tx_rst${port}_n]
 }
+# Reset pins: one fab_clk period from the pin, no hold check
 set_max_delay $fab_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+# A reset's assertion reaches the registers of its domain through the clear
+# of the domain's reset synchronizer, at any time, and every register then
+# stays in reset for at least two edges, so that arc is not timed. The release
+# is timed through the synchronizer's stages. The synchronizers' flops are the
+# only cells with an asynchronous clear.
+set_disable_timing -from RESETN -to QN [get_cells -hierarchical -filter "ref_name =~ DFFASRHQNx1_ASAP7_75t_*"]
 
 # CROSSINGS
 # Configuration accesses cross from pclk to fab_clk by a request and

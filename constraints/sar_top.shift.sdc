@@ -29,8 +29,8 @@ source [file join [file dirname [info script]] sar_top.interface.sdc]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 foreach clock [all_clocks] {
-  set_input_delay -clock $clock -add_delay -max [expr {0.6 * $fab_period}] $scan_inputs
-  set_input_delay -clock $clock -add_delay -min 0.0 $scan_inputs
-  set_output_delay -clock $clock -add_delay -max [expr {0.6 * $fab_period}] $scan_outputs
-  set_output_delay -clock $clock -add_delay -min 0.0 $scan_outputs
+  set_input_delay {*}[at_mean_arrival $clock] -add_delay -max [expr {0.6 * $fab_period}] $scan_inputs
+  set_input_delay {*}[at_mean_arrival $clock] -add_delay -min 0.0 $scan_inputs
+  set_output_delay {*}[at_mean_arrival $clock] -add_delay -max [expr {0.6 * $fab_period}] $scan_outputs
+  set_output_delay {*}[at_mean_arrival $clock] -add_delay -min 0.0 $scan_outputs
 }
