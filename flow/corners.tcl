@@ -108,8 +108,31 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# A leaf that also feeds clock gates is timed early by the tree, to make up
+# for the gates' delay, so only leaves of registers alone take a memory.
+proc clocks_registers_only {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 0
+    }
+    if {[$master isSequential]} {
+      incr registers
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+# Each memory clock pin gets a buffer of its own, a copy of the nearest
+# register-only leaf's buffer on the same input net, so that it arrives with
+# those registers without loading their leaf.
 proc attach_memory_clocks {detached} {
   set block [ord::get_db_block]
+  set index 0
   foreach item $detached {
     lassign $item inst_name pin_name net_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -118,18 +141,32 @@ proc attach_memory_clocks {detached} {
     set best_distance 0
     foreach leaf [tree_leaves [$block findNet $net_name]] {
       set driver [$leaf getFirstOutput]
-      if {$driver eq "NULL"} {
+      if {$driver eq "NULL" || ![clocks_registers_only $leaf]} {
         continue
       }
       lassign [$driver getAvgXY] found dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $driver
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts "clock of $inst_name/$pin_name on [$best getName], [format %.1f [to_microns $best_distance]] um from its driver"
+    if {$best eq ""} {
+      error "no register leaf of $net_name for $inst_name/$pin_name"
+    }
+    set leaf_buffer [$best getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name memory_clock_$index
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "clock of $inst_name/$pin_name from $name, beside [$leaf_buffer getName] [format %.1f [to_microns $best_distance]] um away"
+    incr index
   }
 }
 

@@ -145,7 +145,27 @@ proc place_fixed_cells {} {
 }
 
 # NOTCH PINS
-# One port's pins in a row along a notch edge, at whole tracks
+# One port's pins in a row along a notch edge, each on a track of its layer
+# and inside the die, which lies west of the vertical edge and south of the
+# horizontal one.
+proc track_coordinates {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$axis eq "x"} {
+    return [lmap dbu [$grid getGridX] {to_microns $dbu}]
+  }
+  return [lmap dbu [$grid getGridY] {to_microns $dbu}]
+}
+
+proc nearest_track {tracks value} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $value) < abs($best - $value)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
 proc place_pin_row {ports layer x0 y0 x1 y1} {
   set track [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
@@ -155,15 +175,27 @@ proc place_pin_row {ports layer x0 y0 x1 y1} {
   }
   set ux [expr {($x1 - $x0) / $length}]
   set uy [expr {($y1 - $y0) / $length}]
+  set depth 0.24
+  # The die's outside is an obstruction to the router, so each pin stops one
+  # track short of the notch edge, clear of the end-of-line spacing.
+  set inset $track
   if {$ux == 0} {
-    set size {0.24 0.024}
+    set size [list $depth 0.024]
+    set tracks [track_coordinates $layer y]
   } else {
-    set size {0.024 0.24}
+    set size [list 0.024 $depth]
+    set tracks [track_coordinates $layer x]
   }
   set offset [expr {$pitch / 2}]
   foreach port $ports {
-    place_pin -pin_name [get_name $port] -layer $layer -pin_size $size \
-      -location [list [expr {$x0 + $ux * $offset}] [expr {$y0 + $uy * $offset}]]
+    if {$ux == 0} {
+      set x [expr {$x0 - $depth / 2 - $inset}]
+      set y [nearest_track $tracks [expr {$y0 + $uy * $offset}]]
+    } else {
+      set x [nearest_track $tracks [expr {$x0 + $ux * $offset}]]
+      set y [expr {$y0 - $depth / 2 - $inset}]
+    }
+    place_pin -pin_name [get_name $port] -layer $layer -pin_size $size -location [list $x $y]
     set offset [expr {$offset + $pitch}]
   }
 }

@@ -10,8 +10,10 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
-# The scan enable and other wide nets get their buffer trees here.
+# Every port gets a buffer of its own, and the scan enable and other wide
+# nets get their buffer trees here.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 global_connect
 detailed_placement
