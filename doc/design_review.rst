@@ -37,14 +37,14 @@ A row stays open until a run shows its case handled, and the state column is the
      - medium
      - A pacer target of half the ring (102 bytes) before release keeps no reserve, and the ring overflows when a 112-byte cell lands after a release.
      - Target the bytes left after release at ``(R - 112) / 2``, 40 bytes for one TS.
-     - Bench run plane delay step and skew change: no mapper underrun, no egress ring overflow.
-     - bench run delay_step passes (1455d34)
+     - Bench run plane delay step and skew change, each plane falling behind in turn (protocol model test A5): no mapper underrun, no egress ring overflow.
+     - bench run delay_step passes (1455d34), and with A5 (Bench on the RTL)
    * - R5
      - high
      - With all TS in step and ring bases at multiples of 9, every write of a pass goes to one SRAM, which takes at most 0.67 writes a cycle against 0.766 arriving, and the CDC FIFO overflows.
      - Ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``.
      - Bench run workload with all TS in step at full rate: no SRAM write queue overflow.
-     - bench run workload passes (1455d34), with the write-queue assertion
+     - bench run workload passes (1455d34), with the write-queue assertion, and with two-TS contexts throughout (Bench on the RTL)
    * - R6
      - high
      - Gating a disabled port freezes its outputs. The sprayer then repeats a stale beat onto the planes and an APB access to the port never completes. The gate enable also comes from a pclk register.
@@ -61,8 +61,8 @@ A row stays open until a run shows its case handled, and the state column is the
      - high
      - One lost marker on one plane fills the other plane's deskew FIFO and stops egress for good. A stray marker bit is taken for the matching marker.
      - Frame numbers in markers, misses counted once locked, loss after three in a row, both FIFOs flushed and a new lock.
-     - Bench runs marker loss and stray marker, and plane delay step and skew change.
-     - bench runs markers and delay_step pass (1455d34)
+     - Bench runs marker loss and stray marker (protocol model tests A1 to A4), and plane delay step and skew change (A5).
+     - bench runs markers and delay_step pass (1455d34), and with A2 and A5 (Bench on the RTL)
    * - R9
      - high
      - Three 84 um tall 256x128 SRAMs in a column need 252 um in a 125 um core, and turned sideways their M4 pins can't be reached.
@@ -103,8 +103,8 @@ A row stays open until a run shows its case handled, and the state column is the
      - high
      - Stale boundary merge. While the previous cell's tail still waits in the write queue, the merge reads the old bank word and writes it back over the tail.
      - The merge forwards the newest matching word from the write pipeline and from the write queue, and ``wdone`` follows the cell's last word into the bank.
-     - Bench runs second-review cases (back-to-back cells of one context behind a read burst) and first cell, idle port and read burst.
-     - bench run congestion passes (1455d34), and the protocol model
+     - Bench runs second-review cases (back-to-back cells of one context behind a read burst, and protocol model tests E1 to E4 on egress port 3) and first cell, idle port and read burst.
+     - bench run congestion passes (1455d34), and with E1 to E4 (Bench on the RTL), and the protocol model
    * - S4
      - high
      - Markers without a slot of their own. A marker every 64 cell slots falls every 256 cycles, on a different calendar slot each round, and collides with data in most of them.
@@ -242,5 +242,17 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
      - Guard the indexes or size the arrays to powers of two.
      - Equivalence proof with ``golden_x: free``.
+     - open
+   * - W3
+     - high
+     - ``egress_sync`` comes once, after the lock. A port enabled later, and with the real 10 ns pclk every port is, because the aligner locks before the first APB access, never gets it and counts egress rounds from its own reset release. Its egress slots then lie at an arbitrary phase to the arrivals, so the placement 40 to 50 slots after an arrival that S2 relies on can't be kept. In the bench, words of ports re-enabled after a lock come 178 to 209 cycles before the visits of the lock's phase (runs port_disable and resets), and a workload that enables its ports one at a time sees port 3 release nothing where the modulator gives 80 bytes.
+     - None yet. A port that comes up after the lock could be started on the egress round of the running ports, which the top keeps counting, and the interface would say so.
+     - Bench check of release timing, on ports that were up at the lock only.
+     - open
+   * - W4
+     - low
+     - Four mutants survive the bench's checks: the clock pin of one ``ctx_buffer`` queue entry gate inverted, which only shows when ``test_mode`` holds the gate open with traffic; ``ready`` of port 3's sequencer high for one cycle after the stop, while the partition is already in reset; the configuration mirror refreshing every cycle, which only differs before the first handshake after power-up; and bit 13 of ``CONGESTION_DROP`` stuck, which needs 8,192 drops.
+     - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``.
+     - Mutation check, 26 of 30 caught over all modules.
      - open
 

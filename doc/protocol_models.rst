@@ -88,7 +88,9 @@ A5     Locked at skew 0. Plane 1 falls behind by the full skew, then     No miss
        plane 0 falls behind by the same amount.
 =====  ================================================================  ==================================================
 
-The bench run ``markers`` covers A1 (plane 0 late by the largest legal skew, one marker lost), A3 (three markers lost in a row) and A4 (one wrong frame number), and ``delay_step`` changes the skew as A5 does. A2 is not yet a bench run.
+The bench run ``markers`` covers A1 (plane 0 late by the largest legal skew, one marker lost), A4 (one wrong frame number) and A3 (three markers lost in a row), and then A2. For A2 the aligner hunts after the loss that A3 declares rather than after a reset, because after a fab reset the tables are empty and no data cell would travel during the hunt. Plane 0 loses the next marker, plane 1 falls 8 words behind just after its own marker, and plane 0's marker of the following round carries the previous frame number. The run reads ``ALIGN_STATUS`` as unlocked after that pair and locked, on the frame number the bench expects, after the next one. No data cell may come out in between, which ``CELLS_RX`` and the mapper data show.
+
+The bench run ``delay_step`` starts at skew 0 and applies A5 as stated. Plane 1 then falls behind once more, so that the later plane has moved by 16 cycles, and the skew closes to 5 words. The deskew FIFO of plane 0 fills, drains and fills again in this sequence, which the earlier steps of the run never did.
 
 Egress write pipeline
 ---------------------
@@ -204,4 +206,6 @@ E5     Fill a ring until a cell is dropped for space, then skip one      One ``E
        sequence number.                                                  ring goes on with the next cell.
 =====  ================================================================  ==================================================
 
-E1 to E5 are not yet bench runs of their own. The bench run ``congestion`` merges a boundary word while the previous cell's tail waits behind a read burst, which is nearest to E2. Scratch unit benches of the write path, outside the project, checked that case byte by byte, but none replays E1 to E4 cycle by cycle. The RTL has since moved the merge one register stage later, so the model's timing is one cycle off the RTL's; the merge rule itself is unchanged.
+E1 to E4 are a phase of the bench run ``congestion``, on egress port 3. Two source contexts there send to one egress context in consecutive slot periods, so that their cells come 4, 8 or 12 cycles apart while the switch-wide rule holds (the cell of port 2 or 3 in slot ``s`` and the cell of port 0 or 1 in slot ``s + 1`` are 4 cycles apart). A fourth pair comes 16 cycles apart with a cell of another context between them, as E2 asks. Each pair feeds a three-TS ring whose egress slots fall in the slot periods in which its pairs are written, so that partition reads of the same bank pair meet the writes, the boundary merges and the completions. As the ring offset moves on by each count, most pairs meet in a shared bank word, which is E1's case. The bench checks each mapper byte against the cells sent, and the run requires no ``EG_DROP_SPACE`` on port 3 and words from every pair. The pairs repeat every round, but the run does not replay the model's traces cycle by cycle, since the RTL merges one register stage later than the model.
+
+E5 is a phase of the bench run ``traffic_changes``. Context 8 of port 1 gets an enabled egress ring and no egress slot, so its second cell is refused for space, and the run reads ``EG_DROP_SPACE`` as exactly 1 at once. Its egress slot is then written by the placement rule, and one of its later cells is lost on the planes. At the end of the run port 1 shows exactly one ``EG_DROP_SPACE`` and one ``EG_SEQ_GAP``, and the context's words after the refusal match its cells.

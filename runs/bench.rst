@@ -36,3 +36,85 @@ At commit 1455d34 every run passes under sign-off's bench check. The runs took 5
    figures: bench_cycles=87672 bench_window_start_ns=71621 bench_window_end_ns=75687 bench_payload_gbps=418.4
 
 The mutation check then stopped before drawing a mutant: with no mutant on, the ``xcheck`` run fails on the RTL as Yosys reads it (no mapper word, and ``IN_DISCARD_WAIT`` of 12 on port 0), so some construct means something else to Yosys than to Verilator.
+
+Mutation survivors, run time and the protocol model tests
+---------------------------------------------------------
+
+With the calendar fix of commit 384a49c the mutation check ran, and caught 24 of the 30 mutants drawn over all modules (80%, 85% needed) and 16 of 20 in control logic. We ran the check's own mutated netlist with each survivor switched on, to see what it changes at the pins, and applied the two that a new test catches by hand to scratch copies of the RTL as well, with the same result.
+
+=======================================================  ===================================================  ==========================================
+Survivor                                                 Seen at the pins                                     Now
+=======================================================  ===================================================  ==========================================
+store count of plane 0's deskew FIFO never decremented   a FIFO that drains and fills again reports full      caught by ``delay_step``
+                                                         early, and loss is declared
+port 1's ingress FIFO, fab side, not reset in test mode  an rx reset in test mode leaves the fab side's       caught by ``resets``
+                                                         pointers, and stale words reach the rings
+configuration mirror refreshed in every cycle            only before the first handshake after power-up       survives
+clock pin of one ``ctx_buffer`` queue entry gate         the entry is written half a cycle early, which       survives
+inverted                                                 shows only with ``test_mode`` high and traffic
+port 3's ``ready`` high in every state                   one cycle of ready while the partition is in reset   survives
+bit 13 of ``CONGESTION_DROP`` stuck at 0                 only after 8,192 drops                               survives
+=======================================================  ===================================================  ==========================================
+
+No run had ever drained a deskew FIFO, because every skew change of the bench made the later plane later. ``delay_step`` now starts at skew 0 and lets plane 1 and then plane 0 fall behind by 8 words (test A5 of the protocol models), and plane 1 once more, so that plane 0's FIFO fills, drains and fills again. The mutant gives ``MARKER_MISS after the planes fell behind in turn (0018) reads 00000001``. ``resets`` ends with a phase in test mode: with the demapper idle, every ``rx_rstN_n`` is pulsed, and ``IN_WORDS`` and ``IN_DROP_UNPROV`` must not move. The mutant gives ``port 1 IN_WORDS moved from 69 to 77 in a test-mode rx reset``.
+
+The other four need a test that the interface doesn't support. The mirror's copies differ only before the first handshake after power-up, and that reaches the pins only through the egress round of a port enabled after the lock, which the interface leaves open (W3 of the design review). The interface defines no function in test mode with traffic. Port 3's pulse comes two cycles after the stop and would only change the count of a cell decoded in exactly that cycle, while the interface times a disable to the slot period. The counter bit needs 8,192 congestion drops, about 230 rounds of the congestion run.
+
+The mutation check of the final bench (run mutants-final):
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 951 s
+           fail pending/all: nothing fails under the pending row sar_top:mutants:all: remove the row
+
+It catches 26 of 30 over all modules (87%) and 16 of 20 in control logic (80%). The only failing item is the pending row, which now has nothing under it. The new checks were seen to fail on mutants of this draw: the A5 reads on the deskew count, the test-mode counts on port 1's synchronizer, the release timing on an inverted bit of port 2's egress slot (``shown -46 cycles after the visit``), and A2's unlocked read on a stuck bit of the aligner's miss count (``ALIGN_STATUS 00000601, expected locked 0``).
+
+Run time
+~~~~~~~~
+
+The bench check adds the CPU seconds of the runs. A cycle with traffic costs about a third more than an idle one, and the 960 table writes of the workload at the real 10 ns pclk alone are 61,000 idle cycles, about 13 s. The changes:
+
+- The workload fills each port with 40 two-TS contexts instead of 48 one-TS and 16 two-TS contexts, which takes 960 table writes instead of 1,152. Each egress slot of a two-TS context lies 22 slots after an arrival, as the interface places it. The bench had kept the 40 to 50 slots of a one-TS context for every context, which with 40 two-TS contexts put visits next to arrivals and refused cells. The pacer check still follows every context exactly, which it can't do for contexts of more than two TS.
+- Every run waits at its end for the first ingress and egress round starts after the page switches, and 200 cycles, instead of a round and 200 cycles.
+- Settling waits that no check needed are shorter: ``rates`` and the start of ``first_cell`` 2 rounds instead of 3, the tx reset and prst phases of ``resets`` 1 and 2 rounds, ``port_disable`` 2 rounds after the enable, each single marker fault of ``markers`` a round and 100 cycles, and ``registers`` locks during its table checks. ``congestion`` provisions its E1 to E4 pairs first, so that they send while the other 60 contexts are written, and then needs 3 rounds instead of 4.
+
+=================  ===================  ===================
+Run                bench-base           bench-final
+                   cycles, CPU s        cycles, CPU s
+=================  ===================  ===================
+xcheck             3,687     1.0        3,473     1.0
+registers          10,708    3.4        10,051    3.2
+traffic_changes    9,314     2.7        8,872     2.8
+late_and_wait      7,797     2.3        7,399     2.4
+first_cell         7,991     2.7        7,065     2.4
+rates              8,792     2.8        7,947     3.0
+port_disable       8,343     2.7        7,227     2.5
+markers            11,038    3.0        10,286    3.2
+congestion         9,120     3.2        8,667     3.0
+delay_step         9,294     3.0        8,627     2.9
+resets             13,621    4.5        12,080    4.3
+workload           87,672    22.0       75,101    19.9
+total              187,377   53.3       166,795   50.7
+=================  ===================  ===================
+
+Run bench-base is sign-off's bench check on the bench before this change, and bench-final on the final bench. The CPU seconds of one run move by up to 15% with the machine's load. The payload is 420.7 Gb/s over 6 rounds after 3 rounds of settling (418.4 before), above the 416.5 Gb/s of four full ports because the rings still give back bytes while the pacers settle.
+
+New phases and checks
+~~~~~~~~~~~~~~~~~~~~~
+
+- The protocol model tests A2 (``markers``), A5 (``delay_step``), E1 to E4 (``congestion``) and E5 (``traffic_changes``), as the protocol models note describes.
+- The mapper monitor requires each released word within -8 to 160 cycles of its visit, where the runs show 18 to 42. It judges only ports that were out of reset when the aligner locked, see below.
+- A visit without a cell now discounts the words that a reset flush may have dropped. In the four-state simulator the ``resets`` run failed without this, also with the bench before this change (``port 1 context 2: no cell from a running context that held at least 112 bytes``), because one more word of port 1 was lost in its rx reset than in Verilator. All twelve runs now pass in the four-state simulator, in 1 to 12 s each.
+
+Found in the RTL
+~~~~~~~~~~~~~~~~
+
+``egress_sync`` comes once, after the lock. A port that is enabled later never gets it and counts its egress rounds from its own reset release. With the real pclk that is every port, because the aligner locks before the first APB access can start, and the workload passes only because its four ports come up together, about 11 slots off the phase the bench expects. Enabling the workload's ports one at a time made port 3 release nothing at a visit where the modulator gives 80 bytes, and the release timing check showed words of ports re-enabled after a lock 178 to 209 cycles before the visits of the lock's phase (runs ``port_disable`` and ``resets``). This is W3 of the design review, and stays open.
+
+Not met or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The runs take 50.7 s against the 40 s wanted.
+- Four mutants survive, as above.
+- E1 to E4 create their collisions in every round but are not replayed cycle by cycle.
+- The exact counts of E5 were not seen to fail on a faulty design.

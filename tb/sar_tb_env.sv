@@ -52,6 +52,8 @@ package sar_tb_env;
   int      egress_offset = 32;
   int      rx_filter = 'hF;
   bit      port_ready [NPORT];                // as the bench has brought it up
+  int      port_up_at [NPORT] = '{-1, -1, -1, -1};  // partition surely out of reset from here, -1 while disabled
+  bit      eg_phase_known [NPORT];            // the partition took the egress_sync of the last lock
 
   // Page switches: the new page holds for rounds that start after 'to',
   // the old one for rounds that start before 'from'.
@@ -408,6 +410,8 @@ package sar_tb_env;
   localparam int F_BIP            = 4;   // a data cell's header check is wrong
   localparam int F_TYPE3          = 5;   // a data cell's type is 3
   localparam int F_COUNT          = 6;   // a data cell's count is 103
+  localparam int F_FRAME_BACK     = 7;   // a marker carries the previous frame number
+  localparam int F_STALL          = 8;   // the plane falls 8 words behind after a marker
 
   typedef struct {
     int kind;
@@ -484,6 +488,11 @@ package sar_tb_env;
   // Measured lag between a word at the demapper pins and a visit that counts it
   int lookback_min = 0;
   int lookback_max = 1 << 30;
+
+  // Mapper words after their visit, in cycles
+  int release_timed;
+  int release_lag_min = 1 << 30;
+  int release_lag_max = -(1 << 30);
 
   // SUMMARY OF RESULTS
   int words_checked;

@@ -7,26 +7,12 @@
     return 112.0 * 8.0 / (ROUND_CYCLES * fab_period_ns);
   endfunction
 
-  // Four full ports in loopback. With fewer contexts than the 80 TS of a
-  // port, some contexts take two TS, in slots s and s + 45, so that every
-  // slot of the round but the nine spare ones and slot 89 carries a TS.
+  // Four full ports in loopback, 40 two-TS contexts each, in slots s and
+  // s + 45. Two TS a context keep the table writes down to 240 a port. Each
+  // egress slot lies 22 slots after an arrival, half-way to the next.
   task automatic plan_full_ports(real ppm);
-    int pairs = (CONTEXTS >= 80) ? 0 : 80 - CONTEXTS;
-    for (int p = 0; p < NPORT; p++) begin
-      int c = 0;
-      int ts = 0;
-      for (int j = 0; j < pairs; j++) begin
-        plan_context(p, c, 2, j, 45, 2 * TS_GBPS, ppm, 4 * instance_id + p, c);
-        c++;
-        ts += 2;
-      end
-      for (int s = 0; s < MARKER_SLOT && ts < 80; s++) begin
-        if (s < pairs || (s >= 45 && s < 45 + pairs)) continue;
-        plan_loop(p, c, s, TS_GBPS, ppm);
-        c++;
-        ts++;
-      end
-    end
+    for (int p = 0; p < NPORT; p++)
+      for (int c = 0; c < 40; c++) plan_context(p, c, 2, c, 45, 2 * TS_GBPS, ppm, 4 * instance_id + p, c, 22, 0);
   endtask
 
   // PAYLOAD THROUGHPUT
@@ -119,7 +105,7 @@
     plan_context(2, 9, 2, 8, 45, 2 * odu0, -20.0, 4 * instance_id + 2, 9);
     provision();
     start_traffic(0);
-    wait_rounds(3);
+    wait_rounds(2);
     for (int i = 0; i < 2; i++) begin
       wait_rounds(1);
       for (int p = 0; p < NPORT; p++) sample_eg_stat(p, 3);
@@ -143,7 +129,7 @@
     end
     provision();
     start_traffic(0);
-    wait_rounds(3);
+    wait_rounds(2);
     // Port 3 has seen no cell since reset; the first arrives now
     plan_context(0, 5, 1, 60, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 7);
     provision();
@@ -156,24 +142,34 @@
   endtask
 
   // 4. STEP IN PLANE DELAY, CHANGE OF SKEW
+  // The planes fall behind in turn (A5), so that a deskew FIFO fills, drains
+  // and fills again. No plane's delay moves by more than 16 cycles.
   task automatic run_delay_step();
     watchdog_us = 60;
-    loop_delay = '{24, 27};
+    loop_delay = '{24, 24};
     reset_all();
     bring_up(4'hF);
     for (int p = 0; p < NPORT; p++)
       for (int c = 0; c < 6; c++) plan_loop(p, c, 14 * c + p, (c % 2) ? ODU0_GBPS : TS_GBPS, (c % 3 - 1) * 20.0);
     provision();
     start_traffic(0);
-    wait_rounds(3);
-    // Both planes 8 cycles longer
-    loop_delay = '{32, 35};
-    info("plane delay stepped by 8 cycles");
     wait_rounds(2);
-    // Plane 1 another 5 cycles: skew 8 words, plane 1 has moved 13 cycles
+
+    loop_delay = '{24, 32};
+    info("plane 1 falls behind by 8 words");
+    wait_rounds(1);
+    loop_delay = '{32, 32};
+    info("plane 0 falls behind by 8 words");
+    wait_rounds(1);
+    apb_expect(REG_MARKER_MISS, 0, "MARKER_MISS after the planes fell behind in turn");
+    apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after the planes fell behind in turn");
+
     loop_delay = '{32, 40};
-    info("plane skew changed to 8 words");
-    wait_rounds(2);
+    info("plane 1 falls behind by 8 words again");
+    wait_rounds(1);
+    loop_delay = '{35, 40};
+    info("plane skew changed to 5 words");
+    wait_rounds(1);
     require_clean_ports();
     expect_align(1);
     end_of_run();
@@ -192,27 +188,37 @@
     start_traffic(0);
     wait_rounds(2);
 
-    // One marker lost from plane 0: one miss, the planes stay paired
+    // One marker lost from plane 0: one miss, the planes stay paired (A1)
     add_fault(F_MARKER_REMOVE, 0, now_cycle());
-    wait_rounds(2);
+    wait_cycles(ROUND_CYCLES + 100);
     apb_expect(REG_MARKER_MISS, 1, "MARKER_MISS after one lost marker");
     apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after one lost marker");
     expect_align(1);
 
-    // One wrong frame number on plane 1
+    // One wrong frame number on plane 1 (A4)
     add_fault(F_FRAME, 1, now_cycle());
-    wait_rounds(2);
+    wait_cycles(ROUND_CYCLES + 100);
     apb_expect(REG_MARKER_MISS, 2, "MARKER_MISS after a wrong frame number");
     apb_expect(REG_ALIGN_LOSS, 0, "ALIGN_LOSS after a wrong frame number");
 
-    // Markers lost from plane 1 three rounds in a row: loss, flush and a new lock
-    for (int i = 0; i < 3; i++) add_fault(F_MARKER_REMOVE, 1, now_cycle() + i * ROUND_CYCLES);
-    wait_rounds(5);
+    // Three markers lost in a row: loss and a flush (A3), after one whole
+    // pair that ends the run of misses. While the aligner hunts, a marker
+    // lost, a stall and a stale frame number (A2) must not make it lock on
+    // the wrong pair.
+    for (int i = 1; i <= 3; i++) add_fault(F_MARKER_REMOVE, 1, now_cycle() + i * ROUND_CYCLES);
+    add_fault(F_MARKER_REMOVE, 0, now_cycle() + 4 * ROUND_CYCLES);
+    add_fault(F_STALL, 1, now_cycle() + 4 * ROUND_CYCLES);
+    add_fault(F_FRAME_BACK, 0, now_cycle() + 5 * ROUND_CYCLES);
+    while (faults[faults.size() - 1].done_cycle < 0) wait_cycles(16);
+    wait_cycles(100);
     apb_expect(REG_MARKER_MISS, 5, "MARKER_MISS after three misses in a row");
     apb_expect(REG_ALIGN_LOSS, 1, "ALIGN_LOSS after three misses in a row");
+    expect_align(0);
+    if (aligner_lock_count != 1) fail($sformatf("bench: aligner model locked %0d times before the matching pair", aligner_lock_count));
+    wait_cycles(ROUND_CYCLES);
     expect_align(1);
     if (aligner_lock_count != 2) fail($sformatf("bench: aligner model locked %0d times", aligner_lock_count));
-    wait_rounds(1);
+    foreach (faults[i]) if (faults[i].done_cycle < 0) fail($sformatf("bench: fault %0d not applied", faults[i].kind));
     end_of_run();
   endtask
 
@@ -261,7 +267,7 @@
     plan_done[1][10] = 1;
     provision();
     start_traffic(0);
-    wait_rounds(3);
+    wait_rounds(2);
     end_of_run();
   endtask
 
@@ -295,7 +301,7 @@
 
     // tx of port 2: mapper valid is 0 during the reset
     pulse_tx_reset(2, 6);
-    wait_rounds(2);
+    wait_rounds(1);
 
     // fab: an access in flight to a partition ends with pslverr
     fork
@@ -335,6 +341,8 @@
         prst_n = 0;
         for (int p = 0; p < NPORT; p++) begin
           port_ready[p] = 0;
+          port_up_at[p] = -1;
+          eg_phase_known[p] = 0;
           port_check_from[p] = now_cycle() + 400;
           port_transition[p].push_back('{from: now_cycle(), to: now_cycle() + 400});
           rx_loss[p].push_back('{from: now_cycle() - 64, to: now_cycle() + 400});
@@ -359,12 +367,47 @@
     apb_expect(REG_PORT_READY, 0, "PORT_READY after prst_n");
     bring_up(4'hF);
     reprovision_all();
-    wait_rounds(3);
+    wait_rounds(2);
     end_of_run();
+    test_mode_resets();
+  endtask
+
+  // TEST MODE RESETS
+  // With the synchronizers bypassed an rx reset still flushes both sides of
+  // its FIFO, so an idle demapper adds no word. The gates stand open, so
+  // nothing kept in gated flops is judged afterwards.
+  task automatic test_mode_resets();
+    logic [31:0] counted [NPORT][2];
+    logic [31:0] value;
+    for (int p = 0; p < NPORT; p++) begin
+      apb_read(port_addr(p, W_COUNTERS + C_IN_WORDS), counted[p][0]);
+      apb_read(port_addr(p, W_COUNTERS + C_IN_DROP_UNPROV), counted[p][1]);
+    end
+    @(negedge fab_clk);
+    test_mode = 1;
+    info("test mode on");
+    wait_cycles(8);
+    @(negedge line_clk);
+    {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '0;
+    repeat (6) @(negedge line_clk);
+    {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '1;
+    wait_cycles(64);
+    @(negedge fab_clk);
+    test_mode = 0;
+    info("test mode off");
+    wait_cycles(8);
+    for (int p = 0; p < NPORT; p++) begin
+      apb_read(port_addr(p, W_COUNTERS + C_IN_WORDS), value);
+      if (value != counted[p][0]) fail($sformatf("port %0d IN_WORDS moved from %0d to %0d in a test-mode rx reset", p, counted[p][0], value));
+      apb_read(port_addr(p, W_COUNTERS + C_IN_DROP_UNPROV), value);
+      if (value != counted[p][1]) fail($sformatf("port %0d IN_DROP_UNPROV moved from %0d to %0d in a test-mode rx reset", p, counted[p][1], value));
+    end
   endtask
 
   // 8. PAGE SWITCH, WRITES IN TRAFFIC, SEQUENCE GAP, HEADER ERRORS, COUNT LIMITS
   task automatic run_traffic_changes();
+    logic [31:0] value;
+    int traffic_start;
     watchdog_us = 60;
     reset_all();
     bring_up(4'h3);
@@ -373,6 +416,14 @@
     plan_loop(0, 9, 9, ODU0_GBPS, -20.0);
     for (int c = 0; c < 4; c++) plan_loop(1, c, 30 + 2 * c, TS_GBPS, 0.0);
     provision();
+
+    // Port 1 context 8: egress ring without a slot, so that it fills (E5)
+    plan_loop(1, 8, 50, TS_GBPS, 0.0);
+    plan_done[1][8] = 1;
+    pac_gap[1][8] = ROUND_CYCLES;
+    write_eg_ctx(1, 8, 1, next_word[1], 6);
+    next_word[1] += 6;
+    provision_ingress(1, 8);
 
     // Page 1 of port 0 swaps slot pairs, on both sides
     for (int g = 0; g < 2; g++)
@@ -390,7 +441,22 @@
     provision_egress(0, 10);
     write_eg_cal(0, 1, eg_page_slot(0, 10) ^ 1, 10);
     start_traffic(0);
-    wait_rounds(3);
+    traffic_start = now_cycle();
+
+    // Second cell refused for space, then the slot
+    while (eg_cells[1][8].size() < 2) wait_cycles(8);
+    wait_cycles(64);
+    apb_read(port_addr(1, W_COUNTERS + C_EG_DROP_SPACE), value);
+    if (value != 1) fail($sformatf("port 1 EG_DROP_SPACE = %0d after the second cell for a ring without a slot, expected 1", value));
+    if (eg_cells[1][8][1].state == CELL_PENDING && (eg_cells[1][8][1].optional & OPT_SPACE) != 0) begin
+      eg_cells[1][8][1].state = CELL_DROPPED;
+      eg_cells[1][8][1].space_drop = 1;
+      eg_alloc_opt[1][8] -= eg_cells[1][8][1].count;
+    end else begin
+      fail("bench: the second cell of port 1 context 8 was not in doubt for space");
+    end
+    write_eg_cal(1, 0, egress_slot_of(1, 50, 45), 8);
+    wait_cycles(traffic_start + 3 * ROUND_CYCLES - now_cycle());
 
     // Page switch on both sides
     switch_in_page(0, 1);
@@ -408,6 +474,7 @@
     add_fault(F_BIP, -1, now_cycle(), 4 * instance_id, 5);
     add_fault(F_TYPE3, -1, now_cycle(), 4 * instance_id, 6);
     add_fault(F_COUNT, -1, now_cycle(), 4 * instance_id, 7);
+    add_fault(F_DATA_TO_IDLE, -1, now_cycle(), 4 * instance_id + 1, 8);
     wait_rounds(2);
     foreach (faults[i]) if (faults[i].done_cycle < 0) fail($sformatf("bench: fault %0d not applied", faults[i].kind));
     apb_expect(REG_HEADER_ERR, 3, "HEADER_ERR after three bad headers");
@@ -421,6 +488,9 @@
       if (eg_cal[0][0][e] >= 0) write_eg_cal(0, 0, e, -1);
     end
     end_of_run();
+    apb_expect(port_addr(1, W_COUNTERS + C_EG_DROP_SPACE), 1, "port 1 EG_DROP_SPACE, one cell refused for space");
+    apb_expect(port_addr(1, W_COUNTERS + C_EG_SEQ_GAP), 1, "port 1 EG_SEQ_GAP, one cell lost after it");
+    if (eg_words[1][8] == 0) fail("no word of port 1 context 8 reached the mapper after its ring filled");
   endtask
 
   function automatic int eg_page_slot(int p, int ctx);
@@ -523,6 +593,9 @@
     apb_write(REG_PORT_READY, 'hF);
     apb_expect(REG_PORT_READY, 0, "PORT_READY after a write");
 
+    // Lock during the table checks
+    loop_connected = 1;
+
     // Unmapped top addresses read 0 and keep nothing
     unmapped = '{'h0038, 'h003C, 'h0040, 'h0100, 'h0800, 'h0FFC, 'h5000, 'h8034, 'hFFFC};
     foreach (unmapped[i]) begin
@@ -577,12 +650,11 @@
     end
 
     // Calendar control: bit 0 as written, bit 8 follows at a round start
-    loop_connected = 1;
     for (int p = 0; p < NPORT; p++) begin
       apb_write(port_addr(p, W_IN_CAL_CTRL), 1);
       apb_write(port_addr(p, W_EG_CAL_CTRL), 1);
     end
-    wait_rounds(2);
+    wait_cycles(ROUND_CYCLES + 64);
     for (int p = 0; p < NPORT; p++) begin
       apb_expect(port_addr(p, W_IN_CAL_CTRL), 32'h101, "IN_CAL_CTRL after a round");
       apb_expect(port_addr(p, W_EG_CAL_CTRL), 32'h101, "EG_CAL_CTRL after a round");
@@ -591,11 +663,39 @@
   endtask
 
   // 10. CONGESTION AND THE BOUNDARY MERGE
+  // The pairs for egress port 3 are provisioned first and send while the
+  // rest is written, which takes about five rounds.
   task automatic run_congestion();
     logic [31:0] value;
     watchdog_us = 50;
     reset_all();
     bring_up(4'hF);
+    eg_congestion_window = 1;
+    eg_congestion_ports[0] = 1;
+
+    // Egress port 3 keeps the rule, but two cells of one context come 4, 8,
+    // 12 and 16 cycles apart, the last pair with another cell between them
+    // (E1 to E4). Each pair feeds a three-TS ring visited while the pairs
+    // are written, so that partition reads meet the boundary merges.
+    plan_context(2, 20, 1, 20, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 60);
+    plan_context(0, 20, 1, 21, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 60);
+    plan_context(0, 21, 1, 24, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 61);
+    plan_context(1, 20, 1, 25, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 61);
+    plan_context(1, 21, 1, 28, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 62);
+    plan_context(2, 21, 1, 29, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 62);
+    plan_context(0, 22, 1, 32, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 63);
+    plan_context(0, 23, 1, 34, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 63);
+    for (int i = 0; i < 4; i++) provision_shared_egress(3, 60 + i, 3, 18 + 4 * i, 30);
+    plan_context(1, 22, 1, 33, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 50);
+    provision_egress(1, 22);
+    for (int p = 0; p < 3; p++)
+      for (int c = 20; c < 24; c++)
+        if (plan_ts[p][c] > 0 && !plan_done[p][c]) begin
+          provision_ingress(p, c);
+          plan_done[p][c] = 1;
+        end
+    start_traffic(0);
+
     // Each port sends to egress port 0 in slots 70 to 81: four cells a
     // slot period, so egress port 0's visits can't keep the 40 to 50 slots
     for (int p = 0; p < NPORT; p++)
@@ -616,15 +716,17 @@
       plan_egress_slots(1, 53 + c, 15 + c, 0);
     end
     for (int c = 0; c < 4; c++) plan_loop(2, 50 + c, 40 + c, TS_GBPS, 0.0);
-    eg_congestion_window = 1;
-    eg_congestion_ports[0] = 1;
     provision();
     start_traffic(0);
-    wait_rounds(4);
+
+    wait_rounds(3);
     apb_read(REG_CONGESTION_DROP, value);
     if (value == 0) fail("CONGESTION_DROP did not count with four cells a slot period for egress port 0");
     require_zero(1, C_EG_DROP_SPACE);
     require_zero(2, C_EG_DROP_SPACE);
+    require_zero(3, C_EG_DROP_SPACE);
+    for (int c = 60; c < 64; c++)
+      if (eg_words[3][c] == 0) fail($sformatf("no word of port 3 context %0d reached the mapper", c));
     end_of_run();
   endtask
 

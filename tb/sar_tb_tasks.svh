@@ -84,6 +84,7 @@
     end
     apb_write(REG_PORT_ENABLE, port_enable_mask | mask);
     port_enable_mask |= mask;
+    for (int p = 0; p < NPORT; p++) if (mask[p]) port_up_at[p] = now_cycle() + 24;
     ports_back(mask);
   endtask
 
@@ -96,6 +97,8 @@
     for (int p = 0; p < NPORT; p++) begin
       if (!mask[p]) continue;
       port_ready[p] = 0;
+      port_up_at[p] = -1;
+      eg_phase_known[p] = 0;
       // From here on the port's slots must carry idle cells
       port_check_from[p] = now_cycle() + 200;
       for (int i = 0; i < port_transition[p].size(); i++) if (port_transition[p][i].to == 32'h7FFF_FFFF) port_transition[p][i].to = now_cycle() + 200;
@@ -159,6 +162,7 @@
     loop_connected = 0;
     for (int p = 0; p < NPORT; p++) begin
       port_ready[p] = 0;
+      eg_phase_known[p] = 0;
       port_check_from[p] = 32'h7FFF_FFFF;
       rx_loss[p].push_back('{from: from - 64, to: 32'h7FFF_FFFF});
       partition_reset(p);
@@ -172,6 +176,7 @@
     @(negedge fab_clk);
     fab_rst_n = 1;
     loop_connected = 1;
+    for (int p = 0; p < NPORT; p++) if (port_enable_mask[p]) port_up_at[p] = now_cycle() + 24;
     for (int i = 0; i < T_NUM; i++) begin
       xt_lo[i] = 0;
       xt_hi[i] = 0;
@@ -316,6 +321,14 @@
     next_word[q] += size;
   endtask
 
+  // One egress context for several sources, slots first, first + step, ...
+  task automatic provision_shared_egress(int q, int dctx, int ts, int first, int step);
+    for (int i = 0; i < ts; i++) write_eg_cal(q, 0, (first + i * step) % ROUND_SLOTS, dctx);
+    pac_gap[q][dctx] = cyclic_gap(q, dctx, 0);
+    write_eg_ctx(q, dctx, 1, next_word[q], 6 * ts);
+    next_word[q] += 6 * ts;
+  endtask
+
   task automatic provision_ingress(int p, int c);
     for (int i = 0; i < plan_ts[p][c]; i++) write_in_cal(p, 0, plan_slot[p][c][i], c);
     write_in_ctx(p, c, 1, plan_dport[p][c], plan_dctx[p][c], next_block[p], plan_ts[p][c]);
@@ -452,10 +465,19 @@
       page = 1 - eg_page[p];
       switch_eg_page(p, page);
     end
-    // Both page switches hold from the next round, and the last cells are
-    // committed soon after
-    wait_cycles(ROUND_CYCLES + 200);
+    // Both switches hold from the next round clearly after the writes
+    wait_cycles(quiet_from() - now_cycle());
   endtask
+
+  function automatic int quiet_from();
+    int written = now_cycle();
+    int ingress = round_start_cycle;
+    int egress = u_rx_monitor.eg_next_round;
+    while (ingress - 64 <= written) ingress += ROUND_CYCLES;
+    if (egress < 0) return ingress + 8 + 200;
+    while (egress - 64 <= written) egress += ROUND_CYCLES;
+    return max_int(ingress + 8, egress) + 200;
+  endfunction
 
   task automatic check_all_counters(int stat_samples = 4);
     for (int p = 0; p < NPORT; p++)
@@ -507,6 +529,8 @@
                    cells, lo, hi, starts, underruns, peak, words_checked));
     info($sformatf("pacer: %0d of %0d visited contexts followed exactly; APB accesses %0d", exact, visited, u_apb.accesses));
     info($sformatf("a visit counts the words sent more than %0d and at most %0d cycles before its cell", lookback_min, lookback_max));
+    if (release_timed > 0)
+      info($sformatf("%0d mapper words shown %0d to %0d cycles after their visit", release_timed, release_lag_min, release_lag_max));
   endfunction
 
   bit finished;

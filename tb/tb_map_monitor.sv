@@ -21,6 +21,10 @@ module tb_map_monitor #(
   localparam int RESYNC_WORDS = 512;
   localparam int LOSS_WORDS   = 64;
 
+  // A released word is shown from its slot's start on, and at most this
+  // many cycles after the visit
+  localparam int RELEASE_LAG  = 160;
+
   int masks [8] = '{0, 1, 2, 4, 3, 5, 6, 7};
   int reset_edges;
   bit muted [NCTX];
@@ -90,6 +94,26 @@ module tb_map_monitor #(
     return 0;
   endfunction
 
+  // RELEASE TIMING
+  // Judged only on a partition that was out of reset at the last lock, as
+  // no egress phase is defined for a port enabled after it.
+  function automatic void release_timing(int c, int t, string where);
+    int lag;
+    if (!eg_phase_known[PORT] || pac_gap[PORT][c] < 320 || in_tx_loss(PORT, t)) return;
+    for (int i = 0; i < visits[PORT].size(); i++) begin
+      if (visits[PORT][i].ctx != c) continue;
+      if (visits[PORT][i].unsure) return;
+      lag = t - visits[PORT][i].t;
+      if (lag < -8 || lag > RELEASE_LAG)
+        fail($sformatf("%s: shown %0d cycles after the visit of cycle %0d, expected -8 to %0d", where, lag,
+                       visits[PORT][i].t, RELEASE_LAG));
+      release_timed++;
+      release_lag_min = min_int(release_lag_min, lag);
+      release_lag_max = max_int(release_lag_max, lag);
+      return;
+    end
+  endfunction
+
   function automatic void shown(int c, logic [127:0] word, int t);
     logic [127:0] expected;
     bit lossy = in_tx_loss(PORT, t);
@@ -100,6 +124,7 @@ module tb_map_monitor #(
     eg_words_port[PORT]++;
     expect_port(PORT, C_EG_WORDS_OUT, 1, 1);
     pac_obs[PORT][c]++;
+    release_timing(c, t, where);
 
     if (!eg_ctx[PORT][c].en && !in_eg_transition(PORT, c, t)) begin
       fail($sformatf("%s: word for an egress context that is not enabled", where));

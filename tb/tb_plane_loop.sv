@@ -50,8 +50,8 @@ module tb_plane_loop (
     header_t h = decode_header(pc.bits);
     foreach (faults[i]) begin
       fault_t f = faults[i];
-      bit marker_fault = f.kind <= F_FRAME;
-      if (f.done_cycle >= 0 || pc.t < f.after) continue;
+      bit marker_fault = f.kind <= F_FRAME || f.kind == F_FRAME_BACK;
+      if (f.kind == F_STALL || f.done_cycle >= 0 || pc.t < f.after) continue;
       if (f.plane >= 0 && f.plane != plane) continue;
       if (marker_fault && h.kind != TYPE_MARKER) continue;
       if (!marker_fault && (h.kind != TYPE_DATA || h.dport != f.dport || h.dctx != f.dctx)) continue;
@@ -65,6 +65,7 @@ module tb_plane_loop (
         end
         F_MARKER_REMOVE: return 0;
         F_FRAME: pc.bits = fix_bip8(set_cell_byte(pc.bits, 7, cell_byte(pc.bits, 7) + 8'd1));
+        F_FRAME_BACK: pc.bits = fix_bip8(set_cell_byte(pc.bits, 7, cell_byte(pc.bits, 7) - 8'd1));
         F_BIP:   pc.bits = set_cell_byte(pc.bits, 15, cell_byte(pc.bits, 15) ^ 8'h01);
         F_TYPE3: pc.bits = fix_bip8(set_cell_byte(pc.bits, 0, cell_byte(pc.bits, 0) | 8'hC0));
         F_COUNT: pc.bits = fix_bip8(set_cell_byte(pc.bits, 4, 8'd103));
@@ -73,6 +74,17 @@ module tb_plane_loop (
       return 1;
     end
     return 1;
+  endfunction
+
+  // Stall behind a marker
+  function automatic void stall_after_marker(int plane, int sent_at, int t);
+    foreach (faults[i]) begin
+      if (faults[i].kind != F_STALL || faults[i].done_cycle >= 0 || faults[i].plane != plane || sent_at < faults[i].after) continue;
+      faults[i].done_cycle = t;
+      loop_delay[plane] += 8;
+      info($sformatf("plane %0d falls 8 words behind after its marker", plane));
+      return;
+    end
   endfunction
 
   bit   complete [2];
@@ -110,6 +122,7 @@ module tb_plane_loop (
         queue[plane][0].t + loop_delay[plane] <= t) begin
       out[plane] = queue[plane].pop_front();
       out_word[plane] = 0;
+      if (out[plane].mark[0]) stall_after_marker(plane, out[plane].t, t);
     end
     if (out_word[plane] < 4) begin
       drive_valid[plane] = 1;

@@ -77,6 +77,7 @@ module tb_plane_rx_monitor (
   // A new egress_sync cuts the running round short. Visits of the old
   // phase near the new start may or may not happen.
   function automatic void egress_sync_at(int start);
+    for (int p = 0; p < NPORT; p++) eg_phase_known[p] = port_up_at[p] >= 0 && port_up_at[p] <= start;
     for (int p = 0; p < NPORT; p++)
       for (int i = visits[p].size() - 1; i >= 0; i--)
         if (visits[p][i].t >= start + 16) visits[p].delete(i);

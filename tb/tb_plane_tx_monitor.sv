@@ -247,30 +247,42 @@ module tb_plane_tx_monitor (
       lookback_min = max_int(lookback_min, t - sent_cycle[port][ctx][uncounted]);
   endfunction
 
+  // Words from stream word 'from' on, sent by 'cycle', that a reset flush
+  // may have dropped
+  function automatic int lost_since(int port, int ctx, int from, int cycle);
+    int lost = 0;
+    for (int n = from; n < sent_by(port, ctx, cycle); n++)
+      if (word_may_be_lost(port, ctx, n)) lost++;
+    return lost;
+  endfunction
+
   // VISIT WITHOUT A CELL
   function automatic void idle_visit(int port, int ctx, int t);
     int k = (in_ctx[port][ctx].ts > 0) ? in_ctx[port][ctx].ts : 1;
     int fill_lo;
+    int lost;
     string where = $sformatf("port %0d context %0d", port, ctx);
     if (ig_state[port][ctx] == IG_RUN) begin
       ig_state[port][ctx] = IG_WAIT;
       ig_underruns[port][ctx]++;
       expect_port(port, C_IN_UNDERRUN, 1, 1);
       if (!ig_loose[port][ctx]) begin
-        lookback_note(port, ctx, ig_offset[port][ctx], 0, MIN_COUNT - 1, t);
-        fill_lo = 16 * sent_by(port, ctx, t - FILL_WINDOW) - ig_offset[port][ctx];
+        lost = lost_since(port, ctx, ig_offset[port][ctx] / 16, t - FILL_WINDOW);
+        if (lost == 0) lookback_note(port, ctx, ig_offset[port][ctx], 0, MIN_COUNT - 1, t);
+        fill_lo = 16 * (sent_by(port, ctx, t - FILL_WINDOW) - lost) - ig_offset[port][ctx];
         if (fill_lo >= MIN_COUNT)
           fail($sformatf("%s: no cell from a running context that held at least %0d bytes", where, fill_lo));
       end
     end else if (ig_state[port][ctx] == IG_WAIT) begin
       if (ig_fresh[port][ctx]) first_visit_idle[port][ctx]++;
       if (ig_loose[port][ctx]) return;
-      if (!ig_fresh[port][ctx]) lookback_note(port, ctx, ig_offset[port][ctx], 0, START_FILL - 1, t);
+      lost = lost_since(port, ctx, ig_offset[port][ctx] / 16, t - FILL_WINDOW);
+      if (!ig_fresh[port][ctx] && lost == 0) lookback_note(port, ctx, ig_offset[port][ctx], 0, START_FILL - 1, t);
       if (ig_fresh[port][ctx])
         fill_lo = 16 * (sent_by(port, ctx, t - FILL_WINDOW) -
-                        sent_by(port, ctx, ig_enable_cycle[port][ctx] + ENABLE_SETTLE));
+                        sent_by(port, ctx, ig_enable_cycle[port][ctx] + ENABLE_SETTLE) - lost);
       else
-        fill_lo = 16 * sent_by(port, ctx, t - FILL_WINDOW) - ig_offset[port][ctx];
+        fill_lo = 16 * (sent_by(port, ctx, t - FILL_WINDOW) - lost) - ig_offset[port][ctx];
       if (fill_lo > 128 * k) fill_lo = 128 * k;
       if (fill_lo >= START_FILL)
         fail($sformatf("%s: no start at the visit of the cell slot of cycle %0d, although at least %0d bytes had been sent %0d cycles before (enabled by %0d, %0d words sent by then, %0d by the visit, last at %0d)",
