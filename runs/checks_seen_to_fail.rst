@@ -12,3 +12,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The outline metrics, on a copy of the top DEF with ``u_port3`` moved 10 um east, failed for two channels of 21.964 um and exit 1.
 - The clock metrics, given the placed partition without a clock tree as the clock stage, failed at 10,327 ps of insertion, 7,774 ps of skew and 333 enables missing setup, and exit 1.
 - Flat timing stopped with a SPEF syntax error (exit 1) on a top SPEF cut short at 40 MB, and on an untuned trial clock tree failed at a setup WNS of -1,437 ps and 1,279 ps of skew.
+- The bench's new checks, each on the mutant that it was written for: the A5 read of ``MARKER_MISS`` failed on the deskew count mutant (``reads 00000001``), the test-mode counter check on the reset bypass mutant (``port 1 IN_WORDS moved from 69 to 77``), the release-timing check on a pacer mutant (``shown -46 cycles after the visit``) and the A2 read of ``ALIGN_STATUS`` on an aligner mutant (``00000601, expected locked 0``). E5's exact counts were not seen to fail.
