@@ -101,7 +101,8 @@
   "model": "tb/sar_tb_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {
