@@ -216,3 +216,47 @@ check-rtl:
 check-early: place-port synth-top
 	$(SIGNOFF) run signoff/sar_port.toml --early $(BUILD)/sar_port/3_place.def --out $(SIGNOFF_OUT)/sar_port.early
 	$(SIGNOFF) run signoff/sar_top.toml --early $(BUILD)/sar_top/1_synth.v --out $(SIGNOFF_OUT)/sar_top.early
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the whole sign-off of each, one at
+# a time, and the project's own checks on the routed layouts. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := metrics-port metrics-top metrics-clock-port metrics-clock-top flat-timing \
+  scan-shift-top xcheck
+
+.PHONY: signoff signoff-port signoff-top own-checks
+signoff:
+	@status=0; \
+	$(MAKE) signoff-port || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks METRICS_STAGE=6_final CLOCK_STAGE=6_final SCAN_STAGE=6_final || status=1; \
+	exit $$status
+
+signoff-port: gds-port
+	$(SIGNOFF) run signoff/sar_port.toml --out $(SIGNOFF_OUT)/sar_port.whole
+
+signoff-top: gds-top $(BUILD)/sar_port/sar_port.lef
+	$(SIGNOFF) run signoff/sar_top.toml --out $(SIGNOFF_OUT)/sar_top.whole
+
+own-checks: $(OWN_CHECKS)
+
+# HAND-OFF VIEWS
+# What chip integration takes: the top's GDS with the partitions merged in,
+# the partition's abstract and per-corner timing models, the routed netlists,
+# the extracted parasitics and the constraints of both modes.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds-top $(BUILD)/sar_port/sar_port.lef
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib \
+	  $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(BUILD)/sar_top/6_final.gds $(HANDOFF)/gds/sar_top.gds
+	cp $(BUILD)/sar_port/6_final.gds $(HANDOFF)/gds/sar_port.gds
+	cp $(BUILD)/sar_port/sar_port.lef $(HANDOFF)/lef/
+	cp $(BUILD)/sar_port/sar_port_SS.lib $(BUILD)/sar_port/sar_port_TT.lib $(BUILD)/sar_port/sar_port_FF.lib $(HANDOFF)/lib/
+	cp $(BUILD)/sar_top/6_final.v $(HANDOFF)/netlist/sar_top.v
+	cp $(BUILD)/sar_port/6_final.v $(HANDOFF)/netlist/sar_port.v
+	cp $(BUILD)/sar_top/6_final.spef $(HANDOFF)/spef/sar_top.spef
+	cp $(BUILD)/sar_port/6_final.spef $(HANDOFF)/spef/sar_port.spef
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	@echo "hand-off views in $(HANDOFF)"

@@ -176,9 +176,9 @@ proc place_pin_row {ports layer x0 y0 x1 y1} {
   set ux [expr {($x1 - $x0) / $length}]
   set uy [expr {($y1 - $y0) / $length}]
   set depth 0.24
-  # The die's outside is an obstruction to the router, so each pin stops one
-  # track short of the notch edge, clear of the end-of-line spacing.
-  set inset $track
+  # The die's outside is an obstruction to the router, so each pin stops two
+  # tracks short of the notch edge, clear of the wide-metal spacing.
+  set inset [expr {2 * $track}]
   if {$ux == 0} {
     set size [list $depth 0.024]
     set tracks [track_coordinates $layer y]
