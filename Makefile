@@ -198,6 +198,19 @@ picture-top: place-top
 	  PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
 	  > $(BUILD)/sar_top/logs/picture.log 2>&1
 
+# The routed layout of each level, signal wires without the supply grid
+picture-port-routed: final-port
+	cd $(BUILD) && FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=sar_port BLOCK_LEFS= PICTURE_ROUTED=1 \
+	  PICTURE_DEF=$(BUILD)/sar_port/6_final.def PICTURE_PNG=$(CURDIR)/runs/sar_port_routed.png \
+	  PICTURE_WIDTH=500 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/sar_port/logs/picture_routed.log 2>&1
+
+picture-top-routed: final-top
+	cd $(BUILD) && FLOW_DIR=$(FLOW_DIR) DESIGN_NAME=sar_top BLOCK_LEFS=$(BUILD)/sar_port/sar_port.lef PICTURE_ROUTED=1 \
+	  PICTURE_DEF=$(BUILD)/sar_top/6_final.def PICTURE_PNG=$(CURDIR)/runs/sar_top_routed.png \
+	  PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD)/sar_top/logs/picture_routed.log 2>&1
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off judges the RTL and bench, the early
 # constraints of both levels, and the partition through global placement with

@@ -59,6 +59,17 @@ foreach partition $partitions {
     -orientation [dict get $macro_orientations [$partition_master getName]]
 }
 
+# The router reached some partition pins on M5 through a via from M6 that lay
+# inside the partition's obstruction. An M6 strip along each pin edge keeps
+# those vias out, and the pins are reached along M5 from outside.
+set strip [to_dbu $pin_access_strip]
+foreach partition $partitions {
+  set box [$partition getBBox]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+  odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
+}
+
 # BANKS
 # Each pair is two banks with a pin channel east of each. Pairs 0 and 1 form
 # the upper row, each under the east end of its partition; pairs 2 and 3 the

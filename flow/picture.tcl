@@ -16,15 +16,20 @@ foreach block $::env(BLOCK_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Macros and the placement density: wires and the grid would hide the placement
+# Placed: macros and the placement density, since wires and the grid would
+# hide the placement. Routed: the signal wires, without the supply grid.
 set options {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
-    lappend options -display_option [list "Layers/[$layer getName]" false]
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/names"} {
+    lappend options -display_option [list $control false]
   }
+} else {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
+      lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+  }
+  lappend options -display_option [list "Misc/Instances/names" false]
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
-foreach control {"Misc/Instances/names"} {
-  lappend options -display_option [list $control false]
-}
-lappend options -display_option [list "Heat Maps/Placement Density" true]
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -16,6 +16,7 @@ set bank_channel 8.0                  ;# pin channel east of each bank
 set bank_row_gap 10.8                 ;# between the two bank rows
 set macro_orientations {fakeram7_256x256 MY sar_port R0}
 set macro_halo 1.08
+set pin_access_strip 0.5              ;# M6 kept clear beside partition pin edges
 set tap_distance 25.0
 
 # Regional clock gates: the east branch gates sit just south of their
