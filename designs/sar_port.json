@@ -92,6 +92,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=xcheck +pclk_ns=1.25",
+      "+test=registers +pclk_ns=1.25",
+      "+test=traffic_changes +pclk_ns=1.25",
+      "+test=late_and_wait +pclk_ns=1.25",
+      "+test=first_cell +pclk_ns=1.25",
+      "+test=rates +pclk_ns=1.25",
+      "+test=port_disable +pclk_ns=1.25",
+      "+test=markers +pclk_ns=1.25",
+      "+test=congestion +pclk_ns=1.25",
+      "+test=delay_step +pclk_ns=1.25",
+      "+test=resets +pclk_ns=1.25",
       "+test=workload"
     ],
     "timescale": "1ns/1ps",
