@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty and 5% derates, scan flops in place and ideal clocks. Placement timing is the flow's own report after global and detailed placement with repair. Hold, global-route overflow and DRC are not measured before the clock tree and routing, and stand as "not run".
+Every run at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty and 5% derates, scan flops in place. Placement timing is the flow's own report after global and detailed placement with repair, with ideal clocks. Routed timing is the flow's final report on extracted parasitics with propagated clocks, and hold is the fast corner's. Markers are the detailed router's rule violations left at the end. Hold, global-route overflow and markers are not measured before the clock tree and routing, and stand as "not run".
 
 =====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 Run                    Commit    Level      Stage       fab_clk WNS   TNS (ps)   Hold      Overflow  DRC      Size
@@ -18,6 +18,14 @@ top-place-5            f55f4ba   sar_top    placement   -71.5         -950.5    
 top-place-6            56ef293   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
 port-place-final      384a49c   sar_port   placement   +62.7         0          not run   not run   not run  41,171 cells, 19,056 flops
 top-place-final       384a49c   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
+port-route-1          6bf78ad   sar_port   routed      +90 (est)     0          -11.9     0         1        timing on estimated wires, see record
+port-route-2          6bf78ad   sar_port   routed      +38.5         0          +11.8     0         0        partition skew 112.8 ps
+port-route-3          6270e92   sar_port   routed      +55.5         0          +11.3     0         0        58,065 cells placed, skew 46.8 ps
+top-cts-1             6bf78ad   sar_top    clock tree  not judged    n/a        not run   not run   not run  placed partition views: latency to 1,154 ps
+top-route-1           6bf78ad   sar_top    routed      +0.3          0          +12.1     0         2,244    notch pins off the tracks
+top-route-2           143d93d   sar_top    routed      not kept      n/a        not kept  0         1,130    notch pins one pitch from the notch
+top-route-3           6270e92   sar_top    routed      +10.0         0          +11.9     0         30       insertion 652.9 ps (top-route-2)
+top-route-4           c995145   sar_top    routed      +2.6          0          +11.3     0         0        166,169 cells placed, 12 macros
 =====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 
 The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
@@ -28,4 +36,6 @@ Records
 - `First synthesis and the choice of N_CTX <first_synthesis.rst>`_
 - `Placement of the top <top_placement.rst>`_
 - `Bench on the RTL <bench.rst>`_
+- `Routing of the partition <port_route.rst>`_
+- `Routing of the top <top_route.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_

@@ -1,5 +1,6 @@
 include = "signoff/sar_top.limits.toml"
 design = "designs/sar_top.json"
+patience = 3
 
 [files]
 synth = "build/sar_top/1_synth.v"
@@ -31,6 +32,12 @@ name = "sar_port"
 lef = "build/sar_port/sar_port.lef"
 gds = "build/sar_port/6_final.gds"
 lib = { slow = "build/sar_port/sar_port_SS.lib", typical = "build/sar_port/sar_port_TT.lib", fast = "build/sar_port/sar_port_FF.lib" }
+report = "build/signoff/sar_port.whole/report.json"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits are not decoded"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -71,3 +78,65 @@ name = "scan*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.port_enable", "u_cfg_bridge.req_toggle", "u_cfg_bridge.ack_toggle",
+        "u_config_mirror.request", "u_config_mirror.answer", "u_port_sequencer*.ready"]
+reason = "port enables, the bridge's and the mirror's handshake toggles and the ready flags, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_addr", "u_cfg_bridge.hold_write", "u_cfg_bridge.hold_wdata"]
+reason = "an access held in pclk until the acknowledge, taken in fab_clk only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.answer_rdata", "u_cfg_bridge.answer_error"]
+reason = "the answer held in fab_clk, taken in pclk only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_mirror.snapshot"]
+reason = "configuration held in pclk, copied into fab_clk only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage", "u_cfg_bridge.u_fab_reset_in_pclk.stage"]
+reason = "the fab reset pin, into its own synchronizer and the bridge's pclk-side one, so that the bridge is reset as a unit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["prst_n"]
+to = ["u_p_reset.stage"]
+reason = "the pclk reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_cfg_bridge.pclk_unit_rst_n"]
+reason = "the bridge's pclk-side reset into its fab-side synchronizer, so that the bridge is reset as a unit"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["fab_rst_n"]
+reason = "assertion of the fab reset reaches the domain's synchronous resets through the asynchronous clear of its synchronizer, at any time; every register then stays in reset for at least two edges, and the release is synchronized"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst*_n", "tx_rst*_n"]
+to = ["u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+reason = "line resets pass straight to the partitions, which take them only into reset synchronizers; the partition's own crossing check covers them"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["partition_rst_n"]
+to = ["u_port*.fab_rst_n"]
+reason = "each partition's fab reset pin meets only reset synchronizers of its three clocks inside the partition; the partition's own crossing check covers them"

@@ -1,0 +1,62 @@
+Clock tree and routing of the top
+=================================
+
+The top goes through the same five stages as the partition, with the partitions as fixed blocks read from their abstract and per-corner timing models. These runs used the tree builder on the whole of fab_clk, with the eight regional gates placed by the floorplan as planned, and measured the trunk afterwards.
+
+Partition views
+---------------
+
+The first tree of the top (top-cts-1) read the abstract and timing models of the placed partition, written with ideal clocks. Each partition's ``fab_clk`` pin then carried the clock pins of all 16,544 registers as its load, and the tree came out 36 levels deep, with latencies of 943 to 1,154 ps and a slew of 2,136 ps at one partition pin. The top now reads the models of the routed partition, one corner per run, whose ``fab_clk`` pin drives the partition's own root buffer.
+
+Partition reset paths
+---------------------
+
+With the routed views, the tree (top-cts-2) missed fab_clk by 156.5 ps, on the path from a partition reset register at the top into the partition's ``fab_rst_n`` pin:
+
+.. code-block:: text
+
+   partition_rst_n[1] (top register, clock arrives at 633 ps) -> u_port1/fab_rst_n
+     library setup time of the partition model  608.68 ps
+     slack                                      -156.52 ps (VIOLATED)
+
+The model's setup comes from the partition's deepest reset paths, from the pin through the test-mode bypass of the reset synchronizers into the synchronous resets of every register. The partition bounds these by one period without clock latency, and the model turns that into a setup at its pin. The register now runs on its partition's gated feed, whose clock arrives with the partition pin (about 330 ps) instead of with the top's registers (about 600 ps), and the path closed without an exception. The same run showed scan outputs of the far partitions at -138 ps against a functional bound of one fab_clk period; scan ports are static in this mode and now keep half the shift period.
+
+Notch pins
+----------
+
+The first route of the top (top-route-1) left 2,244 router markers, all but 22 of them at the line ports on the notch edges: the pins lay off the track grid and half outside the die. Placed on tracks one pitch inside the notch edge (top-route-2), they still stood closer to the die's outside, which the router treats as a wide obstruction, than the 72 nm wide-metal spacing (1,130 markers). Two pitches cleared them (top-route-3, 30 markers).
+
+The last 30 were at the north pin edges of ``u_port0`` and ``u_port1``, where the router reached 22 pins on M5 by vias from M6 that lay inside the partitions' obstruction:
+
+.. code-block:: text
+
+   Short  net:net53519 inst:u_port1  (30.773, 413.888) - (30.851, 413.910) on M6
+   Short  net:net57027 inst:u_port1  (36.192, 413.813) - (36.216, 413.910) on M5
+
+A 0.5 um M6 obstruction along each partition's pin edges keeps these vias outside, and top-route-4 routed with no marker.
+
+Trunk arrivals
+--------------
+
+Measured by the project's clock metrics on top-route-2 at SS without derates:
+
+=====================  ==========  =====================  ==========
+Pin                    Arrival     Gate                   Arrival
+=====================  ==========  =====================  ==========
+``u_port0/fab_clk``    323.9 ps    ``u_gate_port0``       144.1 ps
+``u_port1/fab_clk``    340.3 ps    ``u_gate_port1``       103.7 ps
+``u_port2/fab_clk``    332.7 ps    ``u_gate_port2``       292.6 ps
+``u_port3/fab_clk``    335.1 ps    ``u_gate_port3``       292.1 ps
+\                                  ``u_gate_pair0`` to 3  355.6 to 411.3 ps
+=====================  ==========  =====================  ==========
+
+The four partition pins lie within 16.4 ps of each other. The tree builder balances the top's registers against the partitions' inner registers, which sit about 285 ps behind their pins, and pads every branch to the slowest. The hub's port gates are reached at about 100 to 150 ps but their partitions' pins only at 324 and 340 ps, and the east gates are held back to 292 ps. The top's registers and banks then arrive at up to 652.9 ps, over the 590 ps insertion limit, and the partitions' registers at about 610 ps. The scripted trunk of the plan, with the branches tuned and the padding removed, has not been built yet.
+
+Routed result
+-------------
+
+.. code-block:: text
+
+   top-route-4   fab_clk setup +2.6 ps, TNS 0, hold +27.3 ps (slow) and +11.3 ps (fast)
+                 rx_clk, tx_clk at least +147.7 ps, pclk +5,258.4 ps
+                 0 router markers; 166,169 placed cells, of which 48,886 repair buffers
