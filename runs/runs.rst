@@ -38,4 +38,5 @@ Records
 - `Bench on the RTL <bench.rst>`_
 - `Routing of the partition <port_route.rst>`_
 - `Routing of the top <top_route.rst>`_
+- `Whole sign-off of the partition <signoff_port.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_

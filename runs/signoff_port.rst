@@ -1,0 +1,77 @@
+Whole sign-off of the partition
+===============================
+
+``signoff run signoff/sar_port.toml --record`` on port-route-3 (the layout of commit 6270e92, with the banks' model named for the top bench), 53 minutes with other work on the machine. The bench was the workload run alone, as the partition's design description then listed it; the configuration now lists all twelve runs.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 64 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  design       14 of 14 items passed, 178 s
+   PASS  macros       11 of 11 items passed, 219 s
+   PASS  bench        6 of 6 items passed, 251 s
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  coverage     3 of 3 items passed, 326 s
+   PASS  crossings    9 of 9 items passed, 394 s
+   PASS  lvs          7 of 7 items passed, 531 s
+   PASS  parasitics   3 of 3 items passed, 675 s
+   PASS  electrical   13 of 13 items passed, 676 s
+   PASS  corners      11 of 11 items passed, 681 s
+   PASS  slack        48 of 48 items passed, 686 s
+   PASS  rtl          7 of 7 items passed, 938 s
+   PASS  routing      5 of 5 items passed, 1213 s
+   PASS  gatesim      2 of 2 items passed, 1254 s
+   PASS  drc          3 of 3 items passed, 1464 s
+   FAIL  mutants      1 of 2 items passed, 1572 s
+   PASS  power        5 of 5 items passed, 2645 s
+   PASS  ir           2 of 2 items passed, 2807 s
+   PASS  exceptions   3 of 3 items passed, 3190 s
+   PASS  clocks       22 of 22 items passed, 3191 s
+   PASS  constrained  19 of 19 items passed, 3191 s
+   PASS  sdc          22 of 22 items passed, 3192 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sar_port (not signed off): 26 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The only failure is the mutation check: 20 of 30 mutants over all the partition's modules were caught by the workload run alone (control logic 16 of 20, 80%, passes). Rerun with all twelve bench runs (``--only bench,coverage,mutants``), it caught 22 of 30 (73.3%, at least 85):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 470 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+           survivor 4:  rtl/port/ingress_calendar.sv:97  phase_next[7] inverted
+           survivor 6:  rtl/port/egress_reader.sv:125  u_release_queue.head[14] stuck at 1
+           survivor 7:  rtl/port/port_config.sv:125  u_freed_queue.rst_n stuck at 1 as the counter clear
+           survivor 10: rtl/common/sar_sync.sv:10  g_drop_sync[5].u_drop_sync.q stuck at 0
+           survivor 14: rtl/common/sar_reset_sync.sv:21  u_rx_reset.rst_in_n stuck at 0 in the test-mode bypass
+           survivor 21: rtl/port/ingress_context_table.sv:595  record_accept stuck at 1
+           survivor 24: rtl/port/egress_admit.sv:184  op_request inverted in '!op_request'
+           survivor 27: rtl/port/egress_pacer.sv:171  init_addr[2] stuck at 1 in 'init_addr != '1'
+
+Figures of the whole run:
+
+=======================  ==================================
+Figure                   Value
+=======================  ==================================
+setup slack, worst       +60.8 ps (fab_clk, SS)
+hold slack, worst        +10.7 ps (FF)
+clock latency, mean      242.8 ps
+clock skew (sign-off)    26.2 ps
+port skew                8.5 ps
+clock slew, worst        31.5 ps
+power (workload)         33.1 mW, 23.8 of it in the memories
+static IR drop           0.33% (2.3 mV), limit 0.5%
+lines and branches       97.1% and 95.3%
+placed cells             58,061 (41,167 synthesized)
+router markers, DRC      0 and 0 (26,225 markers of rules that stock blocks break)
+=======================  ==================================
+
+Notes that bound what was checked: the kit has no LVS deck, so LVS traced metal and vias to the cells' pins and extracted no device; the memories are black boxes with typical timing only, so paths through them are estimates; the DRC deck ran on 52 of 256 windows; three compare points of the RTL check rest on 20,000 random cycles; and the crossing entry for the fab reset's asynchronous assertion is taken on its reason.

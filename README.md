@@ -2,39 +2,48 @@
 
 Bitterling-SAR is the ODU segmentation and reassembly block of a 1.6 Tb/s OTN switch. It takes four ODU4 line ports (80 tributary slots each, carried in up to 64 contexts) from their demappers, cuts each context's stream into 128-byte cells paced by its tributary rate, sprays the cells over two 256-bit fabric planes, and reassembles the cells that come back into paced streams for the mappers. It is built as one hardened port partition (`sar_port`), placed four times inside the top (`sar_top`), on ASAP7 at a 1.0625 GHz fabric clock.
 
-![Placed top: the four partitions in the L, the bank field at the inside corner, the top's logic along the south edge (placement density)](runs/sar_top_placed.png)
+![Routed top: the four partitions in the L, the bank field at the inside corner, the top's logic along the south edge (signal wires, supply grid hidden)](runs/sar_top_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (figures, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (pins, registers, rules). The review of the plan and the runs that cover each finding are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from commit 384a49c (runs port-place-final and top-place-final in [runs/runs.rst](runs/runs.rst), which repeat port-place-wait and top-place-6 exactly). Nothing is signed off yet: the layout ends at placement, and the whole sign-off has not been run.
+Nothing is signed off yet. Both levels are routed to GDS and the partition has had a whole sign-off run, in which every check but the mutation check passed. Partition figures are from run port-route-3 (commit 6270e92) and its whole sign-off; top figures are from run top-route-4 (commit c995145) and the project's own checks on it, in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| fab_clk at SS with 5% OCV, placed, partition | WNS within 5% of 941 ps (-47 ps) | +62.7 ps | port-place-wait |
-| fab_clk at SS with 5% OCV, placed, top | WNS within 5% of 941 ps (-47 ps) | +34.9 ps, no negative slack | top-place-6 |
-| rx_clk, tx_clk, pclk, placed | met | at least +230 ps | port-place-wait, top-place-6 |
-| Partition cells (requirements' estimate; sign-off allows 72,000) | 24,000 | 41,171 at N_CTX = 64 | port-place-wait |
-| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 120,451 | top-place-6 |
-| Partition utilization, square outline | 54% | 53.9%, 152.82 um core | port-place-ctx64 |
-| Top channels | at most 12 um | 11.96 um | top-place-6 |
-| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-place-6 |
-| Payload of four full ports (bench) | at least 412 Gb/s | 418.4 Gb/s over 6 rounds | bench workload |
-| Setup and hold at SS and FF after routing, insertion 590 ps, partition pins within 20 ps, skew 80/100 ps, gated share 70%, SLVT 25%, static IR 2% | as stated | not measured yet (needs the clock tree, routing and sign-off) | |
-
+| fab_clk setup at SS with 5% OCV, routed, partition | met | +60.8 ps (sign-off), +55.5 ps (flow) | port-route-3 |
+| fab_clk setup at SS with 5% OCV, routed, top | met | +2.6 ps (flow) | top-route-4 |
+| Hold at FF, routed | met | +10.7 ps partition (sign-off), +11.3 ps top (flow) | port-route-3, top-route-4 |
+| Flat timing across the hierarchy, SS, functional | met | setup -28.5 ps, TNS -85.0 ps (miss) | top-route-4 |
+| Insertion per clock | 590 ps | partition 284.5 ps; fab_clk to the top's registers 611.6 ps (miss) | port-route-3, top-route-4 |
+| Partition fab_clk pins | within 20 ps | 11.3 ps | top-route-4 |
+| Skew inside a level | 80 ps | partition 46.8 ps, top 38.5 ps | port-route-3, top-route-4 |
+| Skew across the hierarchy | 100 ps | 75.1 ps | top-route-4 |
+| fab_clk flops behind regional gates | at least 70% | 78.7% (76,836 of 97,676) | top-route-4 |
+| SLVT cells | at most 25% | 0% | top-route-4 |
+| Partition utilization, square outline | 54% | 53.9% of a 152.82 um square core (synthesized cells and macros) | port-route-3 |
+| Top channels | at most 12 um | 11.96 um | top-route-4 |
+| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-route-4 |
+| Static IR drop, partition share | 0.5% | 0.33% (2.3 mV) at 33.1 mW | port-route-3 sign-off |
+| Static IR drop, top share | 1.5% | not yet measured (top sign-off) | |
+| Partition cells (requirements' estimate; sign-off allows 48,000) | 24,000 | 41,171 synthesized at N_CTX = 64 | port-route-3 |
+| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 115,703 synthesized (miss) | top-route-4 |
+| Payload of four full ports (bench) | at least 412 Gb/s | 420.7 Gb/s over 6 rounds | bench workload |
+| Coverage of lines and branches, partition | 90% | 97.1% and 95.3% | port-route-3 sign-off |
 
 ## State
 
-Closed: the specification and its review; the protocol models of plane ordering and the egress write pipeline (`make model`); the RTL of both levels at full size; the self-checking testbench, whose twelve runs pass on the RTL (payload 418.4 Gb/s in the workload run); the constraints of both modes; synthesis, floorplans, power grids, scan insertion and placement of both levels; equivalence of the placed partition netlist with the RTL.
+Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size; the testbench, whose twelve runs pass on the RTL in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models; the project's own checks (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, clock insertion, skew, trunk arrivals, enable slack and flat timing); the whole sign-off of the partition, in which 26 checks pass, among them timing at every corner in both modes, power, IR, DRC and LVS.
 
-Open (each listed in [signoff/pending](signoff/pending) where sign-off judges it):
+Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- The testbench passes all twelve runs on the RTL, but takes 51 to 68 s against the 40 s that gate simulation and mutants want. The mutation check catches 24 of 30 mutants over all modules (80%, at least 85 needed) and 16 of 20 in control logic (80%, at least 70); the six survivors over all modules need better tests. Coverage, gate-level simulation and the four-state run through the simulator for every run are not run.
-- The top's own cell count is 6.6 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). The partition is 1.7 times its estimate at the smallest accepted N_CTX.
-- Clock trees, routing, GDS, abstracts and timing views after routing, the power and IR analysis, and the whole sign-off of both levels have not been run.
-- Known weakness: single-TS contexts whose buffer blocks are equal modulo 3 and that are fed in step, word by word, can fill one SRAM's write queue; the words are then dropped and counted in `IN_DROP_RING`. The plan's 80-context in-step case does not show it.
-
+- The partition's mutation check catches 22 of 30 mutants (at least 26 needed); the top's catches 26 of 30. The bench takes 50.7 s against the 40 s that gate simulation and mutants want.
+- The clock tree reaches the top's registers at 611.6 ps, over the 590 ps limit: the tree builder pads every branch to the partitions' inner registers, and the planned trunk with tuned branches is not built yet. Flat timing misses setup by 28.5 ps on port 1's demapper inputs, which pass hold buffers of both levels in series.
+- The top's own cell count is 6.4 times the requirements' estimate and 2.1 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines).
+- The top's whole sign-off has not yet completed, and its supplies are fed over all of its M9 straps rather than at bump sites on a 50 um pitch.
+- Design faults found by the bench and not yet mended: a port enabled after the aligner's first lock never gets `egress_sync` (review item W3), and single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1).
+- RTL freeze has not been declared.
 
 ## Building and testing
 
@@ -44,6 +53,13 @@ The test command, which CI runs on a clean clone:
 
     make check
 
-It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants`; the mutation check is open, see State), the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run takes about 40 minutes, 16 of them in the mutation check.
+It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants` on the top), the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run takes about 40 minutes, 16 of them in the mutation check.
 
-Other targets: `make synth-port place-port synth-top place-top` build the levels stage by stage, `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator. `build/` holds every result and is rebuilt from the committed files.
+Other targets:
+
+- `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
+- `make signoff` builds both levels to GDS, runs the whole sign-off of each, one at a time, and then the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). A whole sign-off of the partition takes about 50 minutes.
+- `make handoff` collects the hand-off views in `build/handoff`: the top's GDS with the partitions merged in, the partition's LEF abstract and SS, TT and FF timing models, the routed netlists, their SPEF and the SDC of both modes.
+- `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator.
+
+`build/` holds every result and is rebuilt from the committed files.
