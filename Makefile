@@ -253,6 +253,12 @@ signoff-top: gds-top $(BUILD)/sar_port/sar_port.lef
 
 own-checks: $(OWN_CHECKS)
 
+# The top's bump sites for sign-off's IR analysis, printed as the [power]
+# sources of signoff/sar_top.toml
+.PHONY: bump-sources
+bump-sources: final-top
+	python3 checks/bump_sources.py $(BUILD)/sar_top/6_final.def
+
 # HAND-OFF VIEWS
 # What chip integration takes: the top's GDS with the partitions merged in,
 # the partition's abstract and per-corner timing models, the routed netlists,

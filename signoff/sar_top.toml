@@ -140,3 +140,9 @@ modes = ["func"]
 from = ["partition_rst_n"]
 to = ["u_port*.fab_rst_n"]
 reason = "each partition's fab reset pin meets only reset synchronizers of its three clocks inside the partition; the partition's own crossing check covers them"
+
+# Bump sites on a 50 um grid of each rail, on the M9 straps; the two lines
+# below are written by checks/bump_sources.py from the routed DEF
+[power]
+sources.VDD = [["M9", 16.180, 25.000], ["M9", 66.180, 25.000], ["M9", 116.180, 25.000], ["M9", 166.180, 25.000], ["M9", 216.180, 25.000], ["M9", 266.180, 25.000], ["M9", 316.180, 25.000], ["M9", 366.180, 25.000], ["M9", 416.180, 25.000], ["M9", 466.180, 25.000], ["M9", 516.180, 25.000], ["M9", 566.180, 25.000], ["M9", 616.180, 25.000], ["M9", 16.180, 75.000], ["M9", 66.180, 75.000], ["M9", 116.180, 75.000], ["M9", 166.180, 75.000], ["M9", 216.180, 75.000], ["M9", 266.180, 75.000], ["M9", 316.180, 75.000], ["M9", 366.180, 75.000], ["M9", 416.180, 75.000], ["M9", 466.180, 75.000], ["M9", 516.180, 75.000], ["M9", 566.180, 75.000], ["M9", 616.180, 75.000], ["M9", 16.180, 125.000], ["M9", 66.180, 125.000], ["M9", 116.180, 125.000], ["M9", 166.180, 125.000], ["M9", 216.180, 125.000], ["M9", 266.180, 125.000], ["M9", 316.180, 125.000], ["M9", 366.180, 125.000], ["M9", 416.180, 125.000], ["M9", 466.180, 125.000], ["M9", 516.180, 125.000], ["M9", 566.180, 125.000], ["M9", 616.180, 125.000], ["M9", 16.180, 175.000], ["M9", 66.180, 175.000], ["M9", 116.180, 175.000], ["M9", 166.180, 175.000], ["M9", 216.180, 175.000], ["M9", 266.180, 175.000], ["M9", 316.180, 175.000], ["M9", 366.180, 175.000], ["M9", 416.180, 175.000], ["M9", 466.180, 175.000], ["M9", 516.180, 175.000], ["M9", 566.180, 175.000], ["M9", 616.180, 175.000], ["M9", 16.180, 225.000], ["M9", 66.180, 225.000], ["M9", 116.180, 225.000], ["M9", 166.180, 225.000], ["M9", 216.180, 225.000], ["M9", 266.180, 225.000], ["M9", 316.180, 225.000], ["M9", 366.180, 225.000], ["M9", 416.180, 225.000], ["M9", 466.180, 225.000], ["M9", 516.180, 225.000], ["M9", 566.180, 225.000], ["M9", 616.180, 225.000], ["M9", 16.180, 275.000], ["M9", 66.180, 275.000], ["M9", 116.180, 275.000], ["M9", 166.180, 275.000], ["M9", 216.180, 275.000], ["M9", 266.180, 275.000], ["M9", 316.180, 275.000], ["M9", 16.180, 325.000], ["M9", 66.180, 325.000], ["M9", 116.180, 325.000], ["M9", 166.180, 325.000], ["M9", 216.180, 325.000], ["M9", 266.180, 325.000], ["M9", 316.180, 325.000], ["M9", 16.180, 375.000], ["M9", 66.180, 375.000], ["M9", 116.180, 375.000], ["M9", 166.180, 375.000], ["M9", 216.180, 375.000], ["M9", 266.180, 375.000], ["M9", 316.180, 375.000], ["M9", 16.180, 425.000], ["M9", 66.180, 425.000], ["M9", 116.180, 425.000], ["M9", 166.180, 425.000], ["M9", 216.180, 425.000], ["M9", 266.180, 425.000], ["M9", 316.180, 425.000], ["M9", 16.180, 475.000], ["M9", 66.180, 475.000], ["M9", 116.180, 475.000], ["M9", 166.180, 475.000], ["M9", 216.180, 475.000], ["M9", 266.180, 475.000], ["M9", 316.180, 475.000]]
+sources.VSS = [["M9", 38.580, 50.000], ["M9", 88.580, 50.000], ["M9", 138.580, 50.000], ["M9", 188.580, 50.000], ["M9", 238.580, 50.000], ["M9", 288.580, 50.000], ["M9", 338.580, 50.000], ["M9", 388.580, 50.000], ["M9", 438.580, 50.000], ["M9", 488.580, 50.000], ["M9", 538.580, 50.000], ["M9", 588.580, 50.000], ["M9", 38.580, 100.000], ["M9", 88.580, 100.000], ["M9", 138.580, 100.000], ["M9", 188.580, 100.000], ["M9", 238.580, 100.000], ["M9", 288.580, 100.000], ["M9", 338.580, 100.000], ["M9", 388.580, 100.000], ["M9", 438.580, 100.000], ["M9", 488.580, 100.000], ["M9", 538.580, 100.000], ["M9", 588.580, 100.000], ["M9", 38.580, 150.000], ["M9", 88.580, 150.000], ["M9", 138.580, 150.000], ["M9", 188.580, 150.000], ["M9", 238.580, 150.000], ["M9", 288.580, 150.000], ["M9", 338.580, 150.000], ["M9", 388.580, 150.000], ["M9", 438.580, 150.000], ["M9", 488.580, 150.000], ["M9", 538.580, 150.000], ["M9", 588.580, 150.000], ["M9", 38.580, 200.000], ["M9", 88.580, 200.000], ["M9", 138.580, 200.000], ["M9", 188.580, 200.000], ["M9", 238.580, 200.000], ["M9", 288.580, 200.000], ["M9", 338.580, 200.000], ["M9", 388.580, 200.000], ["M9", 438.580, 200.000], ["M9", 488.580, 200.000], ["M9", 538.580, 200.000], ["M9", 588.580, 200.000], ["M9", 38.580, 250.000], ["M9", 88.580, 250.000], ["M9", 138.580, 250.000], ["M9", 188.580, 250.000], ["M9", 238.580, 250.000], ["M9", 288.580, 250.000], ["M9", 338.580, 250.000], ["M9", 388.580, 250.000], ["M9", 438.580, 250.000], ["M9", 488.580, 250.000], ["M9", 538.580, 250.000], ["M9", 588.580, 250.000], ["M9", 38.580, 300.000], ["M9", 88.580, 300.000], ["M9", 138.580, 300.000], ["M9", 188.580, 300.000], ["M9", 238.580, 300.000], ["M9", 288.580, 300.000], ["M9", 38.580, 350.000], ["M9", 88.580, 350.000], ["M9", 138.580, 350.000], ["M9", 188.580, 350.000], ["M9", 238.580, 350.000], ["M9", 288.580, 350.000], ["M9", 38.580, 400.000], ["M9", 88.580, 400.000], ["M9", 138.580, 400.000], ["M9", 188.580, 400.000], ["M9", 238.580, 400.000], ["M9", 288.580, 400.000], ["M9", 38.580, 450.000], ["M9", 88.580, 450.000], ["M9", 138.580, 450.000], ["M9", 188.580, 450.000], ["M9", 238.580, 450.000], ["M9", 288.580, 450.000], ["M9", 38.580, 500.000], ["M9", 88.580, 500.000], ["M9", 138.580, 500.000], ["M9", 188.580, 500.000], ["M9", 238.580, 500.000], ["M9", 288.580, 500.000]]
