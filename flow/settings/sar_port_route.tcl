@@ -3,8 +3,8 @@
 set clock_corners {slow fast}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 40.0
+set clock_cluster_size 40              ;# fewer, larger leaf clusters: one level less
+set clock_cluster_diameter 60.0
 set clock_max_skew 40.0               ;# ps, half the specification's 80
 set setup_margin 10.0                 ;# ps
 set hold_margin 12.0                  ;# ps, flat timing reads hold a few ps worse

@@ -1,8 +1,10 @@
 # CLOCK TREE
-# Buffers only, so that a memory clock pin hung on any leaf keeps the phase
+# Buffers only, so that a memory clock pin hung on any leaf keeps the phase.
+# Only the three strongest: with the small ones the trunk to the far west
+# partition took 340 ps and every branch was padded to it.
 set clock_corners {slow fast}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40.0
 set clock_max_skew 40.0               ;# ps, half the specification's 80
