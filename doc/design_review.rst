@@ -255,4 +255,10 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``.
      - Mutation check, 26 of 30 caught over all modules.
      - open
+   * - W5
+     - medium
+     - From a random power-up state, a partition's ``fab_rst_n`` came only from a top register on the partition's gated feed, so the partition left reset at power-up only once that feed first clocked the register. Sign-off's gate simulation of the top netlist, started from random and all-ones states, fired the pacer's ``clear_accepted`` assertion in ``u_port2`` at the first edge in every run.
+     - The top's fab reset pin now also holds each partition's ``fab_rst_n`` low at once (an AND with the register), so every partition is in reset from the first moment of a top reset.
+     - Gate simulation of the top netlist in sign-off.
+     - fixed in the RTL, gate simulation not yet rerun on a routed top
 

@@ -137,9 +137,9 @@ reason = "line resets pass straight to the partitions, which take them only into
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["partition_rst_n"]
+from = ["partition_rst_n", "fab_rst_n"]
 to = ["u_port*.fab_rst_n"]
-reason = "each partition's fab reset pin meets only reset synchronizers of its three clocks inside the partition; the partition's own crossing check covers them"
+reason = "each partition's fab reset pin, from its register and the top's reset pin, meets only reset synchronizers of its three clocks inside the partition; the partition's own crossing check covers them"
 
 # Bump sites on a 50 um grid of each rail, on the M9 straps; the two lines
 # below are written by checks/bump_sources.py from the routed DEF

@@ -102,6 +102,7 @@ module sar_top
   logic [3:0]                 port_clk;
   logic [3:0]                 port_rst_n;
   logic [3:0]                 partition_rst_n;
+  logic [3:0]                 partition_fab_rst_n;
   logic [3:0]                 reset_done;
 
   // CELLS AND ROUNDS
@@ -311,12 +312,17 @@ module sar_top
     end
   end
 
+  // The top's fab reset pin also holds every partition in reset at once,
+  // before the partition's gated feed first clocks its register. The
+  // partition takes its pin only into reset synchronizers.
+  assign partition_fab_rst_n = partition_rst_n & {4{fab_rst_n}};
+
   // PORT PARTITIONS
   sar_port u_port0 (
     .fab_clk     (port_clk[0]),
     .rx_clk      (rx_clk0),
     .tx_clk      (tx_clk0),
-    .fab_rst_n   (partition_rst_n[0]),
+    .fab_rst_n   (partition_fab_rst_n[0]),
     .rx_rst_n    (rx_rst0_n),
     .tx_rst_n    (tx_rst0_n),
     .demap_data  (demap0_data),
@@ -364,7 +370,7 @@ module sar_top
     .fab_clk     (port_clk[1]),
     .rx_clk      (rx_clk1),
     .tx_clk      (tx_clk1),
-    .fab_rst_n   (partition_rst_n[1]),
+    .fab_rst_n   (partition_fab_rst_n[1]),
     .rx_rst_n    (rx_rst1_n),
     .tx_rst_n    (tx_rst1_n),
     .demap_data  (demap1_data),
@@ -412,7 +418,7 @@ module sar_top
     .fab_clk     (port_clk[2]),
     .rx_clk      (rx_clk2),
     .tx_clk      (tx_clk2),
-    .fab_rst_n   (partition_rst_n[2]),
+    .fab_rst_n   (partition_fab_rst_n[2]),
     .rx_rst_n    (rx_rst2_n),
     .tx_rst_n    (tx_rst2_n),
     .demap_data  (demap2_data),
@@ -460,7 +466,7 @@ module sar_top
     .fab_clk     (port_clk[3]),
     .rx_clk      (rx_clk3),
     .tx_clk      (tx_clk3),
-    .fab_rst_n   (partition_rst_n[3]),
+    .fab_rst_n   (partition_fab_rst_n[3]),
     .rx_rst_n    (rx_rst3_n),
     .tx_rst_n    (tx_rst3_n),
     .demap_data  (demap3_data),
