@@ -104,6 +104,13 @@ foreach side {max min} {
   tee -variable paths -quiet [list report_checks -path_delay $side -group_path_count 10 \
     -format full_clock_expanded -fields {slew cap fanout}]
   record "\nWorst $name paths\n$paths"
+
+  # Paths that start at a register, apart from those from the ports
+  set from_registers [lmap path [find_timing_paths -from [all_registers] -path_delay $side \
+    -group_path_count 1 -sort_by_slack] {get_property $path slack}]
+  if {[llength $from_registers] > 0} {
+    note [format "%s WNS of paths from registers %.1f ps" $name [tcl::mathfunc::min {*}$from_registers]]
+  }
 }
 
 # SKEW ACROSS THE HIERARCHY
