@@ -326,17 +326,18 @@ Figure                   Estimate                         Measured (run)
 partition side           138 um                           152.82 um core, 154.98 um die (port-place-ctx64)
 die outline              590 by 455 um, L-shaped          657.72 by 505.98 um, notch 328.86 by 252.99 um (top-place-3)
 top cells and flops      18,000 cells, 27,000 flops       119,345 cells, 30,292 flops (top-place-3)
-gated share              76%                              78.7%, 76,836 of 97,676 fab_clk flops (top-route-4)
-trunk and gate latency   250 ps                           324 to 340 ps at the partition pins, SS without derates
-                                                          (top-route-2)
-partition tree           200 ps                           284.5 ps insertion, 46.8 ps skew (port-route-3)
+gated share              76%                              78.7%, 76,836 of 97,676 fab_clk flops (top-route-5)
+trunk and gate latency   250 ps                           265 to 281 ps at the partition pins, SS without derates
+                                                          (top-route-5)
+partition tree           200 ps                           256.1 ps insertion, 36.9 ps skew (port-route-4)
 standard-cell power                                       not yet, needs the workload on the final netlist
 =======================  ===============================  =============================================================
 
 Open points
 -----------
 
-- The tree builder balances the top's registers against the partitions' inner registers and pads every branch to the slowest, so the top's registers and banks arrive at up to 611.6 ps, over the 590 ps insertion limit, although the four partition pins lie within 11.3 ps of each other and the skew across the hierarchy is 75.1 ps (top-route-4). The trunk has not yet been built and tuned by script as planned above.
+- The trunk comes from the tree builder, with the regional gates placed by the floorplan script. Built of the three strongest buffers, it reaches the partition pins at 265 to 281 ps (within 16.2 ps), the top's registers at 494.4 ps at most and every register of the flat design at 512.6 ps (top-route-5). It has not yet been built and tuned by its own script as described above.
 - ``egress_sync`` reaches only the ports that are up at the first lock (review item W3), so a port enabled later runs its egress calendar at an arbitrary phase to the arrivals.
+- A partition's reset synchronizers bypass their stages in test mode. Synthesis merges that bypass into the reset logic, so timing sees a path from each reset pin into the synchronous resets that the functional mode switches off, and flat timing misses it from the top's reset pin by 101.4 ps (top-route-5).
 
 - The first synthesis counted about 21,000 flops in a partition and 30,000 in the top, against the plan's 12,700 and its 18,000-cell top. The storage that the plan itself requires (context tables, the 16-word deskew FIFOs, the write queues and delay lines) accounts for most of it, so the cell estimates of the requirements can't hold without a change of function. We keep the function and record the size as open.

@@ -26,6 +26,8 @@ top-route-1           6bf78ad   sar_top    routed      +0.3          0          
 top-route-2           143d93d   sar_top    routed      not kept      n/a        not kept  0         1,130    notch pins one pitch from the notch
 top-route-3           6270e92   sar_top    routed      +10.0         0          +11.9     0         30       insertion 652.9 ps (top-route-2)
 top-route-4           c995145   sar_top    routed      +2.6          0          +11.3     0         0        166,169 cells placed, 12 macros
+port-route-4          7485100   sar_port   routed      +34.7         0          +11.8     0         0        insertion 256.1 ps, skew 36.9 ps
+top-route-5           7485100   sar_top    routed      +9.9          0          +10.8     0         0        157,112 cells placed, insertion 494.4 ps
 =====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
 
 The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
@@ -39,4 +41,5 @@ Records
 - `Routing of the partition <port_route.rst>`_
 - `Routing of the top <top_route.rst>`_
 - `Whole sign-off of the partition <signoff_port.rst>`_
+- `Whole sign-off of the top <signoff_top.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_

@@ -52,6 +52,39 @@ Pin                    Arrival     Gate                   Arrival
 
 The four partition pins lie within 16.4 ps of each other. The tree builder balances the top's registers against the partitions' inner registers, which sit about 285 ps behind their pins, and pads every branch to the slowest. The hub's port gates are reached at about 100 to 150 ps but their partitions' pins only at 324 and 340 ps, and the east gates are held back to 292 ps. The top's registers and banks then arrive at up to 652.9 ps, over the 590 ps insertion limit, and the partitions' registers at about 610 ps. The scripted trunk of the plan, with the branches tuned and the padding removed, has not been built yet.
 
+Stronger trunk
+--------------
+
+The trunk to ``u_port1``'s pin, about 500 um of wire from the entry through the hub, was built of the small buffers that the leaves use, and took 340 ps. The top's tree is now built of the three strongest buffers only (``BUFx12f``, ``BUFx16f``, ``BUFx24``), and the partition's of leaf clusters of up to 40 sinks within 60 um, which removes one level there. In top-route-5 (with port-route-4, commit 7485100) the partition pins arrive at 265 to 281 ps and every register of the top at 494.4 ps at most:
+
+=====================  ==========  =====================  ==========
+Pin                    Arrival     Gate                   Arrival
+=====================  ==========  =====================  ==========
+``u_port0/fab_clk``    281.4 ps    ``u_gate_port0``       137.1 ps
+``u_port1/fab_clk``    279.9 ps    ``u_gate_port1``        79.9 ps
+``u_port2/fab_clk``    265.3 ps    ``u_gate_port2``       198.4 ps
+``u_port3/fab_clk``    275.1 ps    ``u_gate_port3``       207.0 ps
+\                                  ``u_gate_pair0`` to 3  229.4 to 269.5 ps
+=====================  ==========  =====================  ==========
+
+===============================  ============  ============  ======
+Figure                           top-route-4   top-route-5   Limit
+===============================  ============  ============  ======
+fab_clk insertion, top           611.6 ps      494.4 ps      590
+fab_clk insertion, flat          611.6 ps      512.6 ps      590
+partition pins, spread           11.3 ps       16.2 ps       20
+skew, top                        38.5 ps       33.6 ps       80
+skew across the hierarchy        75.1 ps       52.7 ps       100
+partition insertion and skew     284.5, 46.8   256.1, 36.9   590, 80
+===============================  ============  ============  ======
+
+Reset at power-up
+-----------------
+
+The whole sign-off of top-route-4 failed gate simulation in all 24 runs: from random and all-ones start states, the pacer's ``clear_accepted`` assertion fired in ``u_port2`` at the first edge. The partition's ``fab_rst_n`` came only from its register on the gated feed, so the partition left its random start state only when that feed first clocked the register. The top's fab reset pin now also holds each partition pin low at once (review item W5).
+
+That path, from the top's reset pin through a partition pin into the partition's reset synchronizers, also reaches the synchronous resets of the partition's registers through the synchronizers' test-mode bypass, which the functional mode switches off but timing cannot see, since synthesis merges the bypass into the reset logic. Flat timing bounds it by one period from the top's pin and misses by 101.4 ps on these paths (top-route-5).
+
 Routed result
 -------------
 
@@ -60,3 +93,6 @@ Routed result
    top-route-4   fab_clk setup +2.6 ps, TNS 0, hold +27.3 ps (slow) and +11.3 ps (fast)
                  rx_clk, tx_clk at least +147.7 ps, pclk +5,258.4 ps
                  0 router markers; 166,169 placed cells, of which 48,886 repair buffers
+   top-route-5   fab_clk setup +9.9 ps, TNS 0, hold +31.7 ps (slow) and +10.8 ps (fast)
+                 rx_clk, tx_clk at least +151.4 ps, pclk +5,258.2 ps
+                 0 router markers; 157,112 placed cells, of which 39,156 repair buffers
