@@ -260,7 +260,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - From a random power-up state, a partition's ``fab_rst_n`` came only from a top register on the partition's gated feed, so the partition left reset at power-up only once that feed first clocked the register. Sign-off's gate simulation of the top netlist, started from random and all-ones states, fired the pacer's ``clear_accepted`` assertion in ``u_port2`` at the first edge in every run.
      - The top's fab reset pin now also holds each partition's ``fab_rst_n`` low at once (an AND with the register), so every partition is in reset from the first moment of a top reset.
      - Gate simulation of the top netlist in sign-off.
-     - fixed in the RTL; on top-route-5 the synthesized netlist passes from seeds 1 and 3 and from all ones (W6 for seed 2)
+     - fixed in the RTL; on top-route-5 the synthesized and routed netlists pass from seeds 1 and 3 and from all ones (W6 for seed 2)
    * - W6
      - medium
      - Most likely cause of the remaining gate simulation failures: a reset synchronizer whose flops start released and whose reset input is low from time 0 sees no falling edge, so its edge-triggered clear acts only at the first clock edge, and logic that reads its output before that edge sees the reset released. In sign-off's gate simulation of top-route-5 every run from seed 2 fired the pacer's ``clear_accepted`` assertion at the first edge.

@@ -39,3 +39,17 @@ Failures, with their causes:
 The gate simulation starts the netlist from random and all-ones states. A partition's ``fab_rst_n`` then came only from its register on the partition's gated feed, so the partition kept its random state, with its internal reset released, until that feed first clocked the register, and the pacer's assertion fired at the first edge. The top's reset pin now also holds the partition pin low (review item W5, commit 7485100). The slew misses lie on two buffers that the repair on extracted wires added; that stage does not yet repair slew.
 
 Timing passed at every corner in both modes (slack 42 of 42), as did the crossings with the top's entries, the RTL and equivalence checks against the routed netlist, coverage, and power with each partition counted at its own run's 33.07 mW.
+
+Gate simulation of top-route-5
+------------------------------
+
+``signoff run signoff/sar_top.toml --only gatesim`` on top-route-5 (commit 7485100, with the reset mended) took 1,829 s. All 24 items still fail, now only from seed 2; seeds 1 and 3 and the all-ones start pass every run on both the synthesized and the routed netlist:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 24 items passed, 1829 s
+           fail synth/test=xcheck,pclk_ns=1.25: fails from seed2: Assertion failed in
+                sar_tb.dut.u_u_port1.u_egress_pacer.clear_accepted
+           (the same for every run, synthesized and routed)
+
+The most likely cause is review item W6: a reset synchronizer that starts released, with its reset input low from time 0, sees no falling edge, so its edge-triggered clear acts only at the first clock edge.

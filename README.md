@@ -40,7 +40,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 
 - The partition's mutation check catches 22 of 30 mutants (at least 26 needed); the top's catches 26 of 30. The bench takes 50.7 s against the 40 s that gate simulation and mutants want.
 - Flat timing misses setup by 101.4 ps. The worst paths run from the top's fab reset pin through each partition's reset synchronizer bypass, which the functional mode switches off but timing cannot see, because synthesis merges the bypass into the reset logic; paths that start at registers meet setup by 23.0 ps.
-- The top's gate simulation failed in the sign-off of top-route-4 (a partition left reset at power-up only at the first edge of its gated feed). With the RTL mended (review item W5), the synthesized netlist of top-route-5 passes from two of three random seeds and from all ones; every run from the third seed still fails at the first edge, most likely because an edge-triggered reset synchronizer that starts released is not cleared before that edge (W6, open). The top's whole sign-off also found four pins over the slew limit after the repair on extracted wires.
+- The top's gate simulation failed in the sign-off of top-route-4 (a partition left reset at power-up only at the first edge of its gated feed). With the RTL mended (review item W5), the synthesized and routed netlists of top-route-5 pass from two of three random seeds and from all ones; every run from the third seed still fails at the first edge, most likely because an edge-triggered reset synchronizer that starts released is not cleared before that edge (W6, open). The top's whole sign-off also found four pins over the slew limit after the repair on extracted wires.
 - The top's own cell count is 6.5 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines).
 - The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes.
 - Design faults found by the bench and not yet mended: a port enabled after the aligner's first lock never gets `egress_sync` (review item W3), and single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1).
