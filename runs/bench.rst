@@ -118,3 +118,54 @@ Not met or not checked
 - Four mutants survive, as above.
 - E1 to E4 create their collisions in every round but are not replayed cycle by cycle.
 - The exact counts of E5 were not seen to fail on a faulty design.
+
+Survivors of the partition's mutation check
+-------------------------------------------
+
+The partition's own mutation check draws 30 mutants over the partition's modules and puts each into all four copies of the partition in the top's bench. With the bench above it caught 22 of 30 (73%, 85% needed) in run port-mutants-base. We worked out from the RTL what each survivor changes at the pins, and added stimulus and checks for four of them inside the existing twelve runs. Each mutant was applied by hand to a scratch copy of the RTL and failed the run named below before the mutation check was run again.
+
+============================================  ==============================================  ==============================
+Survivor                                      Seen at the pins                                Now caught by
+============================================  ==============================================  ==============================
+bit 7 of the ingress calendar's next round    the bit is wrong only in cycles without a       ``workload``, which reads the
+cycle inverted                                lookup, so visits keep their place, but a       ingress calendars in traffic
+                                              lookup that a table read pushes back by one
+                                              cycle reads the entry 16 slots away
+generation bit of the release queue's head    space read out of a context enabled twice       ``traffic_changes``, which
+stuck at 1                                    since reset never comes back, so its second     turns an egress context off
+                                              cell is refused for space                       for a round
+reset of ``IN_DROP_RING`` lost                the count survives a fab reset, and no run      ``resets``
+                                              had ever dropped a word for ring space
+pacer's table clear ends four words early     ``EG_CAL1`` entries 64 to 95 keep their         ``resets``
+                                              contents over a fab reset
+============================================  ==============================================  ==============================
+
+The changes:
+
+- ``workload`` reads the ingress calendar entries of the four ports in turn from the start of traffic to the end of its measurement window, about 100 reads at the real pclk, and each must read as written. About one read in eight meets the lookup of a visit. The mutant gives ``port 2 slot 62 context 17: destination 10/1, expected 10/17``.
+- ``traffic_changes`` disables port 0's egress context 1 together with the other writes in traffic and enables it again a round later, so that its second enable since reset carries the last two rounds. The mutant gives ``port 0 EG_DROP_SPACE = 1, expected 0 to 0`` and a modulator mismatch at the visit after the refused cell.
+- ``resets`` adds port 3 context 3 and takes its slot off the calendar right after one of its cells, while its client keeps sending. Before the fab reset ``IN_DROP_RING`` must count every word beyond the 9 that the ring holds (the partly read word included), give or take the words of the last 64 cycles. While the tx reset settles, ten entries of port 3's tables are written, all with the valid or enable bit clear so that no traffic changes. After the fab reset these entries and every counter of port 3 but ``IN_DROP_UNPROV`` must read 0. The mutants give ``port 3 IN_DROP_RING after fab reset (418c) reads 0000000a`` and ``port 3 table entry written before the fab reset (4f18) reads 00000055``.
+- The test-mode phase at the end of ``resets`` runs twice, with one demapper word to an unprovisioned context on each port in between. Its check sees a FIFO side that the test-mode reset leaves alone only when that side's pointers don't stand at 0, and the longer ``resets`` run happened to leave port 1's there, so that the top's mutant of port 1's fab-side synchronizer survived the first pass. The second pass gives ``port 1 IN_DROP_UNPROV moved from 21 to 52 in a test-mode rx reset``.
+- The mapper monitor ignores a word shown in the first two cycles of a fab reset. The flush reaches the tx side at its next tx_clk edge, and the new timing of ``resets`` put a word there (``mapper 3 context 0 word 19: word for an egress context that is not enabled``).
+
+The same checks also catch a control-logic mutant that had survived, the inverted update of the ingress calendar's written-word flags, through the table entries that ``resets`` reads after its fab reset.
+
+======================================  ===================  ===================
+Figure                                  Before               After
+======================================  ===================  ===================
+partition mutants, all modules          22 of 30 (73.3%)     26 of 30 (86.7%)
+partition mutants, control logic        16 of 20 (80%)       17 of 20 (85%)
+top mutants, all modules                26 of 30 (86.7%)     26 of 30 (86.7%)
+bench cycles, twelve runs               166,795              167,175
+``resets`` cycles                       12,080               12,460
+bench CPU seconds, sign-off             50.7                 54.7
+======================================  ===================  ===================
+
+Run port-mutants-base is the partition's mutation check on the bench before this change, port-mutants-2 the same check on the new bench, top-mutants-2 the top's check and bench-2 the bench check. The top's check caught only 25 of 30 before the second test-mode pass, because port 1's mutant of the fab-side synchronizer had moved out of reach, see above. The CPU seconds move by up to 15% with the machine's load: the same check gave 49.3 s one step earlier, with 283 fewer cycles, and at that step the old and new benches took 39.8 s and 39.7 s when run side by side on one machine. All twelve runs also pass in the four-state simulator.
+
+Four survivors are left, each for a reason that no test of the interface reaches:
+
+- Bit 5 of the rx drop count's synchronizer stuck at 0 changes ``IN_DROP_RX`` only from 32 dropped words on. The rx side drops a word only when the ingress FIFO is full, and the demapper's rate rule keeps it far from full.
+- The partition's rx reset held through test mode flushes the ingress FIFO for as long as ``test_mode`` is 1, which changes only words that arrive in test mode, where the interface defines no function.
+- The record-accept flag of the context table stuck at 1 costs a visit one free word, but only when the lane's operation just before it was a discarded or dropped word of the same context. No run puts a word into that single cycle, and the lost word would show only when a later visit reads below the fill.
+- The inverted request test in the admission's kill drops the write request that meets the two cycles in which an enabling write empties its context's ring, with no grant and no counter. Reaching it needs a context enabled many times in traffic with a cell in nearly every slot period.

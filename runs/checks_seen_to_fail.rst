@@ -13,3 +13,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The clock metrics, given the placed partition without a clock tree as the clock stage, failed at 10,327 ps of insertion, 7,774 ps of skew and 333 enables missing setup, and exit 1.
 - Flat timing stopped with a SPEF syntax error (exit 1) on a top SPEF cut short at 40 MB, and on an untuned trial clock tree failed at a setup WNS of -1,437 ps and 1,279 ps of skew.
 - The bench's new checks, each on the mutant that it was written for: the A5 read of ``MARKER_MISS`` failed on the deskew count mutant (``reads 00000001``), the test-mode counter check on the reset bypass mutant (``port 1 IN_WORDS moved from 69 to 77``), the release-timing check on a pacer mutant (``shown -46 cycles after the visit``) and the A2 read of ``ALIGN_STATUS`` on an aligner mutant (``00000601, expected locked 0``). E5's exact counts were not seen to fail.
+- The bench's checks for the partition's mutation survivors, each on the mutant that it was written for, applied by hand to a scratch copy of the RTL and again in the mutation check's netlist: the calendar reads of ``workload`` on the inverted phase bit (``port 2 slot 62 context 17: destination 10/1, expected 10/17``), the second egress enable of ``traffic_changes`` on the stuck generation bit (``port 0 EG_DROP_SPACE = 1, expected 0 to 0``), the counter reads after the fab reset of ``resets`` on the lost ``IN_DROP_RING`` clear (``reads 0000000a, expected 00000000``), the table reads after it on the short pacer clear (``reads 00000055, expected 00000000``), and the second test-mode pass on port 1's fab-side synchronizer left out of reset in test mode (``port 1 IN_DROP_UNPROV moved from 21 to 52 in a test-mode rx reset``). The ring-drop count before the fab reset failed on a scratch copy of the RTL that never counts ring drops (``port 3 IN_DROP_RING = 0 with a full ring, expected 10 to 11``).

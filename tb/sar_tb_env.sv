@@ -74,6 +74,7 @@ package sar_tb_env;
   real client_phase [NPORT][NCTX];       // ns from the start to the first word
   bit  clients_changed [NPORT];          // rates changed while traffic runs
   bit  send_now [NPORT];                 // send a word in the next cycle, ahead of time if need be
+  int  inject_ctx [NPORT] = '{-1, -1, -1, -1};  // one word of this context once no client sends
   int  sent [NPORT][NCTX];               // words sent so far
   int  sent_cycle [NPORT][NCTX][$];      // fab cycle of each word
   bit  traffic_on;
@@ -488,6 +489,9 @@ package sar_tb_env;
   // Measured lag between a word at the demapper pins and a visit that counts it
   int lookback_min = 0;
   int lookback_max = 1 << 30;
+
+  // Cycle of the last fab reset assertion, -1 before one
+  int fab_reset_cycle = -1;
 
   // Mapper words after their visit, in cycles
   int release_timed;

@@ -63,8 +63,29 @@
     end
   endtask
 
+  // INGRESS CALENDAR READS IN TRAFFIC
+  // A table read may meet the lookup of a visit. Each read must return the
+  // entry as written, and the cell checks see any visit that moved.
+  bit calendar_reads_on;
+  int calendar_reads;
+
+  task automatic read_calendars();
+    int e = 0;
+    while (calendar_reads_on) begin
+      for (int p = 0; p < NPORT && calendar_reads_on; p++) begin
+        int page = in_page[p];
+        int ctx = in_cal[p][page][e];
+        apb_expect(port_addr(p, (page ? W_IN_CAL1 : W_IN_CAL0) + e), (ctx >= 0) ? {24'h0, 1'b1, 7'(ctx)} : 32'h0,
+                   "ingress calendar entry in traffic");
+        calendar_reads++;
+      end
+      e = (e + 7) % ROUND_SLOTS;
+    end
+  endtask
+
   // 1. WORKLOAD
-  // Four full ports, all TS in step, with a window of whole rounds
+  // Four full ports, all TS in step, with a window of whole rounds. The
+  // ingress calendars are read throughout.
   task automatic run_workload();
     real gbps;
     watchdog_us = 160;
@@ -73,8 +94,14 @@
     plan_full_ports(0.0);
     provision();
     start_traffic(1);
+    calendar_reads_on = 1;
+    fork
+      read_calendars();
+    join_none
     wait_rounds(3);
     measure_payload(6, gbps);
+    calendar_reads_on = 0;
+    info($sformatf("%0d ingress calendar entries read in traffic", calendar_reads));
     $display("FIGURE payload_gbps %0.2f", gbps);
     if (gbps < 412.0) fail($sformatf("payload %0.2f Gb/s, below 412", gbps));
     require_clean_ports();
@@ -281,27 +308,65 @@
     provision();
   endtask
 
+  // Entries written before a fab reset, all with the valid or enable bit
+  // clear, so that they change no traffic
+  typedef struct {
+    int word;
+    logic [31:0] value;
+  } table_write_t;
+
   task automatic run_resets();
     logic [31:0] value;
     bit err;
     bit aborted;
+    int oldest;
+    int sent_before;
+    int phase_start;
+    table_write_t written [$] = '{'{W_IN_CTX + 63, 32'h0A2A_0A01}, '{W_EG_CTX + 63, 32'h0055_0006},
+                                  '{W_IN_CAL0 + 95, 32'h7F}, '{W_EG_CAL0 + 95, 32'h7F},
+                                  '{W_IN_CAL1 + 7, 32'h7F}, '{W_IN_CAL1 + 70, 32'h55}, '{W_IN_CAL1 + 95, 32'h2A},
+                                  '{W_EG_CAL1 + 7, 32'h7F}, '{W_EG_CAL1 + 70, 32'h55}, '{W_EG_CAL1 + 95, 32'h2A}};
     watchdog_us = 80;
     reset_all();
     bring_up(4'hF);
     for (int p = 0; p < NPORT; p++)
       for (int c = 0; c < 3; c++) plan_loop(p, c, 25 * c + 2 * p, TS_GBPS, 0.0);
+    plan_loop(3, 3, 70, TS_GBPS, 0.0);
     provision();
     start_traffic(0);
     wait_rounds(2);
+
+    // Port 3 context 3 loses its slot right after a cell, so that its ring
+    // fills and drops words up to the fab reset
+    fork
+      begin
+        int cells = ig_cells[3][3];
+        while (ig_cells[3][3] == cells) wait_cycles(8);
+        write_in_cal(3, 0, 70, -1);
+      end
+    join_none
 
     // rx of port 1: its words are dropped around the reset, its contexts
     // underrun and restart, and the driver sends in the first cycle after it
     pulse_rx_reset(1, 6);
     wait_rounds(2);
 
-    // tx of port 2: mapper valid is 0 during the reset
+    // tx of port 2: mapper valid is 0 during the reset. Meanwhile entries
+    // that the fab reset must clear are written to port 3's tables.
     pulse_tx_reset(2, 6);
-    wait_rounds(1);
+    phase_start = now_cycle();
+    foreach (written[i]) apb_write(port_addr(3, written[i].word), written[i].value);
+    wait_cycles(phase_start + ROUND_CYCLES - now_cycle());
+
+    // The unvisited ring holds 9 words, partly read ones included, and has
+    // dropped every later word. Words of the last 64 cycles may still be
+    // on their way.
+    oldest = ig_offset[3][3] / 16;
+    sent_before = sent_by(3, 3, now_cycle() - 64);
+    apb_read(port_addr(3, W_COUNTERS + C_IN_DROP_RING), value);
+    if (int'(value) < sent_before - oldest - 9 || int'(value) > sent[3][3] - oldest - 9)
+      fail($sformatf("port 3 IN_DROP_RING = %0d with a full ring, expected %0d to %0d", value,
+                     sent_before - oldest - 9, sent[3][3] - oldest - 9));
 
     // fab: an access in flight to a partition ends with pslverr
     fork
@@ -323,10 +388,17 @@
     ports_back(4'hF);
     // First access after PORT_READY: the tables are empty
     apb_expect(port_addr(0, W_IN_CTX + 0), 0, "IN_CTX[0] after fab reset");
+    // Every counter of port 3 but IN_DROP_UNPROV, which counts the clients
+    // of the emptied tables
+    for (int i = 0; i < C_NUM; i++)
+      if (i != C_IN_DROP_UNPROV) apb_expect(port_addr(3, W_COUNTERS + i), 0, {"port 3 ", port_counter_name(i), " after fab reset"});
     for (int i = 0; i < T_NUM; i++)
       if (i != T_MARKER_MISS) apb_expect(REG_MARKER_MISS + 16'(4 * i), 0, {top_counter_name(i), " after fab reset"});
     reprovision_all();
-    wait_rounds(2);
+    // Provisioning leaves the written entries alone
+    phase_start = now_cycle();
+    foreach (written[i]) apb_expect(port_addr(3, written[i].word), 0, "port 3 table entry written before the fab reset");
+    wait_cycles(phase_start + 2 * ROUND_CYCLES - now_cycle());
 
     // prst: an access in flight is abandoned, the pclk registers return to
     // their reset values, and the ports are disabled
@@ -374,7 +446,9 @@
 
   // TEST MODE RESETS
   // With the synchronizers bypassed an rx reset still flushes both sides of
-  // its FIFO, so an idle demapper adds no word. The gates stand open, so
+  // its FIFO, so an idle demapper adds no word. A FIFO whose pointers stand
+  // at 0 can't show a side left unflushed, so a second pass follows one word
+  // to an unprovisioned context on each port. The gates stand open, so
   // nothing kept in gated flops is judged afterwards.
   task automatic test_mode_resets();
     logic [31:0] counted [NPORT][2];
@@ -383,24 +457,33 @@
       apb_read(port_addr(p, W_COUNTERS + C_IN_WORDS), counted[p][0]);
       apb_read(port_addr(p, W_COUNTERS + C_IN_DROP_UNPROV), counted[p][1]);
     end
-    @(negedge fab_clk);
-    test_mode = 1;
-    info("test mode on");
-    wait_cycles(8);
-    @(negedge line_clk);
-    {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '0;
-    repeat (6) @(negedge line_clk);
-    {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '1;
-    wait_cycles(64);
-    @(negedge fab_clk);
-    test_mode = 0;
-    info("test mode off");
-    wait_cycles(8);
-    for (int p = 0; p < NPORT; p++) begin
-      apb_read(port_addr(p, W_COUNTERS + C_IN_WORDS), value);
-      if (value != counted[p][0]) fail($sformatf("port %0d IN_WORDS moved from %0d to %0d in a test-mode rx reset", p, counted[p][0], value));
-      apb_read(port_addr(p, W_COUNTERS + C_IN_DROP_UNPROV), value);
-      if (value != counted[p][1]) fail($sformatf("port %0d IN_DROP_UNPROV moved from %0d to %0d in a test-mode rx reset", p, counted[p][1], value));
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        for (int p = 0; p < NPORT; p++) begin
+          inject_ctx[p] = 100;
+          counted[p][1]++;
+        end
+        wait_cycles(64);
+      end
+      @(negedge fab_clk);
+      test_mode = 1;
+      info("test mode on");
+      wait_cycles(8);
+      @(negedge line_clk);
+      {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '0;
+      repeat (6) @(negedge line_clk);
+      {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '1;
+      wait_cycles(64);
+      @(negedge fab_clk);
+      test_mode = 0;
+      info("test mode off");
+      wait_cycles(8);
+      for (int p = 0; p < NPORT; p++) begin
+        apb_read(port_addr(p, W_COUNTERS + C_IN_WORDS), value);
+        if (value != counted[p][0]) fail($sformatf("port %0d IN_WORDS moved from %0d to %0d in a test-mode rx reset", p, counted[p][0], value));
+        apb_read(port_addr(p, W_COUNTERS + C_IN_DROP_UNPROV), value);
+        if (value != counted[p][1]) fail($sformatf("port %0d IN_DROP_UNPROV moved from %0d to %0d in a test-mode rx reset", p, counted[p][1], value));
+      end
     end
   endtask
 
@@ -463,11 +546,15 @@
     switch_eg_page(0, 1);
     wait_rounds(2);
 
-    // Writes in traffic: the same value again, an enable and a disable
+    // Writes in traffic: the same value again, an enable and a disable, and
+    // egress context 1 off for a round. Its second enable since reset must
+    // run as the first did.
     write_in_ctx(0, 2, 1, in_ctx[0][2].dport, in_ctx[0][2].dctx, in_ctx[0][2].base, in_ctx[0][2].ts);
     write_in_ctx(0, 10, 1, 4 * instance_id, 10, 20, 1);
     write_in_ctx(0, 3, 0, in_ctx[0][3].dport, in_ctx[0][3].dctx, in_ctx[0][3].base, in_ctx[0][3].ts);
+    write_eg_ctx(0, 1, 0, eg_ctx[0][1].base, eg_ctx[0][1].size);
     wait_rounds(1);
+    write_eg_ctx(0, 1, 1, eg_ctx[0][1].base, eg_ctx[0][1].size);
 
     // Lost data cell, bad header check, type 3, count 103
     add_fault(F_DATA_TO_IDLE, -1, now_cycle(), 4 * instance_id, 4);

@@ -157,6 +157,7 @@
     @(negedge fab_clk);
     fab_rst_n = 0;
     from = now_cycle();
+    fab_reset_cycle = from;
     // The fabric loses what it carries, so no cell from before the reset
     // reaches the aligner after it
     loop_connected = 0;

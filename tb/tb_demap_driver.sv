@@ -58,6 +58,29 @@ module tb_demap_driver #(
     expect_port(PORT, C_IN_DROP_RX, 0, 1);
   endfunction
 
+  task automatic send_word(int c, int cycle);
+    int n = sent[PORT][c];
+    int k = (in_ctx[PORT][c].ts > 0) ? in_ctx[PORT][c].ts : 1;
+    data  <= stream_word(PORT, c, n);
+    ctx   <= 7'(c);
+    valid <= 1'b1;
+    sent_cycle[PORT][c].push_back(cycle);
+    sent[PORT][c] = n + 1;
+    account(c, cycle);
+
+    // Demapper burst limit of 7n + 1 words per TS in n x 720 + 16 cycles,
+    // checked up to n = 4; a fault of the bench itself if broken
+    burst_cycle[c].push_back(cycle);
+    for (int r = 1; r <= BURST_ROUNDS; r++) begin
+      int words = k * (7 * r + 1);
+      int size = burst_cycle[c].size();
+      if (size > words && cycle - burst_cycle[c][size - 1 - words] < r * ROUND_CYCLES + 16)
+        fail($sformatf("bench: port %0d context %0d sent %0d words in %0d cycles", PORT, c, words + 1,
+                       cycle - burst_cycle[c][size - 1 - words]));
+    end
+    if (burst_cycle[c].size() > k * (7 * BURST_ROUNDS + 1) + 1) void'(burst_cycle[c].pop_front());
+  endtask
+
   always @(posedge rx_clk) begin
     automatic real now = $realtime;
     automatic int cycle = now_cycle();
@@ -99,28 +122,12 @@ module tb_demap_driver #(
     valid <= 1'b0;
     if (traffic_on && (send_now[PORT] || (row_position != 0 && row_position < ROW_PAYLOAD)) && due.size() > 0) begin
       automatic int c = due.pop_front();
-      automatic int n = sent[PORT][c];
-      automatic int k = (in_ctx[PORT][c].ts > 0) ? in_ctx[PORT][c].ts : 1;
-      data  <= stream_word(PORT, c, n);
-      ctx   <= 7'(c);
-      valid <= 1'b1;
-      sent_cycle[PORT][c].push_back(cycle);
-      sent[PORT][c] = n + 1;
-      account(c, cycle);
+      send_word(c, cycle);
       if (send_now[PORT]) info($sformatf("demapper %0d: word of context %0d in the first cycle after the reset", PORT, c));
       send_now[PORT] = 0;
-
-      // Demapper burst limit of 7n + 1 words per TS in n x 720 + 16 cycles,
-      // checked up to n = 4; a fault of the bench itself if broken
-      burst_cycle[c].push_back(cycle);
-      for (int n = 1; n <= BURST_ROUNDS; n++) begin
-        automatic int words = k * (7 * n + 1);
-        automatic int size = burst_cycle[c].size();
-        if (size > words && cycle - burst_cycle[c][size - 1 - words] < n * ROUND_CYCLES + 16)
-          fail($sformatf("bench: port %0d context %0d sent %0d words in %0d cycles", PORT, c, words + 1,
-                         cycle - burst_cycle[c][size - 1 - words]));
-      end
-      if (burst_cycle[c].size() > k * (7 * BURST_ROUNDS + 1) + 1) void'(burst_cycle[c].pop_front());
+    end else if (due.size() == 0 && inject_ctx[PORT] >= 0) begin
+      send_word(inject_ctx[PORT], cycle);
+      inject_ctx[PORT] = -1;
     end
   end
 

@@ -120,6 +120,10 @@ module tb_map_monitor #(
     int skipped = -1;
     string where = $sformatf("mapper %0d context %0d word %0d", PORT, c, eg_words[PORT][c]);
 
+    // The flush of a fab reset takes effect at the next tx_clk edge, so the
+    // word before it may be shown in the reset's first cycles
+    if (fab_reset_cycle >= 0 && t >= fab_reset_cycle && t <= fab_reset_cycle + 2) return;
+
     if (verbose) info($sformatf("mapper %0d context %0d: word", PORT, c));
     eg_words_port[PORT]++;
     expect_port(PORT, C_EG_WORDS_OUT, 1, 1);

@@ -34,11 +34,11 @@ Nothing is signed off yet. Both levels are routed to GDS. The partition has had 
 
 ## State
 
-Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size; the testbench, whose twelve runs pass on the RTL in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models; the project's own checks (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack and flat timing); the whole sign-off of the partition, in which 26 checks pass, among them timing at every corner in both modes, power, IR, DRC and LVS.
+Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size; the testbench, whose twelve runs pass on the RTL in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models; the project's own checks (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack and flat timing); the whole sign-off of the partition, in which 26 checks pass, among them timing at every corner in both modes, power, IR, DRC and LVS (its mutation check, which failed there, has since passed on its own with the bench's new checks).
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- The partition's mutation check catches 22 of 30 mutants (at least 26 needed); the top's catches 26 of 30. The bench takes 50.7 s against the 40 s that gate simulation and mutants want.
+- The mutation checks catch 26 of 30 mutants at each level, the least that passes; four survivors at each level are explained in the bench record. The bench takes 49 to 55 s against the 40 s that gate simulation and mutants want.
 - Flat timing misses setup by 101.4 ps. The worst paths run from the top's fab reset pin through each partition's reset synchronizer bypass, which the functional mode switches off but timing cannot see, because synthesis merges the bypass into the reset logic; paths that start at registers meet setup by 23.0 ps.
 - The top's gate simulation failed in the sign-off of top-route-4 (a partition left reset at power-up only at the first edge of its gated feed). With the RTL mended (review item W5), the synthesized and routed netlists of top-route-5 pass from two of three random seeds and from all ones; every run from the third seed still fails at the first edge, most likely because an edge-triggered reset synchronizer that starts released is not cleared before that edge (W6, open). The top's whole sign-off also found four pins over the slew limit after the repair on extracted wires.
 - The top's own cell count is 6.5 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines).
