@@ -25,6 +25,9 @@ Whole sign-off of the top
    PASS  corners      11 of 11 items passed, 5254 s
    PASS  slack        42 of 42 items passed, 5256 s
    PASS  power        12 of 12 items passed, 5957 s
+   PASS  lvs          7 of 7 items passed, 6659 s
+   FAIL  ir           0 of 2 items passed, 8120 s
+   PASS  mutants      2 of 2 items passed, 8138 s
 
 Failures, with their causes:
 
@@ -35,6 +38,18 @@ Failures, with their causes:
            Assertion failed in sar_tb.dut.u_u_port2.u_egress_pacer.clear_accepted (at 1,000 ps)
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 4 pins over; worst max_cap38931/A 0.3578 ns (at most 0.32)
+
+Later in the run:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 8120 s
+           fail drop/VDD: 1.7367 % (at most 1.5), 12.2 mV at u_port3 (576.738, 171.564)
+           fail drop/VSS: 1.8253 % (at most 1.5), 12.8 mV at u_port0 (247.89, 335.61)
+           note: static, with ideal supplies: VDD over its 26 pin shapes on M9
+   PASS  mutants      2 of 2 items passed, 8138 s
+
+The drop was read with the supplies fed over the grid's 26 M9 pin shapes, not at bump sites; the worst points lie at the partitions' supply pins.
 
 The gate simulation starts the netlist from random and all-ones states. A partition's ``fab_rst_n`` then came only from its register on the partition's gated feed, so the partition kept its random state, with its internal reset released, until that feed first clocked the register, and the pacer's assertion fired at the first edge. The top's reset pin now also holds the partition pin low (review item W5, commit 7485100). The slew misses lie on two buffers that the repair on extracted wires added; that stage does not yet repair slew.
 

@@ -26,7 +26,7 @@ Nothing is signed off yet. Both levels are routed to GDS. The partition has had 
 | Top channels | at most 12 um | 11.96 um | top-route-5 |
 | Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-route-5 |
 | Static IR drop, partition share | 0.5% | 0.33% (2.3 mV) at 33.1 mW | sign-off of port-route-3 |
-| Static IR drop, top share | 1.5% | not measured yet (top sign-off) | |
+| Static IR drop, top share | 1.5% | 1.74% VDD, 1.83% VSS, fed over the grid's 26 M9 pins (miss; bump sites not yet run) | sign-off of top-route-4 |
 | Partition cells (requirements' estimate; sign-off allows 48,000) | 24,000 | 41,171 synthesized at N_CTX = 64 | port-route-4 |
 | Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 116,351 synthesized (miss) | top-route-5 |
 | Payload of four full ports (bench) | at least 412 Gb/s | 420.7 Gb/s over 6 rounds | bench workload |
@@ -40,7 +40,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 
 - The mutation checks catch 26 of 30 mutants at each level, the least that passes; four survivors at each level are explained in the bench record. The bench takes 49 to 55 s against the 40 s that gate simulation and mutants want.
 - Flat timing misses setup by 101.4 ps. The worst paths run from the top's fab reset pin through each partition's reset synchronizer bypass, which the functional mode switches off but timing cannot see, because synthesis merges the bypass into the reset logic; paths that start at registers meet setup by 23.0 ps.
-- The top's gate simulation failed in the sign-off of top-route-4 (a partition left reset at power-up only at the first edge of its gated feed). With the RTL mended (review item W5), the synthesized and routed netlists of top-route-5 pass from two of three random seeds and from all ones; every run from the third seed still fails at the first edge, most likely because an edge-triggered reset synchronizer that starts released is not cleared before that edge (W6, open). The top's whole sign-off also found four pins over the slew limit after the repair on extracted wires.
+- The top's gate simulation failed in the sign-off of top-route-4 (a partition left reset at power-up only at the first edge of its gated feed). With the RTL mended (review item W5), the synthesized and routed netlists of top-route-5 pass from two of three random seeds and from all ones; every run from the third seed still fails at the first edge, most likely because an edge-triggered reset synchronizer that starts released is not cleared before that edge (W6, open). The top's whole sign-off also found four pins over the slew limit after the repair on extracted wires, and a static drop of 1.74% and 1.83% against the top's 1.5% share with the supplies fed over the grid's 26 M9 pins; the bump sites on a 50 um grid are configured and not yet run.
 - The top's own cell count is 6.5 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines).
 - The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes.
 - Design faults found by the bench and not yet mended: a port enabled after the aligner's first lock never gets `egress_sync` (review item W3), and single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1).
