@@ -1,7 +1,7 @@
 Whole sign-off of the top
 =========================
 
-``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-4 (the layout of commit c995145) with the partition of port-route-3, started at 14:55 with three times the tools' time-outs. Its supplies were fed over the grid's M9 pins; the bump sites on a 50 um pitch were added to the configuration after it started. The lines below are the checks that had ended when the record was written.
+``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-4 (the layout of commit c995145) with the partition of port-route-3, started at 14:55 with three times the tools' time-outs. Its supplies were fed over the grid's M9 pins; the bump sites on a 50 um pitch were added to the configuration after it started. The lines below are the checks that had ended when the record was written; routing, DRC, size, clocks, constraints, exceptions and the level check had not. The bench in the working tree changed while the run was going, so its later bench-based checks (gate simulation, power, mutants) may have compiled either the bench of commit 1cd2485 or that of f0c3928.
 
 .. code-block:: text
 
