@@ -21,6 +21,16 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 # is held off in functional operation.
 set_case_analysis 0 [get_ports test_mode]
 
+# RESET RELEASE GATES
+# With test_mode low, the arc from a reset synchronizer's input through its
+# release gate carries only the assertion, which may reach the registers at
+# any time: the input rises while the synchronizer's flops are still clear,
+# and the output then stays low for at least two rising edges, so every
+# register is reset whatever the arrival. The reset synchronizer bench asserts
+# both. The release is timed from the second flop. In shift the gate passes
+# the pin and stays timed.
+set_disable_timing -from A -to Y [get_cells -hierarchical *u_release_gate]
+
 # SCAN PORTS
 # Scan pins are static in functional operation and reach flops of every
 # clock, so each is timed from the start of every clock's period.

@@ -86,7 +86,7 @@ Port                                            Dir    Meaning
 ``map_data[127:0]``, ``map_ctx[6:0]``,          out    mapper words (tx_clk)
 ``map_valid``                                          
 ``slot_sync``                                   in     one-cycle pulse at the start of the ingress round
-``egress_sync``                                 in     one-cycle pulse at the start of the egress round
+``egress_sync``                                 in     one-cycle pulse at the start of every egress round from the first
 ``cell_data[127:0]``                            out    cell beat, 16 bytes
 ``cell_first``                                  out    beat 0 (the header) of a cell
 ``cell_valid``                                  out    beat valid
@@ -168,7 +168,7 @@ Alignment
 
 The aligner keeps one deskew FIFO of 16 words per plane, which holds the legal skew of 8 words plus two cells. A FIFO keeps every cell of its plane, idle cells included, so cells are paired by position, and idle cells are discarded only when they are released. No cell is dropped ahead of the aligner, because a lost cell would pair the planes one slot apart. The header check is made after the aligner.
 
-The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
+The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and then again every 720 cycles, at the start of each later egress round, from its own count; only a new lock moves that phase. A running port's calendar ends its round in the same cycle by itself, and a port that comes up after the lock joins the running ports' round at the next such start. The egress round is never taken from a later marker, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~

@@ -7,6 +7,7 @@ module sar_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       release_n;
 
   // Only these flops take the reset asynchronously.
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -17,7 +18,18 @@ module sar_reset_sync (
     end
   end
 
-  // Scan shift and capture see the pin directly
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // Scan shift and capture see the pin directly.
+  assign release_n = stage[1] | test_mode;
+
+  // The output is also gated by the input, so that it is low whenever the
+  // input is, from the first moment and whatever state the flops start in.
+  // The kit cell is instantiated so that the constraints can name its arc
+  // from the input, which in the functional mode carries only the assertion:
+  // the input rises while the flops are still clear.
+  AND2x2_ASAP7_75t_R u_release_gate (
+    .A (rst_in_n),
+    .B (release_n),
+    .Y (rst_out_n)
+  );
 
 endmodule
