@@ -40,3 +40,52 @@ bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
 # No control output of sar_top is unknown after reset
 xcheck: bench-xcheck
+
+# RESET SYNCHRONIZER BENCH
+# Runs from a random start state of the synchronizer's flops and from an
+# unknown one. Each faulty copy must fail on the check that the fault script
+# names for it, from both starts.
+RESET_SYNC_DIR := $(BUILD)/reset_sync
+RESET_SYNC_SEED ?= 1
+RESET_SYNC_RTL := rtl/common/sar_reset_sync.sv
+RESET_SYNC_BENCH := tb/models/AND2x2_ASAP7_75t_R.sv tb/reset_sync_tb.sv
+RESET_SYNC_RANDOM := --two-state=random:$(RESET_SYNC_SEED) --two-state-module sar_reset_sync
+
+# $(call reset_sync_simulate,RTL,START OPTIONS,LOG)
+define reset_sync_simulate
+	$(SIMULATOR) sim $(1) $(RESET_SYNC_BENCH) --top reset_sync_tb --seed $(RESET_SYNC_SEED) \
+	  --timescale 1ns/1ps --threads 1 $(2) > $(3) 2>&1
+endef
+
+# $(call reset_sync_pass,LOG): the run passes when its last line is BENCH PASS
+define reset_sync_pass
+	tail -1 $(1) | grep -qx 'BENCH PASS' \
+	  || { grep -E '^ASSERT|^check|rror' $(1) | head -20; tail -2 $(1); exit 1; }
+endef
+
+.PHONY: bench-reset-sync bench-reset-sync-faults
+
+bench-reset-sync:
+	@mkdir -p $(RESET_SYNC_DIR)
+	@$(call reset_sync_simulate,$(RESET_SYNC_RTL),$(RESET_SYNC_RANDOM),$(RESET_SYNC_DIR)/random.log); \
+	$(call reset_sync_pass,$(RESET_SYNC_DIR)/random.log)
+	@$(call reset_sync_simulate,$(RESET_SYNC_RTL),,$(RESET_SYNC_DIR)/unknown.log); \
+	$(call reset_sync_pass,$(RESET_SYNC_DIR)/unknown.log)
+	@echo "reset synchronizer bench: random and unknown starts pass"
+
+bench-reset-sync-faults:
+	@rm -rf $(RESET_SYNC_DIR)/faults
+	@mkdir -p $(RESET_SYNC_DIR)/faults
+	@bash tb/reset_sync_faults.sh $(RESET_SYNC_RTL) $(RESET_SYNC_DIR)/faults > $(RESET_SYNC_DIR)/faults/list
+	@while read name check; do \
+	  for start in random unknown; do \
+	    log=$(RESET_SYNC_DIR)/faults/$$name.$$start.log; \
+	    if [ $$start = random ]; then options="$(RESET_SYNC_RANDOM)"; else options=""; fi; \
+	    $(call reset_sync_simulate,$(RESET_SYNC_DIR)/faults/$$name.sv,$$options,$$log); status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q "^check ($$check) failed" $$log; then \
+	      echo "$$name, $$start start: $$(grep "^check ($$check)" $$log), first $$(grep -m1 "^ASSERT ($$check)" $$log)"; \
+	    else \
+	      echo "$$name, $$start start: check ($$check) did not fail (exit $$status)"; tail -3 $$log; exit 1; \
+	    fi; \
+	  done; \
+	done < $(RESET_SYNC_DIR)/faults/list
