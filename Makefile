@@ -220,7 +220,7 @@ SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: check check-rtl check-early
-check: check-rtl flow-ci check-early equiv-port
+check: check-rtl bench-reset-sync bench-reset-sync-faults flow-ci check-early equiv-port
 
 check-rtl:
 	$(SIGNOFF) run signoff/sar_port.toml --only lock,design --out $(SIGNOFF_OUT)/sar_port.rtl

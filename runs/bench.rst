@@ -169,3 +169,48 @@ Four survivors are left, each for a reason that no test of the interface reaches
 - The partition's rx reset held through test mode flushes the ingress FIFO for as long as ``test_mode`` is 1, which changes only words that arrive in test mode, where the interface defines no function.
 - The record-accept flag of the context table stuck at 1 costs a visit one free word, but only when the lane's operation just before it was a discarded or dropped word of the same context. No run puts a word into that single cycle, and the lost word would show only when a later visit reads below the fill.
 - The inverted request test in the admission's kill drops the write request that meets the two cycles in which an enabling write empties its context's ring, with no grant and no counter. Reaching it needs a context enabled many times in traffic with a cell in nearly every slot period.
+
+Ports that join a running egress round
+--------------------------------------
+
+From commit 4748e02 the top repeats ``egress_sync`` at the start of every egress round, so a port enabled after the lock takes the running ports' phase at the next round start (W3 of the design review). The bench follows this in two places:
+
+- The release-timing check of the mapper monitor now also judges a port that came up after the lock. It starts at the first round start at which the partition is surely out of reset, which is 24 cycles after the enabling write. Before that round the partition counts rounds from its own reset release, and its words are not judged.
+- ``workload`` enables its four ports one at a time. At the real pclk the aligner locks before the first write, so every port joins a running round, and port 3 joins one round after the others.
+
+All twelve runs pass in the four-state simulator. The ports that joined a running round:
+
+============  =====  ================  ============  ========================
+Run           Port   Round joined at   Words judged  Cycles after the visit
+============  =====  ================  ============  ========================
+port_disable  0      3,690             28            18 to 27
+resets        0-2    8,338             20 each       18 to 27
+resets        3      8,338             16            18 to 22
+workload      0-2    992               5,265 each    18 to 94
+workload      3      1,712             5,266         18 to 95
+============  =====  ================  ============  ========================
+
+Before this change the check judged no word of the workload, and 385 of ``port_disable`` and 239 of ``resets``. It now judges 21,062, 413 and 315. In the workload port 3 releases at every visit what the modulator gives, and the pacer check follows all 160 visited contexts exactly. The workload's words lag their visits by up to 95 cycles, against 42 in the other runs, because all 160 contexts send in step and the egress FIFOs are busier. Its payload is 422.4 Gb/s (420.6 before), since the ports now come up at different times and the measuring window moves. Only the workload changes length, from 75,101 to 75,823 cycles, which takes the twelve runs from 167,175 to 167,897 cycles.
+
+On a scratch copy of the RTL with the old round timer, which sends ``egress_sync`` once, the extended check fails ``port_disable`` (words of port 0 shown 178 cycles before their visit) and ``workload`` (port 1, 82 cycles before). ``resets`` passes on that copy, because its ports happen to come up 33 cycles behind the lock's phase, which the window of -8 to 160 cycles accepts (51 to 60 cycles).
+
+Reset synchronizer bench
+------------------------
+
+The reset synchronizer has a unit bench of its own (``make bench-reset-sync``). Sixteen copies run side by side with ``test_mode`` low, each with its own clock of 700 to 1,300 ps at a random phase, and each takes 300 reset pulses of random width and phase. Half of the pulses are shorter than a clock period. The input is low from time 0. The bench asserts:
+
+========  ====================================================================
+Check     Requirement
+========  ====================================================================
+(a)       the output rises only at a rising clock edge
+(b)       the output rises only after at least two rising edges since it fell,
+          the releasing edge included, because that edge still samples it low
+(c)       the output is low while the input is, 1 ps after time 0, at every
+          falling clock edge, 1 ps after the input falls and as it rises
+(d)       the output is high once the input has been high for three rising
+          edges, as the interface specification's release requires
+========  ====================================================================
+
+(a) and (b) carry the constraints' exception for the release gate's input arc, and (c) is W6 of the design review. The target runs the bench twice, from a random start state of the synchronizer's flops and from an unknown one. Clock edges fall on even and input edges on odd picoseconds, so that no input edge shares a time step with a clock edge, and time 0 brings no clock edge, so a flop that starts set stays set until the first rising edge. The bench fails if no copy started with its second flop set or unknown. Both runs pass in under a second, with 3,947 releases, 2,392 pulses shorter than a period, and 8 of 16 copies starting with the second flop set in the random start.
+
+Each check was seen to fail on a faulty copy of the synchronizer, see the note on checks seen to fail. The bench does not drive ``test_mode`` high and does not model metastability, so a release on the third edge is only allowed, never produced.

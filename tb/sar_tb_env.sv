@@ -53,7 +53,8 @@ package sar_tb_env;
   int      rx_filter = 'hF;
   bit      port_ready [NPORT];                // as the bench has brought it up
   int      port_up_at [NPORT] = '{-1, -1, -1, -1};  // partition surely out of reset from here, -1 while disabled
-  bit      eg_phase_known [NPORT];            // the partition took the egress_sync of the last lock
+  bit      eg_phase_known [NPORT];            // the partition took an egress_sync since the last lock
+  bit      eg_phase_joined [NPORT];           // and that was a later round start, not the lock's
 
   // Page switches: the new page holds for rounds that start after 'to',
   // the old one for rounds that start before 'from'.
@@ -493,10 +494,14 @@ package sar_tb_env;
   // Cycle of the last fab reset assertion, -1 before one
   int fab_reset_cycle = -1;
 
-  // Mapper words after their visit, in cycles
+  // Mapper words after their visit, in cycles, of every port and of the
+  // ports that joined a running egress round
   int release_timed;
   int release_lag_min = 1 << 30;
   int release_lag_max = -(1 << 30);
+  int joined_timed [NPORT];
+  int joined_lag_min [NPORT] = '{default: 1 << 30};
+  int joined_lag_max [NPORT] = '{default: -(1 << 30)};
 
   // SUMMARY OF RESULTS
   int words_checked;

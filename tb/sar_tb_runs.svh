@@ -85,12 +85,14 @@
 
   // 1. WORKLOAD
   // Four full ports, all TS in step, with a window of whole rounds. The
-  // ingress calendars are read throughout.
+  // ingress calendars are read throughout. The ports are enabled one at a
+  // time, all after the lock, so each must join the running egress round.
   task automatic run_workload();
     real gbps;
     watchdog_us = 160;
     reset_all();
-    bring_up(4'hF);
+    write_instance(2);
+    for (int p = 0; p < NPORT; p++) enable_ports(1 << p);
     plan_full_ports(0.0);
     provision();
     start_traffic(1);

@@ -532,6 +532,10 @@
     info($sformatf("a visit counts the words sent more than %0d and at most %0d cycles before its cell", lookback_min, lookback_max));
     if (release_timed > 0)
       info($sformatf("%0d mapper words shown %0d to %0d cycles after their visit", release_timed, release_lag_min, release_lag_max));
+    for (int p = 0; p < NPORT; p++)
+      if (joined_timed[p] > 0)
+        info($sformatf("port %0d, after joining a running egress round: %0d mapper words shown %0d to %0d cycles after their visit",
+                       p, joined_timed[p], joined_lag_min[p], joined_lag_max[p]));
   endfunction
 
   bit finished;

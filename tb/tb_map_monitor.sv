@@ -95,8 +95,9 @@ module tb_map_monitor #(
   endfunction
 
   // RELEASE TIMING
-  // Judged only on a partition that was out of reset at the last lock, as
-  // no egress phase is defined for a port enabled after it.
+  // Judged once the partition has taken an egress_sync: the lock's, or the
+  // start of a later round for a port that came up after the lock. Before
+  // that it counts rounds from its own reset release.
   function automatic void release_timing(int c, int t, string where);
     int lag;
     if (!eg_phase_known[PORT] || pac_gap[PORT][c] < 320 || in_tx_loss(PORT, t)) return;
@@ -110,6 +111,11 @@ module tb_map_monitor #(
       release_timed++;
       release_lag_min = min_int(release_lag_min, lag);
       release_lag_max = max_int(release_lag_max, lag);
+      if (eg_phase_joined[PORT]) begin
+        joined_timed[PORT]++;
+        joined_lag_min[PORT] = min_int(joined_lag_min[PORT], lag);
+        joined_lag_max[PORT] = max_int(joined_lag_max[PORT], lag);
+      end
       return;
     end
   endfunction

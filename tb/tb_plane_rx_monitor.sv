@@ -41,8 +41,9 @@ module tb_plane_rx_monitor (
   endfunction
 
   // EGRESS ROUND
-  // egress_sync comes once, EGRESS_OFFSET cycles after the locking marker
-  // pair, and the calendars then count 720-cycle rounds. A page switch
+  // egress_sync comes EGRESS_OFFSET cycles after the locking marker pair and
+  // at the start of every later round. A partition that is out of reset at
+  // a round start takes the lock's phase there. A page switch
   // holds for rounds that start clearly after its write. In a round near
   // the write, a slot whose entry differs between the pages may be visited
   // for either context.
@@ -77,7 +78,10 @@ module tb_plane_rx_monitor (
   // A new egress_sync cuts the running round short. Visits of the old
   // phase near the new start may or may not happen.
   function automatic void egress_sync_at(int start);
-    for (int p = 0; p < NPORT; p++) eg_phase_known[p] = port_up_at[p] >= 0 && port_up_at[p] <= start;
+    for (int p = 0; p < NPORT; p++) begin
+      eg_phase_known[p]  = port_up_at[p] >= 0 && port_up_at[p] <= start;
+      eg_phase_joined[p] = 0;
+    end
     for (int p = 0; p < NPORT; p++)
       for (int i = visits[p].size() - 1; i >= 0; i--)
         if (visits[p][i].t >= start + 16) visits[p].delete(i);
@@ -85,8 +89,18 @@ module tb_plane_rx_monitor (
     eg_next_round = start;
   endfunction
 
+  function automatic void join_round(int start);
+    for (int p = 0; p < NPORT; p++)
+      if (!eg_phase_known[p] && port_up_at[p] >= 0 && port_up_at[p] <= start) begin
+        eg_phase_known[p]  = 1;
+        eg_phase_joined[p] = 1;
+        info($sformatf("port %0d joins the egress round of cycle %0d", p, start));
+      end
+  endfunction
+
   always @(posedge fab_clk)
     if (eg_next_round >= 0 && now_cycle() >= eg_next_round) begin
+      join_round(eg_next_round);
       egress_round(eg_next_round);
       eg_next_round += ROUND_CYCLES;
     end
