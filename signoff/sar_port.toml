@@ -108,5 +108,5 @@ reason = "the tx reset pin into its synchronizers"
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["fab_rst_n"]
-reason = "assertion of the fab reset reaches the domain's synchronous resets through the asynchronous clear of its synchronizer, at any time; every register then stays in reset for at least two edges, and the release is synchronized"
+from = ["fab_rst_n", "rx_rst_n", "tx_rst_n", "u_rx_reset.stage[1]"]
+reason = "assertion of a reset reaches the synchronous resets of each domain that it resets through the release gate and the asynchronous clear of that domain's synchronizer, at any time; every register then stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
