@@ -1,14 +1,18 @@
 """Bump sites of the top's supplies for sign-off's IR analysis.
 
 Reads the routed DEF of the top, finds the M9 straps of each supply, and
-puts one feed point per bump on a 50 um grid of each rail (VSS offset by half
-a pitch in both axes from VDD), on the nearest strap of that rail. Prints the
-[power] sources table for signoff/sar_top.toml.
+places a bump on a 50 um grid of each rail (VSS offset by half a pitch in
+both axes from VDD), centred on the nearest strap of that rail. A bump's pad
+is 16 um across and joins the strap along its whole width, so each bump feeds
+the strap at five points 4 um apart. Prints the [power] sources table for
+signoff/sar_top.toml.
 """
 import re
 import sys
 
 PITCH = 50.0
+PAD = 16.0
+PAD_STEPS = 5
 OFFSETS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 
 
@@ -46,11 +50,15 @@ def main(def_path):
                 near = min(net_straps, key=lambda s: (abs(s[0] - x), s[1]))
                 on_strap = [s for s in net_straps if s[0] == near[0] and s[1] <= y <= s[2]]
                 if on_strap and abs(near[0] - x) <= PITCH / 4:
-                    points.append(f'["M9", {near[0]:.3f}, {y:.3f}]')
+                    low, high = on_strap[0][1], on_strap[0][2]
+                    for step in range(PAD_STEPS):
+                        along = y - PAD / 2 + step * PAD / (PAD_STEPS - 1)
+                        if low <= along <= high:
+                            points.append(f'["M9", {near[0]:.3f}, {along:.3f}]')
                 x += PITCH
             y += PITCH
         lines.append(f"sources.{net} = [{', '.join(points)}]")
-        print(f"# {net}: {len(points)} bumps", file=sys.stderr)
+        print(f"# {net}: {len(points)} feed points", file=sys.stderr)
     print("\n".join(lines))
 
 
