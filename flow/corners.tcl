@@ -55,6 +55,9 @@ proc read_late_constraints {} {
     puts [join $warnings \n]
     error "the constraints have [llength $warnings] warnings"
   }
+  if {[info commands flow_constraints] ne ""} {
+    flow_constraints
+  }
   source $rc_script
   set_dont_use $layout_dont_use
 }

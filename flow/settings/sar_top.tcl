@@ -61,3 +61,41 @@ set place_density 0.62
 set max_placed_utilization 0.70       ;# after scan, taps and repair, for routing
 set routing_layers {M2 M7}
 set clock_routing_layers {M4 M7}
+
+# DEMAPPER INPUT BUDGET
+# The registers of the demapper inputs all lie in the partitions, where the
+# mean clock arrival at this level cannot see, so the constraints count these
+# inputs from the clock's source and hold repair pads them. Flat timing counts
+# them from the partitions' registers, 286.6 ps later at SS for rx_clk1
+# (top-route-6), and there the pads and the wire to the far partition missed
+# setup by 59.7 ps. The flow's repair counts the latest input from there.
+set demap_input_latency 300.0          ;# ps, flow only, added to the 400 ps budget
+
+# PLANE INPUT BUDGET
+# Most fab_clk registers lie in the partitions, so the clock's mean arrival
+# over all of them lies after the top's own: 8.3 ps at SS in top-route-8,
+# where flat timing missed the plane inputs by 8.7 ps. The flow counts the
+# latest plane input that much later, with margin.
+set plane_input_latency 20.0           ;# ps, flow only, added to the 470 ps budget
+
+# PARTITION RESET BUDGET
+# A partition's timing model shows the recovery of its reset synchronizers,
+# not the longer way inside to their release gates, which the reset pins'
+# one-period bound also covers. Flat timing found that way about 220 ps long
+# in u_port3 and the whole path 1.7 ps over the period (top-route-7, with the
+# demapper budget). The flow keeps the top's share to 80% of the period.
+set partition_reset_share 0.8
+
+proc flow_constraints {} {
+  global demap_input_latency plane_input_latency partition_reset_share
+  set_input_delay {*}[at_mean_arrival fab_clk] -max [expr {470.0 + $plane_input_latency}] \
+    [get_ports plane*_rx_*]
+  foreach port {0 1 2 3} {
+    set_input_delay {*}[at_mean_arrival rx_clk$port] -max [expr {400.0 + $demap_input_latency}] \
+      [get_ports demap${port}_*]
+  }
+  set period [get_property [get_clocks fab_clk] period]
+  set_max_delay [expr {$partition_reset_share * $period}] -ignore_clock_latency \
+    -from [get_ports {fab_rst_n rx_rst*_n tx_rst*_n}] \
+    -to [get_pins {u_port*/fab_rst_n u_port*/rx_rst_n u_port*/tx_rst_n}]
+}
