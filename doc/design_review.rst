@@ -246,9 +246,9 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
    * - W3
      - high
      - ``egress_sync`` comes once, after the lock. A port enabled later, and with the real 10 ns pclk every port is, because the aligner locks before the first APB access, never gets it and counts egress rounds from its own reset release. Its egress slots then lie at an arbitrary phase to the arrivals, so the placement 40 to 50 slots after an arrival that S2 relies on can't be kept. In the bench, words of ports re-enabled after a lock come 178 to 209 cycles before the visits of the lock's phase (runs port_disable and resets), and a workload that enables its ports one at a time sees port 3 release nothing where the modulator gives 80 bytes.
-     - None yet. A port that comes up after the lock could be started on the egress round of the running ports, which the top keeps counting, and the interface would say so.
-     - Bench check of release timing, on ports that were up at the lock only.
-     - open
+     - The top repeats ``egress_sync`` at the start of every egress round from its own count, in the cycle in which running calendars end their round anyway, and the interface says so.
+     - Bench check of release timing, which judges a port from the first round start after its enable: in the workload, whose ports come up one at a time, 21,062 words lie 18 to 95 cycles after their visit. With the old single start, runs port_disable and workload fail that check.
+     - fixed in the RTL: ``egress_sync`` repeats every 720 cycles after the start that follows a lock, so a port enabled later joins the running round
    * - W4
      - low
      - Four mutants survive the bench's checks: the clock pin of one ``ctx_buffer`` queue entry gate inverted, which only shows when ``test_mode`` holds the gate open with traffic; ``ready`` of port 3's sequencer high for one cycle after the stop, while the partition is already in reset; the configuration mirror refreshing every cycle, which only differs before the first handshake after power-up; and bit 13 of ``CONGESTION_DROP`` stuck, which needs 8,192 drops.
@@ -260,11 +260,11 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - From a random power-up state, a partition's ``fab_rst_n`` came only from a top register on the partition's gated feed, so the partition left reset at power-up only once that feed first clocked the register. Sign-off's gate simulation of the top netlist, started from random and all-ones states, fired the pacer's ``clear_accepted`` assertion in ``u_port2`` at the first edge in every run.
      - The top's fab reset pin now also holds each partition's ``fab_rst_n`` low at once (an AND with the register), so every partition is in reset from the first moment of a top reset.
      - Gate simulation of the top netlist in sign-off.
-     - fixed in the RTL; on top-route-5 the synthesized and routed netlists pass from seeds 1 and 3 and from all ones (W6 for seed 2)
+     - fixed in the RTL; with W6 mended too, all 24 gate simulation runs of the top pass in the sign-off of top-route-6
    * - W6
      - medium
      - Most likely cause of the remaining gate simulation failures: a reset synchronizer whose flops start released and whose reset input is low from time 0 sees no falling edge, so its edge-triggered clear acts only at the first clock edge, and logic that reads its output before that edge sees the reset released. In sign-off's gate simulation of top-route-5 every run from seed 2 fired the pacer's ``clear_accepted`` assertion at the first edge.
-     - Gate the synchronizer's output by its input as well, so that the output follows a low input at once.
-     - Gate simulation of the top netlist in sign-off.
-     - open
+     - The synchronizer's output is the AND of its input and its second flop (or ``test_mode``), through an instantiated kit cell whose arc from the input carries only the assertion and is left untimed in the functional mode.
+     - Reset synchronizer bench (output low with the input from time 0 from random and unknown starts, release only at a clock edge, at least two edges low), each check seen to fail on a faulty copy; gate simulation of the top netlist in sign-off.
+     - fixed in the RTL; every one of the 24 gate simulation runs of the top passes in the sign-off of top-route-6
 

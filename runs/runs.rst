@@ -3,34 +3,39 @@ Runs
 
 Every run at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty and 5% derates, scan flops in place. Placement timing is the flow's own report after global and detailed placement with repair, with ideal clocks. Routed timing is the flow's final report on extracted parasitics with propagated clocks, and hold is the fast corner's. Markers are the detailed router's rule violations left at the end. Hold, global-route overflow and markers are not measured before the clock tree and routing, and stand as "not run".
 
-=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
-Run                    Commit    Level      Stage       fab_clk WNS   TNS (ps)   Hold      Overflow  DRC      Size
-=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
-port-synth-ctx80       f43c5b7   sar_port   synthesis   -240.8 (est)  n/a        not run   not run   not run  45,048 cells, 21,119 flops (N_CTX 80)
-port-place-ctx80       4e04a12   sar_port   placement   +53.8         0          not run   not run   not run  core 157.95 um square, 54.0%
-port-place-ctx64       ff5d490   sar_port   placement   +55.3         0          not run   not run   not run  41,055 cells, 19,055 flops, core 152.82 um
-top-place-1            4e04a12   sar_top    placement   -63.3         -1,496     not run   not run   not run  119,345 cells, 30,292 flops
-top-place-2            ff5d490   sar_top    placement   +6.7          0          not run   not run   not run  die 657.72 x 505.98 um, notched L
-top-place-3            ed5371f   sar_top    placement   -47.2         -3,042     not run   not run   not run  119,345 cells, 30,296 flops
-port-place-wait        f55f4ba   sar_port   placement   +62.7         0          not run   not run   not run  41,171 cells, 19,056 flops
-top-place-4            e3bf27d   sar_top    placement   +3.3          0          not run   not run   not run  115,396 cells, 31,684 flops
-top-place-5            f55f4ba   sar_top    placement   -71.5         -950.5     not run   not run   not run  115,396 cells, 31,684 flops
-top-place-6            56ef293   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
-port-place-final      384a49c   sar_port   placement   +62.7         0          not run   not run   not run  41,171 cells, 19,056 flops
-top-place-final       384a49c   sar_top    placement   +34.9         0          not run   not run   not run  120,451 cells, 31,686 flops
-port-route-1          6bf78ad   sar_port   routed      +90 (est)     0          -11.9     0         1        timing on estimated wires, see record
-port-route-2          6bf78ad   sar_port   routed      +38.5         0          +11.8     0         0        partition skew 112.8 ps
-port-route-3          6270e92   sar_port   routed      +55.5         0          +11.3     0         0        58,065 cells placed, skew 46.8 ps
-top-cts-1             6bf78ad   sar_top    clock tree  not judged    n/a        not run   not run   not run  placed partition views: latency to 1,154 ps
-top-route-1           6bf78ad   sar_top    routed      +0.3          0          +12.1     0         2,244    notch pins off the tracks
-top-route-2           143d93d   sar_top    routed      not kept      n/a        not kept  0         1,130    notch pins one pitch from the notch
-top-route-3           6270e92   sar_top    routed      +10.0         0          +11.9     0         30       insertion 652.9 ps (top-route-2)
-top-route-4           c995145   sar_top    routed      +2.6          0          +11.3     0         0        166,169 cells placed, 12 macros
-port-route-4          7485100   sar_port   routed      +34.7         0          +11.8     0         0        insertion 256.1 ps, skew 36.9 ps
-top-route-5           7485100   sar_top    routed      +9.9          0          +10.8     0         0        157,112 cells placed, insertion 494.4 ps
-=====================  ========  =========  ==========  ============  =========  ========  ========  =======  ==========================================
+================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
+Run               Commit    Level     Stage       fab_clk WNS   TNS (ps)  Hold      Overflow  DRC       Size
+================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
+port-synth-ctx80  f43c5b7   sar_port  synthesis   -240.8 (est)  n/a       not run   not run   not run   45,048 cells, 21,119 flops (N_CTX 80)
+port-place-ctx80  4e04a12   sar_port  placement   +53.8         0         not run   not run   not run   core 157.95 um square, 54.0%
+port-place-ctx64  ff5d490   sar_port  placement   +55.3         0         not run   not run   not run   41,055 cells, 19,055 flops, core 152.82 um
+top-place-1       4e04a12   sar_top   placement   -63.3         -1,496    not run   not run   not run   119,345 cells, 30,292 flops
+top-place-2       ff5d490   sar_top   placement   +6.7          0         not run   not run   not run   die 657.72 x 505.98 um, notched L
+top-place-3       ed5371f   sar_top   placement   -47.2         -3,042    not run   not run   not run   119,345 cells, 30,296 flops
+port-place-wait   f55f4ba   sar_port  placement   +62.7         0         not run   not run   not run   41,171 cells, 19,056 flops
+top-place-4       e3bf27d   sar_top   placement   +3.3          0         not run   not run   not run   115,396 cells, 31,684 flops
+top-place-5       f55f4ba   sar_top   placement   -71.5         -950.5    not run   not run   not run   115,396 cells, 31,684 flops
+top-place-6       56ef293   sar_top   placement   +34.9         0         not run   not run   not run   120,451 cells, 31,686 flops
+port-place-final  384a49c   sar_port  placement   +62.7         0         not run   not run   not run   41,171 cells, 19,056 flops
+top-place-final   384a49c   sar_top   placement   +34.9         0         not run   not run   not run   120,451 cells, 31,686 flops
+port-route-1      6bf78ad   sar_port  routed      +90 (est)     0         -11.9     0         1         timing on estimated wires, see record
+port-route-2      6bf78ad   sar_port  routed      +38.5         0         +11.8     0         0         partition skew 112.8 ps
+port-route-3      6270e92   sar_port  routed      +55.5         0         +11.3     0         0         58,065 cells placed, skew 46.8 ps
+top-cts-1         6bf78ad   sar_top   clock tree  not judged    n/a       not run   not run   not run   placed partition views: latency to 1,154 ps
+top-route-1       6bf78ad   sar_top   routed      +0.3          0         +12.1     0         2,244     notch pins off the tracks
+top-route-2       143d93d   sar_top   routed      not kept      n/a       not kept  0         1,130     notch pins one pitch from the notch
+top-route-3       6270e92   sar_top   routed      +10.0         0         +11.9     0         30        insertion 652.9 ps (top-route-2)
+top-route-4       c995145   sar_top   routed      +2.6          0         +11.3     0         0         166,169 cells placed, 12 macros
+port-route-4      7485100   sar_port  routed      +34.7         0         +11.8     0         0         insertion 256.1 ps, skew 36.9 ps
+top-route-5       7485100   sar_top   routed      +9.9          0         +10.8     0         0         157,112 cells placed, insertion 494.4 ps
+port-route-5      24dd236   sar_port  routed      +85.1         0         +11.9     0         0         55,252 cells placed, release gates, slew repair
+top-route-6       24dd236   sar_top   routed      +35.5         0         +11.7     0         0         161,941 cells placed; flat setup -59.7 ps
+top-route-7       b42d972*  sar_top   routed      +45.8         0         +11.3     not kept  not kept  demapper budget; flat setup -1.7 ps
+top-route-8       b42d972*  sar_top   routed      -0.8          not kept  +9.6      not kept  not kept  demapper and reset budgets; flat -8.7 ps
+top-route-9       b42d972   sar_top   routed      +48.3         0         +11.2     0         0         159,522 cells placed; flat setup +52.0 ps
+================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
-The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
+Runs marked * were built from the working tree on the way to that commit, with only the budgets named. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
 
 Records
 -------

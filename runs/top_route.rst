@@ -96,3 +96,35 @@ Routed result
    top-route-5   fab_clk setup +9.9 ps, TNS 0, hold +31.7 ps (slow) and +10.8 ps (fast)
                  rx_clk, tx_clk at least +151.4 ps, pclk +5,258.2 ps
                  0 router markers; 157,112 placed cells, of which 39,156 repair buffers
+
+Release gates, slew repair and flat budgets
+-------------------------------------------
+
+Three changes went in after top-route-5. The reset synchronizer's output is now gated by its input through a kit AND cell (review item W6), whose arc from the input carries only the assertion and is left untimed in the functional mode; that also removed the reset paths through the test bypass from flat timing. The repair on extracted wires now also repairs slew and capacitance after the hold buffers, which had left four pins over the limit in the sign-off of top-route-4. ``egress_sync`` repeats every round (W3). port-route-5 and top-route-6 are the layouts of these changes. In sign-off (``--only gatesim,electrical,slack,ir`` on top-route-6), all 24 gate simulation runs and all electrical items pass, and slack passes in every mode and corner (setup +50.3 ps, hold +10.6 ps).
+
+Flat timing of top-route-6 still missed setup, by 59.7 ps, on u_port1's demapper inputs:
+
+.. code-block:: text
+
+   Startpoint: demap1_data[26] (input port clocked by rx_clk1)
+   Endpoint: u_port1/u_ingress.u_cdc.pin_data[26]$_DFF_P_
+                        400.00  686.60 v input external delay
+     5 x BUFx2_ASAP7_75t_R rebuffers                 1057.51   (the strip from the notch to u_port1)
+     6 x hold buffers at the top                    1291.73
+     u_port1/input6346, hold9572, hold9573           1391.28   data arrival time
+                                -59.69   slack (VIOLATED)
+
+The demapper inputs' registers all lie in the partitions, and the mean clock arrival at the top leaves macros out, so the top's constraints count these inputs from the clock's source (the top has no rx_clk register). At the fast corner the top then needs about 104 ps of path before the partition pin, and hold repair put six buffers there. Flat timing counts the inputs from the registers' mean arrival, 286.6 ps after the source at SS, and the pads plus the 250 um strip no longer fit. Sign-off times the top through the partition's model, as the flow does, and passes.
+
+The flow's repair now takes three budgets of its own, beside the committed constraints, which are unchanged: the latest demapper input 300 ps later than the constraints say, the latest plane input 20 ps later (the mean arrival of all fab_clk registers lies 8.3 ps after the top's own), and 80% of the period for the top's part of each partition reset path, because the partition's model shows the recovery of its synchronizers but not the longer way to their release gates (that way is about 220 ps inside u_port3). Each was found by flat timing of one build:
+
+=============  ===================================  ====================  =========================================
+Run            Flow budgets                         Flat setup, SS func   Worst flat paths
+=============  ===================================  ====================  =========================================
+top-route-6    none                                 -59.7 ps              demap1 inputs into u_port1
+top-route-7    demapper                             -1.7 ps               fab_rst_n to u_port3's release gates
+top-route-8    demapper, reset                      -8.7 ps               plane1 inputs into the aligner
+top-route-9    demapper, reset, plane               +52.0 ps              met (hold +29.0 ps)
+=============  ===================================  ====================  =========================================
+
+top-route-7 to top-route-9 were built from the same partition (port-route-5) in a scratch build folder; top-route-9 is the layout of commit b42d972. The whole sign-off was started on top-route-6 before these budgets were found, so its figures are those of top-route-6.
