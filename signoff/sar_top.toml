@@ -119,13 +119,8 @@ reason = "the pclk reset pin into its synchronizer"
 scheme = "reset"
 modes = ["func"]
 from = ["u_cfg_bridge.pclk_unit_rst_n"]
+to = ["u_cfg_bridge.u_pclk_reset_in_fab.stage"]
 reason = "the bridge's pclk-side reset into its fab-side synchronizer, so that the bridge is reset as a unit"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["fab_rst_n", "prst_n", "u_cfg_bridge.pclk_unit_rst_n"]
-reason = "assertion of a reset reaches the synchronous resets of each domain that it resets through the release gate and the asynchronous clear of that domain's synchronizer, at any time; every register then stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
 
 [[crossing]]
 scheme = "other"
@@ -140,6 +135,12 @@ modes = ["func"]
 from = ["partition_rst_n", "fab_rst_n"]
 to = ["u_port*.fab_rst_n"]
 reason = "each partition's fab reset pin, from its register and the top's reset pin, meets only reset synchronizers of its three clocks inside the partition; the partition's own crossing check covers them"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["fab_rst_n", "prst_n", "u_cfg_bridge.pclk_unit_rst_n"]
+reason = "assertion of a reset reaches the synchronous resets of each domain that it resets through the release gate and the asynchronous clear of that domain's synchronizer, at any time; every register then stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
 
 # Bumps on a 50 um grid of each rail, each on an M9 strap of its rail, whose
 # 16 um pad feeds that strap at five points; the two lines below are written
