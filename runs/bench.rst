@@ -214,3 +214,5 @@ Check     Requirement
 (a) and (b) carry the constraints' exception for the release gate's input arc, and (c) is W6 of the design review. The target runs the bench twice, from a random start state of the synchronizer's flops and from an unknown one. Clock edges fall on even and input edges on odd picoseconds, so that no input edge shares a time step with a clock edge, and time 0 brings no clock edge, so a flop that starts set stays set until the first rising edge. The bench fails if no copy started with its second flop set or unknown. Both runs pass in under a second, with 3,947 releases, 2,392 pulses shorter than a period, and 8 of 16 copies starting with the second flop set in the random start.
 
 Each check was seen to fail on a faulty copy of the synchronizer, see the note on checks seen to fail. The bench does not drive ``test_mode`` high and does not model metastability, so a release on the third edge is only allowed, never produced.
+
+The partition's whole sign-off of port-route-5 left a new survivor in the release gate: ``test_mode`` inverted in ``stage[1] | test_mode`` of the ingress FIFO's fab-side synchronizer, which then releases that reset two edges early, while the rx side is still held in reset with its pointers at 0. No pin-level check sees it, and the twelve runs pass on that mutant. A checker bound into every synchronizer caught it in all twelve runs on the RTL (first in ``resets`` at cycle 44), but sign-off's design check refuses a bench that reaches inside the design (``bind sar_reset_sync``), so the checker is not part of the bench and the survivor stays listed (26 of 30 caught, the least that passes).

@@ -1,6 +1,53 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-5
+------------
+
+``signoff run signoff/sar_port.toml`` on port-route-5 (commit 24dd236, the release gates and the slew repair; configuration of commit 9ea2f92), 80 minutes beside other runs. 26 checks pass, among them slack in every mode and corner, gate simulation (24 of 24 runs), mutants, power, IR and DRC:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1148 s
+   FAIL  crossings    8 of 9 items passed, 1250 s
+           fail unlisted/func: 212 crossings with no [[crossing]] entry: rx_rst_n (asynchronous) to
+           u_ingress.u_cdc.write_ptr[4] (rx_clk), rx_rst_n (asynchronous) to u_ingress.u_table.issue_valid
+           (fab_clk), tx_rst_n (asynchronous) to u_egress_unloader.read_ptr[4] (tx_clk) and 2 more
+   PASS  bench        17 of 17 items passed, 2676 s
+   PASS  power        5 of 5 items passed, 3656 s
+   PASS  drc          3 of 3 items passed, 3829 s
+   PASS  ir           2 of 2 items passed, 4076 s
+   PASS  gatesim      24 of 24 items passed, 4228 s
+   PASS  mutants      2 of 2 items passed, 4736 s
+   FAIL  record       16 of 19 items passed, 0 s
+           fail excepted_endpoints: 1.3571e+05, recorded as 1.5447e+05 (within 0.02)
+           fail exceptions: 19, recorded as 18 (within 0.02)
+           fail setup_slack_ns: 0.090136, recorded as 0.060761 (within 0.0188)
+   SIGNOFF FAIL sar_port (not signed off): 26 passed; failed: crossings, record
+
+The release gates made the assertion of the rx and tx resets, and of the synchronized rx reset into the ingress FIFO's fab side, reach registers without a flop between, which the crossing entry for the fab reset's assertion did not name. The entry now names all four, with the reason that the reset synchronizer bench supports; ``--only crossings`` then passes (9 of 9 items, 317 s). The record check compares with the figures recorded from port-route-3: the new disabled arc is one more exception, and setup improved from +60.8 to +90.1 ps once the reset paths through the test bypass were gone. A whole run with ``--record`` has not been repeated, so the partition is not signed off.
+
+=======================  ==================================
+Figure (port-route-5)    Value
+=======================  ==================================
+setup slack, worst       +90.1 ps
+hold slack, worst        +9.5 ps
+clock latency, mean      249.1 ps
+clock skew (sign-off)    25.0 ps
+port skew                11.0 ps
+clock slew, worst (TT)   32.6 ps
+power (workload)         33.05 mW
+static IR drop           0.365% (2.6 mV), limit 0.5%
+lines and branches       99.3% and 98.5%
+mutants                  26 of 30 (86.7%), control 17 of 20
+synthesized cells        40,953
+=======================  ==================================
+
+The survivors are a mutant of the new release gate (``test_mode`` inverted in ``stage[1] | test_mode`` in ``u_ingress.u_cdc.u_fab_reset``, which releases that reset two edges early), a stuck drop-count synchronizer bit, ``record_accept`` stuck at 1 and an inverted ``op_request`` in ``egress_admit``.
+
+port-route-3
+------------
+
 ``signoff run signoff/sar_port.toml --record`` on port-route-3 (the layout of commit 6270e92, with the banks' model named for the top bench), 53 minutes with other work on the machine. The bench was the workload run alone, as the partition's design description then listed it; the configuration now lists all twelve runs.
 
 .. code-block:: text
