@@ -1,6 +1,52 @@
 Whole sign-off of the top
 =========================
 
+top-route-6
+-----------
+
+``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-6 (commit 24dd236, configuration of commit 1f4a234) with the partition of port-route-5, started at 20:05, its supplies fed at the bumps. The lines below are the checks that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 90 s
+           fail cells: 1.1612e+05 cells (at most 54000), buffers and ties aside; 36000 planned [open]
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 224 s
+   PASS  bench        24 of 24 items passed, 304 s
+   PASS  coverage     3 of 3 items passed, 362 s
+   PASS  equiv        6 of 6 items passed, 1571 s
+   FAIL  crossings    9 of 12 items passed, 1797 s
+   PASS  grid         7 of 7 items passed, 1874 s
+   PASS  rtl          6 of 6 items passed, 2144 s
+   PASS  gatesim      24 of 24 items passed, 2486 s
+   PASS  power        12 of 12 items passed, 3286 s
+   PASS  placement    4 of 4 items passed, 3451 s
+   PASS  macros       11 of 11 items passed, 3990 s
+   PASS  parasitics   3 of 3 items passed, 4510 s
+   PASS  electrical   13 of 13 items passed, 4511 s
+   PASS  slack        42 of 42 items passed, 4533 s
+   PASS  corners      11 of 11 items passed, 4533 s
+   OPEN  ir           0 of 2 items passed, 4721 s
+           fail drop/VDD: 2.5321 % (at most 1.5), 17.7 mV at u_port0 (247.89, 335.994)
+           fail drop/VSS: 3.6794 % (at most 1.5), 25.8 mV at u_port2 (409.794, 171.18)
+   PASS  lvs          7 of 7 items passed, 5239 s
+   FAIL  mutants      1 of 2 items passed, 7371 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           survivor 25 (all): rtl/common/sar_reset_sync.sv:22: u_port0.u_egress_unloader.u_tx_into_fab.stage[1]
+           stuck at 1 in 'stage[1] | test_mode'
+
+DRC (674 windows, about a quarter done after 80 minutes), exceptions, clocks, sdc, constrained, routing, the level check and the record had not ended. The gate simulation passes from every start state now that the synchronizers' outputs follow their inputs (W6), and the slew misses of top-route-4 are gone with the slew repair on extracted wires.
+
+Crossings failed on the bridge's pclk-side reset: with the release gate, its reset entry (no ``to``) also took the assertion's way into fab_clk registers and judged it as a synchronizer. That entry now names the fab-side synchronizer, and the entry for reset assertion comes after the partitions' entries; ``--only crossings`` on the same layout then passes all 12 items. The mutation check's new survivor is in a release gate: with ``stage[1]`` stuck at 1, the fab side of u_port0's egress FIFO leaves reset at the tx reset pin's rise, two or three edges early, while the tx side is still in reset, and no check at the pins sees the difference (see the bench record). The other four survivors are those of review item W4.
+
+Earlier, on the same layout, ``--only gatesim,electrical,slack,ir`` gave setup +50.3 ps and hold +10.6 ps over every mode and corner; its IR part could not run, because the partition's report was being rewritten.
+
+The static drop at the bumps is worse than over the grid's M9 pins (1.74% and 1.83% on top-route-4). The worst points are the centres of u_port0 and u_port2: the analysis lists one node for each partition, at its centre, where the partition's whole 33.05 mW enters, although a partition takes its current over its 28 M6 supply pins.
+
+top-route-4
+-----------
+
 ``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-4 (the layout of commit c995145) with the partition of port-route-3, started at 14:55 with three times the tools' time-outs. Its supplies were fed over the grid's M9 pins; the bump sites on a 50 um pitch were added to the configuration after it started. The lines below are the checks that had ended when the record was written; routing, DRC, size, clocks, constraints, exceptions and the level check had not. The bench in the working tree changed while the run was going, so its later bench-based checks (gate simulation, power, mutants) may have compiled either the bench of commit 1cd2485 or that of f0c3928.
 
 .. code-block:: text
