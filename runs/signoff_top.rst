@@ -4,7 +4,7 @@ Whole sign-off of the top
 top-route-6
 -----------
 
-``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-6 (commit 24dd236, configuration of commit 1f4a234) with the partition of port-route-5, started at 20:05, its supplies fed at the bumps. The lines below are the checks that had ended when this record was written:
+``signoff run signoff/sar_top.toml -j 6 --record`` on top-route-6 (commit 24dd236, configuration of commit 1f4a234) with the partition of port-route-5, started at 20:05, its supplies fed at the bumps. At 22:16 the machine ran out of memory, with CI and another sign-off run beside this one, and the kernel stopped the sign-off process (16.8 GB); no report was written. The lines below are the checks that had ended by then:
 
 .. code-block:: text
 
@@ -38,7 +38,7 @@ top-route-6
 
 Six minutes into the run, a make target that depends on the layout stages rewrote ``1_synth.v`` in the build folder from the same RTL, constraints and synthesis script (the flow files had changed, so the stage hashes had too) before it was stopped at placement; the new netlist has the same 116,311 cells and 31,697 registers and is byte-identical to the one that the scratch builds of top-route-7 to top-route-9 synthesized, and the routed files were not touched. The checks that read the synthesized netlist (equivalence, rtl, gate simulation) ran after that.
 
-DRC (674 windows, about a quarter done after 80 minutes), exceptions, clocks, sdc, constrained, routing, the level check and the record had not ended. The gate simulation passes from every start state now that the synchronizers' outputs follow their inputs (W6), and the slew misses of top-route-4 are gone with the slew repair on extracted wires.
+DRC (199 of 674 windows), exceptions, clocks, sdc, constrained, routing, the level check and the record had not ended. The gate simulation passes from every start state now that the synchronizers' outputs follow their inputs (W6), and the slew misses of top-route-4 are gone with the slew repair on extracted wires.
 
 Crossings failed on the bridge's pclk-side reset: with the release gate, its reset entry (no ``to``) also took the assertion's way into fab_clk registers and judged it as a synchronizer. That entry now names the fab-side synchronizer, and the entry for reset assertion comes after the partitions' entries; ``--only crossings`` on the same layout then passes all 12 items. The mutation check's new survivor is in a release gate: with ``stage[1]`` stuck at 1, the fab side of u_port0's egress FIFO leaves reset at the tx reset pin's rise, two or three edges early, while the tx side is still in reset, and no check at the pins sees the difference (see the bench record). The other four survivors are those of review item W4.
 
