@@ -40,6 +40,16 @@ Six minutes into the run, a make target that depends on the layout stages rewrot
 
 DRC (199 of 674 windows), exceptions, clocks, sdc, constrained, routing, the level check and the record had not ended. The gate simulation passes from every start state now that the synchronizers' outputs follow their inputs (W6), and the slew misses of top-route-4 are gone with the slew repair on extracted wires.
 
+``--only routing,levels`` on the same layout, run apart afterwards:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 4352 s
+   FAIL  levels       0 of 1 items passed, 1 s
+           fail sar_port: build/signoff/sar_port.whole/report.json says FAIL
+
+The level check needs the partition's whole run to pass, which waits for its repeat with the mended crossing entries and ``--record``.
+
 Crossings failed on the bridge's pclk-side reset: with the release gate, its reset entry (no ``to``) also took the assertion's way into fab_clk registers and judged it as a synchronizer. That entry now names the fab-side synchronizer, and the entry for reset assertion comes after the partitions' entries; ``--only crossings`` on the same layout then passes all 12 items. The mutation check's new survivor is in a release gate: with ``stage[1]`` stuck at 1, the fab side of u_port0's egress FIFO leaves reset at the tx reset pin's rise, two or three edges early, while the tx side is still in reset, and no check at the pins sees the difference (see the bench record). The other four survivors are those of review item W4.
 
 Earlier, on the same layout, ``--only gatesim,electrical,slack,ir`` gave setup +50.3 ps and hold +10.6 ps over every mode and corner; its IR part could not run, because the partition's report was being rewritten.

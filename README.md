@@ -48,7 +48,7 @@ Closed: the specification and its review; the protocol models (`make model`); th
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
 - The partition's whole sign-off of port-route-5 passed 26 checks and failed two: crossings, because the release gates brought crossings of the rx and tx resets' assertion that its configuration did not yet name (the configuration now names them, and `--only crossings` passes), and record, because the figures moved from those recorded on port-route-3. A whole run with `--record` has not been repeated, so the partition is not signed off.
-- The top's whole sign-off of top-route-6 (started at 20:05 with `--record`) was ended after 2 h 11 min, when the machine ran out of memory with CI and another sign-off run beside it and the kernel stopped the sign-off process. By then it had passed lock, design, structure, bench, coverage, equivalence, grid, RTL, gate simulation (24 of 24 runs), power, placement, macros, parasitics, electrical, slack (42 of 42, every mode and corner) and LVS (traced only), and failed crossings (configuration since mended: `--only crossings` passes 12 of 12), IR and mutants (both pending); DRC (674 windows, 199 done), exceptions, clocks, constraints, routing, the level check and the record had not ended. Excerpts are in [runs/signoff_top.rst](runs/signoff_top.rst).
+- The top's whole sign-off of top-route-6 (started at 20:05 with `--record`) was ended after 2 h 11 min, when the machine ran out of memory with CI and another sign-off run beside it and the kernel stopped the sign-off process. By then it had passed lock, design, structure, bench, coverage, equivalence, grid, RTL, gate simulation (24 of 24 runs), power, placement, macros, parasitics, electrical, slack (42 of 42, every mode and corner) and LVS (traced only), and failed crossings (configuration since mended: `--only crossings` passes 12 of 12), IR and mutants (both pending); DRC (674 windows, 199 done), exceptions, clocks, constraints, routing, the level check and the record had not ended. Run apart on the same layout, routing passes (5 of 5: no opens, shorts or router markers) and the level check fails, because the partition's own whole run says FAIL. Excerpts are in [runs/signoff_top.rst](runs/signoff_top.rst).
 - The top's static drop at the bumps is 2.53% on VDD and 3.68% on VSS against a 1.5% share, worst at the centres of u_port0 and u_port2, where the analysis enters each partition's power as one sink; fed over the grid's M9 pins it was 1.74% and 1.83%. No analysis of our own with the partitions' current spread over their pins has been run, and the M8 and M9 mesh has not been strengthened.
 - The top's mutation check caught 25 of 30 (at least 26): the four survivors of W4 and one in a FIFO reset synchronizer's release gate (below). It is on the pending list, so `make check` reports it as open.
 - The top's whole sign-off ran on top-route-6, whose flat timing missed setup by 59.7 ps on u_port1's demapper inputs; the flow's own budgets of b42d972 close that (top-route-9), but top-route-9 has had no sign-off run yet.
