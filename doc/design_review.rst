@@ -252,7 +252,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
    * - W4
      - low
      - Four mutants survive the bench's checks: the clock pin of one ``ctx_buffer`` queue entry gate inverted, which only shows when ``test_mode`` holds the gate open with traffic; ``ready`` of port 3's sequencer high for one cycle after the stop, while the partition is already in reset; the configuration mirror refreshing every cycle, which only differs before the first handshake after power-up; and bit 13 of ``CONGESTION_DROP`` stuck, which needs 8,192 drops.
-     - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``.
+     - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``. The bench's congestion run now ends with over 8,192 drops and checks the count exactly, which catches the fourth.
      - Mutation check, 26 of 30 caught over all modules.
      - open
    * - W5

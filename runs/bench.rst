@@ -53,7 +53,7 @@ configuration mirror refreshed in every cycle            only before the first h
 clock pin of one ``ctx_buffer`` queue entry gate         the entry is written half a cycle early, which       survives
 inverted                                                 shows only with ``test_mode`` high and traffic
 port 3's ``ready`` high in every state                   one cycle of ready while the partition is in reset   survives
-bit 13 of ``CONGESTION_DROP`` stuck at 0                 only after 8,192 drops                               survives
+bit 13 of ``CONGESTION_DROP`` stuck at 0                 only after 8,192 drops                               caught by ``congestion``
 =======================================================  ===================================================  ==========================================
 
 No run had ever drained a deskew FIFO, because every skew change of the bench made the later plane later. ``delay_step`` now starts at skew 0 and lets plane 1 and then plane 0 fall behind by 8 words (test A5 of the protocol models), and plane 1 once more, so that plane 0's FIFO fills, drains and fills again. The mutant gives ``MARKER_MISS after the planes fell behind in turn (0018) reads 00000001``. ``resets`` ends with a phase in test mode: with the demapper idle, every ``rx_rstN_n`` is pulsed, and ``IN_WORDS`` and ``IN_DROP_UNPROV`` must not move. The mutant gives ``port 1 IN_WORDS moved from 69 to 77 in a test-mode rx reset``.
@@ -216,3 +216,8 @@ Check     Requirement
 Each check was seen to fail on a faulty copy of the synchronizer, see the note on checks seen to fail. The bench does not drive ``test_mode`` high and does not model metastability, so a release on the third edge is only allowed, never produced.
 
 The partition's whole sign-off of port-route-5 left a new survivor in the release gate: ``test_mode`` inverted in ``stage[1] | test_mode`` of the ingress FIFO's fab-side synchronizer, which then releases that reset two edges early, while the rx side is still held in reset with its pointers at 0. No pin-level check sees it, and the twelve runs pass on that mutant. A checker bound into every synchronizer caught it in all twelve runs on the RTL (first in ``resets`` at cycle 44), but sign-off's design check refuses a bench that reaches inside the design (``bind sar_reset_sync``), so the checker is not part of the bench and the survivor stays listed (26 of 30 caught, the least that passes).
+
+Congestion count past 8,192
+---------------------------
+
+``congestion`` now ends with a phase in which the plane loop turns every idle cell into a data cell for egress port 0 context 100, which is not enabled, until ``CONGESTION_DROP`` has passed 9,000 (13,476 cells in 27,299 cycles). The bench follows the interface specification's admission rule for these cells, with two requests of the port in the 10 cycles before and lane 1 behind lane 0, and requires ``CONGESTION_DROP`` to rise by exactly its 8,959 drops and port 0's ``EG_DROP_DISABLED`` by its 4,517 requests, which catches the top's survivor with bit 13 of ``CONGESTION_DROP`` stuck at 0 (831 read, 9,023 expected). The run grows from 8,667 to 36,094 cycles and takes 13 s alone in Verilator, about 10 s more than before, so the twelve runs move further over the 40 s wanted.

@@ -16,3 +16,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The bench's checks for the partition's mutation survivors, each on the mutant that it was written for, applied by hand to a scratch copy of the RTL and again in the mutation check's netlist: the calendar reads of ``workload`` on the inverted phase bit (``port 2 slot 62 context 17: destination 10/1, expected 10/17``), the second egress enable of ``traffic_changes`` on the stuck generation bit (``port 0 EG_DROP_SPACE = 1, expected 0 to 0``), the counter reads after the fab reset of ``resets`` on the lost ``IN_DROP_RING`` clear (``reads 0000000a, expected 00000000``), the table reads after it on the short pacer clear (``reads 00000055, expected 00000000``), and the second test-mode pass on port 1's fab-side synchronizer left out of reset in test mode (``port 1 IN_DROP_UNPROV moved from 21 to 52 in a test-mode rx reset``). The ring-drop count before the fab reset failed on a scratch copy of the RTL that never counts ring drops (``port 3 IN_DROP_RING = 0 with a full ring, expected 10 to 11``).
 - The reset synchronizer bench, on four faulty copies of the synchronizer that ``make bench-reset-sync-faults`` writes into the build folder and runs, each from a random and from an unknown start state of the flops. With the output taken straight from the input, (a) failed on every release, first at 911 ps (``output rose 111 ps after the last rising clock edge``), and (b) on the short pulses. Released by the first flop, (b) failed 1,134 times, first at 2,692 ps (``output rose with 1 rising edges since it fell``). Without the release gate, as the synchronizer was before commit 4748e02, (c) failed at 1 ps in the 8 copies whose second flop started set (``output 1 with the input low, 1 ps after time 0``), and again at the first falling edge in the four of them whose clock starts high. From the unknown start it failed in all 16 with an unknown output. With a second flop that never sets after a clear, (d) failed first at 3,290 ps (``output 0 after 3 rising edges with the input high``). Each run ended with ``BENCH FAIL`` and exit 1, and the target fails unless the named check is among those that failed. The bench's guard on its own start state failed on the correct synchronizer with every flop started clear (``no lane started with its second flop set or unknown``).
 - The release-timing check on ports that join a running egress round, on a scratch copy of the RTL with the egress round timer from before commit 4748e02, which sends ``egress_sync`` once after the lock. ``port_disable`` failed at cycle 5,296 (``mapper 0 context 0 word 0: shown -178 cycles after the visit of cycle 5474``) and ``workload`` at cycle 63,350 (``mapper 1 context 0 word 0: shown -82 cycles after the visit of cycle 63432``). ``resets`` passed on that copy, because its re-enabled ports came up 33 cycles behind the lock's phase, inside the check's window.
+- The exact drop count at the end of ``congestion``, on a scratch copy of the RTL whose event counters hold bit 13 of ``CONGESTION_DROP`` at 0, in the four-state simulator. The run failed at cycle 36,004 (``CONGESTION_DROP went from 64 to 831 over 13476 cells for egress port 0, expected 8959 more``) and ended with ``BENCH FAIL``, where the RTL as written reads 9,023. The per-cell bounds of the end-of-run counter check passed on that copy.

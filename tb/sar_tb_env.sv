@@ -232,6 +232,38 @@ package sar_tb_env;
   // Cell loss that a run injects or allows, per destination
   window_t  rx_drop_window [$];          // released cells arriving in these are optional
 
+  // ADMISSION OF ONE EGRESS PORT
+  // Cells of admission_port for contexts that are not enabled never reach a
+  // write queue, so only two rules drop them before their request: two
+  // requests of the port in the 10 cycles before, and a lane 0 cell for the
+  // port in the same cell slot. Cells are released in pairs, lane 0 first,
+  // at a fixed lag behind their arrival at the pins.
+  int admission_port = -1;
+  int admission_cells;
+  int admission_requests;
+  int admission_drops;
+  int admission_unjudged;                // cells of the port that met another doubt
+  int admission_newest = -100;           // the last two requests
+  int admission_older = -100;
+  int admission_slot = -100;             // arrival of the last cell of the port
+
+  function automatic void admit_cell(int t, bit judged);
+    bit same_slot = t == admission_slot;
+    admission_slot = t;
+    if (!judged) begin
+      admission_unjudged++;
+      return;
+    end
+    admission_cells++;
+    if (same_slot || t - admission_older <= 10) begin
+      admission_drops++;
+    end else begin
+      admission_requests++;
+      admission_older = admission_newest;
+      admission_newest = t;
+    end
+  endfunction
+
   // Cells that arrived from 'from' on may have met the enabled context
   function automatic bit in_eg_transition(int port, int ctx, int cycle);
     for (int i = 0; i < eg_transition[port][ctx].size(); i++)
@@ -427,6 +459,12 @@ package sar_tb_env;
   fault_t faults [$];
   int     loop_delay [2] = '{24, 24};
   bit     loop_connected = 1;
+
+  // While fill_dport is set, the loop turns every idle cell into a data
+  // cell for that destination, as traffic from the rest of the switch
+  int     fill_dport = -1;
+  int     fill_dctx;
+  int     fill_cells;
 
   function automatic void add_fault(int kind, int plane, int after, int dport = -1, int dctx = -1);
     fault_t f = '{kind: kind, plane: plane, after: after, dport: dport, dctx: dctx, done_cycle: -1};

@@ -756,7 +756,7 @@
   // rest is written, which takes about five rounds.
   task automatic run_congestion();
     logic [31:0] value;
-    watchdog_us = 50;
+    watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
     eg_congestion_window = 1;
@@ -817,6 +817,45 @@
     for (int c = 60; c < 64; c++)
       if (eg_words[3][c] == 0) fail($sformatf("no word of port 3 context %0d reached the mapper", c));
     end_of_run();
+    congestion_drop_count();
+  endtask
+
+  // After the checks, the fabric fills every idle cell with a cell for
+  // egress port 0 context 100, which is not enabled, until CONGESTION_DROP
+  // has passed 8,192 by about 800. Of three pairs in a row the port requests
+  // two cells and drops four.
+  localparam int DROP_TARGET = 9000;
+  localparam int DROP_CONTEXT = 100;
+
+  task automatic congestion_drop_count();
+    logic [31:0] drops_before;
+    logic [31:0] refused_before;
+    logic [31:0] value;
+    int from;
+    apb_read(REG_CONGESTION_DROP, drops_before);
+    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), refused_before);
+    from = now_cycle();
+    admission_port = 0;
+    fill_dctx = DROP_CONTEXT;
+    fill_dport = 4 * instance_id;
+    while (int'(drops_before) + admission_drops < DROP_TARGET) wait_cycles(100);
+    fill_dport = -1;
+    wait_cycles(200);
+    info($sformatf("%0d cells for egress port 0 in %0d cycles: %0d requested, %0d dropped",
+                   admission_cells, now_cycle() - from, admission_requests, admission_drops));
+    if (admission_unjudged > 0) fail($sformatf("bench: %0d cells for egress port 0 met another doubt", admission_unjudged));
+
+    // Exact counts of dropped cells and refused requests
+    apb_read(REG_CONGESTION_DROP, value);
+    info($sformatf("CONGESTION_DROP %0d before the fill, %0d after", drops_before, value));
+    if (int'(value) - int'(drops_before) != admission_drops)
+      fail($sformatf("CONGESTION_DROP went from %0d to %0d over %0d cells for egress port 0, expected %0d more",
+                     drops_before, value, admission_cells, admission_drops));
+    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), value);
+    if (int'(value) - int'(refused_before) != admission_requests)
+      fail($sformatf("port 0 EG_DROP_DISABLED went from %0d to %0d, expected %0d more",
+                     refused_before, value, admission_requests));
+    for (int i = 0; i < T_NUM; i++) check_top_counter(i);
   endtask
 
   // 11. LATE CELL, WAITING START

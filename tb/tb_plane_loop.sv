@@ -87,6 +87,23 @@ module tb_plane_loop (
     end
   endfunction
 
+  // FILL OF IDLE CELLS
+  function automatic void fill_idle(ref plane_cell_t pc);
+    int count = MIN_COUNT + fill_cells % (MAX_COUNT - MIN_COUNT + 1);
+    payload_bits_t payload = {28{mix32(fill_cells)}};
+    if (fill_dport < 0 || pc.mark != 0 || decode_header(pc.bits).kind != TYPE_IDLE) return;
+    payload &= ~({896{1'b1}} >> (8 * count));
+    pc.bits = '0;
+    pc.bits[895:0] = payload;
+    pc.bits = set_cell_byte(pc.bits, 0, {2'(TYPE_DATA), 2'b00, 4'(fill_dport)});
+    pc.bits = set_cell_byte(pc.bits, 1, 8'(fill_dctx));
+    pc.bits = set_cell_byte(pc.bits, 2, 8'(fill_cells >> 8));
+    pc.bits = set_cell_byte(pc.bits, 3, 8'(fill_cells));
+    pc.bits = set_cell_byte(pc.bits, 4, 8'(count));
+    pc.bits = fix_bip8(pc.bits);
+    fill_cells++;
+  endfunction
+
   bit   complete [2];
   event captured;
 
@@ -108,6 +125,7 @@ module tb_plane_loop (
     for (int p = 0; p < 2; p++)
       if (complete[p]) begin
         automatic plane_cell_t pc = '{bits: capture[p], mark: capture_mark[p], t: capture_cycle[p]};
+        fill_idle(pc);
         if (apply_faults(p, pc)) queue[p].push_back(pc);
         complete[p] = 0;
       end

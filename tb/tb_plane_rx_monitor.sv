@@ -136,6 +136,7 @@ module tb_plane_rx_monitor (
 
     if (eg_congestion_window && eg_congestion_ports[port]) optional |= OPT_CONGESTION;
     if (in_eg_transition(port, ctx, t)) optional |= OPT_DISABLED;
+    if (port == admission_port) admit_cell(t, optional == OPT_CONGESTION && !eg_ctx[port][ctx].en);
 
     if (!eg_ctx[port][ctx].en) begin
       if ((optional & OPT_DISABLED) == 0) begin
