@@ -1,6 +1,53 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-5, recorded
+----------------------
+
+``signoff run signoff/sar_port.toml --record -j 6`` on port-route-5 (the layout of commit 24dd236; configuration and bench of commit 94b37a9), 73 minutes beside the top's rebuild and an experiment. It is the partition's sign-off: every check passes or has nothing to judge.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  grid         7 of 7 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  lvs          7 of 7 items passed, 416 s
+   PASS  equiv        6 of 6 items passed, 1045 s
+   PASS  electrical   13 of 13 items passed, 1416 s
+   PASS  parasitics   3 of 3 items passed, 1422 s
+   PASS  corners      11 of 11 items passed, 1427 s
+   PASS  slack        45 of 45 items passed, 1430 s
+   PASS  crossings    9 of 9 items passed, 1769 s
+   PASS  routing      5 of 5 items passed, 2086 s
+   PASS  bench        17 of 17 items passed, 2204 s
+   PASS  rtl          7 of 7 items passed, 2246 s
+   PASS  macros       11 of 11 items passed, 2343 s
+   PASS  coverage     3 of 3 items passed, 2901 s
+   PASS  power        5 of 5 items passed, 3330 s
+   PASS  ir           2 of 2 items passed, 3708 s
+   PASS  drc          3 of 3 items passed, 3908 s
+   PASS  exceptions   3 of 3 items passed, 3933 s
+   PASS  clocks       22 of 22 items passed, 3935 s
+   PASS  constrained  19 of 19 items passed, 3936 s
+   PASS  sdc          22 of 22 items passed, 3937 s
+   PASS  gatesim      24 of 24 items passed, 4022 s
+   PASS  mutants      2 of 2 items passed, 4387 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sar_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures of the port-route-5 run below stand unchanged (setup +90.1 ps, hold +9.5 ps at FF, IR 0.365%, power 33.05 mW, coverage 99.3% and 98.5%, mutants 26 of 30 and control 17 of 20). DRC ran on 52 of the die's 256 windows, the draw that sign-off makes, and found none of the judged rules broken (27,174 markers lie in 14 rules that stock blocks break too). The partition's GDS was written again from the same routed DEF by a make run of the top 16 minutes into this run, after LVS had read it and before DRC did, because its database was newer than the file. The survivors are the four below, with three in the control draw.
+
+The bench was the twelve runs of commit 94b37a9. The longer congestion run that came after it (commit 179cb48) has not been run in the partition's sign-off.
+
 port-route-5
 ------------
 
