@@ -1,7 +1,10 @@
 # CORE GRID
 # Rails and the M5 and M6 straps feed the standard cells. M7 straps cross the
 # whole die, partitions included, and M8 and M9 form the mesh that the bumps
-# will feed on a 50 um pitch. The supply pins are on M9.
+# will feed on a 50 um pitch. The supply pins are on M9. M9 is a resistive
+# layer and a bump feeds only the straps under its pad, so the M9 straps are
+# dense; the M8 straps are half as dense, because each adds load to the M7
+# signal wires below it.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -11,9 +14,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 \
   -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch_m8 / 2 - $mesh_width}] \
+  -pitch $mesh_pitch_m8 -offset [expr {$mesh_pitch_m8 / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # closer than the kit's rules allow.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # PARTITIONS
 # The M7 straps land on the partitions' M6 supply pins

@@ -23,7 +23,7 @@ repair_timing -hold -hold_margin $routed_hold_margin
 # Slew and capacitance on the extracted wires, after the hold buffers, which
 # can sit at the far end of a long net
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 

@@ -54,7 +54,9 @@ set grid_pin_layer M9
 set strap_pitch 5.4                   ;# twenty rows, M5 and M6
 set macro_strap_pitch 2.7             ;# M5 over the banks
 set upper_strap_pitch 10.8            ;# M7
-set mesh_pitch 25.0                   ;# M8 and M9, two pairs per bump pitch
+set mesh_pitch 6.25                   ;# M9, eight pairs per bump pitch
+set mesh_pitch_m8 12.5               ;# M8, half as dense over the M7 wires
+set mesh_width 1.8                    ;# M8 and M9 are at most 2 um wide
 
 # PLACEMENT
 set place_density 0.62

@@ -27,3 +27,4 @@ foreach flavour {R L} {
 # REPAIR ON THE ROUTED DESIGN
 set routed_hold_margin 5.0            ;# ps
 set routed_slew_margin 10             ;# percent below the slew and capacitance limits
+set routed_setup_margin 20.0          ;# ps, the M8 straps over the M7 wires add load that only extraction sees
