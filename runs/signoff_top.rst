@@ -1,6 +1,48 @@
 Whole sign-off of the top
 =========================
 
+top-route-9
+-----------
+
+``signoff run signoff/sar_top.toml --record -j 8`` on top-route-9 (the layout of commit b42d972, rebuilt from the committed files in the main build folder, with the partition of port-route-5; configuration and bench of commit 76dd7f6), run alone as a whole sign-off, with scratch builds and ``--only ir`` runs of the supply mesh beside it. It was stopped after 3 h 4 min, because its constraint audit could not end within the session (below), with that audit of each mode (which serves clocks, sdc, constrained and exceptions) still running and the routing check not ended; no report was written. The lines of the checks that had ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 92 s
+   OPEN  size         1 of 2 items passed, 102 s
+           fail cells: 1.1612e+05 cells (at most 54000), buffers and ties aside; 36000 planned [open]
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 218 s
+   PASS  bench        24 of 24 items passed, 274 s
+   PASS  coverage     3 of 3 items passed, 378 s
+   PASS  placement    4 of 4 items passed, 586 s
+   PASS  equiv        6 of 6 items passed, 925 s
+   PASS  crossings    12 of 12 items passed, 1884 s
+   PASS  rtl          6 of 6 items passed, 2109 s
+   PASS  gatesim      24 of 24 items passed, 2144 s
+   PASS  grid         7 of 7 items passed, 3169 s
+   PASS  lvs          7 of 7 items passed, 3643 s
+   PASS  mutants      2 of 2 items passed, 3976 s
+   PASS  power        12 of 12 items passed, 4276 s
+   PASS  electrical   13 of 13 items passed, 4319 s
+   PASS  parasitics   3 of 3 items passed, 4326 s
+   PASS  corners      11 of 11 items passed, 4341 s
+   PASS  slack        42 of 42 items passed, 4345 s
+   PASS  macros       11 of 11 items passed, 4411 s
+   OPEN  ir           0 of 2 items passed, 5518 s
+           fail drop/VDD: 2.5327 % (at most 1.5), 17.7 mV at u_port0 (247.89, 335.994) [open]
+           fail drop/VSS: 3.6863 % (at most 1.5), 25.8 mV at u_port2 (409.794, 171.18) [open]
+   PASS  drc          3 of 3 items passed, 10817 s
+           note: the deck ran on 674 of the die's 3366 windows; --seed draws others
+           note: 342232 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every check that ended passes but the two on the pending list. Slack reads setup +61.4 ps (functional mode at SS) and hold +10.4 ps (FF), every mode and corner; gate simulation passes all 24 runs; the mutation check catches 26 of 30 (survivors 8, 18, 25 and 27, the three of review item W4 and the release gate of ``u_port0``'s egress FIFO synchronizer) and 16 of 20 in control logic; power is 217 mW; DRC finds none of the judged rules broken in 674 windows, and LVS is traced only. The drop is that of the grid before the dense mesh (see the clock tree and routing record, "Supply mesh"): top-route-10 reads 0.75% and 1.04% there.
+
+The constraint audit went through the top's 2,391 port bits one at a time, at about 7 a minute in each mode, from about 75 minutes into the run; at the stop it had passed about 620 of them (the partition's, with 847 entries, took 42 minutes). At that rate the audit alone takes about 5.5 hours on the top, so a whole run of the top takes about 6.5 hours, longer than a working session allows with time to record it. The top's clocks, constraints and exceptions therefore still have no sign-off figure. Sign-off's early check of the top's constraints on the synthesized netlist (``make check-early``, in CI) judges sdc, constrained and exceptions with ideal clocks and passes, though in CI the partition has no timing views there, so paths into and out of it are not judged. Flat timing, the project's own check, is met in both modes at SS and FF.
+
 top-route-6
 -----------
 
