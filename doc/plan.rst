@@ -248,7 +248,7 @@ APB, ``pclk``, ``prst_n``   west                                     87
 scan and test               west                                     162
 ==========================  =======================================  =====
 
-The top routes to M7. Its power grid rises to M9 and is fed at bump sites on a 50 um pitch, about 80 over the L, which sign-off takes as the power sources. M9 has 0.4 ohm a square in sign-off, and a bump's 16 um pad reaches only the straps under it, so the M8 and M9 straps are 1.8 um wide, near the layer's 2 um limit, on a 6.25 um pitch of each rail on M9 and 12.5 um on M8, whose straps also load the M7 wires below. With 1.6 um straps on a 25 um pitch the drop was 2.5% on VDD and 3.7% on VSS (top-route-9), and with these 0.75% and 1.04% (top-route-10).
+The top routes to M7. Its power grid rises to M9 and is fed at bump sites on a 50 um pitch, about 80 over the L, which sign-off takes as the power sources. M9 has 0.4 ohm a square in sign-off, and a bump's 16 um pad reaches only the straps under it, so the M8 and M9 straps are 1.8 um wide, near the layer's 2 um limit, on a 6.25 um pitch of each rail on M9 and 12.5 um on M8, whose straps also load the M7 wires below. With 1.6 um straps on a 25 um pitch the drop was 2.5% on VDD and 3.7% on VSS (top-route-9).
 
 Clocking
 --------

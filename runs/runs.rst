@@ -33,8 +33,8 @@ top-route-6       24dd236   sar_top   routed      +35.5         0         +11.7 
 top-route-7       b42d972*  sar_top   routed      +45.8         0         +11.3     not kept  not kept  demapper budget; flat setup -1.7 ps
 top-route-8       b42d972*  sar_top   routed      -0.8          not kept  +9.6      not kept  not kept  demapper and reset budgets; flat -8.7 ps
 top-route-9       b42d972   sar_top   routed      +48.3         0         +11.2     0         0         159,522 cells placed; flat setup +52.0 ps
-top-mesh-1        94b37a9*  sar_top   routed      +2.9          0         +11.4     not read  0         M8, M9 straps on 6.25 um; IR 0.67% and 0.82%
-top-route-10      d8432ac*  sar_top   routed      +27.7         0         +11.4     442       0         M8 on 12.5 um; IR 0.75% and 1.04%, flat +27.7
+top-mesh-1        94b37a9*  sar_top   routed      +2.9          0         +11.4     not read  0         M8, M9 straps on 6.25 um; IR of own cells only
+top-route-10      d8432ac*  sar_top   routed      +27.7         0         +11.4     442       0         M8 on 12.5 um; flat setup +27.7 ps
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
 Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), or a comment that differs (top-route-10). The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.

@@ -39,7 +39,7 @@ top-route-9
            note: the deck ran on 674 of the die's 3366 windows; --seed draws others
            note: 342232 markers lie in 16 rules that stock blocks break too, and are not judged
 
-Every check that ended passes but the two on the pending list. Slack reads setup +61.4 ps (functional mode at SS) and hold +10.4 ps (FF), every mode and corner; gate simulation passes all 24 runs; the mutation check catches 26 of 30 (survivors 8, 18, 25 and 27, the three of review item W4 and the release gate of ``u_port0``'s egress FIFO synchronizer) and 16 of 20 in control logic; power is 217 mW; DRC finds none of the judged rules broken in 674 windows, and LVS is traced only. The drop is that of the grid before the dense mesh (see the clock tree and routing record, "Supply mesh"): top-route-10 reads 0.75% and 1.04% there.
+Every check that ended passes but the two on the pending list. Slack reads setup +61.4 ps (functional mode at SS) and hold +10.4 ps (FF), every mode and corner; gate simulation passes all 24 runs; the mutation check catches 26 of 30 (survivors 8, 18, 25 and 27, the three of review item W4 and the release gate of ``u_port0``'s egress FIFO synchronizer) and 16 of 20 in control logic; power is 217 mW; DRC finds none of the judged rules broken in 674 windows, and LVS is traced only. The drop is that of the grid before the dense mesh (see the clock tree and routing record, "Supply mesh").
 
 The constraint audit went through the top's 2,391 port bits one at a time, at about 7 a minute in each mode, from about 75 minutes into the run; at the stop it had passed about 620 of them (the partition's, with 847 entries, took 42 minutes). At that rate the audit alone takes about 5.5 hours on the top, so a whole run of the top takes about 6.5 hours, longer than a working session allows with time to record it. The top's clocks, constraints and exceptions therefore still have no sign-off figure. Sign-off's early check of the top's constraints on the synthesized netlist (``make check-early``, in CI) judges sdc, constrained and exceptions with ideal clocks and passes, though in CI the partition has no timing views there, so paths into and out of it are not judged. Flat timing, the project's own check, is met in both modes at SS and FF.
 

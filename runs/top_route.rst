@@ -134,14 +134,14 @@ Supply mesh
 
 The whole sign-off of top-route-9 reads 2.53% of static drop on VDD and 3.69% on VSS at the bumps, against the top's 1.5% share. The drop map of that run has two parts. The standard cells along the south edge, where the plane logic draws most of the top's current, read up to 25.3 mV on VSS, whose first row of bumps lies 50 um inside that edge (VDD's lies 25 um inside, and its cells there read at most 7 mV). The partition centres read 15 to 26 mV, because sign-off enters each partition's 33.05 mW at one node at its centre. Both come from the lateral resistance of the M8 and M9 straps: M9 has 0.4 ohm a square in sign-off, and 1.6 um straps on a 25 um pitch of each rail carry the current from each bump sideways for up to 35 um.
 
-The mesh is now denser. M9 has 1.8 um straps of each rail on a 6.25 um pitch (the layer allows at most 2 um), and a bump's 16 um pad feeds every strap of its rail that lies wholly under it, three on this pitch, at five points each (``make bump-sources``). A first build with M8 as dense (top-mesh-1) cut the drop to 0.67% on VDD and 0.82% on VSS, but the M8 straps above the top's M7 wires raised their capacitance in the extracted timing, which the estimates before routing do not see, and fab_clk setup fell from +48.3 to +2.9 ps on the long paths from ``u_port0``'s cell outputs to the cell sprayer. M8 now has half that density (12.5 um pitch), and the repair on extracted wires keeps 20 ps of setup margin at the top (0 in the partition, whose layout came out the same, byte for byte, in the DEF and netlist):
+The mesh is now denser. M9 has 1.8 um straps of each rail on a 6.25 um pitch (the layer allows at most 2 um), and a bump's 16 um pad feeds every strap of its rail that lies wholly under it, three on this pitch, at five points each (``make bump-sources``). A first build with M8 as dense (top-mesh-1) read 0.67% on VDD and 0.82% on VSS (with the partitions at 0 W, see below), but the M8 straps above the top's M7 wires raised their capacitance in the extracted timing, which the estimates before routing do not see, and fab_clk setup fell from +48.3 to +2.9 ps on the long paths from ``u_port0``'s cell outputs to the cell sprayer. M8 now has half that density (12.5 um pitch), and the repair on extracted wires keeps 20 ps of setup margin at the top (0 in the partition, whose layout came out the same, byte for byte, in the DEF and netlist):
 
 ==============  ===================  =============  ===========  ==========  ===========  ===========
 Run             M8 / M9 pitch        fab_clk setup  Hold (FF)    Flat setup  Flat hold    IR VDD / VSS
 ==============  ===================  =============  ===========  ==========  ===========  ===========
 top-route-9     25 / 25 um, 1.6 um   +48.3 ps       +11.2 ps     +52.0 ps    +11.2 ps     2.53% / 3.69%
-top-mesh-1      6.25 / 6.25, 1.8 um  +2.9 ps        +11.4 ps     not run     not run      0.67% / 0.82%
-top-route-10    12.5 / 6.25, 1.8 um  +27.7 ps       +11.4 ps     +27.7 ps    +5.9 ps      0.75% / 1.04%
+top-mesh-1      6.25 / 6.25, 1.8 um  +2.9 ps        +11.4 ps     not run     not run      0.67% / 0.82% *
+top-route-10    12.5 / 6.25, 1.8 um  +27.7 ps       +11.4 ps     +27.7 ps    +5.9 ps      0.75% / 1.04% *
 ==============  ===================  =============  ===========  ==========  ===========  ===========
 
-The IR figures of top-mesh-1 and top-route-10 come from ``signoff run --only ir`` on each layout, with the bump sites generated from its DEF; both then failed only because the pending row for the drop had nothing left to hold. Flat timing is the project's own check at SS and FF. Router markers were 0 in all three. top-route-10 is the current flow (built in a scratch build folder from the committed scripts); it has had no whole sign-off run, so the whole sign-off's figures are those of top-route-9.
+The IR figures marked * come from ``signoff run --only ir`` on each layout, with the bump sites generated from its DEF, and they are not the top's drop: those runs entered the four partitions at 0 W (84.7 and 84.9 mW in all, against 217 mW in the whole run, whose power check counts each partition with the 33.05 mW of its own sign-off), so they leave out 132 mW that enters at the partitions. They give the drop of the top's own 85 mW alone, at most 5.3 mV on VDD and 7.3 mV on VSS in top-route-10, both at cells along the south edge. The drop of top-route-10 with the partitions' power has not been measured yet. Flat timing is the project's own check at SS and FF. Router markers were 0 in all three. top-route-10 is the current flow (built in a scratch build folder from the committed scripts); it has had no whole sign-off run, so the whole sign-off's figures are those of top-route-9.

@@ -17,45 +17,44 @@ The RTL is frozen at commit 4748e02, the last RTL change (release gates of the r
 
 ## Targets and results
 
-Nothing is signed off yet. Both levels are routed to GDS. The figures below come from port-route-5 (commit 24dd236) and top-route-9 (commit b42d972, the current flow), measured by the flow and the project's own checks, unless a sign-off run is named. The partition's whole sign-off ran on port-route-5 and the top's on top-route-6 (commit 24dd236, the flow before the flat budgets of b42d972). The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
+The partition is signed off: its whole sign-off of port-route-5 (layout of commit 24dd236, configuration and bench of commit 94b37a9) ends with SIGNOFF PASS. The top is not: its whole sign-off of top-route-9 was stopped after 3 hours with the constraint audit unfinished, and it misses the IR and size limits. The current flow (commit d8432ac and later) builds top-route-10, with a denser supply mesh for the drop; top-route-10 has had the project's own checks and sign-off's IR check alone, which entered the partitions at 0 W, but no whole sign-off. The figures below come from port-route-5 and top-route-10 unless another run is named. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | fab_clk setup at SS with 5% OCV, routed, partition | met | +85.1 ps (flow); +90.1 ps in sign-off | port-route-5 |
-| fab_clk setup at SS with 5% OCV, routed, top | met | +48.3 ps (flow); +50.3 ps in sign-off of top-route-6, every mode and corner | top-route-9 |
-| Hold at FF, routed | met | +11.9 ps partition, +11.2 ps top | port-route-5, top-route-9 |
-| Flat timing across the hierarchy, SS and FF, both modes | met | functional setup +52.0 ps at SS, hold +29.0 ps at SS and +11.2 ps at FF; shift met | top-route-9 |
-| Insertion per clock | 590 ps | partition 276.8 ps; top 509.3 ps; across the hierarchy 530.1 ps | port-route-5, top-route-9 |
-| Partition fab_clk pins | within 20 ps | 16.6 ps | top-route-9 |
-| Skew inside a level | 80 ps | partition 30.7 ps, top 32.5 ps | port-route-5, top-route-9 |
-| Skew across the hierarchy | 100 ps | 53.3 ps | top-route-9 |
-| fab_clk flops behind regional gates | at least 70% | 78.7% (76,836 of 97,687) | top-route-9 |
-| SLVT cells | at most 25% | 0% | top-route-9 |
+| fab_clk setup at SS with 5% OCV, routed, top | met | +27.7 ps (flow); +61.4 ps in sign-off of top-route-9, every mode and corner | top-route-10 |
+| Hold at FF, routed | met | +11.9 ps partition, +11.4 ps top (flow); sign-off +9.5 ps and +10.4 ps (top-route-9) | port-route-5, top-route-10 |
+| Flat timing across the hierarchy, SS and FF, both modes | met | functional setup +27.7 ps at SS, hold +29.0 ps at SS and +5.9 ps at FF; shift met | top-route-10 |
+| Insertion per clock | 590 ps | partition 276.8 ps; top 527.2 ps; across the hierarchy 533.2 ps | port-route-5, top-route-10 |
+| Partition fab_clk pins | within 20 ps | 8.2 ps | top-route-10 |
+| Skew inside a level | 80 ps | partition 30.7 ps, top 45.3 ps | port-route-5, top-route-10 |
+| Skew across the hierarchy | 100 ps | 51.3 ps | top-route-10 |
+| fab_clk flops behind regional gates | at least 70% | 78.7% (76,836 of 97,687) | top-route-10 |
+| SLVT cells | at most 25% | 0% | top-route-10 |
 | Partition utilization, square outline | 54% | 53.9% of a 152.82 um square core (synthesized cells and macros) | port-route-5 |
-| Top channels | at most 12 um | 11.96 um | top-route-9 |
-| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-route-9 |
+| Top channels | at most 12 um | 11.96 um | top-route-10 |
+| Top outline | 1.3:1 box, NE quarter notched | 657.72 x 505.98 um, notch 328.86 x 252.99 um | top-route-10 |
 | Static IR drop, partition share | 0.5% | 0.365% (2.6 mV) at 33.05 mW | sign-off of port-route-5 |
-| Static IR drop, top share | 1.5% | 2.53% VDD, 3.68% VSS at 217 mW, fed at the bumps (miss) | sign-off of top-route-6 |
+| Static IR drop, top share | 1.5% | 2.53% VDD, 3.69% VSS at 217 mW, fed at the bumps (miss); top-route-10 not measured with the partitions' power | sign-off of top-route-9 |
 | Partition cells (requirements' estimate; sign-off allows 48,000) | 24,000 | 40,953 synthesized at N_CTX = 64 | port-route-5 |
-| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 116,311 synthesized (miss) | top-route-6, top-route-9 |
+| Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 116,311 synthesized (miss) | top-route-9, top-route-10 |
 | Payload of four full ports (bench) | at least 412 Gb/s | 422.4 Gb/s | bench workload |
-| Coverage of lines and branches | 90% | partition 99.3% and 98.5%; top passed (at least 90% of each) | sign-off of port-route-5 and top-route-6 |
+| Coverage of lines and branches | 90% | partition 99.3% and 98.5%; top passed (at least 90% of each) | sign-off of port-route-5 and top-route-9 |
+| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | sign-off of port-route-5 and top-route-9 |
 
 ## State
 
-Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, now frozen; the testbench, whose twelve runs pass in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples, and the reset synchronizer's own bench; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models; the project's own checks, each run on the routed layouts (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack, flat timing in both modes at SS and FF); review items W3, W5 and W6, mended in the RTL.
+Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, now frozen; the testbench, whose twelve runs pass in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples, and the reset synchronizer's own bench; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models, each corner written in a run of its own from constraints without a driving cell; the partition's sign-off (SIGNOFF PASS); the project's own checks, each run on the routed layouts (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack, flat timing in both modes at SS and FF); review items W3, W5 and W6, mended in the RTL; the top's mutation check (26 of 30, since the congestion run takes `CONGESTION_DROP` past 8,192 and checks it exactly).
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- The partition's whole sign-off of port-route-5 passed 26 checks and failed two: crossings, because the release gates brought crossings of the rx and tx resets' assertion that its configuration did not yet name (the configuration now names them, and `--only crossings` passes), and record, because the figures moved from those recorded on port-route-3. A whole run with `--record` has not been repeated, so the partition is not signed off.
-- The top's whole sign-off of top-route-6 (started at 20:05 with `--record`) was ended after 2 h 11 min, when the machine ran out of memory with CI and another sign-off run beside it and the kernel stopped the sign-off process. By then it had passed lock, design, structure, bench, coverage, equivalence, grid, RTL, gate simulation (24 of 24 runs), power, placement, macros, parasitics, electrical, slack (42 of 42, every mode and corner) and LVS (traced only), and failed crossings (configuration since mended: `--only crossings` passes 12 of 12), IR and mutants (both pending); DRC (674 windows, 199 done), exceptions, clocks, constraints, routing, the level check and the record had not ended. Run apart on the same layout, routing passes (5 of 5: no opens, shorts or router markers) and the level check fails, because the partition's own whole run says FAIL. Excerpts are in [runs/signoff_top.rst](runs/signoff_top.rst).
-- The top's static drop at the bumps is 2.53% on VDD and 3.68% on VSS against a 1.5% share, worst at the centres of u_port0 and u_port2, where the analysis enters each partition's power as one sink; fed over the grid's M9 pins it was 1.74% and 1.83%. No analysis of our own with the partitions' current spread over their pins has been run, and the M8 and M9 mesh has not been strengthened.
-- The top's mutation check caught 25 of 30 (at least 26): the four survivors of W4 and one in a FIFO reset synchronizer's release gate (below). It is on the pending list, so `make check` reports it as open.
-- The top's whole sign-off ran on top-route-6, whose flat timing missed setup by 59.7 ps on u_port1's demapper inputs; the flow's own budgets of b42d972 close that (top-route-9), but top-route-9 has had no sign-off run yet.
+- The top's whole sign-off has never ended. On top-route-9 every check that ended passed but size and IR (slack 42 of 42, gate simulation 24 of 24, crossings 12 of 12, mutants, power, DRC in 674 windows, LVS traced only), and it was stopped after 3 h 4 min: the constraint audit behind clocks, sdc, constrained and exceptions takes the top's 2,391 port bits one at a time at about 7 a minute in each mode, so the whole run needs about 6.5 hours. The top's clocks, constraints and exceptions have no sign-off figure on a routed layout, and the routing, level and record checks did not run in it (routing passed 5 of 5 when run apart on top-route-6). Sign-off's early check of the top's constraints passes in CI on the synthesized netlist.
+- The top's static drop missed the 1.5% share in the last whole sign-off (top-route-9: 2.53% VDD, 3.69% VSS), in the lateral resistance of 1.6 um M8 and M9 straps on a 25 um pitch. The current flow's mesh is four times as dense on M9 and twice on M8; sign-off's IR check run alone on top-route-10 read 0.75% and 1.04%, but it entered the four partitions at 0 W (85 of the 217 mW), so the drop with the partitions' power is still unknown. The denser M8 loads the M7 wires, and the top's setup margin fell from +48.3 to +27.7 ps (flat +27.7 ps).
 - The top's own cell count is 6.4 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). Clock-gate inference in synthesis has not been tried.
-- The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes, though the four partition fab_clk pins lie within 16.6 ps.
+- The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes, though the four partition fab_clk pins lie within 8.2 ps.
 - The partition's scan chains hold up to 1,273 flops (at most 2,200 per the review; 16 chains cannot hold 19,056 flops at 1,000).
-- Review items still open: single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1); the RTL reads past the end of three arrays for out-of-range indexes (W2); mutants survive with their reasons (W4), and at each level one survivor now sits in a reset synchronizer's release gate (a FIFO side released two edges early, while the other side is still in reset), which no check at the pins sees; a checker bound inside the design caught it on the RTL, but sign-off's design check refuses a bench that reaches inside the design. The partition's check passes with four survivors (26 of 30), the top's fails with five (25 of 30). The bench takes 49 to 61 s against the 40 s that gate simulation and mutants want.
+- Review items still open: single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1); the RTL reads past the end of three arrays for out-of-range indexes (W2); three mutants of W4 survive with their reasons, and at each level one survivor sits in a reset synchronizer's release gate (a FIFO side released two edges early, while the other side is still in reset), which no check at the pins sees; a checker bound inside the design caught it on the RTL, but sign-off's design check refuses a bench that reaches inside the design. Both levels' mutation checks pass with four survivors (26 of 30).
+- The bench's twelve runs take 59 s together in sign-off's simulator (CI run of commit cfbfbfd) against the 40 s that gate simulation and mutants want; the congestion run's count past 8,192 added about 10 s.
 
 ## Building and testing
 
@@ -70,7 +69,7 @@ It runs the sign-off checks of the RTL and bench (`signoff run --only lock,desig
 Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
-- `make signoff` builds both levels to GDS, runs the whole sign-off of each, one at a time, and then the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). A whole sign-off of the partition takes about 50 minutes.
+- `make signoff` builds both levels to GDS, runs the whole sign-off of each, one at a time, and then the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). A whole sign-off of the partition takes about 75 minutes; one of the top needs about 6.5 hours, most of it in the constraint audit (none has ended yet).
 - `make handoff` collects the hand-off views in `build/handoff`: the top's GDS with the partitions merged in, the partition's LEF abstract and SS, TT and FF timing models, the routed netlists, their SPEF and the SDC of both modes.
 - `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator.
 
