@@ -144,4 +144,4 @@ top-mesh-1      6.25 / 6.25, 1.8 um  +2.9 ps        +11.4 ps     not run     not
 top-route-10    12.5 / 6.25, 1.8 um  +27.7 ps       +11.4 ps     +27.7 ps    +5.9 ps      0.75% / 1.04% *
 ==============  ===================  =============  ===========  ==========  ===========  ===========
 
-The IR figures marked * come from ``signoff run --only ir`` on each layout, with the bump sites generated from its DEF, and they are not the top's drop: those runs entered the four partitions at 0 W (84.7 and 84.9 mW in all, against 217 mW in the whole run, whose power check counts each partition with the 33.05 mW of its own sign-off), so they leave out 132 mW that enters at the partitions. They give the drop of the top's own 85 mW alone, at most 5.3 mV on VDD and 7.3 mV on VSS in top-route-10, both at cells along the south edge. The drop of top-route-10 with the partitions' power has not been measured yet. Flat timing is the project's own check at SS and FF. Router markers were 0 in all three. top-route-10 is the current flow (built in a scratch build folder from the committed scripts); it has had no whole sign-off run, so the whole sign-off's figures are those of top-route-9.
+The IR figures marked * come from ``signoff run --only ir`` on each layout, with the bump sites generated from its DEF, and they are not the top's drop: those runs entered the four partitions at 0 W (84.7 and 84.9 mW in all, against 217 mW in the whole run, whose power check counts each partition with the 33.05 mW of its own sign-off), so they leave out 132 mW that enters at the partitions. They give the drop of the top's own 85 mW alone, at most 5.3 mV on VDD and 7.3 mV on VSS in top-route-10, both at cells along the south edge. The drop of top-route-10 with the partitions' power has not been measured yet. A run of ``--only power,ir`` on the main build's top-route-10 noted that it takes the power of ``sar_port`` only from Liberty and ``power.macro_mw``, which give none, and was stopped; the whole run counts each partition from its own report. The next IR run alone needs the partition's 33.05 mW stated as ``power.macro_mw``, or a whole run. Flat timing is the project's own check at SS and FF. Router markers were 0 in all three. top-route-10 is the current flow (built in a scratch build folder from the committed scripts); it has had no whole sign-off run, so the whole sign-off's figures are those of top-route-9.

@@ -49,7 +49,7 @@ Closed: the specification and its review; the protocol models (`make model`); th
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
 - The top's whole sign-off has never ended. On top-route-9 every check that ended passed but size and IR (slack 42 of 42, gate simulation 24 of 24, crossings 12 of 12, mutants, power, DRC in 674 windows, LVS traced only), and it was stopped after 3 h 4 min: the constraint audit behind clocks, sdc, constrained and exceptions takes the top's 2,391 port bits one at a time at about 7 a minute in each mode, so the whole run needs about 6.5 hours. The top's clocks, constraints and exceptions have no sign-off figure on a routed layout, and the routing, level and record checks did not run in it (routing passed 5 of 5 when run apart on top-route-6). Sign-off's early check of the top's constraints passes in CI on the synthesized netlist.
-- The top's static drop missed the 1.5% share in the last whole sign-off (top-route-9: 2.53% VDD, 3.69% VSS), in the lateral resistance of 1.6 um M8 and M9 straps on a 25 um pitch. The current flow's mesh is four times as dense on M9 and twice on M8; sign-off's IR check run alone on top-route-10 read 0.75% and 1.04%, but it entered the four partitions at 0 W (85 of the 217 mW), so the drop with the partitions' power is still unknown. The denser M8 loads the M7 wires, and the top's setup margin fell from +48.3 to +27.7 ps (flat +27.7 ps).
+- The top's static drop missed the 1.5% share in the last whole sign-off (top-route-9: 2.53% VDD, 3.69% VSS), in the lateral resistance of 1.6 um M8 and M9 straps on a 25 um pitch. The current flow's mesh is four times as dense on M9 and twice on M8; sign-off's IR check run alone on top-route-10 read 0.75% and 1.04%, but it entered the four partitions at 0 W (85 of the 217 mW), so the drop with the partitions' power is still unknown (an IR run alone takes a partition's power only from Liberty and `power.macro_mw`, which state none yet). The denser M8 loads the M7 wires, and the top's setup margin fell from +48.3 to +27.7 ps (flat +27.7 ps).
 - The top's own cell count is 6.4 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). Clock-gate inference in synthesis has not been tried.
 - The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes, though the four partition fab_clk pins lie within 8.2 ps.
 - The partition's scan chains hold up to 1,273 flops (at most 2,200 per the review; 16 chains cannot hold 19,056 flops at 1,000).
