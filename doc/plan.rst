@@ -157,6 +157,8 @@ registers, counters, bridge                                      1,000          
 
 The top's storage alone was estimated at about 27,000 flops, well above the 18,000 cells of the requirements. The first synthesis of ``sar_top`` counted 30,292 flops (run top-place-3).
 
+The requirements' 18,000 cells for the top cover its selection and control logic only. The storage in the table is fixed by the plan, and every flop of it comes with an inverter, because the kit's scan flops have only an inverted output and each register keeps its polarity for the equivalence proofs. The top's own size is therefore planned at 72,000 cells: about 27,000 flops, 27,000 inverters and 18,000 cells of logic. Sign-off allows half as much again (108,000). The first full pass synthesized 116,311 cells, about 22,000 of them enable multiplexers in front of registers, so register enables are turned into the library's integrated clock gates in synthesis at both levels.
+
 Clocks and resets
 -----------------
 
