@@ -37,6 +37,32 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $replaced flops replaced by scan flops"
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Each one is
+# joined to test_mode here, so that shift and capture clock every register
+# behind it, as behind the regional gates.
+set test_mode [[$block findBTerm test_mode] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match $local_clock_gate [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq "NULL" || [$tie_net getName] eq [$test_mode getName]} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $test_mode
+  incr joined
+  if {[llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "scan: $joined inferred clock gates take test_mode at their test enable"
+
 # Flops without a scan twin, such as the reset synchronizers
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {

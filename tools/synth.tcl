@@ -33,7 +33,13 @@ foreach module $blackbox_modules {
 read_rtl -top $design {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# CLOCK GATES
+# Register enables become the library's integrated clock gates. Their test
+# enable is tied low here and joined to scan_en at scan insertion.
+set_clock_gating -cells $local_clock_gate
+
 synthesize -stages $results/synth_stages
+write_hints $results/synth_hints
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_estimate > $reports/synth_estimate.txt

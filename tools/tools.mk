@@ -25,8 +25,9 @@ endef
 
 # EQUIVALENCE
 # The reference is the RTL as gatesyn reads it, and the placed netlist is
-# proved against it in mode replace with the synthesis stages as hints. Scan
-# is held off (scan_en and test_mode low) and the chain outputs are taken off
+# proved against it in mode replace with the synthesis hints, which hold its
+# stages, and with the inferred clock gates taken as enables. Scan is held
+# off (scan_en and test_mode low) and the chain outputs are taken off
 # both sides: --remove-port on the reference, the port and its pins in a copy
 # of the netlist. The RTL reads past the ends of some arrays, so the findings
 # name x and the job takes golden_x: dont_care; with clean findings it stays
@@ -43,7 +44,7 @@ define equivalence
 	  -e 's/\.\([A-Z][A-Z0-9]*\)($(port)\(\[[0-9]*\]\)\?)/.\1()/g') $(3) > $(2)/in/net.v
 	! grep -nE '[ (]($(subst $(space),|,$(strip $(8))))(\[[0-9]+\])?[,;)]' $(2)/in/net.v \
 	  || { echo "scan outputs left in $(2)/in/net.v"; exit 1; }
-	cp -r $(dir $(3))synth_stages $(2)/in/stages
+	cp -r $(dir $(3))synth_hints $(2)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -55,6 +56,7 @@ define equivalence
 	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.found && echo dont_care || echo free)" \
 	  "coarse_cells: true" \
 	  "control_rule: off" \
+	  "clock_gates: as_enables" \
 	  "constants: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach port,$(7),$(port):@0)))}" \
 	  "reset: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach reset,$(6),$(reset):@0)))}" \
 	  "reset_cycles: 4" \

@@ -74,5 +74,10 @@ set layout_dont_use {
   DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* ICGx*DC_* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
+# CLOCK GATES
+# The gate that synthesis puts in for a register enable. It is the regional
+# gates' cell at its smallest drive, since the tree builder buffers below it.
+set local_clock_gate ICGx1_ASAP7_75t_R
+
 # WIRES
 set rc_script $platform_dir/setRC.tcl
