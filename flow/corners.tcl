@@ -142,20 +142,30 @@ proc attach_memory_clocks {detached} {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
+    set best_registers_only 0
     foreach leaf [tree_leaves [$block findNet $net_name]] {
       set driver [$leaf getFirstOutput]
-      if {$driver eq "NULL" || ![clocks_registers_only $leaf]} {
+      if {$driver eq "NULL" || [string match memory_clock_* [[$driver getInst] getName]]} {
         continue
       }
+      set registers_only [clocks_registers_only $leaf]
       lassign [$driver getAvgXY] found dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$best eq "" || $registers_only > $best_registers_only
+          || ($registers_only == $best_registers_only && $distance < $best_distance)} {
         set best $driver
         set best_distance $distance
+        set best_registers_only $registers_only
       }
     }
     if {$best eq ""} {
-      error "no register leaf of $net_name for $inst_name/$pin_name"
+      error "no leaf of $net_name for $inst_name/$pin_name"
+    }
+    # Where every register of the net sits behind a clock gate, the memory
+    # takes a leaf of gates and arrives a gate delay before those registers;
+    # hold repair covers its inputs.
+    if {!$best_registers_only} {
+      puts "clock of $inst_name/$pin_name: no leaf of registers alone, a leaf of clock gates serves"
     }
     set leaf_buffer [$best getInst]
     set parent [[$leaf_buffer findITerm A] getNet]

@@ -39,9 +39,8 @@ puts "scan: $replaced flops replaced by scan flops"
 
 # CLOCK GATES
 # Synthesis ties the test enable of the gates that it infers low. Each one is
-# joined to test_mode here, so that shift and capture clock every register
-# behind it, as behind the regional gates.
-set test_mode [[$block findBTerm test_mode] getNet]
+# joined to scan_en here, so that every register behind it shifts, while
+# capture and test mode keep the functional enable.
 set joined 0
 foreach inst [$block getInsts] {
   if {![string match $local_clock_gate [[$inst getMaster] getName]]} {
@@ -49,11 +48,11 @@ foreach inst [$block getInsts] {
   }
   set test_pin [$inst findITerm SE]
   set tie_net [$test_pin getNet]
-  if {$tie_net eq "NULL" || [$tie_net getName] eq [$test_mode getName]} {
+  if {$tie_net eq "NULL" || [$tie_net getName] eq [$scan_enable getName]} {
     continue
   }
   $test_pin disconnect
-  $test_pin connect $test_mode
+  $test_pin connect $scan_enable
   incr joined
   if {[llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
@@ -61,7 +60,7 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $tie_net
   }
 }
-puts "scan: $joined inferred clock gates take test_mode at their test enable"
+puts "scan: $joined inferred clock gates take scan_en at their test enable"
 
 # Flops without a scan twin, such as the reset synchronizers
 foreach clock [all_clocks] {
