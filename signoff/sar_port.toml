@@ -37,7 +37,7 @@ reason = "the configuration bus is 32 bits wide for every register; no partition
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and the clock gates that synthesis infers take scan_en at their test enable when the flops are swapped"
 
 # Partition budgets: the partition side gets 40% of a period
 [[timing.port]]
