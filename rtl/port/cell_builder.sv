@@ -47,25 +47,14 @@ module cell_builder
   output logic [1:0]                read_next_on,   // the same for the next cycle, SRAMs 0 and 1
   output logic [BUF_ADDR_W-1:0]     read_addr,
   input  logic [2:0][127:0]         read_data,
+  output logic [BUF_ADDR_W-1:0]     turn_row,       // row whose turn the next read takes
+  input  logic [1:0]                turn_of_row,
 
   // CELL PORT
   output logic [127:0]              cell_data,
   output logic                      cell_first,
   output logic                      cell_valid
 );
-
-  function automatic logic [1:0] mod3(input logic [TS_W-1:0] value);
-    logic [3:0] sum;
-    sum = '0;
-    for (int i = 0; i < TS_W; i++) begin
-      sum = sum + ((i % 2 == 0) ? {3'b000, value[i]} : {2'b00, value[i], 1'b0});
-    end
-    case (sum)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:        return 2'd1;
-      default:                               return 2'd2;
-    endcase
-  endfunction
 
   localparam int FILL_BASE = 7;   // smallest fill in words that can send a cell
 
@@ -168,9 +157,24 @@ module cell_builder
   logic [TS_W-1:0]       start_last;
   logic [TS_W-1:0]       start_base;
   logic [BUF_ADDR_W-1:0] start_base3;
-  logic [1:0]            start_base_sram;
+  logic [BUF_ADDR_W-1:0] start_addr;
+  logic [BUF_ADDR_W-1:0] start_after;
   logic [3:0]            start_word;
   logic [3:0]            start_words;
+  logic [BUF_ADDR_W-1:0] commit_abs;
+  logic [1:0]            commit_third;
+
+  assign commit_abs = BUF_ADDR_W'(commit_base) + BUF_ADDR_W'(commit_block);
+
+  always_comb begin
+    if (commit_word >= 4'd6) begin
+      commit_third = 2'd2;
+    end else if (commit_word >= 4'd3) begin
+      commit_third = 2'd1;
+    end else begin
+      commit_third = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -185,26 +189,31 @@ module cell_builder
     start_last      <= commit_base + commit_size - 1'b1;
     start_base      <= commit_base;
     start_base3     <= BUF_ADDR_W'({commit_base, 1'b0}) + BUF_ADDR_W'(commit_base);
-    start_base_sram <= mod3(commit_base);
+    start_addr      <= BUF_ADDR_W'({commit_abs, 1'b0}) + commit_abs + BUF_ADDR_W'(commit_third);
+    if ((commit_third == 2'd2) && (commit_block + 1'b1 == commit_size)) begin
+      start_after   <= BUF_ADDR_W'({commit_base, 1'b0}) + BUF_ADDR_W'(commit_base);
+    end else begin
+      start_after   <= BUF_ADDR_W'({commit_abs, 1'b0}) + commit_abs + BUF_ADDR_W'(commit_third) + 1'b1;
+    end
     start_word      <= commit_word;
     start_words     <= commit_words;
   end
 
   // READ STEPPER
-  // One ring word a cycle. Within a block the SRAM index rises by one and the address
-  // every third word. Past word 8 the next block starts two SRAMs on.
+  // One ring word a cycle. The address rises every third word, and the SRAM index rises by
+  // one inside a row and starts from the next row's turn past its last word.
   logic [3:0]            step_left;
   logic [TS_W-1:0]       step_block;
   logic [3:0]            step_word;
   logic [1:0]            step_sram;
   logic [BUF_ADDR_W-1:0] step_addr;
+  logic [BUF_ADDR_W-1:0] step_after;       // the row that follows in the ring
   logic [TS_W-1:0]       step_last;
   logic [TS_W-1:0]       step_base;
   logic [BUF_ADDR_W-1:0] step_base3;
-  logic [1:0]            step_base_sram;
   logic [1:0]            start_word_sram;
   logic [1:0]            start_sram;
-  logic [1:0]            start_third;
+  logic                  row_end;
 
   always_comb begin
     case (start_word)
@@ -212,18 +221,16 @@ module cell_builder
       4'd1, 4'd4, 4'd7: start_word_sram = 2'd1;
       default:          start_word_sram = 2'd2;
     endcase
-    if (start_word >= 4'd6) begin
-      start_third = 2'd2;
-    end else if (start_word >= 4'd3) begin
-      start_third = 2'd1;
-    end else begin
-      start_third = 2'd0;
-    end
   end
+
+  assign row_end = (step_word == 4'd2) || (step_word == 4'd5) || (step_word == 4'd8);
+
+  // The start looks up its own row, a step the row that follows.
+  assign turn_row = start_valid ? start_addr : step_after;
 
   always_comb begin
     logic [2:0] sum;
-    sum = {1'b0, mod3(start_block)} + {1'b0, start_word_sram};
+    sum = {1'b0, turn_of_row} + {1'b0, start_word_sram};
     start_sram = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   end
 
@@ -250,12 +257,8 @@ module cell_builder
       sram_next = start_sram;
     end else if (read_valid) begin
       left_next = step_left - 1'b1;
-      if (step_word == 4'd8) begin
-        if (step_block == step_last) begin
-          sram_next = step_base_sram;
-        end else begin
-          sram_next = (step_sram == 2'd0) ? 2'd2 : step_sram - 2'd1;
-        end
+      if (row_end) begin
+        sram_next = turn_of_row;
       end else begin
         sram_next = (step_sram == 2'd2) ? 2'd0 : step_sram + 2'd1;
       end
@@ -275,26 +278,29 @@ module cell_builder
     if (start_valid) begin
       step_block     <= start_block;
       step_word      <= start_word;
-      step_addr      <= BUF_ADDR_W'({start_block, 1'b0}) + BUF_ADDR_W'(start_block) + BUF_ADDR_W'(start_third);
+      step_addr      <= start_addr;
+      step_after     <= start_after;
       step_last      <= start_last;
       step_base      <= start_base;
       step_base3     <= start_base3;
-      step_base_sram <= start_base_sram;
     end else if (read_valid) begin
+      if (row_end) begin
+        step_addr <= step_after;
+        if ((step_word == 4'd5) && (step_block == step_last)) begin
+          step_after <= step_base3;
+        end else begin
+          step_after <= step_after + 1'b1;
+        end
+      end
       if (step_word == 4'd8) begin
         step_word <= '0;
         if (step_block == step_last) begin
           step_block <= step_base;
-          step_addr  <= step_base3;
         end else begin
           step_block <= step_block + 1'b1;
-          step_addr  <= step_addr + 1'b1;
         end
       end else begin
         step_word <= step_word + 1'b1;
-        if ((step_word == 4'd2) || (step_word == 4'd5)) begin
-          step_addr <= step_addr + 1'b1;
-        end
       end
     end
   end

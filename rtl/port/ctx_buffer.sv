@@ -21,6 +21,12 @@ module ctx_buffer
   output logic [2:0]             queue_space,
   output logic                   order_space,
 
+  // ROW TURNS
+  input  logic [BUF_ADDR_W-1:0]  ahead_row,
+  output logic [1:0]             ahead_turn,
+  input  logic [BUF_ADDR_W-1:0]  turn_row,
+  output logic [1:0]             turn_of_row,
+
   // WORD DATA
   output logic [(1<<INDEX_W)-1:0] release_select,
   input  logic [127:0]           release_data,
@@ -52,9 +58,11 @@ module ctx_buffer
   localparam int ORDER_W     = $clog2(ORDER_DEPTH);
 
   // ADDRESS STAGE
-  // Ring word p of block t is at address 3t + p/3 of SRAM (p + t) mod 3.
+  // Ring word p of block t is at address 3t + p/3, the row of words 3(p/3) to 3(p/3) + 2.
+  // A row's words lie in consecutive SRAMs from its turn, the SRAM of its first word.
   logic                  place_valid;
   logic                  place_enqueue;
+  logic                  place_start;
   logic [1:0]            place_sram;
   logic [TS_W-1:0]       place_block;
   logic [1:0]            place_third;
@@ -73,6 +81,7 @@ module ctx_buffer
 
   always_ff @(posedge clk) begin
     place_sram  <= token_sram;
+    place_start <= (token_word == 4'd0) || (token_word == 4'd3) || (token_word == 4'd6);
     place_block <= token_base + token_block;
     place_select <= (1 << INDEX_W)'(1) << token_index;
     if (token_word >= 4'd6) begin
@@ -88,6 +97,44 @@ module ctx_buffer
 
   assign release_select = place_select;
   assign release_word  = place_valid;
+
+  // ROW TURNS
+  // Recorded at each row start, read by the lane for the next row start and by the cell
+  // reads. Addresses past the ring rows hold no record and read as turn 0.
+  localparam int RING_ROWS = RING_WORDS_PER_TS / 3 * N_TS;
+
+  logic [RING_ROWS-1:0][1:0]          row_turn;
+  logic [(1 << BUF_ADDR_W)-1:0][1:0]   turn_view;
+
+  assign turn_view = {{((1 << BUF_ADDR_W) - RING_ROWS){2'd0}}, row_turn};
+
+  // The record is written a cycle after the place stage, from registers, because its
+  // enables fan out to every row. Its next lane or cell read comes several cycles later.
+  logic                  turn_write;
+  logic [BUF_ADDR_W-1:0] turn_write_row;
+  logic [1:0]            turn_write_sram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_write <= 1'b0;
+    end else begin
+      turn_write <= place_enqueue && place_start && (place_addr < BUF_ADDR_W'(RING_ROWS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    turn_write_row  <= place_addr;
+    turn_write_sram <= place_sram;
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn_write) begin
+      row_turn[turn_write_row] <= turn_write_sram;
+    end
+  end
+
+  assign ahead_turn  = turn_view[ahead_row];
+  assign turn_of_row = turn_view[turn_row];
 
   // WRITE QUEUES
   logic [2:0]                  push;

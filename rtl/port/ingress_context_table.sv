@@ -28,6 +28,8 @@ module ingress_context_table
   output logic [TS_W-1:0]           token_block,
   output logic [3:0]                token_word,
   output logic [INDEX_W-1:0]        token_index,
+  output logic [BUF_ADDR_W-1:0]     ahead_row,        // row after the row of a token
+  input  logic [1:0]                ahead_turn,       // its recorded turn
 
   // VISITS
   input  logic                      setup_read,
@@ -81,7 +83,7 @@ module ingress_context_table
   typedef struct packed {
     logic [SPACE_W-1:0] space;        // free ring words
     position_t          write_at;
-    logic [1:0]         write_sram;
+    logic [1:0]         write_sram;   // SRAM of the next word inside its row
     position_t          read_at;
     logic [3:0]         offset;       // bytes already sent from the oldest word
     logic               running;
@@ -107,17 +109,12 @@ module ingress_context_table
   localparam int SETUP_W = $bits(setup_t);
   localparam int LANE_W  = $bits(lane_t);
 
-  function automatic logic [1:0] mod3(input logic [TS_W-1:0] value);
-    logic [3:0] sum;
-    sum = '0;
-    for (int i = 0; i < TS_W; i++) begin
-      sum = sum + ((i % 2 == 0) ? {3'b000, value[i]} : {2'b00, value[i], 1'b0});
-    end
-    case (sum)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:        return 2'd1;
-      default:                               return 2'd2;
-    endcase
+  function automatic logic [1:0] next_sram(input logic [1:0] sram);
+    return (sram == 2'd2) ? 2'd0 : sram + 2'd1;
+  endfunction
+
+  function automatic logic row_start(input logic [3:0] word);
+    return (word == 4'd0) || (word == 4'd3) || (word == 4'd6);
   endfunction
 
   function automatic position_t advance(input position_t at, input logic [3:0] words,
@@ -190,7 +187,6 @@ module ingress_context_table
   logic [CTX_W-1:0]   setup_pending_ctx;
   setup_t             setup_new;
   logic [SPACE_W-1:0] setup_new_space;
-  logic [1:0]         setup_new_sram;
   setup_t             setup_from_bus;
 
   assign table_hit = tbl_addr < 10'(N_CTX);
@@ -216,7 +212,6 @@ module ingress_context_table
       setup_pending_ctx <= tbl_addr[CTX_W-1:0];
       setup_new         <= setup_from_bus;
       setup_new_space   <= SPACE_W'({setup_from_bus.size, 3'b000}) + SPACE_W'(setup_from_bus.size);
-      setup_new_sram    <= mod3(setup_from_bus.base);
     end
   end
 
@@ -297,15 +292,19 @@ module ingress_context_table
 
   logic [RING_W-1:0]  lane_ring;
   lane_t              lane_setup;
+  logic [1:0]         lane_ahead;
   logic               merge;
+  logic [1:0]         ahead_q [N_CTX];
 
   always_comb begin
     lane_ring  = '0;
     lane_setup = '0;
+    lane_ahead = '0;
     for (int c = 0; c < N_CTX; c++) begin
       lane_ring  = lane_ring  | (ring_q[c]  & {RING_W{issue_ctx == CTX_W'(c)}});
       lane_setup = lane_setup | ({setup_q[c][SETUP_W-1], setup_q[c][2*TS_W-1:0]}
                                  & {LANE_W{issue_ctx == CTX_W'(c)}});
+      lane_ahead = lane_ahead | (ahead_q[c] & {2{issue_ctx == CTX_W'(c)}});
     end
   end
 
@@ -318,6 +317,7 @@ module ingress_context_table
   logic               forward;     // the previous decision was for the same context
   ring_t              snap_ring;
   lane_t              snap_setup;
+  logic [1:0]         snap_ahead;  // recorded turn of the row after the write row
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,6 +335,7 @@ module ingress_context_table
     op_index   <= issue_index;
     snap_ring  <= merge ? record_ring : ring_t'(lane_ring);
     snap_setup <= merge ? record_setup : lane_setup;
+    snap_ahead <= lane_ahead;
   end
 
   // DECISION INPUTS
@@ -352,48 +353,124 @@ module ingress_context_table
   assign setup_op   = op_valid && (op_kind == OP_SETUP);
   assign visit_op   = op_valid && (op_kind == OP_VISIT);
 
+  // ROW TURNS
+  // A row start that moves its row takes the SRAM after that of the newest accepted word,
+  // so the writes of contexts fed in step rotate over the SRAMs whatever their blocks.
+  logic       last_valid;
+  logic [1:0] last_sram;
+  logic [1:0] newest_sram;
+  logic [1:0] chosen_sram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (token_valid && token_enqueue) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_valid && token_enqueue) begin
+      last_sram <= token_sram;
+    end
+  end
+
+  assign newest_sram = (token_valid && token_enqueue) ? token_sram
+                     : (last_valid ? last_sram : 2'd2);
+  assign chosen_sram = next_sram(newest_sram);
+
+  logic [1:0][CTX_W-1:0] visit_held_ctx;
+  logic [1:0][3:0]       visit_held_left;
+  logic                  reading;        // a cell read of the context is still to come
+
+  assign reading = ((visit_held_left[0] != '0) && (visit_held_ctx[0] == op_ctx))
+                || ((visit_held_left[1] != '0) && (visit_held_ctx[1] == op_ctx));
+
+  // Row of the ring after the write row, whose turn the token looks up for the next row start
+  logic [BUF_ADDR_W-1:0] block_abs;
+  logic [BUF_ADDR_W-1:0] base_row;
+  logic [BUF_ADDR_W-1:0] write_row;
+  logic [BUF_ADDR_W-1:0] row_after;
+  logic [1:0]            write_third;
+  logic                  ring_end;
+
+  always_comb begin
+    if (ring_now.write_at.word >= 4'd6) begin
+      write_third = 2'd2;
+    end else if (ring_now.write_at.word >= 4'd3) begin
+      write_third = 2'd1;
+    end else begin
+      write_third = 2'd0;
+    end
+  end
+
+  assign block_abs = BUF_ADDR_W'(setup_now.base) + BUF_ADDR_W'(ring_now.write_at.block);
+  assign base_row  = BUF_ADDR_W'({setup_now.base, 1'b0}) + BUF_ADDR_W'(setup_now.base);
+  assign write_row = BUF_ADDR_W'({block_abs, 1'b0}) + block_abs + BUF_ADDR_W'(write_third);
+  assign ring_end  = (write_third == 2'd2) && (ring_now.write_at.block + 1'b1 == setup_now.size);
+  assign row_after = ring_end ? base_row : write_row + 1'b1;
+
+  // Each context's entry is written at the token of its row start, at least two cycles
+  // before the lane reads it for the next row start.
+  logic ahead_write;
+
+  assign ahead_write = token_valid && token_enqueue && row_start(token_word);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CTX; c++) begin
+      if (ahead_write && (token_ctx == CTX_W'(c))) begin
+        ahead_q[c] <= ahead_turn;
+      end
+    end
+  end
+
   // ARRIVAL
   // Back-to-back words of one context form a loop through this stage, so the whole
   // update is made on both candidate states and the forward flag picks one at the end.
   typedef struct packed {
-    logic  accept;
-    logic  discard;
-    logic  drop_ring;
-    logic  drop_unprov;
-    ring_t ring;
+    logic       accept;
+    logic       discard;
+    logic       drop_ring;
+    logic       drop_unprov;
+    logic [1:0] sram;
+    ring_t      ring;
   } arrival_t;
 
+  // A row start whose three slots hold no unread word takes the chosen SRAM, any other
+  // word follows its row: the recorded turn at a row start, one SRAM on inside the row.
   function automatic arrival_t arrive(input ring_t ring, input logic enable,
-                                      input logic [TS_W-1:0] base, input logic [TS_W-1:0] size,
+                                      input logic [TS_W-1:0] size, input logic [1:0] chosen,
+                                      input logic [1:0] kept, input logic held,
                                       input logic [2:0] space_free, input logic order_free);
     arrival_t   result;
     logic       enabled;
     logic       space_ok;
     logic       wait_full;
-    logic       write_wrap;
-    logic [1:0] sram_next;
+    logic       free_row;
+    logic [1:0] sram;
     logic [3:0] space_all;
     space_all = {1'b0, space_free};
     enabled   = enable;
-    space_ok  = space_all[ring.write_sram] && order_free;
+    free_row  = !held && (ring.space >= SPACE_W'(3));
+    if (!row_start(ring.write_at.word)) begin
+      sram = ring.write_sram;
+    end else if (free_row) begin
+      sram = chosen;
+    end else begin
+      sram = kept;
+    end
+    space_ok  = space_all[sram] && order_free;
     // A waiting ring keeps the newest 8k words, a running ring takes up to 9k.
     wait_full = ring.space <= SPACE_W'((RING_WORDS_PER_TS - WAIT_WORDS_PER_TS) * size);
     result.accept      = enabled && space_ok && (ring.running ? (ring.space != '0) : !wait_full);
     result.discard     = enabled && space_ok && !ring.running && wait_full;
     result.drop_ring   = enabled && !result.accept && !result.discard;
     result.drop_unprov = !enabled;
-    write_wrap = (ring.write_at.word == 4'd8) && (ring.write_at.block + 1'b1 == size);
-    if (write_wrap) begin
-      sram_next = mod3(base);
-    end else if (ring.write_at.word == 4'd8) begin
-      sram_next = (ring.write_sram == 2'd0) ? 2'd2 : ring.write_sram - 2'd1;
-    end else begin
-      sram_next = (ring.write_sram == 2'd2) ? 2'd0 : ring.write_sram + 2'd1;
-    end
-    result.ring = ring;
+    result.sram        = sram;
+    result.ring        = ring;
     if (result.accept || result.discard) begin
       result.ring.write_at   = advance(ring.write_at, 4'd1, size);
-      result.ring.write_sram = sram_next;
+      result.ring.write_sram = next_sram(sram);
     end
     if (result.accept) begin
       result.ring.space = ring.space - 1'b1;
@@ -414,10 +491,10 @@ module ingress_context_table
   logic     drop_ring;
   logic     drop_unprov;
 
-  assign from_snap    = arrive(snap_ring, snap_setup.enable, snap_setup.base, snap_setup.size,
-                               queue_space, order_space);
-  assign from_record  = arrive(record_ring, record_setup.enable, record_setup.base,
-                               record_setup.size, queue_space, order_space);
+  assign from_snap    = arrive(snap_ring, snap_setup.enable, snap_setup.size, chosen_sram,
+                               snap_ahead, reading, queue_space, order_space);
+  assign from_record  = arrive(record_ring, record_setup.enable, record_setup.size, chosen_sram,
+                               snap_ahead, reading, queue_space, order_space);
   assign arrival      = forward ? from_record : from_snap;
   assign ring_arrival = arrival.ring;
   assign accept       = arrival_op && context_ok && arrival.accept;
@@ -558,15 +635,42 @@ module ingress_context_table
     end
   end
 
+  // VISITS IN FLIGHT
+  // The words that a visit frees are read up to 10 cycles after its decision, and a word
+  // decided now reaches its SRAM 3 cycles later at the earliest. For 8 cycles after a visit
+  // a row start of that context therefore keeps its turn, whose first slot is read first.
+  localparam int READ_HOLD = 8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_held_left <= '0;
+    end else if (visit_op && send) begin
+      visit_held_left[1] <= (visit_held_left[0] != '0) ? visit_held_left[0] - 1'b1 : '0;
+      visit_held_left[0] <= 4'(READ_HOLD);
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (visit_held_left[n] != '0) begin
+          visit_held_left[n] <= visit_held_left[n] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (visit_op && send) begin
+      visit_held_ctx[1] <= visit_held_ctx[0];
+      visit_held_ctx[0] <= op_ctx;
+    end
+  end
+
   // CONFIGURATION
   ring_t ring_setup;
 
   always_comb begin
     ring_setup = ring_now;
     if (setup_new.enable && !setup_now.enable) begin
-      ring_setup            = '0;
-      ring_setup.space      = setup_new_space;
-      ring_setup.write_sram = setup_new_sram;
+      ring_setup       = '0;
+      ring_setup.space = setup_new_space;
     end
   end
 
@@ -624,11 +728,12 @@ module ingress_context_table
 
   always_ff @(posedge clk) begin
     token_ctx   <= op_ctx;
-    token_sram  <= ring_now.write_sram;
+    token_sram  <= arrival.sram;
     token_base  <= setup_now.base;
     token_block <= ring_now.write_at.block;
     token_word  <= ring_now.write_at.word;
     token_index <= op_index;
+    ahead_row   <= row_after;
   end
 
   // COMMIT

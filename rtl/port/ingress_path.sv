@@ -85,6 +85,8 @@ module ingress_path
   logic [TS_W-1:0]           token_block;
   logic [3:0]                token_word;
   logic [INDEX_W-1:0]        token_index;
+  logic [BUF_ADDR_W-1:0]     ahead_row;
+  logic [1:0]                ahead_turn;
   logic                      setup_read;
   logic [CTX_W-1:0]          setup_read_ctx;
   logic                      setup_valid;
@@ -129,6 +131,8 @@ module ingress_path
     .token_block     (token_block),
     .token_word      (token_word),
     .token_index     (token_index),
+    .ahead_row       (ahead_row),
+    .ahead_turn      (ahead_turn),
     .setup_read      (setup_read),
     .setup_read_ctx  (setup_read_ctx),
     .setup_valid     (setup_valid),
@@ -174,6 +178,8 @@ module ingress_path
   logic [1:0]                read_next_on;
   logic [BUF_ADDR_W-1:0]     read_addr;
   logic [2:0][127:0]         read_data;
+  logic [BUF_ADDR_W-1:0]     turn_row;
+  logic [1:0]                turn_of_row;
 
   ctx_buffer #(
     .INDEX_W (INDEX_W)
@@ -191,6 +197,10 @@ module ingress_path
     .token_index   (token_index),
     .queue_space   (queue_space),
     .order_space   (order_space),
+    .ahead_row     (ahead_row),
+    .ahead_turn    (ahead_turn),
+    .turn_row      (turn_row),
+    .turn_of_row   (turn_of_row),
     .release_select (release_select),
     .release_data  (release_data),
     .release_word  (release_word),
@@ -271,6 +281,8 @@ module ingress_path
     .read_next_on      (read_next_on),
     .read_addr         (read_addr),
     .read_data         (read_data),
+    .turn_row          (turn_row),
+    .turn_of_row       (turn_of_row),
     .cell_data         (cell_data),
     .cell_first        (cell_first),
     .cell_valid        (cell_valid)
