@@ -266,12 +266,22 @@ module ctx_buffer
   logic [ORDER_W:0]   order_count;
   logic [2:0][ORDER_W:0] written;   // written, not yet retired
   logic [1:0]         retire_sram;
+  logic               retire_written;
   logic               order_push;
   logic               retire;
 
   assign order_push  = token_valid && token_enqueue;
   assign retire_sram = order_sram[order_head];
-  assign retire      = order_valid[order_head] && (written[retire_sram] != '0);
+
+  // SRAM number 3 names no SRAM and finds nothing written
+  always_comb begin
+    retire_written = 1'b0;
+    for (int q = 0; q < 3; q++) begin
+      retire_written = retire_written || ((retire_sram == 2'(q)) && (written[q] != '0));
+    end
+  end
+
+  assign retire      = order_valid[order_head] && retire_written;
   assign order_space = order_push ? (order_count < (ORDER_W + 1)'(ORDER_DEPTH - 1))
                                   : (order_count < (ORDER_W + 1)'(ORDER_DEPTH));
 

@@ -79,13 +79,15 @@ module egress_unloader
 
   assign push = unit_valid && fab_run;
 
+  // Push implies fab_run. An else-if would give two exclusive branches, which the
+  // equivalence reference reads as a select with an unknown default.
   always_ff @(posedge clk) begin
     if (!fab_run) begin
       write_ptr  <= '0;
       write_gray <= '0;
-    end else if (push) begin
-      write_ptr  <= write_ptr + 1'b1;
-      write_gray <= to_gray(write_ptr + 1'b1);
+    end else begin
+      write_ptr  <= write_ptr + PTR_W'(push);
+      write_gray <= to_gray(write_ptr + PTR_W'(push));
     end
   end
 

@@ -304,7 +304,16 @@ module ingress_calendar
 
   // READ RETURN
   // Whether the word comes from the merge register, the SRAM or reads as zero is decided
-  // at the read, counting a merge that completes in that same cycle.
+  // at the read, counting a merge that completes in that same cycle. Word numbers past
+  // the pages count as never written.
+  logic read_word_written;
+
+  always_comb begin
+    read_word_written = 1'b0;
+    for (int w = 0; w < WORDS; w++) begin
+      read_word_written = read_word_written || (word_written[w] && (read_word == WORD_W'(w)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,7 +336,7 @@ module ingress_calendar
     end
     back_sram    <= free_copy;
     back_forward <= (held_valid && (read_word == held_word)) || (merge_back && (read_word == merge_word));
-    back_written <= word_written[read_word] || (merge_back && (read_word == merge_word));
+    back_written <= read_word_written || (merge_back && (read_word == merge_word));
   end
 
   logic [127:0] back_sram_data;

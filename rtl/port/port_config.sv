@@ -87,11 +87,8 @@ module port_config
       tbl_write   <= start && request_write;
       answer_line <= {answer_line[1:0], start};
       cfg_ack     <= answer_line[2];
-      if (start) begin
-        busy <= 1'b1;
-      end else if (!request && answer_line == '0 && !cfg_ack) begin
-        busy <= 1'b0;
-      end
+      // From a start until the request has fallen after the answer
+      busy        <= start || (busy && (request || (answer_line != '0) || cfg_ack));
     end
   end
 
@@ -139,14 +136,17 @@ module port_config
   end
 
   // OWN READ DATA
-  // The address is held until the answer, so the second cycle selects the counter.
-  logic        read_delayed;
-  logic [31:0] own_rdata;
-  logic [9:0]  offset;
-  logic [3:0]  index;
+  // The address is held until the answer, so the second cycle selects the counter. The
+  // select covers every index, and those past the counters read 0.
+  logic                 read_delayed;
+  logic [31:0]          own_rdata;
+  logic [9:0]           offset;
+  logic [3:0]           index;
+  logic [15:0][31:0]    counter_view;
 
-  assign offset = tbl_addr - COUNTER_FIRST;
-  assign index  = (tbl_addr > DROP_RX_ADDR) ? offset[3:0] - 1'b1 : offset[3:0];
+  assign offset       = tbl_addr - COUNTER_FIRST;
+  assign index        = (tbl_addr > DROP_RX_ADDR) ? offset[3:0] - 1'b1 : offset[3:0];
+  assign counter_view = {{(16 - COUNTERS){32'd0}}, counter};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +158,7 @@ module port_config
       if (read_delayed && tbl_addr == DROP_RX_ADDR) begin
         own_rdata <= {16'b0, drop_rx};
       end else if (read_delayed && tbl_addr >= COUNTER_FIRST && offset <= 10'(COUNTERS)) begin
-        own_rdata <= counter[index];
+        own_rdata <= counter_view[index];
       end
     end
   end
