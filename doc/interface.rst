@@ -253,7 +253,7 @@ Word     Name                  Counts
 Ingress behaviour
 -----------------
 
-A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). Ring word ``p`` (0 to 8) of block ``t`` lies in SRAM ``(p + t) mod 3`` at address ``3t + (p div 3)``. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
+A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
 Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit.
 

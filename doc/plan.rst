@@ -72,13 +72,33 @@ Partition
 Ingress ring
 ~~~~~~~~~~~~
 
-Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies in SRAM ``(p + t) mod 3``. Contexts that run in step then spread their writes over all three SRAMs. The 48 spare words (6,144 bits) can hold both calendars' two pages (3,072 bits), where that is cheaper than flops.
+Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies at address ``3t + p div 3``, so each block is three rows of three words, and the three words of a row lie in the three SRAMs. Which SRAM holds which word is chosen as the words are written (see "Ring writes" below). The 48 spare words (6,144 bits) can hold both calendars' two pages (3,072 bits), where that is cheaper than flops.
 
 A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover a word that arrives just before a visit and is written just after it. A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
 
 While a context waits to start, its ring keeps only the newest 8 words per TS and counts the older words it discards in ``IN_DISCARD_WAIT``. A start then finds at most 128 bytes, sends ``fill - 16`` and leaves 16, which is the state the bound above starts from. With a 9-word limit while waiting, a start could leave 32 bytes and the next full round would overflow. A visit below 104 bytes puts a running context back into the waiting state.
 
-Each SRAM has a write queue of 4 words, and the cell builder's reads win. Writes arrive at 0.766 words a cycle and spread over the three SRAMs, about 0.26 each. A cell reads at most 8 consecutive ring words, and because these rotate through the SRAMs, an SRAM serves at most 3 reads in a slot (0.375 a cycle). A queue of 4 covers a run of writes to one SRAM during a cell read, and when it is full the CDC FIFO holds the words.
+Ring writes
+~~~~~~~~~~~
+
+Each SRAM has a write queue of 4 words, and the cell builder's reads win. A word is reserved in its queue when the context table accepts it and leaves the queue at least 3 cycles later, when it is written. A word that finds its queue full is dropped and counted in ``IN_DROP_RING``, like a word for a full ring. Writes arrive at 0.766 words a cycle on average and at up to 0.82 (one each rx_clk cycle). A cell reads at most 8 consecutive ring words. These span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads in a slot, and SRAM 0 or 1 also serves the calendar lookup. An SRAM can therefore write at least 3 words in every slot.
+
+A placement fixed by configuration can send every write of a pass to one SRAM. With ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``, as first planned, 27 one-TS contexts on blocks 0, 3, ..., 78 fed in step write 27 words in a row to one SRAM, and its queue overflows (review item W1). Every fixed function of context, TS or block number fails in the same way for some provisioning, and so do contexts enabled at different times, because the enable sets each context's word phase.
+
+The placement therefore follows the order of the writes:
+
+- Word ``i`` (0 to 2) of a row lies in SRAM ``(r + i) mod 3``, where ``r`` is the row's turn. The partition records the turn of each of the 240 rows, and the cell reads look it up.
+- When a word starts a row and none of the row's slots holds an unread word (3 or more free words in the ring), the row takes the turn that puts this word in the SRAM after that of the newest accepted word.
+- Otherwise the row keeps its recorded turn, so the word takes the slot that the first word of the previous pass left. A row start also keeps the turn for 8 cycles after a visit of its context, because the words that a visit frees are read up to 10 cycles after its decision and a new word reaches its SRAM 3 cycles after it is accepted.
+
+No configuration enters this choice, so software sees no placement rule.
+
+We take one-TS contexts fed in step, the traffic of W1. The demapper serves the active TS in a fixed order, one word of each in a sweep, with any blocks, calendar and enable times. A context of ``k`` TS writes ``k`` consecutive ring words a sweep, which rotate over the SRAMs by themselves. A context that starts a row takes the SRAM after that of the word before it in the sweep, and from then on both move one SRAM on per sweep.
+
+- Contexts that started together, as in W1, start every row in the same sweep and fill the SRAMs strictly in turn. A queue then gets at most every third word, one in 3.65 cycles, and at most 3 words in any slot, which its SRAM always writes. It holds at most the words of the last 11 cycles (3 to the write and 8 for the slot), which is 4 words.
+- Contexts started at different times have different positions ``i(x)`` within their rows. Neighbours ``x - 1`` and ``x`` of a sweep can meet on one SRAM only if ``x`` started its row in an earlier sweep, ``i(x - 1) < i(x)``. This happens at most twice in a row, so at most 3 consecutive writes go to one SRAM, against 27 with the fixed placement. This does not bound the share of one SRAM. Iterating the sweep gives it up to about half the words of a long sweep, 0.41 words a cycle, against the 3 to 5 writes that an SRAM takes in a slot.
+
+Contexts at random phases are not covered by the sweep argument. In directed runs of the partition with 27 and 64 one-TS contexts (run port-w1-directed), the queues peaked at 2 words for the case of W1, at 3 for contexts started at different times and at 2 at random phases, and no word was dropped. The fixed placement dropped words in the first case, with phases aligned to it, and at random phases.
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~
