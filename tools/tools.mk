@@ -29,10 +29,10 @@ endef
 # stages, and with the inferred clock gates taken as enables. Scan is held
 # off (scan_en and test_mode low) and the chain outputs are taken off
 # both sides: --remove-port on the reference, the port and its pins in a copy
-# of the netlist. The RTL reads past the ends of some arrays, so the findings
-# name x and the job takes golden_x: dont_care; with clean findings it stays
-# free. eqcheck refuses a path through a symbolic link and inputs in its own
-# folder, so FOLDER must be a real path and the inputs go into FOLDER/in.
+# of the netlist. Where the findings name x the job takes golden_x:
+# dont_care. The partition's RTL gives none, so its job stays free and pairs
+# registers. eqcheck refuses a path through a symbolic link and inputs in its
+# own folder, so FOLDER must be a real path and the inputs go into FOLDER/in.
 # $(call equivalence,LEVEL,FOLDER,NETLIST,CLOCKS,LOG,RESETS,HELD_LOW,SCAN_OUTPUTS)
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
