@@ -234,15 +234,15 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
    * - W1
      - medium
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
-     - None yet. Provisioning that spreads the blocks of active contexts avoids it.
-     - No bench run yet.
-     - open
+     - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
+     - Bench run (in preparation).
+     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks (27 contexts on blocks 0, 3, ..., 78: at most 2 words queued and none dropped in directed runs, 11 dropped before)
    * - W2
      - low
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
-     - Guard the indexes or size the arrays to powers of two.
-     - Equivalence proof with ``golden_x: free``.
-     - open
+     - Every array read gives a defined value for every index (compares, or a view padded to a power of two), in-range reads unchanged. Two registers written in exclusive else-if branches are written in one assignment each.
+     - Equivalence proof with registers paired (not yet run).
+     - fixed in the RTL: the equivalence reference of the partition names no unknown value, and synthesis warns of no read past an array's end
    * - W3
      - high
      - ``egress_sync`` comes once, after the lock. A port enabled later, and with the real 10 ns pclk every port is, because the aligner locks before the first APB access, never gets it and counts egress rounds from its own reset release. Its egress slots then lie at an arbitrary phase to the arrivals, so the placement 40 to 50 slots after an arrival that S2 relies on can't be kept. In the bench, words of ports re-enabled after a lock come 178 to 209 cycles before the visits of the lock's phase (runs port_disable and resets), and a workload that enables its ports one at a time sees port 3 release nothing where the modulator gives 80 bytes.

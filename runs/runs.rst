@@ -49,4 +49,5 @@ Records
 - `Routing of the top <top_route.rst>`_
 - `Whole sign-off of the partition <signoff_port.rst>`_
 - `Whole sign-off of the top <signoff_top.rst>`_
+- `Ingress ring writes and array reads <ingress_writes.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
