@@ -231,25 +231,39 @@ check-early: place-port synth-top
 	$(SIGNOFF) run signoff/sar_top.toml --early $(BUILD)/sar_top/1_synth.v --out $(SIGNOFF_OUT)/sar_top.early
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the whole sign-off of each, one at
-# a time, and the project's own checks on the routed layouts. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# Both levels from a clean checkout to GDS, the whole sign-off of each, and
+# the project's own checks on the routed layouts. The partition's sign-off
+# runs beside the top's layout, which reads only the partition's abstract;
+# the top's sign-off waits for both, since its level check reads the
+# partition's report. Every step runs even when an earlier one fails, and the
+# target fails if any did.
 OWN_CHECKS := metrics-port metrics-top metrics-clock-port metrics-clock-top flat-timing \
   scan-shift-top xcheck
 
-.PHONY: signoff signoff-port signoff-top own-checks
+.PHONY: signoff signoff-port signoff-top signoff-port-run signoff-top-run own-checks
 signoff:
 	@status=0; \
-	$(MAKE) signoff-port || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) gds-port $(BUILD)/sar_port/sar_port.lef || status=1; \
+	$(MAKE) signoff-port-run > $(BUILD)/signoff-port.log 2>&1 & port_run=$$!; \
+	$(MAKE) gds-top || status=1; \
+	wait $$port_run || status=1; \
+	tail -40 $(BUILD)/signoff-port.log; \
+	$(MAKE) signoff-top-run || status=1; \
 	$(MAKE) -k own-checks METRICS_STAGE=6_final CLOCK_STAGE=6_final SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
 signoff-port: gds-port
-	$(SIGNOFF) run signoff/sar_port.toml --out $(SIGNOFF_OUT)/sar_port.whole
+	$(MAKE) signoff-port-run
 
 signoff-top: gds-top $(BUILD)/sar_port/sar_port.lef
-	$(SIGNOFF) run signoff/sar_top.toml --out $(SIGNOFF_OUT)/sar_top.whole
+	$(MAKE) signoff-top-run
+
+# The runs alone, on the layouts as they stand
+signoff-port-run:
+	$(SIGNOFF) run signoff/sar_port.toml --out $(SIGNOFF_OUT)/sar_port.whole -j 6
+
+signoff-top-run:
+	$(SIGNOFF) run signoff/sar_top.toml --out $(SIGNOFF_OUT)/sar_top.whole -j 8
 
 own-checks: $(OWN_CHECKS)
 
