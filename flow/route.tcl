@@ -12,9 +12,69 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# LEFT VIOLATIONS
+# Where the router leaves markers (seen at a memory pin), the signal nets that
+# they name and those of every pin within 2 um lose their wires and are
+# routed again from their guides, as in an ECO. Two rounds are allowed.
+proc marker_boxes {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+}
+
+proc nets_near_markers {report} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [marker_boxes $report] {
+    lappend boxes [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  }
+  set names {}
+  if {[llength $boxes] == 0} {
+    return $names
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2} {incr round} {
+  set names [nets_near_markers $reports/5_2_route_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "routing round $round: rerouting [llength $names] nets: [join $names { }]"
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_2_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
 # CHECKS
 check_antennas -report_file $reports/5_2_antennas.txt
-set drc_count [detailed_route -check_only -output_drc $reports/5_2_route_drc_final.rpt]
-puts "routing rule violations: $drc_count"
+detailed_route -check_only -output_drc $reports/5_2_route_drc_final.rpt
+set left [expr {[llength [marker_boxes $reports/5_2_route_drc_final.rpt]] / 5}]
+puts "routing rule violations: $left"
+if {$left > 0} {
+  error "$left routing rule violations left, see $reports/5_2_route_drc_final.rpt"
+}
 
 save_stage 5_2_route
