@@ -28,9 +28,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # PARTITIONS
-# The M7 straps land on the partitions' M6 supply pins
+# A partition draws four times the top's current for its area, and its M6
+# supply pins take it in only where M7 crosses them. Over each partition the
+# M7 straps therefore stand at the partition's own strap pitch, a pair
+# centred on the partition, in place of the core's wider pitch.
 define_pdn_grid -name partitions -macro -cells $hardened_blocks -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 \
+  -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # BANKS
 define_pdn_grid -name banks -macro -cells $macro_masters -voltage_domains CORE

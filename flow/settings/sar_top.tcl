@@ -57,6 +57,8 @@ set upper_strap_pitch 10.8            ;# M7
 set mesh_pitch 6.25                   ;# M9, eight pairs per bump pitch
 set mesh_pitch_m8 12.5               ;# M8, half as dense over the M7 wires
 set mesh_width 1.8                    ;# M8 and M9 are at most 2 um wide
+set partition_strap_pitch 5.4         ;# M7 over the partitions
+set partition_strap_offset 1.2
 
 # PLACEMENT
 set place_density 0.62
