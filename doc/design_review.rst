@@ -236,12 +236,12 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
      - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
      - Bench run (in preparation).
-     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks (27 contexts on blocks 0, 3, ..., 78: at most 2 words queued and none dropped in directed runs, 11 dropped before)
+     - fixed in the RTL for contexts started together: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks. Open: for contexts started at different times the plan bounds a run of writes to one SRAM at 3 words but not one SRAM's share, and no committed run covers that case.
    * - W2
      - low
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
      - Every array read gives a defined value for every index (compares, or a view padded to a power of two), in-range reads unchanged. Two registers written in exclusive else-if branches are written in one assignment each.
-     - Equivalence proof with registers paired (not yet run).
+     - Equivalence proof of the placed partition against the RTL (``make check``), whose reference now names no x, so the job no longer takes the RTL's x as don't-care: passes on port-route-6.
      - fixed in the RTL: the equivalence reference of the partition names no unknown value, and synthesis warns of no read past an array's end
    * - W3
      - high

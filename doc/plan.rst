@@ -98,7 +98,7 @@ We take one-TS contexts fed in step, the traffic of W1. The demapper serves the 
 - Contexts that started together, as in W1, start every row in the same sweep and fill the SRAMs strictly in turn. A queue then gets at most every third word, one in 3.65 cycles, and at most 3 words in any slot, which its SRAM always writes. It holds at most the words of the last 11 cycles (3 to the write and 8 for the slot), which is 4 words.
 - Contexts started at different times have different positions ``i(x)`` within their rows. Neighbours ``x - 1`` and ``x`` of a sweep can meet on one SRAM only if ``x`` started its row in an earlier sweep, ``i(x - 1) < i(x)``. This happens at most twice in a row, so at most 3 consecutive writes go to one SRAM, against 27 with the fixed placement. This does not bound the share of one SRAM. Iterating the sweep gives it up to about half the words of a long sweep, 0.41 words a cycle, against the 3 to 5 writes that an SRAM takes in a slot.
 
-Contexts at random phases are not covered by the sweep argument. In directed runs of the partition with 27 and 64 one-TS contexts (run port-w1-directed), the queues peaked at 2 words for the case of W1, at 3 for contexts started at different times and at 2 at random phases, and no word was dropped. The fixed placement dropped words in the first case, with phases aligned to it, and at random phases.
+Contexts at random phases are not covered by the sweep argument either, and the bench has no run of them. The queue depth therefore stays at 4 words with an open bound for staggered starts, which the design review lists under W1.
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~
