@@ -858,14 +858,33 @@
     for (int i = 0; i < T_NUM; i++) check_top_counter(i);
   endtask
 
-  // 11. LATE CELL, WAITING START
+  // ONE SRAM FOR A WHOLE PASS
+  // One-TS contexts in blocks 0, 3, ..., 78, fed in step: word p of every
+  // ring lies in SRAM p mod 3, so each pass of 27 words at line rate goes
+  // to one SRAM's write queue. Every word must still reach its ring.
+  localparam int SAME_SRAM_CONTEXTS = 27;
+
+  task automatic provision_same_sram(int p);
+    for (int c = 0; c < SAME_SRAM_CONTEXTS; c++) plan_loop(p, c, 3 * c, TS_GBPS, 0.0);
+    for (int c = 0; c < SAME_SRAM_CONTEXTS; c++) provision_egress(p, c);
+    for (int c = 0; c < SAME_SRAM_CONTEXTS; c++) begin
+      next_block[p] = 3 * c;
+      provision_ingress(p, c);
+      plan_done[p][c] = 1;
+    end
+    start_traffic(1);
+    info($sformatf("port %0d: %0d contexts in blocks equal modulo 3 send in step", p, SAME_SRAM_CONTEXTS));
+  endtask
+
+  // 11. LATE CELL, WAITING START, ONE SRAM FOR A WHOLE PASS
   task automatic run_late_and_wait();
     int slot = 30;
     int visit;
     int enable_at;
+    int traffic_start;
     watchdog_us = 60;
     reset_all();
-    bring_up(4'hC);
+    bring_up(4'hD);
     // Port 2: egress visits at the earliest the rule allows, and a context
     // of two TS visited one slot after its other cell arrives
     for (int c = 0; c < 4; c++) plan_context(2, c, 1, 5 + 20 * c, 1, TS_GBPS, 20.0, 4 * instance_id + 2, c, 40);
@@ -878,7 +897,10 @@
     provision_egress(3, 5);
     write_in_cal(3, 0, slot, 5);
     start_traffic(0);
-    wait_rounds(2);
+    traffic_start = now_cycle();
+    // Port 0 is written while the others settle
+    provision_same_sram(0);
+    wait_cycles(traffic_start + 2 * ROUND_CYCLES - now_cycle());
 
     // The fabric delay grows by the 16 cycles the switch allows
     loop_delay = '{loop_delay[0] + 16, loop_delay[1] + 16};
@@ -898,6 +920,7 @@
     wait_rounds(1);
     require_zero(2, C_EG_DROP_SPACE);
     require_zero(3, C_IN_DROP_RING);
+    require_zero(0, C_IN_DROP_RING);
     end_of_run();
   endtask
 
