@@ -208,6 +208,8 @@ Address    Name                    Type  Reset        Fields
 
 Counters are 32 bits, wrap, and are cleared by ``fab_rst_n``. Registers in pclk are cleared by ``prst_n``.
 
+The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers a few cycles after each change. From power-up until the first copy, which comes a few pclk cycles after ``prst_n`` is first released, it uses their reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 

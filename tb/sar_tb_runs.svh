@@ -925,10 +925,12 @@
   endtask
 
   // 12. CONTROL OUTPUTS AFTER RESET
-  // Short, for the four-state simulator as well
+  // Short, for the four-state simulator as well. The aligner locks while
+  // prst_n is still low, so the egress round follows the reset value of
+  // EGRESS_OFFSET.
   task automatic run_xcheck();
     watchdog_us = 20;
-    reset_all();
+    reset_all(1);
     repeat (10) @(posedge pclk);
     xcheck_on = 1;
     bring_up(4'h1);

@@ -21,7 +21,10 @@
 
   // RESETS
   // Every reset is held for 20 pclk cycles, far over 4 cycles of each clock.
-  task automatic reset_all();
+  // With pclk_after_lock, prst_n stays low until the aligner has locked and
+  // the egress round has started, all on the reset values of the pclk
+  // registers.
+  task automatic reset_all(bit pclk_after_lock = 0);
     fab_rst_n = 0;
     {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '0;
     {tx_rst0_n, tx_rst1_n, tx_rst2_n, tx_rst3_n} = '0;
@@ -31,6 +34,14 @@
     fab_rst_n = 1;
     {rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n} = '1;
     {tx_rst0_n, tx_rst1_n, tx_rst2_n, tx_rst3_n} = '1;
+    if (pclk_after_lock) begin
+      int locked_at;
+      for (int i = 0; i < 400 && !aligner_locked; i++) @(posedge fab_clk);
+      if (!aligner_locked) fail("bench: no aligner lock with prst_n held");
+      locked_at = now_cycle();
+      wait_cycles(egress_offset + 32);
+      info($sformatf("prst_n released %0d cycles after the lock", now_cycle() - locked_at));
+    end
     @(negedge pclk);
     prst_n = 1;
     // The first access may start once prst_n has been high for 3 pclk cycles
