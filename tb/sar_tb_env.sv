@@ -76,6 +76,8 @@ package sar_tb_env;
   bit  clients_changed [NPORT];          // rates changed while traffic runs
   bit  send_now [NPORT];                 // send a word in the next cycle, ahead of time if need be
   int  inject_ctx [NPORT] = '{-1, -1, -1, -1};  // one word of this context once no client sends
+  int  burst_ctx [NPORT];                // words owed at once to this context
+  int  burst_words [NPORT];
   int  sent [NPORT][NCTX];               // words sent so far
   int  sent_cycle [NPORT][NCTX][$];      // fab cycle of each word
   bit  traffic_on;

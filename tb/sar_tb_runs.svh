@@ -204,8 +204,47 @@
     end_of_run();
   endtask
 
+  // DISCARD JUST BEFORE A START
+  // A waiting one-TS context with a full ring gets a burst of words around
+  // its first visit, so that the lane's operation just before the visit is
+  // a discard of the same context. The start must take the discard into
+  // account, which the count of the next cell shows. Both bursts keep the
+  // demapper's limit of 7n + 1 words in n rounds.
+  bit discard_phase_done;
+
+  task automatic send_burst(int p, int c, int words);
+    int target = sent[p][c] + words;
+    burst_ctx[p] = c;
+    burst_words[p] = words;
+    while (sent[p][c] < target) wait_cycles(1);
+  endtask
+
+  task automatic discard_before_start(int p, int c, int slot);
+    int burst_at;
+    int visit;
+    write_in_ctx(p, c, 1, 4 * ((instance_id + 1) % 4) + p, c, next_block[p], 1);
+    next_block[p]++;
+    send_burst(p, c, 8);
+    burst_at = now_cycle();
+
+    // The lane meets words sent 28 or more cycles before the cell leaves on
+    // the plane ahead of the visit, so the burst is centred there
+    visit = round_start_cycle + 8 * slot + ((p >= 2) ? 4 : 0);
+    while (visit - 34 < burst_at + ROUND_CYCLES + 40) visit += ROUND_CYCLES;
+    wait_cycles(visit - 300 - now_cycle());
+    write_in_cal(p, 0, slot, c);
+    wait_cycles(visit - 34 - now_cycle());
+    send_burst(p, c, 7);
+    wait_cycles(visit + ROUND_CYCLES + 40 - now_cycle());
+    if (ig_starts[p][c] != 1 || ig_cells[p][c] != 2)
+      fail($sformatf("bench: port %0d context %0d sent %0d cells with %0d starts, expected a start and one more cell",
+                     p, c, ig_cells[p][c], ig_starts[p][c]));
+    discard_phase_done = 1;
+  endtask
+
   // 5. MARKER FAULTS
-  // Plane 0 is late by the largest legal skew throughout
+  // Plane 0 is late by the largest legal skew throughout. Port 1 context 10
+  // meanwhile takes a discard just before its start.
   task automatic run_markers();
     watchdog_us = 60;
     loop_delay = '{32, 24};
@@ -215,6 +254,9 @@
       for (int c = 0; c < 4; c++) plan_loop(p, c, 20 * c + p, TS_GBPS, 0.0);
     provision();
     start_traffic(0);
+    fork
+      discard_before_start(1, 10, 50);
+    join_none
     wait_rounds(2);
 
     // One marker lost from plane 0: one miss, the planes stay paired (A1)
@@ -248,6 +290,7 @@
     expect_align(1);
     if (aligner_lock_count != 2) fail($sformatf("bench: aligner model locked %0d times", aligner_lock_count));
     foreach (faults[i]) if (faults[i].done_cycle < 0) fail($sformatf("bench: fault %0d not applied", faults[i].kind));
+    wait (discard_phase_done);
     end_of_run();
   endtask
 

@@ -111,6 +111,10 @@ module tb_demap_driver #(
       due.push_back(s.ctx);
       insert(s.ctx, s.due + 1.0 / rate_now[s.ctx]);
     end
+    while (burst_words[PORT] > 0) begin
+      due.push_back(burst_ctx[PORT]);
+      burst_words[PORT]--;
+    end
     // The earliest client's next word moves up to this cycle
     if (send_now[PORT] && traffic_on && due.size() == 0 && schedule.size() > 0) begin
       automatic schedule_t s = schedule.pop_front();
