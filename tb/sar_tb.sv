@@ -84,6 +84,13 @@ module sar_tb;
     forever #(pclk_half_ns) pclk = ~pclk;
   end
 
+  // A run may move to another pclk period between accesses
+  task automatic set_pclk_period(real period);
+    @(negedge pclk);
+    pclk_half_ns = period / 2.0;
+    u_apb.sample_ns = 0.8 * pclk_half_ns;
+  endtask
+
   // BENCH COMPONENTS
   tb_apb_master u_apb (
     .pclk    (pclk),

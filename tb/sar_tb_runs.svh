@@ -85,23 +85,26 @@
 
   // 1. WORKLOAD
   // Four full ports, all TS in step, with a window of whole rounds. The
-  // ingress calendars are read throughout. The ports are enabled one at a
-  // time, all after the lock, so each must join the running egress round.
+  // ports are enabled one at a time at the real pclk, all after the lock,
+  // so each must join the running egress round. The tables are then
+  // written, and the ingress calendars read throughout the traffic, at the
+  // faster pclk of the other runs.
   task automatic run_workload();
     real gbps;
-    watchdog_us = 160;
+    watchdog_us = 60;
     reset_all();
     write_instance(2);
     for (int p = 0; p < NPORT; p++) enable_ports(1 << p);
     plan_full_ports(0.0);
+    set_pclk_period(1.25);
     provision();
     start_traffic(1);
     calendar_reads_on = 1;
     fork
       read_calendars();
     join_none
-    wait_rounds(3);
-    measure_payload(6, gbps);
+    wait_rounds(2);
+    measure_payload(4, gbps);
     calendar_reads_on = 0;
     info($sformatf("%0d ingress calendar entries read in traffic", calendar_reads));
     $display("FIGURE payload_gbps %0.2f", gbps);
@@ -865,9 +868,10 @@
 
   // After the checks, the fabric fills every idle cell with a cell for
   // egress port 0 context 100, which is not enabled, until CONGESTION_DROP
-  // has passed 8,192 by about 800. Of three pairs in a row the port requests
-  // two cells and drops four.
-  localparam int DROP_TARGET = 9000;
+  // has passed 8,192 by about 200. Of three pairs in a row the port requests
+  // two cells and drops four. The other ports are disabled first, so that
+  // their partitions stand still for the 25,000 cycles this takes.
+  localparam int DROP_TARGET = 8400;
   localparam int DROP_CONTEXT = 100;
 
   task automatic congestion_drop_count();
@@ -875,6 +879,8 @@
     logic [31:0] refused_before;
     logic [31:0] value;
     int from;
+    disable_ports(4'hE);
+    wait_cycles(200);
     apb_read(REG_CONGESTION_DROP, drops_before);
     apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), refused_before);
     from = now_cycle();
