@@ -797,9 +797,58 @@
     expect_align(1);
   endtask
 
+  // CONGESTION COUNT PAST 8,192
+  // The fabric fills every idle cell with a cell for egress port 0 context
+  // 100, which is not enabled, until CONGESTION_DROP has passed 8,192 by
+  // about 200. Of three pairs in a row the port requests two cells and drops
+  // four. This takes about 25,000 cycles, so it runs while the rest of the
+  // congestion run is written, before any other cell is for port 0.
+  localparam int DROP_TARGET = 8400;
+  localparam int DROP_CONTEXT = 100;
+
+  logic [31:0] drops_before;
+  logic [31:0] refused_before;
+  logic [31:0] drops_after;
+  int          drop_count_from;
+
+  task automatic start_drop_count();
+    apb_read(REG_CONGESTION_DROP, drops_before);
+    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), refused_before);
+    drop_count_from = now_cycle();
+    admission_port = 0;
+    fill_dctx = DROP_CONTEXT;
+    fill_dport = 4 * instance_id;
+  endtask
+
+  // The APB is idle for most of the fill, which runs at the real pclk
+  task automatic finish_drop_count();
+    logic [31:0] value;
+    real run_pclk_ns = 2.0 * pclk_half_ns;
+    set_pclk_period(10.0);
+    while (int'(drops_before) + admission_drops < DROP_TARGET) wait_cycles(100);
+    fill_dport = -1;
+    wait_cycles(200);
+    set_pclk_period(run_pclk_ns);
+    admission_port = -1;
+    info($sformatf("%0d cells for egress port 0 in %0d cycles: %0d requested, %0d dropped",
+                   admission_cells, now_cycle() - drop_count_from, admission_requests, admission_drops));
+    if (admission_unjudged > 0) fail($sformatf("bench: %0d cells for egress port 0 met another doubt", admission_unjudged));
+
+    // Exact counts of dropped cells and refused requests
+    apb_read(REG_CONGESTION_DROP, drops_after);
+    info($sformatf("CONGESTION_DROP %0d before the fill, %0d after", drops_before, drops_after));
+    if (int'(drops_after) - int'(drops_before) != admission_drops)
+      fail($sformatf("CONGESTION_DROP went from %0d to %0d over %0d cells for egress port 0, expected %0d more",
+                     drops_before, drops_after, admission_cells, admission_drops));
+    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), value);
+    if (int'(value) - int'(refused_before) != admission_requests)
+      fail($sformatf("port 0 EG_DROP_DISABLED went from %0d to %0d, expected %0d more",
+                     refused_before, value, admission_requests));
+  endtask
+
   // 10. CONGESTION AND THE BOUNDARY MERGE
   // The pairs for egress port 3 are provisioned first and send while the
-  // rest is written, which takes about five rounds.
+  // rest is written and the congestion count is taken past 8,192.
   task automatic run_congestion();
     logic [31:0] value;
     watchdog_us = 60;
@@ -830,6 +879,7 @@
           plan_done[p][c] = 1;
         end
     start_traffic(0);
+    start_drop_count();
 
     // Each port sends to egress port 0 in slots 70 to 81: four cells a
     // slot period, so egress port 0's visits can't keep the 40 to 50 slots
@@ -852,59 +902,18 @@
     end
     for (int c = 0; c < 4; c++) plan_loop(2, 50 + c, 40 + c, TS_GBPS, 0.0);
     provision();
+    finish_drop_count();
     start_traffic(0);
 
     wait_rounds(3);
     apb_read(REG_CONGESTION_DROP, value);
-    if (value == 0) fail("CONGESTION_DROP did not count with four cells a slot period for egress port 0");
+    if (value == drops_after) fail("CONGESTION_DROP did not count with four cells a slot period for egress port 0");
     require_zero(1, C_EG_DROP_SPACE);
     require_zero(2, C_EG_DROP_SPACE);
     require_zero(3, C_EG_DROP_SPACE);
     for (int c = 60; c < 64; c++)
       if (eg_words[3][c] == 0) fail($sformatf("no word of port 3 context %0d reached the mapper", c));
     end_of_run();
-    congestion_drop_count();
-  endtask
-
-  // After the checks, the fabric fills every idle cell with a cell for
-  // egress port 0 context 100, which is not enabled, until CONGESTION_DROP
-  // has passed 8,192 by about 200. Of three pairs in a row the port requests
-  // two cells and drops four. The other ports are disabled first, so that
-  // their partitions stand still for the 25,000 cycles this takes.
-  localparam int DROP_TARGET = 8400;
-  localparam int DROP_CONTEXT = 100;
-
-  task automatic congestion_drop_count();
-    logic [31:0] drops_before;
-    logic [31:0] refused_before;
-    logic [31:0] value;
-    int from;
-    disable_ports(4'hE);
-    wait_cycles(200);
-    apb_read(REG_CONGESTION_DROP, drops_before);
-    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), refused_before);
-    from = now_cycle();
-    admission_port = 0;
-    fill_dctx = DROP_CONTEXT;
-    fill_dport = 4 * instance_id;
-    while (int'(drops_before) + admission_drops < DROP_TARGET) wait_cycles(100);
-    fill_dport = -1;
-    wait_cycles(200);
-    info($sformatf("%0d cells for egress port 0 in %0d cycles: %0d requested, %0d dropped",
-                   admission_cells, now_cycle() - from, admission_requests, admission_drops));
-    if (admission_unjudged > 0) fail($sformatf("bench: %0d cells for egress port 0 met another doubt", admission_unjudged));
-
-    // Exact counts of dropped cells and refused requests
-    apb_read(REG_CONGESTION_DROP, value);
-    info($sformatf("CONGESTION_DROP %0d before the fill, %0d after", drops_before, value));
-    if (int'(value) - int'(drops_before) != admission_drops)
-      fail($sformatf("CONGESTION_DROP went from %0d to %0d over %0d cells for egress port 0, expected %0d more",
-                     drops_before, value, admission_cells, admission_drops));
-    apb_read(port_addr(0, W_COUNTERS + C_EG_DROP_DISABLED), value);
-    if (int'(value) - int'(refused_before) != admission_requests)
-      fail($sformatf("port 0 EG_DROP_DISABLED went from %0d to %0d, expected %0d more",
-                     refused_before, value, admission_requests));
-    for (int i = 0; i < T_NUM; i++) check_top_counter(i);
   endtask
 
   // ONE SRAM FOR A WHOLE PASS
