@@ -221,3 +221,98 @@ Congestion count past 8,192
 ---------------------------
 
 ``congestion`` now ends with a phase in which the plane loop turns every idle cell into a data cell for egress port 0 context 100, which is not enabled, until ``CONGESTION_DROP`` has passed 9,000 (13,476 cells in 27,299 cycles). The bench follows the interface specification's admission rule for these cells, with two requests of the port in the 10 cycles before and lane 1 behind lane 0, and requires ``CONGESTION_DROP`` to rise by exactly its 8,959 drops and port 0's ``EG_DROP_DISABLED`` by its 4,517 requests, which catches the top's survivor with bit 13 of ``CONGESTION_DROP`` stuck at 0 (831 read, 9,023 expected). The run grows from 8,667 to 36,094 cycles and takes 13 s alone in Verilator, about 10 s more than before, so the twelve runs move further over the 40 s wanted.
+
+Single-SRAM pass, mutation survivors and run time
+-------------------------------------------------
+
+Review item W1 is now a phase of ``late_and_wait``. While the run's ports 2 and 3 settle, port 0 gets 27 one-TS contexts in slots and blocks 0, 3, ..., 78, and their clients then start in step at the TS rate. Ring word ``p`` of block ``t`` lies in SRAM ``(p + t) mod 3``, so word ``p`` of every one of these rings lies in SRAM ``p mod 3``, and each pass of 27 words reaches one SRAM's write queue at line rate. The bench expects every word in its ring, and the run requires port 0's ``IN_DROP_RING`` to stay at 0. On the current RTL it fails (run bench-4):
+
+.. code-block:: text
+
+   ERROR cycle 3932: port 0 context 12 seq 0: payload byte 64 is 6d, expected stream byte 128 (9d)
+   ERROR cycle 6202: port 0 IN_DROP_RING = 10 during traffic, expected 0
+   ERROR cycle 6788: port 0 IN_WORDS = 908, expected 918 to 918
+   BENCH FAIL: 14 errors
+
+Ten words were dropped, and eleven cells of port 0 carried payload that does not continue their stream. With the same contexts in blocks 0 to 26 the phase passes on the same RTL. The run stays failing until the RTL handles W1, and so does ``make check``: sign-off's mutation check refuses to draw a mutant while a run fails on the unmutated design (``with no mutant on, run test=late_and_wait,pclk_ns=1.25 of sar_tb does not pass on the RTL as Yosys reads it``). The mutation checks below were therefore run on a scratch copy of this bench whose W1 contexts lie in blocks 0 to 26.
+
+The mutation checks of commit 285d20d (runs top-mutants-3 and port-mutants-3) drew the survivors listed in the design review and above: 26 of 30 at each level, control logic 16 of 20 in the top and 17 of 20 in the partition. Two of the eight survivors over all modules have a behaviour that the interface defines, and each now has a check that fails on it:
+
+- The top's configuration mirror, with its refresh condition stuck at 1, copies the pclk snapshot in every cycle. The copy differs from the registers only before the first handshake after power-up, while ``prst_n`` is still low, and the interface did not say what the fab_clk logic uses then. It now states that the fab_clk logic uses the reset values of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER`` until their first copy, so an aligner lock while ``prst_n`` is low starts the egress rounds 32 cycles after the locking pair. ``xcheck`` holds ``prst_n`` low until 64 cycles after the aligner model's lock, and its release-timing check judges port 0, which joins the lock's round. On the mutant, applied to a scratch copy of the RTL, the snapshot is all zeros or all ones at power-up, so the egress rounds start 32 cycles early or 991 cycles late: ``mapper 0 context 0 word 0: shown -13 cycles after the visit of cycle 1898, expected -8 to 160`` from a zero start, ``shown 289 cycles after the visit of cycle 1898`` from an all-ones start, as the mutation check runs.
+- The partition's record-accept flag stuck at 1 makes a visit count the lane's operation just before it as an accepted word even when it was a discard or a drop of the same context, so one free word of the ring is lost. ``markers`` now gives port 1 context 10, enabled without a calendar slot, a burst of 8 words, which fill its waiting ring, and more than a round later a burst of 7 words centred on the first visit of its new slot, so that words arriving at the full waiting ring are discarded right up to the visit that starts it. The next cell then shows the lost word. On the mutant, applied by hand: ``port 1 context 10 seq 1: count 112, the count rule gives 104 to 104 for a fill of 112 to 112 bytes (running)``. The demapper driver takes such bursts, and its own check keeps them within ``7n + 1`` words in ``n`` rounds.
+
+The other six stay, each for a reason that no check at the pins reaches:
+
+============================================================  ==============================================================
+Survivor                                                      Reason
+============================================================  ==============================================================
+top: clock pin of one ``ctx_buffer`` queue entry gate         shows only with ``test_mode`` holding the gate open in traffic,
+inverted                                                      where the interface defines no function
+top: release gate of port 0's tx reset into fab_clk, with     the egress FIFO's fab side leaves reset at the pin's rise
+``stage[1]`` stuck at 1                                       instead of two or three edges later; a word released in those
+                                                              cycles may be shown or dropped on the RTL too, since the tx
+                                                              side leaves its own reset later still
+top: port 3's ``ready`` with its state term stuck at 1        ready stays up for a cycle or two after the stop, while the
+                                                              partition's reset begins; only a cell decoded in exactly those
+                                                              cycles changes ``CELL_FILTERED``, and an access then ends with
+                                                              ``apb_pslverr`` either way. The interface times a disable to
+                                                              the slot period
+partition: ``test_mode`` inverted in the release gate of the  the ingress FIFO's fab side leaves reset two edges early while
+ingress FIFO's fab-side reset                                 its rx side is still held with its pointers at 0; a checker
+                                                              inside the design saw it, which sign-off's design check refuses
+partition: bit 5 of the rx drop count's synchronizer stuck    needs 32 words dropped on a full ingress FIFO; the lane takes a
+at 0                                                          word in every cycle without a visit or a table write, and the
+                                                              demapper's rate rule keeps the FIFO far from full
+partition: request kill of the admission inverted             drops a write request that meets the two cycles in which an
+                                                              enabling write empties its ring, with no grant and no counter;
+                                                              reaching it needs a context enabled many times while it gets a
+                                                              cell in nearly every slot period, and a check that every
+                                                              request of a port is counted once
+============================================================  ==============================================================
+
+The mutation checks of this bench, with the W1 contexts in blocks 0 to 26 (runs top-mutants-4 and port-mutants-4), drew the same mutants and caught both new targets in the mutation check's own netlist, the mirror in ``xcheck`` (``shown 289 cycles after the visit of cycle 1898``) and the record-accept flag in ``markers`` (the count line above):
+
+======================================  ===================  ===================
+Figure                                  Before               After
+======================================  ===================  ===================
+top mutants, all modules                26 of 30 (86.7%)     27 of 30 (90.0%)
+top mutants, control logic              16 of 20 (80%)       16 of 20 (80%)
+partition mutants, all modules          26 of 30 (86.7%)     27 of 30 (90.0%)
+partition mutants, control logic        17 of 20 (85%)       17 of 20 (85%)
+======================================  ===================  ===================
+
+Sign-off's coverage check of the same copy passes, with 99.5% of lines (2,014 of 2,025) and 99.0% of branches.
+
+The control-logic survivors of the same draws were not worked on: in the top bit 50 of the forwarded ring state in the context table's arrival choice, port 2's grant-accept flag in the bank writer, bit 6 of a bank queue's upper pointer, and the match of the APB slave's window decode for ``INSTANCE``; in the partition a bit of the reader's same-bank test, the pacer's clear-pending condition and the space match of one admission context.
+
+Run time
+~~~~~~~~
+
+Sign-off's bench check of commit 285d20d (run bench-3) reported 66 s for the twelve runs, 59 s in the last CI run. Two runs held 37 s of it: the workload, whose 960 table writes at the real 10 ns pclk were 62,000 of its 75,823 cycles and whose counter reads at the end another 7,000, and ``congestion``, whose fill past 8,192 drops ran after the rest of the run. The simulator spends almost all of its time in the design, so only fewer cycles help: stopping three partitions for the fill saved no measurable time, and a pclk of 5 ns instead of 1.25 ns saved only about a tenth of the time per cycle.
+
+- The workload enables its ports one at a time at the real pclk, so the aligner still locks before the first access and every port joins a running egress round. It then moves to the 1.25 ns pclk of the other runs for its table writes, its calendar reads in traffic and its counter reads, and measures 4 rounds after 2 rounds of settling instead of 6 after 3. The calendar reads are more, not fewer (266 instead of 101), and the payload is 422.3 Gb/s.
+- ``congestion`` starts its fill once the E1 to E4 pairs send and ends it before any other cell is for egress port 0, so the fill covers the run's other 240 table writes, and it stops at 8,400 drops instead of 9,000. The APB is idle for the rest of the fill, which runs at the real pclk. The exact count still catches bit 13 of ``CONGESTION_DROP`` held at 0 on a scratch copy of the RTL (``CONGESTION_DROP went from 0 to 233 over 12834 cells for egress port 0, expected 8425 more``).
+- ``late_and_wait`` grows by 273 cycles for the W1 contexts, which are written while its other ports settle, and ``markers`` and ``xcheck`` keep their length.
+
+=================  ===================  ===================
+Run                bench-3              bench-4
+                   cycles, CPU s        cycles, CPU s
+=================  ===================  ===================
+xcheck             3,473     1.2        3,473     1.3
+registers          10,051    3.7        10,051    3.9
+traffic_changes    8,872     2.8        8,872     2.5
+late_and_wait      7,399     2.0        7,672     fails
+first_cell         7,065     2.6        7,065     2.8
+rates              7,947     3.2        7,947     2.4
+port_disable       7,227     2.6        7,227     3.1
+markers            10,286    2.8        10,286    3.0
+congestion         36,094    13.3       31,705    10.8
+delay_step         8,627     3.6        8,627     3.9
+resets             12,460    4.5        12,460    6.1
+workload           75,823    23.5       23,248    10.0
+total              195,324   65.9       138,633   49.9
+=================  ===================  ===================
+
+The CPU seconds of one run moved by up to 35% with the machine's load in these runs (``resets`` took 4.5 s and 6.1 s unchanged), and bench-4's total leaves out ``late_and_wait``, which aborts on its failure without a time. Run side by side from the same two builds, twice each, the twelve runs took 63.8 s and 45.6 s of CPU, 28% less, and 195,324 and 138,633 cycles. The twelve runs are still over the 40 s wanted. What is left is mainly the fill past 8,192 congestion drops, about 25,000 cycles that no bench can shorten, since a plane pair carries two cells every 4 cycles and the admission rule drops at most 4 of 6, and the workload's 6 rounds of four full ports.
+
+All twelve runs of the new bench pass in the four-state simulator but ``late_and_wait``, which fails there with the same first line as in Verilator.

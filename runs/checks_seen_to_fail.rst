@@ -17,3 +17,7 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The reset synchronizer bench, on four faulty copies of the synchronizer that ``make bench-reset-sync-faults`` writes into the build folder and runs, each from a random and from an unknown start state of the flops. With the output taken straight from the input, (a) failed on every release, first at 911 ps (``output rose 111 ps after the last rising clock edge``), and (b) on the short pulses. Released by the first flop, (b) failed 1,134 times, first at 2,692 ps (``output rose with 1 rising edges since it fell``). Without the release gate, as the synchronizer was before commit 4748e02, (c) failed at 1 ps in the 8 copies whose second flop started set (``output 1 with the input low, 1 ps after time 0``), and again at the first falling edge in the four of them whose clock starts high. From the unknown start it failed in all 16 with an unknown output. With a second flop that never sets after a clear, (d) failed first at 3,290 ps (``output 0 after 3 rising edges with the input high``). Each run ended with ``BENCH FAIL`` and exit 1, and the target fails unless the named check is among those that failed. The bench's guard on its own start state failed on the correct synchronizer with every flop started clear (``no lane started with its second flop set or unknown``).
 - The release-timing check on ports that join a running egress round, on a scratch copy of the RTL with the egress round timer from before commit 4748e02, which sends ``egress_sync`` once after the lock. ``port_disable`` failed at cycle 5,296 (``mapper 0 context 0 word 0: shown -178 cycles after the visit of cycle 5474``) and ``workload`` at cycle 63,350 (``mapper 1 context 0 word 0: shown -82 cycles after the visit of cycle 63432``). ``resets`` passed on that copy, because its re-enabled ports came up 33 cycles behind the lock's phase, inside the check's window.
 - The exact drop count at the end of ``congestion``, on a scratch copy of the RTL whose event counters hold bit 13 of ``CONGESTION_DROP`` at 0, in the four-state simulator. The run failed at cycle 36,004 (``CONGESTION_DROP went from 64 to 831 over 13476 cells for egress port 0, expected 8959 more``) and ended with ``BENCH FAIL``, where the RTL as written reads 9,023. The per-cell bounds of the end-of-run counter check passed on that copy.
+- The single-SRAM pass of ``late_and_wait`` (review item W1) fails on the current RTL, which has no fix for W1 yet. Its first lines are ``port 0 context 12 seq 0: payload byte 64 is 6d, expected stream byte 128 (9d)`` at cycle 3,932 and ``port 0 IN_DROP_RING = 10 during traffic, expected 0`` at cycle 6,202. The same phase with the contexts in blocks 0 to 26 passes on the same RTL.
+- The release-timing check of ``xcheck``, whose aligner now locks while ``prst_n`` is still low, on a scratch copy of the RTL whose configuration mirror copies the pclk snapshot in every cycle. From a zero start it failed with ``mapper 0 context 0 word 0: shown -13 cycles after the visit of cycle 1898, expected -8 to 160``, and from an all-ones start, as the mutation check runs, with ``shown 289 cycles after the visit of cycle 1898``.
+- The discard just before a start in ``markers``, on a scratch copy of the RTL whose context table holds its record-accept flag at 1. The run failed at cycle 2,604 with ``port 1 context 10 seq 1: count 112, the count rule gives 104 to 104 for a fill of 112 to 112 bytes (running)``.
+- The exact drop count of ``congestion``, now taken while the run is written and stopped at 8,400 drops, again on the scratch copy whose event counters hold bit 13 of ``CONGESTION_DROP`` at 0: ``CONGESTION_DROP went from 0 to 233 over 12834 cells for egress port 0, expected 8425 more``.
