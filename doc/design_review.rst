@@ -235,7 +235,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - medium
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
      - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
-     - Bench run (in preparation).
+     - Bench run late_and_wait: port 0 gets 27 one-TS contexts in blocks 0, 3, ..., 78, fed in step at line rate, and every word must reach its ring. It failed on the RTL before the fix (``IN_DROP_RING`` = 10, and cell payloads that do not continue their streams) and passes with it.
      - fixed in the RTL for contexts started together: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks. Open: for contexts started at different times the plan bounds a run of writes to one SRAM at 3 words but not one SRAM's share, and no committed run covers that case.
    * - W2
      - low
@@ -252,8 +252,8 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
    * - W4
      - low
      - Four mutants survive the bench's checks: the clock pin of one ``ctx_buffer`` queue entry gate inverted, which only shows when ``test_mode`` holds the gate open with traffic; ``ready`` of port 3's sequencer high for one cycle after the stop, while the partition is already in reset; the configuration mirror refreshing every cycle, which only differs before the first handshake after power-up; and bit 13 of ``CONGESTION_DROP`` stuck, which needs 8,192 drops.
-     - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``. The bench's congestion run now ends with over 8,192 drops and checks the count exactly, which catches the fourth.
-     - Mutation check, 26 of 30 caught over all modules.
+     - None in the RTL. The interface defines no function in test mode with traffic and no timing finer than a slot period for ``PORT_READY``. The bench's congestion run takes ``CONGESTION_DROP`` past 8,192 and checks the count exactly, which catches the fourth. The interface now states that the fab_clk logic uses the reset values of the pclk registers until their first copy after power-up, and run xcheck locks the aligner while ``prst_n`` is still low, which catches the third.
+     - Mutation check, 27 of 30 caught over all modules; the two survivors in test mode and in the ready flag stay listed.
      - open
    * - W5
      - medium

@@ -38,13 +38,13 @@ The partition is signed off: its whole sign-off of port-route-5 (layout of commi
 | Static IR drop, top share | 1.5% | 2.53% VDD, 3.69% VSS at 217 mW, fed at the bumps (miss); top-route-10 not measured with the partitions' power | sign-off of top-route-9 |
 | Partition cells (requirements' estimate; sign-off allows 48,000) | 24,000 | 40,953 synthesized at N_CTX = 64 | port-route-5 |
 | Top cells of its own (requirements' estimate; sign-off allows 54,000) | 18,000 | 116,311 synthesized (miss) | top-route-9, top-route-10 |
-| Payload of four full ports (bench) | at least 412 Gb/s | 422.4 Gb/s | bench workload |
+| Payload of four full ports (bench) | at least 412 Gb/s | 422.3 Gb/s | bench workload |
 | Coverage of lines and branches | 90% | partition 99.3% and 98.5%; top passed (at least 90% of each) | sign-off of port-route-5 and top-route-9 |
-| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 17 of 20; top 26 of 30 and 16 of 20 | sign-off of port-route-5 and top-route-9 |
+| Mutants caught, all and control | 85%, 70% | partition 27 of 30 and 17 of 20; top 27 of 30 and 16 of 20 (bench with the W1 contexts spread) | mutation checks top-mutants-4 and port-mutants-4 |
 
 ## State
 
-Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, now frozen; the testbench, whose twelve runs pass in sign-off's simulator and in the four-state simulator and cover the protocol models' counterexamples, and the reset synchronizer's own bench; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models, each corner written in a run of its own from constraints without a driving cell; the partition's sign-off (SIGNOFF PASS); the project's own checks, each run on the routed layouts (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack, flat timing in both modes at SS and FF); review items W3, W5 and W6, mended in the RTL; the top's mutation check (26 of 30, since the congestion run takes `CONGESTION_DROP` past 8,192 and checks it exactly).
+Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, now frozen; the testbench, whose twelve runs cover the protocol models' counterexamples and pass in sign-off's simulator and in the four-state simulator, all but `late_and_wait`, which shows review item W1, and the reset synchronizer's own bench; the constraints of both modes; synthesis, floorplans, power grids, scan, placement, clock trees, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the partition's abstract and per-corner timing models, each corner written in a run of its own from constraints without a driving cell; the partition's sign-off (SIGNOFF PASS); the project's own checks, each run on the routed layouts (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack, flat timing in both modes at SS and FF); review items W3, W5 and W6, mended in the RTL; the top's mutation check (27 of 30, since the congestion run takes `CONGESTION_DROP` past 8,192 and checks it exactly and `xcheck` locks the aligner before `prst_n` is released).
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
@@ -53,8 +53,8 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 - The top's own cell count is 6.4 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). Clock-gate inference in synthesis has not been tried.
 - The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes, though the four partition fab_clk pins lie within 8.2 ps.
 - The partition's scan chains hold up to 1,273 flops (at most 2,200 per the review; 16 chains cannot hold 19,056 flops at 1,000).
-- Review items still open: single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1); the RTL reads past the end of three arrays for out-of-range indexes (W2); three mutants of W4 survive with their reasons, and at each level one survivor sits in a reset synchronizer's release gate (a FIFO side released two edges early, while the other side is still in reset), which no check at the pins sees; a checker bound inside the design caught it on the RTL, but sign-off's design check refuses a bench that reaches inside the design. Both levels' mutation checks pass with four survivors (26 of 30).
-- The bench's twelve runs take 59 s together in sign-off's simulator (CI run of commit cfbfbfd) against the 40 s that gate simulation and mutants want; the congestion run's count past 8,192 added about 10 s.
+- Review items still open: single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1), which bench run `late_and_wait` now shows: it fails on the RTL with words dropped in `IN_DROP_RING`, and sign-off's mutation check, which needs every run to pass with no mutant on, can't run until the RTL handles it; the RTL reads past the end of three arrays for out-of-range indexes (W2); two mutants of W4 survive with their reasons, and at each level one survivor sits in a reset synchronizer's release gate (a FIFO side released two edges early, while the other side is still in reset), which no check at the pins sees; a checker bound inside the design caught it on the RTL, but sign-off's design check refuses a bench that reaches inside the design. Both levels' mutation checks pass with three survivors (27 of 30), on a copy of the bench whose W1 contexts are spread over the SRAMs.
+- The bench's twelve runs take 50 s together in sign-off's simulator (66 s before the workload's table writes moved to the fast pclk, on the same machine) against the 40 s that gate simulation and mutants want; most of the rest is the congestion run's fill past 8,192 drops and the workload's traffic.
 
 ## Building and testing
 
