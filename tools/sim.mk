@@ -10,7 +10,8 @@ BENCH_RUNS := xcheck registers traffic_changes late_and_wait first_cell rates \
   port_disable markers congestion delay_step resets workload
 
 # Every run but the workload takes a faster pclk, since its APB writes
-# dominate; the workload keeps the real period of every clock
+# dominate; the workload enables its ports at the real period and then
+# moves to the faster one itself
 BENCH_PCLK_NS := 1.25
 bench_args = $(if $(filter workload,$(1)),,+pclk_ns=$(BENCH_PCLK_NS))
 
