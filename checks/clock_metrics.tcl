@@ -196,7 +196,7 @@ if {[llength $hardened_blocks] > 0} {
   set pin_arrivals {}
   set missing 0
   record "\nTrunk arrivals without derates and enable slack with them, $corner corner"
-  record [format "%-28s %10s %12s %12s" pin "arrival ps" "setup slack" "hold slack"]
+  record [format "%-28s %10s %10s %12s %12s" pin "arrival ps" "GCLK ps" "setup slack" "hold slack"]
   foreach inst [lsort -command compare_names [macro_instances]] {
     if {[[$inst getMaster] getName] ni $hardened_blocks} {
       continue
@@ -215,7 +215,9 @@ if {[llength $hardened_blocks] > 0} {
     lassign $row name regional setup hold
     if {$regional ne ""} {
       set arrival [late_arrival [get_pins $name/CLK]]
-      record [format "%-28s %10s %12s %12s" $regional [figure $arrival] [figure $setup] [figure $hold]]
+      set gated [late_arrival [get_pins $name/GCLK]]
+      record [format "%-28s %10s %10s %12s %12s" $regional [figure $arrival] [figure $gated] \
+        [figure $setup] [figure $hold]]
     }
   }
   if {[llength $pin_arrivals] > 0 && $missing == 0} {
