@@ -69,6 +69,9 @@ previous_5_1_global_route := 4_cts
 previous_5_2_route := 5_1_global_route
 previous_5_3_repair := 5_2_route
 previous_6_final := 5_3_repair
+# The top's tree stage builds the fab_clk trunk by script first
+script_4_cts_sar_top := trunk
+stage_script = $(or $(script_$(2)_$(1)),$(script_$(2)))
 # Detailed routing takes more threads; each stage keeps a fixed count, so that
 # its result repeats
 threads_5_2_route := 8
@@ -107,12 +110,12 @@ stage_threads = $(or $(threads_$(1)),$(THREADS))
 
 define stage_rules
 $(BUILD)/$(1)/.$(2).sha: $(BUILD)/$(1)/.$(previous_$(2)).sha $(block_stamps) FORCE
-	$$(call stamp,$$(filter %.sha,$$^) $(CONSTRAINTS_$(1)) flow/$(script_$(2)).tcl $(wildcard flow/$(script_$(2))_$(1).tcl) $(FLOW_COMMON) flow/settings/$(1).tcl $(late_inputs) /opt/signoff/sdc.tcl,$(call stage_threads,$(2)))
+	$$(call stamp,$$(filter %.sha,$$^) $(CONSTRAINTS_$(1)) flow/$(call stage_script,$(1),$(2)).tcl $(wildcard flow/$(call stage_script,$(1),$(2))_$(1).tcl) $(FLOW_COMMON) flow/settings/$(1).tcl $(late_inputs) /opt/signoff/sdc.tcl,$(call stage_threads,$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/.$(2).sha | $(BUILD)/$(1)/$(if $(filter 1_synth,$(previous_$(2))),1_synth.v,$(previous_$(2)).odb) $(block_views)
-	@echo "$(script_$(2)) of $(1)"
+	@echo "$(call stage_script,$(1),$(2)) of $(1)"
 	@mkdir -p $$(@D)/reports $$(@D)/logs
-	@$(call level_env,$(1)) THREADS=$(call stage_threads,$(2)) $$(call layout_stage,$(FLOW_DIR)/$(script_$(2)).tcl,$$(@D)/logs/$(2).log)
+	@$(call level_env,$(1)) THREADS=$(call stage_threads,$(2)) $$(call layout_stage,$(FLOW_DIR)/$(call stage_script,$(1),$(2)).tcl,$$(@D)/logs/$(2).log)
 endef
 
 # Abstract and timing model of a hardened level, for the level above

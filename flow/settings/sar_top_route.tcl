@@ -11,6 +11,37 @@ set clock_max_skew 40.0               ;# ps, half the specification's 80
 set setup_margin 10.0                 ;# ps
 set hold_margin 12.0                  ;# ps, flat timing reads hold a few ps worse
 
+# TRUNK
+# fab_clk is buffered by script from its pin to the regional gates, the
+# partition pins and the tap of the ungated registers, on the top two clock
+# layers. The tree builder works below them.
+set trunk_clock fab_clk
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_segment 180.0               ;# um between trunk buffers
+set trunk_pin_clearance 5.0           ;# um from a partition pin to its last buffer
+set clock_routing_layers {M6 M7}
+# The kit's width table on M6 and M7 allows 0.032 um, then 0.16 um. At twice
+# the width the router laid every trunk wire at the default width (TAPER in
+# the DEF). At 0.16 um, with 0.096 um spacing against the 0.072 um that the
+# spacing table asks beside a wide wire, it routed them wide and clean.
+set trunk_rule_width {M6:M7 0.16}
+set trunk_rule_spacing {M6:M7 0.096}
+# Wire values for planning the trunk (kohm and fF per um, horizontal then
+# vertical), from an extracted trial route of the wide trunk: 3.5 to 3.8 ohm
+# and 0.22 to 0.25 fF per um with the vias.
+set trunk_wire_rc {0.0037 0.23 0.0037 0.23}
+set trunk_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Tree middles after the partition pins, at the slow and the fast corner,
+# where the tree builder left them in top-route-10, so that paths between the
+# levels keep the slack they had there
+set trunk_leaf_offset {225.0 145.0}   ;# ps
+set trunk_tolerance 2.0               ;# ps
+# Delay buffers, the first the one added until a branch is in time. Large
+# low-threshold buffers keep the ratio of fast to slow delay near that of the
+# trees (0.6 against 0.49 for the smallest regular-threshold buffer).
+set trunk_delay_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
 # GLOBAL ROUTE
 # Share of each layer's tracks kept back from global routing
 set route_layer_reserve {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
