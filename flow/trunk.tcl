@@ -289,9 +289,9 @@ set_propagated_clock [all_clocks]
 # BALANCE
 # Arrivals are taken without derates, late at the slow corner and early at
 # the fast one. A tree below a root adds its own latency as the flow
-# estimates it, taken at the middle of its spread. The estimate takes nets
-# made in this session as signal wires, so while the trunk is timed the
-# signal values are those of the trunk's wide wires (trunk_wire_rc).
+# estimates it, taken at the middle of its spread. The estimate prices the
+# trunk's wide wires from their layers' values, which M6 and M7 take from
+# trunk_layer_rc while the trunk is timed.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -323,10 +323,10 @@ proc tree_arrivals {root latency} {
 }
 
 proc trunk_estimate {} {
-  global trunk_wire_rc
-  lassign $trunk_wire_rc h_resistance h_capacitance v_resistance v_capacitance
-  set_wire_rc -signal -h_resistance $h_resistance -h_capacitance $h_capacitance \
-    -v_resistance $v_resistance -v_capacitance $v_capacitance
+  global trunk_layer_rc
+  foreach {layer resistance capacitance} $trunk_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   estimate_parasitics -placement
 }
 

@@ -26,10 +26,13 @@ set clock_routing_layers {M6 M7}
 # spacing table asks beside a wide wire, it routed them wide and clean.
 set trunk_rule_width {M6:M7 0.16}
 set trunk_rule_spacing {M6:M7 0.096}
-# Wire values for planning the trunk (kohm and fF per um, horizontal then
-# vertical), from an extracted trial route of the wide trunk: 3.5 to 3.8 ohm
-# and 0.22 to 0.25 fF per um with the vias.
-set trunk_wire_rc {0.0037 0.23 0.0037 0.23}
+# Layer values for planning the trunk (kohm and fF per um). The estimate
+# prices the wide trunk wires from their layers' values, and with the
+# platform's it put each buffer stage of trunk-2 6 to 11 ps earlier than
+# extraction did. About 0.3 kohm of a trunk net's 0.6 kohm lies in the via
+# stacks at its pins, where it charges the whole wire. A resistance of 2.3
+# times the platform's closes that gap for 130 to 180 um of wire.
+set trunk_layer_rc {M6 0.027 0.176146 M7 0.027 0.147030}
 set trunk_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # Tree middles after the partition pins, at the slow and the fast corner,
 # where the tree builder left them in top-route-10, so that paths between the
