@@ -349,8 +349,8 @@ partition side           138 um                           152.82 um core, 154.98
 die outline              590 by 455 um, L-shaped          657.72 by 505.98 um, notch 328.86 by 252.99 um (top-place-3)
 top cells and flops      18,000 cells, 27,000 flops       119,345 cells, 30,292 flops (top-place-3)
 gated share              76%                              78.7%, 76,836 of 97,676 fab_clk flops (top-route-5)
-trunk and gate latency   250 ps                           265 to 281 ps at the partition pins, SS without derates
-                                                          (top-route-5)
+trunk and gate latency   250 ps                           263.0 to 272.8 ps at the partition pins, SS without derates
+                                                          (trunk-3)
 partition tree           200 ps                           256.1 ps insertion, 36.9 ps skew (port-route-4)
 standard-cell power                                       not yet, needs the workload on the final netlist
 =======================  ===============================  =============================================================
@@ -358,7 +358,7 @@ standard-cell power                                       not yet, needs the wor
 Open points
 -----------
 
-- The trunk comes from the tree builder, with the regional gates placed by the floorplan script. Built of the three strongest buffers, it reaches the partition pins at 265 to 281 ps (within 16.2 ps), the top's registers at 494.4 ps at most and every register of the flat design at 512.6 ps (top-route-5). It has not yet been built and tuned by its own script as described above.
+- The trunk is built and balanced by its own script in the top's tree stage, as described in the note Clock trunk of the top. It reaches the partition pins at 263.0 to 272.8 ps (within 9.8 ps), the top's registers at 500.8 ps at most and every register of the flat design at 523.7 ps (trunk-3). The top's registers are balanced about 220 ps behind the partition pins rather than to the partitions' leaves, as in the tree-built trunk of top-route-10.
 - ``egress_sync`` reaches only the ports that are up at the first lock (review item W3), so a port enabled later runs its egress calendar at an arbitrary phase to the arrivals.
 - A partition's reset synchronizers bypass their stages in test mode. Synthesis merges that bypass into the reset logic, so timing sees a path from each reset pin into the synchronous resets that the functional mode switches off, and flat timing misses it from the top's reset pin by 101.4 ps (top-route-5).
 

@@ -35,9 +35,12 @@ top-route-8       b42d972*  sar_top   routed      -0.8          not kept  +9.6  
 top-route-9       b42d972   sar_top   routed      +48.3         0         +11.2     0         0         159,522 cells placed; flat setup +52.0 ps
 top-mesh-1        94b37a9*  sar_top   routed      +2.9          0         +11.4     not read  0         M8, M9 straps on 6.25 um; IR of own cells only
 top-route-10      d8432ac*  sar_top   routed      +27.7         0         +11.4     442       0         M8 on 12.5 um; flat setup +27.7 ps
+trunk-1           c4e7f6a*  sar_top   routed      +50.5         0         +4.8      not read  0         trunk laid at default width; pins within 38.8 ps
+trunk-2           c4e7f6a*  sar_top   routed      +20.5         0         +10.7     not read  0         0.16 um trunk; pins within 14.0 ps
+trunk-3           eefad84   sar_top   routed      +42.0         0         +11.2     not read  0         pins within 9.8 ps; insertion 500.8 ps
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
-Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), or a comment that differs (top-route-10). The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
+Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), or a comment that differs (top-route-10, trunk-2). The trunk runs start from the placed top of top-route-10. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
 
 Records
 -------
@@ -51,3 +54,4 @@ Records
 - `Whole sign-off of the top <signoff_top.rst>`_
 - `Ingress ring writes and array reads <ingress_writes.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
+- `Clock trunk of the top <../doc/trunk.rst>`_

@@ -17,18 +17,18 @@ The RTL is frozen at commit 4748e02, the last RTL change (release gates of the r
 
 ## Targets and results
 
-The partition is signed off: its whole sign-off of port-route-5 (layout of commit 24dd236, configuration and bench of commit 94b37a9) ends with SIGNOFF PASS. The top is not: its whole sign-off of top-route-9 was stopped after 3 hours with the constraint audit unfinished, and it misses the IR and size limits. The current flow (commit d8432ac and later) builds top-route-10, with a denser supply mesh for the drop; top-route-10 has had the project's own checks and sign-off's IR check alone, which entered the partitions at 0 W, but no whole sign-off. The figures below come from port-route-5 and top-route-10 unless another run is named. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
+The partition is signed off: its whole sign-off of port-route-5 (layout of commit 24dd236, configuration and bench of commit 94b37a9) ends with SIGNOFF PASS. The top is not: its whole sign-off of top-route-9 was stopped after 3 hours with the constraint audit unfinished, and it misses the IR and size limits. The current flow (commit d8432ac and later) builds top-route-10, with a denser supply mesh for the drop; top-route-10 has had the project's own checks and sign-off's IR check alone, which entered the partitions at 0 W, but no whole sign-off. The top's fab_clk trunk is now built by its own script in the tree stage (trunk-3, commit eefad84, from the same placed top), and the top's clock and timing figures below come from trunk-3. The other figures come from port-route-5 and top-route-10 unless another run is named. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | fab_clk setup at SS with 5% OCV, routed, partition | met | +85.1 ps (flow); +90.1 ps in sign-off | port-route-5 |
-| fab_clk setup at SS with 5% OCV, routed, top | met | +27.7 ps (flow); +61.4 ps in sign-off of top-route-9, every mode and corner | top-route-10 |
-| Hold at FF, routed | met | +11.9 ps partition, +11.4 ps top (flow); sign-off +9.5 ps and +10.4 ps (top-route-9) | port-route-5, top-route-10 |
-| Flat timing across the hierarchy, SS and FF, both modes | met | functional setup +27.7 ps at SS, hold +29.0 ps at SS and +5.9 ps at FF; shift met | top-route-10 |
-| Insertion per clock | 590 ps | partition 276.8 ps; top 527.2 ps; across the hierarchy 533.2 ps | port-route-5, top-route-10 |
-| Partition fab_clk pins | within 20 ps | 8.2 ps | top-route-10 |
-| Skew inside a level | 80 ps | partition 30.7 ps, top 45.3 ps | port-route-5, top-route-10 |
-| Skew across the hierarchy | 100 ps | 51.3 ps | top-route-10 |
+| fab_clk setup at SS with 5% OCV, routed, top | met | +42.0 ps (flow); +61.4 ps in sign-off of top-route-9, every mode and corner | trunk-3 |
+| Hold at FF, routed | met | +11.9 ps partition, +11.2 ps top (flow); sign-off +9.5 ps and +10.4 ps (top-route-9) | port-route-5, trunk-3 |
+| Flat timing across the hierarchy, SS and FF, both modes | met | functional setup +42.0 ps at SS, hold +29.0 ps at SS and +11.2 ps at FF; shift met | trunk-3 |
+| Insertion per clock | 590 ps | partition 276.8 ps; top 500.8 ps; across the hierarchy 523.7 ps | port-route-5, trunk-3 |
+| Partition fab_clk pins | within 20 ps | 9.8 ps | trunk-3 |
+| Skew inside a level | 80 ps | partition 30.7 ps, top 29.3 ps | port-route-5, trunk-3 |
+| Skew across the hierarchy | 100 ps | 52.2 ps | trunk-3 |
 | fab_clk flops behind regional gates | at least 70% | 78.7% (76,836 of 97,687) | top-route-10 |
 | SLVT cells | at most 25% | 0% | top-route-10 |
 | Partition utilization, square outline | 54% | 53.9% of a 152.82 um square core (synthesized cells and macros) | port-route-5 |
@@ -51,7 +51,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 - The top's whole sign-off has never ended. On top-route-9 every check that ended passed but size and IR (slack 42 of 42, gate simulation 24 of 24, crossings 12 of 12, mutants, power, DRC in 674 windows, LVS traced only), and it was stopped after 3 h 4 min: the constraint audit behind clocks, sdc, constrained and exceptions takes the top's 2,391 port bits one at a time at about 7 a minute in each mode, so the whole run needs about 6.5 hours. The top's clocks, constraints and exceptions have no sign-off figure on a routed layout, and the routing, level and record checks did not run in it (routing passed 5 of 5 when run apart on top-route-6). Sign-off's early check of the top's constraints passes in CI on the synthesized netlist.
 - The top's static drop missed the 1.5% share in the last whole sign-off (top-route-9: 2.53% VDD, 3.69% VSS), in the lateral resistance of 1.6 um M8 and M9 straps on a 25 um pitch. The current flow's mesh is four times as dense on M9 and twice on M8; sign-off's IR check run alone on top-route-10 read 0.75% and 1.04%, but it entered the four partitions at 0 W (85 of the 217 mW), so the drop with the partitions' power is still unknown (an IR run alone takes a partition's power only from Liberty and `power.macro_mw`, which state none yet). The denser M8 loads the M7 wires, and the top's setup margin fell from +48.3 to +27.7 ps (flat +27.7 ps).
 - The top's own cell count is 6.4 times the requirements' estimate and 2.2 times the sign-off allowance, from storage the plan requires (deskew FIFOs, write queues, delay lines). Clock-gate inference in synthesis has not been tried.
-- The trunk comes from the tree builder, with the regional gates placed by script; it has not been built and tuned by its own script as the plan describes, though the four partition fab_clk pins lie within 8.2 ps.
+- The fab_clk trunk is built and balanced by its own script, described in [doc/trunk.rst](doc/trunk.rst). Its partition pins come out 12 to 20 ps later than planned, and the global-route stage, whose estimate prices the trunk at the default width, adds about 4,300 more hold buffers than it did for the tree-built trunk.
 - The partition's scan chains hold up to 1,273 flops (at most 2,200 per the review; 16 chains cannot hold 19,056 flops at 1,000).
 - Review items still open: single-TS contexts whose buffer blocks are equal modulo 3 and fed in step can fill one SRAM's write queue (W1), which bench run `late_and_wait` now shows: it fails on the RTL with words dropped in `IN_DROP_RING`, and sign-off's mutation check, which needs every run to pass with no mutant on, can't run until the RTL handles it; the RTL reads past the end of three arrays for out-of-range indexes (W2); two mutants of W4 survive with their reasons, and at each level one survivor sits in a reset synchronizer's release gate (a FIFO side released two edges early, while the other side is still in reset), which no check at the pins sees; a checker bound inside the design caught it on the RTL, but sign-off's design check refuses a bench that reaches inside the design. Both levels' mutation checks pass with three survivors (27 of 30), on a copy of the bench whose W1 contexts are spread over the SRAMs.
 - The bench's twelve runs take 50 s together in sign-off's simulator (66 s before the workload's table writes moved to the fast pclk, on the same machine) against the 40 s that gate simulation and mutants want; most of the rest is the congestion run's fill past 8,192 drops and the workload's traffic.
