@@ -129,9 +129,10 @@ set regional {}
 foreach gate [concat [dict keys $east_gates] $hub_gates] {
   dict set regional $gate [gate_instance $gate]
 }
+set regional_names [lmap inst [dict values $regional] {$inst getName}]
 set ungated {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [lmap inst [dict values $regional] {$inst getName}]} {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $regional_names} {
     lappend ungated $iterm
   }
 }
@@ -512,8 +513,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set delay_cells [concat {*}[dict values $branch_delays]]
 puts "trunk: [llength $delay_cells] delay buffers"
-set tree_nets [lmap root $tree_roots {$root getNet}]
-set trunk_nets [lmap net $trunk_nets {if {$net in $tree_nets} continue; set net}]
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 set_dont_touch [lmap net $trunk_nets {$net getName}]
 settle $trunk_cells
