@@ -38,6 +38,7 @@ top-route-10      d8432ac*  sar_top   routed      +27.7         0         +11.4 
 trunk-1           c4e7f6a*  sar_top   routed      +50.5         0         +4.8      not read  0         trunk laid at default width; pins within 38.8 ps
 trunk-2           c4e7f6a*  sar_top   routed      +20.5         0         +10.7     not read  0         0.16 um trunk; pins within 14.0 ps
 trunk-3           eefad84   sar_top   routed      +42.0         0         +11.2     not read  0         pins within 9.8 ps; insertion 500.8 ps
+trunk-4           24fa7a0   sar_top   routed      +42.0         0         +11.2     not read  0         repeats trunk-3 exactly
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
 Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), or a comment that differs (top-route-10, trunk-2). The trunk runs start from the placed top of top-route-10. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
