@@ -39,9 +39,14 @@ trunk-1           c4e7f6a*  sar_top   routed      +50.5         0         +4.8  
 trunk-2           c4e7f6a*  sar_top   routed      +20.5         0         +10.7     not read  0         0.16 um trunk; pins within 14.0 ps
 trunk-3           eefad84   sar_top   routed      +42.0         0         +11.2     not read  0         pins within 9.8 ps; insertion 500.8 ps
 trunk-4           24fa7a0   sar_top   routed      +42.0         0         +11.2     not read  0         repeats trunk-3 exactly
+port-gate-1       1d34afe*  sar_port  routed      +46.4         0         +11.6     not read  0         40,274 cells, 170 clock gates inferred
+top-gate-1        1d34afe*  sar_top   routed      +19.3         0         +10.7     not read  0         87,905 cells, 4,488 clock gates inferred
+top-gate-2        1fadb81*  sar_top   routed      +27.4         0         +11.5     not read  0         M7 at 5.4 um over the partitions
+port-route-6      c774a18   sar_port  routed      +26.8         0         +11.7     not read  0         43,812 cells, W1 and W2 fixed; die 157.41 um
+top-route-11      44c2c10   sar_top   routed      +46.0         0         +11.8     not read  0         127,033 cells placed; flat setup +26.8 ps
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
-Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), or a comment that differs (top-route-10, trunk-2). The trunk runs start from the placed top of top-route-10. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
+Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), a comment that differs (top-route-10, trunk-2), the memory clock's choice of leaf (port-gate-1 and top-gate-1, which took a leaf of gates and could take another memory's), or the RTL of commit 285d20d (the three gate runs). The trunk runs start from the placed top of top-route-10, and the gate runs and port-route-6 and top-route-11 do not have the scripted trunk. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
 
 Records
 -------
@@ -54,5 +59,6 @@ Records
 - `Whole sign-off of the partition <signoff_port.rst>`_
 - `Whole sign-off of the top <signoff_top.rst>`_
 - `Ingress ring writes and array reads <ingress_writes.rst>`_
+- `Closure after the first full pass <closure.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
 - `Clock trunk of the top <../doc/trunk.rst>`_
