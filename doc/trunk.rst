@@ -43,7 +43,7 @@ The stage writes the planned arrivals to ``4_cts_trunk.txt`` among its reports. 
 Arrivals of trunk-3
 -------------------
 
-Planned by the tree stage and measured by the clock metrics on the routed and extracted layout of trunk-3 (commit eefad84), without derates. trunk-4, built from the final script (commit 24fa7a0), repeated these figures exactly.
+Planned by the tree stage and measured by the clock metrics on the routed and extracted layout of trunk-3 (commit 63c2c27), without derates. trunk-4, built from the final script (commit 02c90a5), repeated these figures exactly.
 
 ========================  ==========  ===========  ==========  ===========
 Pin                       Planned SS  Measured SS  Planned FF  Measured FF

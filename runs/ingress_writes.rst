@@ -5,7 +5,7 @@ Review item W1 came from the placement of ring words. Word ``p`` of block ``t`` 
 
 The fix records a turn for each of the 240 ring rows (three words at one address, one in each SRAM) and lets the order of the writes choose it, as the Bitterling-SAR plan describes in section "Ring writes". A row start takes the SRAM after that of the newest accepted word when none of the row's slots holds an unread word and no visit of its context was decided in the last 8 cycles. Every other word follows its row's recorded turn. The lane keeps the turn of each context's next row, looked up at the token of a row start, so the decision itself needs no lookup. The cell reads look up the turn of the row they start in and of the row that follows.
 
-Review item W2 came from three array reads whose index can pass the end of the array (the retire check in ``ctx_buffer``, the written flags of ``ingress_calendar`` and the counters of ``port_config``). Each now goes through compares or a view padded to 16 entries, and the new turn record is read through a view padded to 256 rows. Two registers written in exclusive else-if branches (the mapper FIFO's write pointer and the configuration bus's busy flag) gave selects with an unknown default in the equivalence reference, and are now written in one assignment each. The reference written from the RTL of commit ba32ab8 names no unknown value, where that of commit 285d20d named an unknown constant and an unknown index.
+Review item W2 came from three array reads whose index can pass the end of the array (the retire check in ``ctx_buffer``, the written flags of ``ingress_calendar`` and the counters of ``port_config``). Each now goes through compares or a view padded to 16 entries, and the new turn record is read through a view padded to 256 rows. Two registers written in exclusive else-if branches (the mapper FIFO's write pointer and the configuration bus's busy flag) gave selects with an unknown default in the equivalence reference, and are now written in one assignment each. The reference written from the RTL of commit c9d93af names no unknown value, where that of commit 285d20d named an unknown constant and an unknown index.
 
 Synthesis and placement
 -----------------------
@@ -13,7 +13,7 @@ Synthesis and placement
 Both commits went through synthesis and placement in the same flow. Synthesis slack is the synthesis tool's estimate with fan-out wires, before repair.
 
 ==============================  ================  ================
-Figure                          Commit 285d20d    Commit ba32ab8
+Figure                          Commit 285d20d    Commit c9d93af
 ==============================  ================  ================
 cells                           40,957            44,359
 registers                       19,056            19,729
@@ -27,7 +27,7 @@ placed design area (um2)        14,476            14,976
 
 The cost is 3,402 cells (8.3%) and 673 registers. Most of it is the turn record (480 flops, each with its inverter and hold select), the lane's turn of each context's next row (128 flops) and three lookups of the record. Synthesis no longer warns of reads past the end of an array. The latest path of the layout estimate moved from the retire check in ``ctx_buffer`` to the configuration read data at the ports.
 
-Sign-off's design and bench checks pass on commit ba32ab8. The bench's twelve runs took 56 s in sign-off's simulator, against 52 s on commit 285d20d. A first version that wrote the turn record through a loop over its 240 rows took 63 s.
+Sign-off's design and bench checks pass on commit c9d93af. The bench's twelve runs took 56 s in sign-off's simulator, against 52 s on commit 285d20d. A first version that wrote the turn record through a loop over its 240 rows took 63 s.
 
 .. code-block:: text
 

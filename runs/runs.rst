@@ -35,10 +35,10 @@ top-route-8       b42d972*  sar_top   routed      -0.8          not kept  +9.6  
 top-route-9       b42d972   sar_top   routed      +48.3         0         +11.2     0         0         159,522 cells placed; flat setup +52.0 ps
 top-mesh-1        94b37a9*  sar_top   routed      +2.9          0         +11.4     not read  0         M8, M9 straps on 6.25 um; IR of own cells only
 top-route-10      d8432ac*  sar_top   routed      +27.7         0         +11.4     442       0         M8 on 12.5 um; flat setup +27.7 ps
-trunk-1           c4e7f6a*  sar_top   routed      +50.5         0         +4.8      not read  0         trunk laid at default width; pins within 38.8 ps
-trunk-2           c4e7f6a*  sar_top   routed      +20.5         0         +10.7     not read  0         0.16 um trunk; pins within 14.0 ps
-trunk-3           eefad84   sar_top   routed      +42.0         0         +11.2     not read  0         pins within 9.8 ps; insertion 500.8 ps
-trunk-4           24fa7a0   sar_top   routed      +42.0         0         +11.2     not read  0         repeats trunk-3 exactly
+trunk-1           01130f7*  sar_top   routed      +50.5         0         +4.8      not read  0         trunk laid at default width; pins within 38.8 ps
+trunk-2           01130f7*  sar_top   routed      +20.5         0         +10.7     not read  0         0.16 um trunk; pins within 14.0 ps
+trunk-3           63c2c27   sar_top   routed      +42.0         0         +11.2     not read  0         pins within 9.8 ps; insertion 500.8 ps
+trunk-4           02c90a5   sar_top   routed      +42.0         0         +11.2     not read  0         repeats trunk-3 exactly
 port-gate-1       1d34afe*  sar_port  routed      +46.4         0         +11.6     not read  0         40,274 cells, 170 clock gates inferred
 top-gate-1        1d34afe*  sar_top   routed      +19.3         0         +10.7     not read  0         87,905 cells, 4,488 clock gates inferred
 top-gate-2        1fadb81*  sar_top   routed      +27.4         0         +11.5     not read  0         M7 at 5.4 um over the partitions

@@ -17,7 +17,7 @@ The RTL is frozen at commit 4748e02, the last RTL change (release gates of the r
 
 ## Targets and results
 
-The partition is signed off: its whole sign-off of port-route-5 (layout of commit 24dd236, configuration and bench of commit 94b37a9) ends with SIGNOFF PASS. The top is not: its whole sign-off of top-route-9 was stopped after 3 hours with the constraint audit unfinished, and it misses the IR and size limits. The current flow (commit d8432ac and later) builds top-route-10, with a denser supply mesh for the drop; top-route-10 has had the project's own checks and sign-off's IR check alone, which entered the partitions at 0 W, but no whole sign-off. The top's fab_clk trunk is now built by its own script in the tree stage (trunk-3, commit eefad84, from the same placed top, repeated exactly by trunk-4 at commit 24fa7a0), and the top's clock and timing figures below come from trunk-3. The other figures come from port-route-5 and top-route-10 unless another run is named. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
+The partition is signed off: its whole sign-off of port-route-5 (layout of commit 24dd236, configuration and bench of commit 94b37a9) ends with SIGNOFF PASS. The top is not: its whole sign-off of top-route-9 was stopped after 3 hours with the constraint audit unfinished, and it misses the IR and size limits. The current flow (commit d8432ac and later) builds top-route-10, with a denser supply mesh for the drop; top-route-10 has had the project's own checks and sign-off's IR check alone, which entered the partitions at 0 W, but no whole sign-off. The top's fab_clk trunk is now built by its own script in the tree stage (trunk-3, commit 63c2c27, from the same placed top, repeated exactly by trunk-4 at commit 02c90a5), and the top's clock and timing figures below come from trunk-3. The other figures come from port-route-5 and top-route-10 unless another run is named. The runs are listed in [runs/runs.rst](runs/runs.rst), the sign-off excerpts in [runs/signoff_port.rst](runs/signoff_port.rst) and [runs/signoff_top.rst](runs/signoff_top.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
