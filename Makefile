@@ -263,10 +263,10 @@ signoff-top: gds-top $(BUILD)/sar_port/sar_port.lef
 
 # The runs alone, on the layouts as they stand
 signoff-port-run:
-	$(SIGNOFF) run signoff/sar_port.toml --out $(SIGNOFF_OUT)/sar_port.whole -j 6
+	$(SIGNOFF) run signoff/sar_port.toml --out $(SIGNOFF_OUT)/sar_port.whole -j 6 --record
 
 signoff-top-run:
-	$(SIGNOFF) run signoff/sar_top.toml --out $(SIGNOFF_OUT)/sar_top.whole -j 8
+	$(SIGNOFF) run signoff/sar_top.toml --out $(SIGNOFF_OUT)/sar_top.whole -j 8 --record
 
 own-checks: $(OWN_CHECKS)
 

@@ -309,6 +309,8 @@ Across the branches the only common clock is the root at the entry, and the whol
 
 The gated share counts the four partitions' fab_clk flops (about 10,400 of each 12,700, the rest mostly the 16-word ingress FIFO on the rx side) and the top's write queues and read registers as gated, and the top's aligner, delay line and sprayer as ungated. The deskew FIFOs are the largest ungated block, and a recount below 70% at the first synthesis would move them first.
 
+Below the regional gates, and in the ungated parts, synthesis turns register enables into integrated clock gates of the library, one for each 4 to 6 flops that share an enable. They sit a tree level above their flops, take ``scan_en`` at their test enable so that every register behind them shifts, and are not counted as regional gates in the gated share. Enables that are late, untimed or shared by too few bits keep their multiplexer.
+
 The regional gates sit upstream of their loads. An enable launched at a leaf (about 450 ps) reaches a gate whose own clock arrives at about 230 to 250 ps. Each enable therefore loses about 200 ps of its 941 ps period and gains the same for hold, and it must close against the gate's actual, propagated arrival.
 
 ==============================  ==============================================================
