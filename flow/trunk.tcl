@@ -254,15 +254,22 @@ foreach net $trunk_nets {
 settle $trunk_cells
 
 # TREES BELOW THE TRUNK
-# The tree builder gets every net below the tree roots, through any local
-# gate (a net behind a gate gets no tree unless it is listed), and the pins
-# of the other clocks.
+# The tree builder gets every net below the tree roots and the pins of the
+# other clocks. A net behind a local gate gets a tree only if it is listed,
+# and a listed one starts from a root buffer of its own that the tree above
+# does not balance: with every gated net listed, the flops behind the gates
+# came 60 to 140 ps after the others. So a local gate that drives a few flops
+# drives them itself, as a sink of the tree above, and only larger gated nets
+# are listed.
 proc nets_below {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-      lappend nets {*}[nets_below [[output_of $inst] getNet]]
+      set gated [[output_of $inst] getNet]
+      if {[llength [$gated getITerms]] > $::local_gate_tree_sinks + 1} {
+        lappend nets {*}[nets_below $gated]
+      }
     }
   }
   return $nets
