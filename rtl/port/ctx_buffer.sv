@@ -100,7 +100,8 @@ module ctx_buffer
 
   // ROW TURNS
   // Recorded at each row start, read by the lane for the next row start and by the cell
-  // reads. Addresses past the ring rows hold no record and read as turn 0.
+  // reads. Addresses past the ring rows hold no record and read as turn 0. The reset
+  // clears the record, because a row start next to a visit keeps the recorded turn.
   localparam int RING_ROWS = RING_WORDS_PER_TS / 3 * N_TS;
 
   logic [RING_ROWS-1:0][1:0]          row_turn;
@@ -128,7 +129,9 @@ module ctx_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (turn_write) begin
+    if (!rst_n) begin
+      row_turn <= '0;
+    end else if (turn_write) begin
       row_turn[turn_write_row] <= turn_write_sram;
     end
   end
