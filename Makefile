@@ -77,10 +77,12 @@ stage_script = $(or $(script_$(2)_$(1)),$(script_$(2)))
 threads_5_2_route := 8
 threads_5_3_repair := 8
 
-# $(call stamp,INPUTS,TEXT): rewrite $@ only if the hash changes
+# $(call stamp,INPUTS,TEXT): rewrite $@ only if the hash changes. Paths in
+# the build folder are hashed from its name, so that a checkout elsewhere
+# with the same build folder needs no rebuild.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's|  $(BUILD)/|  build/|'; echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
