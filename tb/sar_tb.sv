@@ -73,12 +73,15 @@ module sar_tb;
   assign {rx_clk0, rx_clk1, rx_clk2, rx_clk3} = {4{line_clk}};
   assign {tx_clk0, tx_clk1, tx_clk2, tx_clk3} = {4{line_clk}};
 
-  // +pclk_ns=N runs the APB faster where a run needs no real pclk
+  // +pclk_ns=N runs the APB faster where a run needs no real pclk, and
+  // +table_pclk_ns=N sets the period of the workload's table phase
   real pclk_half_ns = 5.0;
+  real table_pclk_ns = 1.25;
 
   initial begin
     real period;
     if ($value$plusargs("pclk_ns=%f", period)) pclk_half_ns = period / 2.0;
+    if ($value$plusargs("table_pclk_ns=%f", period)) table_pclk_ns = period;
     u_apb.sample_ns = 0.8 * pclk_half_ns;
     #0.05;
     forever #(pclk_half_ns) pclk = ~pclk;

@@ -88,15 +88,16 @@
   // ports are enabled one at a time at the real pclk, all after the lock,
   // so each must join the running egress round. The tables are then
   // written, and the ingress calendars read throughout the traffic, at the
-  // faster pclk of the other runs.
+  // faster pclk of the other runs. Sign-off's power run keeps the real pclk
+  // there (+table_pclk_ns=10), since power is judged at the mode's periods.
   task automatic run_workload();
     real gbps;
-    watchdog_us = 60;
+    watchdog_us = (table_pclk_ns > 2.0) ? 240 : 60;
     reset_all();
     write_instance(2);
     for (int p = 0; p < NPORT; p++) enable_ports(1 << p);
     plan_full_ports(0.0);
-    set_pclk_period(1.25);
+    set_pclk_period(table_pclk_ns);
     provision();
     start_traffic(1);
     calendar_reads_on = 1;
