@@ -60,8 +60,35 @@ foreach macro [macro_instances] {
     set height [to_microns [$master getHeight]]
     set x [expr {$core_x1 - [snap $width $site_width]}]
     set y [expr {$core_y0 + [snap [expr {$regfile_height_share * ($core_side - $height)}] $row_height]}]
+
+    # Its pins are 24 nm wide on its west edge. Where an M5 track ran 6 nm
+    # inside them, the router took every pin up on that one track and left
+    # 420 shorts and spacing faults; with the track 18 nm inside, as in the
+    # runs that routed clean, it enters them on M4. The macro moves west to
+    # the nearest such place.
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set x_dbu [ord::microns_to_dbu $x]
+    set inside [ord::microns_to_dbu $regfile_pin_track_inside]
+    set placed $x_dbu
+    foreach track [$grid getGridX] {
+      if {$track - $inside <= $x_dbu} {
+        set placed [expr {$track - $inside}]
+      }
+    }
+    set x [ord::dbu_to_microns $placed]
     place_macro -macro_name [$macro getName] -location [list $x $y] \
       -orientation [dict get $macro_orientations $regfile_master]
+
+    # Its pins stand close on one edge, and with cells up to the halo the
+    # router left shorts and spacing faults at them, so the placer keeps a
+    # strip in front of them free. The strip is soft, because the row end
+    # cells beside the halo stand in it.
+    if {$regfile_channel > 0} {
+      set strip [odb::dbBlockage_create [ord::get_db_block] \
+        [ord::microns_to_dbu [expr {$x - $regfile_channel}]] [ord::microns_to_dbu $y] \
+        [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + $height}]]]
+      $strip setSoft
+    }
   }
 }
 

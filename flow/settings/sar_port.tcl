@@ -13,6 +13,8 @@ set sram_master fakeram_256x128
 set sram_band_width 80.0              ;# three SRAMs and their pin channels
 set regfile_master fakeregfile_128x64
 set regfile_height_share 0.45         ;# lower edge as a share of the free core height
+set regfile_channel 0.0               ;# um kept free of cells in front of its pins
+set regfile_pin_track_inside 0.036    ;# um from its west edge to the next M5 track
 set macro_orientations {fakeram_256x128 MY fakeregfile_128x64 R0}
 set macro_halo 1.08                   ;# rows cut around each memory
 set tap_distance 25.0
