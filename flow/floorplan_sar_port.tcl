@@ -61,11 +61,11 @@ foreach macro [macro_instances] {
     set x [expr {$core_x1 - [snap $width $site_width]}]
     set y [expr {$core_y0 + [snap [expr {$regfile_height_share * ($core_side - $height)}] $row_height]}]
 
-    # Its pins are 24 nm wide on its west edge. Where an M5 track ran 6 nm
-    # inside them, the router took every pin up on that one track and left
-    # 420 shorts and spacing faults; with the track 18 nm inside, as in the
-    # runs that routed clean, it enters them on M4. The macro moves west to
-    # the nearest such place.
+    # Its pins are 24 nm wide on its west edge, and the router reaches them
+    # cleanly only at some phases of the M5 tracks: with a track 6 nm inside
+    # them it left 420 shorts and spacing faults, 18 nm inside 243, and with
+    # the next track 36 nm from the edge none. The macro moves west to the
+    # nearest place with the set phase.
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
     set x_dbu [ord::microns_to_dbu $x]
     set inside [ord::microns_to_dbu $regfile_pin_track_inside]
@@ -79,10 +79,8 @@ foreach macro [macro_instances] {
     place_macro -macro_name [$macro getName] -location [list $x $y] \
       -orientation [dict get $macro_orientations $regfile_master]
 
-    # Its pins stand close on one edge, and with cells up to the halo the
-    # router left shorts and spacing faults at them, so the placer keeps a
-    # strip in front of them free. The strip is soft, because the row end
-    # cells beside the halo stand in it.
+    # A strip in front of its pins can be kept free of cells. It is soft,
+    # because the row end cells beside the halo stand in it.
     if {$regfile_channel > 0} {
       set strip [odb::dbBlockage_create [ord::get_db_block] \
         [ord::microns_to_dbu [expr {$x - $regfile_channel}]] [ord::microns_to_dbu $y] \
