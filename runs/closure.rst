@@ -71,6 +71,24 @@ Router markers
 
 The partition of port-route-6 first ended detailed routing with three markers at a register-file pin (a short to VSS on M4). The route stage now reroutes, as an ECO, every signal net with a pin within 2 um of a marker, from its global route, for up to two rounds, and stops if any marker is left. One round of 54 nets cleared them.
 
+The reset of the row turns (below) grew the partition's core by a fraction of a site, and the register file, placed flush with the core's east edge, moved 0.27 um east. Detailed routing then left markers all along its pin edge, shorts and spacing faults on M4 and M5 where the wires enter its 24 nm pins:
+
+====================================================  ============  ====================
+Register file placement                               First pass    After the reroutes
+====================================================  ============  ====================
+M5 track 6 nm inside the pins                         324           420
+the same, cells kept 4.32 um off the pins             not read      436
+M5 track 18 nm inside, the phase of port-route-5      120           243
+next M5 track 36 nm out, the phase of port-route-6    1             0 (port-route-7)
+====================================================  ============  ====================
+
+The floorplan now moves the register file west to the nearest place with the last phase. The strip of free cells stays as a setting, at 0 um.
+
+Gate simulation and the row turns
+---------------------------------
+
+Sign-off's gate simulation of port-route-6 failed the workload run from every start, on both netlists, with a word dropped in ``IN_DROP_RING`` on two ports. The RTL bench fails the same way from a random start: the ring-row turn record of the W1 fix had no reset, a row start within 8 cycles of its context's visit keeps the recorded turn, and a power-up turn of 3, or one against the rotation, loses a word. The reset now clears the record; all twelve runs then pass from random starts in the RTL.
+
 Outline
 -------
 
