@@ -231,6 +231,26 @@ if {[llength $hardened_blocks] > 0} {
   }
 }
 
+# Worst ten enables of each kind, regional and local
+foreach kind {regional local} {
+  set rows [lsearch -all -inline -index 1 -not -exact $gate_rows ""]
+  if {$kind eq "local"} {
+    set rows [lsearch -all -inline -index 1 -exact $gate_rows ""]
+  }
+  if {[llength $rows] == 0} {
+    continue
+  }
+  foreach side $sides {
+    set column [expr {$side eq "setup" ? 2 : 3}]
+    set timed [lsearch -all -inline -index $column -not -exact $rows ""]
+    record [format "\nWorst %s enables of %d %s gates, %s, %s corner" \
+      [expr {min(10, [llength $timed])}] [llength $rows] $kind $side $corner]
+    foreach row [lrange [lsort -real -index $column $timed] 0 9] {
+      record [format "  %-64s %10.1f" [lindex $row 0] [lindex $row $column]]
+    }
+  }
+}
+
 # Every gate's figures, for the record
 record "\nClock gate enables, $corner corner, with derates"
 record [format "%-64s %12s %12s" gate "setup slack" "hold slack"]
