@@ -21,10 +21,14 @@ extract_for_timing $results/5_2_route.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 # Slew and capacitance on the extracted wires, after the hold buffers, which
-# can sit at the far end of a long net
+# can sit at the far end of a long net. The timer gives a net held constant by
+# case analysis no slew, but sign-off checks it, so test_mode's nets are
+# repaired with the functional mode's case analysis lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin
-repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 detailed_placement
 
 # Nets whose cells were added, moved or resized lose their wires and are

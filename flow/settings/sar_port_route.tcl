@@ -24,5 +24,5 @@ foreach flavour {R L} {
 
 # REPAIR ON THE ROUTED DESIGN
 set routed_hold_margin 5.0            ;# ps
-set routed_slew_margin 25             ;# percent below the limits; at 10, sign-off read 8 pins up to 10% over
+set routed_slew_margin 25             ;# percent below the slew and capacitance limits
 set routed_setup_margin 0.0          ;# ps
