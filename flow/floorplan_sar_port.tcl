@@ -87,6 +87,18 @@ foreach macro [macro_instances] {
         [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y + $height}]]]
       $strip setSoft
     }
+
+    # The rows west of it end between the last core strap and its halo, and
+    # are fed from that strap alone. A clock buffer pair at such a row end
+    # read 0.58% of static drop against the 0.5% allowed, so the gap is kept
+    # free of cells.
+    set strap_x [expr {$core_x0 + $strap_pitch / 2 \
+      + floor(($x - $macro_halo - $core_x0 - $strap_pitch / 2) / $strap_pitch) * $strap_pitch}]
+    set row_end [expr {$x - $macro_halo - $site_width - [to_microns [[[ord::get_db] findMaster $tap_master] getWidth]]}]
+    set gap [odb::dbBlockage_create [ord::get_db_block] \
+      [ord::microns_to_dbu [expr {$strap_x + $strap_reach}]] [ord::microns_to_dbu [expr {$y - $macro_halo}]] \
+      [ord::microns_to_dbu $row_end] [ord::microns_to_dbu [expr {$y + $height + $macro_halo}]]]
+    puts [format "register file at %.3f um, cells kept out from %.3f to %.3f um" $x [expr {$strap_x + $strap_reach}] $row_end]
   }
 }
 

@@ -51,6 +51,7 @@ set sync_first_stage_pattern {*.meta$*}
 set grid_pin_layer M6
 set strap_pitch 5.4                   ;# twenty rows
 set macro_strap_pitch 2.7
+set strap_reach 0.6                   ;# um east of a strap pair that its vias feed well
 
 # PLACEMENT
 set place_density 0.62
