@@ -13,9 +13,10 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # LEFT VIOLATIONS
-# Where the router leaves markers (seen at a memory pin), the signal nets that
-# they name and those of every pin within 2 um lose their wires and are
-# routed again from their guides, as in an ECO. Two rounds are allowed.
+# The router stops a call when its count of markers falls too slowly, and a
+# further call goes on from the wires it left. On the top, the first call
+# left 169 markers at the mouth of a bank's pin channel, and rerouting their
+# nets from the global routes at once spread them to 386.
 proc marker_boxes {report} {
   set channel [open $report]
   set text [read $channel]
@@ -23,6 +24,23 @@ proc marker_boxes {report} {
   return [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
 }
 
+proc marker_count {report} {
+  return [expr {[llength [marker_boxes $report]] / 5}]
+}
+
+for {set call 2} {$call <= 3} {incr call} {
+  set left [marker_count $reports/5_2_route_drc.rpt]
+  if {$left == 0} {
+    break
+  }
+  puts "detailed routing call $call from $left markers"
+  detailed_route -output_drc $reports/5_2_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
+# Where the router leaves markers (seen at a memory pin), the signal nets that
+# they name and those of every pin within 2 um lose their wires and are
+# routed again from their guides, as in an ECO. Two rounds are allowed.
 proc nets_near_markers {report} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
@@ -71,7 +89,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # CHECKS
 check_antennas -report_file $reports/5_2_antennas.txt
 detailed_route -check_only -output_drc $reports/5_2_route_drc_final.rpt
-set left [expr {[llength [marker_boxes $reports/5_2_route_drc_final.rpt]] / 5}]
+set left [marker_count $reports/5_2_route_drc_final.rpt]
 puts "routing rule violations: $left"
 if {$left > 0} {
   error "$left routing rule violations left, see $reports/5_2_route_drc_final.rpt"
