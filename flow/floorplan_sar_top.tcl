@@ -92,6 +92,17 @@ foreach bank $banks {
   place_macro -macro_name [$bank getName] \
     -location [list [snap $x $site_width] [snap $y $row_height]] \
     -orientation [dict get $macro_orientations $bank_master]
+
+  # The placer filled the pin channel with the writers' logic, and with its
+  # repair buffers the channel's south mouth overflowed at global routing.
+  # A soft blockage keeps the placer's cells out and leaves room for the
+  # buffers that repair puts at the pins.
+  set channel_x [expr {[snap $x $site_width] + $bank_width + $macro_halo}]
+  set channel [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $channel_x] [ord::microns_to_dbu [snap $y $row_height]] \
+    [ord::microns_to_dbu [expr {$channel_x + $bank_channel - 2 * $macro_halo}]] \
+    [ord::microns_to_dbu [expr {[snap $y $row_height] + $bank_height}]]]
+  $channel setSoft
 }
 
 set report [open $reports/2_1_floorplan_area.txt w]
