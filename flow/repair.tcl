@@ -7,16 +7,56 @@ lassign $routing_layers bottom_layer top_layer
 lassign $clock_routing_layers clock_bottom_layer clock_top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$clock_top_layer
 
-# Places of the routed cells, to find what the repair moves
+# Places and masters of the cells, to find what a repair moves
 set block [ord::get_db_block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Nets whose cells were added, moved or resized lose their wires and are
+# routed again.
+proc route_again {places} {
+  global reports bottom_layer top_layer
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_3_repair_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set channel [open $reports/5_3_repair_drc.rpt]
+  set left [regexp -all {bbox = } [read $channel]]
+  close $channel
+  if {$left > 0} {
+    detailed_route -output_drc $reports/5_3_repair_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
 }
 
 # REPAIR ON EXTRACTED WIRES
 # The last hold misses, mostly at ports and memory pins, are mended by
 # buffers and sizing on the routed design.
+set places [cell_places]
 extract_for_timing $results/5_2_route.spef
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
@@ -30,35 +70,31 @@ report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 detailed_placement
+route_again $places
 
-# Nets whose cells were added, moved or resized lose their wires and are
-# routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+# SECOND PASS
+# Rerouting the repaired nets can move setup by a few picoseconds (the top
+# missed by 2.9 ps after one pass), so a miss on the new extraction gets one
+# more setup repair with the same margin.
+extract_for_timing $results/5_3_repair.spef
+if {[sta::worst_slack -max] < 0} {
+  puts [format "setup missed by %.1f ps after the reroute, second repair" [expr {-[sta::worst_slack -max]}]]
+  set places [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+  detailed_placement
+  route_again $places
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/5_3_repair_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # CHECKS
 check_placement -verbose
+detailed_route -check_only -output_drc $reports/5_3_repair_drc_final.rpt
+set channel [open $reports/5_3_repair_drc_final.rpt]
+set left [regexp -all {bbox = } [read $channel]]
+close $channel
+if {$left > 0} {
+  error "$left routing rule violations left after the repair, see $reports/5_3_repair_drc_final.rpt"
+}
 check_antennas -report_file $reports/5_3_antennas.txt
 extract_for_timing $results/5_3_repair.spef
 report_stage_timing 5_3_repair
