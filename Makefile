@@ -279,22 +279,40 @@ bump-sources: final-top
 	python3 checks/bump_sources.py $(BUILD)/sar_top/6_final.def
 
 # HAND-OFF VIEWS
-# What chip integration takes: the top's GDS with the partitions merged in,
-# the partition's abstract and per-corner timing models, the routed netlists,
-# the extracted parasitics and the constraints of both modes.
+# What chip integration takes from both levels: the GDS, the top's with the
+# partitions merged in, the abstracts, the SS, TT and FF timing models, the
+# routed netlists, the extracted parasitics of each corner, the constraints
+# of both modes, the pin orders and a manifest.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TAGS := SS TT FF
+tag_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The top's abstract and timing models, one run a corner as for the partition,
+# from the routed top and the partition's own models
+$(BUILD)/sar_top/.views.sha: $(BUILD)/sar_top/.6_final.sha $(BUILD)/sar_port/.abstract.sha FORCE
+	$(call stamp,$(filter %.sha,$^) flow/views_top.tcl flow/corners.tcl $(FLOW_COMMON) flow/settings/sar_top.tcl \
+	  flow/settings/sar_top_route.tcl $(CONSTRAINTS_sar_top) /opt/signoff/sdc.tcl,$(THREADS))
+
+$(BUILD)/sar_top/sar_top.lef: $(BUILD)/sar_top/.views.sha | $(BUILD)/sar_top/6_final.odb $(BUILD)/sar_port/sar_port.lef
+	@echo "hand-off views of sar_top"
+	@$(call level_env,sar_top) VIEW_CORNER=fast $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_fast.log)
+	@$(call level_env,sar_top) VIEW_CORNER=typical $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_typical.log)
+	@$(call level_env,sar_top) VIEW_CORNER=slow $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
 
 .PHONY: handoff
-handoff: gds-top $(BUILD)/sar_port/sar_port.lef
+handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib \
-	  $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(BUILD)/sar_top/6_final.gds $(HANDOFF)/gds/sar_top.gds
-	cp $(BUILD)/sar_port/6_final.gds $(HANDOFF)/gds/sar_port.gds
-	cp $(BUILD)/sar_port/sar_port.lef $(HANDOFF)/lef/
-	cp $(BUILD)/sar_port/sar_port_SS.lib $(BUILD)/sar_port/sar_port_TT.lib $(BUILD)/sar_port/sar_port_FF.lib $(HANDOFF)/lib/
-	cp $(BUILD)/sar_top/6_final.v $(HANDOFF)/netlist/sar_top.v
-	cp $(BUILD)/sar_port/6_final.v $(HANDOFF)/netlist/sar_port.v
-	cp $(BUILD)/sar_top/6_final.spef $(HANDOFF)/spef/sar_top.spef
-	cp $(BUILD)/sar_port/6_final.spef $(HANDOFF)/spef/sar_port.spef
+	  $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/pins
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds && \
+	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/lef/ && \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v && \
+	  for tag in $(HANDOFF_TAGS); do \
+	    cp $(BUILD)/$$level/$${level}_$$tag.lib $(HANDOFF)/lib/ && \
+	    cp $(BUILD)/$$level/6_final_$$tag.spef $(HANDOFF)/spef/$${level}_$$tag.spef || exit 1; \
+	  done && \
+	  python3 flow/pin_order.py $(BUILD)/$$level/6_final.def $(HANDOFF)/pins/$$level.csv || exit 1; \
+	done
 	cp constraints/*.sdc $(HANDOFF)/sdc/
+	python3 flow/manifest.py $(HANDOFF) $(BUILD) $(LEVELS)
 	@echo "hand-off views in $(HANDOFF)"
