@@ -316,3 +316,49 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	python3 flow/manifest.py $(HANDOFF) $(BUILD) $(LEVELS)
 	@echo "hand-off views in $(HANDOFF)"
+
+# CHECKS OF THE HAND-OFF VIEWS
+# Each reads back what the hand-off folder holds. Run them with make -k to
+# see every result.
+.PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds \
+        handoff-timing-port handoff-timing-top
+handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top
+
+# Each abstract in OpenROAD against its routed DEF: pins, directions and
+# shapes, outline, and nothing outside the die's outline
+handoff-lef-port handoff-lef-top: handoff-lef-%: handoff
+	@$(call level_env,$(call level_of,$*)) HANDOFF_LEF=$(HANDOFF)/lef/$(call level_of,$*).lef \
+	  HANDOFF_DEF=$(BUILD)/$(call level_of,$*)/6_final.def \
+	  openroad -no_init -exit $(CURDIR)/checks/handoff_lef.tcl > $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log
+
+# The top's merged GDS in KLayout against the routed DEF and the partition's
+# own GDS. The memories have no layout in the kit.
+handoff-gds: handoff
+	@HANDOFF_GDS=$(HANDOFF)/gds/sar_top.gds HANDOFF_DEF=$(BUILD)/sar_top/6_final.def \
+	  HANDOFF_BLOCK=sar_port HANDOFF_BLOCK_LEF=$(HANDOFF)/lef/sar_port.lef \
+	  HANDOFF_BLOCK_GDS=$(HANDOFF)/gds/sar_port.gds HANDOFF_BLOCK_COUNT=4 \
+	  HANDOFF_ALLOW_EMPTY='fake(ram|regfile).*' \
+	  $(PYTHON_EXE) checks/handoff_gds.py > $(BUILD)/sar_top/logs/handoff_gds.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/sar_top/logs/handoff_gds.log; tail -3 $(BUILD)/sar_top/logs/handoff_gds.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/sar_top/logs/handoff_gds.log
+
+# Each timing model at its ports against flat timing of the routed level at
+# the same corner: the top with four partition netlists, each level with its
+# own parasitics. The flat run writes its port times, the model run compares.
+handoff-timing-port: handoff-timing-port-slow handoff-timing-port-typical handoff-timing-port-fast
+handoff-timing-top: handoff-timing-top-slow handoff-timing-top-typical handoff-timing-top-fast
+
+model_level = $(call level_of,$(word 1,$(subst -, ,$*)))
+model_corner = $(word 2,$(subst -, ,$*))
+MODEL_SETTINGS = METRICS_CORNER=$(model_corner) SDC_FILE=$(BUILD)/$(model_level)/view_constraints/$(model_level).func.sdc \
+  MODEL_LIB=$(HANDOFF)/lib/$(model_level)_$(call tag_of,$(model_corner)).lib \
+  MODEL_FLAT_NETLISTS="$(foreach level,$(model_level) $(BLOCKS_$(model_level)),$(HANDOFF)/netlist/$(level).v)" \
+  MODEL_FLAT_SPEFS="$(foreach level,$(model_level) $(BLOCKS_$(model_level)),$(HANDOFF)/spef/$(level)_$(call tag_of,$(model_corner)).spef)"
+
+handoff-timing-%: handoff FORCE
+	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_flat_$(model_corner).log,\
+	  $(MODEL_SETTINGS) MODEL_SIDE=flat)
+	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_$(model_corner).log,\
+	  $(MODEL_SETTINGS) MODEL_SIDE=model)

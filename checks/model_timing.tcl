@@ -1,0 +1,304 @@
+source [file join [file dirname [info script]] metrics_common.tcl]
+
+set corner $::env(METRICS_CORNER)
+set tag [dict get $corner_tags $corner]
+set side $::env(MODEL_SIDE)
+set model_lib $::env(MODEL_LIB)
+set flat_record $reports/model_timing_${tag}_flat_record.txt
+set tolerance 10.0                      ;# ps, on every arc compared
+
+# MODEL PINS
+# The pins of the model's one cell, each with its direction and the clock
+# pins and kinds of its arcs, read from the Liberty text.
+proc model_pins {path} {
+  set channel [open $path]
+  set pins {}
+  set pin ""
+  set related ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+      dict set pins $pin direction ""
+      dict set pins $pin arcs {}
+      dict set pins $pin clock 0
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
+      dict set pins $pin direction $direction
+    } elseif {[regexp {^\s*clock\s*:\s*true} $line]} {
+      dict set pins $pin clock 1
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] && $related ne ""} {
+      set arcs [dict get $pins $pin arcs]
+      lappend arcs [list $related $type]
+      dict set pins $pin arcs $arcs
+      set related ""
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# COMPARED PORTS
+# Reset, scan and mode pins end at path bounds or case analysis rather than
+# at register checks, so they are left out. Every other data port of the
+# model is compared.
+set excluded_patterns {*rst*_n scan_* test_mode}
+set pins [model_pins $model_lib]
+set inputs {}
+set outputs {}
+dict for {pin values} $pins {
+  if {[dict get $values clock]} {
+    continue
+  }
+  set excluded 0
+  foreach pattern $excluded_patterns {
+    if {[string match $pattern $pin]} {
+      set excluded 1
+    }
+  }
+  set clocks {}
+  foreach arc [dict get $values arcs] {
+    lassign $arc related type
+    if {[regexp {^(setup|hold)_rising$} $type] && [dict get $values direction] eq "input"} {
+      lappend clocks $related
+    } elseif {$type eq "rising_edge" && [dict get $values direction] eq "output"} {
+      lappend clocks $related
+    }
+  }
+  if {$excluded || [llength $clocks] == 0} {
+    continue
+  }
+  if {[dict get $values direction] eq "input"} {
+    dict set inputs $pin [lsort -unique $clocks]
+  } else {
+    dict set outputs $pin [lsort -unique $clocks]
+  }
+}
+
+# LOADING
+if {$side eq "flat"} {
+  open_report model_timing_${tag}_flat
+  note "$design flat at the $corner corner, for the ports of [file tail $model_lib]"
+  set libraries [concat [corner_liberty $corner] [lindex [macro_views $macro_masters] 1]]
+  foreach block $hardened_blocks {
+    set settings [interp create]
+    $settings eval [list source $flow_dir/settings/platform.tcl]
+    $settings eval [list source $flow_dir/settings/$block.tcl]
+    lappend libraries {*}[lindex [$settings eval {macro_views $macro_masters}] 1]
+    interp delete $settings
+  }
+  foreach library [lsort -unique $libraries] {
+    read_liberty $library
+  }
+  foreach netlist $::env(MODEL_FLAT_NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $design
+
+  # Each partition copy takes the partition's extraction under its instance
+  # name, read before the constraints for the port budgets and again after.
+  set copies {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] in $hardened_blocks} {
+      lappend copies [get_full_name $cell]
+    }
+  }
+  proc load_parasitics {} {
+    global copies
+    read_spef [lindex $::env(MODEL_FLAT_SPEFS) 0]
+    foreach copy $copies {
+      read_spef -path $copy [lindex $::env(MODEL_FLAT_SPEFS) 1]
+    }
+  }
+  load_parasitics
+
+  # The constraints that the model was written from, read as flat timing
+  # reads them
+  set ::clock_tree_built 1
+  tee -variable messages -quiet [list read_sdc $::env(SDC_FILE)]
+  set warnings {}
+  foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages] {
+    if {[string match {*STA-3366*} $line]} {
+      note [string trim $line]
+    } else {
+      lappend warnings $line
+    }
+  }
+  if {[llength $warnings] > 0} {
+    puts [join $warnings \n]
+    error "the constraints have [llength $warnings] warnings"
+  }
+  if {[info commands flow_constraints] ne ""} {
+    flow_constraints
+  }
+  set_propagated_clock [all_clocks]
+  load_parasitics
+  if {[llength $copies] > 0} {
+    note "[llength $copies] partition copies: [join $copies {, }]"
+  }
+
+  # The model holds no uncertainty, so none is counted here either
+  unset_clock_uncertainty -setup [all_clocks]
+  unset_clock_uncertainty -hold [all_clocks]
+  set clocks {}
+  foreach clock [all_clocks] {
+    set sources [lmap source [get_property $clock sources] {get_full_name $source}]
+    dict set clocks [get_name $clock] [list [get_property $clock period] $sources]
+  }
+
+  # The timer tells no port load, so it is read back from the constraints,
+  # with the derates that apply to every cell
+  set written $reports/model_timing_${tag}_flat.sdc
+  write_sdc $written
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_load -pin_load ([0-9.]+) } $text -> load]} {
+    error "no output load in the constraints of $design"
+  }
+  set derates [regexp -all -inline -line {^set_timing_derate -(?:early|late) [0-9.]+$} $text]
+} else {
+  open_report model_timing_${tag}
+  note "[file tail $model_lib] against flat timing at the $corner corner"
+  set flat [read_record $flat_record]
+  set clocks [dict get $flat clocks]
+  set load [dict get $flat load]
+  set derates [dict get $flat derates]
+
+  # A wrapper with the design's ports around one instance of the model
+  read_liberty $model_lib
+  set buses {}
+  dict for {pin values} $pins {
+    if {[regexp {^(.+)\[(\d+)\]$} $pin -> base index]} {
+      dict lappend buses $base $index
+    } else {
+      dict set buses $pin {}
+    }
+  }
+  set wrapper $reports/model_timing_${tag}_wrapper.v
+  set channel [open $wrapper w]
+  puts $channel "module ${design}_model_check ([join [dict keys $buses] {, }]);"
+  set connections {}
+  dict for {base indexes} $buses {
+    set direction [dict get $pins [expr {[llength $indexes] ? "$base\[[lindex $indexes 0]\]" : $base}] direction]
+    if {[llength $indexes]} {
+      set range "\[[tcl::mathfunc::max {*}$indexes]:[tcl::mathfunc::min {*}$indexes]\] "
+    } else {
+      set range ""
+    }
+    puts $channel "  $direction $range$base;"
+    lappend connections ".$base\($base\)"
+  }
+  puts $channel "  $design u_model ([join $connections {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  link_design ${design}_model_check
+
+  dict for {name values} $clocks {
+    lassign $values period sources
+    create_clock -name $name -period $period [get_ports $sources]
+  }
+  set_load $load [all_outputs]
+  set_propagated_clock [all_clocks]
+
+  # The model's clock-to-output arcs are written without derates and its
+  # checks with them, so it is read as the level above reads it, under the
+  # same derates as the level's constraints.
+  foreach derate $derates {
+    eval $derate
+  }
+  note "derates: [join $derates {, }]"
+}
+
+# PORT TIMES
+# Every compared input is launched at its clock's port edge, so that its
+# setup and hold times are the slacks' complements; outputs give their
+# clock-to-output times as arrivals.
+proc clock_of_pin {pin} {
+  global clocks
+  dict for {name values} $clocks {
+    if {$pin in [lindex $values 1]} {
+      return $name
+    }
+  }
+  error "no clock on $pin"
+}
+
+dict for {pin related} $inputs {
+  set port [get_ports $pin]
+  foreach clock_pin $related {
+    set clock [get_clocks [clock_of_pin $clock_pin]]
+    if {$side eq "flat"} {
+      unset_input_delay -clock $clock $port
+    }
+    set_input_delay -add_delay 0.0 -clock $clock $port
+  }
+}
+set times {}
+set unconstrained {}
+dict for {pin related} $inputs {
+  set port [get_ports $pin]
+  set period [lindex [dict get $clocks [clock_of_pin [lindex $related 0]]] 0]
+  set setup_slack [get_property $port slack_max]
+  set hold_slack [get_property $port slack_min]
+  if {abs($setup_slack) > 1e20 || abs($hold_slack) > 1e20} {
+    lappend unconstrained $pin
+    continue
+  }
+  dict set times $pin [list setup [expr {$period - $setup_slack}] hold [expr {-$hold_slack}]]
+}
+dict for {pin related} $outputs {
+  set port [get_ports $pin]
+  set late [tcl::mathfunc::max [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]]
+  set early [tcl::mathfunc::min [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]]
+  if {abs($late) > 1e20 || abs($early) > 1e20} {
+    lappend unconstrained $pin
+    continue
+  }
+  dict set times $pin [list late $late early $early]
+}
+note "[dict size $inputs] inputs and [dict size $outputs] outputs compared, left out: $excluded_patterns"
+result [expr {[llength $unconstrained] == 0}] \
+  "[llength $unconstrained] compared ports without a timed path[examples $unconstrained]"
+
+if {$side eq "flat"} {
+  write_record $flat_record [dict create clocks $clocks load $load derates $derates times $times]
+  finish "flat port timing"
+  exit
+}
+
+# COMPARISON
+set flat_times [dict get $flat times]
+set worst {}
+set over {}
+set missing {}
+dict for {pin values} $times {
+  if {![dict exists $flat_times $pin]} {
+    lappend missing $pin
+    continue
+  }
+  dict for {kind model_time} $values {
+    set flat_time [dict get $flat_times $pin $kind]
+    set difference [expr {$model_time - $flat_time}]
+    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 1])} {
+      dict set worst $kind [list $pin $difference $model_time $flat_time]
+    }
+    if {abs($difference) > $tolerance} {
+      lappend over [format "%s %s: model %.1f ps, flat %.1f ps" $pin $kind $model_time $flat_time]
+    }
+    record [format "%-24s %-5s model %8.1f  flat %8.1f  difference %7.1f" $pin $kind $model_time $flat_time $difference]
+  }
+}
+result [expr {[llength $missing] == 0}] "[llength $missing] ports timed in the model and not flat[examples $missing]"
+dict for {kind values} $worst {
+  lassign $values pin difference model_time flat_time
+  note [format "worst %s difference %+.1f ps at %s (model %.1f ps, flat %.1f ps)" \
+    $kind $difference $pin $model_time $flat_time]
+}
+result [expr {[llength $over] == 0}] \
+  [format "%d arcs differ from flat timing by more than %.0f ps%s" [llength $over] $tolerance [examples $over]]
+
+finish "model timing"
