@@ -13,7 +13,6 @@ ORIENTATIONS = {
     "FE": lambda x, y: (y, x),
     "FW": lambda x, y: (-y, -x),
 }
-OPPOSITE = {"north": "south", "south": "north", "east": "west", "west": "east"}
 # Pins inside the die, as the notch pins are, still belong to the edge
 # within this distance
 EDGE_REACH = 1.0  # um
@@ -65,9 +64,8 @@ def edges_of(outline):
             rightward = x1 > x0
             facing = "south" if rightward == (area > 0) else "north"
             on_box = y0 in (box[1], box[3])
-        # An edge inside the bounding box is a side of the notch, named from
-        # the notch: the top's edge that faces north is the notch's south side
-        name = facing if on_box else "notch " + OPPOSITE[facing]
+        # An edge inside the bounding box is a side of the notch
+        name = facing if on_box else "notch " + ("vertical" if x0 == x1 else "horizontal")
         edges.append({"name": name, "from": (min(x0, x1), min(y0, y1)), "to": (max(x0, x1), max(y0, y1)),
                       "vertical": x0 == x1})
     return edges
