@@ -115,7 +115,9 @@ if {$side eq "flat"} {
   load_parasitics
 
   # The constraints that the model was written from, read as flat timing
-  # reads them
+  # reads them. The flow's own budgets are left out: they move only port
+  # delays, which are replaced below, and bound the reset pins, which are not
+  # compared.
   set ::clock_tree_built 1
   tee -variable messages -quiet [list read_sdc $::env(SDC_FILE)]
   set warnings {}
@@ -129,9 +131,6 @@ if {$side eq "flat"} {
   if {[llength $warnings] > 0} {
     puts [join $warnings \n]
     error "the constraints have [llength $warnings] warnings"
-  }
-  if {[info commands flow_constraints] ne ""} {
-    flow_constraints
   }
   set_propagated_clock [all_clocks]
   load_parasitics
