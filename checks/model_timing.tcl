@@ -270,6 +270,8 @@ if {$side eq "flat"} {
 }
 
 # COMPARISON
+# For each kind of arc, the largest difference and the ports past the
+# tolerance
 set flat_times [dict get $flat times]
 set worst {}
 set over {}
@@ -285,8 +287,9 @@ dict for {pin values} $times {
     if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 1])} {
       dict set worst $kind [list $pin $difference $model_time $flat_time]
     }
+    dict incr compared $kind
     if {abs($difference) > $tolerance} {
-      lappend over [format "%s %s: model %.1f ps, flat %.1f ps" $pin $kind $model_time $flat_time]
+      dict lappend over $kind [format "%s %.1f against %.1f ps" $pin $model_time $flat_time]
     }
     record [format "%-24s %-5s model %8.1f  flat %8.1f  difference %7.1f" $pin $kind $model_time $flat_time $difference]
   }
@@ -294,10 +297,10 @@ dict for {pin values} $times {
 result [expr {[llength $missing] == 0}] "[llength $missing] ports timed in the model and not flat[examples $missing]"
 dict for {kind values} $worst {
   lassign $values pin difference model_time flat_time
-  note [format "worst %s difference %+.1f ps at %s (model %.1f ps, flat %.1f ps)" \
-    $kind $difference $pin $model_time $flat_time]
+  set past [expr {[dict exists $over $kind] ? [dict get $over $kind] : {}}]
+  result [expr {[llength $past] == 0}] [format "%s: worst difference %+.1f ps at %s (model %.1f ps, flat %.1f ps),\
+    %d of %d arcs past %.0f ps%s" $kind $difference $pin $model_time $flat_time \
+    [llength $past] [dict get $compared $kind] $tolerance [examples $past]]
 }
-result [expr {[llength $over] == 0}] \
-  [format "%d arcs differ from flat timing by more than %.0f ps%s" [llength $over] $tolerance [examples $over]]
 
 finish "model timing"
