@@ -95,9 +95,9 @@ for instance in instances:
             match = name
             break
     if match is None:
-        result(False, f"instance of {block} at {placed} ({instance.trans}) matches no DEF placement")
+        result(False, f"instance of {block} at {placed.to_dtype(layout.dbu)} um matches no DEF placement")
     else:
-        print(f"{match}: {placed}, {instance.trans}")
+        print(f"{match}: {placed.to_dtype(layout.dbu)} um, {instance.trans}")
         del unmatched[match]
 result(not unmatched, f"{len(unmatched)} DEF placements of {block} without an instance{examples(unmatched)}")
 
