@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The hand-off holds the top's GDS with the partitions merged in, the partition's abstract and its SS, TT and FF timing models, the routed netlists and parasitics of both levels, and the constraints of the functional and shift modes. There is no abstract or timing model of ``sar_top`` itself, so the chip times the block from its netlists and parasitics.
+The hand-off holds the GDS of both levels, the top's with the partitions merged in, the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The top's abstract leaves the notch open: no obstruction or pin lies in it. The timing models hold their clock-to-output arcs without derates and their setup and hold arcs with them, so the chip reads them under the constraints' 5% derates. Read that way they matched flat timing of the routed top within 1.2 ps at every port that ends at a register, on the trial build of the hand-off record (Hand-off views), whose top was not repaired after routing. The chip can also time the block from its netlists and parasitics.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's abstract or timing models, or on the memories' typical-only views, are marked as estimates. Where the records hold no figure, we say it is not measured.
 
@@ -29,7 +29,7 @@ Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hol
 Pins
 ----
 
-The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. A place along an edge is given as a share of its length, counted from the south or the west end. The exact positions are in the hand-off's layout.
+The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. A place along an edge is given as a share of its length, counted from the south or the west end. The exact positions are in the hand-off's pin orders, one line a pin with its edge, order, layer and centre.
 
 =================================  =====  ===============================================  =====
 Pins                               Count  Edge and place                                   Layer

@@ -70,7 +70,7 @@ Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs the whole sign-off of each, one at a time, and then the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). A whole sign-off of the partition takes about 75 minutes; one of the top needs about 6.5 hours, most of it in the constraint audit (none has ended yet).
-- `make handoff` collects the hand-off views in `build/handoff`: the top's GDS with the partitions merged in, the partition's LEF abstract and SS, TT and FF timing models, the routed netlists, their SPEF and the SDC of both modes.
+- `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open), the SS, TT and FF timing models, the routed netlists, their SPEF at each corner, the SDC of both modes, each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF, the top's GDS against the DEF and the partition's own GDS, and each timing model against flat timing at its ports. The results are in [the hand-off record](runs/handoff.rst). The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
 - `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator.
 
 `build/` holds every result and is rebuilt from the committed files.
