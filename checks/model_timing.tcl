@@ -142,9 +142,27 @@ if {$side eq "flat"} {
   unset_clock_uncertainty -setup [all_clocks]
   unset_clock_uncertainty -hold [all_clocks]
   set clocks {}
+  set clock_pins {}
   foreach clock [all_clocks] {
     set sources [lmap source [get_property $clock sources] {get_full_name $source}]
     dict set clocks [get_name $clock] [list [get_property $clock period] $sources]
+    lappend clock_pins {*}$sources
+  }
+
+  # Ports that the level's own constraints time, each of which the model
+  # must time too
+  set timed_flat {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set excluded [expr {$name in $clock_pins}]
+    foreach pattern $excluded_patterns {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded && abs([get_property $port slack_max]) < 1e20} {
+      lappend timed_flat $name
+    }
   }
 
   # The timer tells no port load, so it is read back from the constraints,
@@ -264,7 +282,7 @@ result [expr {[llength $unconstrained] == 0}] \
   "[llength $unconstrained] compared ports without a timed path[examples $unconstrained]"
 
 if {$side eq "flat"} {
-  write_record $flat_record [dict create clocks $clocks load $load derates $derates times $times]
+  write_record $flat_record [dict create clocks $clocks load $load derates $derates timed $timed_flat times $times]
   finish "flat port timing"
   exit
 }
@@ -295,6 +313,14 @@ dict for {pin values} $times {
   }
 }
 result [expr {[llength $missing] == 0}] "[llength $missing] ports timed in the model and not flat[examples $missing]"
+set without_arcs {}
+foreach pin [dict get $flat timed] {
+  if {![dict exists $inputs $pin] && ![dict exists $outputs $pin]} {
+    lappend without_arcs $pin
+  }
+}
+result [expr {[llength $without_arcs] == 0}] \
+  "[llength $without_arcs] of [llength [dict get $flat timed]] ports timed flat have no arc in the model[examples $without_arcs]"
 dict for {kind values} $worst {
   lassign $values pin difference model_time flat_time
   set past [expr {[dict exists $over $kind] ? [dict get $over $kind] : {}}]
