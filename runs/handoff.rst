@@ -53,7 +53,7 @@ Target                       Result    Time   Lines from the logs
 
 The abstracts are read by OpenROAD beside the kit's LEF and compared with the routed DEF: pin names, count, directions and every signal pin's shapes, the size against the die's box, and every pin shape and obstruction against the die's outline by the area that each keeps inside it. The GDS check matches each partition instance's box and orientation with the DEF's placement, and the partition's cell with the partition's own GDS, layer by layer.
 
-The timing check times each level flat, with its own netlist and parasitics and, at the top, the four partition netlists with theirs, from the constraints that the model was written from. Every compared input is then launched at its clock's port edge and every output is read as an arrival, so that setup and hold become the complements of the port slacks. The model is read into a wrapper with the same clocks, output load and derates, and timed the same way. Reset, scan and mode pins are left out, because they end at path bounds or case analysis, not at register checks: 44 of the partition's signal pins and 184 of the top's. The clock uncertainty is left out on both sides, since the models hold none. A difference of more than 10 ps on any arc fails.
+The timing check times each level flat, with its own netlist and parasitics and, at the top, the four partition netlists with theirs, from the constraints that the model was written from. Every compared input is then launched at its clock's port edge and every output is read as an arrival, so that setup and hold become the complements of the port slacks. The model is read into a wrapper with the same clocks, output load and derates, and timed the same way. Reset, scan and mode pins are left out, because they end at path bounds or case analysis, not at register checks: 44 of the partition's signal pins and 184 of the top's. The clock uncertainty is left out on both sides, since the models hold none. A difference of more than 10 ps on any arc fails, and so does a port that the level's constraints time and the model has no arc for.
 
 =====  ========  ============================================  ==============================================
 Level  Corner    Worst setup and hold difference               Worst output difference (late, early)
