@@ -300,7 +300,16 @@ $(BUILD)/sar_top/sar_top.lef: $(BUILD)/sar_top/.views.sha | $(BUILD)/sar_top/6_f
 	@$(call level_env,sar_top) VIEW_CORNER=slow $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
 
 .PHONY: handoff
+# Make follows each level's views by their LEF alone, so a model or parasitics
+# file left from an earlier layout of the level is caught here: every view
+# must be newer than the level's routed database.
 handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
+	@stale=0; for level in $(LEVELS); do \
+	  for view in $(BUILD)/$$level/$$level.lef $(foreach tag,$(HANDOFF_TAGS),$(BUILD)/$$level/$${level}_$(tag).lib \
+	      $(BUILD)/$$level/6_final_$(tag).spef); do \
+	    if [ ! $$view -nt $(BUILD)/$$level/6_final.odb ]; then echo "$$view is not newer than $$level/6_final.odb"; stale=1; fi; \
+	  done; \
+	done; exit $$stale
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib \
 	  $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/pins
 	@for level in $(LEVELS); do \
