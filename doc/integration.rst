@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The hand-off holds the GDS of both levels, the top's with the partitions merged in, the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The top's abstract leaves the notch open: no obstruction or pin lies in it. The timing models hold their clock-to-output arcs without derates and their setup and hold arcs with them, so the chip reads them under the constraints' 5% derates. Read that way they matched flat timing of the routed top within 1.2 ps at every port that ends at a register, on the trial build of the hand-off record (Hand-off views), whose top was not repaired after routing. The chip can also time the block from its netlists and parasitics.
+The hand-off holds the GDS of both levels, the top's with the partitions merged in, the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The top's abstract leaves the notch open: no obstruction or pin lies in it. The timing models hold their clock-to-output arcs without derates and their setup and hold arcs with them, so the chip reads them under the constraints' 5% derates. Read that way the TT and FF models matched flat timing of the routed top within 0.9 ps at every port that ends at a register (Hand-off views, handoff-2). The SS models of that build did not, because the partition's SS model in it was left from an earlier layout, and they are not to be used until both levels are built again. The chip can also time the block from its netlists and parasitics.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's abstract or timing models, or on the memories' typical-only views, are marked as estimates. Where the records hold no figure, we say it is not measured.
 

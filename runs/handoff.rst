@@ -1,25 +1,27 @@
 Hand-off views
 ==============
 
-``make handoff`` collects in ``build/handoff`` what chip integration takes from both levels, and ``make -k handoff-checks`` reads it back. We ran both on one trial build (handoff-1), because no top of the current flow reached GDS while the hand-off was written. The partition of handoff-1 is the one built at commit 40547f1. Its top is the detailed route of the top at commit 848726e, whose routed repair was stopped when the partition changed, taken through the final stage by hand at four threads. The top's layout therefore has no routed repair and was placed against the partition's earlier abstract, whose pins are the same. Make was told to take every layout stage as done (``-o`` on each stage's database), so that it wrote the stage stamps and ran only the GDS merge and the hand-off rules.
+``make handoff`` collects in ``build/handoff`` what chip integration takes from both levels, and ``make -k handoff-checks`` reads it back. We ran both on a copy of the build of commit 6dd61e5 (handoff-2), whose top was floorplanned with soft blockages in the bank pin channels that were not yet committed. The copy was taken once the top's GDS was written and no layout run had touched either level's folder for three minutes. That build's stage stamps equal those of commit 6dd61e5 with that floorplan script, so the manifest names the commit and one changed file. An earlier trial (handoff-1) used the partition of commit 40547f1 with the top's unrepaired route of commit 848726e, and make under ``-o`` on every stage.
+
+On handoff-2, ``make handoff`` ran no layout stage: it wrote the top's views (three runs, 2 min 50 s) and the hand-off folder, in 3 min 3 s. A second ``make handoff`` wrote only the folder, in 12.5 s.
 
 What the hand-off holds
 -----------------------
 
-==================  ===============================================  ==============
-Folder              Files                                            handoff-1
-==================  ===============================================  ==============
-``gds``             ``sar_top.gds`` (partitions merged in),          315 MB, 87 MB
+==================  ===============================================  ==================
+Folder              Files                                            handoff-2
+==================  ===============================================  ==================
+``gds``             ``sar_top.gds`` (partitions merged in),          309 MB, 86 MB
                     ``sar_port.gds``
 ``lef``             ``sar_top.lef``, ``sar_port.lef``                399 kB, 135 kB
-``lib``             ``sar_top_{SS,TT,FF}.lib``, ``sar_port_*.lib``   6.5 MB, 2.3 MB each
+``lib``             ``sar_top_{SS,TT,FF}.lib``, ``sar_port_*.lib``   6.4 MB, 2.3 MB each
 ``netlist``         routed netlists of both levels                   36 MB, 11 MB
-``spef``            each level at each corner                        242 MB, 77 MB each
+``spef``            each level at each corner                        249 MB, 76 MB each
 ``sdc``             functional, shift and interface constraints      6 files
 ``pins``            ``sar_top.csv``, ``sar_port.csv``                2,391 and 869 pins
 ``MANIFEST.txt``    each file's size and sha256, the commit and      54 lines
                     whether the tree was clean, the stamps and logs
-==================  ===============================================  ==============
+==================  ===============================================  ==================
 
 The top's abstract and models are written by ``flow/views_top.tcl``, one run a corner, from a copy of the constraints without ``set_driving_cell`` and with the partitions as their own models of the same corner, as the partition's are written. The router's abstract writer blocks each layer over the die's bounding box, so the notch came out closed on all 20 layers. The script cuts each obstruction to the die's outline, which leaves two rectangles a layer and the notch free.
 
@@ -45,37 +47,40 @@ Target                       Result    Time   Lines from the logs
 ``handoff-lef-port``         pass      25 s   871 pins in the abstract, 871 in the DEF; 10 obstructions
 ``handoff-lef-top``          pass      25 s   2393 pins in the abstract, 2393 in the DEF; 0 pin shapes and 0
                                               obstructions outside the die's outline (40 obstructions)
-``handoff-gds``              pass      30 s   4 instances of sar_port in the GDS, 4 in the DEF, 4 planned;
-                                              247 cells under sar_top, 3 empty memories
-``handoff-timing-port``      pass      20 s   825 ports a corner, within 0.3 ps
-``handoff-timing-top``       pass      3.5 m  2,207 ports a corner, within 1.2 ps
+``handoff-gds``              pass      35 s   4 instances of sar_port in the GDS, 4 in the DEF, 4 planned;
+                                              244 cells under sar_top, 3 empty memories
+``handoff-timing-port``      fail      20 s   TT and FF within 0.3 ps; SS off by up to 78.5 ps
+``handoff-timing-top``       fail      4 min  TT and FF within 0.9 ps; SS off by up to 42.7 ps
 ===========================  ========  =====  ======================================================================
 
 The abstracts are read by OpenROAD beside the kit's LEF and compared with the routed DEF: pin names, count, directions and every signal pin's shapes, the size against the die's box, and every pin shape and obstruction against the die's outline by the area that each keeps inside it. The GDS check matches each partition instance's box and orientation with the DEF's placement, and the partition's cell with the partition's own GDS, layer by layer.
 
 The timing check times each level flat, with its own netlist and parasitics and, at the top, the four partition netlists with theirs, from the constraints that the model was written from. Every compared input is then launched at its clock's port edge and every output is read as an arrival, so that setup and hold become the complements of the port slacks. The model is read into a wrapper with the same clocks, output load and derates, and timed the same way. Reset, scan and mode pins are left out, because they end at path bounds or case analysis, not at register checks: 44 of the partition's signal pins and 184 of the top's. The clock uncertainty is left out on both sides, since the models hold none. A difference of more than 10 ps on any arc fails, and so does a port that the level's constraints time and the model has no arc for.
 
-=====  ========  ============================================  ==============================================
-Level  Corner    Worst setup and hold difference               Worst output difference (late, early)
-=====  ========  ============================================  ==============================================
-port   SS        +0.0 ps (``egress_sync``), -0.0 ps            +0.3 ps (``map_data[28]``), -0.0 ps
-port   TT        +0.0 ps, +0.0 ps                              +0.2 ps, -0.1 ps
-port   FF        +0.0 ps, -0.0 ps                              +0.2 ps, -0.1 ps
-top    SS        -0.3 ps (``demap1_data[119]``), +0.4 ps       +1.1 ps (``map1_data[8]``), -0.6 ps
-top    TT        -0.3 ps, +0.4 ps                              +1.2 ps (``map1_data[56]``), -0.5 ps
-top    FF        -0.3 ps (``demap3_valid``), +0.4 ps           +0.9 ps, +0.4 ps
-=====  ========  ============================================  ==============================================
+=====  ======  ============================================  ============================================
+Level  Corner  Worst setup and hold difference               Worst output difference (late, early)
+=====  ======  ============================================  ============================================
+port   SS      +58.9 ps (``wreq_seq[8]``), -51.1 ps          -78.5 ps (``cfg_rdata[13]``), -66.9 ps
+port   TT      -0.0 ps, -0.0 ps                              +0.3 ps (``rreq_addr[0]``), -0.2 ps
+port   FF      -0.0 ps, +0.0 ps                              +0.2 ps, -0.1 ps
+top    SS      -22.6 ps (``demap1_data[118]``), +18.0 ps     +42.7 ps (``map3_data[79]``), +32.0 ps
+top    TT      -0.2 ps, +0.3 ps                              +0.9 ps (``plane0_tx_data[14]``), -0.5 ps
+top    FF      -0.2 ps, +0.3 ps                              +0.7 ps, -0.4 ps
+=====  ======  ============================================  ============================================
 
-The models hold their clock-to-output arcs without the derates and their setup and hold arcs with them. Read without derates, the partition's SS model gave outputs up to 21.0 ps early (``rreq_addr[2]``, 423.7 against 444.7 ps flat), which is the 5% late derate. The check therefore reads the models under the level's own derates (0.95 early, 1.05 late), and chip integration must do the same.
+The SS failures come from the build, not from the model writer. The partition's SS model in the build folder is dated 12:00, from the partition's layout before the one in the folder, while its LEF, TT and FF models and SPEF files were written at 13:14 from the current layout. The partition's logs in the build folder read the databases of another build folder, whose own SS model is dated 13:14:48, so the partition's results were copied in from there before that model was written. The stamps matched, and make follows the partition's views by their LEF alone, so nothing rewrote the SS model. The top was then built and its SS model written against that stale partition model. On handoff-1, where every view came from one layout, all six comparisons passed within 1.2 ps. ``make handoff`` now stops when a level's LEF, models or SPEF files are not newer than its routed database, and on handoff-2 it stops at ``sar_port_SS.lib``. The top's SS view and timing of handoff-2 are therefore not to be handed off. The partition's abstract must be written again from its layout, and the top built again against it.
+
+The models hold their clock-to-output arcs without the derates and their setup and hold arcs with them. Read without derates, the partition's SS model gave outputs up to 21.0 ps early (``rreq_addr[2]``, 423.7 against 444.7 ps flat, on the layout of commit 848726e), which is the 5% late derate. The check therefore reads the models under the level's own derates (0.95 early, 1.05 late), and chip integration must do the same.
 
 Times
 -----
 
-``make handoff`` took 6 min 42 s on handoff-1: 4 min 10 s of GDS merge for the top, 2 min 25 s for the top's three view runs (23 to 71 s each) and the rest for the copies, pin orders and the manifest's hashes of 1.4 GB. ``make -k handoff-checks`` took 5 min 0 s, a new copy of the hand-off included, most of it in the top's three flat runs of about 70 s each.
+``make -k handoff-checks`` took 6 min 12 s on handoff-2, a new copy of the hand-off included, most of it in the top's three flat runs of 80 to 100 s each. On handoff-1, where the top's GDS had to be merged as well, ``make handoff`` took 6 min 42 s, 4 min 10 s of it in the merge.
+
+A first ``make handoff`` on the copy of handoff-2 rebuilt the partition's repair, final stage and abstract, at the repair stage's eight threads, and then both GDS merges. Its stamps had been rewritten before by a make of the stamps alone from a tree without the uncommitted floorplan script. The rebuilt partition came out equal to the build's in its databases, netlist, DEF, SPEF, LEF and TT and FF models, while its SS model differed, as above. The copy was then restored from the build folder, compared file by file, and the run above was made on it.
 
 Not run
 -------
 
-- ``make handoff`` on a complete build of the current flow. The top's detailed route at commit 40547f1 stopped with 385 markers, and the flow has moved on since.
-- The test that ``make handoff`` starts no layout stage on an up-to-date build was made for the partition alone: make of its abstract and GDS on the copied partition printed nothing. The top's stamps in handoff-1 were written by make itself under ``-o``.
+- A hand-off of a build whose every view comes from one layout of the current flow. handoff-2 has the stale partition SS model, and handoff-1 an unrepaired top.
 - The models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables.
