@@ -24,4 +24,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The abstract check (``make handoff-lef-top``), on the top's abstract as the router writes it before the hand-off script cuts it to the die's outline, failed with ``FAIL 20 obstructions outside the die's outline (LVTN 0.0 0.0 668.52 514.35, ...)`` and exit 1. On a copy of the hand-off abstract with the shape of ``demap0_data[0]`` moved 0.2 um east, across the notch's vertical edge, it failed twice: ``FAIL 1 signal pins whose shapes differ from the DEF`` and ``FAIL 1 pin shapes outside the die's outline (demap0_data[0] M4 334.124 443.952 334.364 443.976)``.
 - The GDS check (``make handoff-gds``), on a copy of the top's merged GDS with ``u_port0`` moved 1 um east, failed with ``FAIL instance of sar_port at (174.088,263.25;331.768,420.93) um matches no DEF placement`` and ``FAIL 1 DEF placements of sar_port without an instance (u_port0)``, and exit 1.
 - The timing model check (``make handoff-timing-top``), on a copy of the top's SS model with 12 ps added to the setup tables of ``demap0_data[107]``, failed with ``FAIL setup: worst difference +11.7 ps at demap0_data[107] (model 280.4 ps, flat 268.7 ps), 1 of 1111 arcs past 10 ps`` and exit 1. Given the partition's FF model as its SS model, the partition's check failed on all four kinds of arc, with 414 of 481 setup arcs past 10 ps. On a copy of the partition's SS model without the timing groups of ``demap_data[0]``, it failed with ``FAIL 1 of 825 ports timed flat have no arc in the model (demap_data[0])``.
-- The hand-off's own guard on stale views (``make handoff``) stopped on the copy of the build of commit 6dd61e5, whose partition SS model was left from the layout before: ``sar_port/sar_port_SS.lib is not newer than sar_port/6_final.odb`` and exit 2. The model check had found that model up to 78.5 ps from flat timing at SS (``FAIL late: worst difference -78.5 ps at cfg_rdata[13]``), with TT and FF within 0.3 ps.
+- The hand-off's own guard on stale views (``make handoff``) stopped on the copy of the build of commit cf6d2ec, whose partition SS model was left from the layout before: ``sar_port/sar_port_SS.lib is not newer than sar_port/6_final.odb`` and exit 2. The model check had found that model up to 78.5 ps from flat timing at SS (``FAIL late: worst difference -78.5 ps at cfg_rdata[13]``), with TT and FF within 0.3 ps.
