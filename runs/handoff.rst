@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make handoff`` collects in ``build/handoff`` what chip integration takes from both levels, and ``make -k handoff-checks`` reads it back. We ran both on a copy of the build of commit cf6d2ec, the layout of top-route-17 (handoff-2). The copy was taken once the top's GDS was written and no layout run had touched either level's folder for three minutes. The hand-off was written from a checkout of its parent with the floorplan script of cf6d2ec, whose stage stamps equal the build's, so the manifest names that parent and one changed file. An earlier trial (handoff-1) used the partition of commit 40547f1 with the top's unrepaired route of commit 848726e, and make under ``-o`` on every stage.
+``make handoff`` collects in ``build/handoff`` what chip integration takes from both levels, and ``make -k handoff-checks`` reads it back. We ran both on a copy of the build of commit cf6d2ec (handoff-2). The copy was taken once the top's GDS was written and no layout run had touched either level's folder for three minutes. The hand-off was written from a checkout of its parent with the floorplan script of cf6d2ec, whose stage stamps equal the build's, so the manifest names that parent and one changed file. An earlier trial (handoff-1) used the partition of commit 40547f1 with the top's unrepaired route of commit 848726e, and make under ``-o`` on every stage.
 
 On handoff-2, ``make handoff`` ran no layout stage: it wrote the top's views (three runs, 2 min 50 s) and the hand-off folder, in 3 min 3 s. A second ``make handoff`` wrote only the folder, in 12.5 s.
 
