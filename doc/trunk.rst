@@ -101,6 +101,25 @@ Timing repair buffers in the final layout   44,595         43,399
 
 The trunk takes 18 buffers and 77 delay buffers. The path that set the worst setup slack of top-route-10, from the dispatch to a bank writer, has +123.1 ps in trunk-3. Both its ends hang on the ungated tree, whose common part now takes in the root, the delay buffers and the tree's first level. The worst setup path of trunk-3 runs from ``u_port0`` to the sprayer.
 
+With the inferred clock gates
+-----------------------------
+
+Synthesis now puts 4,488 clock gates of 4 to 6 flops below and beside the regional gates. First the script handed every net behind them to the tree builder, which gave each its own root buffer that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12: skew 151.9 ps in the top). A gate of up to 12 flops (``local_gate_tree_sinks``) now drives them itself, as a sink of the tree above, and only larger gated nets are listed. In top-route-14 and in top-route-18, the layout of the current flow:
+
+==========================================  =============  =============
+Figure                                      top-route-14   top-route-18
+==========================================  =============  =============
+Insertion, top / across the hierarchy       520.2 ps       502.1 / 507.6 ps
+Partition fab_clk pins at SS                within 3.6 ps  within 4.4 ps
+Skew in the top / across the hierarchy      64.3 ps        54.1 / 59.7 ps
+fab_clk setup, flow, SS                     +42.4 ps       +56.0 ps
+Hold, flow, FF                              +11.0 ps       +10.5 ps
+Flat setup, SS / flat hold, FF              +42.4 / +9.2   +37.2 / +3.8
+Router markers                              0              0
+==========================================  =============  =============
+
+The arrivals of top-route-18 at every gate and partition pin, at SS and FF, are in `the clock report <../runs/clock_report.rst>`_.
+
 Runs on the way
 ---------------
 
@@ -113,4 +132,4 @@ Open points
 - In a new session the estimate prices the trunk at the layers' default width. The global-route stage therefore sees the long branches late and pads hold paths that extraction then finds met: it added 5,573 hold buffers against 1,252 in top-route-10. The final layout still has fewer repair buffers.
 - The top's clock layers apply to every clock net that reaches no register, so the tree builder's upper nets also run on M6 and M7.
 - The partition pins still come out 12 to 20 ps late and unevenly. A finer model of the east legs and of the pin buffers would narrow the spread.
-- The ungated tree spreads over 30 ps at FF by itself. Local clock gates below the regional gates are listed for the tree builder but have not yet been seen in a netlist, and the trees below them are balanced only by the tree builder.
+- The ungated tree spreads over 30 ps at FF by itself.

@@ -10,24 +10,24 @@ About 22,000 of the top's 116,311 synthesized cells were multiplexers that held 
 
 Synthesis gates an enable when at least a few bits share it. The rest keep their multiplexer: bits in sets too small to pay for a gate, and enables that are late or untimed (mostly the configuration bridge's pclk registers and registers whose enable comes straight from an input port). Large words get several gates of 4 to 6 flops each, because the gate drives them without a tree of its own.
 
-The first run of each level, port-gate-1 and top-gate-1, changed only synthesis and scan. The later runs also hold the RTL fix of W1 (partition) and the partition straps of the supply mesh (top).
+The first run of each level, port-gate-1 and top-gate-1, changed only synthesis and scan. The later runs also hold the RTL fix of W1 (partition) and the partition straps of the supply mesh (top), and port-route-7 and top-route-14, the layouts of this record's commit, the reset of the W1 record and the scripted trunk.
 
-=================================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                             port-route-5    port-gate-1     port-route-6    top-route-10    top-gate-1      top-route-11
-=================================  ==============  ==============  ==============  ==============  ==============  ==============
-synthesized cells                  40,957          40,274          43,812          116,311         87,905          87,905
-flops                              19,056          19,056          19,729          31,697          31,697          31,697
-gates in the RTL                   349             349             349             8               8               8
-gates inferred (bits behind them)  none            170 (823)       174 (841)       none            4,488 (22,583)  4,488 (22,583)
-enables left, small sets (bits)    all             15              625             all             996             996
-enables left, late or untimed      all             25              25              all             106             106
-placed cells after repair          55,248          55,260          59,213          162,523         130,489         127,033
-fab_clk insertion, SS (ps)         276.8           273.5           262.0           527.2           552.9           576.0
-fab_clk skew in the level (ps)     30.7            53.4            28.4            45.3            52.9            57.2
-worst enable setup, SS (ps)        +156.8          +112.3          +60.6           +145.2          +52.5           +48.2
-worst enable hold, FF (ps)         +43.1           +49.0           +45.8           +422.9          +51.6           +37.5
-routed setup / hold (ps)           +85.1 / +11.9   +46.4 / +11.6   +26.8 / +11.7   +27.7 / +11.4   +19.3 / +10.7   +46.0 / +11.8
-=================================  ==============  ==============  ==============  ==============  ==============  ==============
+=================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                             port-route-5    port-gate-1     port-route-6    top-route-10    top-gate-1      top-route-11    port-route-7    top-route-14
+=================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+synthesized cells                  40,957          40,274          43,812          116,311         87,905          87,905          43,972          87,905
+flops                              19,056          19,056          19,729          31,697          31,697          31,697          19,729          31,697
+gates in the RTL                   349             349             349             8               8               8               349             8
+gates inferred (bits behind them)  none            170 (823)       174 (841)       none            4,488 (22,583)  4,488 (22,583)  174 (841)       4,488 (22,583)
+enables left, small sets (bits)    all             15              625             all             996             996             145             996
+enables left, late or untimed      all             25              25              all             106             106             25              106
+placed cells after repair          55,248          55,260          59,213          162,523         130,489         127,033         60,697          127,818
+fab_clk insertion, SS (ps)         276.8           273.5           262.0           527.2           552.9           576.0           262.8           520.2
+fab_clk skew in the level (ps)     30.7            53.4            28.4            45.3            52.9            57.2            37.4            64.3
+worst enable setup, SS (ps)        +156.8          +112.3          +60.6           +145.2          +52.5           +48.2           +101.6          +67.9
+worst enable hold, FF (ps)         +43.1           +49.0           +45.8           +422.9          +51.6           +37.5           +51.4           +38.8
+routed setup / hold (ps)           +85.1 / +11.9   +46.4 / +11.6   +26.8 / +11.7   +27.7 / +11.4   +19.3 / +10.7   +46.0 / +11.8   +49.6 / +11.5   +42.4 / +11.0
+=================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Enable slack is the own clock metric's, against each gate's own propagated clock, over every gate of the level (regional and inferred). Insertion and skew are the same check's, at the slow corner. The top's worst enable setup is now that of an inferred gate, and the regional gates keep at least 114 ps (top-route-11). The share of fab_clk flops behind regional gates is 79.2% of the flat design in top-route-11 (78.7% before), since the metric traces a flop's clock back through its inferred gate to the regional one.
 
@@ -38,16 +38,16 @@ Repair buffers of the top
 
 The top's layout adds buffers to its synthesized cells in four kinds: hold buffers on short paths, setup rebuffering of long ones, slew and capacitance repair of heavy nets, and buffers that split long wires. They are counted by the names that each repair gives its cells, in the routed netlist.
 
-=====================================  ==============  ==============  ==============
-Repair buffers                         top-route-10    top-gate-1      top-route-11
-=====================================  ==============  ==============  ==============
-hold                                   20,182          20,262          18,670
-setup rebuffering                      13,054          10,040          10,362
-slew and capacitance                   8,974           8,565           6,676
-long wires                             404             319             147
-port buffers (inputs and outputs)      1,981           2,020           2,021
-total                                  44,595          41,206          37,876
-=====================================  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14
+=====================================  ==============  ==============  ==============  ==============
+hold                                   20,182          20,262          18,670          18,375
+setup rebuffering                      13,054          10,040          10,362          10,566
+slew and capacitance                   8,974           8,565           6,676           7,294
+long wires                             404             319             147             417
+port buffers (inputs and outputs)      1,981           2,020           2,021           2,028
+total                                  44,595          41,206          37,876          38,680
+=====================================  ==============  ==============  ==============  ==============
 
 The slew, capacitance and setup buffers fell most: the enables that used to drive 22,000 multiplexers now drive 4,488 gates. The hold buffers sit, by the register or pin at the end of their chain, on these buses (top-route-11):
 
@@ -65,6 +65,62 @@ bank write queue words                                  1,937    queue words shi
 ======================================================  =======  ===============================================================
 
 The port entries follow from the specification's port budgets: a minimum input delay of 0 from the mean fab_clk arrival, with 5% derates on a latency of about 310 ps at FF, leaves 50 to 70 ps of hold to add at each input flop, and sign-off holds the registers on port paths within 30 ps of the mean, so those flops can't be clocked early. The register-to-register entries are hold against the derated difference between neighbouring leaves. Both shrink with the latency, which is why the trunk is planned for the shortest latency that balances the partitions. What is left as buffers is listed, not removed.
+
+The fab_clk trunk
+-----------------
+
+The trunk is now built by its own script at the start of the top's tree stage, as described in `the trunk note <../doc/trunk.rst>`_, which also holds its planned and measured arrivals (trunk-3, before the inferred gates). With every net behind an inferred gate handed to the tree builder, each got a root buffer of its own that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12, skew 151.9 ps in the top). A gate of up to 12 flops now drives them itself, as a sink of the tree above.
+
+=========================================  ==============  ==============  ==============
+Figure                                     top-route-10    top-route-12    top-route-14
+=========================================  ==============  ==============  ==============
+trunk                                      tree builder    script          script
+fab_clk insertion, top (ps)                527.2           560.1           520.2
+partition fab_clk pins within (ps)         8.2             not read        3.6
+skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3
+routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0
+flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2
+=========================================  ==============  ==============  ==============
+
+Supply drop of the top
+----------------------
+
+Sign-off's IR check, given each partition's power as its macro power, read top-route-10 at 1.67% on VDD and 1.57% on VSS, against the top's 1.5% share, worst at the partitions (11.7 mV at ``u_port0``). The analysis enters a partition's current at its M6 supply pins, which the top reached only where its M7 straps crossed them, every 10.8 um. Over each partition the M7 straps now stand at the partition's own 5.4 um pitch, a pair centred on it. Repeating the analysis's own step on top-gate-2 with the activity of top-route-10 read 1.16% and 1.24%, an estimate, since some cells' names differ between the two netlists. The setup cost of the straps was not measurable: top-gate-2 closed at +27.4 ps against +19.3 ps for top-gate-1 without them.
+
+@@IRFINAL
+
+Slew on nets held by case analysis
+----------------------------------
+
+The partition's whole sign-off of port-route-7 failed the electrical check at eight pins of one net, at up to 0.353 ns against the 0.32 ns limit at the slow corner. The net carries ``test_mode`` through an ``INVx1`` to seven ``NAND2x1`` spread over 90 um. The functional constraints hold ``test_mode`` at 0, and the routed repair's timer then gives its nets no slew at all (0 ps at the inverter's output, 67 ps at a load), while sign-off checks them. A wider margin could not reach the net: at 25 percent (port-route-8) the repair found no net to mend, and sign-off read the same eight pins. The repair now lifts the case analysis on ``test_mode`` while it mends slew and capacitance, and puts it back for the setup repair. On port-route-9 it found that net, sized two cells, and left timing as it was.
+
+================================  ==============  ==============  ==============
+Figure                            port-route-7    port-route-8    port-route-9
+================================  ==============  ==============  ==============
+slew margin of the routed repair  10%             25%             25%
+nets mended on test_mode          0               0               1 (2 cells)
+sign-off slew, worst, SS          0.353 ns        0.353 ns        0.214 ns
+routed setup / hold (ps)          +49.6 / +11.5   +49.6 / +11.5   +49.6 / +11.5
+================================  ==============  ==============  ==============
+
+Partition drop at the register file
+-----------------------------------
+
+The whole sign-off of port-route-9 failed only the static drop, at 0.577% on VDD and 0.605% on VSS against the partition's 0.5%:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 2630 s
+           fail drop/VDD: 0.57686 % (at most 0.5), 4.04 mV at memory_clock_0 (146.556, 87.75)
+           fail drop/VSS: 0.60543 % (at most 0.5), 4.24 mV at memory_clock_0 (146.556, 88.02)
+   SIGNOFF FAIL sar_port (not signed off): 26 passed; failed: ir; open: goals
+
+Only eight nodes read more than 3 mV, all within 1 um of the register file's clock buffer. The rows west of the register file end at its halo, and the last M5 strap pair before it stands 4 um further west, so those row ends are fed over their M1 and M2 rails from one side only. The tree had put a leaf buffer there, and the register file's own clock buffer (a BUFx8, a copy of the leaf's) beside it. The floorplan now blocks placement between that strap pair (0.6 um east of it) and the row end cells, over the register file's rows. Repeating sign-off's analysis on port-route-10 with the cell powers of the port-route-9 run, an estimate, read 0.35% on VDD and 0.44% on VSS. The partition's routed setup margin fell from +49.6 to +37.2 ps with the new placement; hold is +11.8 ps.
+
+Top routing at a bank's pin channel
+-----------------------------------
+
+The top's route of commit 40547f1 (top-route-15) stopped with 385 markers, where top-route-14 had routed clean. Its global route already overflowed 407 gcell edges, nearly all at the south mouth of the pin channel of ``u_bank_pair2.u_bank0``, and after the stage's repair 1,855 edges there. In a box of 25 by 75 um around that channel the placement held 1,926 logic cells, the writer's registers, and 1,706 repair buffers (667 for slew, 628 setup rebuffers, 275 for hold, 136 for long wires). The first routing call left 169 markers there, and rerouting their 1,351 nets from their global routes spread them to 386. Two changes followed: the router now goes on from its own wires for up to two further calls before any reroute (commit 6dd61e5), and the floorplan puts a soft blockage over each bank's pin channel, so that the placer keeps the writers' logic out and repair can still place buffers at the pins. The two were built side by side, the first alone as top-route-16 and both together as top-route-17.
 
 Router markers
 --------------

@@ -44,9 +44,25 @@ top-gate-1        1d34afe*  sar_top   routed      +19.3         0         +10.7 
 top-gate-2        1fadb81*  sar_top   routed      +27.4         0         +11.5     not read  0         M7 at 5.4 um over the partitions
 port-route-6      c774a18   sar_port  routed      +26.8         0         +11.7     not read  0         43,812 cells, W1 and W2 fixed; die 157.41 um
 top-route-11      44c2c10   sar_top   routed      +46.0         0         +11.8     not read  0         127,033 cells placed; flat setup +26.8 ps
+top-route-12      d96844c   sar_top   routed      +18.8         0         +11.8     not read  0         scripted trunk, every gated net listed; skew 151.9 ps
+top-route-13      b439d7e   sar_top   routed      +42.4         0         +11.7     not read  0         small gated nets left to their gates; skew 65.6 ps
+port-regfile-1    6c965b9   sar_port  routed      not kept      n/a       not kept  not read  420       row-turn reset; register file pins 6 nm off an M5 track
+port-regfile-2    6c965b9*  sar_port  routed      not kept      n/a       not kept  not read  436       the same, 4.32 um strip kept free in front of the pins
+port-regfile-3    6c965b9*  sar_port  routed      not kept      n/a       not kept  not read  243       M5 track 18 nm inside the register file's pins
+port-route-7      9b3fa7c   sar_port  routed      +49.6         0         +11.5     not read  0         43,972 cells; next M5 track 36 nm off the pins
+top-route-14      9b3fa7c   sar_top   routed      +42.4         0         +11.0     not read  0         127,818 cells placed; flat setup +42.4 ps
+port-route-8      848726e   sar_port  routed      +49.6         0         +11.5     not read  0         slew margin 25%; sign-off slew 0.353 ns at 8 pins
+port-area-1       40547f1*  sar_port  synthesis   -39 (est)     n/a       not run   not run   not run   synthesis for area: 12,924.4 um2, core 155.52 um
+port-area-2       40547f1*  sar_port  synthesis   -54 (est)     n/a       not run   not run   not run   high effort: 43,070 cells, 12,889.5 um2 (-0.3%)
+port-route-9      40547f1   sar_port  routed      +49.6         0         +11.5     not read  0         test_mode's slew repaired; sign-off IR 0.58% / 0.61%
+top-route-15      40547f1   sar_top   route       not reached   n/a       not run   1,855     385       169 markers after one call, 385 after the reroute
+port-route-10     ad39780   sar_port  routed      +37.2         0         +11.8     not read  0         register file's row ends kept free; IR est. 0.35% / 0.44%
+top-route-16      6dd61e5   sar_top   repair      not reached   n/a       not run   380       46        routed clean; the repair's reroute left 46 markers
+top-route-17      6dd61e5*  sar_top   routed      -2.9          -7.3      +10.7     665       0         soft blockages over the bank pin channels
+top-route-18      755e740   sar_top   routed      +56.0         0         +10.5     1,008     0         second setup repair not needed; rx_clk1 +41.2 ps
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
-Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), a comment that differs (top-route-10, trunk-2), the memory clock's choice of leaf (port-gate-1 and top-gate-1, which took a leaf of gates and could take another memory's), or the RTL of commit 285d20d (the three gate runs). The trunk runs start from the placed top of top-route-10, and the gate runs and port-route-6 and top-route-11 do not have the scripted trunk. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
+Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), a comment that differs (top-route-10, trunk-2), the memory clock's choice of leaf (port-gate-1 and top-gate-1, which took a leaf of gates and could take another memory's), the RTL of commit 285d20d (the three gate runs), the register file's placement and strip (port-regfile-2 and 3), the synthesis goal or effort (port-area-1 and 2, synthesis and floorplan only), or the soft blockages over the bank pin channels (top-route-17). The trunk runs start from the placed top of top-route-10, and the gate runs and port-route-6 and top-route-11 do not have the scripted trunk. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
 
 Records
 -------

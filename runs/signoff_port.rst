@@ -1,6 +1,76 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-10
+-------------
+
+``signoff run signoff/sar_port.toml --record -j 6`` on port-route-10 (the layout of commit ad39780, the same DEF, netlist and GDS at commit 755e740), 64 minutes beside the top's builds. Every check passed but the die-area goal, which is on the pending list:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 980 s
+   PASS  electrical   13 of 13 items passed
+   PASS  power        5 of 5 items passed, 2461 s
+   PASS  ir           2 of 2 items passed, 2879 s
+           drop/VDD: 0.34529 % (at most 0.5), 2.42 mV at u_egress_pacer.u_state.u_mem (152.38, 72.864)
+           drop/VSS: 0.44871 % (at most 0.5), 3.14 mV at memory_clock_1 (141.912, 87.48)
+   PASS  gatesim      24 of 24 items passed, 3398 s
+   PASS  mutants      2 of 2 items passed, 3797 s
+           all: 90 % (at least 85), 27 of 30 caught
+           control: 85 % (at least 70), 17 of 20 caught
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 24863 (at most 24020)
+   SIGNOFF OPEN sar_port (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================  ==============  ==============  ==============
+Figure                        port-route-5    port-route-9    port-route-10
+============================  ==============  ==============  ==============
+setup, every mode and corner  +90.1 ps        not recorded    +53.4 ps
+hold                          +9.5 ps         not recorded    +10.2 ps
+power, workload at TT         33.05 mW        not recorded    34.21 mW
+static drop VDD / VSS         0.365%          0.577 / 0.605%  0.345 / 0.449%
+coverage, lines / branches    99.3 / 98.5%    not recorded    99.4 / 98.9%
+mutants, all / control        26/30, 17/20    not recorded    27/30, 17/20
+verdict                       PASS            FAIL (ir)       OPEN (goals)
+============================  ==============  ==============  ==============
+
+The survivors are the release gate of the ingress FIFO's fab-side reset (``test_mode`` inverted), bit 5 of the rx drop count's synchronizer and the admission's request kill, as listed in `the bench record <bench.rst>`_. DRC ran on 52 of the die's 256 windows, and 28,036 markers lie in 12 rules that stock blocks break too. Paths through the memories and the power are estimates, since the memories have typical views only. The bench's twelve runs took 44 s against the 40 s that gate simulation and mutants want. ``--record`` wrote the run's 17 figures to ``runs/signoff.csv``.
+
+port-route-9
+------------
+
+The same run on port-route-9 (commit 40547f1) ended ``SIGNOFF FAIL`` on the static drop alone, at a clock buffer pair at the end of a row stub beside the register file (see `the closure record <closure.rst>`_); 26 checks passed and the goal was open. Its figures were taken back out of ``runs/signoff.csv``.
+
+port-route-7
+------------
+
+``signoff run signoff/sar_port.toml --record -j 6`` on port-route-7 (the layout of commit 9b3fa7c), beside the top's builds. It failed the electrical check at the slow corner, at eight pins of one net:
+
+.. code-block:: text
+
+   Pin                                        Limit        Slew       Slack
+   _44757_/A                               0.320000    0.352996   -0.032996 (VIOLATED)
+   _47949_/A                               0.320000    0.346412   -0.026412 (VIOLATED)
+   ...
+   _44756_/Y                               0.320000    0.344811   -0.024811 (VIOLATED)
+
+Slack, equivalence, crossings, LVS, structure, placement, macros and the grid passed. The run's report was lost before the other checks were read, and its figures were not recorded. The net is ``test_mode`` inverted by an ``INVx1`` and taken to seven ``NAND2x1`` over 90 um. The routed repair's timer gives a net held constant by case analysis no slew (0 ps at the inverter's output, 67 ps at a load), so no slew margin reached it: at 25 percent (commit 848726e, port-route-8) the repair still found no net to mend, and sign-off's electrical check read the same eight pins. The repair now lifts the case analysis on ``test_mode`` while it mends slew and capacitance (commit 40547f1), which sized the inverter up, and ``signoff run --only electrical`` on port-route-9 passed (13 of 13 items, worst slew slack +105.8 ps at the slow corner).
+
+port-route-6
+------------
+
+``signoff run signoff/sar_port.toml --record -j 6`` on port-route-6 (the partition with clock gates inferred and the W1 and W2 fixes, layout of commit c774a18, configuration and bench of commit 0645af1), 67 minutes beside the top's builds. It failed in gate simulation and left the die-area goal open; every other check passed.
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 3633 s
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 9 errors, after: ERROR cycle 17654: port 2 context 18 seq 1: payload byte 32 is 26, expected stream byte 144 (41)
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 8 errors, after: ERROR cycle 17650: port 1 context 18 seq 1: payload byte 32 is 0c, expected stream byte 144 (7f)
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF FAIL sar_port (not signed off): 26 passed; failed: gatesim; open: goals
+
+Setup +43.8 ps, hold +11.7 ps, power 34.26 mW, and the static drop, coverage, mutants, DRC and LVS passed. The gate simulation found a fault of the W1 fix: its ring-row turn record had no reset, and the RTL bench fails the same way from a random start. The record is cleared at reset since commit 62682f2 (see `the closure record <closure.rst>`_). The figures that ``--record`` wrote to ``runs/signoff.csv`` were taken back out, since the run failed.
+
 port-route-5, recorded
 ----------------------
 
