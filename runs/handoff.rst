@@ -72,6 +72,24 @@ The SS failures come from the build, not from the model writer. The partition's 
 
 The models hold their clock-to-output arcs without the derates and their setup and hold arcs with them. Read without derates, the partition's SS model gave outputs up to 21.0 ps early (``rreq_addr[2]``, 423.7 against 444.7 ps flat, on the layout of commit 848726e), which is the 5% late derate. The check therefore reads the models under the level's own derates (0.95 early, 1.05 late), and chip integration must do the same.
 
+handoff-3, the final layouts
+----------------------------
+
+``make handoff`` and ``make -k handoff-checks`` on the main build of commit f1d4b0a, whose layouts are port-route-10 and top-route-18, every view written from one layout per level (the partition's abstract and three models rewritten at 13:40 with the top built against them). ``make handoff`` wrote the top's views and the folder and ran no layout stage. Every one of the 68 check lines passed:
+
+=====  ======  ============================================  ============================================
+Level  Corner  Worst setup and hold difference               Worst output difference (late, early)
+=====  ======  ============================================  ============================================
+port   SS      +0.0 ps, -0.0 ps                              +0.3 ps, -0.0 ps
+port   TT      -0.0 ps, -0.0 ps                              +0.3 ps, -0.2 ps
+port   FF      -0.0 ps, +0.0 ps                              +0.2 ps, -0.1 ps
+top    SS      -0.3 ps (``demap1_data[81]``), +0.4 ps        +1.3 ps (``map1_data[101]``), -0.6 ps
+top    TT      -0.2 ps, +0.3 ps                              +1.0 ps (``map1_data[80]``), +0.5 ps
+top    FF      -0.2 ps, +0.3 ps                              +0.8 ps (``map1_data[50]``), -0.4 ps
+=====  ======  ============================================  ============================================
+
+The abstracts hold 871 and 2,393 pins, the same as their DEFs, with 10 and 40 obstructions and nothing outside the die's outline, and the top's GDS holds the four partition instances at their DEF places, the partition's cell equal to its own GDS (665,980 shapes on 12 layers).
+
 Times
 -----
 
@@ -82,5 +100,5 @@ A first ``make handoff`` on the copy of handoff-2 rebuilt the partition's repair
 Not run
 -------
 
-- A hand-off of a build whose every view comes from one layout of the current flow. handoff-2 has the stale partition SS model, and handoff-1 an unrepaired top.
+- A hand-off from a clean build started from an empty build folder; handoff-3 is from the main build folder, in which the layouts were built stage by stage over several commits.
 - The models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables.
