@@ -393,7 +393,8 @@ proc chain_successor {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $inst ""]
         }
-        if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+        # Repair also uses the clock inverters (CKINVDC) on data nets
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
