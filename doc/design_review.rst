@@ -268,3 +268,108 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - Reset synchronizer bench (output low with the input from time 0 from random and unknown starts, release only at a clock edge, at least two edges low), each check seen to fail on a faulty copy; gate simulation of the top netlist in sign-off.
      - fixed in the RTL; every one of the 24 gate simulation runs of the top passes in the sign-off of top-route-6
 
+Review of the hand-off
+----------------------
+
+The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was reviewed by a reviewer who had no part in the work and got only the requirements and the repository, reading as chip integration would. The views agree with each other and with the layout: the abstracts' pins, directions and shapes match the DEF (871 and 2,393 pins), the pin orders match the abstracts, the models' ports match the abstracts, and the top's GDS holds the four partitions at their DEF places with the notch empty. The faults it showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - H1
+     - high
+     - The hand-off constraints source the installed sign-off tool's SDC helper, which is not in the hand-off, and the port budgets count from reference registers only when ``::clock_tree_built`` is set before the SDC is read. Read plainly at FF with the partition models, ``plane0_rx_data[41]`` to ``u_plane_aligner.in_data[41]`` shows -263.8 ps of hold, where the project's flat timing reads +3.8 ps.
+     - Constraints that stand alone, with the reference registers or per-corner latencies named; until then the integration notes say how the constraints must be read.
+     - Reading the hand-off SDC in a plain timing session
+     - open
+   * - H2
+     - high
+     - The integration notes quoted superseded runs (trunk-3, top-route-5 to 14, port-route-5 to 7) and named neither final layout: partition pins 263.0 to 272.8 ps against 267.0 to 271.4, partition chains up to 1,273 flops against 1,324, partition drop 0.365% against 0.345% and 0.449%.
+     - Every figure of the notes taken from port-route-10 and top-route-18.
+     - Integration notes against the final records
+     - fixed in the notes
+   * - H3
+     - high
+     - The README said the partition is signed off (port-route-5) and quoted port-route-5, top-route-10, an outline of 657.72 x 505.98 um and a core of 152.82 um, while the handed-off partition's sign-off ends SIGNOFF OPEN and the top's box is 668.52 x 514.35 um.
+     - README's table from port-route-10 and top-route-18, and the verdict stated.
+     - README against runs/
+     - fixed in the README
+   * - H4
+     - high
+     - The notes require ``fab_rst_n`` to rise in the same fab_clk cycle at every instance, since its release sets the round phase, but the release passes a two-flop synchronizer with no removal check, the interface allows the second or third edge, and the model gives ``fab_rst_n`` a setup arc only.
+     - Start the round from a synchronous input timed for setup and hold, or time the release for recovery and removal with a hold arc in the model; a change of the RTL after freeze.
+     - A bench run with the four instances released one cycle apart, and the model's reset arcs
+     - open
+   * - H5
+     - medium
+     - The notes said the SS models must not be used, while handoff-3 passed every model check at SS, TT and FF.
+     - Notes updated to handoff-3.
+     - Hand-off record handoff-3
+     - fixed in the notes
+   * - H6
+     - medium
+     - The model check leaves out reset, scan and mode pins; ``fab_rst_n`` carries setup arcs to pclk and the line clocks; there is no shift-mode model.
+     - Shift-mode models, reset pins modelled against their own clock, and those pins in the model check.
+     - Model check with reset and scan arcs
+     - open
+   * - H7
+     - medium
+     - plane1's pins lie at 54.0 to 62.2% of the south edge, 465 of its 517 gaps at 0.096 um, where the notes gave 54 to 96%; the setting ``pin_pitch`` 0.192 is used by no script.
+     - Real extents documented from the pin orders; the pins to be spread to the planned pitch in the floorplan.
+     - Pin orders against the floorplan's stretches
+     - documented, open in the floorplan
+   * - H8
+     - medium
+     - All 1,104 notch pins stop 0.096 um short of the notch edge, inside the abstract's M4 and M5 obstruction, so the framer's wires may not reach them.
+     - Pins extended to the edge in the abstract, or the obstruction cut around them; the access rule is in the notes.
+     - A chip-level route to the notch pins
+     - open
+   * - H9
+     - medium
+     - The trunk note's planned-against-measured table was of trunk-3; for top-route-18 the partition pins come 14.5 to 18.9 ps late at SS.
+     - Planned-against-measured table of top-route-18 in the trunk note.
+     - Trunk note against the clock report
+     - fixed in the trunk note
+   * - H10
+     - medium
+     - The top's static drop on the handed-off layout was not known.
+     - Sign-off's IR check on top-route-18 with the partitions' power.
+     - Sign-off IR run sar_top.ir of top-route-18
+     - see the closure record
+   * - H11
+     - medium
+     - The manifest names a commit with two changed files but not the files, and the layouts were built in other build folders than the one handed off.
+     - The release hand-off from one clean build folder, and the manifest naming changed files.
+     - Release build
+     - open
+   * - H12
+     - medium
+     - The top's SDC has no rx and tx to fab_clk crossing bounds and no bounds on the partitions' reset pins, which the project's flat timing adds itself.
+     - Those exceptions moved into the top's interface constraints.
+     - Flat timing from the hand-off SDC alone
+     - open
+   * - H13
+     - low
+     - The notes said the notch pins stand in the order of the partition's own pins and that the demapper path crosses up to 250 um; the pin orders and the layout give another order and up to 374 um.
+     - Corrected from the pin orders.
+     - Notes against the pin orders
+     - fixed in the notes
+   * - H14
+     - low
+     - The notes gave no exact notch size, and the plan gives the partition 276 north and 593 south pins where the pin orders have 282 and 587 (six scan pins on the north edge).
+     - Notch 334.26 x 257.04 um from the DEF, pin counts from the pin orders.
+     - Notes against the DEF
+     - fixed in the notes
+   * - H15
+     - low
+     - The models' ``area`` is the cells' area (106,837 um2 for the top, 15,882.7 um2 for the partition), not the outline's (343,854 and 24,863 um2).
+     - Write the outline area into the models.
+     - Model area against the LEF size
+     - open
