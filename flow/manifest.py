@@ -37,6 +37,7 @@ lines = [
     f"commit   {commit} ({state})",
     f"build    {os.path.realpath(build)}",
     f"written  {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S UTC')}",
+    *[f"changed  {line[3:]}" for line in changes],
     "",
     "STAMPS",
     "Hash of each stage's inputs, as make keeps it for the level's last stages",
