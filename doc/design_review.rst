@@ -348,7 +348,7 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
      - The manifest names a commit with two changed files but not the files, and the layouts were built in other build folders than the one handed off.
      - The release hand-off from one clean build folder, and the manifest naming changed files.
      - Release build
-     - open
+     - manifest names them; clean build open
    * - H12
      - medium
      - The top's SDC has no rx and tx to fab_clk crossing bounds and no bounds on the partitions' reset pins, which the project's flat timing adds itself.
