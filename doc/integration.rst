@@ -3,52 +3,69 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The hand-off holds the GDS of both levels, the top's with the partitions merged in, the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The top's abstract leaves the notch open: no obstruction or pin lies in it. The timing models hold their clock-to-output arcs without derates and their setup and hold arcs with them, so the chip reads them under the constraints' 5% derates. Read that way the TT and FF models matched flat timing of the routed top within 0.9 ps at every port that ends at a register (Hand-off views, handoff-2). The SS models of that build did not, because the partition's SS model in it was left from an earlier layout, and they are not to be used until both levels are built again. The chip can also time the block from its netlists and parasitics.
+The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The hand-off's own checks passed all 68 lines on handoff-3. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, under the conditions given in "Open items for the chip team" below.
 
-Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's abstract or timing models, or on the memories' typical-only views, are marked as estimates. Where the records hold no figure, we say it is not measured.
+Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
 Outline
 -------
 
-The block is a 1.3:1 box whose north-east quarter is notched for the framer. The west arm holds ``u_port1`` and ``u_port0``, the south arm holds ``u_port2`` and ``u_port3`` with their north edges on the notch, and the bank memories stand at the inside corner. The top's logic lies along the south edge, next to the plane pins. The box is sized from the partitions, which grew with the fix of review item W1, so the outline changed between runs.
+The block is a 1.3:1 box whose north-east quarter is notched for the framer. The west arm holds ``u_port1`` and ``u_port0``, the south arm holds ``u_port2`` and ``u_port3`` with their north edges on the notch, and the bank memories stand at the inside corner. The top's logic lies along the south edge, next to the plane pins.
 
-===============================  ===============================================  ============
-Item                             Figure                                           Run
-===============================  ===============================================  ============
-box                              668.52 x 514.35 um (343,854 um2)                 top-route-14
-notch                            north-east quarter from half the width and half  top-route-14
-                                 the height on the row grid, about 334 x 257 um
-                                 (no exact figure recorded)
-box and notch, earlier outline   657.72 x 505.98 um, notch 328.86 x 252.99 um     top-route-10
-partition die, four placed R0    157.68 um square, core 155.52 um square          port-route-7
-channel between partitions       11.96 um (at most 12 um)                         top-route-10
-===============================  ===============================================  ============
+==============================  ==================================================  ================
+Item                            Figure                                              Run
+==============================  ==================================================  ================
+box                             668.52 x 514.35 um (343,854 um2)                    top-route-18
+notch                           334.26 x 257.04 um, from x = 334.26 um and          top-route-18
+                                y = 257.31 um to the north-east corner
+partition die, four placed N    157.68 um square, core 155.52 um square             port-route-10
+partition places (lower left)   ``u_port1`` (3.456, 263.25), ``u_port0``            top-route-18
+                                (173.088, 263.25), ``u_port2`` (337.68, 96.12),
+                                ``u_port3`` (507.312, 96.12) um
+partition pins                  869, 587 on its south edge and 282 on its north     port-route-10
+                                edge, all on M5
+channel between partitions      11.952 um (at most 12 um)                           top-route-18
+==============================  ==================================================  ================
 
-Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. Chip routes over the block have not been planned or checked.
+The box and notch are those of the routed DEF's die area. Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. The top's abstract obstructs every layer from M1 to M9 and the pad layer over the whole L and leaves the notch free, so no chip route can cross the block.
 
 Pins
 ----
 
-The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. A place along an edge is given as a share of its length, counted from the south or the west end. The exact positions are in the hand-off's pin orders, one line a pin with its edge, order, layer and centre.
+The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. The exact places are in the hand-off's pin order ``sar_top.csv``, one line a pin with its direction, edge, order along the edge (west to east, or south to north), layer, the centre of its shape and its distance inside the edge. The figures below are read from it (top-route-18). A place is the centre's coordinate along its edge in um from the die's south-west corner, and its share of that edge's length counted from the edge's south or west end. The notch's vertical edge runs from y = 257.31 to 514.35 um, and its horizontal edge from x = 334.26 to 668.52 um.
 
-=================================  =====  ===============================================  =====
-Pins                               Count  Edge and place                                   Layer
-=================================  =====  ===============================================  =====
-``plane0_tx_*``, ``plane0_rx_*``   518    south, 4% to 46% of the width                    M5
-``plane1_tx_*``, ``plane1_rx_*``   518    south, 54% to 96%                                M5
-``fab_clk``                        1      south, at half the width, in line with the       M5
-                                          notch's vertical edge
-``fab_rst_n``                      1      south, 46% to 54%                                M5
-line port 0                        276    notch's vertical edge, lower half of the part    M4
-                                          above the west arm's partitions
-line port 1                        276    notch's vertical edge, upper half of that part   M4
-line port 2                        276    notch's horizontal edge, above ``u_port2``       M5
-line port 3                        276    notch's horizontal edge, above ``u_port3``       M5
-``apb_*``, ``pclk``, ``prst_n``    87     west, 10% to 40% of the height                   M4
-``scan_*``, ``test_mode``          162    west, 2% to 10% of the height                    M4
-=================================  =====  ===============================================  =====
+=================================  =====  ===========================================================  =====
+Pins                               Count  Edge and place                                               Layer
+=================================  =====  ===========================================================  =====
+``plane0_tx_*``, ``plane0_rx_*``   518    south, x = 140.748 to 307.500 um (21.1% to 46.0%)            M5
+``fab_rst_n``                      1      south, x = 307.596 um (46.0%), next to plane 0               M5
+``fab_clk``                        1      south, x = 334.284 um (50.0%), in line with the notch's      M5
+                                          vertical edge
+``plane1_tx_*``, ``plane1_rx_*``   518    south, x = 361.068 to 415.692 um (54.0% to 62.2%)            M5
+line port 0                        276    notch's vertical edge, y = 424.524 to 464.124 um             M4
+                                          (65.1% to 80.5%)
+line port 1                        276    notch's vertical edge, y = 467.724 to 507.324 um             M4
+                                          (81.9% to 97.3%)
+line port 2                        276    notch's horizontal edge, x = 337.932 to 483.132 um           M5
+                                          (1.1% to 44.5%), above ``u_port2``
+line port 3                        276    notch's horizontal edge, x = 507.564 to 652.764 um           M5
+                                          (51.9% to 95.3%), above ``u_port3``
+``apb_*``, ``pclk``, ``prst_n``    87     west, y = 51.468 to 186.348 um (10.0% to 36.2%)              M4
+``scan_*``, ``test_mode``          162    west, y = 10.380 to 51.372 um (2.0% to 10.0%)                M4
+=================================  =====  ===========================================================  =====
 
-Line port ``N`` is ``demapN_*``, ``mapN_*``, ``rx_clkN``, ``tx_clkN``, ``rx_rstN_n`` and ``tx_rstN_n``. Its pins stand in the order of the partition's own pins, two tracks inside the notch edge. The constraints time every input as driven by a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
+The floorplan gives each group a wider region (plane 0 from 4% to 46% of the south edge, plane 1 from 54% to 96%, ``fab_rst_n`` from 46% to 54%, the APB pins from 10% to 40% of the west edge), and the pin placer packs the pins into the parts given above. A new layout can therefore move them within those regions. The plane pins stand in the order that the pin placer chose for the top's own wires, not in bus order. Plane 0, for example, begins with ``plane0_rx_data[98]`` and 47 more receive bits out of index order. Its receive pins (and ``plane0_tx_valid``) lie at x = 140.748 to 236.460 um, and its other transmit pins at 282.828 to 307.500 um, after a gap of 46.4 um. On plane 1 the receive and transmit bits are interleaved over the whole range. Most neighbours are 0.096 um apart (two M5 tracks), 384 of the 517 gaps on plane 0 and 465 on plane 1, and the rest are wider. The fabric bus of the chip must be routed to the order in ``sar_top.csv``, bit by bit, and cannot assume any order by index. The APB and scan pins on the west edge are likewise in the pin order, not in bus order.
+
+Line port ``N`` is ``demapN_*``, ``mapN_*``, ``rx_clkN``, ``tx_clkN``, ``rx_rstN_n`` and ``tx_rstN_n``. Along its edge, from the south end of the vertical edge (ports 0 and 1) or the west end of the horizontal edge (ports 2 and 3), its pins follow this order:
+
+#. ``demapN_valid``, ``demapN_ctx[6]`` to ``[0]``, ``demapN_data[127]`` to ``[0]``
+#. ``rx_clkN``, ``rx_rstN_n``
+#. ``mapN_valid``, ``mapN_ctx[6]`` to ``[0]``, ``mapN_data[127]`` to ``[0]``
+#. ``tx_clkN``, ``tx_rstN_n``
+
+The pitch is 0.144 um on the vertical edge and 0.528 um on the horizontal edge. This order is not that of the partition's own pins, whose demapper and mapper bits are mixed along its north edge, so the top's wires cross over between the notch and each partition. Measured between pin centres, the longest demapper path runs about 374 um from the notch to the farthest partition (``demap1_*`` to ``u_port1``), and the longest mapper path about 292 um. The constraints time every input as driven by a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
+
+Every notch pin is 0.024 um wide and 0.24 um deep, and stops 0.096 um short of the notch edge (two tracks). The top's router needs that distance because it treats the die's outside as wide metal. In the abstract, the 0.096 um strip between a notch pin and the notch edge lies inside the obstruction of the pin's layer, so a router that honours the obstruction cannot reach the pin from the notch. The chip must enter each notch pin on its own layer, straight along the pin's centre line across that strip, and its router must be allowed to do so (for example by cutting a 0.096 x 0.024 um slot in front of each pin, or by extending each pin shape to the edge, in the chip's copy of the abstract). The south and west pins touch the die edge and need nothing of the kind. This rule is open, as listed under "Open items for the chip team".
 
 Clocks
 ------
@@ -66,26 +83,43 @@ Clock          Period      Entry                                Loads
 
 The clocks are mutually asynchronous. Every instance of the switch must run on the same fab_clk, because the egress rounds run free once the aligner has locked. The functional constraints take 28.3 ps of setup uncertainty on fab_clk, 34.4 ps on the line clocks and 300 ps on pclk, 8 ps of hold uncertainty on all, and 5% derates (10% on the memories). In shift every clock runs at 10 ns.
 
-fab_clk is buffered by script from its pin to the regional gates, the partition pins and the tap of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing and takes 18 buffers and 77 delay buffers (trunk-3). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
+fab_clk is buffered by script from its pin to the regional gates, the partition pins and the taps of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing, and takes 18 buffers and 69 delay buffers (top-route-18). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
 
-Arrivals are at SS and FF without derates, measured on the routed, extracted layout. The partition pins are measured on the top's layout, and the figures across the hierarchy come from flat timing of both netlists.
+Arrivals are without derates, measured on the routed, extracted layout. The figures of the top come from the top's clock metrics, which see the partitions through their models, and those across the hierarchy from flat timing of both netlists with their own parasitics.
 
-==========================================  ====================  ====================  ============
+==========================================  ====================  ====================  ===============
 fab_clk                                     SS                    FF                    Run
-==========================================  ====================  ====================  ============
-partition pins, ``u_port0`` to ``u_port3``  263.0 to 272.8 ps     150.7 to 161.1 ps     trunk-3
-port gate outputs                           136.9 to 241.0 ps     79.3 to 141.3 ps      trunk-3
-pair gate outputs                           256.1 to 305.5 ps     154.5 to 185.2 ps     trunk-3
-top's own registers                         471.5 to 500.8 ps     285.3 to 318.4 ps     trunk-3
-insertion, top                              500.8 ps              not measured          trunk-3
-insertion across the hierarchy              523.7 ps              not measured          trunk-3
-insertion and skew, partition's own tree    276.8 ps, 30.7 ps     not measured          port-route-5
-skew in the top, across the hierarchy       29.3 ps, 52.2 ps      not measured          trunk-3
-==========================================  ====================  ====================  ============
+==========================================  ====================  ====================  ===============
+partition pins, ``u_port0`` to ``u_port3``  267.0 to 271.4 ps     154.1 to 160.6 ps     top-route-18
+port gate outputs                           134.2 to 240.4 ps     78.0 to 139.4 ps      top-route-18
+pair gate outputs                           227.2 to 267.3 ps     132.3 to 160.9 ps     top-route-18
+top's own flops                             457.5 to 502.1 ps     283.2 to 321.3 ps     top-route-18
+bank memories' clock pins                   448.0 to 490.1 ps     276.8 to 305.6 ps     top-route-18
+insertion, top                              502.1 ps              321.3 ps              top-route-18
+insertion across the hierarchy              507.6 ps              321.3 ps              top-route-18
+skew, top / across the hierarchy            54.1 / 59.7 ps        44.7 ps (across)      top-route-18
+insertion and skew, partition's own tree    260.7 ps, 35.3 ps     156.7 ps              port-route-10
+==========================================  ====================  ====================  ===============
 
-The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The trunk reaches the partition pins 12 to 20 ps later than planned. trunk-3 has no inferred clock gates. With them and the tree-built trunk, the top's insertion was 576.0 ps and its skew 57.2 ps (top-route-11). With them and the scripted trunk, skew was 65.6 ps in the top and 71.8 ps across the hierarchy (top-route-13), and the insertion of that build is not recorded.
+The clock metrics of each level report skew at SS only. The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The partition pins lie within 4.4 ps of each other at SS and 6.5 ps at FF. The trunk reaches them 15 to 19 ps later than planned at SS, and the planned and measured arrivals of every gate and partition pin are compared in Clock trunk of the top, section "Arrivals of top-route-18". Every regional gate's enable keeps at least +131.8 ps of setup at SS and +207.8 ps of hold at FF, and every inferred gate at least +81.6 ps and +43.8 ps (Trunk arrivals and enable slack, top-route-18).
 
-The line clocks and pclk are not covered by the clock metrics. Flat timing found rx_clk1's registers 286.6 ps after the pin at SS (top-route-6). The arrivals of tx_clk and pclk are not measured.
+The line clocks and pclk each reach only their own registers. The top has no register on the line clocks, so its clock metrics see them only as far as the partition pins. Insertion is the latest arrival at a register.
+
+==========  ==================  ====================  ====================  ==========
+Clock       Partition pin, SS   Registers, SS         Registers, FF         Skew, SS
+==========  ==================  ====================  ====================  ==========
+rx_clk0     70.2 ps             218.1 ps              134.8 ps              11.5 ps
+rx_clk1     127.4 ps            275.3 ps              182.0 ps              11.5 ps
+rx_clk2     34.8 ps             180.8 ps              114.5 ps              11.5 ps
+rx_clk3     34.6 ps             180.7 ps              114.4 ps              11.5 ps
+tx_clk0     48.9 ps             135.3 ps              81.9 ps               3.1 ps
+tx_clk1     115.0 ps            201.7 ps              130.2 ps              3.1 ps
+tx_clk2     34.0 ps             118.9 ps              72.6 ps               3.1 ps
+tx_clk3     34.1 ps             119.2 ps              72.8 ps               3.1 ps
+pclk        no partition pin    173.8 ps              115.9 ps              3.1 ps
+==========  ==================  ====================  ====================  ==========
+
+The partition pin column comes from the top's clock metrics and the others from flat timing in the functional mode, all on top-route-18. rx_clk1 and tx_clk1 come latest because their pins lie on the notch's vertical edge, farthest from ``u_port1``.
 
 Resets
 ------
@@ -93,10 +127,10 @@ Resets
 ==============  =========  ===========================================  ==============================================
 Reset           Clock      Pin                                          Effect of this reset alone
 ==============  =========  ===========================================  ==============================================
-``fab_rst_n``   fab_clk    south, 46% to 54%                            every fab_clk register and every partition,
+``fab_rst_n``   fab_clk    south, x = 307.596 um                        every fab_clk register and every partition,
                                                                         whose tables must be written again, FIFOs
                                                                         flushed, planes idle
-``prst_n``      pclk       west, with the APB pins                      APB slave, bridge and pclk registers, so every
+``prst_n``      pclk       west, y = 172.236 um, with the APB pins      APB slave, bridge and pclk registers, so every
                                                                         port is disabled
 ``rx_rstN_n``   rx_clkN    notch, with line port ``N``                  port ``N``'s ingress FIFO flushed, its contexts
                                                                         underrun and restart
@@ -104,11 +138,11 @@ Reset           Clock      Pin                                          Effect o
                                                                         held at 0
 ==============  =========  ===========================================  ==============================================
 
-Each reset is active low and asserted asynchronously, and must stay low for at least 4 cycles of its own clock with that clock running. Its release is synchronized inside the block, and the logic leaves reset on the second or third rising edge after the pin rises. The constraints take each pin with an input delay of 0 to its own clock and bound it by one fab_clk period (941 ps) from the pin to the synchronizers, without a hold check. The partitions' reset pins are driven inside the block. The top's ``fab_rst_n`` holds every partition in reset at once, and each port sequencer releases its own partition. The full list of effects is in the Bitterling-SAR interface, section "Clocks and resets".
+Each reset is active low and asserted asynchronously, and must stay low for at least 4 cycles of its own clock with that clock running. Its release passes a two-flop synchronizer inside the block, and the logic leaves reset on the second or third rising edge after the pin rises. The constraints take each pin with an input delay of 0 to its own clock and bound it by one fab_clk period (941 ps) from the pin to the synchronizers, without a hold check, so no removal check is made. The partitions' reset pins are driven inside the block. The top's ``fab_rst_n`` holds every partition in reset at once, and each port sequencer releases its own partition. The full list of effects is in the Bitterling-SAR interface, section "Clocks and resets".
 
 Each crossing FIFO and the configuration bridge stays flushed until both of its sides are out of reset, so the data paths accept the resets in any order. Three things set an order all the same:
 
-- The ingress round starts when the top's fab reset is released, and nothing else sets its phase. All instances of the switch must share one round phase, so ``fab_rst_n`` must rise in the same fab_clk cycle at every instance. The pin is timed for setup only, so the chip has to place that release itself. A fab reset of one instance alone restarts its round at its own release.
+- The ingress round starts when the top's fab reset is released, and nothing else sets its phase. All instances of the switch must share one round phase, so the interface asks for ``fab_rst_n`` to rise in the same fab_clk cycle at every instance. The block cannot keep that rule as built. Even if the chip releases every pin in the same cycle, each instance's synchronizer leaves reset on the second or third edge, and the pin has no removal check that would fix the edge. Instances can therefore start their rounds one cycle apart. This is open (see "Open items for the chip team"). A fab reset of one instance alone restarts its round at its own release.
 - ``EGRESS_OFFSET`` is taken when the aligner locks, and a new value moves the egress rounds only at the next lock. The fab_clk logic uses a copy that follows the register a few pclk cycles after each change, and after a fab reset it starts from the reset value of 32. A different value must therefore be written before ``fab_rst_n`` is released, and the first marker pair must come back from the fabric after the copy has taken it.
 - ``prst_n`` clears ``PORT_ENABLE``, so every port stays disabled, in reset and with its clock gate closed, until software enables it.
 
@@ -125,7 +159,7 @@ The testbench releases the fab and line resets before ``prst_n``, which suits th
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. The reference register is chosen by the sign-off tool's helper that the constraints read, so a timing setup of the chip's own must use the same reference.
+The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. The reference register is chosen by the sign-off tool's helper that the constraints read, and only when the tree is marked as built, as explained under "Open items for the chip team".
 
 =========================  =========  ==================================  ==================  ==================
 Pins                       Clock      Counted from                        Functional          Shift
@@ -146,37 +180,38 @@ reset pins                 own        pin, without clock latency          at mos
                                                                           no hold check       no hold check
 =========================  =========  ==================================  ==================  ==================
 
-At SS the top's own fab_clk registers see the edge 471.5 to 500.8 ps after the pin, and at FF 285.3 to 318.4 ps after it (trunk-3). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, about 300 ps after the pin edge at FF.
+At SS the top's own fab_clk flops see the edge 457.5 to 502.1 ps after the pin, and at FF 283.2 to 321.3 ps after it (top-route-18). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, up to about 320 ps after the pin edge at FF.
 
 What lies inside the budgets:
 
-- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The layout repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies 8.3 ps after the top's own (top-route-8). They carry 2,326 hold buffers (top-route-11).
+- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The flow repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies after the top's own. That difference has not been measured on top-route-18.
 - Plane outputs leave the sprayer's output registers, with 471 ps from the reference to the pin.
-- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path crosses up to 250 um of the top from the notch to the far partition. The layout repairs it against 700 ps outside, because flat timing counts it from the partitions' registers (top-route-6). It carries 2,586 hold buffers at the partitions' demapper inputs (top-route-11).
-- Mapper outputs leave the egress FIFO registers inside the partition and cross the same strip of the top, with 744.8 ps from the tx_clkN pin edge, insertion included.
+- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path runs up to about 374 um through the top from the notch pin to the farthest partition. The flow repairs it against 700 ps outside, because flat timing counts it from the partitions' registers, which rx_clk1 reaches up to 275.3 ps after its pin at SS (top-route-18).
+- Mapper outputs leave the egress FIFO registers inside the partition and cross the same part of the top, with 744.8 ps from the tx_clkN pin edge, insertion included.
 - Inside the top, each partition keeps its own budgets against its own registers' mean arrival: 564.6 ps outside on its fab_clk ports and 686.9 ps on its line ports in the functional mode (60% of each period), and 6,000 ps on every port in shift.
 
-===========================================  ===========  ===============  =============================
-Timing at these budgets                      Setup, SS    Hold, FF         Run
-===========================================  ===========  ===============  =============================
-partition, whole sign-off                    +90.1 ps     +9.5 ps          port-route-5
-partition, flow                              +26.8 ps     +11.7 ps         port-route-6
-top, whole sign-off, every mode and corner   +61.4 ps     +10.4 ps         top-route-9 (estimate)
-top, flow                                    +42.0 ps     +11.2 ps         trunk-3 (estimate)
-top, flow, with inferred clock gates         +46.0 ps     +11.8 ps         top-route-11 (estimate)
-flat, functional mode                        +42.0 ps     +11.2 ps         trunk-3
-flat, shift mode                             met          +11.2 ps         trunk-3
-flat, functional mode                        +26.8 ps     not recorded     top-route-11
-rx_clk and tx_clk, top                       +151.4 ps *  not recorded     top-route-5 (estimate)
-pclk, top                                    +5,258.2 ps  not recorded     top-route-5 (estimate)
-===========================================  ===========  ===============  =============================
+The top's layout carries 19,929 hold buffers among its 38,813 repair buffers (top-route-18). They have not been counted by bus on top-route-18. On top-route-11, the last layout counted that way, the largest groups at the ports sat at the plane inputs (2,326) and the demapper inputs (2,586), whose earliest delay of 0 meets the derated clock latency.
 
-The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight. Flat timing reads both netlists with their own parasitics.
+===========================================  ===============  ===============  ==============================
+Timing at these budgets                      Setup, SS        Hold, FF         Run
+===========================================  ===============  ===============  ==============================
+partition, whole sign-off, every mode and    +53.4 ps         +10.2 ps         sign-off of port-route-10
+corner
+partition, flow                              +37.2 ps         +11.8 ps         port-route-10
+top, flow (estimate)                         +56.0 ps         +10.5 ps         top-route-18
+top, whole sign-off                          not run          not run          none on top-route-18
+flat, functional mode                        +37.2 ps         +3.8 ps          top-route-18
+flat, shift mode                             +2,195.2 ps      +3.8 ps          top-route-18
+rx_clk and tx_clk, top (estimate)            +41.2 ps *       not reported     top-route-18
+pclk, top (estimate)                         +5,283.3 ps      not reported     top-route-18
+===========================================  ===============  ===============  ==============================
+
+The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies inside a partition, where flat timing reads a few ps worse than the partition alone. The top's last whole sign-off was of top-route-9, stopped before it ended (see "Limits of what was checked").
 
 Supplies
 --------
 
-The block has one supply, ``VDD`` and ``VSS``, with pins on every M9 strap. It is timed at SS (0.63 V, 100 C) and FF.
+The block has one supply, ``VDD`` and ``VSS``, timed at SS (0.63 V, 100 C) and FF. The top's supply pins are its M9 straps, as in its abstract and routed DEF: 106 ``VDD`` and 107 ``VSS`` pins, each 1.8 um wide, one of each rail every 6.25 um. Over the west arm they run from 1.071 um above the south edge to 1.071 um below the north edge, and east of x = 334.26 um they stop 1 um short of the notch (top-route-18). The partition's supply pins are 29 ``VDD`` and 29 ``VSS`` M6 straps, 0.288 um wide and 155.52 um long across its core, one of each rail every 5.4 um (port-route-10). They are reached inside the top only, by its M7 straps.
 
 ======  ======================================================  ===============================================
 Layer   Straps                                                  Note
@@ -187,49 +222,49 @@ M7      0.544 um every 10.8 um, every 5.4 um over a partition   feeds the partit
 M5, M6  every 5.4 um                                            standard cells
 ======  ======================================================  ===============================================
 
-Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline of top-route-14 this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
+Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline of top-route-18 this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
 
 The static drop limit of 2% on each rail is split between the levels, because their drops add.
 
-==============================  ===============  ==================================================  =============================
+==============================  ===============  ==================================================  ==================================
 Level                           Share at 0.63 V  Measured                                            Run
-==============================  ===============  ==================================================  =============================
-partition                       0.5%, 3.2 mV     0.365% (2.6 mV) at 33.05 mW (estimate)              sign-off of port-route-5
-top                             1.5%, 9.5 mV     2.53% on VDD (17.7 mV), 3.69% on VSS (25.8 mV),     sign-off of top-route-9
-                                                 over the share, on the earlier mesh of 1.6 um
-                                                 straps every 25 um (estimate)
-top, own 85 mW only             1.5%, 9.5 mV     0.75% on VDD, 1.04% on VSS with the partitions      top-route-10
-                                                 at 0 W, so not the top's drop
-top, current outline            1.5%, 9.5 mV     not measured                                        top-route-14
-==============================  ===============  ==================================================  =============================
+==============================  ===============  ==================================================  ==================================
+partition                       0.5%, 3.2 mV     0.345% on VDD (2.42 mV), 0.449% on VSS (3.14 mV),   sign-off of port-route-10
+                                                 at 34.21 mW (estimate)
+top                             1.5%, 9.5 mV     not measured on top-route-18                        none
+top, last measurement           1.5%, 9.5 mV     1.67% on VDD, 1.57% on VSS, over the share, with    sign-off's IR check alone on
+                                                 the earlier M7 straps over the partitions           top-route-10
+                                                 (estimate)
+==============================  ===============  ==================================================  ==================================
 
-The top's drop of top-route-9 is an estimate because the analysis enters each partition's power at one node at its centre, where the worst points lay, although a partition takes its current over its 28 M6 supply pins.
+On top-route-10 each partition's power entered as its macro power at its M6 supply pins, which the top's M7 straps then crossed only every 10.8 um. The straps over the partitions now stand at 5.4 um. Repeating the analysis's own step on a layout with those straps (top-gate-2) read 1.16% and 1.24%, an estimate, since the activity came from top-route-10 (Closure after the first full pass, section "Supply drop of the top").
 
-==================================  ======================================================  =============================
-Power, workload                     Figure                                                  Run
-==================================  ======================================================  =============================
-one partition                       33.05 mW (estimate)                                     sign-off of port-route-5
-memories of one partition           23.8 of 33.1 mW (estimate)                              sign-off of port-route-3
-top's own cells and banks           84.7 and 84.9 mW (estimate)                             top-mesh-1 and top-route-10
-whole block                         217 mW, each partition counted at 33.05 mW (estimate)   sign-off of top-route-9
-memory figures of the plan          4.0 mW a bank, 2.5 mW an SRAM, 1.5 mW a register file   estimates
-==================================  ======================================================  =============================
+==================================  ======================================================  ==================================
+Power, workload at TT               Figure                                                  Run
+==================================  ======================================================  ==================================
+one partition                       34.21 mW (estimate)                                     sign-off of port-route-10
+memories of one partition           not measured on port-route-10, 23.8 of 33.1 mW before   sign-off of port-route-3
+top's own cells and banks           not measured on top-route-18, 84.9 mW before            top-route-10
+whole block                         not measured on top-route-18, 217 mW before             sign-off of top-route-9
+==================================  ======================================================  ==================================
 
-Power rests on the memories' typical-only views and is marked as an estimate throughout. No power figure is recorded for the layouts with inferred clock gates (port-route-6, top-route-11 and later).
+Power rests on the memories' typical-only views and is marked as an estimate throughout.
 
 Scan and test
 -------------
 
-The block has 80 scan chains. Chains 0 to 15 hold the top's own flops, and chains ``16 + 16p`` to ``31 + 16p`` run through partition ``p``. Every chain holds the flops of one clock domain and may invert, because the kit's scan flops have only an inverted output. The reset synchronizers' flops are on no chain.
+The block has 80 scan chains. Chains 0 to 15 hold the top's own flops, and chains ``16 + 16p`` to ``31 + 16p`` run through partition ``p``. Every chain holds the flops of one clock domain and may invert, because the kit's scan flops have only an inverted output. The reset synchronizers' flops are on no chain. The figures below are those of each level's scan stitching.
 
-=====================  ====================  ==========================================================
-Chains                 Scan pins             Flops on a chain
-=====================  ====================  ==========================================================
-16 of the top's own    0 to 15               about 2,010 on each fab_clk chain beside one pclk chain
-                                             (estimate of the plan, the built chains are not recorded)
-16 in partition ``p``  16 + 16p to 31 + 16p  up to 1,273 (recorded without a run name)
+=====================  ====================  ====================================================  ==============
+Chains                 Scan pins             Flops on a chain                                      Run
+=====================  ====================  ====================================================  ==============
+top, fab_clk           0 to 14               2,101 each, 2,093 on chain 14 (31,507 in all)         top-route-18
+top, pclk              15                    182                                                   top-route-18
+partition, fab_clk     16p + 16 to 16p + 28  1,324 each, 1,323 on the last (17,211 in all)         port-route-10
+partition, rx_clk      16p + 29, 16p + 30    1,174 each                                            port-route-10
+partition, tx_clk      16p + 31              156                                                   port-route-10
 limit                                        2,200, a load of 22 us at 100 MHz
-=====================  ====================  ==========================================================
+=====================  ====================  ====================================================  ==============
 
 ==========  =============  ===========  ===================================================================
 Mode        ``test_mode``  ``scan_en``  What happens
@@ -239,7 +274,7 @@ shift       1              1            every scan flop takes its scan input, ev
 capture     1              0            every flop takes its functional input
 ==========  =============  ===========  ===================================================================
 
-``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on the routed layouts. No test patterns have been generated, and fault coverage is not measured.
+``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has no timing model of it. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-18 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
 
 Provisioning
 ------------
@@ -267,19 +302,33 @@ What the fabric must keep
 - The two planes of one instance are delayed by the same amount within 8 words, and that delay varies by at most 16 cycles.
 - The transmit side has no flow control. Once the sprayer runs, ``valid`` is 1 in every cycle and each plane carries one cell of 4 consecutive words every 4 cycles.
 
+Open items for the chip team
+----------------------------
+
+These points are not settled in the hand-off, and each needs an action or a decision at chip level.
+
+- **The constraints need the sign-off tool's helper.** Every level's interface constraints (``sar_top.interface.sdc``, ``sar_port.interface.sdc``) source ``/opt/signoff/sdc.tcl``, the SDC helper of the installed sign-off tool, for their port budgets. The helper counts a budget from the reference register nearest the mean clock arrival only when the Tcl variable ``::clock_tree_built`` is set to 1 before the constraints are read, with the routed netlist and parasitics loaded. Without it every budget counts from the clock pin instead, which moves it by the clock's insertion (about 480 ps at SS on fab_clk), and the block's ports are then timed against the wrong edge. A chip timing setup must install that helper at that path, set the variable first, and use the same reference registers.
+- **The top's constraints do not bound the crossings inside the partitions.** ``sar_top.func.sdc`` bounds the crossings from fab_clk into the line clocks but has no bound from rx_clkN or tx_clkN into fab_clk, because the top's own timing sees each partition as a model. Timed flat from the netlists, those paths would be checked as if the clocks were related. The project's flat timing adds, for every line clock, a maximum delay of one fab_clk period without clock latency and no hold check in both directions between that clock and fab_clk, and the same bound through the partitions' reset pins. A chip that times the block flat must add the same.
+- **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
+- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
+- **The Liberty area is not the outline.** The models state the cells' area, 106,837.029 um2 for ``sar_top`` and 15,882.676 um2 for ``sar_port``, not the outline of 343,854 um2 or 24,863 um2. Floorplanning must take the size from the abstract.
+- **Notch pin access.** Every notch pin stops 0.096 um inside the notch edge, within the abstract's obstruction of its layer, as given under Pins. The chip's router must be allowed to cross that strip on the pin's layer.
+- **The top's static drop on top-route-18 is not measured.** The last measurement was of top-route-10 (1.67% and 1.57%, over the share), before the straps over the partitions were changed.
+
 Limits of what was checked
 --------------------------
 
-- The top's whole sign-off has never ended. The run on top-route-9 was stopped after 3 h 4 min in the constraint audit, which needs about 6.5 h in all. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout, and its routing, level and record checks did not run in it. Routing passed 5 of 5 when run apart on top-route-6. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
-- The current layouts have no passing whole sign-off. The partition passed (SIGNOFF PASS) on port-route-5. Gate simulation of port-route-6 failed on the ring-row turn record, which had no reset until the RTL cleared it. The sign-off of port-route-7 failed the electrical check at SS, with 8 pins of one net at up to 0.353 ns against 0.32 ns, and the routed repair's slew margin was raised from 10 to 25 percent after it. No later run is recorded. The top's last whole sign-off was of top-route-9.
-- The top's static drop was over its share in top-route-9, and the drop of the current mesh with the partitions' power is not measured.
+- The top has no whole sign-off of top-route-18. Its last whole sign-off, of top-route-9, was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
+- The partition's whole sign-off of port-route-10 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-10").
+- The top's static drop with the partitions' power is not measured on top-route-18.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
-- DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-5) and 674 of 3,366 on the top (top-route-9). Markers in the rules that stock blocks break too are not judged (27,174 in 14 rules on the partition, 342,232 in 16 rules on the top).
+- DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-10). Markers in the rules that stock blocks break too are not judged (28,036 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
 - There is no antenna check, because the kit has no antenna rules.
 - The memories have typical views only, used at every corner with a 10% derate, so paths through them and their power are estimates.
-- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-7) and 343,854 um2 against 332,800 um2 for the top (top-route-14).
-- The top's synthesized size of 87,905 cells (top-gate-1 and top-route-11) is under the 108,000 that sign-off allows, but no whole sign-off has judged it.
-- The insertion of the build with both the scripted trunk and the inferred clock gates is not recorded. The trunk's partition pins come 12 to 20 ps later than planned, and global routing adds about 4,300 more hold buffers with the scripted trunk than with the tree-built one (trunk-3 against top-route-10).
-- Review item W4 leaves two mutants that no check sees, one that shows only in test mode with traffic and one that raises ``ready`` for a cycle while a partition is in reset. At each level one more survivor sits in a reset synchronizer's release gate. The mutation checks ran on a copy of the bench whose W1 contexts are spread over the SRAMs.
-- The bench's twelve runs take 50 s in sign-off's simulator, against the 40 s that its gate simulation and mutation checks want.
+- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-10) and 343,854 um2 against 332,800 um2 for the top (top-route-18).
+- The top's synthesized size of 87,905 cells (top-route-18) is under the 108,000 that sign-off allows, but no whole sign-off has judged it.
+- Flat hold at FF is +3.8 ps, inside a partition (top-route-18).
+- The partition's mutation check caught 27 of 30 mutants, and 17 of 20 in the control draw (sign-off of port-route-10). At each level one survivor sits in a reset synchronizer's release gate, which no check at the pins sees. The survivors and their reasons are in the bench record (Bench on the RTL).
+- The bench's twelve runs take 44 s in sign-off's simulator (port-route-10), against the 40 s that its gate simulation and mutation checks want.
+- The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from the main build folder, not from a clean build (Hand-off views, section "Not run").
 - Nothing in the records checks the round phase across instances or the chip's hold on the plane inputs. Both rest on the chip's clock and reset design.
