@@ -307,10 +307,10 @@ Open items for the chip team
 
 These points are not settled in the hand-off, and each needs an action or a decision at chip level.
 
-- **The constraints need the sign-off tool's helper.** Every level's interface constraints (``sar_top.interface.sdc``, ``sar_port.interface.sdc``) source ``/opt/signoff/sdc.tcl``, the SDC helper of the installed sign-off tool, for their port budgets. The helper counts a budget from the reference register nearest the mean clock arrival only when the Tcl variable ``::clock_tree_built`` is set to 1 before the constraints are read, with the routed netlist and parasitics loaded. Without it every budget counts from the clock pin instead, which moves it by the clock's insertion (about 480 ps at SS on fab_clk), and the block's ports are then timed against the wrong edge. A chip timing setup must install that helper at that path, set the variable first, and use the same reference registers.
+- **The constraints need the sign-off tool's helper.** Every level's interface constraints (``sar_top.interface.sdc``, ``sar_port.interface.sdc``) source ``/opt/signoff/sdc.tcl``, the SDC helper of the installed sign-off tool, for their port budgets. The helper counts a budget from the reference register nearest the mean clock arrival only when the Tcl variable ``::clock_tree_built`` is set to 1 before the constraints are read, with the routed netlist and parasitics loaded. Without it every budget counts from the clock pin instead, which moves it by the clock's insertion (about 480 ps at SS on fab_clk), and the block's ports are then timed against the wrong edge. Read in a plain timing session at FF with the partition models, the path from ``plane0_rx_data[41]`` to the aligner's input register shows -263.8 ps of hold (Bitterling-SAR design review, section "Review of the hand-off"). A chip timing setup must install that helper at that path, set the variable first, and use the same reference registers.
 - **The top's constraints do not bound the crossings inside the partitions.** ``sar_top.func.sdc`` bounds the crossings from fab_clk into the line clocks but has no bound from rx_clkN or tx_clkN into fab_clk, because the top's own timing sees each partition as a model. Timed flat from the netlists, those paths would be checked as if the clocks were related. The project's flat timing adds, for every line clock, a maximum delay of one fab_clk period without clock latency and no hold check in both directions between that clock and fab_clk, and the same bound through the partitions' reset pins. A chip that times the block flat must add the same.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
-- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
+- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. The hand-off's model check leaves out the reset, scan and mode pins, so these arcs are not compared with flat timing. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
 - **The Liberty area is not the outline.** The models state the cells' area, 106,837.029 um2 for ``sar_top`` and 15,882.676 um2 for ``sar_port``, not the outline of 343,854 um2 or 24,863 um2. Floorplanning must take the size from the abstract.
 - **Notch pin access.** Every notch pin stops 0.096 um inside the notch edge, within the abstract's obstruction of its layer, as given under Pins. The chip's router must be allowed to cross that strip on the pin's layer.
 - **The top's static drop on top-route-18 is not measured.** The last measurement was of top-route-10 (1.67% and 1.57%, over the share), before the straps over the partitions were changed.

@@ -80,7 +80,7 @@ Every gate and partition pin comes later than planned, by 4.8 to 18.9 ps at SS a
 Arrivals of trunk-3
 -------------------
 
-Planned by the tree stage and measured by the clock metrics on the routed and extracted layout of trunk-3 (commit 63c2c27), without derates. trunk-4, built from the final script (commit 02c90a5), repeated these figures exactly.
+Planned by the tree stage and measured by the clock metrics on the routed and extracted layout of trunk-3 (commit 63c2c27), without derates. trunk-4, built from a later version of the script (commit 02c90a5), repeated these figures exactly.
 
 ========================  ==========  ===========  ==========  ===========
 Pin                       Planned SS  Measured SS  Planned FF  Measured FF
