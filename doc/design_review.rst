@@ -341,8 +341,8 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
      - medium
      - The top's static drop on the handed-off layout was not known.
      - Sign-off's IR check on top-route-18 with the partitions' power.
-     - Sign-off IR run sar_top.ir of top-route-18
-     - see the closure record
+     - Sign-off's IR check alone on top-route-18, each partition at 34.213 mW
+     - met, 1.36% and 1.37%
    * - H11
      - medium
      - The manifest names a commit with two changed files but not the files, and the layouts were built in other build folders than the one handed off.

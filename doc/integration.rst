@@ -231,21 +231,19 @@ Level                           Share at 0.63 V  Measured                       
 ==============================  ===============  ==================================================  ==================================
 partition                       0.5%, 3.2 mV     0.345% on VDD (2.42 mV), 0.449% on VSS (3.14 mV),   sign-off of port-route-10
                                                  at 34.21 mW (estimate)
-top                             1.5%, 9.5 mV     not measured on top-route-18                        none
-top, last measurement           1.5%, 9.5 mV     1.67% on VDD, 1.57% on VSS, over the share, with    sign-off's IR check alone on
-                                                 the earlier M7 straps over the partitions           top-route-10
-                                                 (estimate)
+top                             1.5%, 9.5 mV     1.36% on VDD (9.53 mV), 1.37% on VSS (9.61 mV),     sign-off's IR check alone on
+                                                 with each partition at 34.213 mW (estimate)         top-route-18
 ==============================  ===============  ==================================================  ==================================
 
-On top-route-10 each partition's power entered as its macro power at its M6 supply pins, which the top's M7 straps then crossed only every 10.8 um. The straps over the partitions now stand at 5.4 um. Repeating the analysis's own step on a layout with those straps (top-gate-2) read 1.16% and 1.24%, an estimate, since the activity came from top-route-10 (Closure after the first full pass, section "Supply drop of the top").
+Sign-off's IR check run alone takes a partition's power only from Liberty and its configuration's macro power, so the run of top-route-18 was given each partition's 34.213 mW, the power of the partition's own sign-off, in a run-time copy of the top's configuration. The analysis enters that power at one node at each partition's centre, where the worst drop of each rail lies (``u_port0`` on VDD, ``u_port2`` on VSS). The top's own cells and banks drew 63.4 mW in that run; alone, they drop 0.68% on VDD and 0.88% on VSS, worst at the trunk's root and delay buffers (Closure after the first full pass, section "Supply drop of the top").
 
 ==================================  ======================================================  ==================================
 Power, workload at TT               Figure                                                  Run
 ==================================  ======================================================  ==================================
 one partition                       34.21 mW (estimate)                                     sign-off of port-route-10
 memories of one partition           not measured on port-route-10, 23.8 of 33.1 mW before   sign-off of port-route-3
-top's own cells and banks           not measured on top-route-18, 84.9 mW before            top-route-10
-whole block                         not measured on top-route-18, 217 mW before             sign-off of top-route-9
+top's own cells and banks           63.4 mW (estimate)                                      sign-off's IR check on top-route-18
+whole block                         200.3 mW, the partitions at 34.213 mW each (estimate)   sign-off's IR check on top-route-18
 ==================================  ======================================================  ==================================
 
 Power rests on the memories' typical-only views and is marked as an estimate throughout.
@@ -313,14 +311,14 @@ These points are not settled in the hand-off, and each needs an action or a deci
 - **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. The hand-off's model check leaves out the reset, scan and mode pins, so these arcs are not compared with flat timing. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
 - **The Liberty area is not the outline.** The models state the cells' area, 106,837.029 um2 for ``sar_top`` and 15,882.676 um2 for ``sar_port``, not the outline of 343,854 um2 or 24,863 um2. Floorplanning must take the size from the abstract.
 - **Notch pin access.** Every notch pin stops 0.096 um inside the notch edge, within the abstract's obstruction of its layer, as given under Pins. The chip's router must be allowed to cross that strip on the pin's layer.
-- **The top's static drop on top-route-18 is not measured.** The last measurement was of top-route-10 (1.67% and 1.57%, over the share), before the straps over the partitions were changed.
+- **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.
 
 Limits of what was checked
 --------------------------
 
 - The top has no whole sign-off of top-route-18. Its last whole sign-off, of top-route-9, was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
 - The partition's whole sign-off of port-route-10 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-10").
-- The top's static drop with the partitions' power is not measured on top-route-18.
+- The top's static drop with the partitions' power was measured by sign-off's IR check run alone, not in a whole sign-off.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
 - DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-10). Markers in the rules that stock blocks break too are not judged (28,036 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
 - There is no antenna check, because the kit has no antenna rules.

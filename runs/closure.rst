@@ -29,6 +29,8 @@ worst enable hold, FF (ps)         +43.1           +49.0           +45.8        
 routed setup / hold (ps)           +85.1 / +11.9   +46.4 / +11.6   +26.8 / +11.7   +27.7 / +11.4   +19.3 / +10.7   +46.0 / +11.8   +49.6 / +11.5   +42.4 / +11.0
 =================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
+On the final layouts the figures are, for the partition (port-route-10) and the top (top-route-18): 59,672 and 127,810 placed cells after repair, fab_clk insertion 260.7 and 502.1 ps, skew 35.3 and 54.1 ps, worst enable setup at SS +82.2 and +81.6 ps, worst enable hold at FF +55.1 and +43.8 ps, routed setup and hold +37.2 / +11.8 and +56.0 / +10.5 ps. The synthesized counts, flops and gates are those of port-route-7 and top-route-14.
+
 Enable slack is the own clock metric's, against each gate's own propagated clock, over every gate of the level (regional and inferred). Insertion and skew are the same check's, at the slow corner. The top's worst enable setup is now that of an inferred gate, and the regional gates keep at least 114 ps (top-route-11). The share of fab_clk flops behind regional gates is 79.2% of the flat design in top-route-11 (78.7% before), since the metric traces a flop's clock back through its inferred gate to the regional one.
 
 The top's synthesized count fell from 116,311 to 87,905, under the 108,000 that sign-off allows, so its pending row is gone. The partition's routed setup margin fell from +85.1 to +46.4 ps with the gates alone: the enable paths now end at a gate clocked a tree level earlier than its flops.
@@ -38,16 +40,16 @@ Repair buffers of the top
 
 The top's layout adds buffers to its synthesized cells in four kinds: hold buffers on short paths, setup rebuffering of long ones, slew and capacitance repair of heavy nets, and buffers that split long wires. They are counted by the names that each repair gives its cells, in the routed netlist.
 
-=====================================  ==============  ==============  ==============  ==============
-Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14
-=====================================  ==============  ==============  ==============  ==============
-hold                                   20,182          20,262          18,670          18,375
-setup rebuffering                      13,054          10,040          10,362          10,566
-slew and capacitance                   8,974           8,565           6,676           7,294
-long wires                             404             319             147             417
-port buffers (inputs and outputs)      1,981           2,020           2,021           2,028
-total                                  44,595          41,206          37,876          38,680
-=====================================  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============  ==============
+Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14    top-route-18
+=====================================  ==============  ==============  ==============  ==============  ==============
+hold                                   20,182          20,262          18,670          18,375          19,929
+setup rebuffering                      13,054          10,040          10,362          10,566          9,730
+slew and capacitance                   8,974           8,565           6,676           7,294           6,741
+long wires                             404             319             147             417             390
+port buffers (inputs and outputs)      1,981           2,020           2,021           2,028           2,023
+total                                  44,595          41,206          37,876          38,680          38,813
+=====================================  ==============  ==============  ==============  ==============  ==============
 
 The slew, capacitance and setup buffers fell most: the enables that used to drive 22,000 multiplexers now drive 4,488 gates. The hold buffers sit, by the register or pin at the end of their chain, on these buses (top-route-11):
 
@@ -71,23 +73,42 @@ The fab_clk trunk
 
 The trunk is now built by its own script at the start of the top's tree stage, as described in `the trunk note <../doc/trunk.rst>`_, which also holds its planned and measured arrivals (trunk-3, before the inferred gates). With every net behind an inferred gate handed to the tree builder, each got a root buffer of its own that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12, skew 151.9 ps in the top). A gate of up to 12 flops now drives them itself, as a sink of the tree above.
 
-=========================================  ==============  ==============  ==============
-Figure                                     top-route-10    top-route-12    top-route-14
-=========================================  ==============  ==============  ==============
-trunk                                      tree builder    script          script
-fab_clk insertion, top (ps)                527.2           560.1           520.2
-partition fab_clk pins within (ps)         8.2             not read        3.6
-skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3
-routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0
-flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2
-=========================================  ==============  ==============  ==============
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     top-route-10    top-route-12    top-route-14    top-route-18
+=========================================  ==============  ==============  ==============  ==============
+trunk                                      tree builder    script          script          script
+fab_clk insertion, top (ps)                527.2           560.1           520.2           502.1
+partition fab_clk pins within (ps)         8.2             not read        3.6             4.4
+skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3     54.1 / 59.7
+routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0   +56.0 / +10.5
+flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2    +37.2 / +3.8
+=========================================  ==============  ==============  ==============  ==============
 
 Supply drop of the top
 ----------------------
 
 Sign-off's IR check, given each partition's power as its macro power, read top-route-10 at 1.67% on VDD and 1.57% on VSS, against the top's 1.5% share, worst at the partitions (11.7 mV at ``u_port0``). The analysis enters a partition's current at its M6 supply pins, which the top reached only where its M7 straps crossed them, every 10.8 um. Over each partition the M7 straps now stand at the partition's own 5.4 um pitch, a pair centred on it. Repeating the analysis's own step on top-gate-2 with the activity of top-route-10 read 1.16% and 1.24%, an estimate, since some cells' names differ between the two netlists. The setup cost of the straps was not measurable: top-gate-2 closed at +27.4 ps against +19.3 ps for top-gate-1 without them.
 
-@@IRFINAL
+The drop of top-route-18 was measured by sign-off's IR check run alone (``signoff run --only ir``) on a run-time copy of the top's configuration that states each partition's power as 34.213 mW, the figure of the partition's own sign-off of port-route-10; run alone, the check takes a partition's power only from Liberty and that setting, and the first run, without it, entered the partitions at 0 W. Both rails now meet the top's share:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 3344 s
+           drop/VDD: 1.3617 % (at most 1.5), 9.53 mV at u_port0 (251.928, 343.014)
+           drop/VSS: 1.3726 % (at most 1.5), 9.61 mV at u_port2 (416.52, 175.5)
+
+===================================  ================  ================  ================  ================
+Figure                               top-route-9       top-route-10      top-route-18,     top-route-18
+                                     (whole run)       (IR run)          top's cells only
+===================================  ================  ================  ================  ================
+M7 straps over the partitions        10.8 um           10.8 um           5.4 um            5.4 um
+power entered                        217 mW            217 mW            63.4 mW           200.3 mW
+drop VDD                             2.53%             1.67%             0.68%             1.36%
+drop VSS                             3.69%             1.57%             0.88%             1.37%
+worst place                          partition centre  ``u_port0``       trunk buffers     ``u_port0``, ``u_port2``
+===================================  ================  ================  ================  ================
+
+The worst nodes are the partition centres, where the analysis enters each partition's whole power at one node; the top's own cells alone peak at the clusters of the trunk's root and delay buffers at the south edge (4.8 mV) and by the hub (6.2 mV on VSS). The setup cost of the straps over the partitions stays unmeasurable: top-route-18 closed at +56.0 ps. The top's whole sign-off, which takes the partitions' power from their report, has not ended, so this figure is sign-off's check run alone.
 
 Slew on nets held by case analysis
 ----------------------------------
@@ -148,4 +169,4 @@ Sign-off's gate simulation of port-route-6 failed the workload run from every st
 Outline
 -------
 
-The fix of W1 added 3,402 synthesized cells to the partition (8.3%). At the required 54% utilization its square core grew from 152.82 to 155.25 um, the partition die from 154.98 to 157.41 um (24,778 um2 against the goal of 24,020) and the top's box to 667.44 x 513.54 um (342,757 um2 against 332,800). Both goals are on the pending list.
+The fix of W1 added 3,402 synthesized cells to the partition (8.3%). At the required 54% utilization its square core grew from 152.82 to 155.52 um with the reset of the row-turn record, the partition die from 154.98 to 157.68 um (24,863 um2 against the goal of 24,020) and the top's box to 668.52 x 514.35 um (343,854 um2 against 332,800). Meeting the partition's goal needs 3.4% less synthesized area, about 450 um2, nearly all that the fix added, while flops hold 68% of the cell area. Synthesis for area gave the same netlist (port-area-1, 12,924.4 um2), and synthesis at high effort saved 0.3% (port-area-2, 12,889.5 um2) with a 15 ps worse estimate of the clock. The core-to-die margin of 1.08 um a side is too small to matter: the core alone is 24,186 um2. Both goals stay on the pending list with these three attempts.
