@@ -52,7 +52,7 @@ Closed: the specification and its review; the protocol models (`make model`); th
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- The top's whole sign-off has never ended. On top-route-9 every check that ended passed but size and IR, and it was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time (about 7 a minute in each mode then). On top-route-18 a run of `signoff run --only sdc` went through 1,153 port entries of the functional mode in its first 69 minutes (about 17 a minute, against 7 before) and through the shift mode's first pass of 3,112 entries in about 65 minutes before a second pass began, so a whole run still takes several hours; it was stopped unfinished. The layouts of this commit need no rebuild for it, and the partition's report of the same GDS and RTL is in place.
+- The top's whole sign-off has never ended. On top-route-9 every check that ended passed but size and IR, and it was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time (about 7 a minute in each mode then). On top-route-18 a run of `signoff run --only sdc` wrote, in 80 minutes of the functional mode's audit, 1,288 port entries in name order (the APB, demapper, reset and mapper ports and 106 of `plane0_rx_data`'s 256 bits, these last at about 14 a minute); the shift mode's audit finished a first pass of 3,112 entries in about 65 minutes and had written 530 entries of a second pass 20 minutes later. It was stopped unfinished. At these rates the functional mode alone needs several more hours, so a whole run of the top does not fit in a working session yet, and which ports take longest has not been worked out. The layouts of this commit need no rebuild for it, and the partition's report of the same GDS and RTL is in place.
 - The partition is not signed off: its whole sign-off ends `SIGNOFF OPEN` on the die-area goal alone.
 - The outline of the freeze no longer holds: the W1 fix added 3,402 cells (8.3%) to the partition, and at the required 54% utilization its die is 157.68 um square (24,863 um2 against the goal of 24,020) and the top's box 668.52 x 514.35 um (343,854 um2 against 332,800). Synthesis for area and at high effort saved at most 0.3% of the 3.4% needed (port-area-1 and 2). A smaller W1 record, or a record in a memory, would be needed to meet both, a change of the RTL after freeze.
 - The top's static drop was measured by sign-off's IR check run alone, given the partition's power in a run-time copy of the configuration (1.36% and 1.37%), not in a whole sign-off.
