@@ -255,4 +255,4 @@ foreach {edge first last patterns} $pin_stretches {
 }
 place_pin -pin_name $center_pin -layer $vertical_layer \
   -location [list $half_width 0] -pin_size {0.024 0.24} -force_to_die_boundary
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -min_distance $pin_pitch
