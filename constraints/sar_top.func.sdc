@@ -33,13 +33,17 @@ set_disable_timing -from A -to Y [get_cells -hierarchical *u_release_gate]
 
 # SCAN PORTS
 # Scan pins are static in functional operation and reach flops of every
-# clock. They are timed from fab_clk alone: the bound below replaces the
-# clocks' relation on every path from them, so one reference gives the same
-# slack as one for each clock. An input delay for each of the ten clocks
-# gave every scan flop's enable pin ten clocks' arrivals, which doubled the
-# time of each search from a port in a timing session.
+# clock. Each scan input is timed from the start of every clock's period, as
+# in shift, so that hold repair in this mode pads the chain heads for shift
+# too. The scan enable is timed from fab_clk alone: the bound below replaces
+# the clocks' relation on every path from it, and an input delay for each of
+# the ten clocks gave every scan flop's enable pin ten clocks' arrivals,
+# which doubled the time of each search from a port in a timing session.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock fab_clk 0.0 $scan_inputs
+set_input_delay -clock fab_clk 0.0 [get_ports scan_en]
+foreach clock [all_clocks] {
+  set_input_delay -clock $clock -add_delay 0.0 [get_ports {scan_in[*]}]
+}
 # They only change in test, where every clock runs at 10 ns, so they keep a
 # bound of half that period. The scan enable has no hold check because
 # nothing captures it in this mode.
