@@ -46,39 +46,26 @@ proc load_parasitics {} {
 }
 load_parasitics
 
-# The constraints are read as the flow reads them, except that timing nets
-# the extraction left out (tie cells, unused inputs) only warn: the count is
-# recorded, and sign-off judges each level's extraction.
+# The constraints are read as the flow reads them, then the partitions'
+# crossing and reset bounds that the top's constraints leave to flat timing.
+# Timing nets the extraction left out (tie cells, unused inputs) only warn:
+# the count is recorded, and sign-off judges each level's extraction.
 set ::clock_tree_built 1
-tee -variable messages -quiet [list read_sdc $::env(SDC_FILE)]
 set warnings {}
-foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages] {
-  if {[string match {*STA-3366*} $line]} {
-    note [string trim $line]
-  } else {
-    lappend warnings $line
+foreach sdc [list $::env(SDC_FILE) $flow_dir/$design.flat.sdc] {
+  tee -variable messages -quiet [list read_sdc $sdc]
+  foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages] {
+    if {[string match {*STA-3366*} $line]} {
+      note [string trim $line]
+    } else {
+      lappend warnings $line
+    }
   }
 }
 if {[llength $warnings] > 0} {
   puts [join $warnings \n]
   error "the constraints have [llength $warnings] warnings"
 }
-
-# PARTITION CROSSINGS
-# The top's constraints see a partition as a timing model, so the crossings
-# inside it are bounded here as the partition's own constraints bound them:
-# one fab_clk period without clock latency, and no hold check. The same holds
-# for the partitions' reset pins, which meet only reset synchronizers and
-# their asynchronous clears.
-set fab_period [get_property [get_clocks fab_clk] period]
-set line_clocks [get_clocks {rx_clk* tx_clk*}]
-set_max_delay $fab_period -ignore_clock_latency -from $line_clocks -to [get_clocks fab_clk]
-set_false_path -hold -from $line_clocks -to [get_clocks fab_clk]
-set_max_delay $fab_period -ignore_clock_latency -from [get_clocks fab_clk] -to $line_clocks
-set_false_path -hold -from [get_clocks fab_clk] -to $line_clocks
-set partition_resets [get_pins {u_port*/fab_rst_n u_port*/rx_rst_n u_port*/tx_rst_n}]
-set_max_delay $fab_period -ignore_clock_latency -through $partition_resets
-set_false_path -hold -through $partition_resets
 
 set_propagated_clock [all_clocks]
 load_parasitics
