@@ -282,7 +282,7 @@ bump-sources: final-top
 # What chip integration takes from both levels: the GDS, the top's with the
 # partitions merged in, the abstracts, the SS, TT and FF timing models, the
 # routed netlists, the extracted parasitics of each corner, the constraints
-# of both modes, the pin orders and a manifest.
+# of both modes at each corner, the pin orders and a manifest.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TAGS := SS TT FF
 tag_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -299,11 +299,42 @@ $(BUILD)/sar_top/sar_top.lef: $(BUILD)/sar_top/.views.sha | $(BUILD)/sar_top/6_f
 	@$(call level_env,sar_top) VIEW_CORNER=typical $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_typical.log)
 	@$(call level_env,sar_top) VIEW_CORNER=slow $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
 
+# Constraints that stand alone, one file a mode and corner: the project's own,
+# read once the tree is built and written out with each port budget counted
+# from the reference pin that the routed layout gives at that corner. The
+# partition is written alone, the top with the partitions' models and, for
+# flat timing, with their netlists and the bounds of flow/sar_top.flat.sdc.
+HANDOFF_MODES := func shift
+corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach tag,$(HANDOFF_TAGS), \
+  $(BUILD)/sar_port/handoff_sdc/sar_port.$(mode).$(tag).sdc $(BUILD)/sar_top/handoff_sdc/sar_top.$(mode).$(tag).sdc \
+  $(BUILD)/sar_top/handoff_sdc/sar_top.flat.$(mode).$(tag).sdc))
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl /opt/signoff/sdc.tcl $(BUILD)/sar_port/sar_port.lef
+
+# $(call handoff_sdc,LEVEL,VIEW), for the file MODE.TAG.sdc
+define handoff_sdc
+	@echo "stand-alone constraints $(@F)"
+	@mkdir -p $(@D)
+	@$(call level_env,$(1)) SDC_FILE=$(CURDIR)/constraints/$(1).$(word 1,$(subst ., ,$*)).sdc \
+	  VIEW_CORNER=$(call corner_of,$(word 2,$(subst ., ,$*))) HANDOFF_SDC_VIEW=$(2) HANDOFF_SDC_OUT=$@ \
+	  $(call layout_stage,$(FLOW_DIR)/handoff_sdc.tcl,$(BUILD)/$(1)/logs/sdc_$(basename $(@F)).log)
+endef
+
+$(BUILD)/sar_port/handoff_sdc/sar_port.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_port)
+	$(call handoff_sdc,sar_port,alone)
+
+$(BUILD)/sar_top/handoff_sdc/sar_top.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_top) $(BUILD)/sar_top/sar_top.lef
+	$(call handoff_sdc,sar_top,alone)
+
+$(BUILD)/sar_top/handoff_sdc/sar_top.flat.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_top) $(BUILD)/sar_top/sar_top.lef \
+    flow/sar_top.flat.sdc
+	$(call handoff_sdc,sar_top,flat)
+
 .PHONY: handoff
 # Make follows each level's views by their LEF alone, so a model or parasitics
 # file left from an earlier layout of the level is caught here: every view
 # must be newer than the level's routed database.
-handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
+handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef $(HANDOFF_SDC)
 	@stale=0; for level in $(LEVELS); do \
 	  for view in $(BUILD)/$$level/$$level.lef $(foreach tag,$(HANDOFF_TAGS),$(BUILD)/$$level/$${level}_$(tag).lib \
 	      $(BUILD)/$$level/6_final_$(tag).spef); do \
@@ -322,7 +353,7 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 	  done && \
 	  python3 flow/pin_order.py $(BUILD)/$$level/6_final.def $(HANDOFF)/pins/$$level.csv || exit 1; \
 	done
-	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	python3 flow/manifest.py $(HANDOFF) $(BUILD) $(LEVELS)
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -54,7 +54,7 @@ lines += ["", "LOGS", "Runs that wrote the views, with the first line of each"]
 for level in levels:
     logs = os.path.join(build, level, "logs")
     for name in sorted(os.listdir(logs)):
-        if name.startswith(("6_final", "6_gds", "abstract_", "views_")):
+        if name.startswith(("6_final", "6_gds", "abstract_", "views_", "sdc_")):
             path = os.path.join(logs, name)
             with open(path, errors="replace") as handle:
                 first = handle.readline().strip()
