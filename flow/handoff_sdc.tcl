@@ -54,7 +54,9 @@ if {$flat} {
 
 # CONSTRAINTS
 # Read as the flow and sign-off read them once the tree is built. Only a net
-# that the extraction left out (tie cells, unused inputs) may warn.
+# that the extraction left out (tie cells, unused inputs) may warn, and in
+# shift the case analysis on the partitions' scan_en pins, which their models
+# cannot follow inside.
 set ::clock_tree_built 1
 set sources [list $::env(SDC_FILE)]
 if {$flat} {
@@ -64,7 +66,7 @@ foreach sdc $sources {
   tee -variable messages -quiet [list read_sdc $sdc]
   set warnings {}
   foreach line [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $messages] {
-    if {![string match {*STA-3366*} $line]} {
+    if {![regexp {STA-3366|STA-3793} $line]} {
       lappend warnings $line
     }
   }
