@@ -361,8 +361,8 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef $(H
 # Each reads back what the hand-off folder holds. Run them with make -k to
 # see every result.
 .PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds \
-        handoff-timing-port handoff-timing-top
-handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top
+        handoff-timing-port handoff-timing-top handoff-sdc handoff-sdc-port handoff-sdc-top handoff-sdc-flat
+handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top handoff-sdc
 
 # Each abstract in OpenROAD against its routed DEF: pins, directions and
 # shapes, outline, and nothing outside the die's outline
@@ -402,3 +402,41 @@ handoff-timing-%: handoff FORCE
 	  $(MODEL_SETTINGS) MODEL_SIDE=flat)
 	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_$(model_corner).log,\
 	  $(MODEL_SETTINGS) MODEL_SIDE=model)
+
+# Each stand-alone constraint file in a plain session, with no helper and no
+# tree flag, on the hand-off's netlists and parasitics. The partition's and
+# the top's files are held, port by port, to the project's constraints read
+# on the same views once the tree is built; the flat files to the project's
+# flat timing of the same mode and corner.
+HANDOFF_CORNERS := slow typical fast
+sdc_check_targets = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(1)-$(mode)-$(corner)))
+handoff-sdc: handoff-sdc-port handoff-sdc-top handoff-sdc-flat
+handoff-sdc-port: $(call sdc_check_targets,port)
+handoff-sdc-top: $(call sdc_check_targets,top)
+handoff-sdc-flat: $(call sdc_check_targets,flat)
+
+sdc_check_level = $(call level_of,$(word 1,$(subst -, ,$*)))
+sdc_check_mode = $(word 2,$(subst -, ,$*))
+sdc_check_corner = $(word 3,$(subst -, ,$*))
+SDC_CHECK_SETTINGS = METRICS_MODE=$(sdc_check_mode) METRICS_CORNER=$(sdc_check_corner) HANDOFF_DIR=$(HANDOFF)
+
+handoff-sdc-%: handoff FORCE
+	$(call metrics_check,$(sdc_check_level),handoff_sdc,,$(BUILD)/$(sdc_check_level)/logs/handoff_sdc_project_$(sdc_check_mode)_$(sdc_check_corner).log,\
+	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=project \
+	  CHECK_SDC=$(CURDIR)/constraints/$(sdc_check_level).$(sdc_check_mode).sdc)
+	$(call metrics_check,$(sdc_check_level),handoff_sdc,,$(BUILD)/$(sdc_check_level)/logs/handoff_sdc_$(sdc_check_mode)_$(sdc_check_corner).log,\
+	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=handoff \
+	  CHECK_SDC=$(HANDOFF)/sdc/$(sdc_check_level).$(sdc_check_mode).$(call tag_of,$(sdc_check_corner)).sdc)
+
+handoff-sdc-flat-%: handoff $(BUILD)/sar_top/reports/flat_timing_$$(subst -,_,$$*).txt FORCE
+	$(call metrics_check,sar_top,handoff_sdc,,$(BUILD)/sar_top/logs/handoff_sdc_flat_$(subst -,_,$*).log,\
+	  METRICS_MODE=$(word 1,$(subst -, ,$*)) METRICS_CORNER=$(word 2,$(subst -, ,$*)) HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SDC_VIEW=flat CHECK_SIDE=handoff \
+	  CHECK_SDC=$(HANDOFF)/sdc/sar_top.flat.$(word 1,$(subst -, ,$*)).$(call tag_of,$(word 2,$(subst -, ,$*))).sdc \
+	  FLAT_REPORT=$(BUILD)/sar_top/reports/flat_timing_$(subst -,_,$*).txt \
+	  FLAT_REPORT_AFTER="$(BUILD)/sar_top/6_final.odb $(BUILD)/sar_port/6_final.odb")
+
+# The project's flat timing of a mode and corner, run again when its inputs
+# are newer than its report
+$(BUILD)/sar_top/reports/flat_timing_%.txt: $(FLAT_INPUTS) checks/flat_timing.tcl flow/sar_top.flat.sdc $(CONSTRAINTS_sar_top)
+	$(MAKE) flat-timing-$(subst _,-,$*)
