@@ -420,7 +420,7 @@ sdc_check_mode = $(word 2,$(subst -, ,$*))
 sdc_check_corner = $(word 3,$(subst -, ,$*))
 SDC_CHECK_SETTINGS = METRICS_MODE=$(sdc_check_mode) METRICS_CORNER=$(sdc_check_corner) HANDOFF_DIR=$(HANDOFF)
 
-handoff-sdc-%: handoff FORCE
+$(call sdc_check_targets,port) $(call sdc_check_targets,top): handoff-sdc-%: handoff FORCE
 	$(call metrics_check,$(sdc_check_level),handoff_sdc,,$(BUILD)/$(sdc_check_level)/logs/handoff_sdc_project_$(sdc_check_mode)_$(sdc_check_corner).log,\
 	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=project \
 	  CHECK_SDC=$(CURDIR)/constraints/$(sdc_check_level).$(sdc_check_mode).sdc)
@@ -428,7 +428,7 @@ handoff-sdc-%: handoff FORCE
 	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=handoff \
 	  CHECK_SDC=$(HANDOFF)/sdc/$(sdc_check_level).$(sdc_check_mode).$(call tag_of,$(sdc_check_corner)).sdc)
 
-handoff-sdc-flat-%: handoff $(BUILD)/sar_top/reports/flat_timing_$$(subst -,_,$$*).txt FORCE
+$(call sdc_check_targets,flat): handoff-sdc-flat-%: handoff $(BUILD)/sar_top/reports/flat_timing_$$(subst -,_,$$*).txt FORCE
 	$(call metrics_check,sar_top,handoff_sdc,,$(BUILD)/sar_top/logs/handoff_sdc_flat_$(subst -,_,$*).log,\
 	  METRICS_MODE=$(word 1,$(subst -, ,$*)) METRICS_CORNER=$(word 2,$(subst -, ,$*)) HANDOFF_DIR=$(HANDOFF) \
 	  HANDOFF_SDC_VIEW=flat CHECK_SIDE=handoff \
@@ -438,5 +438,8 @@ handoff-sdc-flat-%: handoff $(BUILD)/sar_top/reports/flat_timing_$$(subst -,_,$$
 
 # The project's flat timing of a mode and corner, run again when its inputs
 # are newer than its report
-$(BUILD)/sar_top/reports/flat_timing_%.txt: $(FLAT_INPUTS) checks/flat_timing.tcl flow/sar_top.flat.sdc $(CONSTRAINTS_sar_top)
+FLAT_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(BUILD)/sar_top/reports/flat_timing_$(mode)_$(corner).txt))
+$(FLAT_REPORTS): $(BUILD)/sar_top/reports/flat_timing_%.txt: $(FLAT_INPUTS) checks/flat_timing.tcl flow/sar_top.flat.sdc \
+    $(CONSTRAINTS_sar_top)
 	$(MAKE) flat-timing-$(subst _,-,$*)

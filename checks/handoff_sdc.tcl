@@ -206,6 +206,7 @@ note [format "%d ports timed, worst setup %s, worst hold %s" [dict size $slacks]
   [shown [dict get $worst setup]] [shown [dict get $worst hold]]]
 
 if {$side eq "project"} {
+  result [expr {[dict size $slacks] > 0}] "[dict size $slacks] ports timed by the project's constraints"
   write_record $project_record [dict create slacks $slacks worst $worst]
   finish "project constraints"
   exit
