@@ -286,9 +286,9 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H1
      - high
      - The hand-off constraints source the installed sign-off tool's SDC helper, which is not in the hand-off, and the port budgets count from reference registers only when ``::clock_tree_built`` is set before the SDC is read. Read plainly at FF with the partition models, ``plane0_rx_data[41]`` to ``u_plane_aligner.in_data[41]`` shows -263.8 ps of hold, where the project's flat timing reads +3.8 ps.
-     - Constraints that stand alone, with the reference registers or per-corner latencies named; until then the integration notes say how the constraints must be read.
-     - Reading the hand-off SDC in a plain timing session
-     - open
+     - The hand-off's constraints are written from the routed layout for each level, mode and corner, with each port budget's reference register named, and read no other file. The integration notes say which file goes with which view.
+     - Each hand-off constraint file read alone in a plain timing session, its port slacks against the project's constraints on the same views (``make handoff-sdc``), handoff-4
+     - fixed
    * - H2
      - high
      - The integration notes quoted superseded runs (trunk-3, top-route-5 to 14, port-route-5 to 7) and named neither final layout: partition pins 263.0 to 272.8 ps against 267.0 to 271.4, partition chains up to 1,273 flops against 1,324, partition drop 0.365% against 0.345% and 0.449%.
@@ -352,9 +352,9 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H12
      - medium
      - The top's SDC has no rx and tx to fab_clk crossing bounds and no bounds on the partitions' reset pins, which the project's flat timing adds itself.
-     - Those exceptions moved into the top's interface constraints.
-     - Flat timing from the hand-off SDC alone
-     - open
+     - The bounds moved out of flat timing's script into a constraint file of their own, which flat timing reads and the hand-off's flat constraints carry. They stay out of the top's own constraints, where with the partitions as models they match nothing.
+     - Flat timing from the hand-off's flat constraints alone against the project's flat timing, handoff-4
+     - fixed
    * - H13
      - low
      - The notes said the notch pins stand in the order of the partition's own pins and that the demapper path crosses up to 250 um; the pin orders and the layout give another order and up to 374 um.

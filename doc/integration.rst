@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The hand-off's own checks passed all 68 lines on handoff-3. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, under the conditions given in "Open items for the chip team" below.
+The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout, and handoff-4 replaced its constraint files from the same layouts. The hand-off holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes at each corner, written to stand alone, each level's pin order and a manifest. The hand-off's own checks passed all 68 lines on handoff-3. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
@@ -159,7 +159,7 @@ The testbench releases the fab and line resets before ``prst_n``, which suits th
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. The reference register is chosen by the sign-off tool's helper that the constraints read, and only when the tree is marked as built, as explained under "Open items for the chip team".
+The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. The reference register is found on the routed layout at each corner, and the hand-off's constraints name it, as described under "Constraints" below.
 
 =========================  =========  ==================================  ==================  ==================
 Pins                       Clock      Counted from                        Functional          Shift
@@ -207,6 +207,35 @@ pclk, top (estimate)                         +5,283.3 ps      not reported     t
 ===========================================  ===============  ===============  ==============================
 
 The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies inside a partition, where flat timing reads a few ps worse than the partition alone. The top's last whole sign-off was of top-route-9, stopped before it ended (see "Limits of what was checked").
+
+Constraints
+-----------
+
+The hand-off's ``sdc`` folder holds one constraint file for each view of the block, mode and corner. Each file stands alone. It reads no other file and calls no procedure, and each port budget counts from a named register clock pin (``-reference_pin``), the register nearest the clock's mean arrival on the routed layout at that corner. Every clock is set propagated. The derates, case analysis, disabled arcs and exceptions are those of the project's constraints, written out by the timer with every object named. Values are in ps and fF, and the ``set_units`` line at the head of each file warns in a session whose libraries use other units.
+
+==================================  =====================================================  =====================================================
+File (MODE func or shift,           Session                                                Views read with it
+TAG SS, TT or FF)
+==================================  =====================================================  =====================================================
+``sar_top.MODE.TAG.sdc``            top, with the partitions as their timing models        ``sar_top.v``, ``sar_top_TAG.spef``,
+                                                                                           ``sar_port_TAG.lib``
+``sar_top.flat.MODE.TAG.sdc``       top flat, with the four partition netlists             ``sar_top.v``, ``sar_port.v``, ``sar_top_TAG.spef``,
+                                                                                           ``sar_port_TAG.spef`` under each of ``u_port0`` to
+                                                                                           ``u_port3``
+``sar_port.MODE.TAG.sdc``           partition alone                                        ``sar_port.v``, ``sar_port_TAG.spef``
+==================================  =====================================================  =====================================================
+
+A file must be read with its own view and corner only, because the reference registers differ between them. With the partitions as models, the top has no register on the line clocks, so its demapper and mapper budgets count from the clock pin. Flat, the mean arrival is taken over the registers of both levels, so most fab_clk budgets and the line ports count from registers inside the partitions. These are the readings of sign-off (partitions as models) and of the project's flat timing.
+
+The flat files also bound the paths that the top's own constraints leave out, since the top's own timing sees each partition as a model: one fab_clk period without clock latency and no hold check in both directions between fab_clk and every line clock, and the same through the partitions' reset pins. The reset pins are named in the file by the one buffer that each drives inside the partition. These bounds match nothing with the partitions as models and are not in the other files.
+
+The chip team reads these files as follows:
+
+- To time the block with the top's timing models (``sar_top_TAG.lib``), no constraint file of the block is read. The models must be read under the derates of 0.95 and 1.05.
+- To time the block from its netlists, for example to confirm the models or to look into a path, the flat files are read with the netlists and parasitics above. They give the project's flat timing at SS and FF (functional setup +37.2 ps at SS, hold +3.8 ps at FF).
+- In a chip session that times across the block's pins, the chip's own paths take the place of the port delays, and the rest of the file (exceptions, disabled arcs, case analysis and derates) applies to the block's instance.
+
+Each file has been read alone in a plain timing session, without the sign-off tool's helper, and its port slacks and worst slacks compared with the project's constraints on the same views, or for a flat file with the project's flat timing (Hand-off views, section "handoff-4, constraints that stand alone").
 
 Supplies
 --------
@@ -305,10 +334,8 @@ Open items for the chip team
 
 These points are not settled in the hand-off, and each needs an action or a decision at chip level.
 
-- **The constraints need the sign-off tool's helper.** Every level's interface constraints (``sar_top.interface.sdc``, ``sar_port.interface.sdc``) source ``/opt/signoff/sdc.tcl``, the SDC helper of the installed sign-off tool, for their port budgets. The helper counts a budget from the reference register nearest the mean clock arrival only when the Tcl variable ``::clock_tree_built`` is set to 1 before the constraints are read, with the routed netlist and parasitics loaded. Without it every budget counts from the clock pin instead, which moves it by the clock's insertion (about 480 ps at SS on fab_clk), and the block's ports are then timed against the wrong edge. Read in a plain timing session at FF with the partition models, the path from ``plane0_rx_data[41]`` to the aligner's input register shows -263.8 ps of hold (Bitterling-SAR design review, section "Review of the hand-off"). A chip timing setup must install that helper at that path, set the variable first, and use the same reference registers.
-- **The top's constraints do not bound the crossings inside the partitions.** ``sar_top.func.sdc`` bounds the crossings from fab_clk into the line clocks but has no bound from rx_clkN or tx_clkN into fab_clk, because the top's own timing sees each partition as a model. Timed flat from the netlists, those paths would be checked as if the clocks were related. The project's flat timing adds, for every line clock, a maximum delay of one fab_clk period without clock latency and no hold check in both directions between that clock and fab_clk, and the same bound through the partitions' reset pins. A chip that times the block flat must add the same.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
-- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. The hand-off's model check leaves out the reset, scan and mode pins, so these arcs are not compared with flat timing. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
+- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. The hand-off's model check leaves out the reset, scan and mode pins, so these arcs are not compared with flat timing. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the flat shift constraints.
 - **The Liberty area is not the outline.** The models state the cells' area, 106,837.029 um2 for ``sar_top`` and 15,882.676 um2 for ``sar_port``, not the outline of 343,854 um2 or 24,863 um2. Floorplanning must take the size from the abstract.
 - **Notch pin access.** Every notch pin stops 0.096 um inside the notch edge, within the abstract's obstruction of its layer, as given under Pins. The chip's router must be allowed to cross that strip on the pin's layer.
 - **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.

@@ -25,3 +25,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The GDS check (``make handoff-gds``), on a copy of the top's merged GDS with ``u_port0`` moved 1 um east, failed with ``FAIL instance of sar_port at (174.088,263.25;331.768,420.93) um matches no DEF placement`` and ``FAIL 1 DEF placements of sar_port without an instance (u_port0)``, and exit 1.
 - The timing model check (``make handoff-timing-top``), on a copy of the top's SS model with 12 ps added to the setup tables of ``demap0_data[107]``, failed with ``FAIL setup: worst difference +11.7 ps at demap0_data[107] (model 280.4 ps, flat 268.7 ps), 1 of 1111 arcs past 10 ps`` and exit 1. Given the partition's FF model as its SS model, the partition's check failed on all four kinds of arc, with 414 of 481 setup arcs past 10 ps. On a copy of the partition's SS model without the timing groups of ``demap_data[0]``, it failed with ``FAIL 1 of 825 ports timed flat have no arc in the model (demap_data[0])``.
 - The hand-off's own guard on stale views (``make handoff``) stopped on the copy of the build of commit cf6d2ec, whose partition SS model was left from the layout before: ``sar_port/sar_port_SS.lib is not newer than sar_port/6_final.odb`` and exit 2. The model check had found that model up to 78.5 ps from flat timing at SS (``FAIL late: worst difference -78.5 ps at cfg_rdata[13]``), with TT and FF within 0.3 ps.
+- The constraint check (``make -o handoff handoff-sdc-top-func-fast``), on the hand-off's ``sar_top.func.FF.sdc`` replaced by the project's ``sar_top.func.sdc`` with ``sar_top.interface.sdc`` beside it, as handoff-3 held them, failed nine lines and exit 2. Among them were ``FAIL 2 procedures defined while reading (mean_clock_arrival, at_mean_arrival)``, ``FAIL 10 of 10 clocks left ideal (fab_clk, rx_clk0, tx_clk0, ...)``, ``FAIL plane hold: worst -263.8 ps, project +8.4 ps; largest difference +296.0 ps at plane0_tx_valid, 1036 of 1036 ports past 1.0 ps`` and ``FAIL hold worst slack -263.8 ps against +8.4 ps with the project's constraints, within 1.0 ps``. The same reading of the written file passed every line.

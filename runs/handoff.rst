@@ -90,8 +90,73 @@ top    FF      -0.2 ps, +0.3 ps                              +0.8 ps (``map1_dat
 
 The abstracts hold 871 and 2,393 pins, the same as their DEFs, with 10 and 40 obstructions and nothing outside the die's outline, and the top's GDS holds the four partition instances at their DEF places, the partition's cell equal to its own GDS (665,980 shapes on 12 layers).
 
+handoff-4, constraints that stand alone
+---------------------------------------
+
+Up to handoff-3 the hand-off's ``sdc`` folder held copies of the project's constraint files. They source the sign-off tool's SDC helper, which is not part of the hand-off, and count every port budget from the clock pin unless ``::clock_tree_built`` is set before they are read (review item H1). The bounds on the partitions' crossings and reset pins, which flat timing needs, were set inside flat timing's own script (review item H12).
+
+``make handoff`` now writes each level's constraints from its routed layout, one run for each mode (func, shift) and corner (SS, TT, FF). A run reads the level's routed netlist, the SPEF of its corner and the corner's libraries and, at the top, either the partitions' models of that corner or their netlists and SPEF. It then sets the tree flag, reads the project's constraints as sign-off reads them and writes them out with the timer's ``write_sdc``. The flow's own repair budgets are left out. The 18 files replace the copies. We made handoff-4 on a copy of the build folder of handoff-3, so from port-route-10 and top-route-18.
+
+==============================  ==========================================  ====================================
+Files                           View                                        Port delays with a reference pin
+                                                                            (func, inputs and outputs)
+==============================  ==========================================  ====================================
+``sar_port.MODE.TAG.sdc``       partition alone                             970 and 688
+``sar_top.MODE.TAG.sdc``        top, partitions as their models             1,138 and 1,104
+``sar_top.flat.MODE.TAG.sdc``   top flat, with the bounds of flat timing    2,226 and 2,192
+==============================  ==========================================  ====================================
+
+We read the written files through before checking them. Budgets are numbers (``564.6`` for 60% of the fab_clk period), each with the clock and, where the view has registers of that clock, ``-reference_pin`` on one register's clock pin. With the partitions as models the top has no line-clock register, so its demapper and mapper delays carry the clock alone, as they did in the project's own reading. Every clock is set propagated, the derates come as numbers with the memories named by library cell, case analysis and the disabled arcs are given per port and instance, and the exceptions keep ``-ignore_clock_latency``. The timer writes no units, so each file starts with ``set_units -time ps -capacitance fF``, which warns in a session with other units. In the flat files the bounds through the partitions' reset pins name the one buffer that each pin drives inside the partition (for example ``u_port0/rebuffer14/A`` behind ``fab_rst_n``).
+
+The bounds of H12 now sit in a constraint file of their own, which flat timing reads after the top's constraints and the flat files carry. They cannot go into the top's own constraints, where with the partitions as models they would match nothing. Flat timing gave the same lines before and after the move, in both modes at SS and FF (functional setup +37.2 ps at SS and hold +3.8 ps at FF, shift setup +2,195.2 ps at SS).
+
+The new check (``make -k handoff-sdc``) reads each file in a plain session, without the helper and without the tree flag, on the hand-off's netlists, parasitics and models. It first fails a file that sources anything, calls the helper or names ``/opt``, warns while read, defines a procedure or leaves a clock ideal. The session then sets every clock propagated, as a chip's session of the routed layout does. A partition or top file is compared port by port with the project's constraints read on the same views with the tree flag set, group by group (plane, demapper, mapper, APB, reset and scan ports at the top; fabric, demapper, mapper, reset and scan at the partition), within 1.0 ps for each port's setup and hold slack and for the worst slack of the design. A flat file is held to the worst setup and hold of the project's flat timing of the same mode and corner, within 1.0 ps, and flat timing is run again where its report is older than its inputs.
+
+All 264 lines passed on handoff-4, and every port slack agreed to 0.0 ps:
+
+=========  =====  ======  ======================  ======================
+View       Mode   Corner  Worst setup             Worst hold
+=========  =====  ======  ======================  ======================
+partition  func   SS      +37.2 ps                +23.0 ps
+partition  func   TT      +171.6 ps               +17.2 ps
+partition  func   FF      +213.0 ps               +10.4 ps
+partition  shift  SS      +3,035.0 ps             +23.0 ps
+partition  shift  TT      +3,265.4 ps             +17.2 ps
+partition  shift  FF      +3,386.6 ps             +10.4 ps
+top        func   SS      +69.0 ps                +30.7 ps
+top        func   TT      +203.4 ps               +16.8 ps
+top        func   FF      +270.2 ps               +8.4 ps
+top        shift  SS      +2,154.6 ps             +30.7 ps
+top        shift  TT      +2,660.9 ps             +16.8 ps
+top        shift  FF      +2,937.2 ps             +8.4 ps
+flat       func   SS      +37.2 ps                +23.0 ps
+flat       func   TT      +184.0 ps               +16.8 ps
+flat       func   FF      +245.1 ps               +3.8 ps
+flat       shift  SS      +2,195.2 ps             +23.0 ps
+flat       shift  TT      +2,680.7 ps             +16.8 ps
+flat       shift  FF      +2,953.6 ps             +3.8 ps
+=========  =====  ======  ======================  ======================
+
+The top's figures here are the project's constraints alone, without the flow's wider repair budgets, and so read higher than the flow's +56.0 ps at SS. The check on the constraint files of handoff-3, read the same way at FF with the partitions as models, failed nine lines (Checks seen to fail on bad inputs) and gave the hold that the review found:
+
+==================================  ============================  ============================
+Top, func, FF, partitions as        Copied constraints            ``sar_top.func.FF.sdc``
+models, read plainly                (handoff-3)                   (handoff-4)
+==================================  ============================  ============================
+plane ports, worst hold             -263.8 ps                     +8.4 ps
+plane ports, worst setup            -25.9 ps                      +270.2 ps
+APB ports, worst hold               -91.0 ps                      +12.5 ps
+worst hold of the design            -263.8 ps                     +8.4 ps
+==================================  ============================  ============================
+
 Times
 -----
+
+On handoff-4, ``make handoff`` ran no layout stage and wrote the 18 constraint files one session at a time on three cores, in 36 min over two runs (the first stopped on the shift mode's warning at the top, see below). A partition file takes about 10 s, a top file with the models 25 s in func and up to 2 min in shift, and a flat file 3 min in func and 7 min in shift, most of it in the helper's search for the reference registers among the 100,403 fab_clk clock pins. ``make -k handoff-sdc`` takes 10 to 40 s for each partition or top file, both sessions together, and about 30 s for each flat file, plus flat timing's own run (1.5 min in func, 5 min in shift) where its report is older than its inputs.
+
+The first run of handoff-4 stopped at ``sar_top.shift.SS.sdc``: with the partitions as models, the shift mode's case analysis reaches their ``scan_en`` pins, and the timer warns that the models cannot follow it inside. The writer and the check now note that warning, as they note nets that the extraction left out. The nine files already written were kept.
+
+A run of ``make handoff`` before these was given a smaller thread count on the command line, to share the machine. The thread count is part of every stage's stamp, so make found every stamp changed and synthesized the top again before it was stopped. The netlist came out equal to the build's, the stamps were restored from a copy, and the runs above kept the build's own thread count and were held to three cores by processor affinity instead.
 
 ``make -k handoff-checks`` took 6 min 12 s on handoff-2, a new copy of the hand-off included, most of it in the top's three flat runs of 80 to 100 s each. On handoff-1, where the top's GDS had to be merged as well, ``make handoff`` took 6 min 42 s, 4 min 10 s of it in the merge.
 
@@ -102,3 +167,6 @@ Not run
 
 - A hand-off from a clean build started from an empty build folder; handoff-3 is from the main build folder, in which the layouts were built stage by stage over several commits.
 - The models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables.
+- On handoff-4 only the constraint files and the manifest changed, and only ``make -k handoff-sdc`` was run. The abstract, GDS and model checks were not run again.
+- The constraint files were read back in the router's own timer only, not in another timer.
+- Flat timing has no limit at TT, so the flat files of TT are held to flat timing's TT run, which the ``flat-timing`` target does not run by itself.
