@@ -168,5 +168,5 @@ Not run
 - A hand-off from a clean build started from an empty build folder; handoff-3 is from the main build folder, in which the layouts were built stage by stage over several commits.
 - The models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables.
 - On handoff-4 only the constraint files and the manifest changed, and only ``make -k handoff-sdc`` was run. The abstract, GDS and model checks were not run again.
-- The constraint files were read back in the router's own timer only, not in another timer.
+- The check reads the constraint files in the router's own timer. Only the partition's ``sar_port.func.FF.sdc`` was read once in OpenSTA 3.1 alone, with the hand-off's netlist and SPEF and the kit's FF libraries: it read without a warning on the constraints and gave the same worst hold (+10.4 ps), but a worst setup 14.3 ps higher (+227.3 against +213.0 ps). That difference between the two timers has not been traced.
 - Flat timing has no limit at TT, so the flat files of TT are held to flat timing's TT run, which the ``flat-timing`` target does not run by itself.
