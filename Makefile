@@ -282,7 +282,7 @@ bump-sources: final-top
 # What chip integration takes from both levels: the GDS, the top's with the
 # partitions merged in, the abstracts, the SS, TT and FF timing models, the
 # routed netlists, the extracted parasitics of each corner, the constraints
-# of both modes, the pin orders and a manifest.
+# of both modes at each corner, the pin orders and a manifest.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TAGS := SS TT FF
 tag_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -299,11 +299,42 @@ $(BUILD)/sar_top/sar_top.lef: $(BUILD)/sar_top/.views.sha | $(BUILD)/sar_top/6_f
 	@$(call level_env,sar_top) VIEW_CORNER=typical $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_typical.log)
 	@$(call level_env,sar_top) VIEW_CORNER=slow $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
 
+# Constraints that stand alone, one file a mode and corner: the project's own,
+# read once the tree is built and written out with each port budget counted
+# from the reference pin that the routed layout gives at that corner. The
+# partition is written alone, the top with the partitions' models and, for
+# flat timing, with their netlists and the bounds of flow/sar_top.flat.sdc.
+HANDOFF_MODES := func shift
+corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach tag,$(HANDOFF_TAGS), \
+  $(BUILD)/sar_port/handoff_sdc/sar_port.$(mode).$(tag).sdc $(BUILD)/sar_top/handoff_sdc/sar_top.$(mode).$(tag).sdc \
+  $(BUILD)/sar_top/handoff_sdc/sar_top.flat.$(mode).$(tag).sdc))
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl /opt/signoff/sdc.tcl $(BUILD)/sar_port/sar_port.lef
+
+# $(call handoff_sdc,LEVEL,VIEW), for the file MODE.TAG.sdc
+define handoff_sdc
+	@echo "stand-alone constraints $(@F)"
+	@mkdir -p $(@D)
+	@$(call level_env,$(1)) SDC_FILE=$(CURDIR)/constraints/$(1).$(word 1,$(subst ., ,$*)).sdc \
+	  VIEW_CORNER=$(call corner_of,$(word 2,$(subst ., ,$*))) HANDOFF_SDC_VIEW=$(2) HANDOFF_SDC_OUT=$@ \
+	  $(call layout_stage,$(FLOW_DIR)/handoff_sdc.tcl,$(BUILD)/$(1)/logs/sdc_$(basename $(@F)).log)
+endef
+
+$(BUILD)/sar_port/handoff_sdc/sar_port.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_port)
+	$(call handoff_sdc,sar_port,alone)
+
+$(BUILD)/sar_top/handoff_sdc/sar_top.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_top) $(BUILD)/sar_top/sar_top.lef
+	$(call handoff_sdc,sar_top,alone)
+
+$(BUILD)/sar_top/handoff_sdc/sar_top.flat.%.sdc: $(HANDOFF_SDC_INPUTS) $(CONSTRAINTS_sar_top) $(BUILD)/sar_top/sar_top.lef \
+    flow/sar_top.flat.sdc
+	$(call handoff_sdc,sar_top,flat)
+
 .PHONY: handoff
 # Make follows each level's views by their LEF alone, so a model or parasitics
 # file left from an earlier layout of the level is caught here: every view
 # must be newer than the level's routed database.
-handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
+handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef $(HANDOFF_SDC)
 	@stale=0; for level in $(LEVELS); do \
 	  for view in $(BUILD)/$$level/$$level.lef $(foreach tag,$(HANDOFF_TAGS),$(BUILD)/$$level/$${level}_$(tag).lib \
 	      $(BUILD)/$$level/6_final_$(tag).spef); do \
@@ -322,7 +353,7 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 	  done && \
 	  python3 flow/pin_order.py $(BUILD)/$$level/6_final.def $(HANDOFF)/pins/$$level.csv || exit 1; \
 	done
-	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	python3 flow/manifest.py $(HANDOFF) $(BUILD) $(LEVELS)
 	@echo "hand-off views in $(HANDOFF)"
 
@@ -330,8 +361,8 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 # Each reads back what the hand-off folder holds. Run them with make -k to
 # see every result.
 .PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds \
-        handoff-timing-port handoff-timing-top
-handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top
+        handoff-timing-port handoff-timing-top handoff-sdc handoff-sdc-port handoff-sdc-top handoff-sdc-flat
+handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top handoff-sdc
 
 # Each abstract in OpenROAD against its routed DEF: pins, directions and
 # shapes, outline, and nothing outside the die's outline
@@ -371,3 +402,44 @@ handoff-timing-%: handoff FORCE
 	  $(MODEL_SETTINGS) MODEL_SIDE=flat)
 	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_$(model_corner).log,\
 	  $(MODEL_SETTINGS) MODEL_SIDE=model)
+
+# Each stand-alone constraint file in a plain session, with no helper and no
+# tree flag, on the hand-off's netlists and parasitics. The partition's and
+# the top's files are held, port by port, to the project's constraints read
+# on the same views once the tree is built; the flat files to the project's
+# flat timing of the same mode and corner.
+HANDOFF_CORNERS := slow typical fast
+sdc_check_targets = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(1)-$(mode)-$(corner)))
+handoff-sdc: handoff-sdc-port handoff-sdc-top handoff-sdc-flat
+handoff-sdc-port: $(call sdc_check_targets,port)
+handoff-sdc-top: $(call sdc_check_targets,top)
+handoff-sdc-flat: $(call sdc_check_targets,flat)
+
+sdc_check_level = $(call level_of,$(word 1,$(subst -, ,$*)))
+sdc_check_mode = $(word 2,$(subst -, ,$*))
+sdc_check_corner = $(word 3,$(subst -, ,$*))
+SDC_CHECK_SETTINGS = METRICS_MODE=$(sdc_check_mode) METRICS_CORNER=$(sdc_check_corner) HANDOFF_DIR=$(HANDOFF)
+
+$(call sdc_check_targets,port) $(call sdc_check_targets,top): handoff-sdc-%: handoff FORCE
+	$(call metrics_check,$(sdc_check_level),handoff_sdc,,$(BUILD)/$(sdc_check_level)/logs/handoff_sdc_project_$(sdc_check_mode)_$(sdc_check_corner).log,\
+	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=project \
+	  CHECK_SDC=$(CURDIR)/constraints/$(sdc_check_level).$(sdc_check_mode).sdc)
+	$(call metrics_check,$(sdc_check_level),handoff_sdc,,$(BUILD)/$(sdc_check_level)/logs/handoff_sdc_$(sdc_check_mode)_$(sdc_check_corner).log,\
+	  $(SDC_CHECK_SETTINGS) HANDOFF_SDC_VIEW=alone CHECK_SIDE=handoff \
+	  CHECK_SDC=$(HANDOFF)/sdc/$(sdc_check_level).$(sdc_check_mode).$(call tag_of,$(sdc_check_corner)).sdc)
+
+$(call sdc_check_targets,flat): handoff-sdc-flat-%: handoff $(BUILD)/sar_top/reports/flat_timing_$$(subst -,_,$$*).txt FORCE
+	$(call metrics_check,sar_top,handoff_sdc,,$(BUILD)/sar_top/logs/handoff_sdc_flat_$(subst -,_,$*).log,\
+	  METRICS_MODE=$(word 1,$(subst -, ,$*)) METRICS_CORNER=$(word 2,$(subst -, ,$*)) HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SDC_VIEW=flat CHECK_SIDE=handoff \
+	  CHECK_SDC=$(HANDOFF)/sdc/sar_top.flat.$(word 1,$(subst -, ,$*)).$(call tag_of,$(word 2,$(subst -, ,$*))).sdc \
+	  FLAT_REPORT=$(BUILD)/sar_top/reports/flat_timing_$(subst -,_,$*).txt \
+	  FLAT_REPORT_AFTER="$(BUILD)/sar_top/6_final.odb $(BUILD)/sar_port/6_final.odb")
+
+# The project's flat timing of a mode and corner, run again when its inputs
+# are newer than its report
+FLAT_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(BUILD)/sar_top/reports/flat_timing_$(mode)_$(corner).txt))
+$(FLAT_REPORTS): $(BUILD)/sar_top/reports/flat_timing_%.txt: $(FLAT_INPUTS) checks/flat_timing.tcl flow/sar_top.flat.sdc \
+    $(CONSTRAINTS_sar_top)
+	$(MAKE) flat-timing-$(subst _,-,$*)
