@@ -185,4 +185,102 @@ result [expr {[llength $pins_out] == 0}] \
 result [expr {[llength $obstructions_out] == 0}] \
   "[llength $obstructions_out] obstructions outside the die's outline[examples $obstructions_out]"
 
+# PIN ACCESS FROM THE EDGE
+# A pin that stops short of the die's edge must be reachable on its own layer
+# across the strip between them. The strip, widened on both sides by the
+# layer's spacing to wide metal (a router takes an obstruction as wide metal),
+# must be free of the abstract's obstructions of that layer.
+set edges {}
+foreach first $outline second [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  lappend edges [concat $first $second]
+}
+
+proc strip_to_edge {box} {
+  global edges
+  lassign $box x0 y0 x1 y1
+  set best {}
+  foreach edge $edges {
+    lassign $edge ex0 ey0 ex1 ey1
+    if {$ex0 == $ex1 && $y0 >= min($ey0, $ey1) && $y1 <= max($ey0, $ey1)} {
+      if {$x1 <= $ex0} {
+        set strip [list [expr {$ex0 - $x1}] vertical $x1 $y0 $ex0 $y1]
+      } elseif {$x0 >= $ex0} {
+        set strip [list [expr {$x0 - $ex0}] vertical $ex0 $y0 $x0 $y1]
+      } else {
+        continue
+      }
+    } elseif {$ey0 == $ey1 && $x0 >= min($ex0, $ex1) && $x1 <= max($ex0, $ex1)} {
+      if {$y1 <= $ey0} {
+        set strip [list [expr {$ey0 - $y1}] horizontal $x0 $y1 $x1 $ey0]
+      } elseif {$y0 >= $ey0} {
+        set strip [list [expr {$y0 - $ey0}] horizontal $x0 $ey0 $x1 $y0]
+      } else {
+        continue
+      }
+    } else {
+      continue
+    }
+    if {$best eq "" || [lindex $strip 0] < [lindex $best 0]} {
+      set best $strip
+    }
+  }
+  return $best
+}
+
+set layer_obstructions {}
+foreach box $obstructions {
+  dict lappend layer_obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set width [expr {$die_width + $die_height}]
+set touching 0
+set short 0
+set deepest 0
+set blocked {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set strip [strip_to_edge $corners]
+      if {$strip eq ""} {
+        lappend blocked "[$mterm getName] [box_text [$layer getName] $corners] faces no edge"
+        continue
+      }
+      lassign $strip gap edge x0 y0 x1 y1
+      if {$gap == 0} {
+        incr touching
+        continue
+      }
+      incr short
+      set deepest [expr {max($deepest, $gap)}]
+      if {[$layer hasV55SpacingRules]} {
+        set clearance [$layer findV55Spacing $width 0]
+      } else {
+        set clearance [$layer getSpacing]
+      }
+      if {$edge eq "vertical"} {
+        set corridor [list $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]
+      } else {
+        set corridor [list [expr {$x0 - $clearance}] $y0 [expr {$x1 + $clearance}] $y1]
+      }
+      lassign $corridor cx0 cy0 cx1 cy1
+      set layer_boxes [expr {[dict exists $layer_obstructions [$layer getName]] ? [dict get $layer_obstructions [$layer getName]] : {}}]
+      foreach obstruction $layer_boxes {
+        lassign $obstruction ox0 oy0 ox1 oy1
+        if {$ox0 < $cx1 && $cx0 < $ox1 && $oy0 < $cy1 && $cy0 < $oy1} {
+          lappend blocked "[$mterm getName] [box_text [$layer getName] $corners] behind [box_text [$layer getName] $obstruction]"
+          break
+        }
+      }
+    }
+  }
+}
+note [format "%d pin shapes touch the die's edge, %d stop up to %.3f um short of it" \
+  $touching $short [to_microns $deepest]]
+result [expr {[llength $blocked] == 0}] \
+  "[llength $blocked] pin shapes that cannot be reached from their edge[examples $blocked]"
+
 finish "abstract"
