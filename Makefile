@@ -285,7 +285,17 @@ bump-sources: final-top
 # of both modes, the pin orders and a manifest.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TAGS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 3
 tag_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+# $(call model_file,LEVEL,MODE,TAG)
+model_file = $(1)$(if $(filter shift,$(2)),_shift)_$(3).lib
+
+# Each reset pin with the clock that releases it, onto which the hand-off
+# copies of the models fold the pin's arcs against other clocks
+RESET_CLOCKS_sar_port := fab_rst_n=fab_clk rx_rst_n=rx_clk tx_rst_n=tx_clk
+RESET_CLOCKS_sar_top := fab_rst_n=fab_clk prst_n=pclk \
+  $(foreach port,0 1 2 3,rx_rst$(port)_n=rx_clk$(port) tx_rst$(port)_n=tx_clk$(port))
 
 # The top's abstract and timing models, one run a corner as for the partition,
 # from the routed top and the partition's own models
@@ -295,18 +305,43 @@ $(BUILD)/sar_top/.views.sha: $(BUILD)/sar_top/.6_final.sha $(BUILD)/sar_port/.ab
 
 $(BUILD)/sar_top/sar_top.lef: $(BUILD)/sar_top/.views.sha | $(BUILD)/sar_top/6_final.odb $(BUILD)/sar_port/sar_port.lef
 	@echo "hand-off views of sar_top"
-	@$(call level_env,sar_top) VIEW_CORNER=fast $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_fast.log)
-	@$(call level_env,sar_top) VIEW_CORNER=typical $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_typical.log)
-	@$(call level_env,sar_top) VIEW_CORNER=slow $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
+	@$(call level_env,sar_top) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=fast \
+	  $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_fast.log)
+	@$(call level_env,sar_top) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=typical \
+	  $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_typical.log)
+	@$(call level_env,sar_top) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=slow \
+	  $(call layout_stage,$(FLOW_DIR)/views_top.tcl,$(@D)/logs/views_slow.log)
+
+# Shift-mode timing models of each level, one run a corner, from the routed
+# level and the extraction that its functional views wrote. The top reads the
+# partitions as their own shift models.
+# $(call shift_view_rules,LEVEL,STAMPS,BLOCK_MODELS)
+define shift_view_rules
+$(BUILD)/$(1)/.views_shift.sha: $(2) FORCE
+	$$(call stamp,$$(filter %.sha,$$^) flow/views_shift.tcl flow/corners.tcl $(FLOW_COMMON) flow/settings/$(1).tcl \
+	  flow/settings/$(1)_route.tcl $(CONSTRAINTS_$(1)) /opt/signoff/sdc.tcl,$(THREADS))
+
+$(BUILD)/$(1)/$(1)_shift_SS.lib: $(BUILD)/$(1)/.views_shift.sha | $(BUILD)/$(1)/$(1).lef $(3)
+	@echo "shift-mode models of $(1)"
+	@$$(call level_env,$(1)) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=fast \
+	  $$(call layout_stage,$(FLOW_DIR)/views_shift.tcl,$$(@D)/logs/views_shift_fast.log)
+	@$$(call level_env,$(1)) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=typical \
+	  $$(call layout_stage,$(FLOW_DIR)/views_shift.tcl,$$(@D)/logs/views_shift_typical.log)
+	@$$(call level_env,$(1)) THREADS=$(HANDOFF_THREADS) VIEW_CORNER=slow \
+	  $$(call layout_stage,$(FLOW_DIR)/views_shift.tcl,$$(@D)/logs/views_shift_slow.log)
+endef
+$(eval $(call shift_view_rules,sar_port,$(BUILD)/sar_port/.abstract.sha,))
+$(eval $(call shift_view_rules,sar_top,$(BUILD)/sar_top/.views.sha $(BUILD)/sar_port/.views_shift.sha,\
+  $(BUILD)/sar_port/sar_port_shift_SS.lib))
 
 .PHONY: handoff
 # Make follows each level's views by their LEF alone, so a model or parasitics
 # file left from an earlier layout of the level is caught here: every view
 # must be newer than the level's routed database.
-handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
+handoff: gds-top $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_shift_SS.lib)
 	@stale=0; for level in $(LEVELS); do \
 	  for view in $(BUILD)/$$level/$$level.lef $(foreach tag,$(HANDOFF_TAGS),$(BUILD)/$$level/$${level}_$(tag).lib \
-	      $(BUILD)/$$level/6_final_$(tag).spef); do \
+	      $(BUILD)/$$level/$${level}_shift_$(tag).lib $(BUILD)/$$level/6_final_$(tag).spef); do \
 	    if [ ! $$view -nt $(BUILD)/$$level/6_final.odb ]; then echo "$$view is not newer than $$level/6_final.odb"; stale=1; fi; \
 	  done; \
 	done; exit $$stale
@@ -317,11 +352,13 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/lef/ && \
 	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v && \
 	  for tag in $(HANDOFF_TAGS); do \
-	    cp $(BUILD)/$$level/$${level}_$$tag.lib $(HANDOFF)/lib/ && \
 	    cp $(BUILD)/$$level/6_final_$$tag.spef $(HANDOFF)/spef/$${level}_$$tag.spef || exit 1; \
 	  done && \
 	  python3 flow/pin_order.py $(BUILD)/$$level/6_final.def $(HANDOFF)/pins/$$level.csv || exit 1; \
 	done
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach tag,$(HANDOFF_TAGS),\
+	  python3 flow/handoff_lib.py $(HANDOFF)/lef/$(level).lef $(BUILD)/$(level)/$(call model_file,$(level),$(mode),$(tag)) \
+	    $(HANDOFF)/lib/$(call model_file,$(level),$(mode),$(tag)) $(addprefix --reset ,$(RESET_CLOCKS_$(level))) &&))) true
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	python3 flow/manifest.py $(HANDOFF) $(BUILD) $(LEVELS)
 	@echo "hand-off views in $(HANDOFF)"
@@ -329,14 +366,14 @@ handoff: gds-top $(BUILD)/sar_port/sar_port.lef $(BUILD)/sar_top/sar_top.lef
 # CHECKS OF THE HAND-OFF VIEWS
 # Each reads back what the hand-off folder holds. Run them with make -k to
 # see every result.
-.PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds \
+.PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds handoff-area \
         handoff-timing-port handoff-timing-top
-handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-timing-port handoff-timing-top
+handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-area handoff-timing-port handoff-timing-top
 
 # Each abstract in OpenROAD against its routed DEF: pins, directions and
 # shapes, outline, and nothing outside the die's outline
 handoff-lef-port handoff-lef-top: handoff-lef-%: handoff
-	@$(call level_env,$(call level_of,$*)) HANDOFF_LEF=$(HANDOFF)/lef/$(call level_of,$*).lef \
+	@$(call level_env,$(call level_of,$*)) THREADS=$(HANDOFF_THREADS) HANDOFF_LEF=$(HANDOFF)/lef/$(call level_of,$*).lef \
 	  HANDOFF_DEF=$(BUILD)/$(call level_of,$*)/6_final.def \
 	  openroad -no_init -exit $(CURDIR)/checks/handoff_lef.tcl > $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log; exit 1; }
@@ -353,21 +390,33 @@ handoff-gds: handoff
 	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/sar_top/logs/handoff_gds.log; tail -3 $(BUILD)/sar_top/logs/handoff_gds.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(BUILD)/sar_top/logs/handoff_gds.log
 
+# Each model's area against its abstract's size
+handoff-area: handoff
+	@python3 checks/handoff_area.py $(HANDOFF) > $(BUILD)/handoff_area.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/handoff_area.log; tail -3 $(BUILD)/handoff_area.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/handoff_area.log
+
 # Each timing model at its ports against flat timing of the routed level at
-# the same corner: the top with four partition netlists, each level with its
-# own parasitics. The flat run writes its port times, the model run compares.
-handoff-timing-port: handoff-timing-port-slow handoff-timing-port-typical handoff-timing-port-fast
-handoff-timing-top: handoff-timing-top-slow handoff-timing-top-typical handoff-timing-top-fast
+# the same corner and in the same mode: the top with four partition netlists,
+# each level with its own parasitics. The flat run writes its port times, the
+# model run compares. A target names the level, the mode (none for
+# functional) and the corner, such as handoff-timing-top-shift-slow.
+MODEL_CORNERS := slow typical fast
+handoff-timing-port: $(foreach corner,$(MODEL_CORNERS),handoff-timing-port-$(corner) handoff-timing-port-shift-$(corner))
+handoff-timing-top: $(foreach corner,$(MODEL_CORNERS),handoff-timing-top-$(corner) handoff-timing-top-shift-$(corner))
 
 model_level = $(call level_of,$(word 1,$(subst -, ,$*)))
-model_corner = $(word 2,$(subst -, ,$*))
-MODEL_SETTINGS = METRICS_CORNER=$(model_corner) SDC_FILE=$(BUILD)/$(model_level)/view_constraints/$(model_level).func.sdc \
-  MODEL_LIB=$(HANDOFF)/lib/$(model_level)_$(call tag_of,$(model_corner)).lib \
+model_corner = $(lastword $(subst -, ,$*))
+model_mode = $(if $(filter shift,$(subst -, ,$*)),shift,func)
+MODEL_SETTINGS = METRICS_CORNER=$(model_corner) METRICS_MODE=$(model_mode) THREADS=$(HANDOFF_THREADS) \
+  MODEL_RESETS="$(RESET_CLOCKS_$(model_level))" \
+  SDC_FILE=$(BUILD)/$(model_level)/view_constraints/$(model_level).$(model_mode).sdc \
+  MODEL_LIB=$(HANDOFF)/lib/$(call model_file,$(model_level),$(model_mode),$(call tag_of,$(model_corner))) \
   MODEL_FLAT_NETLISTS="$(foreach level,$(model_level) $(BLOCKS_$(model_level)),$(HANDOFF)/netlist/$(level).v)" \
   MODEL_FLAT_SPEFS="$(foreach level,$(model_level) $(BLOCKS_$(model_level)),$(HANDOFF)/spef/$(level)_$(call tag_of,$(model_corner)).spef)"
 
 handoff-timing-%: handoff FORCE
-	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_flat_$(model_corner).log,\
+	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_flat_$(model_mode)_$(model_corner).log,\
 	  $(MODEL_SETTINGS) MODEL_SIDE=flat)
-	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_$(model_corner).log,\
+	$(call metrics_check,$(model_level),model_timing,,$(BUILD)/$(model_level)/logs/model_timing_$(model_mode)_$(model_corner).log,\
 	  $(MODEL_SETTINGS) MODEL_SIDE=model)

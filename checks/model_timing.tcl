@@ -2,9 +2,11 @@ source [file join [file dirname [info script]] metrics_common.tcl]
 
 set corner $::env(METRICS_CORNER)
 set tag [dict get $corner_tags $corner]
+set mode $::env(METRICS_MODE)
 set side $::env(MODEL_SIDE)
 set model_lib $::env(MODEL_LIB)
-set flat_record $reports/model_timing_${tag}_flat_record.txt
+set report_name model_timing_${mode}_${tag}
+set flat_record $reports/${report_name}_flat_record.txt
 set tolerance 10.0                      ;# ps, on every arc compared
 
 # MODEL PINS
@@ -41,22 +43,17 @@ proc model_pins {path} {
 }
 
 # COMPARED PORTS
-# Reset, scan and mode pins end at path bounds or case analysis rather than
-# at register checks, so they are left out. Every other data port of the
-# model is compared.
-set excluded_patterns {*rst*_n scan_* test_mode}
+# Every data, reset and scan pin with a check or clock-to-output arc in the
+# model is compared, each input against every clock that its arcs name.
 set pins [model_pins $model_lib]
 set inputs {}
 set outputs {}
+set model_clocks {}
+set without_model_arcs {}
 dict for {pin values} $pins {
   if {[dict get $values clock]} {
+    lappend model_clocks $pin
     continue
-  }
-  set excluded 0
-  foreach pattern $excluded_patterns {
-    if {[string match $pattern $pin]} {
-      set excluded 1
-    }
   }
   set clocks {}
   foreach arc [dict get $values arcs] {
@@ -67,20 +64,37 @@ dict for {pin values} $pins {
       lappend clocks $related
     }
   }
-  if {$excluded || [llength $clocks] == 0} {
-    continue
-  }
-  if {[dict get $values direction] eq "input"} {
+  if {[llength $clocks] == 0} {
+    lappend without_model_arcs $pin
+  } elseif {[dict get $values direction] eq "input"} {
     dict set inputs $pin [lsort -unique $clocks]
   } else {
     dict set outputs $pin [lsort -unique $clocks]
   }
 }
 
+# Each reset pin is released in its own clock, and the hand-off copy of the
+# model carries its arcs against that clock alone
+set reset_clocks {}
+foreach item $::env(MODEL_RESETS) {
+  lassign [split $item =] pin clock
+  dict set reset_clocks $pin $clock
+}
+set foreign {}
+dict for {pin clock} $reset_clocks {
+  if {![dict exists $pins $pin]} {
+    error "reset pin $pin is not in [file tail $model_lib]"
+  }
+  foreach arc [dict get $pins $pin arcs] {
+    if {[lindex $arc 0] ne $clock} {
+      lappend foreign "$pin [lindex $arc 1] to [lindex $arc 0]"
+    }
+  }
+}
 # LOADING
 if {$side eq "flat"} {
-  open_report model_timing_${tag}_flat
-  note "$design flat at the $corner corner, for the ports of [file tail $model_lib]"
+  open_report ${report_name}_flat
+  note "$design flat in the $mode mode at the $corner corner, for the ports of [file tail $model_lib]"
   set libraries [concat [corner_liberty $corner] [lindex [macro_views $macro_masters] 1]]
   foreach block $hardened_blocks {
     set settings [interp create]
@@ -116,8 +130,8 @@ if {$side eq "flat"} {
 
   # The constraints that the model was written from, read as flat timing
   # reads them. The flow's own budgets are left out: they move only port
-  # delays, which are replaced below, and bound the reset pins, which are not
-  # compared.
+  # delays, which are replaced below, and tighten the bound from the top's
+  # reset pins to the partitions, which moves no arc of the model.
   set ::clock_tree_built 1
   tee -variable messages -quiet [list read_sdc $::env(SDC_FILE)]
   set warnings {}
@@ -154,35 +168,49 @@ if {$side eq "flat"} {
   set timed_flat {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    set excluded [expr {$name in $clock_pins}]
-    foreach pattern $excluded_patterns {
-      if {[string match $pattern $name]} {
-        set excluded 1
-      }
-    }
-    if {!$excluded && abs([get_property $port slack_max]) < 1e20} {
+    if {$name ni $clock_pins && abs([get_property $port slack_max]) < 1e20} {
       lappend timed_flat $name
     }
   }
 
   # The timer tells no port load, so it is read back from the constraints,
   # with the derates that apply to every cell
-  set written $reports/model_timing_${tag}_flat.sdc
+  set written $reports/${report_name}_flat.sdc
   write_sdc $written
   set channel [open $written]
-  set text [read $channel]
+  set text [string map [list "\\\n" " "] [read $channel]]
   close $channel
   if {![regexp -line {^set_load -pin_load ([0-9.]+) } $text -> load]} {
     error "no output load in the constraints of $design"
   }
   set derates [regexp -all -inline -line {^set_timing_derate -(?:early|late) [0-9.]+$} $text]
+
+  # Pins held by case analysis, and inputs whose setup is a bound from the
+  # pin (set_max_delay -from the port alone) rather than the clock's period
+  set held {}
+  foreach {line value names} [regexp -all -inline -line {^set_case_analysis (\S+) (.*)$} $text] {
+    foreach {whole braced plain} [regexp -all -inline {get_ports (?:\{([^\}]*)\}|([^\]\s]+))} $names] {
+      dict set held [string trim "$braced$plain"] $value
+    }
+  }
+  set bounds {}
+  foreach line [regexp -all -inline -line {^set_max_delay .*$} $text] {
+    if {[regexp -- {-(to|through|rise_to|fall_to) } $line] || ![regexp -- {-from (.*\])\s+(-?[0-9.]+)\s*$} $line -> from bound]} {
+      continue
+    }
+    foreach {whole braced plain} [regexp -all -inline {get_ports (?:\{([^\}]*)\}|([^\]\s]+))} $from] {
+      dict set bounds [string trim "$braced$plain"] $bound
+    }
+  }
 } else {
-  open_report model_timing_${tag}
-  note "[file tail $model_lib] against flat timing at the $corner corner"
+  open_report ${report_name}
+  note "[file tail $model_lib] against flat timing in the $mode mode at the $corner corner"
   set flat [read_record $flat_record]
   set clocks [dict get $flat clocks]
   set load [dict get $flat load]
   set derates [dict get $flat derates]
+  set held [dict get $flat held]
+  set bounds [dict get $flat bounds]
 
   # A wrapper with the design's ports around one instance of the model
   read_liberty $model_lib
@@ -230,10 +258,19 @@ if {$side eq "flat"} {
   note "derates: [join $derates {, }]"
 }
 
+result [expr {[llength $foreign] == 0}] \
+  "[llength $foreign] reset arcs against another clock than the pin's own[examples $foreign]"
+
 # PORT TIMES
 # Every compared input is launched at its clock's port edge, so that its
 # setup and hold times are the slacks' complements; outputs give their
-# clock-to-output times as arrivals.
+# clock-to-output times as arrivals. The model writer counts every check
+# against its clock, with the clock's latency, also where the constraints
+# bound an input from the pin (set_max_delay -from), so flat timing drops
+# those bounds for setup. An input whose arcs name several clocks is read
+# against each clock alone, launched by that clock. A reset pin's arcs are
+# folded onto its own clock in the hand-off copy, so flat timing reads it
+# against every clock and keeps the worst.
 proc clock_of_pin {pin} {
   global clocks
   dict for {name values} $clocks {
@@ -244,28 +281,98 @@ proc clock_of_pin {pin} {
   error "no clock on $pin"
 }
 
+# Setup and hold slack of an input launched and captured by one clock alone,
+# each only where the model has such an arc
+proc clock_slacks {port clock related kinds} {
+  foreach other $related {
+    unset_input_delay -clock $other $port
+  }
+  set_input_delay 0.0 -clock $clock $port
+  set slacks {}
+  foreach kind {setup hold} path_delay {max min} {
+    if {$kind ni $kinds} {
+      lappend slacks 1e30
+      continue
+    }
+    # One path a group comes back (recovery checks form a group of their own)
+    set worst 1e30
+    foreach end [find_timing_paths -from $port -to $clock -path_delay $path_delay] {
+      set worst [expr {min($worst, [get_property $end slack])}]
+    }
+    lappend slacks $worst
+  }
+  unset_input_delay -clock $clock $port
+  return $slacks
+}
+
+suppress_message STA 3442
+set all_clocks [all_clocks]
+if {$side eq "flat"} {
+  foreach pin [dict keys $bounds] {
+    if {[dict exists $inputs $pin]} {
+      unset_path_exceptions -setup -from [get_ports $pin]
+    }
+  }
+}
 dict for {pin related} $inputs {
   set port [get_ports $pin]
-  foreach clock_pin $related {
-    set clock [get_clocks [clock_of_pin $clock_pin]]
-    if {$side eq "flat"} {
+  if {$side eq "flat"} {
+    foreach clock $all_clocks {
       unset_input_delay -clock $clock $port
     }
-    set_input_delay -add_delay 0.0 -clock $clock $port
+  }
+  if {[llength $related] == 1 && ![dict exists $reset_clocks $pin]} {
+    set_input_delay 0.0 -clock [get_clocks [clock_of_pin $related]] $port
   }
 }
 set times {}
 set unconstrained {}
+set reset_worst {}
 dict for {pin related} $inputs {
   set port [get_ports $pin]
-  set period [lindex [dict get $clocks [clock_of_pin [lindex $related 0]]] 0]
-  set setup_slack [get_property $port slack_max]
-  set hold_slack [get_property $port slack_min]
-  if {abs($setup_slack) > 1e20 || abs($hold_slack) > 1e20} {
-    lappend unconstrained $pin
-    continue
+  set arcs [dict get $pins $pin arcs]
+  set kinds {}
+  foreach arc $arcs {
+    if {[regexp {^(setup|hold)_rising$} [lindex $arc 1] -> kind]} {
+      lappend kinds $kind
+    }
   }
-  dict set times $pin [list setup [expr {$period - $setup_slack}] hold [expr {-$hold_slack}]]
+  foreach clock_pin $related {
+    set clock [get_clocks [clock_of_pin $clock_pin]]
+    set period [lindex [dict get $clocks [get_name $clock]] 0]
+    set key $pin
+    if {[dict exists $reset_clocks $pin] && $side eq "flat"} {
+      set setup_slack 1e30
+      foreach capture $all_clocks {
+        set capture_period [get_property $capture period]
+        set slack [lindex [clock_slacks $port $capture $all_clocks setup] 0]
+        if {abs($slack) < 1e20 && ($setup_slack > 1e20 || $capture_period - $slack > $period - $setup_slack)} {
+          set setup_slack [expr {$slack - $capture_period + $period}]
+          dict set reset_worst $pin [get_name $capture]
+        }
+      }
+      set hold_slack 1e30
+    } elseif {[llength $related] > 1 || [dict exists $reset_clocks $pin]} {
+      lassign [clock_slacks $port $clock $related $kinds] setup_slack hold_slack
+      if {[llength $related] > 1} {
+        set key "$pin [get_name $clock]"
+      }
+    } else {
+      set setup_slack [get_property $port slack_max]
+      set hold_slack [get_property $port slack_min]
+    }
+    foreach {kind slack value} [list setup $setup_slack [expr {$period - $setup_slack}] \
+                                     hold $hold_slack [expr {-$hold_slack}]] {
+      if {[list $clock_pin ${kind}_rising] ni $arcs} {
+        continue
+      }
+      if {abs($slack) > 1e20} {
+        lappend unconstrained "$key $kind"
+        continue
+      }
+      dict set times $key $kind $value
+    }
+  }
 }
 dict for {pin related} $outputs {
   set port [get_ports $pin]
@@ -277,12 +384,30 @@ dict for {pin related} $outputs {
   }
   dict set times $pin [list late $late early $early]
 }
-note "[dict size $inputs] inputs and [dict size $outputs] outputs compared, left out: $excluded_patterns"
+if {[dict size $reset_worst] > 0} {
+  note "reset pins' worst clocks flat: [join [lmap {pin clock} $reset_worst {string cat $pin " " $clock}] {, }]"
+}
+
+# Pins left out of the comparison, each with its reason
+set left_out [list "[join $model_clocks {, }] (clocks, the arcs' references)"]
+foreach pin $without_model_arcs {
+  if {[dict exists $held $pin]} {
+    lappend left_out "$pin (held at [dict get $held $pin] by case analysis, no arc in the model)"
+  } elseif {$side eq "model" && $pin ni [dict get $flat timed]} {
+    lappend left_out "$pin (no timed path flat, no arc in the model)"
+  } else {
+    lappend left_out "$pin (no arc in the model)"
+  }
+}
+note "[dict size $inputs] inputs and [dict size $outputs] outputs compared,\
+  [llength [dict keys $bounds]] of them with a bound from the pin, which is dropped for setup"
+note "left out: [join $left_out {; }]"
 result [expr {[llength $unconstrained] == 0}] \
-  "[llength $unconstrained] compared ports without a timed path[examples $unconstrained]"
+  "[llength $unconstrained] compared arcs without a timed path[examples $unconstrained]"
 
 if {$side eq "flat"} {
-  write_record $flat_record [dict create clocks $clocks load $load derates $derates timed $timed_flat times $times]
+  write_record $flat_record [dict create clocks $clocks load $load derates $derates timed $timed_flat \
+    held $held bounds $bounds times $times]
   finish "flat port timing"
   exit
 }
@@ -300,7 +425,17 @@ dict for {pin values} $times {
     continue
   }
   dict for {kind model_time} $values {
+    if {![dict exists $flat_times $pin $kind]} {
+      lappend missing "$pin $kind"
+      continue
+    }
     set flat_time [dict get $flat_times $pin $kind]
+    set port [lindex $pin 0]
+    if {[dict exists $reset_clocks $port]} {
+      set kind "reset $kind"
+    } elseif {[string match scan_* $port] || [dict exists $bounds $port]} {
+      set kind "scan $kind"
+    }
     set difference [expr {$model_time - $flat_time}]
     if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 1])} {
       dict set worst $kind [list $pin $difference $model_time $flat_time]

@@ -43,7 +43,7 @@ lines = [
     "Hash of each stage's inputs, as make keeps it for the level's last stages",
 ]
 for level in levels:
-    for stamp in (".6_final.sha", ".abstract.sha", ".views.sha"):
+    for stamp in (".6_final.sha", ".abstract.sha", ".views.sha", ".views_shift.sha"):
         path = os.path.join(build, level, stamp)
         if os.path.exists(path):
             with open(path) as handle:
