@@ -48,7 +48,7 @@ for level in levels:
         if os.path.exists(path):
             with open(path) as handle:
                 value = handle.read().split()[0]
-            lines.append(f"{level + '/' + stamp:<24} {value}  {written(path)}")
+            lines.append(f"{level + '/' + stamp:<26} {value}  {written(path)}")
 
 lines += ["", "LOGS", "Runs that wrote the views, with the first line of each"]
 for level in levels:
@@ -58,7 +58,7 @@ for level in levels:
             path = os.path.join(logs, name)
             with open(path, errors="replace") as handle:
                 first = handle.readline().strip()
-            lines.append(f"{level + '/logs/' + name:<36} {written(path)}  {first}")
+            lines.append(f"{level + '/logs/' + name:<38} {written(path)}  {first}")
 
 lines += ["", "FILES", f"{'file':<36} {'bytes':>12}  sha256"]
 for folder, _, names in sorted(os.walk(handoff)):
