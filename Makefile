@@ -366,9 +366,10 @@ handoff: gds-top $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(BUIL
 # CHECKS OF THE HAND-OFF VIEWS
 # Each reads back what the hand-off folder holds. Run them with make -k to
 # see every result.
-.PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-gds handoff-area \
+.PHONY: handoff-checks handoff-lef-port handoff-lef-top handoff-notch-route handoff-gds handoff-area \
         handoff-timing-port handoff-timing-top
-handoff-checks: handoff-lef-port handoff-lef-top handoff-gds handoff-area handoff-timing-port handoff-timing-top
+handoff-checks: handoff-lef-port handoff-lef-top handoff-notch-route handoff-gds handoff-area \
+  handoff-timing-port handoff-timing-top
 
 # Each abstract in OpenROAD against its routed DEF: pins, directions and
 # shapes, outline, and nothing outside the die's outline
@@ -378,6 +379,12 @@ handoff-lef-port handoff-lef-top: handoff-lef-%: handoff
 	  openroad -no_init -exit $(CURDIR)/checks/handoff_lef.tcl > $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(BUILD)/$(call level_of,$*)/logs/handoff_lef.log
+
+# Every notch pin of the top's abstract routed by the router from the edge of
+# a chip of the top's box, with the top at its origin
+handoff-notch-route: handoff
+	$(call metrics_check,sar_top,notch_route,,$(BUILD)/sar_top/logs/handoff_notch_route.log,\
+	  THREADS=$(HANDOFF_THREADS) HANDOFF_LEF=$(HANDOFF)/lef/sar_top.lef HANDOFF_DEF=$(BUILD)/sar_top/6_final.def)
 
 # The top's merged GDS in KLayout against the routed DEF and the partition's
 # own GDS. The memories have no layout in the kit.
