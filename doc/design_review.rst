@@ -316,9 +316,9 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H6
      - medium
      - The model check leaves out reset, scan and mode pins; ``fab_rst_n`` carries setup arcs to pclk and the line clocks; there is no shift-mode model.
-     - Shift-mode models, reset pins modelled against their own clock, and those pins in the model check.
-     - Model check with reset and scan arcs
-     - open
+     - Shift-mode models of both levels at SS, TT and FF; each reset pin's recovery arcs folded onto its own clock in the hand-off copies; reset and scan pins compared in both modes, and the pins left out (clocks, pins held by case analysis, unloaded inputs) named with their reason. The way from a reset pin to the synchronizers' release gates has no model arc, so the chip keeps the constraints' bound on it, as the integration notes say.
+     - Model check with reset and scan arcs in both modes (handoff-4)
+     - fixed in the hand-off
    * - H7
      - medium
      - plane1's pins lie at 54.0 to 62.2% of the south edge, 465 of its 517 gaps at 0.096 um, where the notes gave 54 to 96%; the setting ``pin_pitch`` 0.192 is used by no script.
@@ -328,9 +328,9 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H8
      - medium
      - All 1,104 notch pins stop 0.096 um short of the notch edge, inside the abstract's M4 and M5 obstruction, so the framer's wires may not reach them.
-     - Pins extended to the edge in the abstract, or the obstruction cut around them; the access rule is in the notes.
-     - A chip-level route to the notch pins
-     - open
+     - A slot in the obstruction of each notch pin's layer from the notch edge to the pin, 0.072 um wider than the pin on each side; the access rule is in the notes.
+     - Abstract check of every pin's strip to its edge, and a chip-level route of all 1,104 notch pins from the chip's edge with no router marker (``handoff-notch-route``, handoff-4)
+     - fixed in the abstract
    * - H9
      - medium
      - The trunk note's planned-against-measured table was of trunk-3; for top-route-18 the partition pins come 14.5 to 18.9 ps late at SS.
@@ -370,6 +370,6 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H15
      - low
      - The models' ``area`` is the cells' area (106,837 um2 for the top, 15,882.7 um2 for the partition), not the outline's (343,854 and 24,863 um2).
-     - Write the outline area into the models.
-     - Model area against the LEF size
-     - open
+     - The abstract's SIZE written into every hand-off model as its area, 24,862.982 um2 for the partition and 343,853.262 um2 for the top, whose box includes the notch.
+     - Model area against the LEF size (``handoff-area``, handoff-4)
+     - fixed in the hand-off

@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The hand-off's own checks passed all 68 lines on handoff-3. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, under the conditions given in "Open items for the chip team" below.
+The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. The hand-off script of handoff-4 adds shift-mode models of both levels at each corner, sets each model's area to its abstract's size, folds each reset pin's arcs onto its own clock and opens the notch pins in the top's abstract, from the same layouts (Hand-off views, section "handoff-4, notch access, outline area and shift models"). The hand-off's own checks passed all 68 lines on handoff-3, and all 218 on handoff-4. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). On handoff-4 the reset and scan pins and the shift-mode models were compared as well, the reset pins within 0.3 ps and the scan pins within 6.2 ps at every corner, in both modes. All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, under the conditions given in "Open items for the chip team" below.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
@@ -27,7 +27,7 @@ partition pins                  869, 587 on its south edge and 282 on its north 
 channel between partitions      11.952 um (at most 12 um)                           top-route-18
 ==============================  ==================================================  ================
 
-The box and notch are those of the routed DEF's die area. Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. The top's abstract obstructs every layer from M1 to M9 and the pad layer over the whole L and leaves the notch free, so no chip route can cross the block.
+The box and notch are those of the routed DEF's die area. The timing models state the abstract's size as their area, 24,862.982 um2 for ``sar_port`` and 343,853.262 um2 for ``sar_top``. The top's figure is its whole box with the notch, as the abstract's SIZE gives it, because a tool that reads the model's area and the abstract must find the same footprint. The L itself covers 257,935.1 um2, the box less the notch's 85,918.2 um2. Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. The top's abstract obstructs every layer from M1 to M9 and the pad layer over the whole L and leaves the notch free, so no chip route can cross the block. The only openings are the slots in front of the notch pins, described under Pins.
 
 Pins
 ----
@@ -65,7 +65,7 @@ Line port ``N`` is ``demapN_*``, ``mapN_*``, ``rx_clkN``, ``tx_clkN``, ``rx_rstN
 
 The pitch is 0.144 um on the vertical edge and 0.528 um on the horizontal edge. This order is not that of the partition's own pins, whose demapper and mapper bits are mixed along its north edge, so the top's wires cross over between the notch and each partition. Measured between pin centres, the longest demapper path runs about 374 um from the notch to the farthest partition (``demap1_*`` to ``u_port1``), and the longest mapper path about 292 um. The constraints time every input as driven by a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 
-Every notch pin is 0.024 um wide and 0.24 um deep, and stops 0.096 um short of the notch edge (two tracks). The top's router needs that distance because it treats the die's outside as wide metal. In the abstract, the 0.096 um strip between a notch pin and the notch edge lies inside the obstruction of the pin's layer, so a router that honours the obstruction cannot reach the pin from the notch. The chip must enter each notch pin on its own layer, straight along the pin's centre line across that strip, and its router must be allowed to do so (for example by cutting a 0.096 x 0.024 um slot in front of each pin, or by extending each pin shape to the edge, in the chip's copy of the abstract). The south and west pins touch the die edge and need nothing of the kind. This rule is open, as listed under "Open items for the chip team".
+Every notch pin is 0.024 um wide and 0.24 um deep, and stops 0.096 um short of the notch edge (two tracks). The top's router needs that distance because it treats the die's outside as wide metal. The abstract therefore leaves a slot in the obstruction of the pin's layer, from the notch edge to the pin, as deep as that strip and as wide as the pin plus 0.072 um on each side, the kit's spacing of a minimum wire to wide metal on M4 and M5. On the horizontal edge each pin has a slot of its own, 0.168 um wide. On the vertical edge, where the pins are 0.144 um apart, the slots of neighbouring pins overlap and form one band along each row. The pin shape itself stays under the obstruction, as every south and west pin does, and those pins touch the die edge. The chip enters each notch pin through its slot on the pin's own layer, along the pin's centre line. The other layers stay obstructed over the strip, so the pin cannot be reached by a via from above. With this abstract the router connected every notch pin from the chip's edge across an empty notch with straight wires and no marker, where the abstract of handoff-3 left three shorts at each pin (Hand-off views, section "handoff-4, notch access, outline area and shift models").
 
 Clocks
 ------
@@ -272,7 +272,7 @@ shift       1              1            every scan flop takes its scan input, ev
 capture     1              0            every flop takes its functional input
 ==========  =============  ===========  ===================================================================
 
-``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has no timing model of it. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-18 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
+``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has timing models of it at SS, TT and FF (``sar_top_shift_SS.lib`` and so on), written from the shift constraints with the partitions as their own shift models. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-18 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
 
 Provisioning
 ------------
@@ -308,9 +308,7 @@ These points are not settled in the hand-off, and each needs an action or a deci
 - **The constraints need the sign-off tool's helper.** Every level's interface constraints (``sar_top.interface.sdc``, ``sar_port.interface.sdc``) source ``/opt/signoff/sdc.tcl``, the SDC helper of the installed sign-off tool, for their port budgets. The helper counts a budget from the reference register nearest the mean clock arrival only when the Tcl variable ``::clock_tree_built`` is set to 1 before the constraints are read, with the routed netlist and parasitics loaded. Without it every budget counts from the clock pin instead, which moves it by the clock's insertion (about 480 ps at SS on fab_clk), and the block's ports are then timed against the wrong edge. Read in a plain timing session at FF with the partition models, the path from ``plane0_rx_data[41]`` to the aligner's input register shows -263.8 ps of hold (Bitterling-SAR design review, section "Review of the hand-off"). A chip timing setup must install that helper at that path, set the variable first, and use the same reference registers.
 - **The top's constraints do not bound the crossings inside the partitions.** ``sar_top.func.sdc`` bounds the crossings from fab_clk into the line clocks but has no bound from rx_clkN or tx_clkN into fab_clk, because the top's own timing sees each partition as a model. Timed flat from the netlists, those paths would be checked as if the clocks were related. The project's flat timing adds, for every line clock, a maximum delay of one fab_clk period without clock latency and no hold check in both directions between that clock and fab_clk, and the same bound through the partitions' reset pins. A chip that times the block flat must add the same.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
-- **The models' reset arcs and test modes.** The timing models carry each reset pin as setup arcs against clocks other than its own (``fab_rst_n`` against pclk and every line clock, ``tx_rstN_n`` against fab_clk), where the constraints bound these pins by one fab_clk period from the pin with no hold check. A chip reading the models will see those arcs as ordinary setup checks and must bound the reset pins as the block's constraints do. The hand-off's model check leaves out the reset, scan and mode pins, so these arcs are not compared with flat timing. There is no shift-mode model, so shift must be timed from the netlists and parasitics with the shift constraints.
-- **The Liberty area is not the outline.** The models state the cells' area, 106,837.029 um2 for ``sar_top`` and 15,882.676 um2 for ``sar_port``, not the outline of 343,854 um2 or 24,863 um2. Floorplanning must take the size from the abstract.
-- **Notch pin access.** Every notch pin stops 0.096 um inside the notch edge, within the abstract's obstruction of its layer, as given under Pins. The chip's router must be allowed to cross that strip on the pin's layer.
+- **The models' reset arcs.** In the functional mode each reset pin reaches reset synchronizers of other clocks besides its own (``fab_rst_n`` those of pclk and every line clock, ``tx_rstN_n`` those of fab_clk). The model writer gives each of them a recovery arc, counted against the synchronizer's clock with that clock's latency, as for any register. The hand-off copies fold these arcs onto the pin's own clock, keeping the worst value at every point of the table, so a chip reads every reset pin against the clock that it is released in. The constraints bound each reset pin by one fab_clk period (941 ps) from the pin, without clock latency and without a hold check, and that bound also covers the way from the pin to the synchronizers' release gates, which no model arc holds (370.4 ps at SS from the partition's ``fab_rst_n`` to the release gate of its ingress synchronizer, where the bound allows 941 ps). A chip that times the block from its models must therefore keep that bound on the reset pins itself. A reset pin of a line clock is read against that clock's period of 1,144.8 ps, 203.8 ps more than the bound. In the shift models, where the synchronizers are bypassed and the reset pins reach the registers directly, the arcs are folded the same way.
 - **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.
 
 Limits of what was checked
@@ -329,4 +327,5 @@ Limits of what was checked
 - The partition's mutation check caught 27 of 30 mutants, and 17 of 20 in the control draw (sign-off of port-route-10). At each level one survivor sits in a reset synchronizer's release gate, which no check at the pins sees. The survivors and their reasons are in the bench record (Bench on the RTL).
 - The bench's twelve runs take 44 s in sign-off's simulator (port-route-10), against the 40 s that its gate simulation and mutation checks want.
 - The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from the main build folder, not from a clean build (Hand-off views, section "Not run").
+- The slots in front of the notch pins were tried by routing all 1,104 notch pins straight from the edge of a chip of the block's box, across an empty notch, with no router marker (handoff-4). The framer's own layout was not tried.
 - Nothing in the records checks the round phase across instances or the chip's hold on the plane inputs. Both rest on the chip's clock and reset design.

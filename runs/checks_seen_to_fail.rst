@@ -25,3 +25,8 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The GDS check (``make handoff-gds``), on a copy of the top's merged GDS with ``u_port0`` moved 1 um east, failed with ``FAIL instance of sar_port at (174.088,263.25;331.768,420.93) um matches no DEF placement`` and ``FAIL 1 DEF placements of sar_port without an instance (u_port0)``, and exit 1.
 - The timing model check (``make handoff-timing-top``), on a copy of the top's SS model with 12 ps added to the setup tables of ``demap0_data[107]``, failed with ``FAIL setup: worst difference +11.7 ps at demap0_data[107] (model 280.4 ps, flat 268.7 ps), 1 of 1111 arcs past 10 ps`` and exit 1. Given the partition's FF model as its SS model, the partition's check failed on all four kinds of arc, with 414 of 481 setup arcs past 10 ps. On a copy of the partition's SS model without the timing groups of ``demap_data[0]``, it failed with ``FAIL 1 of 825 ports timed flat have no arc in the model (demap_data[0])``.
 - The hand-off's own guard on stale views (``make handoff``) stopped on the copy of the build of commit cf6d2ec, whose partition SS model was left from the layout before: ``sar_port/sar_port_SS.lib is not newer than sar_port/6_final.odb`` and exit 2. The model check had found that model up to 78.5 ps from flat timing at SS (``FAIL late: worst difference -78.5 ps at cfg_rdata[13]``), with TT and FF within 0.3 ps.
+- The pin access part of the abstract check, on the top's abstract of handoff-3, whose obstructions cover the strip in front of the notch pins, run as ``make handoff-lef-top`` runs it (``openroad -no_init -exit checks/handoff_lef.tcl`` with ``HANDOFF_LEF`` set to that abstract and ``HANDOFF_DEF`` to the routed DEF): ``FAIL 1104 pin shapes that cannot be reached from their edge (demap0_ctx[0] M4 333.924 425.52 334.164 425.544 behind M4 0.0 257.31 334.26 514.35, ...)`` and exit 1.
+- The area check (``python3 checks/handoff_area.py DIR``), on a folder holding the partition's abstract and its SS model as the router writes it: ``FAIL sar_port_SS.lib: area 15882.676 um2, abstract 157.68 x 157.68 um = 24862.982 um2`` and exit 1.
+- The model check's reset arcs, given the partition's SS model as the router writes it in place of the hand-off copy: ``FAIL 3 reset arcs against another clock than the pin's own (fab_rst_n setup_rising to rx_clk, fab_rst_n setup_rising to tx_clk, tx_rst_n setup_rising to fab_clk)`` and ``FAIL 5 ports timed in the model and not flat``, exit 1. On a copy of the hand-off's partition SS model with 15 ps added to the table of ``fab_rst_n``'s setup arc and of ``scan_in[3]``'s hold arc, it failed with ``FAIL reset setup: worst difference +15.0 ps at fab_rst_n (model 231.0 ps, flat 216.0 ps), 1 of 3 arcs past 10 ps`` and ``FAIL scan hold: worst difference +15.0 ps at scan_in[3] (model -125.8 ps, flat -140.8 ps), 1 of 16 arcs past 10 ps``.
+- The notch route check (``make handoff-notch-route``), run by hand on the top's abstract of handoff-3: ``FAIL 3312 router markers``, every one a short against the abstract's obstruction, three at each notch pin, and exit 1.
+- The shift-mode model check, given the partition's functional SS model in place of its shift model: ``FAIL 3 ports timed in the model and not flat (scan_en fab_clk, scan_en rx_clk, scan_en tx_clk)`` and ``FAIL reset setup: worst difference -528.2 ps at rx_rst_n (model -119.7 ps, flat 408.5 ps), 3 of 3 arcs past 10 ps``, exit 1.

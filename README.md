@@ -63,7 +63,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 - Flat hold at FF is +3.8 ps, inside the partition; hold inside a block can read 4 to 6 ps worse flat than alone, and the partition keeps a 5 ps margin in its routed repair.
 - The top's flow results moved with the partition's timing model: top-route-17 was built against a stale SS model of the partition (copied into the build folder before it was rewritten) and missed setup by 2.9 ps, and top-route-18, built against the right one, met it by 56.0 ps. The hand-off now stops on a view older than its level's routed database.
 - The partition's scan chains hold up to 1,324 flops (at most 2,200 per the review; 16 chains cannot hold 19,729 flops at 1,000).
-- The review of the hand-off left faults open that need the constraints, the floorplan or the RTL to change (Bitterling-SAR design review, section "Review of the hand-off"): the constraints source sign-off's SDC helper and need its tree flag set before they are read (H1); the instances' round phase can differ by a fab_clk cycle, since `fab_rst_n` passes a two-flop synchronizer without a removal check (H4); the models carry reset pins against other clocks and there is no shift-mode model (H6); plane 1's pins are packed into 54 to 62% of the south edge at 0.096 um (H7); the notch pins stop 0.096 um inside the abstract's obstruction (H8); the top's constraints lack the crossing bounds that flat timing adds (H12); the models' area is the cells' (H15). The hand-off of the release still has to come from one clean build (H11).
+- The review of the hand-off left faults open that need the constraints, the floorplan or the RTL to change (Bitterling-SAR design review, section "Review of the hand-off"): the constraints source sign-off's SDC helper and need its tree flag set before they are read (H1); the instances' round phase can differ by a fab_clk cycle, since `fab_rst_n` passes a two-flop synchronizer without a removal check (H4); plane 1's pins are packed into 54 to 62% of the south edge at 0.096 um (H7); the top's constraints lack the crossing bounds that flat timing adds (H12). The hand-off of the release still has to come from one clean build (H11). The shift-mode models, the reset arcs on their own clock (H6), the slots to the notch pins (H8) and the outline area in the models (H15) are in the hand-off since handoff-4, where the router connected every notch pin from a chip's edge across an empty notch.
 
 ## Building and testing
 
@@ -79,7 +79,7 @@ Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
 - `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition takes about 75 minutes; one of the top took about 6.5 hours with the netlist of the first full pass, most of it in the constraint audit (none has ended yet).
-- `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open), the SS, TT and FF timing models, the routed netlists, their SPEF at each corner, the SDC of both modes, each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF, the top's GDS against the DEF and the partition's own GDS, and each timing model against flat timing at its ports. The results are in [the hand-off record](runs/handoff.rst). The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
+- `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open and a slot in front of each notch pin), the SS, TT and FF timing models of the functional and shift modes (each with its abstract's size as its area and each reset pin's arcs on its own clock), the routed netlists, their SPEF at each corner, the SDC of both modes, each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF and every pin's way from its edge, a route of every notch pin from a chip's edge, the top's GDS against the DEF and the partition's own GDS, each model's area against its abstract, and each timing model against flat timing at its ports in its mode. The results are in [the hand-off record](runs/handoff.rst). The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
 - `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator.
 
 `build/` holds every result and is rebuilt from the committed files.
