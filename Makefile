@@ -280,13 +280,13 @@ bump-sources: final-top
 
 # HAND-OFF VIEWS
 # What chip integration takes from both levels: the GDS, the top's with the
-# partitions merged in, the abstracts, the SS, TT and FF timing models, the
-# routed netlists, the extracted parasitics of each corner, the constraints
-# of both modes, the pin orders and a manifest.
+# partitions merged in, the abstracts, the SS, TT and FF timing models of the
+# functional and shift modes, the routed netlists, the extracted parasitics of
+# each corner, the constraints of both modes, the pin orders and a manifest.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TAGS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_THREADS := 3
+HANDOFF_THREADS := 3                   # view writers and checks; no stamp hashes it
 tag_of = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # $(call model_file,LEVEL,MODE,TAG)
 model_file = $(1)$(if $(filter shift,$(2)),_shift)_$(3).lib
