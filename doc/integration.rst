@@ -65,7 +65,7 @@ Line port ``N`` is ``demapN_*``, ``mapN_*``, ``rx_clkN``, ``tx_clkN``, ``rx_rstN
 
 The pitch is 0.144 um on the vertical edge and 0.528 um on the horizontal edge. This order is not that of the partition's own pins, whose demapper and mapper bits are mixed along its north edge, so the top's wires cross over between the notch and each partition. Measured between pin centres, the longest demapper path runs about 374 um from the notch to the farthest partition (``demap1_*`` to ``u_port1``), and the longest mapper path about 292 um. The constraints time every input as driven by a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 
-Every notch pin is 0.024 um wide and 0.24 um deep, and stops 0.096 um short of the notch edge (two tracks). The top's router needs that distance because it treats the die's outside as wide metal. The abstract therefore leaves a slot in the obstruction of the pin's layer, from the notch edge to the pin, as deep as that strip and as wide as the pin plus 0.072 um on each side, the kit's spacing of a minimum wire to wide metal on M4 and M5. On the horizontal edge each pin has a slot of its own, 0.168 um wide. On the vertical edge, where the pins are 0.144 um apart, the slots of neighbouring pins overlap and form one band along each row. The pin shape itself stays under the obstruction, as every south and west pin does, and those pins touch the die edge. The chip enters each notch pin through its slot on the pin's own layer, along the pin's centre line. The other layers stay obstructed over the strip, so the pin cannot be reached by a via from above. With this abstract the router connected every notch pin from the chip's edge across an empty notch with straight wires and no marker, where the abstract of handoff-3 left three shorts at each pin (Hand-off views, section "handoff-4, notch access, outline area and shift models").
+Every notch pin is 0.024 um wide and 0.24 um deep, and stops 0.096 um short of the notch edge (two tracks). The top's router needs that distance because it treats the die's outside as wide metal. The abstract therefore leaves a slot in the obstruction of the pin's layer, from the notch edge to the pin, as deep as that strip and as wide as the pin plus 0.072 um on each side, the kit's spacing of a minimum wire to wide metal on M4 and M5. On the horizontal edge each pin has a slot of its own, 0.168 um wide. On the vertical edge, where the pins are 0.144 um apart, the slots of neighbouring pins overlap and form one band along each row. As with the south and west pins, which touch the die edge, the pin shape itself stays under the obstruction. The chip enters each notch pin through its slot on the pin's own layer, along the pin's centre line. The other layers stay obstructed over the strip, so the pin cannot be reached by a via from above. With this abstract the router connected every notch pin from the chip's edge across an empty notch with straight wires and no marker, where the abstract of handoff-3 left three shorts at each pin (Hand-off views, section "handoff-4, notch access, outline area and shift models").
 
 Clocks
 ------
