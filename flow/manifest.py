@@ -43,12 +43,12 @@ lines = [
     "Hash of each stage's inputs, as make keeps it for the level's last stages",
 ]
 for level in levels:
-    for stamp in (".6_final.sha", ".abstract.sha", ".views.sha"):
+    for stamp in (".6_final.sha", ".abstract.sha", ".views.sha", ".views_shift.sha"):
         path = os.path.join(build, level, stamp)
         if os.path.exists(path):
             with open(path) as handle:
                 value = handle.read().split()[0]
-            lines.append(f"{level + '/' + stamp:<24} {value}  {written(path)}")
+            lines.append(f"{level + '/' + stamp:<26} {value}  {written(path)}")
 
 lines += ["", "LOGS", "Runs that wrote the views, with the first line of each"]
 for level in levels:
@@ -58,7 +58,7 @@ for level in levels:
             path = os.path.join(logs, name)
             with open(path, errors="replace") as handle:
                 first = handle.readline().strip()
-            lines.append(f"{level + '/logs/' + name:<36} {written(path)}  {first}")
+            lines.append(f"{level + '/logs/' + name:<38} {written(path)}  {first}")
 
 lines += ["", "FILES", f"{'file':<36} {'bytes':>12}  sha256"]
 for folder, _, names in sorted(os.walk(handoff)):
