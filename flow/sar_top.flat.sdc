@@ -16,3 +16,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to $line_clocks
 set partition_resets [get_pins {u_port*/fab_rst_n u_port*/rx_rst_n u_port*/tx_rst_n}]
 set_max_delay $fab_period -ignore_clock_latency -through $partition_resets
 set_false_path -hold -through $partition_resets
+
+# PARTITION MEMORIES
+# They have only a typical view, so they get twice the derate, as in the
+# partition's own constraints. The top's constraints name only the banks.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
