@@ -36,22 +36,22 @@ Enable slack is the own clock metric's, against each gate's own propagated clock
 The top's synthesized count fell from 116,311 to 87,905, under the 108,000 that sign-off allows, so its pending row is gone. The partition's routed setup margin fell from +85.1 to +46.4 ps with the gates alone: the enable paths now end at a gate clocked a tree level earlier than its flops.
 
 Repair buffers of the top
--------------------------                
+-------------------------
 
-The top's layout adds buffers to its synthesized cells in four kinds: hold buffers on short paths, setu                p rebuffering of long ones, slew and capacitance repair of heavy nets, and buffers that split long wires. They are counted by the names that each repair gives its cells, in the routed netlist.
+The top's layout adds buffers to its synthesized cells in four kinds: hold buffers on short paths, setup rebuffering of long ones, slew and capacitance repair of heavy nets, and buffers that split long wires. They are counted by the names that each repair gives its cells, in the routed netlist.
 
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============
-Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14    top-route-18    top-route-19
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============
-hold                                   20,182          20,262          18,670          18,375          19,929          21,221
-setup rebuffering                      13,054          10,040          10,362          10,566          9,730           11,121
-slew and capacitance                   8,974           8,565           6,676           7,294           6,741           7,352
-long wires                             404             319             147             417             390             435
-port buffers (inputs and outputs)      1,981           2,020           2,021           2,028           2,023           2,023
-total                                  44,595          41,206          37,876          38,680          38,813          42,152
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14    top-route-18    top-route-19    top-route-20
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+hold                                   20,182          20,262          18,670          18,375          19,929          21,221          20,383
+setup rebuffering                      13,054          10,040          10,362          10,566          9,730           11,121          11,226
+slew and capacitance                   8,974           8,565           6,676           7,294           6,741           7,352           7,343
+long wires                             404             319             147             417             390             435             403
+port buffers (inputs and outputs)      1,981           2,020           2,021           2,028           2,023           2,023           2,023
+total                                  44,595          41,206          37,876          38,680          38,813          42,152          41,378
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
-The slew, capacitance and setup buffers fell most: the enables that used to drive 22,000 multiplexers n                ow drive 4,488 gates. The hold buffers sit, by the register or pin at the end of their chain, on these buses (top-route-11):
+The slew, capacitance and setup buffers fell most: the enables that used to drive 22,000 multiplexers now drive 4,488 gates. The hold buffers sit, by the register or pin at the end of their chain, on these buses (top-route-11):
 
 ======================================================  =======  ===============================================================
 Endpoint                                                Buffers  Cause
@@ -73,18 +73,18 @@ The fab_clk trunk
 
 The trunk is now built by its own script at the start of the top's tree stage, as described in `the trunk note <../doc/trunk.rst>`_, which also holds its planned and measured arrivals (trunk-3, before the inferred gates). With every net behind an inferred gate handed to the tree builder, each got a root buffer of its own that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12, skew 151.9 ps in the top). A gate of up to 12 flops now drives them itself, as a sink of the tree above.
 
-=========================================  ==============  ==============  ==============  ==============  ==============
-Figure                                     top-route-10    top-route-12    top-route-14    top-route-18    top-route-19
-=========================================  ==============  ==============  ==============  ==============  ==============
-trunk                                      tree builder    script          script          script          script
-fab_clk insertion, top (ps)                527.2           560.1           520.2           502.1           505.9
-partition fab_clk pins within (ps)         8.2             not read        3.6             4.4             3.7
-skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3     54.1 / 59.7     59.0 / 59.0
-routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0   +56.0 / +10.5   +22.9 / +11.0
-flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2    +37.2 / +3.8    +22.9 / +11.0
-=========================================  ==============  ==============  ==============  ==============  ==============
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                     top-route-10    top-route-12    top-route-14    top-route-18    top-route-19    top-route-20
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============
+trunk                                      tree builder    script          script          script          script          script
+fab_clk insertion, top (ps)                527.2           560.1           520.2           502.1           505.9           506.3
+partition fab_clk pins within (ps)         8.2             not read        3.6             4.4             3.7             4.4
+skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3     54.1 / 59.7     59.0 / 59.0     60.0 / 60.0
+routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0   +56.0 / +10.5   +22.9 / +11.0   +19.3 / +10.3
+flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2    +37.2 / +3.8    +22.9 / +11.0   +19.3 / +10.3
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============
 
-Supply drop of the top                
+Supply drop of the top
 ----------------------
 
 Sign-off's IR check, given each partition's power as its macro power, read top-route-10 at 1.67% on VDD and 1.57% on VSS, against the top's 1.5% share, worst at the partitions (11.7 mV at ``u_port0``). The analysis enters a partition's current at its M6 supply pins, which the top reached only where its M7 straps crossed them, every 10.8 um. Over each partition the M7 straps now stand at the partition's own 5.4 um pitch, a pair centred on it. Repeating the analysis's own step on top-gate-2 with the activity of top-route-10 read 1.16% and 1.24%, an estimate, since some cells' names differ between the two netlists. The setup cost of the straps was not measurable: top-gate-2 closed at +27.4 ps against +19.3 ps for top-gate-1 without them.
