@@ -322,9 +322,9 @@ The hand-off of port-route-10 and top-route-18 (the views of handoff-3) was revi
    * - H7
      - medium
      - plane1's pins lie at 54.0 to 62.2% of the south edge, 465 of its 517 gaps at 0.096 um, where the notes gave 54 to 96%; the setting ``pin_pitch`` 0.192 is used by no script.
-     - Real extents documented from the pin orders; the pins to be spread to the planned pitch in the floorplan.
-     - Pin orders against the floorplan's stretches
-     - documented, open in the floorplan
+     - The floorplan's pin placement keeps the edge pins ``pin_pitch`` (0.192 um) apart. In top-route-20 plane 1 spans 54.0 to 70.4% of the south edge and plane 0 20.8 to 46.0%, with no gap under 0.192 um.
+     - Pin order of top-route-19 and top-route-20 from the routed DEF
+     - fixed
    * - H8
      - medium
      - All 1,104 notch pins stop 0.096 um short of the notch edge, inside the abstract's M4 and M5 obstruction, so the framer's wires may not reach them.
