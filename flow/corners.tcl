@@ -220,27 +220,9 @@ proc check_constrained_late {stage} {
   }
 }
 
-# Extracted parasitics reach the timer through a SPEF file. The technology
-# LEF gives the cut layers no resistance, so the extraction left every via
-# out, and the trunk's via stacks with it: the partition pins' clock came
-# 33.5 ps earlier at FF than sign-off's extraction gives it (top-route-20),
-# and hold repair at the partitions' pins fell short by as much. Each cut
-# now takes the via resistance of the platform's RC script.
+# Extracted parasitics reach the timer through a SPEF file
 proc extract_for_timing {spef} {
-  global platform_dir rc_script
-  set script [open $rc_script]
-  set cuts 0
-  foreach line [split [read $script] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
-      incr cuts
-    }
-  }
-  close $script
-  if {$cuts == 0} {
-    error "no via resistance found in $rc_script"
-  }
-
+  global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
