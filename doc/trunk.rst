@@ -40,42 +40,44 @@ Arrivals are planned without derates, late at SS and early at FF. A tree below a
 
 The stage writes the planned arrivals to ``4_cts_trunk.txt`` among its reports. The project's clock metrics give the measured ones on the routed layout at each corner.
 
-Arrivals of top-route-18
+Arrivals of top-route-20
 ------------------------
 
-Planned by the tree stage of top-route-18 (commit 755e740) and measured by the clock metrics on its routed and extracted layout, without derates (Trunk arrivals and enable slack, section "Trunk arrivals"). ``CLK`` is a gate's clock input and ``GCLK`` its output. The trunk of this layout takes 18 buffers and 69 delay buffers.
+Planned by the tree stage of top-route-20 (commit 4034419) and measured by the clock metrics on its routed and extracted layout, without derates (Trunk arrivals and enable slack, section "Trunk arrivals"). ``CLK`` is a gate's clock input and ``GCLK`` its output. The trunk of this layout takes 18 buffers and 72 delay buffers.
 
 ========================  ==========  ===========  =======  ==========  ===========  =======
 Pin                       Planned SS  Measured SS  Late by  Planned FF  Measured FF  Late by
 ========================  ==========  ===========  =======  ==========  ===========  =======
-``u_gate_port2`` CLK      191.2 ps    206.1 ps     14.9 ps  114.4 ps    122.1 ps     7.7 ps
-``u_gate_port2`` GCLK     225.5 ps    240.4 ps     14.9 ps  130.2 ps    139.4 ps     9.2 ps
-``u_gate_port3`` CLK      191.1 ps    204.8 ps     13.7 ps  114.2 ps    120.7 ps     6.5 ps
-``u_gate_port3`` GCLK     225.1 ps    239.3 ps     14.2 ps  129.9 ps    138.0 ps     8.1 ps
-``u_gate_port0`` CLK      139.5 ps    145.9 ps     6.4 ps   82.8 ps     88.5 ps      5.7 ps
-``u_gate_port0`` GCLK     175.7 ps    182.4 ps     6.7 ps   99.3 ps     106.6 ps     7.3 ps
-``u_gate_port1`` CLK      89.3 ps     95.6 ps      6.3 ps   53.9 ps     58.7 ps      4.8 ps
-``u_gate_port1`` GCLK     128.2 ps    134.2 ps     6.0 ps   71.7 ps     78.0 ps      6.3 ps
-``u_gate_pair0`` CLK      235.5 ps    241.2 ps     5.7 ps   141.6 ps    147.5 ps     5.9 ps
-``u_gate_pair0`` GCLK     261.5 ps    267.3 ps     5.8 ps   154.0 ps    160.9 ps     6.9 ps
-``u_gate_pair1`` CLK      208.8 ps    214.8 ps     6.0 ps   125.9 ps    131.7 ps     5.8 ps
-``u_gate_pair1`` GCLK     235.3 ps    241.3 ps     6.0 ps   138.4 ps    145.3 ps     6.9 ps
-``u_gate_pair2`` CLK      178.6 ps    185.0 ps     6.4 ps   107.1 ps    113.2 ps     6.1 ps
-``u_gate_pair2`` GCLK     222.4 ps    227.2 ps     4.8 ps   125.5 ps    132.3 ps     6.8 ps
-``u_gate_pair3`` CLK      230.9 ps    237.4 ps     6.5 ps   138.5 ps    145.3 ps     6.8 ps
-``u_gate_pair3`` GCLK     257.9 ps    264.6 ps     6.7 ps   151.2 ps    159.1 ps     7.9 ps
-``u_port0/fab_clk``       251.7 ps    267.0 ps     15.3 ps  144.4 ps    157.0 ps     12.6 ps
-``u_port1/fab_clk``       252.5 ps    271.4 ps     18.9 ps  147.8 ps    160.6 ps     12.8 ps
-``u_port2/fab_clk``       253.7 ps    269.2 ps     15.5 ps  144.5 ps    155.0 ps     10.5 ps
-``u_port3/fab_clk``       253.5 ps    268.7 ps     15.2 ps  144.3 ps    154.1 ps     9.8 ps
-top's flops               475.6 to    457.5 to              280.3 to    283.2 to
-                          477.1 ps    502.1 ps              292.5 ps    321.3 ps
+``u_gate_port2`` CLK      191.4 ps    203.7 ps     12.3 ps  114.5 ps    120.0 ps     5.5 ps
+``u_gate_port2`` GCLK     224.7 ps    237.0 ps     12.3 ps  129.9 ps    136.9 ps     7.0 ps
+``u_gate_port3`` CLK      191.2 ps    203.1 ps     11.9 ps  114.3 ps    119.4 ps     5.1 ps
+``u_gate_port3`` GCLK     224.8 ps    236.7 ps     11.9 ps  129.8 ps    136.3 ps     6.5 ps
+``u_gate_port0`` CLK      139.7 ps    144.6 ps     4.9 ps   82.9 ps     87.3 ps      4.4 ps
+``u_gate_port0`` GCLK     174.9 ps    179.5 ps     4.6 ps   99.1 ps     104.9 ps     5.8 ps
+``u_gate_port1`` CLK      89.2 ps     94.3 ps      5.1 ps   53.8 ps     57.6 ps      3.8 ps
+``u_gate_port1`` GCLK     129.0 ps    135.1 ps     6.1 ps   72.0 ps     77.7 ps      5.7 ps
+``u_gate_pair0`` CLK      258.8 ps    263.2 ps     4.4 ps   155.8 ps    160.7 ps     4.9 ps
+``u_gate_pair0`` GCLK     285.0 ps    289.4 ps     4.4 ps   168.3 ps    174.2 ps     5.9 ps
+``u_gate_pair1`` CLK      207.7 ps    212.6 ps     4.9 ps   125.0 ps    130.1 ps     5.1 ps
+``u_gate_pair1`` GCLK     234.3 ps    239.3 ps     5.0 ps   137.5 ps    143.6 ps     6.1 ps
+``u_gate_pair2`` CLK      198.7 ps    204.3 ps     5.6 ps   119.4 ps    125.2 ps     5.8 ps
+``u_gate_pair2`` GCLK     232.6 ps    237.4 ps     4.8 ps   134.5 ps    141.0 ps     6.5 ps
+``u_gate_pair3`` CLK      238.0 ps    243.5 ps     5.5 ps   143.7 ps    149.6 ps     5.9 ps
+``u_gate_pair3`` GCLK     264.6 ps    270.2 ps     5.6 ps   156.3 ps    163.2 ps     6.9 ps
+``u_port0/fab_clk``       250.8 ps    262.1 ps     11.3 ps  144.2 ps    152.9 ps     8.7 ps
+``u_port1/fab_clk``       253.5 ps    266.5 ps     13.0 ps  148.2 ps    156.1 ps     7.9 ps
+``u_port2/fab_clk``       252.6 ps    265.6 ps     13.0 ps  144.1 ps    152.4 ps     8.3 ps
+``u_port3/fab_clk``       253.0 ps    265.7 ps     12.7 ps  144.1 ps    152.2 ps     8.1 ps
+top's flops               475.1 to    452.6 to              279.6 to    280.6 to
+                          477.3 ps    506.3 ps              288.1 ps    317.5 ps
                           (middles)                         (middles)
 ========================  ==========  ===========  =======  ==========  ===========  =======
 
 The planned figure of the top's flops is the middle of each tree below a gate or tap, and the measured one is the spread of every flop.
 
-Every gate and partition pin comes later than planned, by 4.8 to 18.9 ps at SS and 4.8 to 12.8 ps at FF. The hub's port gates and the pair gates come 4.8 to 6.7 ps late at SS and 4.8 to 7.9 ps at FF. The two east gates come 13.7 to 14.9 ps late at SS and 6.5 to 9.2 ps at FF, and the partition pins 15.2 to 18.9 ps at SS and 9.8 to 12.8 ps at FF. The partition pins spread over 4.4 ps at SS and 6.5 ps at FF, against 2.0 and 3.5 ps planned, and ``u_port1`` is the latest at both corners. The middle of the top's flops lies 210.7 ps after the mean of the partition pins at SS, against 225 ps planned, and 145.6 ps after it at FF, against 145 ps.
+Every gate and partition pin comes later than planned, by 4.4 to 13.0 ps at SS and 3.8 to 8.7 ps at FF. The hub's port gates and the pair gates come 4.4 to 6.1 ps late at SS and 3.8 to 6.9 ps at FF. The two east gates come 11.9 to 12.3 ps late at SS and 5.1 to 7.0 ps at FF, and the partition pins 11.3 to 13.0 ps at SS and 7.9 to 8.7 ps at FF. The partition pins spread over 4.4 ps at SS and 3.9 ps at FF, against 2.7 and 4.1 ps planned, and ``u_port1`` is the latest at both corners. The middle of the top's flops lies 214.5 ps after the mean of the partition pins at SS, against 225 ps planned, and 145.7 ps after it at FF, against 145 ps.
+
+In top-route-18, placed with the edge pins 0.096 um apart, the partition pins came 15.2 to 18.9 ps late at SS and 9.8 to 12.8 ps at FF and spread over 4.4 and 6.5 ps, the east gates came 13.7 to 14.9 ps late at SS, and the trunk took 69 delay buffers.
 
 Arrivals of trunk-3
 -------------------
@@ -141,21 +143,21 @@ The trunk takes 18 buffers and 77 delay buffers. The path that set the worst set
 With the inferred clock gates
 -----------------------------
 
-Synthesis now puts 4,488 clock gates of 4 to 6 flops below and beside the regional gates. First the script handed every net behind them to the tree builder, which gave each its own root buffer that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12: skew 151.9 ps in the top). A gate of up to 12 flops (``local_gate_tree_sinks``) now drives them itself, as a sink of the tree above, and only larger gated nets are listed. In top-route-14 and in top-route-18, the layout of the current flow:
+Synthesis now puts 4,488 clock gates of 4 to 6 flops below and beside the regional gates. First the script handed every net behind them to the tree builder, which gave each its own root buffer that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12: skew 151.9 ps in the top). A gate of up to 12 flops (``local_gate_tree_sinks``) now drives them itself, as a sink of the tree above, and only larger gated nets are listed. In top-route-14, top-route-18 and top-route-20, the layout of the current flow:
 
-==========================================  =============  =============
-Figure                                      top-route-14   top-route-18
-==========================================  =============  =============
-Insertion, top / across the hierarchy       520.2 ps       502.1 / 507.6 ps
-Partition fab_clk pins at SS                within 3.6 ps  within 4.4 ps
-Skew in the top / across the hierarchy      64.3 ps        54.1 / 59.7 ps
-fab_clk setup, flow, SS                     +42.4 ps       +56.0 ps
-Hold, flow, FF                              +11.0 ps       +10.5 ps
-Flat setup, SS / flat hold, FF              +42.4 / +9.2   +37.2 / +3.8
-Router markers                              0              0
-==========================================  =============  =============
+==========================================  =============  ================  ================
+Figure                                      top-route-14   top-route-18      top-route-20
+==========================================  =============  ================  ================
+Insertion, top / across the hierarchy       520.2 ps       502.1 / 507.6 ps  506.3 / 506.3 ps
+Partition fab_clk pins at SS                within 3.6 ps  within 4.4 ps     within 4.4 ps
+Skew in the top / across the hierarchy      64.3 ps        54.1 / 59.7 ps    60.0 / 60.0 ps
+fab_clk setup, flow, SS                     +42.4 ps       +56.0 ps          +19.3 ps
+Hold, flow, FF                              +11.0 ps       +10.5 ps          +10.3 ps
+Flat setup, SS / flat hold, FF              +42.4 / +9.2   +37.2 / +3.8      +19.3 / +10.3
+Router markers                              0              0                 0
+==========================================  =============  ================  ================
 
-The planned and measured arrivals of top-route-18 at every gate and partition pin, at SS and FF, are in "Arrivals of top-route-18" above.
+top-route-20 differs from top-route-18 in its edge pins, which stand at least 0.192 um apart, and in the functional constraints of the scan pins, not in the trunk script. The planned and measured arrivals of top-route-20 at every gate and partition pin, at SS and FF, are in "Arrivals of top-route-20" above.
 
 Runs on the way
 ---------------
@@ -168,5 +170,5 @@ Open points
 
 - In a new session the estimate prices the trunk at the layers' default width. The global-route stage therefore sees the long branches late and pads hold paths that extraction then finds met: it added 5,573 hold buffers against 1,252 in top-route-10. The final layout still has fewer repair buffers.
 - The top's clock layers apply to every clock net that reaches no register, so the tree builder's upper nets also run on M6 and M7.
-- The partition pins still come out late, 15.2 to 18.9 ps at SS in top-route-18, and the east gates 13.7 to 14.9 ps, against about 6 ps at the hub. A finer model of the east legs and of the pin buffers would narrow the gap.
+- The partition pins still come out late, 11.3 to 13.0 ps at SS in top-route-20, and the east gates 11.9 to 12.3 ps, against 4.4 to 6.1 ps at the hub. A finer model of the east legs and of the pin buffers would narrow the gap.
 - The ungated tree spreads over 30 ps at FF by itself.
