@@ -15,16 +15,16 @@ The block is a 1.3:1 box whose north-east quarter is notched for the framer. The
 ==============================  ==================================================  ================
 Item                            Figure                                              Run
 ==============================  ==================================================  ================
-box                             668.52 x 514.35 um (343,854 um2)                    top-route-18
-notch                           334.26 x 257.04 um, from x = 334.26 um and          top-route-18
+box                             668.52 x 514.35 um (343,854 um2)                    top-route-20
+notch                           334.26 x 257.04 um, from x = 334.26 um and          top-route-20
                                 y = 257.31 um to the north-east corner
 partition die, four placed N    157.68 um square, core 155.52 um square             port-route-10
-partition places (lower left)   ``u_port1`` (3.456, 263.25), ``u_port0``            top-route-18
+partition places (lower left)   ``u_port1`` (3.456, 263.25), ``u_port0``            top-route-20
                                 (173.088, 263.25), ``u_port2`` (337.68, 96.12),
                                 ``u_port3`` (507.312, 96.12) um
 partition pins                  869, 587 on its south edge and 282 on its north     port-route-10
                                 edge, all on M5
-channel between partitions      11.952 um (at most 12 um)                           top-route-18
+channel between partitions      11.952 um (at most 12 um)                           top-route-20
 ==============================  ==================================================  ================
 
 The box and notch are those of the routed DEF's die area. The timing models state the abstract's size as their area, 24,862.982 um2 for ``sar_port`` and 343,853.262 um2 for ``sar_top``. The top's figure is its whole box with the notch, as the abstract's SIZE gives it, because a tool that reads the model's area and the abstract must find the same footprint. The L itself covers 257,935.1 um2, the box less the notch's 85,918.2 um2. Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. The top's abstract obstructs every layer from M1 to M9 and the pad layer over the whole L and leaves the notch free, so no chip route can cross the block. The only openings are the slots in front of the notch pins, described under Pins.
@@ -32,16 +32,16 @@ The box and notch are those of the routed DEF's die area. The timing models stat
 Pins
 ----
 
-The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. The exact places are in the hand-off's pin order ``sar_top.csv``, one line a pin with its direction, edge, order along the edge (west to east, or south to north), layer, the centre of its shape and its distance inside the edge. The figures below are read from it (top-route-18). A place is the centre's coordinate along its edge in um from the die's south-west corner, and its share of that edge's length counted from the edge's south or west end. The notch's vertical edge runs from y = 257.31 to 514.35 um, and its horizontal edge from x = 334.26 to 668.52 um.
+The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. The exact places are in the hand-off's pin order ``sar_top.csv``, one line a pin with its direction, edge, order along the edge (west to east, or south to north), layer, the centre of its shape and its distance inside the edge. The figures below are read from the pin order of handoff-6 (top-route-20). A place is the centre's coordinate along its edge in um from the die's south-west corner, and its share of that edge's length counted from the edge's south or west end. The notch's vertical edge runs from y = 257.31 to 514.35 um, and its horizontal edge from x = 334.26 to 668.52 um.
 
 =================================  =====  ===========================================================  =====
 Pins                               Count  Edge and place                                               Layer
 =================================  =====  ===========================================================  =====
-``plane0_tx_*``, ``plane0_rx_*``   518    south, x = 140.748 to 307.500 um (21.1% to 46.0%)            M5
-``fab_rst_n``                      1      south, x = 307.596 um (46.0%), next to plane 0               M5
+``plane0_tx_*``, ``plane0_rx_*``   518    south, x = 139.356 to 307.356 um (20.8% to 46.0%)            M5
+``fab_rst_n``                      1      south, x = 307.548 um (46.0%), next to plane 0               M5
 ``fab_clk``                        1      south, x = 334.284 um (50.0%), in line with the notch's      M5
                                           vertical edge
-``plane1_tx_*``, ``plane1_rx_*``   518    south, x = 361.068 to 415.692 um (54.0% to 62.2%)            M5
+``plane1_tx_*``, ``plane1_rx_*``   518    south, x = 361.116 to 470.364 um (54.0% to 70.4%)            M5
 line port 0                        276    notch's vertical edge, y = 424.524 to 464.124 um             M4
                                           (65.1% to 80.5%)
 line port 1                        276    notch's vertical edge, y = 467.724 to 507.324 um             M4
@@ -49,12 +49,12 @@ line port 1                        276    notch's vertical edge, y = 467.724 to 
 line port 2                        276    notch's horizontal edge, x = 337.932 to 483.132 um           M5
                                           (1.1% to 44.5%), above ``u_port2``
 line port 3                        276    notch's horizontal edge, x = 507.564 to 652.764 um           M5
-                                          (51.9% to 95.3%), above ``u_port3``
-``apb_*``, ``pclk``, ``prst_n``    87     west, y = 51.468 to 186.348 um (10.0% to 36.2%)              M4
-``scan_*``, ``test_mode``          162    west, y = 10.380 to 51.372 um (2.0% to 10.0%)                M4
+                                          (51.8% to 95.3%), above ``u_port3``
+``apb_*``, ``pclk``, ``prst_n``    87     west, y = 51.612 to 205.404 um (10.0% to 39.9%)              M4
+``scan_*``, ``test_mode``          162    west, y = 10.332 to 51.420 um (2.0% to 10.0%)                M4
 =================================  =====  ===========================================================  =====
 
-The floorplan gives each group a wider region (plane 0 from 4% to 46% of the south edge, plane 1 from 54% to 96%, ``fab_rst_n`` from 46% to 54%, the APB pins from 10% to 40% of the west edge), and the pin placer packs the pins into the parts given above. A new layout can therefore move them within those regions. The plane pins stand in the order that the pin placer chose for the top's own wires, not in bus order. Plane 0, for example, begins with ``plane0_rx_data[98]`` and 47 more receive bits out of index order. Its receive pins (and ``plane0_tx_valid``) lie at x = 140.748 to 236.460 um, and its other transmit pins at 282.828 to 307.500 um, after a gap of 46.4 um. On plane 1 the receive and transmit bits are interleaved over the whole range. Most neighbours are 0.096 um apart (two M5 tracks), 384 of the 517 gaps on plane 0 and 465 on plane 1, and the rest are wider. The fabric bus of the chip must be routed to the order in ``sar_top.csv``, bit by bit, and cannot assume any order by index. The APB and scan pins on the west edge are likewise in the pin order, not in bus order.
+The floorplan gives each group a wider region (plane 0 from 4% to 46% of the south edge, plane 1 from 54% to 96%, ``fab_rst_n`` from 46% to 54%, the APB pins from 10% to 40% of the west edge), and the pin placer packs the pins into the parts given above. A new layout can therefore move them within those regions. The plane pins stand in the order that the pin placer chose for the top's own wires, not in bus order. Plane 0, for example, begins with ``plane0_rx_data[98]`` and 47 more receive bits out of index order. Its receive pins (and ``plane0_tx_valid``) lie at x = 139.356 to 236.508 um, and its other transmit pins at 258.012 to 307.356 um, after a gap of 21.5 um. On plane 1 the receive pins lie at x = 361.116 to 415.644 um and the transmit pins at 415.836 to 470.364 um, each group in the order of the pin names sorted as text (``plane1_rx_data[0]``, ``[100]``, ``[101]`` and so on). No two pins on the south or west edge stand closer than 0.192 um, the floorplan's pin pitch (four tracks of M4 or M5). Neighbours are exactly that far apart at 444 of the 517 gaps on plane 0 and 465 on plane 1, and the rest are wider. The fabric bus of the chip must be routed to the order in ``sar_top.csv``, bit by bit, and cannot assume any order by index. The APB and scan pins on the west edge are likewise in the pin order, not in bus order. Of the APB group, only ``apb_paddr[1]`` and ``apb_paddr[0]``, which drive nothing inside the block, stand at its ends (y = 51.612 and 205.404 um), and the other 85 pins lie at y = 163.932 to 186.780 um.
 
 Line port ``N`` is ``demapN_*``, ``mapN_*``, ``rx_clkN``, ``tx_clkN``, ``rx_rstN_n`` and ``tx_rstN_n``. Along its edge, from the south end of the vertical edge (ports 0 and 1) or the west end of the horizontal edge (ports 2 and 3), its pins follow this order:
 
@@ -83,43 +83,43 @@ Clock          Period      Entry                                Loads
 
 The clocks are mutually asynchronous. Every instance of the switch must run on the same fab_clk, because the egress rounds run free once the aligner has locked. The functional constraints take 28.3 ps of setup uncertainty on fab_clk, 34.4 ps on the line clocks and 300 ps on pclk, 8 ps of hold uncertainty on all, and 5% derates (10% on the memories). In shift every clock runs at 10 ns.
 
-fab_clk is buffered by script from its pin to the regional gates, the partition pins and the taps of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing, and takes 18 buffers and 69 delay buffers (top-route-18). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
+fab_clk is buffered by script from its pin to the regional gates, the partition pins and the taps of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing, and takes 18 buffers and 72 delay buffers (top-route-20). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
 
 Arrivals are without derates, measured on the routed, extracted layout. The figures of the top come from the top's clock metrics, which see the partitions through their models, and those across the hierarchy from flat timing of both netlists with their own parasitics.
 
 ==========================================  ====================  ====================  ===============
 fab_clk                                     SS                    FF                    Run
 ==========================================  ====================  ====================  ===============
-partition pins, ``u_port0`` to ``u_port3``  267.0 to 271.4 ps     154.1 to 160.6 ps     top-route-18
-port gate outputs                           134.2 to 240.4 ps     78.0 to 139.4 ps      top-route-18
-pair gate outputs                           227.2 to 267.3 ps     132.3 to 160.9 ps     top-route-18
-top's own flops                             457.5 to 502.1 ps     283.2 to 321.3 ps     top-route-18
-bank memories' clock pins                   448.0 to 490.1 ps     276.8 to 305.6 ps     top-route-18
-insertion, top                              502.1 ps              321.3 ps              top-route-18
-insertion across the hierarchy              507.6 ps              321.3 ps              top-route-18
-skew, top / across the hierarchy            54.1 / 59.7 ps        44.7 ps (across)      top-route-18
+partition pins, ``u_port0`` to ``u_port3``  262.1 to 266.5 ps     152.2 to 156.1 ps     top-route-20
+port gate outputs                           135.1 to 237.0 ps     77.7 to 136.9 ps      top-route-20
+pair gate outputs                           237.4 to 289.4 ps     141.0 to 174.2 ps     top-route-20
+top's own flops                             452.6 to 506.3 ps     280.6 to 317.5 ps     top-route-20
+bank memories' clock pins                   446.3 to 490.7 ps     275.5 to 302.4 ps     top-route-20
+insertion, top                              506.3 ps              317.5 ps              top-route-20
+insertion across the hierarchy              506.3 ps              317.5 ps              top-route-20
+skew, top / across the hierarchy            60.0 / 60.0 ps        42.8 ps (across)      top-route-20
 insertion and skew, partition's own tree    260.7 ps, 35.3 ps     156.7 ps              port-route-10
 ==========================================  ====================  ====================  ===============
 
-The clock metrics of each level report skew at SS only. The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The partition pins lie within 4.4 ps of each other at SS and 6.5 ps at FF. The trunk reaches them 15 to 19 ps later than planned at SS, and the planned and measured arrivals of every gate and partition pin are compared in Clock trunk of the top, section "Arrivals of top-route-18". Every regional gate's enable keeps at least +131.8 ps of setup at SS and +207.8 ps of hold at FF, and every inferred gate at least +81.6 ps and +43.8 ps (Trunk arrivals and enable slack, top-route-18).
+The clock metrics of each level report skew at SS only. The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The partition pins lie within 4.4 ps of each other at SS and 3.9 ps at FF. The trunk reaches them 11 to 13 ps later than planned at SS, and the planned and measured arrivals of every gate and partition pin are compared in Clock trunk of the top, section "Arrivals of top-route-20". Every regional gate's enable keeps at least +118.8 ps of setup at SS and +205.9 ps of hold at FF, and every inferred gate at least +73.2 ps and +42.1 ps (Trunk arrivals and enable slack, top-route-20).
 
 The line clocks and pclk each reach only their own registers. The top has no register on the line clocks, so its clock metrics see them only as far as the partition pins. Insertion is the latest arrival at a register.
 
 ==========  ==================  ====================  ====================  ==========
 Clock       Partition pin, SS   Registers, SS         Registers, FF         Skew, SS
 ==========  ==================  ====================  ====================  ==========
-rx_clk0     70.2 ps             218.1 ps              134.8 ps              11.5 ps
-rx_clk1     127.4 ps            275.3 ps              182.0 ps              11.5 ps
-rx_clk2     34.8 ps             180.8 ps              114.5 ps              11.5 ps
-rx_clk3     34.6 ps             180.7 ps              114.4 ps              11.5 ps
-tx_clk0     48.9 ps             135.3 ps              81.9 ps               3.1 ps
-tx_clk1     115.0 ps            201.7 ps              130.2 ps              3.1 ps
-tx_clk2     34.0 ps             118.9 ps              72.6 ps               3.1 ps
-tx_clk3     34.1 ps             119.2 ps              72.8 ps               3.1 ps
-pclk        no partition pin    173.8 ps              115.9 ps              3.1 ps
+rx_clk0     73.1 ps             221.1 ps              136.2 ps              11.5 ps
+rx_clk1     127.2 ps            275.1 ps              181.8 ps              11.5 ps
+rx_clk2     34.7 ps             180.8 ps              114.5 ps              11.5 ps
+rx_clk3     34.7 ps             180.7 ps              114.4 ps              11.5 ps
+tx_clk0     49.4 ps             136.2 ps              82.5 ps               3.1 ps
+tx_clk1     114.8 ps            201.5 ps              130.1 ps              3.1 ps
+tx_clk2     34.0 ps             119.0 ps              72.7 ps               3.1 ps
+tx_clk3     34.0 ps             119.0 ps              72.7 ps               3.1 ps
+pclk        no partition pin    152.1 ps              99.4 ps               2.4 ps
 ==========  ==================  ====================  ====================  ==========
 
-The partition pin column comes from the top's clock metrics and the others from flat timing in the functional mode, all on top-route-18. rx_clk1 and tx_clk1 come latest because their pins lie on the notch's vertical edge, farthest from ``u_port1``.
+The partition pin column comes from the top's clock metrics and the others from flat timing in the functional mode, all on top-route-20. rx_clk1 and tx_clk1 come latest because their pins lie on the notch's vertical edge, farthest from ``u_port1``.
 
 Resets
 ------
@@ -127,10 +127,10 @@ Resets
 ==============  =========  ===========================================  ==============================================
 Reset           Clock      Pin                                          Effect of this reset alone
 ==============  =========  ===========================================  ==============================================
-``fab_rst_n``   fab_clk    south, x = 307.596 um                        every fab_clk register and every partition,
+``fab_rst_n``   fab_clk    south, x = 307.548 um                        every fab_clk register and every partition,
                                                                         whose tables must be written again, FIFOs
                                                                         flushed, planes idle
-``prst_n``      pclk       west, y = 172.236 um, with the APB pins      APB slave, bridge and pclk registers, so every
+``prst_n``      pclk       west, y = 171.228 um, with the APB pins      APB slave, bridge and pclk registers, so every
                                                                         port is disabled
 ``rx_rstN_n``   rx_clkN    notch, with line port ``N``                  port ``N``'s ingress FIFO flushed, its contexts
                                                                         underrun and restart
@@ -159,7 +159,7 @@ The testbench releases the fab and line resets before ``prst_n``, which suits th
 Port budgets
 ------------
 
-The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. The reference register is found on the routed layout at each corner, and the hand-off's constraints name it, as described under "Constraints" below.
+The budgets below are the delays outside the block, latest and earliest. They count from the mean arrival of the clock at the block's registers of that clock, found once the tree is built, and give no credit for hold. The top has no register on the line clocks, so the demapper and mapper budgets count from the clock pin. The scan pins are bounded from the pin, without clock latency, in the functional mode, where they are static, and count from each clock's mean arrival in shift. In the functional mode each scan input is timed against every clock and the scan enable against fab_clk alone. The reference register is found on the routed layout at each corner, and the hand-off's constraints name it, as described under "Constraints" below.
 
 =========================  =========  ==================================  ==================  ==================
 Pins                       Clock      Counted from                        Functional          Shift
@@ -173,24 +173,24 @@ Pins                       Clock      Counted from                        Functi
                                                                           from the pin
 ``scan_out``               every      pin, or each clock's mean arrival   at most 5,000 ps,   6,000 and 0 ps
                                                                           no hold check
-``scan_en``                none       pin                                 at most 5,000 ps,   held at 1
+``scan_en``                fab_clk    pin                                 at most 5,000 ps,   held at 1
                                                                           no hold check
 ``test_mode``              none       pin                                 held at 0           held at 1
 reset pins                 own        pin, without clock latency          at most 941 ps,     at most 10,000 ps,
                                                                           no hold check       no hold check
 =========================  =========  ==================================  ==================  ==================
 
-At SS the top's own fab_clk flops see the edge 457.5 to 502.1 ps after the pin, and at FF 283.2 to 321.3 ps after it (top-route-18). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, up to about 320 ps after the pin edge at FF.
+At SS the top's own fab_clk flops see the edge 452.6 to 506.3 ps after the pin, and at FF 280.6 to 317.5 ps after it (top-route-20). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, up to about 318 ps after the pin edge at FF.
 
 What lies inside the budgets:
 
-- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The flow repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies after the top's own. That difference has not been measured on top-route-18.
+- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The flow repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies after the top's own. That difference has not been measured on top-route-20.
 - Plane outputs leave the sprayer's output registers, with 471 ps from the reference to the pin.
-- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path runs up to about 374 um through the top from the notch pin to the farthest partition. The flow repairs it against 700 ps outside, because flat timing counts it from the partitions' registers, which rx_clk1 reaches up to 275.3 ps after its pin at SS (top-route-18).
+- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path runs up to about 374 um through the top from the notch pin to the farthest partition. The flow repairs it against 700 ps outside, because flat timing counts it from the partitions' registers, which rx_clk1 reaches up to 275.1 ps after its pin at SS (top-route-20).
 - Mapper outputs leave the egress FIFO registers inside the partition and cross the same part of the top, with 744.8 ps from the tx_clkN pin edge, insertion included.
 - Inside the top, each partition keeps its own budgets against its own registers' mean arrival: 564.6 ps outside on its fab_clk ports and 686.9 ps on its line ports in the functional mode (60% of each period), and 6,000 ps on every port in shift.
 
-The top's layout carries 19,929 hold buffers among its 38,813 repair buffers (top-route-18). They have not been counted by bus on top-route-18. On top-route-11, the last layout counted that way, the largest groups at the ports sat at the plane inputs (2,326) and the demapper inputs (2,586), whose earliest delay of 0 meets the derated clock latency.
+The top's layout carries 20,383 hold buffers among its 41,378 repair buffers (top-route-20, counted by the names that each repair gives its cells in the routed netlist). They have not been counted by bus on top-route-20. On top-route-11, the last layout counted that way, the largest groups at the ports sat at the plane inputs (2,326) and the demapper inputs (2,586), whose earliest delay of 0 meets the derated clock latency.
 
 ===========================================  ===============  ===============  ==============================
 Timing at these budgets                      Setup, SS        Hold, FF         Run
@@ -198,15 +198,15 @@ Timing at these budgets                      Setup, SS        Hold, FF         R
 partition, whole sign-off, every mode and    +53.4 ps         +10.2 ps         sign-off of port-route-10
 corner
 partition, flow                              +37.2 ps         +11.8 ps         port-route-10
-top, flow (estimate)                         +56.0 ps         +10.5 ps         top-route-18
-top, whole sign-off                          not run          not run          none on top-route-18
-flat, functional mode                        +37.2 ps         +3.8 ps          top-route-18
-flat, shift mode                             +2,195.2 ps      +3.8 ps          top-route-18
-rx_clk and tx_clk, top (estimate)            +41.2 ps *       not reported     top-route-18
-pclk, top (estimate)                         +5,283.3 ps      not reported     top-route-18
+top, flow (estimate)                         +19.3 ps         +10.3 ps         top-route-20
+top, whole sign-off                          not run          not run          none on top-route-20
+flat, functional mode                        +19.3 ps         +10.3 ps         top-route-20
+flat, shift mode                             +2,160.2 ps      +9.7 ps          top-route-20
+rx_clk and tx_clk, top (estimate)            +18.9 ps *       not reported     top-route-20
+pclk, top (estimate)                         +5,272.1 ps      not reported     top-route-20
 ===========================================  ===============  ===============  ==============================
 
-The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies inside a partition, where flat timing reads a few ps worse than the partition alone. The top's last whole sign-off was of top-route-9, stopped before it ended (see "Limits of what was checked").
+The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies in the top's own logic in the functional mode (from a bank writer to a bank queue register) and at ``scan_out[15]`` in shift. The top's last whole sign-off was of top-route-9, stopped before it ended (see "Limits of what was checked").
 
 Constraints
 -----------
@@ -240,7 +240,7 @@ Each file has been read alone in a plain timing session, without the sign-off to
 Supplies
 --------
 
-The block has one supply, ``VDD`` and ``VSS``, timed at SS (0.63 V, 100 C) and FF. The top's supply pins are its M9 straps, as in its abstract and routed DEF: 106 ``VDD`` and 107 ``VSS`` pins, each 1.8 um wide, one of each rail every 6.25 um. Over the west arm they run from 1.071 um above the south edge to 1.071 um below the north edge, and east of x = 334.26 um they stop 1 um short of the notch (top-route-18). The partition's supply pins are 29 ``VDD`` and 29 ``VSS`` M6 straps, 0.288 um wide and 155.52 um long across its core, one of each rail every 5.4 um (port-route-10). They are reached inside the top only, by its M7 straps.
+The block has one supply, ``VDD`` and ``VSS``, timed at SS (0.63 V, 100 C) and FF. The top's supply pins are its M9 straps, as in its abstract and routed DEF: 106 ``VDD`` and 107 ``VSS`` pins, each 1.8 um wide, one of each rail every 6.25 um. Over the west arm they run from 1.071 um above the south edge to 1.071 um below the north edge, and east of x = 334.26 um they stop 1 um short of the notch (top-route-20, the same as top-route-18). The partition's supply pins are 29 ``VDD`` and 29 ``VSS`` M6 straps, 0.288 um wide and 155.52 um long across its core, one of each rail every 5.4 um (port-route-10). They are reached inside the top only, by its M7 straps.
 
 ======  ======================================================  ===============================================
 Layer   Straps                                                  Note
@@ -251,9 +251,9 @@ M7      0.544 um every 10.8 um, every 5.4 um over a partition   feeds the partit
 M5, M6  every 5.4 um                                            standard cells
 ======  ======================================================  ===============================================
 
-Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline of top-route-18 this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
+Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline and straps of top-route-18, which top-route-20 keeps, this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
 
-The static drop limit of 2% on each rail is split between the levels, because their drops add.
+The static drop limit of 2% on each rail is split between the levels, because their drops add. The top's drop and power have not been measured on top-route-20, and the figures below come from top-route-18.
 
 ==============================  ===============  ==================================================  ==================================
 Level                           Share at 0.63 V  Measured                                            Run
@@ -285,8 +285,8 @@ The block has 80 scan chains. Chains 0 to 15 hold the top's own flops, and chain
 =====================  ====================  ====================================================  ==============
 Chains                 Scan pins             Flops on a chain                                      Run
 =====================  ====================  ====================================================  ==============
-top, fab_clk           0 to 14               2,101 each, 2,093 on chain 14 (31,507 in all)         top-route-18
-top, pclk              15                    182                                                   top-route-18
+top, fab_clk           0 to 14               2,101 each, 2,093 on chain 14 (31,507 in all)         top-route-20
+top, pclk              15                    182                                                   top-route-20
 partition, fab_clk     16p + 16 to 16p + 28  1,324 each, 1,323 on the last (17,211 in all)         port-route-10
 partition, rx_clk      16p + 29, 16p + 30    1,174 each                                            port-route-10
 partition, tx_clk      16p + 31              156                                                   port-route-10
@@ -301,7 +301,7 @@ shift       1              1            every scan flop takes its scan input, ev
 capture     1              0            every flop takes its functional input
 ==========  =============  ===========  ===================================================================
 
-``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has timing models of it at SS, TT and FF (``sar_top_shift_SS.lib`` and so on), written from the shift constraints with the partitions as their own shift models. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-18 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
+``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has timing models of it at SS, TT and FF (``sar_top_shift_SS.lib`` and so on), written from the shift constraints with the partitions as their own shift models. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-20 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
 
 Provisioning
 ------------
@@ -341,16 +341,16 @@ These points are not settled in the hand-off, and each needs an action or a deci
 Limits of what was checked
 --------------------------
 
-- The top has no whole sign-off of top-route-18. Its last whole sign-off, of top-route-9, was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
+- The top has no whole sign-off of top-route-20. Its last whole sign-off, of top-route-9, was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
 - The partition's whole sign-off of port-route-10 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-10").
 - The top's static drop with the partitions' power was measured by sign-off's IR check run alone, not in a whole sign-off.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
 - DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-10). Markers in the rules that stock blocks break too are not judged (28,036 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
 - There is no antenna check, because the kit has no antenna rules.
 - The memories have typical views only, used at every corner with a 10% derate, so paths through them and their power are estimates.
-- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-10) and 343,854 um2 against 332,800 um2 for the top (top-route-18).
-- The top's synthesized size of 87,905 cells (top-route-18) is under the 108,000 that sign-off allows, but no whole sign-off has judged it.
-- Flat hold at FF is +3.8 ps, inside a partition (top-route-18).
+- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-10) and 343,854 um2 against 332,800 um2 for the top (top-route-20).
+- The top's synthesized size of 87,905 cells (top-route-20) is under the 108,000 that sign-off allows, but no whole sign-off has judged it.
+- Flat hold at FF is +10.3 ps in the functional mode and +9.7 ps in shift (top-route-20).
 - The partition's mutation check caught 27 of 30 mutants, and 17 of 20 in the control draw (sign-off of port-route-10). At each level one survivor sits in a reset synchronizer's release gate, which no check at the pins sees. The survivors and their reasons are in the bench record (Bench on the RTL).
 - The bench's twelve runs take 44 s in sign-off's simulator (port-route-10), against the 40 s that its gate simulation and mutation checks want.
 - The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from the main build folder, not from a clean build (Hand-off views, section "Not run").
