@@ -221,6 +221,108 @@ top    shift  FF      -0.2, +0.3    -0.2    +2.7, -2.4, +2.9, +1.6           +0.
 The data pins read as on handoff-3. The scan pins of the top differ most, up to 6.2 ps at SS on ``scan_in[76]`` (setup 896.7 ps in the model against 890.5 ps flat) and 5.6 ps on ``scan_out[73]``, both chains of ``u_port3``, and less at TT and FF. This is within the 10 ps tolerance, and where it comes from has not been traced. The reset pins agree within 0.3 ps. The worst flat clock of the top's ``fab_rst_n`` is rx_clk3 in both modes, which is the arc that the fold keeps against fab_clk.
 
 
+handoff-6, top-route-20
+-----------------------
+
+``make handoff`` and ``make -k handoff-checks`` of this branch, whose layout scripts, settings and constraints are those of commit bf3afd7, on a copy of the build of top-route-20 (the top, commit 4034419) with port-route-10 inside. The commits after 4034419 change only hand-off scripts, checks, flat timing's bounds and documents, and the stage stamps that the checkout computes equal the build's, so ``make handoff`` ran no layout stage. Before the run, the checkout's GDS script was dated back behind the GDS files, and so were the top's constraints, flat timing's script and its bounds file behind flat timing's reports. Their contents equal those that the build and its own checks ran with. Make therefore neither merged the GDS again nor ran flat timing again at SS and FF.
+
+``make handoff`` took 31 min 14 s on three cores at the views' three threads. It wrote the partition's shift models (2 min 0 s), the top's abstract and models (5 min 0 s), the top's shift models (3 min 56 s), the 18 constraint files (19 min 57 s) and the folder (21 s). The partition's abstract and functional models are those of handoff-3 to handoff-5. A constraint file took 6 to 25 s for the partition, 12 to 44 s for the top with the partitions as models, and 1 min 7 s to 1 min 15 s flat in the functional mode and 3 min 33 s to 4 min 37 s flat in shift, against 3 and 7 min on handoff-4.
+
+What changed
+~~~~~~~~~~~~
+
+top-route-20 places the top's edge pins at least 0.192 um apart, the floorplan's pin pitch (review item H7), and its functional constraints time the scan enable from fab_clk alone, while every scan input is still timed from every clock. The pin order of the top changed on its south and west edges only:
+
+=======================  ===========================  ===========================
+Edge                     handoff-5 (top-route-18)     handoff-6 (top-route-20)
+=======================  ===========================  ===========================
+south, 1,038 pins, M5    x = 140.748 to 415.692 um,   x = 139.356 to 470.364 um,
+                         at least 0.096 um apart      at least 0.192 um apart
+west, 249 pins, M4       y = 10.380 to 186.348 um,    y = 10.332 to 205.404 um,
+                         at least 0.096 um apart      at least 0.192 um apart
+notch, 1,104 pins        unchanged                    unchanged
+=======================  ===========================  ===========================
+
+The notch pins and the partition's pins are where they were. The top's abstract again holds 597 obstructions, with the same 552 slots on M5 and 2 bands on M4 in front of the notch pins. The written constraint files name the same number of reference pins as on handoff-4 (970 and 688 for the partition, 1,138 and 1,104 for the top, 2,226 and 2,192 flat, inputs and outputs of the functional mode), and the top's files set the input delay of ``scan_en`` on fab_clk alone.
+
+Checks
+~~~~~~
+
+===========================  ======  =====  ===========  ================================================================
+Target                       Result  Lines  Time         Lines from the logs
+===========================  ======  =====  ===========  ================================================================
+``handoff-lef-port``         pass    8      10 s         869 pin shapes touch the die's edge, 0 stop short of it
+``handoff-lef-top``          pass    8      25 s         1287 pin shapes touch the die's edge, 1104 stop up to 0.096 um
+                                                         short of it; 597 obstructions; 0 pin shapes that cannot be
+                                                         reached from their edge
+``handoff-notch-route``      pass    3      7 s          0 of 1104 nets without a route; 0 router markers
+``handoff-gds``              pass    6      33 s         4 instances of sar_port in the GDS, 4 in the DEF, 4 planned;
+                                                         sar_port holds 665980 shapes on 12 layers, its own GDS 665980
+``handoff-area``             pass    13     1 s          12 timing models, each area equal to its abstract's size
+``handoff-timing-port``      pass    90     1 min 50 s   every arc within 1.0 ps, both modes at SS, TT and FF
+``handoff-timing-top``       pass    60     26 min       every arc within 5.5 ps in the 4 runs that ended
+                                                         (func SS, func TT, func FF, shift SS); shift TT, shift FF not run
+``handoff-sdc``              pass    264    16 min 33 s  every port slack within 0.0 ps of the project's
+                                                         constraints; flat worst slacks equal to flat timing's
+===========================  ======  =====  ===========  ================================================================
+
+A first run of the checks, started by mistake in another checkout of commit bf3afd7, whose scripts are the same, was stopped after five minutes in the top's model check, and every check was run again from this branch. That run was stopped in turn after the top's model checks of func SS, shift SS and func TT (5 min 4 s, 9 min 57 s and 6 min 15 s), so that the constraint check, whose files changed most with top-route-20, ran before the rest. The model check of the top at func FF then passed. Those at shift TT and shift FF did not run within the session and stand among the checks not made below.
+
+The worst differences of each model from flat timing, in ps, laid out as on handoff-5:
+
+=====  =====  ======  ============  ======  ===============================  ============
+Level  Mode   Corner  Setup, hold   Reset   Scan setup, hold, late, early    Late, early
+=====  =====  ======  ============  ======  ===============================  ============
+port   func   SS      +0.0, -0.0    -0.0    +0.0, -0.0, +1.0, -0.4           +0.3, -0.0
+port   func   TT      -0.0, -0.0    +0.0    +0.0, +0.0, +0.4, -0.3           +0.3, -0.2
+port   func   FF      -0.0, +0.0    +0.0    +0.0, -0.0, +0.3, -0.2           +0.2, -0.1
+port   shift  SS      +0.0, -0.0    -0.0    +0.0, -0.0, +1.0, -0.4           +0.3, -0.0
+port   shift  TT      +0.0, -0.0    +0.0    -0.0, +0.0, +0.4, -0.3           +0.3, -0.2
+port   shift  FF      -0.0, +0.0    -0.0    -0.0, -0.0, +0.3, -0.2           +0.2, -0.1
+top    func   SS      -0.3, +0.4    -0.3    +5.5, -4.6, +5.0, +2.1           +1.1, -0.7
+top    func   TT      -0.2, +0.3    -0.2    +3.9, -3.2, +3.0, +1.5           +1.0, -0.6
+top    func   FF      -0.2, +0.3    -0.2    +2.1, -1.9, +2.6, +0.8           +0.7, -0.4
+top    shift  SS      -0.3, +0.4    -0.3    +5.5, -4.6, +5.0, +2.1           +1.1, -0.7
+top    shift  TT      not run
+top    shift  FF      not run
+=====  =====  ======  ============  ======  ===============================  ============
+
+The partition's models are those of handoff-5 and read exactly as there. The top's data and reset pins agree with flat timing as on handoff-5, within 1.1 ps. Its scan pins differ most, again on the chains of ``u_port3``: 5.5 ps at SS on ``scan_in[76]`` (setup 883.2 ps in the model against 877.6 ps flat, 6.2 ps on handoff-5) and 5.0 ps on ``scan_out[73]``. This is within the 10 ps tolerance and is still not traced.
+
+Every port slack of the constraint check agreed to 0.0 ps with the project's constraints, in every group, mode and corner. The worst slacks of the design, as the hand-off's files give them in a plain session:
+
+=========  =====  ======  ======================  ======================
+View       Mode   Corner  Worst setup             Worst hold
+=========  =====  ======  ======================  ======================
+partition  func   SS      +37.2 ps                +23.0 ps
+partition  func   TT      +171.6 ps               +17.2 ps
+partition  func   FF      +213.0 ps               +10.4 ps
+partition  shift  SS      +3,035.0 ps             +23.0 ps
+partition  shift  TT      +3,265.4 ps             +17.2 ps
+partition  shift  FF      +3,386.6 ps             +10.4 ps
+top        func   SS      +19.3 ps                +34.2 ps
+top        func   TT      +191.1 ps               +19.8 ps
+top        func   FF      +232.7 ps               +10.3 ps
+top        shift  SS      +2,167.5 ps             +34.2 ps
+top        shift  TT      +2,656.4 ps             +19.8 ps
+top        shift  FF      +2,933.0 ps             +10.3 ps
+flat       func   SS      +19.3 ps                +23.0 ps
+flat       func   TT      +190.1 ps               +17.2 ps
+flat       func   FF      +227.8 ps               +10.3 ps
+flat       shift  SS      +2,160.2 ps             +23.0 ps
+flat       shift  TT      +2,656.6 ps             +17.2 ps
+flat       shift  FF      +2,935.3 ps             +9.7 ps
+=========  =====  ======  ======================  ======================
+
+The partition reads as on handoff-4. The top's worst setup at SS, +19.3 ps in both the project's reading and the hand-off's, now equals the flow's own figure, where handoff-4 read +69.0 ps on top-route-18. Its worst plane port keeps +65.5 ps of setup, so the design's worst path lies elsewhere, and it has not been traced. The flat files carry the doubled derate on the partitions' typical-only memories that flat timing's bounds file took after handoff-5. Flat timing's reports at SS and FF come from the build's own check of top-route-20 with that file, and the check ran flat timing at TT itself.
+
+Not checked on handoff-6:
+
+- The top's model checks at shift TT and shift FF. On handoff-5 they passed within 4.5 ps at TT and 2.9 ps at FF.
+- The constraint files were read in the router's own timer only, as on handoff-4.
+- The hand-off again comes from a copy of a build folder in which the layouts were built stage by stage, not from a clean build (review item H11).
+
+
 Times
 -----
 
