@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The final layouts are port-route-10 (partition) and top-route-18 (top), both from the flow of commit 755e740. The hand-off handoff-3 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts and SS, TT and FF timing models of both levels, the routed netlists and each corner's parasitics of both levels, the constraints of the functional and shift modes, each level's pin order and a manifest. From the same layouts, handoff-4 replaced the constraint files with constraints of both modes at each corner that stand alone (see "Constraints" below), and handoff-5 added shift-mode models of both levels at each corner, set each model's area to its abstract's size, folded each reset pin's arcs onto its own clock and opened the notch pins in the top's abstract (Hand-off views, sections "handoff-4" and "handoff-5"). The hand-off's own checks passed all 68 lines on handoff-3, all 264 lines of the constraint check on handoff-4 and all 218 on handoff-5. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.3 ps at every port that ends at a register, at SS, TT and FF alike, and the partition's within 0.3 ps (Hand-off views, section "handoff-3, the final layouts"). On handoff-5 the reset and scan pins and the shift-mode models were compared as well, the reset pins within 0.3 ps and the scan pins within 6.2 ps at every corner, in both modes. All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
+The final layouts are port-route-10 (partition, from the flow of commit 755e740) and top-route-20 (top, commit 4034419). The hand-off handoff-6 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts, the SS, TT and FF timing models of the functional and shift modes of both levels, the routed netlists and each corner's parasitics of both levels, constraints of both modes at each corner that stand alone (see "Constraints" below), each level's pin order and a manifest. Each model's area is its abstract's size, each reset pin's arcs are folded onto its own clock, and the top's abstract leaves a slot in front of every notch pin. These came into the hand-off with handoff-4 and handoff-5, made from top-route-18 (Hand-off views, sections "handoff-4", "handoff-5" and "handoff-6, top-route-20"). On handoff-6 all 452 check lines that ran passed: the abstracts, the notch routes, the GDS, the models' areas, the partition's models, the top's functional models at SS, TT and FF and its shift models at SS, and all 264 lines of the constraint check. The top's shift models at TT and FF were not compared on handoff-6. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.1 ps at every data port and within 0.3 ps at the reset pins, and the partition's within 0.3 ps. The top's scan pins differ by up to 5.5 ps, within the check's 10 ps. Those of top-route-18 agreed within 4.5 ps at TT and FF on handoff-5. All three corners of the models can therefore be used, the top's shift models at TT and FF on that earlier comparison. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
@@ -232,10 +232,10 @@ The flat files also bound the paths that the top's own constraints leave out, si
 The chip team reads these files as follows:
 
 - To time the block with the top's timing models (``sar_top_TAG.lib``), no constraint file of the block is read. The models must be read under the derates of 0.95 and 1.05.
-- To time the block from its netlists, for example to confirm the models or to look into a path, the flat files are read with the netlists and parasitics above. They give the project's flat timing at SS and FF (functional setup +37.2 ps at SS, hold +3.8 ps at FF).
+- To time the block from its netlists, for example to confirm the models or to look into a path, the flat files are read with the netlists and parasitics above. They give the project's flat timing at SS and FF (functional setup +19.3 ps at SS, hold +10.3 ps at FF on top-route-20).
 - In a chip session that times across the block's pins, the chip's own paths take the place of the port delays, and the rest of the file (exceptions, disabled arcs, case analysis and derates) applies to the block's instance.
 
-Each file has been read alone in a plain timing session, without the sign-off tool's helper, and its port slacks and worst slacks compared with the project's constraints on the same views, or for a flat file with the project's flat timing (Hand-off views, section "handoff-4, constraints that stand alone").
+Each file has been read alone in a plain timing session, without the sign-off tool's helper, and its port slacks and worst slacks compared with the project's constraints on the same views, or for a flat file with the project's flat timing (Hand-off views, sections "handoff-4, constraints that stand alone" and "handoff-6, top-route-20"). On handoff-6 every port slack agreed to 0.0 ps and every flat file gave flat timing's worst slacks.
 
 Supplies
 --------
@@ -353,6 +353,6 @@ Limits of what was checked
 - Flat hold at FF is +10.3 ps in the functional mode and +9.7 ps in shift (top-route-20).
 - The partition's mutation check caught 27 of 30 mutants, and 17 of 20 in the control draw (sign-off of port-route-10). At each level one survivor sits in a reset synchronizer's release gate, which no check at the pins sees. The survivors and their reasons are in the bench record (Bench on the RTL).
 - The bench's twelve runs take 44 s in sign-off's simulator (port-route-10), against the 40 s that its gate simulation and mutation checks want.
-- The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from the main build folder, not from a clean build (Hand-off views, section "Not run").
-- The slots in front of the notch pins were tried by routing all 1,104 notch pins straight from the edge of a chip of the block's box, across an empty notch, with no router marker (handoff-5). The framer's own layout was not tried.
+- The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from a copy of a build folder, not from a clean build (Hand-off views, sections "Not run" and "handoff-6, top-route-20").
+- The slots in front of the notch pins were tried by routing all 1,104 notch pins straight from the edge of a chip of the block's box, across an empty notch, with no router marker (handoff-5 and handoff-6). The framer's own layout was not tried.
 - Nothing in the records checks the round phase across instances or the chip's hold on the plane inputs. Both rest on the chip's clock and reset design.
