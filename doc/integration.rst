@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The final layouts are port-route-10 (partition, from the flow of commit 755e740) and top-route-20 (top, commit 4034419). The hand-off handoff-6 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts, the SS, TT and FF timing models of the functional and shift modes of both levels, the routed netlists and each corner's parasitics of both levels, constraints of both modes at each corner that stand alone (see "Constraints" below), each level's pin order and a manifest. Each model's area is its abstract's size, each reset pin's arcs are folded onto its own clock, and the top's abstract leaves a slot in front of every notch pin. These came into the hand-off with handoff-4 and handoff-5, made from top-route-18 (Hand-off views, sections "handoff-4", "handoff-5" and "handoff-6, top-route-20"). On handoff-6 all 452 check lines that ran passed: the abstracts, the notch routes, the GDS, the models' areas, the partition's models, the top's functional models at SS, TT and FF and its shift models at SS, and all 264 lines of the constraint check. The top's shift models at TT and FF were not compared on handoff-6. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.1 ps at every data port and within 0.3 ps at the reset pins, and the partition's within 0.3 ps. The top's scan pins differ by up to 5.5 ps, within the check's 10 ps. Those of top-route-18 agreed within 4.5 ps at TT and FF on handoff-5. All three corners of the models can therefore be used, the top's shift models at TT and FF on that earlier comparison. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
+The final layouts are port-route-10 (partition, from the flow of commit 755e740) and top-route-20 (top, commit 4034419). The hand-off handoff-6 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts, the SS, TT and FF timing models of the functional and shift modes of both levels, the routed netlists and each corner's parasitics of both levels, constraints of both modes at each corner that stand alone (see "Constraints" below), each level's pin order and a manifest. Each model's area is its abstract's size, each reset pin's arcs are folded onto its own clock, and the top's abstract leaves a slot in front of every notch pin. These came into the hand-off with handoff-4 and handoff-5, made from top-route-18 (Hand-off views, sections "handoff-4", "handoff-5" and "handoff-6, top-route-20"). On handoff-6 all 467 check lines that ran passed: the abstracts, the notch routes, the GDS, the models' areas, the partition's models, the top's functional models at SS, TT and FF and its shift models at SS and FF, and all 264 lines of the constraint check. The top's shift model at TT was not compared on handoff-6. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.1 ps at every data port and within 0.3 ps at the reset pins, and the partition's within 0.3 ps. The top's scan pins differ by up to 5.5 ps, within the check's 10 ps. That of top-route-18 agreed within 4.5 ps on handoff-5. All three corners of the models can therefore be used, the top's shift model at TT on that earlier comparison. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
