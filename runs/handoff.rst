@@ -266,7 +266,7 @@ Target                       Result  Lines  Time         Lines from the logs
                                                          constraints; flat worst slacks equal to flat timing's
 ===========================  ======  =====  ===========  ================================================================
 
-A first run of the checks, started by mistake in another checkout of commit bf3afd7, whose scripts are the same, was stopped after five minutes in the top's model check, and every check was run again from this branch. That run was stopped in turn after the top's model checks of func SS, shift SS and func TT (5 min 4 s, 9 min 57 s and 6 min 15 s), so that the constraint check, whose files changed most with top-route-20, ran before the rest. The model check of the top at func FF, shift FF then passed. That at shift TT did not run within the session and stand among the checks not made below.
+A first run of the checks, started by mistake in another checkout of commit bf3afd7, whose scripts are the same, was stopped after five minutes in the top's model check, and every check was run again from this branch. That run was stopped in turn after the top's model checks of func SS, shift SS and func TT (5 min 4 s, 9 min 57 s and 6 min 15 s), so that the constraint check, whose files changed most with top-route-20, ran before the rest. The model checks of the top at func FF and shift FF then passed. That at shift TT did not run within the session and stands among the checks not made below.
 
 The worst differences of each model from flat timing, in ps, laid out as on handoff-5:
 
