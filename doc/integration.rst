@@ -334,6 +334,7 @@ Open items for the chip team
 
 These points are not settled in the hand-off, and each needs an action or a decision at chip level.
 
+- **The trunk's wide wires depend on the extractor.** The fab_clk trunk runs on M6 and M7 at 0.16 um, five times the layers' minimum width. The router's extraction, from which every figure of these notes and the hand-off's SPEF come, gives those wires their width. Sign-off's extraction gives them the resistance and capacitance of minimum-width wires (2,371 against 719 ohm on one trunk net), reads the partition pins' clock 33.5 ps later at FF, and finds 37 partition scan pins short of hold by up to 12.6 ps at FF on top-route-20 (Whole sign-off of the top, section "Hold at the partitions' scan pins"). A chip flow should check how its own extractor treats the trunk's nets before it relies on the hold margin at the partitions' inputs.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
 - **The models' reset arcs.** In the functional mode each reset pin reaches reset synchronizers of other clocks besides its own (``fab_rst_n`` those of pclk and every line clock, ``tx_rstN_n`` those of fab_clk). The model writer gives each of them a recovery arc, counted against the synchronizer's clock with that clock's latency, as for any register. The hand-off copies fold these arcs onto the pin's own clock, keeping the worst value at every point of the table, so a chip reads every reset pin against the clock that it is released in. The constraints bound each reset pin by one fab_clk period (941 ps) from the pin, without clock latency and without a hold check, and that bound also covers the way from the pin to the synchronizers' release gates, which no model arc holds (370.4 ps at SS from the partition's ``fab_rst_n`` to the release gate of its ingress synchronizer, where the bound allows 941 ps). A chip that times the block from its models must therefore keep that bound on the reset pins itself. A reset pin of a line clock is read against that clock's period of 1,144.8 ps, 203.8 ps more than the bound. In the shift models, where the synchronizers are bypassed and the reset pins reach the registers directly, the arcs are folded the same way.
 - **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.
