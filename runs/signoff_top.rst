@@ -1,6 +1,118 @@
 Whole sign-off of the top
 =========================
 
+top-route-19
+------------
+
+``signoff run signoff/sar_top.toml --record -j 8`` (``make signoff-top-run``) on top-route-19, the layout of commit 4893c96, with the partition of port-route-10 and its whole sign-off's report in place, started at the beginning of the session on a build that needed no rebuilding. It is the first whole run of the top that ended: its constraint audit ran from about 75 minutes into the run, every check that depends on it (clocks, sdc, constrained, exceptions) had its verdict at 3 h 17 min, and the routing check ended last, at 3 h 55 min. The verdict is ``SIGNOFF FAIL``, on slack, clocks, sdc and levels, with the die-area goal open. The lines of the checks, as the run printed them:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  size         2 of 2 items passed, 101 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 208 s
+   PASS  bench        24 of 24 items passed, 310 s
+   PASS  coverage     3 of 3 items passed, 390 s
+   PASS  grid         7 of 7 items passed, 824 s
+   PASS  placement    4 of 4 items passed, 1078 s
+   PASS  equiv        6 of 6 items passed, 1081 s
+   PASS  crossings    12 of 12 items passed, 2321 s
+   PASS  rtl          6 of 6 items passed, 2651 s
+   PASS  gatesim      24 of 24 items passed, 3235 s
+   PASS  macros       11 of 11 items passed, 3699 s
+   PASS  electrical   13 of 13 items passed, 3796 s
+   PASS  parasitics   3 of 3 items passed, 3807 s
+   PASS  corners      11 of 11 items passed, 3816 s
+   FAIL  slack        38 of 42 items passed, 3818 s
+   PASS  lvs          7 of 7 items passed, 4161 s
+   PASS  power        12 of 12 items passed, 4276 s
+   PASS  ir           2 of 2 items passed, 5999 s
+   PASS  mutants      2 of 2 items passed, 7694 s
+   PASS  drc          3 of 3 items passed, 11330 s
+   PASS  exceptions   3 of 3 items passed, 11832 s
+   FAIL  clocks       14 of 16 items passed, 11839 s
+   PASS  constrained  19 of 19 items passed, 11842 s
+   FAIL  sdc          27 of 29 items passed, 11848 s
+   PASS  routing      5 of 5 items passed, 14078 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sar_top (not signed off): 24 passed; failed: slack, clocks, sdc, levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failing items:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 42 items passed, 3818 s
+           fail hold/func/FF: -0.009513 ns (at least 0), scan_in[39] to u_port1/scan_in[7]; 13 of 71959 endpoints miss, by 0.04194 ns in all
+           fail hold/shift/SS: -0.01144 ns (at least 0), scan_in[15] to u_cfg_bridge.g_ready_sync[1].u_ready_sync.meta$_DFF_P_/SI; 1 of 71969 endpoints miss, by 0.01144 ns in all
+           fail hold/shift/TT: -0.022754 ns (at least 0), scan_in[15] to u_cfg_bridge.g_ready_sync[1].u_ready_sync.meta$_DFF_P_/SI; 1 of 71969 endpoints miss, by 0.02275 ns in all
+           fail hold/shift/FF: -0.032742 ns (at least 0), scan_in[15] to u_cfg_bridge.g_ready_sync[1].u_ready_sync.meta$_DFF_P_/SI; 14 of 71969 endpoints miss, by 0.07468 ns in all
+   FAIL  clocks       14 of 16 items passed, 11839 s
+           fail slew/func/TT: 78.738 ps (at most 60), u_egress_path.g_port[2].u_writer.first_addr_q[8]$_DFFE_PP_/CLK; 5 of 31697 pins over
+           fail slew/shift/TT: 78.738 ps (at most 60), u_egress_path.g_port[2].u_writer.first_addr_q[8]$_DFFE_PP_/CLK; 5 of 31697 pins over
+   FAIL  sdc          27 of 29 items passed, 11848 s
+           fail input_delay/shift: demap0_ctx[0], demap0_ctx[1], demap0_ctx[2] and 541 more: [-0.1468, 0.2532] ns against the mean clock arrival at SS (min at most 0, max at least 0.4)
+           fail output_delay/shift: map0_ctx[0], map0_ctx[1], map0_ctx[2] and 541 more: [0.1468, 0.5468] ns against the mean clock arrival at SS (min at most 0, max at least 0.4)
+
+What passed, with its figures: setup +34.9 ps in every mode and corner and, apart from the items above, hold; the 24 bench runs (51 s in all, against the 40 s that gate simulation and mutants want); coverage; equivalence; crossings; gate simulation; LVS (traced); DRC in 697 of 3,484 windows; the grid; mutants 27 of 30 and 15 of 20 in control logic (one equivalent), the survivors of commit f651579; the constraint audit's exceptions and constrained checks. The power and IR checks passed (63.4 mW), but the power report enters the four partitions at 0 W (``u_port0`` to ``u_port3`` all 0.0 in the instance table), since the power check takes a hardened block's power from Liberty and ``power.macro_mw`` only, not from the partition's report. Its drop, 0.68% on VDD and 0.95% on VSS, is that of the top's own cells; with the partitions at their 34.213 mW, sign-off's IR check of top-route-18 read 1.36% and 1.37%. The top's configuration now states that power (``power.macro_mw.sar_port``), so the next whole run counts it.
+
+- Hold in shift at the pclk flops: see "Hold at the partitions' scan pins" below; top-route-20 fixes it.
+- Hold at FF at the partitions' scan pins: see the same section; not fixed.
+- Clock slew at TT: five clock pins of the top's bank writers read up to 78.7 ps against sign-off's 60 ps for ASAP7 at TT. The flow repairs slew against the library's limits at SS and FF and does not hold the clock pins to 60 ps at TT. Not worked on yet.
+- Port budgets in shift: in the shift mode sign-off finds the mean clock arrival of each line clock at its registers 146.8 ps after the point from which the constraints count the demapper and mapper budgets, while the functional mode passes the same budgets. The line clocks have no registers at the top, and the top's constraints name no reference register for them, so the budgets count from the clock's source. Why the shift mode's mean arrival differs has not been worked out.
+- Levels: ``fail sar_port: no run of its own has judged this GDS``. The partition's whole run of port-route-10 judged its GDS before the merge ran again (make follows the GDS by file times, and a fresh checkout makes the merge script newer than the GDS); the layout was the same, but the merge wrote new time stamps into the file, so its bytes differ. The merge now writes no time stamps. The partition's verdict is ``SIGNOFF OPEN`` on its die-area goal in any case, which leaves this check open at best.
+- The routing check passed (5 of 5 items) and noted that nets with a non-default rule were held to the LEF's spacing, not to the rule's.
+
+Time of the constraint audit
+----------------------------
+
+The whole runs of top-route-9 and top-route-18 never ended because of sign-off's constraint audit, which serves clocks, sdc, constrained and exceptions. It traces the paths of every port bit in turn, once with the path exceptions held back and once with them, and the top has 2,391 port bits. On top-route-18 an ``--only sdc`` run wrote 1,288 entries of the functional mode in 80 minutes, at an even pace across the APB, demapper, reset, mapper and plane bits, so no group of ports stood out as slow.
+
+To find what the time goes into, we loaded top-route-18 in a timing session of our own as the audit loads it (the SS libraries, the partitions' SS models, the routed database, the SS parasitics and the functional constraints, with and without the path exceptions) and timed one search of the paths from or to single ports:
+
+=====================================  ================================  =============================  ==========================
+Search, top-route-18                   functional, exceptions held back  functional, with exceptions    shift, held back
+=====================================  ================================  =============================  ==========================
+from an input bit (plane, APB, demap)  5.0 to 6.2 s                      3.6 to 5.3 s                   1.4 to 2.6 s
+from ``scan_en``                       14.4 s                            8.5 s                          not timed
+to an output bit                       at most 20 ms                     at most 20 ms                  not timed
+=====================================  ================================  =============================  ==========================
+
+A search to a pin visits that pin only, but a search from a pin visits every timing endpoint of the design and the arrivals stored there, whatever the port's own fan-out (two endpoints for a plane bit). The top has 109,381 endpoints in the functional mode, and 73,200 with ``scan_en`` held at 0: 36,181 of them are the scan enable pins of the top's flops and clock gates. The functional constraints gave ``scan_en`` and ``scan_in`` an input delay against each of the ten clocks, so each of those pins held the arrivals of ten clocks. With ``scan_en`` held at 0 a search from a plane bit took 1.9 s instead of 4.2 s. Holding it is not an option in the functional mode, since the scan enable must reach its pins within the 5 ns bound there, so the scan enable is now timed from fab_clk alone. The bound (``set_max_delay`` from the scan ports) replaces the clocks' relation on every path from it, so one reference gives the same slack as ten. In the same session, with the scan inputs moved to fab_clk as well, a search from a plane or demapper bit took 1.7 to 2.2 s instead of 4.1 to 4.7 s, and sign-off's early check of the top's constraints passes with the change. top-route-19 was built with both moved; top-route-20 times the scan inputs from every clock again (see "Hold at the partitions' scan pins"), which costs little, since each scan input reaches one flop of each chain.
+
+In the whole run of top-route-19 the functional mode's audit wrote its first pass of 4,639 entries in about 62 minutes and its second in about 58, where top-route-18's had written 1,288 in 80 minutes, and the shift mode's 6,308 and 5,228 entries in about 60 and 55 minutes. Both audits ended 3 h 17 min into the run. The shift mode was already the faster, because ``scan_en`` is held at 1 there and its pins are not endpoints.
+
+Hold at the partitions' scan pins
+---------------------------------
+
+The shift-mode misses of top-route-19 came from its own constraint change. The flow repairs hold in the functional mode only, and there the scan inputs had been timed from every clock, so hold repair padded each chain head against its own clock for shift too. Timed from fab_clk alone, ``scan_in[15]`` met the pclk flops at the head of its chain only as a crossing, which has no hold check, and the buffers in front of them were left out. top-route-20 times the scan inputs from every clock again and keeps only the scan enable on fab_clk. Sign-off's slack check alone (``--only slack``) on top-route-20 then passes the shift mode at SS and TT, and still fails at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 1992 s
+           fail hold/func/FF: -0.0126 ns (at least 0), scan_in[44] to u_port1/scan_in[12]; 37 of 71972 endpoints miss, by 0.05398 ns in all
+           fail hold/shift/FF: -0.0126 ns (at least 0), scan_in[44] to u_port1/scan_in[12]; 37 of 71969 endpoints miss, by 0.05398 ns in all
+
+The flow's final report gave hold at FF +10.3 ps on the same layout, and flat timing +9.7 ps. We timed the path in the router's timer at FF, with the partition's FF model, once on the flow's parasitics and once on sign-off's. The data arrive alike (119.8 and 117.1 ps), but the clock reaches ``u_port1/fab_clk`` at 163.9 ps with the flow's parasitics and at 197.4 ps with sign-off's, and the slack is +23.9 and -12.5 ps. The difference lies in the trunk's wide wires:
+
+=========================================  ==================  ==================
+``trunk_u_gate_port1_1_net``, one extraction  flow (router)      sign-off
+=========================================  ==================  ==================
+wire capacitance                           36.8 fF             20.1 fF
+total resistance                           719 ohm             2,371 ohm
+delay of the buffer that it loads          31.8 ps             43.6 ps
+=========================================  ==================  ==================
+
+Both extractions read the same DEF, the same rules file and the same via resistances (the flow's database carries the platform's via figures, and sign-off sets the same ones before it extracts). The net runs about 170 um on M6 under the trunk's rule of 0.16 um wide wires, five times the layer's 0.032 um. At the platform's 11.9 ohm per um of a minimum M6 wire, 170 um come to about 2,000 ohm at the minimum width and about 400 ohm at 0.16 um. The router's extraction gives the wide wire its width; sign-off's gives it the resistance of a minimum-width wire, with a minimum wire's capacitance. Every trunk net is extracted that way in sign-off, so the partition pins' clock is 33.5 ps later there at FF, and the hold of every path that ends at a partition input from the top's ungated logic is judged that much tighter than the flow repaired it.
+
+We first took the difference for missing via resistance and gave the flow's extraction the platform's via figures (commit b5311eb). The partition then came out the same, byte for byte, because the flow's database already held them, and the change was taken back. A wider trunk wire is what the requirements and the plan ask for, and sign-off's extraction does not see it, so the miss stands as a fault of the command in the pending list, with flat timing on the router's extraction (+10.3 ps at FF in the functional mode, +9.7 ps in shift) as the own check that stands in. Giving the trunk minimum-width wires, or repairing hold against sign-off's parasitics by an ECO on the routed top, would remove the miss, and neither has been done.
+
 top-route-9
 -----------
 
