@@ -53,5 +53,9 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() not in keep:
         layout.delete_cell(cell.cell_index())
 
-layout.write(out_file)
+# No time stamps, so that merging the same layout again gives the same bytes
+# and a level's sign-off report still names the file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"wrote {out_file}")
