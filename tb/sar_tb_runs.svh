@@ -935,7 +935,33 @@
     info($sformatf("port %0d: %0d contexts in blocks equal modulo 3 send in step", p, SAME_SRAM_CONTEXTS));
   endtask
 
-  // 11. LATE CELL, WAITING START, ONE SRAM FOR A WHOLE PASS
+  // ROW POSITIONS IN A STAIRCASE
+  // One-TS contexts in slots and blocks 0 to 62 send in context order in
+  // every sweep of the demapper. Context c starts 2 - c mod 3 words after
+  // the first, so each stands one word further into its ring row than the
+  // one before it, and the placement sends runs of three words to each SRAM
+  // in turn. The cells go to another instance and are filtered there, so no
+  // egress table is written.
+  localparam int STAIRCASE_CONTEXTS = 63;   // not 3 mod 9, so the runs slip at the sweep's seam
+
+  task automatic provision_staircase(int p);
+    int dport = 4 * ((instance_id + 1) % 4) + p;
+    for (int c = 0; c < STAIRCASE_CONTEXTS; c++) plan_context(p, c, 1, c, 1, TS_GBPS, 0.0, dport, c);
+    provision();
+  endtask
+
+  // Start offsets in whole word periods; the small step keeps the sweep in
+  // context order
+  task automatic start_staircase(int p);
+    for (int c = 0; c < STAIRCASE_CONTEXTS; c++) begin
+      client_rate[p][c]  = words_per_ns(plan_gbps[p][c], plan_ppm[p][c]);
+      client_phase[p][c] = (2 - c % 3) / client_rate[p][c] + 0.002 * c;
+    end
+    clients_changed[p] = 1;
+    info($sformatf("port %0d: %0d contexts start one word apart in their ring rows", p, STAIRCASE_CONTEXTS));
+  endtask
+
+  // 11. LATE CELL, WAITING START, ONE SRAM FOR A WHOLE PASS, STAIRCASE
   task automatic run_late_and_wait();
     int slot = 30;
     int visit;
@@ -943,7 +969,7 @@
     int traffic_start;
     watchdog_us = 60;
     reset_all();
-    bring_up(4'hD);
+    bring_up(4'hF);
     // Port 2: egress visits at the earliest the rule allows, and a context
     // of two TS visited one slot after its other cell arrives
     for (int c = 0; c < 4; c++) plan_context(2, c, 1, 5 + 20 * c, 1, TS_GBPS, 20.0, 4 * instance_id + 2, c, 40);
@@ -957,8 +983,10 @@
     write_in_cal(3, 0, slot, 5);
     start_traffic(0);
     traffic_start = now_cycle();
-    // Port 0 is written while the others settle
+    // Ports 0 and 1 are written while the others settle
     provision_same_sram(0);
+    provision_staircase(1);
+    start_staircase(1);
     wait_cycles(traffic_start + 2 * ROUND_CYCLES - now_cycle());
 
     // The fabric delay grows by the 16 cycles the switch allows
@@ -980,6 +1008,8 @@
     require_zero(2, C_EG_DROP_SPACE);
     require_zero(3, C_IN_DROP_RING);
     require_zero(0, C_IN_DROP_RING);
+    require_zero(1, C_IN_DROP_RING);
+    require_zero(1, C_IN_DROP_RX);
     end_of_run();
   endtask
 
