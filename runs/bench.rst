@@ -316,3 +316,82 @@ total              195,324   65.9       138,633   49.9
 The CPU seconds of one run moved by up to 35% with the machine's load in these runs (``resets`` took 4.5 s and 6.1 s unchanged), and bench-4's total leaves out ``late_and_wait``, which aborts on its failure without a time. Run side by side from the same two builds, twice each, the twelve runs took 63.8 s and 45.6 s of CPU, 28% less, and 195,324 and 138,633 cycles. The twelve runs are still over the 40 s wanted. What is left is mainly the fill past 8,192 congestion drops, about 25,000 cycles that no bench can shorten, since a plane pair carries two cells every 4 cycles and the admission rule drops at most 4 of 6, and the workload's 6 rounds of four full ports.
 
 All twelve runs of the new bench pass in the four-state simulator but ``late_and_wait``, which fails there with the same first line as in Verilator.
+
+Contexts started at different times
+-----------------------------------
+
+The W1 phase of ``late_and_wait`` starts its 27 clients together. For clients started at different times, ``late_and_wait`` now also brings up port 1, which it had left idle, and gives it 63 one-TS contexts in slots and buffer blocks 0 to 62. Their clients run at the full TS rate, and client ``c`` starts ``2 - c mod 3`` word periods after the first, so that the demapper serves them in context order in every sweep. Their cells are addressed to another instance and filtered by the top, so no egress table is written. The bench checks the payload of every cell against its stream and port 1's ``IN_WORDS`` exactly, and requires port 1's ``IN_DROP_RING`` and ``IN_DROP_RX`` to read 0 during traffic. Ports 0, 2 and 3 run as before.
+
+Worst case from the placement rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take the placement rule of the Bitterling-SAR plan (section "Ring writes"). One-TS clients of one rate are served in a fixed order, one word each in a sweep. Let ``i(x)`` be the row position (0 to 2) of the word of context ``x`` in a sweep.
+
+- A row start (``i(x) = 0``) on a free row takes the SRAM after that of the word before it, so it never shares an SRAM with its predecessor.
+- Every other word takes the SRAM after that of its own context's word one sweep earlier.
+
+Two neighbours can therefore share an SRAM only when the second started its row in an earlier sweep than the first, ``i(x - 1) < i(x)``. A run of writes to one SRAM has rising row positions, so it is at most three words long, with positions 0, 1 and 2.
+
+The most consecutive writes come when every context stands one word further into its row than the context before it, ``i(x) = (x + n) mod 3`` in sweep ``n``. The SRAM of each word is then
+
+.. code-block:: text
+
+   s(x, n) = floor((x + n) / 3) + n + K   (mod 3)
+
+for some constant ``K``. A row start is the first word of a new value of the floor and takes its predecessor's SRAM plus one, and every other word keeps the floor and gains one from ``n``, so the rule holds at every word. Every word of a sweep lies in a run of three, and the runs take the SRAMs in turn (``000111222000...``). Each context's SRAMs repeat after 9 of its words, so a row start that keeps its recorded turn, because its row is not free or its context was visited in the last 8 cycles, lands on the same SRAM. Waiting rings and visits therefore leave the pattern in place. The start offsets of ``2 - c mod 3`` words set up exactly these row positions.
+
+With a multiple of 3 contexts the pattern closes across the seam between two sweeps only when their number is 3 mod 9 (57, for example). We take 63, the largest multiple of 3 within the partition's 64 contexts. It makes the sweep as long as a port allows (63 words at one each rx_clk cycle, about 77 of every 104.5 cycles) and puts a visit, whose reads take SRAM cycles, into 63 of the 89 slots. At 63 the first row start of a sweep lands one SRAM off the pattern, and the slip moves along the sweep. Where it lies, two runs of one SRAM stand three words apart, six words of nine (``000112000`` below).
+
+The rule gives no bound on one SRAM's share. Iterating it alone (free rows, no visits) for random start offsets of the same 63 contexts gave up to 8 of 12 consecutive words to one SRAM, against 6 for the staircase. Rows that keep their recorded turn fall outside the argument above, and a waiting ring keeps the turns of its first pass. The plan's bound of 3 consecutive writes assumes that every row start finds its row free. The random pattern with 8 of 12, run once on a scratch copy of this bench, placed 4 consecutive words in one SRAM and passed, with at most 3 reserved words in any queue.
+
+Result
+~~~~~~
+
+On the current RTL ``late_and_wait`` passes in the simulator of ``make bench-sim`` and in sign-off's bench check, where all twelve runs pass.
+
+=====================================  ===================  ===================
+Figure                                 W1 phase, port 0     staircase, port 1
+=====================================  ===================  ===================
+contexts                               27, started          63, started one
+                                       together             word apart in turn
+words written (``IN_WORDS``)           1,492                2,175
+``IN_DROP_RING``, ``IN_DROP_RX``       0, 0                 0, 0
+``IN_DISCARD_WAIT``                    94                   230
+cells sent                             191                  256
+peak reserved words of a write queue   2 of 4               3 of 4
+longest run of writes to one SRAM      1                    3
+=====================================  ===================  ===================
+
+The bench can't see the write queues, because sign-off's bench check refuses a bench that reaches inside the design. The last two rows come from a probe outside the bench, in a scratch run of the same build, which counted the reserved words of each SRAM's queue (accepted and not yet written) and recorded the SRAM of every word that the context buffer placed. Every SRAM of port 1 reached 3 reserved words, so the worst queue had a margin of one word. The SRAMs of port 1 took 724, 725 and 726 of the 2,175 words, and the probe's record shows the runs of three and the slip:
+
+.. code-block:: text
+
+   011122200011122200011122200011122200011122200011222000112000111
+   222000111222000111222000111222000111222000111222001110221112220
+
+The check was seen to fail on a scratch copy of the RTL whose write queues hold at most 2 reserved words. The run failed at cycle 5,580 (``port 1 context 62: no start at the visit of the cell slot of cycle 5577, although at least 128 bytes had been sent 96 cycles before``) and at cycle 6,556 (``port 1 context 4 seq 1: payload byte 32 is c5, expected stream byte 176 (8a)``). With the error limit lifted it also read ``port 1 IN_DROP_RING = 72 during traffic, expected 0`` and ``port 1 IN_WORDS = 2103, expected 2175 to 2175``. The bench before this change passes on that copy, because the in-step phase never reserves more than 2 words.
+
+Run time
+~~~~~~~~
+
+Port 1's 126 table writes take about 2,000 cycles at the 1.25 ns pclk and stretch the run's settling window, and its counters are read at the end.
+
+=====================================  ===================  ===================
+Figure                                 before               after
+=====================================  ===================  ===================
+``late_and_wait`` cycles               7,672                10,042
+``late_and_wait`` CPU s, five runs     2.35 to 2.50         3.20 to 3.81
+side by side
+twelve runs, sign-off's bench check    45.1 s               53.5 s
+=====================================  ===================  ===================
+
+The phase adds about 1.1 s of CPU to the twelve runs (means of 2.43 s and 3.49 s from the same two builds). The two sign-off checks differ by more, since unchanged runs moved with the machine's load (``congestion`` took 8.0 s and 10.7 s). The twelve runs stay over the 40 s wanted.
+
+Not covered
+~~~~~~~~~~~
+
+- A bound on one SRAM's share of the writes. The staircase reaches the longest run that the rule allows for clients with free rows, but other start patterns give one SRAM more of a short window, and rows that keep their recorded turn can give runs longer than three.
+- Clients of different rates or at random phases, and contexts of several TS, whose words do not form sweeps.
+- The queue figures above come from a probe outside the bench, so no committed check sees them.
+
+W1 therefore stays open in the design review.
