@@ -253,6 +253,82 @@ foreach net $trunk_nets {
 }
 settle $trunk_cells
 
+# SPREAD LOCAL GATES
+# A local gate that gets no tree drives its flops over its own wire, and
+# where synthesis gave one enable to flops that placement spread apart, the
+# far ones see a slow edge: 66.5 ps at TT over a span of 153 um on
+# top-route-20, against sign-off's 60 ps. Such a gate is copied, and each
+# copy, placed among its share of the flops, drives only those. Every copy
+# is a sink of the tree above, as the gate was.
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+# Halves along the longer side until every group spans local_gate_span or less
+proc sink_groups {iterms} {
+  lassign [sink_span $iterms] width height
+  if {$width + $height <= $::local_gate_span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [location_of $iterm] $axis] $iterm}]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 $half-1]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set gate_copies {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $regional_names} {
+    continue
+  }
+  set gated [[output_of $inst] getNet]
+  set sinks [lmap iterm [$gated getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  if {[llength $sinks] > $local_gate_tree_sinks} {
+    continue
+  }
+  set groups [sink_groups $sinks]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name [$inst getName]_copy$copy
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [output_of $twin] connect $net
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [location_of $iterm] sink_x sink_y
+      set x [expr {$x + $sink_x / [llength $group]}]
+      set y [expr {$y + $sink_y / [llength $group]}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [clear_site $x $y] x y
+    $twin setLocation [to_dbu $x] [to_dbu $y]
+    $twin setPlacementStatus PLACED
+    lappend gate_copies $twin
+  }
+}
+puts "local gates: [llength $gate_copies] copies added for flops spread over more than $local_gate_span um"
+global_connect
+detailed_placement
+
 # TREES BELOW THE TRUNK
 # The tree builder gets every net below the tree roots and the pins of the
 # other clocks. A net behind a local gate gets a tree only if it is listed,

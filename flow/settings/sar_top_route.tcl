@@ -40,6 +40,7 @@ set trunk_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t
 set trunk_leaf_offset {225.0 145.0}   ;# ps
 set trunk_tolerance 2.0               ;# ps
 set local_gate_tree_sinks 12           ;# flops that a local gate drives without a tree
+set local_gate_span 40.0               ;# um, width plus height of the flops that one gate drives
 # Delay buffers, the first the one added until a branch is in time. Large
 # low-threshold buffers keep the ratio of fast to slow delay near that of the
 # trees (0.6 against 0.49 for the smallest regular-threshold buffer).
