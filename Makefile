@@ -107,7 +107,7 @@ BLOCKS_sar_top := sar_port
 block_stamps = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/.abstract.sha))
 block_views = $(if $(filter 2_1_floorplan,$(2)),$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef))
 
-late_inputs = $(if $(filter $(LATE_STAGES),$(2)),flow/corners.tcl flow/settings/$(1)_route.tcl)
+late_inputs = $(if $(filter $(LATE_STAGES),$(2)),flow/corners.tcl flow/extract_narrow.tcl flow/settings/$(1)_route.tcl)
 stage_threads = $(or $(threads_$(1)),$(THREADS))
 
 define stage_rules

@@ -227,3 +227,44 @@ proc extract_for_timing {spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# WIDE WIRES AS SIGN-OFF READS THEM
+# Sign-off's extraction gives the wires of a non-default rule the resistance
+# and capacitance of minimum-width ones: 2,371 ohm and 20.1 fF on one trunk
+# net of top-route-20, where this tool gives 719 ohm and 36.8 fF, and 2,539
+# ohm and 20.3 fF from a DEF whose nets name no rule. So a level with wide
+# wires is also extracted from such a copy of its DEF, by a second run of
+# this tool, and its hold is repaired on both extractions.
+proc wide_rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    foreach layer_rule [$rule getLayerRules] {
+      if {[$layer_rule getWidth] > [[$layer_rule getLayer] getWidth]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc extract_without_rules {spef} {
+  set def [file rootname $spef].def
+  write_def $def.full
+  set in [open $def.full]
+  set out [open $def w]
+  while {[gets $in line] >= 0} {
+    puts $out [regsub { \+ NONDEFAULTRULE \S+$} $line {}]
+  }
+  close $in
+  close $out
+  file delete $def.full
+  set ::env(NARROW_DEF) $def
+  set ::env(NARROW_SPEF) $spef
+  exec [info nameofexecutable] -exit $::env(FLOW_DIR)/extract_narrow.tcl >& [file rootname $spef].log
+  file delete $def
+}

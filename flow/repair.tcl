@@ -58,8 +58,18 @@ proc route_again {places} {
 # buffers and sizing on the routed design.
 set places [cell_places]
 extract_for_timing $results/5_2_route.spef
+set wide_nets [wide_rule_nets]
+if {[llength $wide_nets] > 0} {
+  extract_without_rules $results/5_2_route_narrow.spef
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
+if {[llength $wide_nets] > 0} {
+  read_spef $results/5_2_route_narrow.spef
+  puts [format "hold with %d wide nets read at minimum width: %.1f ps" [llength $wide_nets] [sta::worst_slack -min]]
+  repair_timing -hold -hold_margin $routed_hold_margin
+  read_spef $results/5_2_route.spef
+}
 # Slew and capacitance on the extracted wires, after the hold buffers, which
 # can sit at the far end of a long net. The timer gives a net held constant by
 # case analysis no slew, but sign-off checks it, so test_mode's nets are
