@@ -40,16 +40,16 @@ Repair buffers of the top
 
 The top's layout adds buffers to its synthesized cells in four kinds: hold buffers on short paths, setup rebuffering of long ones, slew and capacitance repair of heavy nets, and buffers that split long wires. They are counted by the names that each repair gives its cells, in the routed netlist.
 
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14    top-route-18    top-route-19    top-route-20
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-hold                                   20,182          20,262          18,670          18,375          19,929          21,221          20,383
-setup rebuffering                      13,054          10,040          10,362          10,566          9,730           11,121          11,226
-slew and capacitance                   8,974           8,565           6,676           7,294           6,741           7,352           7,343
-long wires                             404             319             147             417             390             435             403
-port buffers (inputs and outputs)      1,981           2,020           2,021           2,028           2,023           2,023           2,023
-total                                  44,595          41,206          37,876          38,680          38,813          42,152          41,378
-=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Repair buffers                         top-route-10    top-gate-1      top-route-11    top-route-14    top-route-18    top-route-19    top-route-20    top-route-21
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+hold                                   20,182          20,262          18,670          18,375          19,929          21,221          20,383          25,506
+setup rebuffering                      13,054          10,040          10,362          10,566          9,730           11,121          11,226          10,624
+slew and capacitance                   8,974           8,565           6,676           7,294           6,741           7,352           7,343           6,281
+long wires                             404             319             147             417             390             435             403             432
+port buffers (inputs and outputs)      1,981           2,020           2,021           2,028           2,023           2,023           2,023           2,023
+total                                  44,595          41,206          37,876          38,680          38,813          42,152          41,378          44,866
+=====================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 The slew, capacitance and setup buffers fell most: the enables that used to drive 22,000 multiplexers now drive 4,488 gates. The hold buffers sit, by the register or pin at the end of their chain, on these buses (top-route-11):
 
@@ -73,16 +73,38 @@ The fab_clk trunk
 
 The trunk is now built by its own script at the start of the top's tree stage, as described in `the trunk note <../doc/trunk.rst>`_, which also holds its planned and measured arrivals (trunk-3, before the inferred gates). With every net behind an inferred gate handed to the tree builder, each got a root buffer of its own that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12, skew 151.9 ps in the top). A gate of up to 12 flops now drives them itself, as a sink of the tree above.
 
-=========================================  ==============  ==============  ==============  ==============  ==============  ==============
-Figure                                     top-route-10    top-route-12    top-route-14    top-route-18    top-route-19    top-route-20
-=========================================  ==============  ==============  ==============  ==============  ==============  ==============
-trunk                                      tree builder    script          script          script          script          script
-fab_clk insertion, top (ps)                527.2           560.1           520.2           502.1           505.9           506.3
-partition fab_clk pins within (ps)         8.2             not read        3.6             4.4             3.7             4.4
-skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3     54.1 / 59.7     59.0 / 59.0     60.0 / 60.0
-routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0   +56.0 / +10.5   +22.9 / +11.0   +19.3 / +10.3
-flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2    +37.2 / +3.8    +22.9 / +11.0   +19.3 / +10.3
-=========================================  ==============  ==============  ==============  ==============  ==============  ==============
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                                     top-route-10    top-route-12    top-route-14    top-route-18    top-route-19    top-route-20    top-route-21
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+trunk                                      tree builder    script          script          script          script          script          script
+fab_clk insertion, top (ps)                527.2           560.1           520.2           502.1           505.9           506.3           515.6
+partition fab_clk pins within (ps)         8.2             not read        3.6             4.4             3.7             4.4             6.2
+skew in the top / across the levels (ps)   45.3 / 51.3     151.9 / 151.9   64.3 / 64.3     54.1 / 59.7     59.0 / 59.0     60.0 / 60.0     59.3 / 59.3
+routed setup / hold (ps)                   +27.7 / +11.4   +18.8 / +11.8   +42.4 / +11.0   +56.0 / +10.5   +22.9 / +11.0   +19.3 / +10.3   +20.6 / +11.1
+flat setup / hold at FF (ps)               +27.7 / +5.9    not read        +42.4 / +9.2    +37.2 / +3.8    +22.9 / +11.0   +19.3 / +10.3   +20.6 / +11.1
+=========================================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+Hold as sign-off extracts the trunk, and spread local gates
+-----------------------------------------------------------
+
+Sign-off's slack check of top-route-20 found 37 partition scan pins short of hold at FF by up to 12.6 ps, which the flow's own timing did not see. Sign-off's extraction gives the trunk's 0.16 um M6 and M7 wires the resistance and capacitance of minimum-width ones, and the partition pins' clock then comes 33.5 ps later at FF. We read the same routing into the router once more from a copy of its DEF whose nets name no rule: the router's extraction then gave 2,539 ohm and 20.3 fF on ``trunk_u_gate_port1_1_net``, against 719 ohm and 36.8 fF with the rule and sign-off's 2,371 ohm and 20.1 fF. Clearing the rule on the net in the database changed nothing, since the router keeps each wire's width with the wire. The repair stage of a level with wide wires now makes that second extraction from the routed DEF before its repairs (``extract_without_rules`` in ``flow/corners.tcl``), repairs hold on its own extraction as before, then reads the second one and repairs hold again with the same 5 ps margin, and reads its own extraction back for the slew and setup repairs. The partition has no wide wire, and its layout came out byte for byte the same.
+
+A second miss of the whole run of top-route-19, clock-pin slew at TT over sign-off's 60 ps, came from local gates that drive their flops without a tree. Synthesis gives one enable to bits that placement can spread apart, and one gate of top-route-20 drove five flops over 153 um (66.5 ps at TT on sign-off's parasitics of top-route-20). The trunk script now copies every such gate whose flops span more than 40 um in width plus height (``local_gate_span``), halving the flops along the longer side until each group fits, and places each copy at its group's centre. It does so before the trees below the trunk are built, so every copy is a sink of the tree above and is balanced with the rest. top-route-21 got 33 copies.
+
+==========================================  ==============  ==============
+Figure                                      top-route-20    top-route-21
+==========================================  ==============  ==============
+hold on the narrow extraction, first pass   not run         -10.9 ps
+hold buffers of the second pass             none            6,243
+repair buffers in all                       41,378          44,866
+local gate copies                           none            33
+worst clock-pin slew at TT (sign-off RC)    66.5 ps         44.4 ps
+worst local-gate enable setup, SS           +73.2 ps        +24.2 ps
+flow setup / hold at FF                     +19.3 / +10.3   +20.6 / +11.1
+sign-off's slack check, setup / hold        +15.6 / -12.6   +41.6 / +3.8
+==========================================  ==============  ==============
+
+The second pass costs 6,243 hold buffers (5,123 more in the routed netlist than top-route-20). They are needed only because sign-off reads the trunk narrower than it is drawn, which delays the clock of everything behind the trunk's wide wires against the ungated registers at the root. Which paths they sit on was not counted. The slew figures come from our own timing session on sign-off's TT parasitics of each layout, not from sign-off's clock check. The local-gate enable setup fell to +24.2 ps at ``clockgate$_2657``, still met; its cause is traced in `the clock report <clock_report.rst>`_.
 
 Supply drop of the top
 ----------------------

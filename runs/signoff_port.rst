@@ -1,6 +1,27 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-10 on the merge without time stamps
+----------------------------------------------
+
+The top's whole run of top-route-19 failed its check of levels because the partition's report named an earlier merge of the same layout, whose GDS held other time stamps. The merge now writes none, so we ran the partition's whole sign-off again on port-route-10 (``make signoff-port-run``, ``-j 6``, configuration of commit 246693b), this time alone for its first hour and beside the top's build and sign-off checks for the rest. It took 89 minutes and gave the same verdict and figures as before:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2805 s
+   PASS  ir           2 of 2 items passed, 3970 s
+   PASS  gatesim      24 of 24 items passed, 4067 s
+   PASS  drc          3 of 3 items passed, 4106 s
+   PASS  mutants      2 of 2 items passed, 4743 s
+   PASS  clocks       22 of 22 items passed, 5373 s
+   PASS  sdc          22 of 22 items passed, 5374 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 24863 (at most 24020)
+   SIGNOFF OPEN sar_port (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +53.4 ps and hold +10.2 ps in every mode and corner, the workload's power 34.21 mW, the drop 0.345% on VDD and 0.449% on VSS, coverage 99.4% of lines and 98.9% of branches, mutants 27 of 30 and 17 of 20 in control logic with the same three survivors, and the bench's twelve runs took 47 s. The partition's layout was then built again by the flow of commit e208605, whose new steps apply only to a level with wide wires, and its ``6_final.odb``, DEF, GDS, abstract and timing models came out byte for byte the same, so this report stands for the partition inside top-route-21.
+
 port-route-10
 -------------
 
