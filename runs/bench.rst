@@ -234,7 +234,7 @@ Review item W1 is now a phase of ``late_and_wait``. While the run's ports 2 and 
    ERROR cycle 6788: port 0 IN_WORDS = 908, expected 918 to 918
    BENCH FAIL: 14 errors
 
-Ten words were dropped, and eleven cells of port 0 carried payload that does not continue their stream. With the same contexts in blocks 0 to 26 the phase passes on the same RTL. The run stays failing until the RTL handles W1, and so does ``make check``: sign-off's mutation check refuses to draw a mutant while a run fails on the unmutated design (``with no mutant on, run test=late_and_wait,pclk_ns=1.25 of sar_tb does not pass on the RTL as Yosys reads it``). The mutation checks below were therefore run on a scratch copy of this bench whose W1 contexts lie in blocks 0 to 26.
+Ten words were dropped, and eleven cells of port 0 carried payload that does not continue their stream. With the same contexts in blocks 0 to 26 the phase passes on the same RTL. The run stays failing until the RTL handles W1, and so does ``make check``: sign-off's mutation check refuses to draw a mutant while a run fails on the unmutated design (``with no mutant on, run test=late_and_wait,pclk_ns=1.25 of sar_tb does not pass on the RTL as Yosys reads it``). The mutation checks below were therefore run on a scratch copy of this bench whose W1 contexts lie in blocks 0 to 26. The RTL fix of W1 (commit 1f1a334, `Ingress ring writes and array reads <ingress_writes.rst>`_) made the phase pass, and it passes on every later RTL.
 
 The mutation checks of commit 285d20d (runs top-mutants-3 and port-mutants-3) drew the survivors listed in the design review and above: 26 of 30 at each level, control logic 16 of 20 in the top and 17 of 20 in the partition. Two of the eight survivors over all modules have a behaviour that the interface defines, and each now has a check that fails on it:
 

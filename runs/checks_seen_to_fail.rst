@@ -31,3 +31,4 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The model check's reset arcs, given the partition's SS model as the router writes it in place of the hand-off copy: ``FAIL 3 reset arcs against another clock than the pin's own (fab_rst_n setup_rising to rx_clk, fab_rst_n setup_rising to tx_clk, tx_rst_n setup_rising to fab_clk)`` and ``FAIL 5 ports timed in the model and not flat``, exit 1. On a copy of the hand-off's partition SS model with 15 ps added to the table of ``fab_rst_n``'s setup arc and of ``scan_in[3]``'s hold arc, it failed with ``FAIL reset setup: worst difference +15.0 ps at fab_rst_n (model 231.0 ps, flat 216.0 ps), 1 of 3 arcs past 10 ps`` and ``FAIL scan hold: worst difference +15.0 ps at scan_in[3] (model -125.8 ps, flat -140.8 ps), 1 of 16 arcs past 10 ps``.
 - The notch route check (``make handoff-notch-route``), run by hand on the top's abstract of handoff-3: ``FAIL 3312 router markers``, every one a short against the abstract's obstruction, three at each notch pin, and exit 1.
 - The shift-mode model check, given the partition's functional SS model in place of its shift model: ``FAIL 3 ports timed in the model and not flat (scan_en fab_clk, scan_en rx_clk, scan_en tx_clk)`` and ``FAIL reset setup: worst difference -528.2 ps at rx_rst_n (model -119.7 ps, flat 408.5 ps), 3 of 3 arcs past 10 ps``, exit 1.
+- The staircase phase of ``late_and_wait`` (63 one-TS contexts of port 1 started one word apart), on a scratch copy of the RTL whose ingress write queues hold at most 2 reserved words: ``port 1 context 62: no start at the visit of the cell slot of cycle 5577`` at cycle 5,580, payload faults from cycle 6,556, and with the error limit lifted ``port 1 IN_DROP_RING = 72 during traffic, expected 0`` (`the bench record <bench.rst>`_, section "Contexts started at different times").
