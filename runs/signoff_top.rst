@@ -4,7 +4,7 @@ Whole sign-off of the top
 top-route-21
 ------------
 
-top-route-21 (commit e208605) mends three of the misses of top-route-19 and top-route-20 (`Closure after the first full pass <closure.rst>`_, section "Hold as sign-off extracts the trunk, and spread local gates"): the repair stage repairs hold once more on an extraction that reads the trunk's wide wires at minimum width, as sign-off's does, and the trunk script copies every local gate whose flops lie more than 40 um apart. The third, the demapper and mapper budgets of the shift mode, was a matter of the configuration (below). Sign-off's slack check alone (``signoff run --only slack``, 41 minutes at ``-j 4``) passes in every mode and corner:
+top-route-21 (commit e208605) mends three of the misses of top-route-19 and top-route-20 (`Closure after the first full pass <closure.rst>`_, section "Hold as sign-off extracts the trunk, and spread local gates"): the repair stage repairs hold once more on an extraction that reads the trunk's wide wires at minimum width, as sign-off's does, and the trunk script copies every local gate whose flops lie more than 40 um apart. The third, the demapper and mapper budgets of the shift mode, is a fault of sign-off's (below). Sign-off's slack check alone (``signoff run --only slack``, 41 minutes at ``-j 4``) passes in every mode and corner:
 
 .. code-block:: text
 
@@ -15,7 +15,7 @@ top-route-21 (commit e208605) mends three of the misses of top-route-19 and top-
 
 The 37 partition scan pins that missed on top-route-20 now pass, and the worst hold is a path between the top's own registers, 1.2 ps inside the repair's 5 ps margin after the reroute.
 
-The demapper and mapper budgets of the shift mode failed on top-route-19 with ``[-0.1468, 0.2532] ns against the mean clock arrival at SS``. In the run's timing facts the shift mode names a reference register for fab_clk (mean arrival 0.463 ns at SS) and for pclk (0.1468 ns), and none for the line clocks, which reach only partition pins at the top, exactly as in the functional mode. The functional mode, in which the line clocks have a period of their own, passes the same budgets against an arrival of 0. In the shift mode every clock has pclk's 10 ns period, and the offset of 0.1468 ns is exactly pclk's mean arrival, so sign-off counted the line clocks' ports from pclk's registers. The constraints set the line ports against the line clock with no reference pin, since there is no register to refer to, so they count from the clock pin. Those shift-mode budgets are the project's own (the locked limits name the functional mode only), and they now say so: ``against = "pin"``.
+The demapper and mapper budgets of the shift mode failed on top-route-19 with ``[-0.1468, 0.2532] ns against the mean clock arrival at SS``. In the run's timing facts the shift mode names a reference register for fab_clk (mean arrival 0.463 ns at SS) and for pclk (0.1468 ns), and none for the line clocks, which reach only partition pins at the top, exactly as in the functional mode. The functional mode, in which the line clocks have a period of their own, passes the same budgets against an arrival of 0. In the shift mode every clock has pclk's 10 ns period, and the offset of 0.1468 ns is exactly pclk's mean arrival, so sign-off counted the line clocks' ports from pclk's registers. The constraints set the line ports against the line clock with no reference pin, since there is no register to refer to, so they count from the clock pin. Those shift-mode budgets are the project's own (the locked limits name the functional mode only). Giving them ``against = "pin"`` in the top's configuration was refused by sign-off's lock check at the start of the first whole run of top-route-21 (``fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets``), so that run was stopped after 3 minutes and the setting taken out again. The two items stay in the pending list as a fault of the command, with flat timing in the shift mode in their place.
 
 top-route-19
 ------------

@@ -17,7 +17,7 @@ The RTL was frozen at the first full pass (commit 4748e02). It has changed since
 
 ## Targets and results
 
-The figures come from port-route-10 (the partition, built at commit ad39780, the same DEF, netlist and GDS since) and top-route-21 (the top, commit e208605), unless another run is named. The partition's whole sign-off ended `SIGNOFF OPEN`: every check passed but the die-area goal, which stands on the pending list; it was run again on the GDS that the top reads, with the same result ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off of top-route-19 ended after 3 h 55 min with `SIGNOFF FAIL`, on hold at the partitions' scan pins (slack), clock-pin slew at TT (clocks), the line-port budgets in shift (sdc) and the partition's report (levels), with the die-area goal open and the other 24 checks passing ([runs/signoff_top.rst](runs/signoff_top.rst)). top-route-21 mends the first three: its repair stage also repairs hold on an extraction that reads the trunk's wide wires at minimum width, as sign-off's does, its trunk script copies local clock gates whose flops lie far apart, and the shift-mode line budgets count from the clock pin. Sign-off's slack check passes on it in every mode and corner. The runs are listed in [runs/runs.rst](runs/runs.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
+The figures come from port-route-10 (the partition, built at commit ad39780, the same DEF, netlist and GDS since) and top-route-21 (the top, commit e208605), unless another run is named. The partition's whole sign-off ended `SIGNOFF OPEN`: every check passed but the die-area goal, which stands on the pending list; it was run again on the GDS that the top reads, with the same result ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off of top-route-19 ended after 3 h 55 min with `SIGNOFF FAIL`, on hold at the partitions' scan pins (slack), clock-pin slew at TT (clocks), the line-port budgets in shift (sdc) and the partition's report (levels), with the die-area goal open and the other 24 checks passing ([runs/signoff_top.rst](runs/signoff_top.rst)). top-route-21 mends the first two: its repair stage also repairs hold on an extraction that reads the trunk's wide wires at minimum width, as sign-off's does, and its trunk script copies local clock gates whose flops lie far apart. The shift-mode line budgets fail because sign-off counts them from pclk's mean arrival in that mode, and they stand in the pending list as a fault of the command. Sign-off's slack check passes on it in every mode and corner. The runs are listed in [runs/runs.rst](runs/runs.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,6 +54,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 
 - Neither level is signed off. The partition's whole sign-off ends `SIGNOFF OPEN` on its die-area goal alone (port-route-10). The top's last whole sign-off that ended is that of top-route-19 (`SIGNOFF FAIL`); top-route-21 has had sign-off's slack check, and its misses of top-route-19 stand in the pending list until a whole run of it has judged them. The top's check of levels cannot pass while the partition's own verdict is `SIGNOFF OPEN`.
 - Sign-off's extraction gives the trunk's 0.16 um M6 and M7 wires the resistance and capacitance of minimum-width wires (2,371 ohm against the router's 719 on one trunk net). The top's repair stage therefore repairs hold on both extractions, which costs 6,243 more hold buffers in top-route-21; they are needed only for sign-off's reading of the trunk.
+- In the shift mode, sign-off counts the demapper and mapper budgets from pclk's mean arrival (146.8 ps at SS), since the line clocks reach no register of the top and every clock has pclk's period there; the functional mode passes the same constraints. The items are pending as a fault of the command, with flat timing in the shift mode in their place.
 - The clock-pin slew at TT is 44.4 ps at worst on top-route-21, read in our own timing session on sign-off's TT parasitics (sign-off's limit 60 ps); sign-off's clock check has not run on this layout yet.
 - The outline of the freeze no longer holds: the W1 fix added 3,402 cells (8.3%) to the partition, and at the required 54% utilization its die is 157.68 um square (24,863 um2 against the goal of 24,020) and the top's box 668.52 x 514.35 um (343,854 um2 against 332,800). Synthesis for area and at high effort saved at most 0.3% of the 3.4% needed (port-area-1 and 2). A smaller W1 record, or a record in a memory, would be needed to meet both, a change of the RTL after freeze.
 - W1 is fixed for contexts that start together, and a staircase of 63 contexts started one word apart, which gives the longest runs of writes to one SRAM that the placement rule allows for free rows, passes with one word of margin in the worst write queue (seen by a probe outside the bench). The rule still bounds no SRAM's share of the writes, rows that keep their recorded turn can give runs longer than three, and clients of other rates or several TS are not covered ([runs/bench.rst](runs/bench.rst), section "Contexts started at different times").
