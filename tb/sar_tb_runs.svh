@@ -115,8 +115,10 @@
   endtask
 
   // 2. RATE OFFSETS
-  // Nominal, +20 ppm and -20 ppm clients, ODU0 clients at -20 ppm and a
-  // context of four TS, with random phases
+  // Nominal, +20 ppm and -20 ppm clients, ODU0 clients at -20 ppm and
+  // contexts of two, four and six TS, with random phases. The last loop of
+  // each port is context 55, so that a high row of every context table
+  // carries traffic.
   task automatic run_rates();
     real odu0 = ODU0_GBPS;
     watchdog_us = 60;
@@ -129,16 +131,26 @@
       plan_loop(p, 3, 33 + p, odu0, -20.0);
       plan_loop(p, 4, 44 + p, odu0, -20.0);
       plan_loop(p, 5, 55 + p, odu0, 20.0);
-      plan_loop(p, 6, 66 + p, TS_GBPS, 20.0);
+      plan_loop(p, 55, 66 + p, TS_GBPS, 20.0);
     end
     // Slots 22 or 23 apart for four TS, 45 for two
     plan_context(1, 9, 4, 5, 22, 4 * TS_GBPS, 20.0, 4 * instance_id + 1, 9);
     plan_slot_at(1, 9, 2, 50);
     plan_slot_at(1, 9, 3, 72);
+    // Port 3: six TS, filtered at the top, with a burst of four words on
+    // top of the client, so that the lane takes words of one context in
+    // consecutive cycles while its ring has 32 or more free words
+    plan_context(3, 9, 6, 7, 15, 6 * TS_GBPS, -20.0, 4 * ((instance_id + 1) % 4) + 3, 9);
     plan_context(2, 9, 2, 8, 45, 2 * odu0, -20.0, 4 * instance_id + 2, 9);
+    // Port 0 context 60 sends to egress port 2 context 60, which is never
+    // enabled, while port 2 context 0 holds data in bank words 0 to 5
+    plan_context(0, 60, 1, 30, 1, TS_GBPS, 0.0, 4 * instance_id + 2, 60);
+    plan_done[0][60] = 1;
     provision();
+    provision_ingress(0, 60);
     start_traffic(0);
     wait_rounds(2);
+    send_burst(3, 9, 4);
     for (int i = 0; i < 2; i++) begin
       wait_rounds(1);
       for (int p = 0; p < NPORT; p++) sample_eg_stat(p, 3);
