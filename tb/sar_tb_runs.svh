@@ -83,6 +83,25 @@
     end
   endtask
 
+  // EGRESS ENABLES AMONG VISITS
+  // Contexts whose clients have stopped are disabled and enabled again, one
+  // each, every enabling write started one cycle later in the slot period
+  // than the one before, so that some of them meet the visits of a full
+  // calendar. Every enable clears the context's sequence state, which
+  // EG_STAT shows. A context enabled twice would show only its first.
+  task automatic reenable_egress(int p, int first, int count);
+    for (int c = first; c < first + count; c++)
+      write_in_ctx(p, c, 0, in_ctx[p][c].dport, in_ctx[p][c].dctx, in_ctx[p][c].base, in_ctx[p][c].ts);
+    wait_cycles(200);
+    for (int k = 0; k < count; k++) begin
+      int c = first + k;
+      write_eg_ctx(p, c, 0, eg_ctx[p][c].base, eg_ctx[p][c].size);
+      while (((now_cycle() - u_rx_monitor.eg_next_round) % 8 + 8) % 8 != k % 8) wait_cycles(1);
+      write_eg_ctx(p, c, 1, eg_ctx[p][c].base, eg_ctx[p][c].size);
+      apb_expect(port_addr(p, W_EG_STAT + c), 0, $sformatf("port %0d EG_STAT[%0d] after its enable", p, c));
+    end
+  endtask
+
   // 1. WORKLOAD
   // Four full ports, all TS in step, with a window of whole rounds. The
   // ports are enabled one at a time at the real pclk, all after the lock,
@@ -111,6 +130,7 @@
     $display("FIGURE payload_gbps %0.2f", gbps);
     if (gbps < 412.0) fail($sformatf("payload %0.2f Gb/s, below 412", gbps));
     require_clean_ports();
+    reenable_egress(0, 32, 8);
     end_of_run();
   endtask
 
