@@ -273,7 +273,7 @@ A calendar page switch written to ``IN_CAL_CTRL`` takes effect at the next round
 Egress behaviour
 ----------------
 
-A context's egress ring is ``size`` bank words (32 bytes each, ``6 x k`` for ``k`` TS) from ``base``, in the port's bank pair (words 0 to 511, even words in bank 0). The size must be even. Enabling a context empties its ring and clears its sequence state, so its first cell sets the expected sequence number.
+A context's egress ring is ``size`` bank words (32 bytes each, ``6 x k`` for ``k`` TS) from ``base``, in the port's bank pair (words 0 to 511, even words in bank 0). The size must be even. Enabling a context empties its ring and clears its sequence state, so its first cell sets the expected sequence number. Until that cell, its ``EG_STAT`` reads 0.
 
 For each ``wreq`` the partition answers with ``wgnt`` 4 cycles later:
 
