@@ -180,7 +180,7 @@ The partition never sends read requests for the same bank in two consecutive cyc
 Registers
 ---------
 
-The APB slave answers every access, with ``apb_pready`` after at least one wait state. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Every address outside the partition windows is in the top window. Reads of unmapped addresses there return 0, and writes to them or to read-only registers are ignored without an error. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
+The APB slave answers every access, with ``apb_pready`` after at least one wait state. It ignores the other APB signals while ``apb_psel`` is 0, so transfers to other slaves of a shared bus never change it. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Every address outside the partition windows is in the top window. Reads of unmapped addresses there return 0, and writes to them or to read-only registers are ignored without an error. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
 
 Top registers
 ~~~~~~~~~~~~~
