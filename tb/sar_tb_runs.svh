@@ -734,6 +734,8 @@
     apb_expect(REG_INSTANCE, 3, "INSTANCE all ones");
     apb_write(REG_INSTANCE, 32'h0000_0002);
     apb_expect(REG_INSTANCE, 2, "INSTANCE 2");
+    apb_write_other(REG_INSTANCE, 32'h0000_0001);
+    apb_expect(REG_INSTANCE, 2, "INSTANCE after a write to another slave");
     apb_write(REG_EGRESS_OFFSET, 32'hFFFF_FFFF);
     apb_expect(REG_EGRESS_OFFSET, 'h3FF, "EGRESS_OFFSET all ones");
     apb_write(REG_EGRESS_OFFSET, 32'h0000_0155);

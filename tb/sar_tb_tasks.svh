@@ -67,6 +67,14 @@
     else if (expect_err < 2 && err != expect_err) fail($sformatf("APB read of %04h: pslverr %0d, expected %0d", addr, err, expect_err));
   endtask
 
+  // A write on the shared bus to another slave, with apb_psel low
+  task automatic apb_write_other(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    u_apb.access(1, addr, data, rdata, err, aborted, 1);
+  endtask
+
   task automatic apb_expect(input logic [15:0] addr, input logic [31:0] value, input string name);
     logic [31:0] data;
     apb_read(addr, data);

@@ -32,6 +32,7 @@ module tb_apb_master (
   // exists once however many places start accesses.
   bit          request;
   bit          done;
+  bit          request_other;   // a transfer to another slave of the bus, psel low
   bit          request_write;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
@@ -41,9 +42,10 @@ module tb_apb_master (
 
   // One transfer. 'aborted' is set when prst_n ends it before pready.
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit err, output bit aborted);
+                        output logic [31:0] rdata, output bit err, output bit aborted, input bit other = 0);
     while (busy) @(negedge pclk);
     busy          = 1;
+    request_other = other;
     request_write = write;
     request_addr  = addr;
     request_wdata = wdata;
@@ -78,12 +80,13 @@ module tb_apb_master (
       paddr   = request_addr;
       pwrite  = request_write;
       pwdata  = request_write ? request_wdata : 32'h0;
-      psel    = 1'b1;
+      psel    = !request_other;
       penable = 1'b0;
 
       @(negedge pclk);
       penable = 1'b1;
-      forever begin
+      // The other slave answers without a wait state
+      while (!request_other) begin
         #(sample_ns);
         if (prst_n !== 1'b1) begin
           answer_aborted = 1;
@@ -106,7 +109,7 @@ module tb_apb_master (
           break;
         end
       end
-      if (!answer_aborted && waits == 0) fail($sformatf("APB access to %04h answered without a wait state", request_addr));
+      if (!answer_aborted && !request_other && waits == 0) fail($sformatf("APB access to %04h answered without a wait state", request_addr));
       @(negedge pclk);
       psel      = 1'b0;
       penable   = 1'b0;
