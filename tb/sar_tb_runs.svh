@@ -886,6 +886,8 @@
   // rest is written and the congestion count is taken past 8,192.
   task automatic run_congestion();
     logic [31:0] value;
+    int heavy_first [2] = '{8, 9};
+    int pair_slot [6] = '{5, 27, 44, 50, 65, 87};
     watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
@@ -936,7 +938,27 @@
       plan_egress_slots(1, 53 + c, 15 + c, 0);
     end
     for (int c = 0; c < 4; c++) plan_loop(2, 50 + c, 40 + c, TS_GBPS, 0.0);
+    // Egress port 1: six more pairs four cycles apart (E1), while two
+    // six-TS contexts from port 3 keep port 1's reader walking, so that a
+    // partition read can hold the first cell's last word in its write queue
+    // until the second cell's first word comes
+    foreach (pair_slot[i]) begin
+      plan_context(2, 24 + i, 1, pair_slot[i], 1, TS_GBPS, 0.0, 4 * instance_id + 1, 56 + i);
+      plan_context(0, 24 + i, 1, pair_slot[i] + 1, 1, TS_GBPS, 0.0, 4 * instance_id + 1, 56 + i);
+      plan_done[2][24 + i] = 1;
+      plan_done[0][24 + i] = 1;
+    end
+    foreach (heavy_first[i])
+      plan_context(3, 30 + i, 6, heavy_first[i], 15, 6 * TS_GBPS, 0.0, 4 * instance_id + 1, 30 + i, 8, 0);
     provision();
+    foreach (pair_slot[i]) begin
+      int e = 0;
+      while (e + 60 < MARKER_SLOT && (eg_cal[1][0][e] >= 0 || eg_cal[1][0][e + 30] >= 0 || eg_cal[1][0][e + 60] >= 0)) e++;
+      if (e + 60 >= MARKER_SLOT) fail("bench: no free egress slots for a pair's ring");
+      provision_shared_egress(1, 56 + i, 3, e, 30);
+      provision_ingress(2, 24 + i);
+      provision_ingress(0, 24 + i);
+    end
     finish_drop_count();
     start_traffic(0);
 
