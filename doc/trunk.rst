@@ -40,44 +40,46 @@ Arrivals are planned without derates, late at SS and early at FF. A tree below a
 
 The stage writes the planned arrivals to ``4_cts_trunk.txt`` among its reports. The project's clock metrics give the measured ones on the routed layout at each corner.
 
-Arrivals of top-route-20
+Arrivals of top-route-21
 ------------------------
 
-Planned by the tree stage of top-route-20 (commit 4034419) and measured by the clock metrics on its routed and extracted layout, without derates (Trunk arrivals and enable slack, section "Trunk arrivals"). ``CLK`` is a gate's clock input and ``GCLK`` its output. The trunk of this layout takes 18 buffers and 72 delay buffers.
+Planned by the tree stage of top-route-21 (commit e208605) and measured by the clock metrics on its routed and extracted layout, without derates (Trunk arrivals and enable slack, section "Trunk arrivals"). ``CLK`` is a gate's clock input and ``GCLK`` its output. The trunk of this layout takes 18 buffers and 71 delay buffers.
 
 ========================  ==========  ===========  =======  ==========  ===========  =======
 Pin                       Planned SS  Measured SS  Late by  Planned FF  Measured FF  Late by
 ========================  ==========  ===========  =======  ==========  ===========  =======
-``u_gate_port2`` CLK      191.4 ps    203.7 ps     12.3 ps  114.5 ps    120.0 ps     5.5 ps
-``u_gate_port2`` GCLK     224.7 ps    237.0 ps     12.3 ps  129.9 ps    136.9 ps     7.0 ps
-``u_gate_port3`` CLK      191.2 ps    203.1 ps     11.9 ps  114.3 ps    119.4 ps     5.1 ps
-``u_gate_port3`` GCLK     224.8 ps    236.7 ps     11.9 ps  129.8 ps    136.3 ps     6.5 ps
-``u_gate_port0`` CLK      139.7 ps    144.6 ps     4.9 ps   82.9 ps     87.3 ps      4.4 ps
-``u_gate_port0`` GCLK     174.9 ps    179.5 ps     4.6 ps   99.1 ps     104.9 ps     5.8 ps
-``u_gate_port1`` CLK      89.2 ps     94.3 ps      5.1 ps   53.8 ps     57.6 ps      3.8 ps
-``u_gate_port1`` GCLK     129.0 ps    135.1 ps     6.1 ps   72.0 ps     77.7 ps      5.7 ps
-``u_gate_pair0`` CLK      258.8 ps    263.2 ps     4.4 ps   155.8 ps    160.7 ps     4.9 ps
-``u_gate_pair0`` GCLK     285.0 ps    289.4 ps     4.4 ps   168.3 ps    174.2 ps     5.9 ps
-``u_gate_pair1`` CLK      207.7 ps    212.6 ps     4.9 ps   125.0 ps    130.1 ps     5.1 ps
-``u_gate_pair1`` GCLK     234.3 ps    239.3 ps     5.0 ps   137.5 ps    143.6 ps     6.1 ps
-``u_gate_pair2`` CLK      198.7 ps    204.3 ps     5.6 ps   119.4 ps    125.2 ps     5.8 ps
-``u_gate_pair2`` GCLK     232.6 ps    237.4 ps     4.8 ps   134.5 ps    141.0 ps     6.5 ps
-``u_gate_pair3`` CLK      238.0 ps    243.5 ps     5.5 ps   143.7 ps    149.6 ps     5.9 ps
-``u_gate_pair3`` GCLK     264.6 ps    270.2 ps     5.6 ps   156.3 ps    163.2 ps     6.9 ps
-``u_port0/fab_clk``       250.8 ps    262.1 ps     11.3 ps  144.2 ps    152.9 ps     8.7 ps
-``u_port1/fab_clk``       253.5 ps    266.5 ps     13.0 ps  148.2 ps    156.1 ps     7.9 ps
-``u_port2/fab_clk``       252.6 ps    265.6 ps     13.0 ps  144.1 ps    152.4 ps     8.3 ps
-``u_port3/fab_clk``       253.0 ps    265.7 ps     12.7 ps  144.1 ps    152.2 ps     8.1 ps
-top's flops               475.1 to    452.6 to              279.6 to    280.6 to
-                          477.3 ps    506.3 ps              288.1 ps    317.5 ps
+``u_gate_port2`` CLK      191.4 ps    202.7 ps     11.3 ps  114.5 ps    119.3 ps     4.8 ps
+``u_gate_port2`` GCLK     224.7 ps    236.1 ps     11.4 ps  129.9 ps    136.2 ps     6.3 ps
+``u_gate_port3`` CLK      191.2 ps    202.3 ps     11.1 ps  114.3 ps    118.9 ps     4.6 ps
+``u_gate_port3`` GCLK     224.8 ps    235.9 ps     11.1 ps  129.8 ps    135.8 ps     6.0 ps
+``u_gate_port0`` CLK      138.7 ps    143.8 ps     5.1 ps   82.6 ps     87.2 ps      4.6 ps
+``u_gate_port0`` GCLK     174.3 ps    179.2 ps     4.9 ps   99.0 ps     105.0 ps     6.0 ps
+``u_gate_port1`` CLK      89.1 ps     94.4 ps      5.3 ps   53.8 ps     57.8 ps      4.0 ps
+``u_gate_port1`` GCLK     129.2 ps    135.4 ps     6.2 ps   72.1 ps     78.0 ps      5.9 ps
+``u_gate_pair0`` CLK      225.1 ps    229.5 ps     4.4 ps   135.5 ps    140.3 ps     4.8 ps
+``u_gate_pair0`` GCLK     260.0 ps    263.5 ps     3.5 ps   151.0 ps    156.4 ps     5.4 ps
+``u_gate_pair1`` CLK      206.8 ps    211.0 ps     4.2 ps   124.6 ps    129.1 ps     4.5 ps
+``u_gate_pair1`` GCLK     234.0 ps    238.2 ps     4.2 ps   137.5 ps    142.9 ps     5.4 ps
+``u_gate_pair2`` CLK      205.0 ps    209.8 ps     4.8 ps   123.0 ps    128.2 ps     5.2 ps
+``u_gate_pair2`` GCLK     242.5 ps    244.9 ps     2.4 ps   139.5 ps    144.7 ps     5.2 ps
+``u_gate_pair3`` CLK      237.0 ps    241.8 ps     4.8 ps   142.2 ps    147.4 ps     5.2 ps
+``u_gate_pair3`` GCLK     264.1 ps    269.0 ps     4.9 ps   154.8 ps    161.1 ps     6.3 ps
+``u_port0/fab_clk``       250.3 ps    264.4 ps     14.1 ps  144.1 ps    155.9 ps     11.8 ps
+``u_port1/fab_clk``       253.8 ps    270.6 ps     16.8 ps  148.3 ps    158.4 ps     10.1 ps
+``u_port2/fab_clk``       252.6 ps    264.6 ps     12.0 ps  144.1 ps    151.7 ps     7.6 ps
+``u_port3/fab_clk``       253.0 ps    264.9 ps     11.9 ps  144.1 ps    151.7 ps     7.6 ps
+top's flops               474.8 to    456.3 to              279.6 to    280.8 to
+                          477.1 ps    515.6 ps              289.2 ps    321.3 ps
                           (middles)                         (middles)
 ========================  ==========  ===========  =======  ==========  ===========  =======
 
 The planned figure of the top's flops is the middle of each tree below a gate or tap, and the measured one is the spread of every flop.
 
-Every gate and partition pin comes later than planned, by 4.4 to 13.0 ps at SS and 3.8 to 8.7 ps at FF. The hub's port gates and the pair gates come 4.4 to 6.1 ps late at SS and 3.8 to 6.9 ps at FF. The two east gates come 11.9 to 12.3 ps late at SS and 5.1 to 7.0 ps at FF, and the partition pins 11.3 to 13.0 ps at SS and 7.9 to 8.7 ps at FF. The partition pins spread over 4.4 ps at SS and 3.9 ps at FF, against 2.7 and 4.1 ps planned, and ``u_port1`` is the latest at both corners. The middle of the top's flops lies 214.5 ps after the mean of the partition pins at SS, against 225 ps planned, and 145.7 ps after it at FF, against 145 ps.
+Every gate and partition pin again comes later than planned, by 2.4 to 16.8 ps at SS and 4.0 to 11.8 ps at FF. The hub's port gates and the pair gates come 2.4 to 6.2 ps late at SS and 4.0 to 6.3 ps at FF, and the two east gates 11.1 to 11.4 ps at SS and 4.6 to 6.3 ps at FF, much as in top-route-20. The partition pins come 11.9 to 16.8 ps late at SS and 7.6 to 11.8 ps at FF. Against top-route-20, the pins behind the east gates (``u_port2``, ``u_port3``) come 0.5 to 1.0 ps earlier, and those behind the hub (``u_port0``, ``u_port1``) 2.3 to 4.1 ps later at SS and 2.3 to 3.0 ps later at FF, although their plan moved by 0.5 ps at most. That shift has not been traced. The pins therefore spread over 6.2 ps at SS and 6.8 ps at FF, against 3.5 and 4.2 ps planned, and ``u_port1`` is still the latest. The middle of the top's flops lies 219.8 ps after the mean of the partition pins at SS, against 225 ps planned, and 146.6 ps after it at FF, against 145 ps.
 
-In top-route-18, placed with the edge pins 0.096 um apart, the partition pins came 15.2 to 18.9 ps late at SS and 9.8 to 12.8 ps at FF and spread over 4.4 and 6.5 ps, the east gates came 13.7 to 14.9 ps late at SS, and the trunk took 69 delay buffers.
+The plan of the pair gates moved with the local gate copies (see "With the inferred clock gates" below), which changed the trees below them. The tree below ``u_gate_pair0`` is now estimated 26.4 ps longer at SS, so the gate is planned 33.7 ps earlier than in top-route-20, with one delay buffer fewer, and ``u_gate_pair2`` is planned 6.3 ps later. The port gates and the partition pins are planned within 1 ps of top-route-20.
+
+In top-route-20, built without the copies and the second hold repair, the partition pins came 11.3 to 13.0 ps late at SS and 7.9 to 8.7 ps at FF and spread over 4.4 and 3.9 ps, and the trunk took 72 delay buffers. In top-route-18, placed with the edge pins 0.096 um apart, the partition pins came 15.2 to 18.9 ps late at SS.
 
 Arrivals of trunk-3
 -------------------
@@ -143,21 +145,25 @@ The trunk takes 18 buffers and 77 delay buffers. The path that set the worst set
 With the inferred clock gates
 -----------------------------
 
-Synthesis now puts 4,488 clock gates of 4 to 6 flops below and beside the regional gates. First the script handed every net behind them to the tree builder, which gave each its own root buffer that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12: skew 151.9 ps in the top). A gate of up to 12 flops (``local_gate_tree_sinks``) now drives them itself, as a sink of the tree above, and only larger gated nets are listed. In top-route-14, top-route-18 and top-route-20, the layout of the current flow:
+Synthesis now puts 4,488 clock gates of 4 to 6 flops below and beside the regional gates. First the script handed every net behind them to the tree builder, which gave each its own root buffer that the tree above did not balance, and the flops behind the gates came 60 to 140 ps after the others (top-route-12: skew 151.9 ps in the top). A gate of up to 12 flops (``local_gate_tree_sinks``) now drives them itself, as a sink of the tree above, and only larger gated nets are listed.
 
-==========================================  =============  ================  ================
-Figure                                      top-route-14   top-route-18      top-route-20
-==========================================  =============  ================  ================
-Insertion, top / across the hierarchy       520.2 ps       502.1 / 507.6 ps  506.3 / 506.3 ps
-Partition fab_clk pins at SS                within 3.6 ps  within 4.4 ps     within 4.4 ps
-Skew in the top / across the hierarchy      64.3 ps        54.1 / 59.7 ps    60.0 / 60.0 ps
-fab_clk setup, flow, SS                     +42.4 ps       +56.0 ps          +19.3 ps
-Hold, flow, FF                              +11.0 ps       +10.5 ps          +10.3 ps
-Flat setup, SS / flat hold, FF              +42.4 / +9.2   +37.2 / +3.8      +19.3 / +10.3
-Router markers                              0              0                 0
-==========================================  =============  ================  ================
+Such a gate drives its flops over its own wire, and where placement spread the flops of one enable apart, the far ones see a slow edge. One gate of top-route-20 drove its flops over 153 um and gave 66.5 ps of clock slew at TT, against sign-off's 60 ps. The script therefore copies a local gate whose flops span more than 40 um (width plus height of their box, ``local_gate_span``), in its section "SPREAD LOCAL GATES". It halves the flops along the longer side until every group spans 40 um or less, and each group after the first gets a copy of the gate with the same enable and clock, placed at the middle of its flops and driving only those. Every copy is a sink of the tree above, as the gate was. top-route-21 has 33 copies of 18 gates, and its worst clock-pin slew at TT is 44.4 ps, read in a timing session on sign-off's TT parasitics.
 
-top-route-20 differs from top-route-18 in its edge pins, which stand at least 0.192 um apart, and in the functional constraints of the scan pins, not in the trunk script. The planned and measured arrivals of top-route-20 at every gate and partition pin, at SS and FF, are in "Arrivals of top-route-20" above.
+The layouts of the current flow compare as follows:
+
+==========================================  =============  ================  ================  ================
+Figure                                      top-route-14   top-route-18      top-route-20      top-route-21
+==========================================  =============  ================  ================  ================
+Insertion, top / across the hierarchy       520.2 ps       502.1 / 507.6 ps  506.3 / 506.3 ps  515.6 / 515.6 ps
+Partition fab_clk pins at SS                within 3.6 ps  within 4.4 ps     within 4.4 ps     within 6.2 ps
+Skew in the top / across the hierarchy      64.3 ps        54.1 / 59.7 ps    60.0 / 60.0 ps    59.3 / 59.3 ps
+fab_clk setup, flow, SS                     +42.4 ps       +56.0 ps          +19.3 ps          +20.6 ps
+Hold, flow, FF                              +11.0 ps       +10.5 ps          +10.3 ps          +11.1 ps
+Flat setup, SS / flat hold, FF              +42.4 / +9.2   +37.2 / +3.8      +19.3 / +10.3     +20.6 / +11.1
+Router markers                              0              0                 0                 0
+==========================================  =============  ================  ================  ================
+
+top-route-20 differs from top-route-18 in its edge pins, which stand at least 0.192 um apart, and in the functional constraints of the scan pins, not in the trunk script. top-route-21 adds the gate copies to the trunk script and a second hold repair in the repair stage, on an extraction that reads the trunk's wide wires at minimum width. The planned and measured arrivals of top-route-21 at every gate and partition pin, at SS and FF, are in "Arrivals of top-route-21" above.
 
 Runs on the way
 ---------------
@@ -170,5 +176,5 @@ Open points
 
 - In a new session the estimate prices the trunk at the layers' default width. The global-route stage therefore sees the long branches late and pads hold paths that extraction then finds met: it added 5,573 hold buffers against 1,252 in top-route-10. The final layout still has fewer repair buffers.
 - The top's clock layers apply to every clock net that reaches no register, so the tree builder's upper nets also run on M6 and M7.
-- The partition pins still come out late, 11.3 to 13.0 ps at SS in top-route-20, and the east gates 11.9 to 12.3 ps, against 4.4 to 6.1 ps at the hub. A finer model of the east legs and of the pin buffers would narrow the gap.
+- The partition pins still come out late, 11.9 to 16.8 ps at SS in top-route-21, and the east gates 11.1 to 11.4 ps, against 2.4 to 6.2 ps at the hub. A finer model of the east legs and of the pin buffers would narrow the gap.
 - The ungated tree spreads over 30 ps at FF by itself.
