@@ -178,3 +178,4 @@ Open points
 - The top's clock layers apply to every clock net that reaches no register, so the tree builder's upper nets also run on M6 and M7.
 - The partition pins still come out late, 11.9 to 16.8 ps at SS in top-route-21, and the east gates 11.1 to 11.4 ps, against 2.4 to 6.2 ps at the hub. A finer model of the east legs and of the pin buffers would narrow the gap.
 - The ungated tree spreads over 30 ps at FF by itself.
+- The clock inputs of the local gates themselves reach up to 74.0 ps of slew at TT on sign-off's TT parasitics (``clockgate$_986``), where their flops stay under 45 ps. The flow limits neither at TT.
