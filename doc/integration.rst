@@ -3,7 +3,7 @@ Bitterling-SAR integration notes
 
 ``sar_top`` goes into the chip as one hard block on ASAP7. It contains four copies of the hardened port partition ``sar_port`` (``u_port0`` to ``u_port3``), eight 256x256 bank memories and the top's own logic, and runs its fabric side on fab_clk at 1.0625 GHz (941 ps). The four ODU4 line ports face the notch, where the line-side framer is placed, and the two 256-bit fabric planes leave on the south edge. What the block does at its pins is specified in the Bitterling-SAR interface, and its structure in the Bitterling-SAR plan.
 
-The final layouts are port-route-10 (partition, from the flow of commit 755e740) and top-route-20 (top, commit 4034419). The hand-off handoff-6 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts, the SS, TT and FF timing models of the functional and shift modes of both levels, the routed netlists and each corner's parasitics of both levels, constraints of both modes at each corner that stand alone (see "Constraints" below), each level's pin order and a manifest. Each model's area is its abstract's size, each reset pin's arcs are folded onto its own clock, and the top's abstract leaves a slot in front of every notch pin. These came into the hand-off with handoff-4 and handoff-5, made from top-route-18 (Hand-off views, sections "handoff-4", "handoff-5" and "handoff-6, top-route-20"). On handoff-6 all 467 check lines that ran passed: the abstracts, the notch routes, the GDS, the models' areas, the partition's models, the top's functional models at SS, TT and FF and its shift models at SS and FF, and all 264 lines of the constraint check. The top's shift model at TT was not compared on handoff-6. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.1 ps at every data port and within 0.3 ps at the reset pins, and the partition's within 0.3 ps. The top's scan pins differ by up to 5.5 ps, within the check's 10 ps. That of top-route-18 agreed within 4.5 ps on handoff-5. All three corners of the models can therefore be used, the top's shift model at TT on that earlier comparison. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
+The final layouts are port-route-10 (partition, from the flow of commit 755e740) and top-route-21 (top, commit e208605). The hand-off handoff-7 was made from them, every view of a level written from that level's one layout. It holds the GDS of both levels (the top's with the partitions merged in), the abstracts, the SS, TT and FF timing models of the functional and shift modes of both levels, the routed netlists and each corner's parasitics of both levels, constraints of both modes at each corner that stand alone (see "Constraints" below), each level's pin order and a manifest. Each model's area is its abstract's size, each reset pin's arcs are folded onto its own clock, and the top's abstract leaves a slot in front of every notch pin. These came into the hand-off with handoff-4 and handoff-5, made from top-route-18 (Hand-off views, sections "handoff-4", "handoff-5" and "handoff-7, top-route-21"). On handoff-7 all 482 check lines passed: the abstracts, the notch routes, the GDS, the models' areas, every timing model of both levels in both modes at SS, TT and FF, and all 264 lines of the constraint check. Read under the constraints' derates (0.95 early, 1.05 late), the top's models agree with flat timing of the routed top within 1.1 ps at every data port and within 0.3 ps at the reset pins, and the partition's within 0.3 ps. The top's scan pins differ by up to 7.9 ps, within the check's 10 ps. All three corners of the models can therefore be used. The models hold their clock-to-output arcs without derates and their setup and hold arcs with them, which is why the chip must read them under the same derates. The chip can also time the block from its netlists and parasitics, with the flat constraints described under "Constraints" below.
 
 Every measured figure below names the run that made it, as listed in the run records (Runs). Figures that rest on the partition's timing models or on the memories' typical-only views are marked as estimates. Where the final layouts have no figure, we say so and name the last run that measured it.
 
@@ -15,16 +15,16 @@ The block is a 1.3:1 box whose north-east quarter is notched for the framer. The
 ==============================  ==================================================  ================
 Item                            Figure                                              Run
 ==============================  ==================================================  ================
-box                             668.52 x 514.35 um (343,854 um2)                    top-route-20
-notch                           334.26 x 257.04 um, from x = 334.26 um and          top-route-20
+box                             668.52 x 514.35 um (343,854 um2)                    top-route-21
+notch                           334.26 x 257.04 um, from x = 334.26 um and          top-route-21
                                 y = 257.31 um to the north-east corner
 partition die, four placed N    157.68 um square, core 155.52 um square             port-route-10
-partition places (lower left)   ``u_port1`` (3.456, 263.25), ``u_port0``            top-route-20
+partition places (lower left)   ``u_port1`` (3.456, 263.25), ``u_port0``            top-route-21
                                 (173.088, 263.25), ``u_port2`` (337.68, 96.12),
                                 ``u_port3`` (507.312, 96.12) um
 partition pins                  869, 587 on its south edge and 282 on its north     port-route-10
                                 edge, all on M5
-channel between partitions      11.952 um (at most 12 um)                           top-route-20
+channel between partitions      11.952 um (at most 12 um)                           top-route-21
 ==============================  ==================================================  ================
 
 The box and notch are those of the routed DEF's die area. The timing models state the abstract's size as their area, 24,862.982 um2 for ``sar_port`` and 343,853.262 um2 for ``sar_top``. The top's figure is its whole box with the notch, as the abstract's SIZE gives it, because a tool that reads the model's area and the abstract must find the same footprint. The L itself covers 257,935.1 um2, the box less the notch's 85,918.2 um2. Signals are routed on M2 to M7. M7 also carries supply straps, and M8 and M9 hold the supply mesh over the whole die. The top's abstract obstructs every layer from M1 to M9 and the pad layer over the whole L and leaves the notch free, so no chip route can cross the block. The only openings are the slots in front of the notch pins, described under Pins.
@@ -32,7 +32,7 @@ The box and notch are those of the routed DEF's die area. The timing models stat
 Pins
 ----
 
-The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. The exact places are in the hand-off's pin order ``sar_top.csv``, one line a pin with its direction, edge, order along the edge (west to east, or south to north), layer, the centre of its shape and its distance inside the edge. The figures below are read from the pin order of handoff-6 (top-route-20). A place is the centre's coordinate along its edge in um from the die's south-west corner, and its share of that edge's length counted from the edge's south or west end. The notch's vertical edge runs from y = 257.31 to 514.35 um, and its horizontal edge from x = 334.26 to 668.52 um.
+The block has 2,391 signal pins. Pins on the south edge and on the notch's horizontal edge are on M5, and pins on the west edge and on the notch's vertical edge are on M4. The exact places are in the hand-off's pin order ``sar_top.csv``, one line a pin with its direction, edge, order along the edge (west to east, or south to north), layer, the centre of its shape and its distance inside the edge. The figures below are read from the pin order of handoff-7 (top-route-21), which equals that of handoff-6 (top-route-20). A place is the centre's coordinate along its edge in um from the die's south-west corner, and its share of that edge's length counted from the edge's south or west end. The notch's vertical edge runs from y = 257.31 to 514.35 um, and its horizontal edge from x = 334.26 to 668.52 um.
 
 =================================  =====  ===========================================================  =====
 Pins                               Count  Edge and place                                               Layer
@@ -83,43 +83,43 @@ Clock          Period      Entry                                Loads
 
 The clocks are mutually asynchronous. Every instance of the switch must run on the same fab_clk, because the egress rounds run free once the aligner has locked. The functional constraints take 28.3 ps of setup uncertainty on fab_clk, 34.4 ps on the line clocks and 300 ps on pclk, 8 ps of hold uncertainty on all, and 5% derates (10% on the memories). In shift every clock runs at 10 ns.
 
-fab_clk is buffered by script from its pin to the regional gates, the partition pins and the taps of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing, and takes 18 buffers and 72 delay buffers (top-route-20). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
+fab_clk is buffered by script from its pin to the regional gates, the partition pins and the taps of the ungated registers, as described in Clock trunk of the top. The root buffer stands at the pin. An east branch runs to ``u_gate_port2`` and ``u_gate_port3``, and a north branch runs to a hub at the inside corner with the other six gates. The trunk is routed on M6 and M7 with a rule of 0.16 um width and 0.096 um spacing, and takes 18 buffers and 71 delay buffers (top-route-21). The port gates follow ``PORT_ENABLE``, and the four pair gates open around each bank access.
 
 Arrivals are without derates, measured on the routed, extracted layout. The figures of the top come from the top's clock metrics, which see the partitions through their models, and those across the hierarchy from flat timing of both netlists with their own parasitics.
 
 ==========================================  ====================  ====================  ===============
 fab_clk                                     SS                    FF                    Run
 ==========================================  ====================  ====================  ===============
-partition pins, ``u_port0`` to ``u_port3``  262.1 to 266.5 ps     152.2 to 156.1 ps     top-route-20
-port gate outputs                           135.1 to 237.0 ps     77.7 to 136.9 ps      top-route-20
-pair gate outputs                           237.4 to 289.4 ps     141.0 to 174.2 ps     top-route-20
-top's own flops                             452.6 to 506.3 ps     280.6 to 317.5 ps     top-route-20
-bank memories' clock pins                   446.3 to 490.7 ps     275.5 to 302.4 ps     top-route-20
-insertion, top                              506.3 ps              317.5 ps              top-route-20
-insertion across the hierarchy              506.3 ps              317.5 ps              top-route-20
-skew, top / across the hierarchy            60.0 / 60.0 ps        42.8 ps (across)      top-route-20
+partition pins, ``u_port0`` to ``u_port3``  264.4 to 270.6 ps     151.7 to 158.4 ps     top-route-21
+port gate outputs                           135.4 to 236.1 ps     78.0 to 136.2 ps      top-route-21
+pair gate outputs                           238.2 to 269.0 ps     142.9 to 161.1 ps     top-route-21
+top's own flops                             456.3 to 515.6 ps     280.8 to 321.3 ps     top-route-21
+bank memories' clock pins                   463.1 to 487.8 ps     282.9 to 305.3 ps     top-route-21
+insertion, top                              515.6 ps              321.3 ps              top-route-21
+insertion across the hierarchy              515.6 ps              321.3 ps              top-route-21
+skew, top / across the hierarchy            59.3 / 59.3 ps        47.3 ps (across)      top-route-21
 insertion and skew, partition's own tree    260.7 ps, 35.3 ps     156.7 ps              port-route-10
 ==========================================  ====================  ====================  ===============
 
-The clock metrics of each level report skew at SS only. The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The partition pins lie within 4.4 ps of each other at SS and 3.9 ps at FF. The trunk reaches them 11 to 13 ps later than planned at SS, and the planned and measured arrivals of every gate and partition pin are compared in Clock trunk of the top, section "Arrivals of top-route-20". Every regional gate's enable keeps at least +118.8 ps of setup at SS and +205.9 ps of hold at FF, and every inferred gate at least +73.2 ps and +42.1 ps (Trunk arrivals and enable slack, top-route-20).
+The clock metrics of each level report skew at SS only. The limits are 590 ps of insertion, 20 ps between the partition pins, 80 ps of skew in a level and 100 ps across the hierarchy. The partition pins lie within 6.2 ps of each other at SS and 6.8 ps at FF. The trunk reaches them 12 to 17 ps later than planned at SS, and the planned and measured arrivals of every gate and partition pin are compared in Clock trunk of the top, section "Arrivals of top-route-21". Every regional gate's enable keeps at least +130.1 ps of setup at SS and +239.1 ps of hold at FF, and every local gate, inferred or copied, at least +24.2 ps and +46.7 ps (Trunk arrivals and enable slack, top-route-21).
 
 The line clocks and pclk each reach only their own registers. The top has no register on the line clocks, so its clock metrics see them only as far as the partition pins. Insertion is the latest arrival at a register.
 
 ==========  ==================  ====================  ====================  ==========
 Clock       Partition pin, SS   Registers, SS         Registers, FF         Skew, SS
 ==========  ==================  ====================  ====================  ==========
-rx_clk0     73.1 ps             221.1 ps              136.2 ps              11.5 ps
-rx_clk1     127.2 ps            275.1 ps              181.8 ps              11.5 ps
-rx_clk2     34.7 ps             180.8 ps              114.5 ps              11.5 ps
-rx_clk3     34.7 ps             180.7 ps              114.4 ps              11.5 ps
-tx_clk0     49.4 ps             136.2 ps              82.5 ps               3.1 ps
-tx_clk1     114.8 ps            201.5 ps              130.1 ps              3.1 ps
+rx_clk0     70.4 ps             218.4 ps              135.0 ps              11.5 ps
+rx_clk1     127.1 ps            275.0 ps              181.7 ps              11.5 ps
+rx_clk2     34.7 ps             180.7 ps              114.4 ps              11.5 ps
+rx_clk3     34.6 ps             180.6 ps              114.4 ps              11.5 ps
+tx_clk0     49.1 ps             135.6 ps              82.1 ps               3.1 ps
+tx_clk1     114.3 ps            201.0 ps              129.7 ps              3.1 ps
 tx_clk2     34.0 ps             119.0 ps              72.7 ps               3.1 ps
-tx_clk3     34.0 ps             119.0 ps              72.7 ps               3.1 ps
-pclk        no partition pin    152.1 ps              99.4 ps               2.4 ps
+tx_clk3     34.1 ps             119.2 ps              72.8 ps               3.1 ps
+pclk        no partition pin    152.1 ps              99.6 ps               2.7 ps
 ==========  ==================  ====================  ====================  ==========
 
-The partition pin column comes from the top's clock metrics and the others from flat timing in the functional mode, all on top-route-20. rx_clk1 and tx_clk1 come latest because their pins lie on the notch's vertical edge, farthest from ``u_port1``.
+The partition pin column comes from the top's clock metrics and the others from flat timing in the functional mode, all on top-route-21. rx_clk1 and tx_clk1 come latest because their pins lie on the notch's vertical edge, farthest from ``u_port1``.
 
 Resets
 ------
@@ -180,17 +180,17 @@ reset pins                 own        pin, without clock latency          at mos
                                                                           no hold check       no hold check
 =========================  =========  ==================================  ==================  ==================
 
-At SS the top's own fab_clk flops see the edge 452.6 to 506.3 ps after the pin, and at FF 280.6 to 317.5 ps after it (top-route-20). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, up to about 318 ps after the pin edge at FF.
+At SS the top's own fab_clk flops see the edge 456.3 to 515.6 ps after the pin, and at FF 280.8 to 321.3 ps after it (top-route-21). An earliest delay of 0 therefore asks the chip to hold a plane input until the edge has reached those registers, up to about 321 ps after the pin edge at FF.
 
 What lies inside the budgets:
 
-- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The flow repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies after the top's own. That difference has not been measured on top-route-20.
+- Plane inputs get 471 ps from the pin to the aligner's input registers, less the uncertainty and the derates. The flow repairs them against 490 ps outside, because the mean arrival over every fab_clk register of the flat design lies after the top's own. That difference has not been measured on top-route-21.
 - Plane outputs leave the sprayer's output registers, with 471 ps from the reference to the pin.
-- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path runs up to about 374 um through the top from the notch pin to the farthest partition. The flow repairs it against 700 ps outside, because flat timing counts it from the partitions' registers, which rx_clk1 reaches up to 275.1 ps after its pin at SS (top-route-20).
+- Demapper inputs get 744.8 ps from the rx_clkN pin edge to the ingress FIFO registers inside the partition, plus that clock's own insertion. The path runs up to about 374 um through the top from the notch pin to the farthest partition. The flow repairs it against 700 ps outside, because flat timing counts it from the partitions' registers, which rx_clk1 reaches up to 275.0 ps after its pin at SS (top-route-21).
 - Mapper outputs leave the egress FIFO registers inside the partition and cross the same part of the top, with 744.8 ps from the tx_clkN pin edge, insertion included.
 - Inside the top, each partition keeps its own budgets against its own registers' mean arrival: 564.6 ps outside on its fab_clk ports and 686.9 ps on its line ports in the functional mode (60% of each period), and 6,000 ps on every port in shift.
 
-The top's layout carries 20,383 hold buffers among its 41,378 repair buffers (top-route-20, counted by the names that each repair gives its cells in the routed netlist). They have not been counted by bus on top-route-20. On top-route-11, the last layout counted that way, the largest groups at the ports sat at the plane inputs (2,326) and the demapper inputs (2,586), whose earliest delay of 0 meets the derated clock latency.
+The top's layout carries 25,506 hold buffers among its 44,866 repair buffers (top-route-21, counted by the names that each repair gives its cells in the routed netlist), against 20,383 among 41,378 in top-route-20. The second hold repair, on the extraction that reads the trunk at minimum width, inserted 6,243 of them. They have not been counted by bus on top-route-21. On top-route-11, the last layout counted that way, the largest groups at the ports sat at the plane inputs (2,326) and the demapper inputs (2,586), whose earliest delay of 0 meets the derated clock latency.
 
 ===========================================  ===============  ===============  ==============================
 Timing at these budgets                      Setup, SS        Hold, FF         Run
@@ -198,15 +198,17 @@ Timing at these budgets                      Setup, SS        Hold, FF         R
 partition, whole sign-off, every mode and    +53.4 ps         +10.2 ps         sign-off of port-route-10
 corner
 partition, flow                              +37.2 ps         +11.8 ps         port-route-10
-top, flow (estimate)                         +19.3 ps         +10.3 ps         top-route-20
-top, whole sign-off                          not run          not run          none on top-route-20
-flat, functional mode                        +19.3 ps         +10.3 ps         top-route-20
-flat, shift mode                             +2,160.2 ps      +9.7 ps          top-route-20
-rx_clk and tx_clk, top (estimate)            +18.9 ps *       not reported     top-route-20
-pclk, top (estimate)                         +5,272.1 ps      not reported     top-route-20
+top, flow (estimate)                         +20.6 ps         +11.1 ps         top-route-21
+top, sign-off's slack check                  +41.6 ps         +3.8 ps          sign-off's slack check on
+                                                                               top-route-21
+top, whole sign-off                          not ended        not ended        none on top-route-21
+flat, functional mode                        +20.6 ps         +11.1 ps         top-route-21
+flat, shift mode                             +2,158.2 ps      +9.3 ps          top-route-21
+rx_clk and tx_clk, top (estimate)            +44.5 ps *       not reported     top-route-21
+pclk, top (estimate)                         +5,272.2 ps      not reported     top-route-21
 ===========================================  ===============  ===============  ==============================
 
-The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies in the top's own logic in the functional mode (from a bank writer to a bank queue register) and at ``scan_out[15]`` in shift. The top's last whole sign-off was of top-route-9, stopped before it ended (see "Limits of what was checked").
+The top's own figures time the partitions through their timing models and are marked as estimates. The line clocks' figure (*) is the least slack of the eight, that of rx_clk1. Flat timing reads both netlists with their own parasitics, and its hold at SS is +23.0 ps in both modes. Its worst hold at FF lies in the top's own logic in the functional mode (between two registers of a bank writer) and at ``scan_out[15]`` in shift. Sign-off's slack check times the top with the partitions as their models, on sign-off's own extraction, in every mode and corner. The top's last whole sign-off that ended was of top-route-19 (see "Limits of what was checked").
 
 Constraints
 -----------
@@ -232,15 +234,15 @@ The flat files also bound the paths that the top's own constraints leave out, si
 The chip team reads these files as follows:
 
 - To time the block with the top's timing models (``sar_top_TAG.lib``), no constraint file of the block is read. The models must be read under the derates of 0.95 and 1.05.
-- To time the block from its netlists, for example to confirm the models or to look into a path, the flat files are read with the netlists and parasitics above. They give the project's flat timing at SS and FF (functional setup +19.3 ps at SS, hold +10.3 ps at FF on top-route-20).
+- To time the block from its netlists, for example to confirm the models or to look into a path, the flat files are read with the netlists and parasitics above. They give the project's flat timing at SS and FF (functional setup +20.6 ps at SS, hold +11.1 ps at FF on top-route-21).
 - In a chip session that times across the block's pins, the chip's own paths take the place of the port delays, and the rest of the file (exceptions, disabled arcs, case analysis and derates) applies to the block's instance.
 
-Each file has been read alone in a plain timing session, without the sign-off tool's helper, and its port slacks and worst slacks compared with the project's constraints on the same views, or for a flat file with the project's flat timing (Hand-off views, sections "handoff-4, constraints that stand alone" and "handoff-6, top-route-20"). On handoff-6 every port slack agreed to 0.0 ps and every flat file gave flat timing's worst slacks.
+Each file has been read alone in a plain timing session, without the sign-off tool's helper, and its port slacks and worst slacks compared with the project's constraints on the same views, or for a flat file with the project's flat timing (Hand-off views, sections "handoff-4, constraints that stand alone" and "handoff-7, top-route-21"). On handoff-7 every port slack agreed to 0.0 ps and every flat file gave flat timing's worst slacks.
 
 Supplies
 --------
 
-The block has one supply, ``VDD`` and ``VSS``, timed at SS (0.63 V, 100 C) and FF. The top's supply pins are its M9 straps, as in its abstract and routed DEF: 106 ``VDD`` and 107 ``VSS`` pins, each 1.8 um wide, one of each rail every 6.25 um. Over the west arm they run from 1.071 um above the south edge to 1.071 um below the north edge, and east of x = 334.26 um they stop 1 um short of the notch (top-route-20, the same as top-route-18). The partition's supply pins are 29 ``VDD`` and 29 ``VSS`` M6 straps, 0.288 um wide and 155.52 um long across its core, one of each rail every 5.4 um (port-route-10). They are reached inside the top only, by its M7 straps.
+The block has one supply, ``VDD`` and ``VSS``, timed at SS (0.63 V, 100 C) and FF. The top's supply pins are its M9 straps, as in its abstract and routed DEF: 106 ``VDD`` and 107 ``VSS`` pins, each 1.8 um wide, one of each rail every 6.25 um. Over the west arm they run from 1.071 um above the south edge to 1.071 um below the north edge, and east of x = 334.26 um they stop 1 um short of the notch (top-route-21, the same as top-route-18 and top-route-20). The partition's supply pins are 29 ``VDD`` and 29 ``VSS`` M6 straps, 0.288 um wide and 155.52 um long across its core, one of each rail every 5.4 um (port-route-10). They are reached inside the top only, by its M7 straps.
 
 ======  ======================================================  ===============================================
 Layer   Straps                                                  Note
@@ -251,9 +253,9 @@ M7      0.544 um every 10.8 um, every 5.4 um over a partition   feeds the partit
 M5, M6  every 5.4 um                                            standard cells
 ======  ======================================================  ===============================================
 
-Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline and straps of top-route-18, which top-route-20 keeps, this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
+Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline and straps of top-route-18, which top-route-20 and top-route-21 keep, this gives 100 VDD and 95 VSS sites, against about 80 in the plan. The drop figures hold only for a bump plan with these sites.
 
-The static drop limit of 2% on each rail is split between the levels, because their drops add. The top's drop and power have not been measured on top-route-20, and the figures below come from top-route-18.
+The static drop limit of 2% on each rail is split between the levels, because their drops add. The top's drop and power have not been measured on top-route-20 or top-route-21, and the figures below come from top-route-18.
 
 ==============================  ===============  ==================================================  ==================================
 Level                           Share at 0.63 V  Measured                                            Run
@@ -285,8 +287,8 @@ The block has 80 scan chains. Chains 0 to 15 hold the top's own flops, and chain
 =====================  ====================  ====================================================  ==============
 Chains                 Scan pins             Flops on a chain                                      Run
 =====================  ====================  ====================================================  ==============
-top, fab_clk           0 to 14               2,101 each, 2,093 on chain 14 (31,507 in all)         top-route-20
-top, pclk              15                    182                                                   top-route-20
+top, fab_clk           0 to 14               2,101 each, 2,093 on chain 14 (31,507 in all)         top-route-21
+top, pclk              15                    182                                                   top-route-21
 partition, fab_clk     16p + 16 to 16p + 28  1,324 each, 1,323 on the last (17,211 in all)         port-route-10
 partition, rx_clk      16p + 29, 16p + 30    1,174 each                                            port-route-10
 partition, tx_clk      16p + 31              156                                                   port-route-10
@@ -301,7 +303,7 @@ shift       1              1            every scan flop takes its scan input, ev
 capture     1              0            every flop takes its functional input
 ==========  =============  ===========  ===================================================================
 
-``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has timing models of it at SS, TT and FF (``sar_top_shift_SS.lib`` and so on), written from the shift constraints with the partitions as their own shift models. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-20 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
+``test_mode`` holds every clock gate of the RTL open, the regional gates included, and bypasses the reset synchronizers, so the reset pins reach the registers directly. ``scan_en`` selects the scan input of every scan flop and opens the clock gates that synthesis inferred, through their test enable, so every register behind them shifts. In capture these gates follow their functional enable. Only shift has a constraint mode, and the hand-off has timing models of it at SS, TT and FF (``sar_top_shift_SS.lib`` and so on), written from the shift constraints with the partitions as their own shift models. Capture is not timed, and the interface defines no function in test mode with traffic. The project's scan check traces every chain of both levels and shifts a pattern through all of them at 10 ns, and it passes on top-route-21 with port-route-10 inside, the 80 chains of the flat design and the partition's own 16. No test patterns have been generated, and fault coverage is not measured.
 
 Provisioning
 ------------
@@ -334,7 +336,7 @@ Open items for the chip team
 
 These points are not settled in the hand-off, and each needs an action or a decision at chip level.
 
-- **The trunk's wide wires depend on the extractor.** The fab_clk trunk runs on M6 and M7 at 0.16 um, five times the layers' minimum width. The router's extraction, from which every figure of these notes and the hand-off's SPEF come, gives those wires their width. Sign-off's extraction gives them the resistance and capacitance of minimum-width wires (2,371 against 719 ohm on one trunk net), reads the partition pins' clock 33.5 ps later at FF, and finds 37 partition scan pins short of hold by up to 12.6 ps at FF on top-route-20 (Whole sign-off of the top, section "Hold at the partitions' scan pins"). A chip flow should check how its own extractor treats the trunk's nets before it relies on the hold margin at the partitions' inputs.
+- **The trunk's wide wires depend on the extractor.** The fab_clk trunk runs on M6 and M7 at 0.16 um, five times the layers' minimum width. The router's extraction, from which every figure of these notes and the hand-off's SPEF come, gives those wires their width. Sign-off's extraction gives them the resistance and capacitance of minimum-width wires (2,371 against 719 ohm on one trunk net), reads the partition pins' clock 33.5 ps later at FF, and found 37 partition scan pins short of hold by up to 12.6 ps at FF on top-route-20 (Whole sign-off of the top, section "Hold at the partitions' scan pins"). The top's repair stage therefore repairs hold a second time, on an extraction of a copy of the routed DEF whose nets name no wide rule, which reads the trunk at minimum width as sign-off does (``flow/corners.tcl``, section "WIDE WIRES AS SIGN-OFF READS THEM"). On top-route-21 that extraction read hold at -10.9 ps before the repair, which then inserted 6,243 hold buffers, and sign-off's slack check passes in every mode and corner (setup +41.6 ps, hold +3.8 ps). A chip flow should still check how its own extractor treats the trunk's nets before it relies on the hold margin at the partitions' inputs.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
 - **The models' reset arcs.** In the functional mode each reset pin reaches reset synchronizers of other clocks besides its own (``fab_rst_n`` those of pclk and every line clock, ``tx_rstN_n`` those of fab_clk). The model writer gives each of them a recovery arc, counted against the synchronizer's clock with that clock's latency, as for any register. The hand-off copies fold these arcs onto the pin's own clock, keeping the worst value at every point of the table, so a chip reads every reset pin against the clock that it is released in. The constraints bound each reset pin by one fab_clk period (941 ps) from the pin, without clock latency and without a hold check, and that bound also covers the way from the pin to the synchronizers' release gates, which no model arc holds (370.4 ps at SS from the partition's ``fab_rst_n`` to the release gate of its ingress synchronizer, where the bound allows 941 ps). A chip that times the block from its models must therefore keep that bound on the reset pins itself. A reset pin of a line clock is read against that clock's period of 1,144.8 ps, 203.8 ps more than the bound. In the shift models, where the synchronizers are bypassed and the reset pins reach the registers directly, the arcs are folded the same way.
 - **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.
@@ -342,18 +344,18 @@ These points are not settled in the hand-off, and each needs an action or a deci
 Limits of what was checked
 --------------------------
 
-- The top has no whole sign-off of top-route-20. Its last whole sign-off, of top-route-9, was stopped after 3 h 4 min in the constraint audit, which takes the top's 2,391 port bits one at a time. The top's clocks, constraints and exceptions therefore have no sign-off figure on a routed layout. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
+- No whole sign-off of top-route-21 has ended. The top's only whole sign-off that ended, of top-route-19, took 3 h 55 min and ended ``SIGNOFF FAIL`` on hold at FF and in shift (slack), clock-pin slew at TT (clocks), the line-port budgets in shift (sdc) and the partition's report (levels), with the die-area goal open and the other 24 checks passing (Whole sign-off of the top, section "top-route-19"). On top-route-21 only sign-off's slack check has run, and it passes. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
 - The partition's whole sign-off of port-route-10 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-10").
 - The top's static drop with the partitions' power was measured by sign-off's IR check run alone, not in a whole sign-off.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
 - DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-10). Markers in the rules that stock blocks break too are not judged (28,036 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
 - There is no antenna check, because the kit has no antenna rules.
 - The memories have typical views only, used at every corner with a 10% derate, so paths through them and their power are estimates.
-- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-10) and 343,854 um2 against 332,800 um2 for the top (top-route-20).
-- The top's synthesized size of 87,905 cells (top-route-20) is under the 108,000 that sign-off allows, but no whole sign-off has judged it.
-- Flat hold at FF is +10.3 ps in the functional mode and +9.7 ps in shift (top-route-20).
+- Both die-area goals are missed, 24,863 um2 against 24,020 um2 for the partition (port-route-10) and 343,854 um2 against 332,800 um2 for the top (top-route-21).
+- The top's synthesized size of 87,905 cells (top-route-20 and top-route-21, one netlist) is under the 108,000 that sign-off allows, and sign-off's size check passed in the whole run of top-route-19.
+- Flat hold at FF is +11.1 ps in the functional mode and +9.3 ps in shift (top-route-21).
 - The partition's mutation check caught 27 of 30 mutants, and 17 of 20 in the control draw (sign-off of port-route-10). At each level one survivor sits in a reset synchronizer's release gate, which no check at the pins sees. The survivors and their reasons are in the bench record (Bench on the RTL).
 - The bench's twelve runs take 44 s in sign-off's simulator (port-route-10), against the 40 s that its gate simulation and mutation checks want.
-- The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from a copy of a build folder, not from a clean build (Hand-off views, sections "Not run" and "handoff-6, top-route-20").
-- The slots in front of the notch pins were tried by routing all 1,104 notch pins straight from the edge of a chip of the block's box, across an empty notch, with no router marker (handoff-5 and handoff-6). The framer's own layout was not tried.
+- The hand-off models were compared at zero input slew and the constraints' 4 fF output load only, not over their whole tables, and the hand-off was taken from a copy of a build folder, not from a clean build (Hand-off views, sections "Not run" and "handoff-7, top-route-21").
+- The slots in front of the notch pins were tried by routing all 1,104 notch pins straight from the edge of a chip of the block's box, across an empty notch, with no router marker (handoff-5 to handoff-7). The framer's own layout was not tried.
 - Nothing in the records checks the round phase across instances or the chip's hold on the plane inputs. Both rest on the chip's clock and reset design.
