@@ -119,7 +119,7 @@ least local enable hold, FF                            +42.1 ps          +46.7 p
 local enables under +50 ps of setup, SS                0                 30
 =====================================================  ================  ================
 
-No enable fails, but the local gates lost setup across the board, from +73.2 ps to +24.2 ps at the worst (``clockgate$_2657``, under ``u_gate_pair2``). Its enable is launched by the bank writer of port 2 (``u_egress_path.g_port[2].u_writer.push_row``), whose registers hang on the ungated tap tree, and captured at the gate's own clock input below the pair gate. Timed alone, the path from ``push_row[2]`` keeps +122.5 ps in top-route-20 and +24.2 ps in top-route-21:
+No enable fails, but the local gates lost setup across the board, from +73.2 ps to +24.2 ps at the worst (``clockgate$_2657``, under ``u_gate_pair2``). Its enable is launched by the bank writer of port 2 (``u_egress_path.g_port[2].u_writer.push_row``), whose registers hang on the ungated tap tree, and captured at the gate's own clock input below the pair gate. In top-route-20 the worst path to this gate started at ``push_row[1]`` (+73.2 ps). In top-route-21 it starts at ``push_row[2]``, and timed alone on the flow's extraction at SS, that path keeps +122.5 ps in top-route-20 and +24.2 ps in top-route-21:
 
 =====================================================  ================  ================
 Path from ``push_row[2]`` to ``clockgate$_2657``       top-route-20      top-route-21
@@ -132,7 +132,7 @@ capture clock at the gate                              1,358.7 ps        1,369.5
 setup slack                                            +122.5 ps         +24.2 ps
 =====================================================  ================  ================
 
-The four added hold buffers take 114.0 ps, all of the loss and more. The same holds for the neighbouring gates: enables captured below the pair gates lost a median of 35 to 76 ps, and those on the ungated tap tree 4 ps. The enables below ``u_gate_pair0`` lost most, because that gate's output now comes 25.9 ps earlier at SS (see the trunk note). The gate copies are not the cause: ``clockgate$_2657`` and ``clockgate$_2658`` have no copy, their enable net drives the same two gates as before, and no copy is among the worst ten. The repair stage of top-route-21 inserted 1,828 hold buffers on its own extraction and then 6,243 on the extraction that reads the trunk at minimum width, which slows the long north branch to the pair gates more than the short way to the tap. That makes hold on paths from the tap tree into the pair trees tighter, so the second repair is the likely source of the buffers, but we did not trace which repair inserted each one.
+The four added hold buffers take 114.0 ps, all of the loss and more. The loss is not confined to this path: enables captured below the pair gates lost a median of 35 to 76 ps, and those on the ungated tap tree 4 ps. The enables below ``u_gate_pair0`` lost most, because that gate's output now comes 25.9 ps earlier at SS, as the trunk plan moved with the trees below it (see the trunk note). The gate copies act only through that plan. ``clockgate$_2657`` and ``clockgate$_2658`` have no copy, their enable net drives the same two gates as before, and no copy is among the worst ten. The repair stage of top-route-21 inserted 1,828 hold buffers on its own extraction and then 6,243 on the extraction that reads the trunk at minimum width, which slows the long north branch to the pair gates more than the short way to the tap. That makes hold on paths from the tap tree into the pair trees tighter, so the second repair is the likely source of the buffers, but we did not trace which repair inserted each one.
 
 Enables of the partition
 ------------------------
