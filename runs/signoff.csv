@@ -20,16 +20,16 @@ sar_top,bench_cycles,23248
 sar_top,bench_payload_gbps,422.48
 sar_top,bench_window_end_ns,19800
 sar_top,bench_window_start_ns,17090
-sar_top,cell_area_um2,21490
+sar_top,cell_area_um2,21766.1
 sar_top,core_area_um2,341303
 sar_top,die_area_um2,343853
-sar_top,excepted_endpoints,76052
+sar_top,excepted_endpoints,76252
 sar_top,exceptions,17
-sar_top,hold_slack_ns,-0.032742
+sar_top,hold_slack_ns,0.003801
 sar_top,max_delays_ns,15.941
 sar_top,period_ns,0.941
-sar_top,power_mw,63.4008
-sar_top,setup_slack_ns,0.034867
+sar_top,power_mw,200.385
+sar_top,setup_slack_ns,0.04163
 sar_top,synth_cells,87893
-sar_top,timed_endpoints,182544
-sar_top,wire_length_um,1.91241e+06
+sar_top,timed_endpoints,182643
+sar_top,wire_length_um,1.89978e+06

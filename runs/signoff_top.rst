@@ -17,6 +17,53 @@ The 37 partition scan pins that missed on top-route-20 now pass, and the worst h
 
 The demapper and mapper budgets of the shift mode failed on top-route-19 with ``[-0.1468, 0.2532] ns against the mean clock arrival at SS``. In the run's timing facts the shift mode names a reference register for fab_clk (mean arrival 0.463 ns at SS) and for pclk (0.1468 ns), and none for the line clocks, which reach only partition pins at the top, exactly as in the functional mode. The functional mode, in which the line clocks have a period of their own, passes the same budgets against an arrival of 0. In the shift mode every clock has pclk's 10 ns period, and the offset of 0.1468 ns is exactly pclk's mean arrival, so sign-off counted the line clocks' ports from pclk's registers. The constraints set the line ports against the line clock with no reference pin, since there is no register to refer to, so they count from the clock pin. Those shift-mode budgets are the project's own (the locked limits name the functional mode only). Giving them ``against = "pin"`` in the top's configuration was refused by sign-off's lock check at the start of the first whole run of top-route-21 (``fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets``), so that run was stopped after 3 minutes and the setting taken out again. The two items stay in the pending list as a fault of the command, with flat timing in the shift mode in their place.
 
+Whole run of top-route-21
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top-run`` (``signoff run --record -j 8``) on top-route-21 with the configuration and bench of commit d18f801 and the partition's second whole run in place, started on a build that needed no rebuilding. It ended after 3 h 13 min with ``SIGNOFF FAIL``: 25 checks passed, levels and goals are open on the pending list, and two checks failed.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 3818 s
+   PASS  power        12 of 12 items passed, 4185 s
+   PASS  ir           2 of 2 items passed, 6571 s
+   PASS  routing      5 of 5 items passed, 8694 s
+   PASS  mutants      2 of 2 items passed, 8821 s
+   FAIL  clocks       16 of 17 items passed, 10943 s
+           fail pending/slew/*/TT: nothing fails under the pending row sar_top:clocks:slew/*/TT: remove the row
+   FAIL  sdc          26 of 29 items passed, 10948 s
+           fail input_delay/func: demap0_ctx[0], demap0_ctx[1], demap0_ctx[2] and 133 more: [-0.1464, 0.2536] ns against the mean clock arrival at SS (min at most 0, max at least 0.4)
+           fail input_delay/shift: demap0_ctx[0], demap0_ctx[1], demap0_ctx[2] and 541 more: [-0.1464, 0.2536] ns against the mean clock arrival at SS (min at most 0, max at least 0.4) [open: tool: ...]
+           fail output_delay/shift: map0_ctx[0], map0_ctx[1], map0_ctx[2] and 541 more: [0.1464, 0.5464] ns against the mean clock arrival at SS (min at most 0, max at least 0.4) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 11534 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail sar_port: build/signoff/sar_port.whole/report.json says OPEN [open: ...]
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 3.4385e+05 (at most 3.328e+05) [open: ...]
+   SIGNOFF FAIL sar_top (not signed off): 25 passed; failed: clocks, sdc; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock-pin slew now passes (44.4 ps at worst at TT, against 60), so the only item of clocks that failed is the pending row, which had nothing left under it and is now removed. Hold passes in every mode and corner at +3.8 ps, and the levels check now fails only on the partition's own verdict, ``SIGNOFF OPEN`` on its die-area goal, since the partition's report judged this GDS.
+
+New in this run, 136 demapper input bits of the functional mode, the first named ``demap0_ctx[0]``, are judged against a mean clock arrival of 146.4 ps at SS, where top-route-19 passed the same constraints with an arrival of 0. The offset is again exactly the run's pclk reference (``u_cfg_bridge.g_ready_sync[0].u_ready_sync.q``, 0.146394 ns). The run's timing and audit facts for ``demap0_ctx[0]`` and ``demap1_ctx[0]`` are the same line for line (the same two input delays against their own line clock, clocked before and after the exceptions), and neither line clock has a sink or a reference register in the run. We could not find what leads sign-off to pclk's registers for these bits, and the item stands in the pending list as a fault of the command beside the two shift-mode items, with flat timing in their place. The audit ended 3 h 2 min into the run, about 15 minutes earlier than on top-route-19.
+
+=====================================  ===========================  ===========================
+Figure                                 top-route-19 (whole run)     top-route-21 (whole run)
+=====================================  ===========================  ===========================
+setup, every mode and corner           +34.9 ps                     +41.6 ps
+hold, every mode and corner            -32.7 ps (shift, FF)         +3.8 ps
+clock-pin slew at TT                   78.7 ps, 5 pins over 60      44.4 ps
+skew of the registers (sign-off)       64.8 ps                      70.9 ps
+power of the workload at TT            63.4 mW (partitions at 0)    200.4 mW (partitions stated)
+static drop VDD / VSS                  0.68 / 0.95%                 1.36 / 1.37%
+placed cells                           130,897                      133,732
+mutants, all / control                 27/30, 15/20                 27/30, 15/20
+bench, twelve runs                     51 s                         51 s
+failed checks                          slack, clocks, sdc, levels   clocks (stale row), sdc
+run time                               3 h 55 min                   3 h 13 min
+=====================================  ===========================  ===========================
+
+The drop now enters each partition at the 34.213 mW of its own whole run and meets the top's 1.5% share on both rails (9.53 mV at ``u_port0`` on VDD, 9.61 mV at ``u_port2`` on VSS), the same as the IR check alone gave on top-route-18. The mutation figures are those of the bench of commit d18f801; the checks added after it for the control-logic survivors catch 19 of 20 in sign-off's mutation check run alone on the new bench (`the bench record <bench.rst>`_, section "Control-logic survivors of both draws"). DRC ran in the windows that sign-off draws, and LVS traced the metal and vias to the cells' pins, as before.
+
 top-route-19
 ------------
 

@@ -17,13 +17,13 @@ The RTL was frozen at the first full pass (commit 4748e02). It has changed since
 
 ## Targets and results
 
-The figures come from port-route-10 (the partition, built at commit ad39780, the same DEF, netlist and GDS since) and top-route-21 (the top, commit e208605), unless another run is named. The partition's whole sign-off ended `SIGNOFF OPEN`: every check passed but the die-area goal, which stands on the pending list; it was run again on the GDS that the top reads, with the same result ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off of top-route-19 ended after 3 h 55 min with `SIGNOFF FAIL`, on hold at the partitions' scan pins (slack), clock-pin slew at TT (clocks), the line-port budgets in shift (sdc) and the partition's report (levels), with the die-area goal open and the other 24 checks passing ([runs/signoff_top.rst](runs/signoff_top.rst)). top-route-21 mends the first two: its repair stage also repairs hold on an extraction that reads the trunk's wide wires at minimum width, as sign-off's does, and its trunk script copies local clock gates whose flops lie far apart. The shift-mode line budgets fail because sign-off counts them from pclk's mean arrival in that mode, and they stand in the pending list as a fault of the command. Sign-off's slack check passes on it in every mode and corner. The runs are listed in [runs/runs.rst](runs/runs.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
+The figures come from port-route-10 (the partition, built at commit ad39780, the same DEF, netlist and GDS since) and top-route-21 (the top, commit e208605), unless another run is named. The partition's whole sign-off ended `SIGNOFF OPEN`: every check passed but the die-area goal, which stands on the pending list; it was run again on the GDS that the top reads, with the same result ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off of top-route-21 (configuration and bench of commit d18f801) ended after 3 h 13 min with `SIGNOFF FAIL`: 25 checks passed, hold and the clock-pin slew among them, the partition's verdict (levels) and the die-area goal are open, and the failures were a pending row with nothing left under it, now removed, and the line-port budgets of sdc, which sign-off counts from pclk's mean arrival (all bits in the shift mode, 136 demapper bits in the functional mode). Those three items stand in the pending list as faults of the command, with flat timing in their place ([runs/signoff_top.rst](runs/signoff_top.rst)). The runs are listed in [runs/runs.rst](runs/runs.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | fab_clk setup at SS with 5% OCV, routed, partition | met | +53.4 ps in sign-off, every mode and corner (flow +37.2 ps) | port-route-10 |
-| fab_clk setup at SS with 5% OCV, routed, top | met | +41.6 ps in sign-off's slack check, every mode and corner (flow +20.6 ps) | top-route-21 |
-| Hold at FF, routed | met | partition +10.2 ps in sign-off (flow +11.8 ps); top +3.8 ps in sign-off's slack check (flow +11.1 ps) | port-route-10, top-route-21 |
+| fab_clk setup at SS with 5% OCV, routed, top | met | +41.6 ps in sign-off, every mode and corner (flow +20.6 ps) | top-route-21 |
+| Hold at FF, routed | met | partition +10.2 ps in sign-off (flow +11.8 ps); top +3.8 ps in sign-off (flow +11.1 ps) | port-route-10, top-route-21 |
 | Flat timing across the hierarchy, SS and FF, both modes | met | functional setup +20.6 ps at SS, hold +23.0 ps at SS and +11.1 ps at FF; shift setup +2,158.2 ps at SS, hold +23.0 ps at SS and +9.3 ps at FF, on the router's extraction | top-route-21 |
 | Insertion per clock | 590 ps | partition 260.7 ps; top 515.6 ps; fab_clk across the hierarchy 515.6 ps, line clocks at most 275.0 ps | port-route-10, top-route-21 |
 | Partition fab_clk pins | within 20 ps | 6.2 ps | top-route-21 |
@@ -38,13 +38,13 @@ The figures come from port-route-10 (the partition, built at commit ad39780, the
 | Top outline | 1.3:1 box, NE quarter notched | 668.52 x 514.35 um, notch 334.26 x 257.04 um | top-route-21 |
 | Top die area (goal, outline of the freeze) | 332,800 um2 | 343,854 um2 (miss, pending) | top-route-21 |
 | Static IR drop, partition share | 0.5% | 0.35% on VDD, 0.45% on VSS, at 34.21 mW | sign-off of port-route-10 |
-| Static IR drop, top share | 1.5% | 1.36% on VDD, 1.37% on VSS, each partition at 34.213 mW; the whole run of top-route-19 entered the partitions at 0 W and read 0.68% and 0.95% for the top's own cells | sign-off's IR check alone on top-route-18; whole sign-off of top-route-19 |
+| Static IR drop, top share | 1.5% | 1.36% on VDD, 1.37% on VSS, each partition at 34.213 mW (200.4 mW in all) | whole sign-off of top-route-21 |
 | Scan shift through every chain, both levels | passes | the 80 chains of the flat design (16 of the top, 16 in each partition) and the partition's own 16 pass | top-route-21 |
 | Partition cells (requirements' estimate; sign-off allows 72,000) | 24,000 (locked 48,000) | 43,972 synthesized at N_CTX = 64 | port-route-10 |
 | Top cells of its own (plan; sign-off allows 108,000) | 72,000 | 87,905 synthesized | top-route-21 |
 | Payload of four full ports (bench) | at least 412 Gb/s | 422.5 Gb/s | bench workload in sign-off of port-route-10 |
 | Coverage of lines and branches | 90% | 99.4% and 98.9% | sign-off of port-route-10 |
-| Mutants caught, all and control | 85%, 70% | partition 90% and 85%; top 90% and 75% (27 of 30, 15 of 20 with one equivalent) | sign-off of port-route-10 and of top-route-19 |
+| Mutants caught, all and control | 85%, 70% | partition 90% and 85%; top 90% and 75% (27 of 30, 15 of 20 with one equivalent), and 90% and 95% with the survivors' checks of commit be88cfc (sign-off's mutation check alone) | sign-off of port-route-10 and of top-route-21 |
 
 ## State
 
@@ -52,15 +52,15 @@ Closed: the specification and its review; the protocol models (`make model`); th
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- Neither level is signed off. The partition's whole sign-off ends `SIGNOFF OPEN` on its die-area goal alone (port-route-10). The top's last whole sign-off that ended is that of top-route-19 (`SIGNOFF FAIL`); top-route-21 has had sign-off's slack check, and its misses of top-route-19 stand in the pending list until a whole run of it has judged them. The top's check of levels cannot pass while the partition's own verdict is `SIGNOFF OPEN`.
+- Neither level is signed off. The partition's whole sign-off ends `SIGNOFF OPEN` on its die-area goal alone (port-route-10). The top's whole sign-off of top-route-21 ended `SIGNOFF FAIL` on its line-port budgets (sdc) and on a pending row that had nothing left under it; with that row removed, every failing item stands in the pending list, so the next whole run of the same layout should end `SIGNOFF OPEN` on levels, goals and sdc. The top's check of levels cannot pass while the partition's own verdict is `SIGNOFF OPEN`.
+- Sign-off counts the demapper and mapper budgets from pclk's mean arrival at SS (146.4 ps): every bit in the shift mode on top-route-19 and top-route-21, and 136 demapper bits in the functional mode on top-route-21, where top-route-19 passed the same constraints. The line clocks reach no register of the top, and the run's facts for the failing and passing ports are the same. The cause inside sign-off is not known; the items are pending as faults of the command, with flat timing in both modes in their place.
 - Sign-off's extraction gives the trunk's 0.16 um M6 and M7 wires the resistance and capacitance of minimum-width wires (2,371 ohm against the router's 719 on one trunk net). The top's repair stage therefore repairs hold on both extractions, which costs 6,243 more hold buffers in top-route-21; they are needed only for sign-off's reading of the trunk.
-- In the shift mode, sign-off counts the demapper and mapper budgets from pclk's mean arrival (146.8 ps at SS), since the line clocks reach no register of the top and every clock has pclk's period there; the functional mode passes the same constraints. The items are pending as a fault of the command, with flat timing in the shift mode in their place.
-- The clock-pin slew at TT is 44.4 ps at worst on top-route-21, read in our own timing session on sign-off's TT parasitics (sign-off's limit 60 ps); sign-off's clock check has not run on this layout yet.
+- The clock inputs of the local gates themselves reach up to 74.0 ps of slew at TT on sign-off's parasitics (their flops stay under 45 ps, and sign-off judges the flops' pins); the flow limits neither at TT ([doc/trunk.rst](doc/trunk.rst), section "Open points").
 - The outline of the freeze no longer holds: the W1 fix added 3,402 cells (8.3%) to the partition, and at the required 54% utilization its die is 157.68 um square (24,863 um2 against the goal of 24,020) and the top's box 668.52 x 514.35 um (343,854 um2 against 332,800). Synthesis for area and at high effort saved at most 0.3% of the 3.4% needed (port-area-1 and 2). A smaller W1 record, or a record in a memory, would be needed to meet both, a change of the RTL after freeze.
 - W1 is fixed for contexts that start together, and a staircase of 63 contexts started one word apart, which gives the longest runs of writes to one SRAM that the placement rule allows for free rows, passes with one word of margin in the worst write queue (seen by a probe outside the bench). The rule still bounds no SRAM's share of the writes, rows that keep their recorded turn can give runs longer than three, and clients of other rates or several TS are not covered ([runs/bench.rst](runs/bench.rst), section "Contexts started at different times").
 - The top's layout adds about 45,000 repair buffers to its synthesized cells (44,866 in top-route-21), more than half of them for hold. They are counted by cause and bus in [runs/closure.rst](runs/closure.rst) and not removed at their source yet.
-- Mutation survivors: at each level one sits in a reset synchronizer's release gate (a FIFO side released two edges early), which no check at the pins sees; port 3's sequencer `ready` high one cycle after the stop, which an APB access then answers with `pslverr` either way; the ctx_buffer gate's clock inverted, which shows only in test mode with traffic; the partition's drop-count synchronizer bit, which needs 32 drops on a full ingress FIFO; and `op_request` in `egress_admit`. Their reasons are in [runs/bench.rst](runs/bench.rst). The top's control draw of commit f651579 also left the deskew FIFO's head load with `~store_empty | accept` held at 1, not yet worked on.
-- The bench's twelve runs take 47 s together in sign-off's simulator on the partition (51 s on the top, top-route-19, before the staircase phase added about 1.1 s) against the 40 s that gate simulation and mutants want.
+- Mutation survivors: checks in `rates`, `workload`, `congestion` and `registers` now catch six control-logic survivors of both draws, and the reader's same-bank test (partition) and the deskew FIFO's head load (top) stay, with their reasons, in [runs/bench.rst](runs/bench.rst), section "Control-logic survivors of both draws", where the bench's weaknesses found on the way are listed too (among them an ingress underrun of an eight-TS context in a trial run, not yet judged against the interface). Of the earlier survivors, at each level one sits in a reset synchronizer's release gate (a FIFO side released two edges early), which no check at the pins sees; port 3's sequencer `ready` high one cycle after the stop, which an APB access then answers with `pslverr` either way; the ctx_buffer gate's clock inverted, which shows only in test mode with traffic; the partition's drop-count synchronizer bit, which needs 32 drops on a full ingress FIFO; and `op_request` in `egress_admit`. Their reasons are in [runs/bench.rst](runs/bench.rst). 
+- The bench's twelve runs take 47 s together in sign-off's simulator on the partition and 51 s on the top (whole runs of port-route-10 and top-route-21) against the 40 s that gate simulation and mutants want.
 - The partition's scan chains hold up to 1,324 flops (at most 2,200 per the review; 16 chains cannot hold 19,729 flops at 1,000).
 - The review of the hand-off left one fault open that needs the RTL to change (Bitterling-SAR design review, section "Review of the hand-off"): the instances' round phase can differ by a fab_clk cycle, since `fab_rst_n` passes a two-flop synchronizer without a removal check (H4). The release's hand-off still has to come from one clean build (H11), and release 1.0 has not been made.
 
@@ -77,7 +77,7 @@ It runs the sign-off checks of the RTL and bench (`signoff run --only lock,desig
 Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
-- `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition takes about 75 minutes, and one of the top 3 h 55 min (top-route-19, `-j 8`), most of it in the constraint audit and the routing check.
+- `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition takes 64 to 90 minutes, and one of the top 3 h 13 min (top-route-21, `-j 8`), most of it in the constraint audit.
 - `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open and a slot in front of each notch pin), the SS, TT and FF timing models of the functional and shift modes (each with its abstract's size as its area and each reset pin's arcs on its own clock), the routed netlists, their SPEF at each corner, constraints of both modes at each corner that read no other file (the top's for its partition models and for flat timing), each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF and every pin's way from its edge, a route of every notch pin from a chip's edge, the top's GDS against the DEF and the partition's own GDS, each model's area against its abstract, each timing model against flat timing at its ports in its mode, and each constraint file in a plain timing session against the project's constraints and flat timing. The results are in [the hand-off record](runs/handoff.rst): on the layouts of port-route-10 and top-route-21 (handoff-7) all 482 check lines passed, the top's shift-mode model check at TT included. The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
 - `make model` runs the protocol models outside CI (it needs the Debian package rumur), and `make bench-sim` runs every bench run in the simulator.
 
