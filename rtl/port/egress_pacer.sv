@@ -293,9 +293,12 @@ module egress_pacer
   assign stat_read       = tbl_read && (tbl_addr[9:7] == PAGE_STAT) && (int'(tbl_addr[6:0]) < N_CTX);
   assign entry_read      = tbl_read && (tbl_addr[9:8] == PAGE_CAL) && (int'(tbl_addr[6:0]) < CAL_ENTRIES);
   assign lookup_ctx      = visit_head;
-  // Visits are two cycles apart at least, for the second release segment
+  // Visits are two cycles apart at least, for the second release segment. A clear
+  // arriving in the issue cycle holds the visit too, since the kills below only
+  // see the stages that are already in the pipeline.
   assign visit_issue     = !visit_empty && !tbl_read && !v1_valid && !in_flight(visit_head) &&
-                           !(clear_pending && clear_held == visit_head);
+                           !(clear_pending && clear_held == visit_head) &&
+                           !(clear_valid && clear_ctx == visit_head);
   assign operations_free = !tbl_read && !visit_issue && !v4_valid;
   assign clear_issue     = operations_free && (init_active || clear_pending);
   assign entry_issue     = operations_free && !clear_issue && entry_pending;
