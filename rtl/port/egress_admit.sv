@@ -483,7 +483,9 @@ module egress_admit
   logic [EG_PTR_W-1:0]  read_high;   // bits 29:16
   logic [EG_ADDR_W-1:0] read_low;
 
-  assign occupancy = room_bytes(port_size) - port_free;
+  // Free bytes are set when a context is enabled, so a disabled context, never
+  // enabled since reset or given another size, has no occupancy to show
+  assign occupancy = port_enable ? room_bytes(port_size) - port_free : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
