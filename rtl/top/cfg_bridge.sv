@@ -71,15 +71,32 @@ module cfg_bridge (
     pclk_unit_rst_n <= pclk_side_rst_n;
   end
 
-  sar_reset_sync u_pclk_reset_in_fab (
-    .clk       (fab_clk),
-    .rst_in_n  (pclk_unit_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (pclk_reset_in_fab_n)
+  // The slave's state machine is not reset by the fab reset, so it sees that reset
+  // only through two pclk flops, never in the middle of a cycle.
+  logic fab_up_pclk;
+
+  sar_sync u_down_sync (
+    .clk (pclk),
+    .d   (fab_reset_in_pclk_n),
+    .q   (fab_up_pclk)
   );
 
-  assign fab_unit_rst_n = fab_rst_n & pclk_reset_in_fab_n;
-  assign down           = ~pclk_side_rst_n;
+  assign down = ~fab_up_pclk;
+
+  // The fab side takes the pclk side's reset through two fab_clk flops, since it
+  // also steers the partition access, which that reset does not reset. The request
+  // toggle is cleared one pclk cycle after pclk_unit_rst_n falls, so the fab side is
+  // in reset before the cleared toggle can reach it.
+  logic pclk_alive_fab;
+
+  sar_sync u_pclk_reset_in_fab (
+    .clk (fab_clk),
+    .d   (pclk_unit_rst_n),
+    .q   (pclk_alive_fab)
+  );
+
+  assign pclk_reset_in_fab_n = pclk_alive_fab;
+  assign fab_unit_rst_n      = fab_rst_n & pclk_reset_in_fab_n;
 
   // PCLK REQUEST
   always_ff @(posedge pclk) begin
@@ -92,13 +109,19 @@ module cfg_bridge (
 
   always_ff @(posedge pclk) begin
     if (!pclk_side_rst_n) begin
-      req_toggle <= 1'b0;
-      pending    <= 1'b0;
+      pending <= 1'b0;
     end else if (request & ~pending) begin
-      req_toggle <= ~req_toggle;
-      pending    <= 1'b1;
+      pending <= 1'b1;
     end else if (done) begin
       pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_unit_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if (request & ~pending) begin
+      req_toggle <= ~req_toggle;
     end
   end
 
