@@ -329,6 +329,7 @@ What the fabric must keep
 - In each slot period of 8 cycles, every egress port of the switch is the destination of at most one cell. Cells beyond that are dropped and counted in ``CONGESTION_DROP``.
 - The marker slot. Every instance sends a marker cell on both planes in slot 89 of every round, in the first cell slot of that period, with a frame number that counts rounds modulo 256. The aligner expects the next marker pair 180 cells after the last on each plane and pairs the planes by position, so each plane's cells must come back in order, idle cells included. Three missed markers in a row declare loss, and the aligner locks again at most one round plus the plane skew after the last fault.
 - The two planes of one instance are delayed by the same amount within 8 words, and that delay varies by at most 16 cycles.
+- A marker that the fabric loses leaves no cell in its place, and the fabric never sends another cell at a marker's position. The aligner removes only the marker where one plane shows a marker and the other a cell, so a marker replaced by a cell on both planes would shift the pairing by one cell and end in a false loss.
 - The transmit side has no flow control. Once the sprayer runs, ``valid`` is 1 in every cycle and each plane carries one cell of 4 consecutive words every 4 cycles.
 
 Open items for the chip team

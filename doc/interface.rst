@@ -117,7 +117,7 @@ Port                                            Dir    Meaning
 Demapper and mapper
 -------------------
 
-A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
+A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. A context of ``k`` TS gets at most ``k(7n + 1)`` words in any ``n x 720 + 16`` cycles. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
 
 The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them.
 
@@ -148,7 +148,7 @@ Each plane carries one cell every 4 fab_clk cycles in each direction, as 4 conse
 Rounds, slots and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells. The cells of ports 0 and 1 for calendar slot ``s`` start on the planes in round cycle ``8s + 13``, five cycles after their first beat, with port 0 on plane ``s mod 2`` and port 1 on the other. The cells of ports 2 and 3 for slot ``s`` start four cycles later, with port 2 on plane ``s mod 2`` and port 3 on the other. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in its slot period both planes carry a marker cell where the cells of ports 0 and 1 would be, and an idle cell where those of ports 2 and 3 would be. The marker's frame number counts rounds modulo 256 and is the same on both planes. The first marker leaves right after the sprayer's reset, with frame number 0.
+A round is 90 slots of 8 cycles (720 cycles). In every slot period each plane carries two cells. The cells of ports 0 and 1 for calendar slot ``s`` start on the planes in round cycle ``8s + 13``, five cycles after their first beat, with port 0 on plane ``s mod 2`` and port 1 on the other. The cells of ports 2 and 3 for slot ``s`` start four cycles later, with port 2 on plane ``s mod 2`` and port 3 on the other. Successive cells of a port so alternate between the planes. Slot 89 is reserved for markers in every port's calendar: in its slot period both planes carry a marker cell where the cells of ports 0 and 1 would be, and an idle cell where those of ports 2 and 3 would be. The marker's frame number counts rounds modulo 256 and is the same on both planes. The sprayer's first cell on each plane is idle, and the marker with frame number 0 follows it.
 
 The top asserts a port's ``slot_sync`` one cycle at the start of each round (ports 0 and 1 at cycle 0 of the round, ports 2 and 3 four cycles later). If ``slot_sync`` is asserted in cycle ``T``, the partition sends the beats of calendar slot ``s`` in cycles ``T + 8 + 8s`` to ``T + 15 + 8s``, or sends nothing in that slot.
 
@@ -161,14 +161,14 @@ The block relies on these rules, which the switch's software and fabric keep:
 - In each slot period, every egress port of the switch is the destination of at most one cell.
 - The ``k`` ingress slots of a context are spaced evenly (``90 / k`` slots apart, within one slot), and so are its ``k`` egress slots.
 - The fabric delays the two planes of one instance by the same amount within 8 words, and varies that delay by at most 16 cycles.
-- ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a ``k``-TS context is placed half-way between two arrivals of its cells, ``45 / k`` slots after one of them, within 5 slots (so 40 to 50 slots for one TS). This absorbs the commit latency and the stated fabric jitter, and keeps every arrival away from the visit of the context's other slots, whose released bytes still count in the ring's occupancy until they are read.
+- ``EGRESS_OFFSET`` (at least 28) covers the time from a marker's release by the aligner to the release of the cells of ports 2 and 3 that follow it, so the egress round follows the arrival of the sending ports' rounds. Each egress slot of a ``k``-TS context is placed half-way between two arrivals of its cells, ``45 / k`` slots after the egress slot in which one of them leaves the aligner, within 5 slots (so 40 to 50 slots for one TS). This absorbs the commit latency and the stated fabric jitter, and keeps every arrival away from the visit of the context's other slots, whose released bytes still count in the ring's occupancy until they are read.
 
 Alignment
 ~~~~~~~~~
 
-The aligner keeps one deskew FIFO of 16 words per plane, which holds the legal skew of 8 words plus two cells. A FIFO keeps every cell of its plane, idle cells included, so cells are paired by position, and idle cells are discarded only when they are released. No cell is dropped ahead of the aligner, because a lost cell would pair the planes one slot apart. The header check is made after the aligner.
+The aligner keeps one deskew FIFO of 16 words per plane, which holds the legal skew of 8 words plus two cells. A FIFO keeps every cell of its plane, idle cells included, so cells are paired by position, and idle cells are discarded only when they are released. No cell is dropped ahead of the aligner, because a lost cell would pair the planes one slot apart. The header check is made after the aligner. Idle and marker cells are discarded by the aligner without a header check.
 
-The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and then again every 720 cycles, at the start of each later egress round, from its own count; only a new lock moves that phase. A running port's calendar ends its round in the same cycle by itself, and a port that comes up after the lock joins the running ports' round at the next such start. The egress round is never taken from a later marker, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
+The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A marker that the fabric loses leaves no cell in its place, and the fabric never sends another cell at a marker's position. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and then again every 720 cycles, at the start of each later egress round, from its own count; only a new lock moves that phase. A running port's calendar ends its round in the same cycle by itself, and a port that comes up after the lock joins the running ports' round at the next such start. An ``egress_sync`` inside a round starts slot 0 at once, and the old round's remaining slots are skipped. The egress round is never taken from a later marker, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~
@@ -180,7 +180,7 @@ The partition never sends read requests for the same bank in two consecutive cyc
 Registers
 ---------
 
-The APB slave answers every access, with ``apb_pready`` after at least one wait state. It ignores the other APB signals while ``apb_psel`` is 0, so transfers to other slaves of a shared bus never change it. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Every address outside the partition windows is in the top window. Reads of unmapped addresses there return 0, and writes to them or to read-only registers are ignored without an error. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's counters and status) ends at once with ``apb_pslverr``. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
+The APB slave answers every access, with ``apb_pready`` after at least one wait state. An access that the pclk side answers, errors included, takes exactly one wait state. It ignores the other APB signals while ``apb_psel`` is 0, so transfers to other slaves of a shared bus never change it. Addresses are byte addresses, and ``paddr[1:0]`` are ignored. Every address outside the partition windows is in the top window. Reads of unmapped addresses there return 0, and writes to them or to read-only registers are ignored without an error. Unused register bits read 0, and writes to them are ignored. An access to a partition window (``0x1000`` to ``0x4FFF``) whose port is not ready ends at once with ``apb_pslverr`` = 1, and a write then has no effect. A pending access to a partition also ends with ``apb_pslverr`` when that port's ready falls or ``fab_rst_n`` is asserted before the answer; an interrupted write may or may not have taken effect, and it never takes effect after the partition's next reset. While the pclk side sees fab_clk in reset, every access to a register kept in fab_clk (the partition windows and the top's registers ``ALIGN_STATUS`` to ``CELLS_TX``) ends at once with ``apb_pslverr``. ``PORT_READY`` is kept in pclk. Each access to fab_clk carries a tag, and an answer for an access that has already ended is discarded, so it can't complete a later one.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -201,7 +201,8 @@ Address    Name                    Type  Reset        Fields
 0x0020     ``HEADER_ERR``          RO    0            cells dropped for a bad header
 0x0024     ``CELL_FILTERED``       RO    0            data cells not for a ready, accepted port
 0x0028     ``CONGESTION_DROP``     RO    0            cells dropped before their write request
-0x002C     ``CELLS_RX``            RO    0            data cells released by the aligner
+0x002C     ``CELLS_RX``            RO    0            data cells released by the aligner that pass
+                                                      the header check
 0x0030     ``CELLS_TX``            RO    0            data cells sent on the planes
 0x0034     ``RX_FILTER``           RW    0xF          [3:0] accept returning cells for the port
 =========  ======================  ====  ===========  =============================================
@@ -239,7 +240,8 @@ Word     Name                  Counts
 =======  ====================  ======================================================
 0x060    ``IN_WORDS``          ingress words written into a ring
 0x061    ``IN_DROP_UNPROV``    words for a context that is not enabled
-0x062    ``IN_DROP_RX``        [15:0] words dropped on the rx side (FIFO full or flushed)
+0x062    ``IN_DROP_RX``        [15:0] words dropped at a full ingress FIFO, cleared by every
+                               reset of that FIFO
 0x063    ``IN_DROP_RING``      words dropped because a running context's ring was full
 0x064    ``IN_DISCARD_WAIT``   oldest words discarded while a context waited to start
 0x065    ``IN_UNDERRUN``       visits of a running context with fewer than 104 bytes
@@ -257,7 +259,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit.
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit. A word accepted in those 25 cycles can still discard the oldest word of a full waiting ring before the visit.
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 
@@ -294,7 +296,7 @@ At each egress calendar slot, the pacer visits the slot's context. The egress ro
    e2 = e1
    e1 = clamp(v - y, -32, 31)
 
-and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it). Before that ``y`` is 0 and ``e1`` and ``e2`` stay 0. The second ``y`` line bounds the bytes left after a release to ``T + 8`` at most, so a cell of 112 bytes always finds room, and the narrow clamp of ``e1`` keeps the modulator from winding up while cells are lost. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. Released words go to the mapper port in order, each with its context number.
+and releases ``y`` bytes (whole 16-byte words, oldest first). ``e1`` and ``e2`` are per-context states, cleared when the context is enabled. A context is started once ``A`` has first reached ``T + 64`` (104 bytes for one TS, so the first cell starts it). Before that ``y`` is 0 and ``e1`` and ``e2`` stay 0. The second ``y`` line bounds the bytes left after a release to ``T + 8`` at most, so a cell of 112 bytes always finds room, and the narrow clamp of ``e1`` keeps the modulator from winding up while cells are lost. A visit of a started context with ``A`` below 16 counts ``EG_UNDERRUN``. A disabled context is not visited, and its cells leave its sequence state alone. Released words go to the mapper port in order, each with its context number.
 
 Requests that meet on one resource
 ----------------------------------

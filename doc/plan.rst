@@ -156,7 +156,7 @@ The boundary merge takes the newest matching word from the write pipeline and fr
 Egress round
 ~~~~~~~~~~~~
 
-``egress_sync`` starts the partition's egress calendar round once, ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it. The egress calendars then run free, since the whole switch runs on one fab_clk, so a delay step or a lost marker never moves or repeats a visit. Each egress slot of a context lies 40 to 50 slots after the slot of one of its arrivals, which puts the arrival near the middle of the gap between two visits. Fabric delay changes move an arrival by up to 16 cycles (2 slots), which leaves at least 38 slots on either side. Without this placement, a late cell can pass its visit, two cells then land between visits, and the 192-byte ring overflows. A context's ``k`` egress slots are evenly spaced, because adjacent slots make the modulator release 192 bytes and then nothing, and the ring then refuses cells.
+``egress_sync`` starts the partitions' egress calendar round ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and the top repeats it every 720 cycles from its own count, so a port enabled later joins the running round (review item W3). Only a new lock moves that phase. Since the whole switch runs on one fab_clk, a delay step or a lost marker never moves or repeats a visit. Each egress slot of a context lies 40 to 50 slots after the egress slot in which one of its arrivals leaves the aligner, which puts the arrival near the middle of the gap between two visits. Fabric delay changes move an arrival by up to 16 cycles (2 slots), which leaves at least 38 slots on either side. Without this placement, a late cell can pass its visit, two cells then land between visits, and the 192-byte ring overflows. A context's ``k`` egress slots are evenly spaced, because adjacent slots make the modulator release 192 bytes and then nothing, and the ring then refuses cells.
 
 Sizes
 -----
@@ -361,7 +361,6 @@ Open points
 -----------
 
 - The trunk is built and balanced by its own script in the top's tree stage, as described in the note Clock trunk of the top. It reaches the partition pins at 263.0 to 272.8 ps (within 9.8 ps), the top's registers at 500.8 ps at most and every register of the flat design at 523.7 ps (trunk-3). The top's registers are balanced about 220 ps behind the partition pins rather than to the partitions' leaves, as in the tree-built trunk of top-route-10.
-- ``egress_sync`` reaches only the ports that are up at the first lock (review item W3), so a port enabled later runs its egress calendar at an arbitrary phase to the arrivals.
 - A partition's reset synchronizers bypass their stages in test mode. Synthesis merges that bypass into the reset logic, so timing sees a path from each reset pin into the synchronous resets that the functional mode switches off, and flat timing misses it from the top's reset pin by 101.4 ps (top-route-5).
 
 - The first synthesis counted about 21,000 flops in a partition and 30,000 in the top, against the plan's 12,700 and its 18,000-cell top. The storage that the plan itself requires (context tables, the 16-word deskew FIFOs, the write queues and delay lines) accounts for most of it, so the cell estimates of the requirements can't hold without a change of function. We keep the function and record the size as open.
