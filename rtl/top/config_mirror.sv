@@ -38,8 +38,10 @@ module config_mirror (
     end
   end
 
+  // The snapshot is not reset, so its enable holds no reset, which could fall in the
+  // middle of a cycle and leave some bits old and some new.
   always_ff @(posedge pclk) begin
-    if (p_rst_n && (answer_sync == request)) begin
+    if (answer_sync == request) begin
       snapshot <= {instance_id, egress_offset, rx_filter};
     end
   end
