@@ -42,7 +42,6 @@ module cfg_bridge (
 
   // fab side
   logic        pclk_reset_in_fab_n;
-  logic        fab_unit_rst_n;
   logic        req_sync;
   logic        req_seen;
   logic        ack_toggle;
@@ -67,12 +66,8 @@ module cfg_bridge (
 
   assign pclk_side_rst_n = p_rst_n & fab_reset_in_pclk_n;
 
-  always_ff @(posedge pclk) begin
-    pclk_unit_rst_n <= pclk_side_rst_n;
-  end
-
-  // The slave's state machine is not reset by the fab reset, so it sees that reset
-  // only through two pclk flops, never in the middle of a cycle.
+  // The slave's state machine and the unit reset are not reset by the fab reset, so
+  // they see it only through two pclk flops, never in the middle of a cycle.
   logic fab_up_pclk;
 
   sar_sync u_down_sync (
@@ -83,20 +78,23 @@ module cfg_bridge (
 
   assign down = ~fab_up_pclk;
 
-  // The fab side takes the pclk side's reset through two fab_clk flops, since it
-  // also steers the partition access, which that reset does not reset. The request
-  // toggle is cleared one pclk cycle after pclk_unit_rst_n falls, so the fab side is
-  // in reset before the cleared toggle can reach it.
-  logic pclk_alive_fab;
+  always_ff @(posedge pclk) begin
+    if (!p_rst_n) begin
+      pclk_unit_rst_n <= 1'b0;
+    end else begin
+      pclk_unit_rst_n <= fab_up_pclk;
+    end
+  end
 
+  // The toggles of both sides are cleared from pclk_unit_rst_n: the fab side's
+  // through two fab_clk flops, and the request toggle one pclk cycle after it falls,
+  // so the fab side has cleared its own before the cleared request toggle reaches
+  // it. The partition access itself is reset by the fab reset alone.
   sar_sync u_pclk_reset_in_fab (
     .clk (fab_clk),
     .d   (pclk_unit_rst_n),
-    .q   (pclk_alive_fab)
+    .q   (pclk_reset_in_fab_n)
   );
-
-  assign pclk_reset_in_fab_n = pclk_alive_fab;
-  assign fab_unit_rst_n      = fab_rst_n & pclk_reset_in_fab_n;
 
   // PCLK REQUEST
   always_ff @(posedge pclk) begin
@@ -153,11 +151,11 @@ module cfg_bridge (
   );
 
   assign window      = hold_addr[14:12];
-  assign start       = fab_unit_rst_n & ~busy & (req_sync != req_seen);
+  assign start       = pclk_reset_in_fab_n & ~busy & (req_sync != req_seen);
   assign status_word = hold_addr[5:2];
 
   always_ff @(posedge fab_clk) begin
-    if (!fab_unit_rst_n) begin
+    if (!pclk_reset_in_fab_n) begin
       req_seen <= 1'b0;
     end else if (start) begin
       req_seen <= req_sync;
@@ -222,7 +220,7 @@ module cfg_bridge (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (!fab_unit_rst_n) begin
+    if (!pclk_reset_in_fab_n) begin
       ack_toggle <= 1'b0;
     end else if (answer) begin
       ack_toggle <= ~ack_toggle;
