@@ -74,9 +74,12 @@ module sar_tb;
   assign {tx_clk0, tx_clk1, tx_clk2, tx_clk3} = {4{line_clk}};
 
   // +pclk_ns=N runs the APB faster where a run needs no real pclk, and
-  // +table_pclk_ns=N sets the period of the workload's table phase
+  // +table_pclk_ns=N sets the period of the workload's table phase. A run
+  // may stretch one low phase by pclk_stretch_ns, which moves the phase of
+  // pclk against fab_clk.
   real pclk_half_ns = 5.0;
   real table_pclk_ns = 1.25;
+  real pclk_stretch_ns = 0.0;
 
   initial begin
     real period;
@@ -84,7 +87,14 @@ module sar_tb;
     if ($value$plusargs("table_pclk_ns=%f", period)) table_pclk_ns = period;
     u_apb.sample_ns = 0.8 * pclk_half_ns;
     #0.05;
-    forever #(pclk_half_ns) pclk = ~pclk;
+    forever begin
+      #(pclk_half_ns);
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
+      pclk = ~pclk;
+    end
   end
 
   // A run may move to another pclk period between accesses

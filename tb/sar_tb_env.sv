@@ -227,6 +227,8 @@ package sar_tb_env;
   int       eg_released [NPORT][NCTX];   // bytes seen or skipped at the mapper
   int       eg_words  [NPORT][NCTX];     // mapper words seen
   int       eg_words_port [NPORT];
+  bit       eg_fresh  [NPORT][NCTX];     // enabled, no mapper word seen since
+  int       eg_enable_from [NPORT][NCTX];  // start of the last enabling write
   bit       eg_congestion_window;        // cells may be dropped for write-queue space
   bit       eg_congestion_ports [NPORT]; // egress ports that may see it
   window_t  eg_transition [NPORT][NCTX][$];  // egress context enable unsure
@@ -296,6 +298,8 @@ package sar_tb_env;
     foreach (keep[i]) eg_alloc_opt[port][ctx] += keep[i].count;
     eg_released[port][ctx]     = 0;
     eg_words[port][ctx]        = 0;
+    eg_fresh[port][ctx]        = 1;
+    eg_enable_from[port][ctx]  = from;
     pacer_reset(port, ctx);
   endfunction
 

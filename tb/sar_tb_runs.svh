@@ -102,6 +102,99 @@
     end
   endtask
 
+  // EGRESS ENABLES AT VISITS
+  // Running contexts of egress port q are disabled and enabled again, the
+  // enabling access started 'first' to 'last' cycles before a visit of its
+  // context. The crossing into fab_clk gives the enable the same cycle for
+  // every start within one fab_clk period, so leads less than a cycle apart
+  // meet each cycle of the visit. pclk is held low before each enabling
+  // access to start it at its lead. A context is taken again once it shows
+  // words again.
+  localparam real LEAD_STEP = 0.95;
+
+  function automatic int next_visit(int q, int c, int from);
+    int start = u_rx_monitor.eg_next_round - ROUND_CYCLES;
+    int best = -1;
+    for (int e = 0; e < CAL_ENTRIES; e++)
+      if (eg_cal[q][eg_page[q]][e] == c) begin
+        int v = start + 8 + 8 * e;
+        while (v < from) v += ROUND_CYCLES;
+        if (best < 0 || v < best) best = v;
+      end
+    return best;
+  endfunction
+
+  task automatic enables_at_visits(int q, int contexts [$], real first, real last);
+    int  leads = int'($ceil((last - first) / LEAD_STEP)) + 1;
+    real step = (last - first) / (leads - 1);
+    bit  done [int];
+    real lead_lo = 1.0e9;
+    real lead_hi = -1.0e9;
+    int  last_enable = now_cycle();
+    while (done.size() < leads) begin
+      real lead;
+      real start;
+      real start_ns;
+      int  c = -1;
+      int  visit;
+      int  j;
+
+      // The earliest access start at a lead not yet taken, before a visit
+      // of a running context, that leaves 28 cycles for the disabling write
+      foreach (contexts[i]) begin
+        if (eg_fresh[q][contexts[i]]) continue;
+        for (int v = next_visit(q, contexts[i], now_cycle() + 28 + int'(first));
+             v >= 0 && v < now_cycle() + 28 + int'(last) + ROUND_CYCLES; v = next_visit(q, contexts[i], v + 1))
+          for (int k = 0; k < leads; k++)
+            if (!done.exists(k) && v - (first + k * step) >= now_cycle() + 28 && (c < 0 || v - (first + k * step) < start)) begin
+              c = contexts[i];
+              visit = v;
+              j = k;
+              start = v - (first + k * step);
+            end
+      end
+      if (c < 0 && now_cycle() - last_enable > 2 * ROUND_CYCLES) begin
+        fail($sformatf("bench: no running context of egress port %0d to enable again", q));
+        break;
+      end
+      if (c < 0) begin
+        wait_cycles(8);
+        continue;
+      end
+      done[j] = 1;
+      start_ns = $floor(start * fab_period_ns * 1000.0 + 0.5) / 1000.0;
+
+      // An access asked for at a falling edge of pclk starts at the next one
+      write_eg_ctx(q, c, 0, eg_ctx[q][c].base, eg_ctx[q][c].size);
+      @(negedge pclk);
+      while (start_ns - $realtime >= 4.0 * pclk_half_ns) @(negedge pclk);
+      pclk_stretch_ns = start_ns - $realtime - 2.0 * pclk_half_ns;
+      if (pclk_stretch_ns < 0.0) fail($sformatf("bench: enabling access of port %0d context %0d late for its lead", q, c));
+      fork
+        write_eg_ctx(q, c, 1, eg_ctx[q][c].base, eg_ctx[q][c].size);
+        begin
+          @(posedge apb_psel);
+          lead = (visit * fab_period_ns - $realtime) / fab_period_ns;
+        end
+      join
+      last_enable = now_cycle();
+      if (lead < lead_lo) lead_lo = lead;
+      if (lead > lead_hi) lead_hi = lead;
+      if (verbose) info($sformatf("port %0d context %0d enabled %0.2f cycles before its visit at %0d", q, c, lead, visit));
+    end
+    info($sformatf("port %0d: %0d egress enables started %0.2f to %0.2f cycles before a visit, %0.2f cycles apart",
+                   q, leads, lead_lo, lead_hi, step));
+  endtask
+
+  // Each context enabled again shows words within two rounds
+  task automatic wait_restarts(int q, int contexts [$]);
+    int deadline = now_cycle() + 2 * ROUND_CYCLES;
+    foreach (contexts[i]) while (eg_fresh[q][contexts[i]] && now_cycle() < deadline) wait_cycles(8);
+    foreach (contexts[i])
+      if (eg_fresh[q][contexts[i]])
+        fail($sformatf("port %0d context %0d: no word within two rounds of its last enable", q, contexts[i]));
+  endtask
+
   // 1. WORKLOAD
   // Four full ports, all TS in step, with a window of whole rounds. The
   // ports are enabled one at a time at the real pclk, all after the lock,
@@ -180,8 +273,15 @@
     end_of_run();
   endtask
 
-  // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS
+  // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS,
+  // EGRESS ENABLES AT VISITS
   task automatic run_first_cell();
+    int one_ts [12] = '{1, 3, 10, 24, 30, 35, 42, 60, 63, 80, 85, 88};
+    int two_ts [4] = '{5, 12, 20, 27};
+    int three_ts [2] = '{8, 15};
+    int remote [$];
+    int traffic_start;
+    int phase_start;
     watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
@@ -194,12 +294,34 @@
     end
     provision();
     start_traffic(0);
-    wait_rounds(2);
+    traffic_start = now_cycle();
+
+    // Egress port 0: contexts of one to three TS from ports 2 and 3, whose
+    // egress sides are enabled again at their visits below
+    foreach (one_ts[i]) begin
+      plan_context(2, 10 + i, 1, one_ts[i], 1, TS_GBPS, 0.0, 4 * instance_id, 10 + i);
+      remote.push_back(10 + i);
+    end
+    foreach (two_ts[i]) begin
+      plan_context(3, 30 + i, 2, two_ts[i], 45, 2 * TS_GBPS, 0.0, 4 * instance_id, 30 + i, 22, 0);
+      remote.push_back(30 + i);
+    end
+    foreach (three_ts[i]) begin
+      plan_context(3, 40 + i, 3, three_ts[i], 30, 3 * TS_GBPS, 0.0, 4 * instance_id, 40 + i, 15, 0);
+      remote.push_back(40 + i);
+    end
+    provision();
+    start_traffic(0);
+    if (now_cycle() < traffic_start + 2 * ROUND_CYCLES) wait_cycles(traffic_start + 2 * ROUND_CYCLES - now_cycle());
+
     // Port 3 has seen no cell since reset; the first arrives now
     plan_context(0, 5, 1, 60, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 7);
     provision();
     start_traffic(0);
-    wait_rounds(3);
+    phase_start = now_cycle();
+    enables_at_visits(0, remote, 6.0, 40.0);
+    wait_restarts(0, remote);
+    if (now_cycle() < phase_start + 3 * ROUND_CYCLES) wait_cycles(phase_start + 3 * ROUND_CYCLES - now_cycle());
     if (eg_words[3][7] == 0) fail("no word reached mapper 3 from its first cells");
     if (eg_words[2][0] == 0) fail("no word reached mapper 2 from its only context");
     require_clean_ports();

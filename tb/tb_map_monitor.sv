@@ -120,6 +120,20 @@ module tb_map_monitor #(
     end
   endfunction
 
+  // FIRST WORD AFTER AN ENABLE
+  // A context starts once A has first reached T + 64, and A holds only bytes
+  // of cells that arrived since the enable
+  function automatic void start_after_enable(int c, string where);
+    int ring = 32 * eg_ctx[PORT][c].size;
+    int start_level = (ring - 112) / 2 + 64;
+    int arrived = 0;
+    for (int i = 0; i < eg_cells[PORT][c].size(); i++)
+      if (!eg_cells[PORT][c][i].space_drop) arrived += eg_cells[PORT][c][i].count;
+    if (arrived < start_level)
+      fail($sformatf("%s: shown with at most %0d bytes committed since the enable, below the start level of %0d",
+                     where, arrived, start_level));
+  endfunction
+
   function automatic void shown(int c, logic [127:0] word, int t);
     logic [127:0] expected;
     bit lossy = in_tx_loss(PORT, t);
@@ -139,6 +153,12 @@ module tb_map_monitor #(
     if (!eg_ctx[PORT][c].en && !in_eg_transition(PORT, c, t)) begin
       fail($sformatf("%s: word for an egress context that is not enabled", where));
       return;
+    end
+
+    if (eg_fresh[PORT][c] && eg_ctx[PORT][c].en) begin
+      eg_fresh[PORT][c] = 0;
+      where = {where, $sformatf(" (the first since the enable of cycle %0d)", eg_enable_from[PORT][c])};
+      start_after_enable(c, where);
     end
 
     if (try_word(c, word, 0)) begin
