@@ -914,6 +914,9 @@
         apb_expect(port_addr(p, W_IN_CAL1 + i), 0, "IN_CAL1 reset");
         apb_expect(port_addr(p, W_EG_CAL0 + i), 0, "EG_CAL0 reset");
       end
+      // A ring written with its enable clear has nothing allocated
+      apb_write(port_addr(p, W_EG_CTX + 11), 32'h00BB_0082);
+      apb_expect(port_addr(p, W_EG_STAT + 11), 0, $sformatf("port %0d EG_STAT[11] of a context never enabled", p));
     end
     // Read-only words keep their value, while the tables are still empty
     for (int p = 0; p < NPORT; p++) begin
