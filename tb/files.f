@@ -6,4 +6,5 @@ tb/tb_plane_loop.sv
 tb/tb_plane_tx_monitor.sv
 tb/tb_plane_rx_monitor.sv
 tb/tb_map_monitor.sv
+tb/tb_reset_edge_check.sv
 tb/sar_tb.sv

@@ -571,15 +571,18 @@
       fail($sformatf("port 3 IN_DROP_RING = %0d with a full ring, expected %0d to %0d", value,
                      sent_before - oldest - 9, sent[3][3] - oldest - 9));
 
-    // fab: an access in flight to a partition ends with pslverr
+    // fab: an access to a partition ends with pslverr when the reset comes
+    // in its first access cycle, 300 ps after the edge of pclk
     fork
       begin
         u_apb.access(0, port_addr(0, W_IN_CTX + 0), 0, value, err, aborted);
         if (aborted || !err) fail($sformatf("partition read caught by fab reset: pslverr %0d, aborted %0d", err, aborted));
       end
       begin
-        wait (apb_psel && apb_penable);
-        assert_fab_reset();
+        wait (apb_psel);
+        @(posedge pclk);
+        #0.3;
+        assert_fab_reset(1);
       end
     join
     // While the pclk side sees the fab reset, a top counter ends with

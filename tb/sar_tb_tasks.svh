@@ -132,9 +132,12 @@
   endtask
 
   // RESETS OF ONE DOMAIN
+  // A domain's reset is asserted 300 ps after a rising edge of fab_clk,
+  // which is where logic that it does not reset would see it mid-cycle.
   task automatic pulse_rx_reset(int p, int cycles);
     int from;
-    @(negedge line_clk);
+    @(posedge fab_clk);
+    #0.3;
     from = now_cycle();
     rx_loss[p].push_back('{from: from - 64, to: 32'h7FFF_FFFF});
     case (p)
@@ -153,7 +156,8 @@
 
   task automatic pulse_tx_reset(int p, int cycles);
     int from;
-    @(negedge line_clk);
+    @(posedge fab_clk);
+    #0.3;
     from = now_cycle();
     tx_loss[p].push_back('{from: from, to: 32'h7FFF_FFFF});
     case (p)
@@ -171,9 +175,9 @@
   endtask
 
   // Everything in fab_clk restarts: tables, counters and the aligner
-  task automatic assert_fab_reset();
+  task automatic assert_fab_reset(bit at_once = 0);
     int from;
-    @(negedge fab_clk);
+    if (!at_once) @(negedge fab_clk);
     fab_rst_n = 0;
     from = now_cycle();
     fab_reset_cycle = from;
