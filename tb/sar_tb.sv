@@ -57,6 +57,10 @@ module sar_tb;
     #(fab_high_ps / 1000.0) fab_clk = 1'b0;
   end
 
+  real fab_rise_ns;
+
+  always @(posedge fab_clk) fab_rise_ns = $realtime;
+
   // The line clocks share one generator: they are asynchronous to fab_clk
   // and pclk, and separate phases would only multiply the simulator's time
   // steps.

@@ -227,6 +227,8 @@ package sar_tb_env;
   int       eg_released [NPORT][NCTX];   // bytes seen or skipped at the mapper
   int       eg_words  [NPORT][NCTX];     // mapper words seen
   int       eg_words_port [NPORT];
+  int       eg_taken  [NPORT];           // words taken at the mapper pins since the partition's reset
+  int       eg_taken_cycle [NPORT];      // and the cycle of the last
   bit       eg_fresh  [NPORT][NCTX];     // enabled, no mapper word seen since
   int       eg_enable_from [NPORT][NCTX];  // start of the last enabling write
   bit       eg_congestion_window;        // cells may be dropped for write-queue space
@@ -373,6 +375,7 @@ package sar_tb_env;
     in_switch[port].pending = 0;
     eg_switch[port].pending = 0;
     visits[port].delete();
+    eg_taken[port] = 0;
     clear_port_expectations(port);
     for (int i = 0; i < C_NUM; i++) xp_unchecked[port][i] = 0;
   endfunction

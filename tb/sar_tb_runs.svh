@@ -554,12 +554,14 @@
     pulse_rx_reset(1, 6);
     wait_rounds(2);
 
-    // tx of port 2: mapper valid is 0 during the reset. Meanwhile entries
-    // that the fab reset must clear are written to port 3's tables.
-    pulse_tx_reset(2, 6);
+    // tx of port 2: mapper valid is 0 during the reset, and EG_WORDS_OUT
+    // counts every word taken. Meanwhile entries that the fab reset must
+    // clear are written to port 3's tables.
+    pulse_tx_reset(2, 10);
     phase_start = now_cycle();
     foreach (written[i]) apb_write(port_addr(3, written[i].word), written[i].value);
     wait_cycles(phase_start + ROUND_CYCLES - now_cycle());
+    check_words_out(2, "after a tx reset");
 
     // The unvisited ring holds 9 words, partly read ones included, and has
     // dropped every later word. Words of the last 64 cycles may still be

@@ -132,8 +132,34 @@
   endtask
 
   // RESETS OF ONE DOMAIN
-  // A domain's reset is asserted 300 ps after a rising edge of fab_clk,
-  // which is where logic that it does not reset would see it mid-cycle.
+  // A domain's reset is asserted 200 to 400 ps after a rising edge of
+  // fab_clk, which is where logic that it does not reset would see it
+  // mid-cycle. A tx reset also follows an edge at which the mapper takes a
+  // word by 200 to 400 ps, so that the word's read pointer is still
+  // crossing into fab_clk.
+  function automatic bit map_valid(int p);
+    case (p)
+      0: return map0_valid === 1'b1;
+      1: return map1_valid === 1'b1;
+      2: return map2_valid === 1'b1;
+      default: return map3_valid === 1'b1;
+    endcase
+  endfunction
+
+  // A delay of 'least' to 0.4 ns that ends 200 to 400 ps after a rising
+  // edge of fab_clk, or -1 where there is none
+  function automatic real after_fab_rise(real least);
+    real since = $realtime - fab_rise_ns;
+    for (int k = 0; k < 2; k++) begin
+      real lo = 0.2 + k * fab_period_ns - since;
+      real hi = 0.4 + k * fab_period_ns - since;
+      if (lo < least) lo = least;
+      if (hi > 0.4) hi = 0.4;
+      if (lo <= hi) return $floor((lo + hi) * 500.0 + 0.5) / 1000.0;
+    end
+    return -1.0;
+  endfunction
+
   task automatic pulse_rx_reset(int p, int cycles);
     int from;
     @(posedge fab_clk);
@@ -156,8 +182,12 @@
 
   task automatic pulse_tx_reset(int p, int cycles);
     int from;
-    @(posedge fab_clk);
-    #0.3;
+    real delay = -1.0;
+    while (delay < 0.0) begin
+      @(posedge line_clk);
+      if (map_valid(p)) delay = after_fab_rise(0.2);
+    end
+    #(delay);
     from = now_cycle();
     tx_loss[p].push_back('{from: from, to: 32'h7FFF_FFFF});
     case (p)
@@ -171,7 +201,24 @@
     repeat (cycles) @(negedge line_clk);
     {tx_rst0_n, tx_rst1_n, tx_rst2_n, tx_rst3_n} = '1;
     for (int i = 0; i < tx_loss[p].size(); i++) if (tx_loss[p][i].to == 32'h7FFF_FFFF) tx_loss[p][i].to = now_cycle() + ROUND_CYCLES;
-    info($sformatf("tx reset of port %0d", p));
+    info($sformatf("tx reset of port %0d, %0.3f ns after a word was taken", p, delay));
+  endtask
+
+  // Words taken at a mapper port and EG_WORDS_OUT, compared once the port
+  // has shown nothing for 40 cycles, which covers the counter's crossing,
+  // and shows nothing during the read
+  task automatic check_words_out(int p, string when);
+    logic [31:0] value;
+    for (int tries = 0; tries < 20; tries++) begin
+      int taken;
+      while (now_cycle() - eg_taken_cycle[p] < 40) wait_cycles(8);
+      taken = eg_taken[p];
+      apb_read(port_addr(p, W_COUNTERS + C_EG_WORDS_OUT), value);
+      if (eg_taken[p] != taken) continue;
+      if (int'(value) != taken) fail($sformatf("port %0d EG_WORDS_OUT = %0d %s, %0d words taken at the mapper", p, value, when, taken));
+      return;
+    end
+    fail($sformatf("bench: mapper %0d never idle for a read of EG_WORDS_OUT", p));
   endtask
 
   // Everything in fab_clk restarts: tables, counters and the aligner

@@ -289,25 +289,26 @@ module tb_map_monitor #(
     end
   end
 
+  // A reset is asserted between edges, so the word shown then is still
+  // taken at the next edge. A reset lasts at least 4 cycles, and by then
+  // valid must be 0.
   always @(posedge tx_clk) begin
-    if (tx_rst_n !== 1'b1) begin
-      reset_edges++;
-      // A reset lasts at least 4 cycles; by then the output must be 0
-      if (reset_edges >= 4 && valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
-    end else begin
-      reset_edges = 0;
-      if (valid === 1'b1) begin
-        if ($isunknown(ctx) || $isunknown(data)) begin
-          fail($sformatf("mapper %0d: unknown bits in a valid word", PORT));
-        end else begin
-          seen_data  = data;
-          seen_ctx   = int'(ctx);
-          seen_cycle = now_cycle();
-          -> word_seen;
-        end
-      end else if (valid !== 1'b0) begin
-        fail($sformatf("mapper %0d: valid unknown", PORT));
+    reset_edges = (tx_rst_n !== 1'b1) ? reset_edges + 1 : 0;
+    if (reset_edges >= 4) begin
+      if (valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
+    end else if (valid === 1'b1) begin
+      eg_taken[PORT]++;
+      eg_taken_cycle[PORT] = now_cycle();
+      if ($isunknown(ctx) || $isunknown(data)) begin
+        fail($sformatf("mapper %0d: unknown bits in a valid word", PORT));
+      end else begin
+        seen_data  = data;
+        seen_ctx   = int'(ctx);
+        seen_cycle = now_cycle();
+        -> word_seen;
       end
+    end else if (valid !== 1'b0 && reset_edges == 0) begin
+      fail($sformatf("mapper %0d: valid unknown", PORT));
     end
   end
 
