@@ -73,6 +73,7 @@ package sar_tb_env;
   // CLIENTS
   real client_rate [NPORT][NCTX];        // words per ns, 0 for none
   real client_phase [NPORT][NCTX];       // ns from the start to the first word
+  real client_jitter_ns [NPORT][NCTX];   // each word this much early or late at most
   bit  clients_changed [NPORT];          // rates changed while traffic runs
   bit  send_now [NPORT];                 // send a word in the next cycle, ahead of time if need be
   int  inject_ctx [NPORT] = '{-1, -1, -1, -1};  // one word of this context once no client sends
@@ -175,6 +176,7 @@ package sar_tb_env;
   int ig_underruns [NPORT][NCTX];
   int ig_starts  [NPORT][NCTX];
   int ig_peak_fill [NPORT][NCTX];
+  bit streams_whole;              // a started context may discard no word
   int first_visit_idle [NPORT][NCTX];   // visits without a cell between an enable and the first cell
   int port_check_from [NPORT];    // cells of a port before this cycle are not modelled
 

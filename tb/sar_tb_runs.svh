@@ -1216,3 +1216,67 @@
     if (eg_words[0][0] == 0) fail("no word reached the mapper");
     end_of_run();
   endtask
+
+  // LISTED MISSES
+  // Runs that fail on the design as it stands, kept apart from the bench's
+  // twelve runs.
+  function automatic real bytes_per_round_gbps(real bytes);
+    return bytes * 8.0 / (ROUND_CYCLES * fab_period_ns);
+  endfunction
+
+  // 13. RATES MIXED ON ONE PORT
+  // Port 0 alone carries 64 one-TS contexts in loopback, each a smooth
+  // client at its own rate from 104.5 to 111.5 bytes a round, all enabled
+  // together. Every word must reach its ring, far from a full ring.
+  int rate_mix_rounds = 30;
+
+  task automatic run_rate_mix();
+    void'($value$plusargs("rounds=%d", rate_mix_rounds));
+    watchdog_us = 20 + rate_mix_rounds;
+    reset_all();
+    bring_up(4'h1);
+    for (int c = 0; c < CONTEXTS; c++)
+      plan_loop(0, c, c * (ROUND_SLOTS - 1) / CONTEXTS, bytes_per_round_gbps(104.5 + 7.0 * c / (CONTEXTS - 1)), 0.0);
+    provision();
+    start_traffic(0);
+    for (int r = 1; r <= rate_mix_rounds && errors == 0; r++) begin
+      wait_rounds(1);
+      require_zero(0, C_IN_DROP_RING);
+      if (errors > 0) info($sformatf("word dropped in round %0d of the traffic", r));
+    end
+    // A round more shows the cell that lacks the word
+    if (errors > 0) wait_rounds(1);
+    end_of_run();
+  endtask
+
+  // 14. LATE WORDS
+  // One ODU0 context a port, each word due at its even time give or take up
+  // to 55 cycles, which keeps the demapper's limits. Once a context has
+  // started, every word must reach its cell.
+  int late_words_rounds = 60;
+
+  task automatic run_late_words();
+    logic [31:0] discarded [NPORT];
+    void'($value$plusargs("rounds=%d", late_words_rounds));
+    watchdog_us = 20 + late_words_rounds;
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++) begin
+      plan_loop(p, 10, 20 + 17 * p, ODU0_GBPS, 0.0);
+      client_jitter_ns[p][10] = 55.0 * fab_period_ns;
+    end
+    provision();
+    start_traffic(0);
+    for (int p = 0; p < NPORT; p++) while (ig_cells[p][10] == 0) wait_cycles(8);
+    for (int p = 0; p < NPORT; p++) apb_read(port_addr(p, W_COUNTERS + C_IN_DISCARD_WAIT), discarded[p]);
+    streams_whole = 1;
+    for (int r = 1; r <= late_words_rounds && errors == 0; r++) begin
+      wait_rounds(1);
+      if (errors > 0) info($sformatf("stream broken in round %0d after the first cells", r));
+    end
+    for (int p = 0; p < NPORT; p++) begin
+      apb_expect(port_addr(p, W_COUNTERS + C_IN_DISCARD_WAIT), discarded[p], $sformatf("port %0d IN_DISCARD_WAIT after the first cell", p));
+      require_zero(p, C_IN_DROP_RING);
+    end
+    end_of_run();
+  endtask

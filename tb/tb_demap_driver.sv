@@ -17,6 +17,7 @@ module tb_demap_driver #(
 
   typedef struct {
     real due;
+    real even;     // due time without the client's jitter
     int  ctx;
   } schedule_t;
 
@@ -34,9 +35,10 @@ module tb_demap_driver #(
   end
 
   function automatic void insert(int c, real t);
+    schedule_t s = '{due: t, even: t, ctx: c};
     int i = schedule.size();
-    schedule_t s = '{due: t, ctx: c};
-    while (i > 0 && schedule[i - 1].due > t) i--;
+    if (client_jitter_ns[PORT][c] > 0.0) s.due += client_jitter_ns[PORT][c] * ($urandom_range(0, 2000) / 1000.0 - 1.0);
+    while (i > 0 && schedule[i - 1].due > s.due) i--;
     schedule.insert(i, s);
   endfunction
 
@@ -109,7 +111,7 @@ module tb_demap_driver #(
     while (schedule.size() > 0 && schedule[0].due <= now) begin
       automatic schedule_t s = schedule.pop_front();
       due.push_back(s.ctx);
-      insert(s.ctx, s.due + 1.0 / rate_now[s.ctx]);
+      insert(s.ctx, s.even + 1.0 / rate_now[s.ctx]);
     end
     while (burst_words[PORT] > 0) begin
       due.push_back(burst_ctx[PORT]);

@@ -143,6 +143,7 @@ module tb_plane_tx_monitor (
             expect_port(port, C_IN_DISCARD_WAIT, (sure > 0) ? sure : 0, j - offset / 16);
           end else begin
             expect_port(port, C_IN_DISCARD_WAIT, j - offset / 16, j - offset / 16);
+            if (streams_whole) fail($sformatf("%s: stream jumps from word %0d to word %0d at a restart", where, offset / 16, j));
           end
         end else if (lost) begin
           ig_loose[port][ctx] = 1;
