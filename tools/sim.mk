@@ -39,6 +39,15 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 
 bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
+# Listed misses: runs that fail on the present RTL, outside bench-sim and
+# sign-off's bench
+BENCH_MISSES := rate_mix late_words
+
+.PHONY: $(addprefix bench-,$(BENCH_MISSES))
+
+$(addprefix bench-,$(BENCH_MISSES)): bench-%: $(BENCH_DIR)/files.f
+	$(call simulate,$*)
+
 # No control output of sar_top is unknown after reset
 xcheck: bench-xcheck
 
