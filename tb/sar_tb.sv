@@ -57,6 +57,10 @@ module sar_tb;
     #(fab_high_ps / 1000.0) fab_clk = 1'b0;
   end
 
+  real fab_rise_ns;
+
+  always @(posedge fab_clk) fab_rise_ns = $realtime;
+
   // The line clocks share one generator: they are asynchronous to fab_clk
   // and pclk, and separate phases would only multiply the simulator's time
   // steps.
@@ -74,9 +78,12 @@ module sar_tb;
   assign {tx_clk0, tx_clk1, tx_clk2, tx_clk3} = {4{line_clk}};
 
   // +pclk_ns=N runs the APB faster where a run needs no real pclk, and
-  // +table_pclk_ns=N sets the period of the workload's table phase
+  // +table_pclk_ns=N sets the period of the workload's table phase. A run
+  // may stretch one low phase by pclk_stretch_ns, which moves the phase of
+  // pclk against fab_clk.
   real pclk_half_ns = 5.0;
   real table_pclk_ns = 1.25;
+  real pclk_stretch_ns = 0.0;
 
   initial begin
     real period;
@@ -84,7 +91,14 @@ module sar_tb;
     if ($value$plusargs("table_pclk_ns=%f", period)) table_pclk_ns = period;
     u_apb.sample_ns = 0.8 * pclk_half_ns;
     #0.05;
-    forever #(pclk_half_ns) pclk = ~pclk;
+    forever begin
+      #(pclk_half_ns);
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
+      pclk = ~pclk;
+    end
   end
 
   // A run may move to another pclk period between accesses
@@ -174,13 +188,15 @@ module sar_tb;
   `RUN("congestion", run_congestion)
   `RUN("late_and_wait", run_late_and_wait)
   `RUN("xcheck", run_xcheck)
+  `RUN("rate_mix", run_rate_mix)
+  `RUN("late_words", run_late_words)
   `undef RUN
 
   initial begin
     wait (ready_to_run);
     case (test_name)
       "workload", "rates", "first_cell", "delay_step", "markers", "port_disable", "resets",
-      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck": ;
+      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "late_words": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

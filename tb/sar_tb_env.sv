@@ -73,6 +73,7 @@ package sar_tb_env;
   // CLIENTS
   real client_rate [NPORT][NCTX];        // words per ns, 0 for none
   real client_phase [NPORT][NCTX];       // ns from the start to the first word
+  real client_jitter_ns [NPORT][NCTX];   // each word this much early or late at most
   bit  clients_changed [NPORT];          // rates changed while traffic runs
   bit  send_now [NPORT];                 // send a word in the next cycle, ahead of time if need be
   int  inject_ctx [NPORT] = '{-1, -1, -1, -1};  // one word of this context once no client sends
@@ -175,6 +176,7 @@ package sar_tb_env;
   int ig_underruns [NPORT][NCTX];
   int ig_starts  [NPORT][NCTX];
   int ig_peak_fill [NPORT][NCTX];
+  bit streams_whole;              // a started context may discard no word
   int first_visit_idle [NPORT][NCTX];   // visits without a cell between an enable and the first cell
   int port_check_from [NPORT];    // cells of a port before this cycle are not modelled
 
@@ -227,6 +229,10 @@ package sar_tb_env;
   int       eg_released [NPORT][NCTX];   // bytes seen or skipped at the mapper
   int       eg_words  [NPORT][NCTX];     // mapper words seen
   int       eg_words_port [NPORT];
+  int       eg_taken  [NPORT];           // words taken at the mapper pins since the partition's reset
+  int       eg_taken_cycle [NPORT];      // and the cycle of the last
+  bit       eg_fresh  [NPORT][NCTX];     // enabled, no mapper word seen since
+  int       eg_enable_from [NPORT][NCTX];  // start of the last enabling write
   bit       eg_congestion_window;        // cells may be dropped for write-queue space
   bit       eg_congestion_ports [NPORT]; // egress ports that may see it
   window_t  eg_transition [NPORT][NCTX][$];  // egress context enable unsure
@@ -296,6 +302,8 @@ package sar_tb_env;
     foreach (keep[i]) eg_alloc_opt[port][ctx] += keep[i].count;
     eg_released[port][ctx]     = 0;
     eg_words[port][ctx]        = 0;
+    eg_fresh[port][ctx]        = 1;
+    eg_enable_from[port][ctx]  = from;
     pacer_reset(port, ctx);
   endfunction
 
@@ -369,6 +377,7 @@ package sar_tb_env;
     in_switch[port].pending = 0;
     eg_switch[port].pending = 0;
     visits[port].delete();
+    eg_taken[port] = 0;
     clear_port_expectations(port);
     for (int i = 0; i < C_NUM; i++) xp_unchecked[port][i] = 0;
   endfunction

@@ -102,6 +102,99 @@
     end
   endtask
 
+  // EGRESS ENABLES AT VISITS
+  // Running contexts of egress port q are disabled and enabled again, the
+  // enabling access started 'first' to 'last' cycles before a visit of its
+  // context. The crossing into fab_clk gives the enable the same cycle for
+  // every start within one fab_clk period, so leads less than a cycle apart
+  // meet each cycle of the visit. pclk is held low before each enabling
+  // access to start it at its lead. A context is taken again once it shows
+  // words again.
+  localparam real LEAD_STEP = 0.95;
+
+  function automatic int next_visit(int q, int c, int from);
+    int start = u_rx_monitor.eg_next_round - ROUND_CYCLES;
+    int best = -1;
+    for (int e = 0; e < CAL_ENTRIES; e++)
+      if (eg_cal[q][eg_page[q]][e] == c) begin
+        int v = start + 8 + 8 * e;
+        while (v < from) v += ROUND_CYCLES;
+        if (best < 0 || v < best) best = v;
+      end
+    return best;
+  endfunction
+
+  task automatic enables_at_visits(int q, int contexts [$], real first, real last);
+    int  leads = int'($ceil((last - first) / LEAD_STEP)) + 1;
+    real step = (last - first) / (leads - 1);
+    bit  done [int];
+    real lead_lo = 1.0e9;
+    real lead_hi = -1.0e9;
+    int  last_enable = now_cycle();
+    while (done.size() < leads) begin
+      real lead;
+      real start;
+      real start_ns;
+      int  c = -1;
+      int  visit;
+      int  j;
+
+      // The earliest access start at a lead not yet taken, before a visit
+      // of a running context, that leaves 28 cycles for the disabling write
+      foreach (contexts[i]) begin
+        if (eg_fresh[q][contexts[i]]) continue;
+        for (int v = next_visit(q, contexts[i], now_cycle() + 28 + int'(first));
+             v >= 0 && v < now_cycle() + 28 + int'(last) + ROUND_CYCLES; v = next_visit(q, contexts[i], v + 1))
+          for (int k = 0; k < leads; k++)
+            if (!done.exists(k) && v - (first + k * step) >= now_cycle() + 28 && (c < 0 || v - (first + k * step) < start)) begin
+              c = contexts[i];
+              visit = v;
+              j = k;
+              start = v - (first + k * step);
+            end
+      end
+      if (c < 0 && now_cycle() - last_enable > 2 * ROUND_CYCLES) begin
+        fail($sformatf("bench: no running context of egress port %0d to enable again", q));
+        break;
+      end
+      if (c < 0) begin
+        wait_cycles(8);
+        continue;
+      end
+      done[j] = 1;
+      start_ns = $floor(start * fab_period_ns * 1000.0 + 0.5) / 1000.0;
+
+      // An access asked for at a falling edge of pclk starts at the next one
+      write_eg_ctx(q, c, 0, eg_ctx[q][c].base, eg_ctx[q][c].size);
+      @(negedge pclk);
+      while (start_ns - $realtime >= 4.0 * pclk_half_ns) @(negedge pclk);
+      pclk_stretch_ns = start_ns - $realtime - 2.0 * pclk_half_ns;
+      if (pclk_stretch_ns < 0.0) fail($sformatf("bench: enabling access of port %0d context %0d late for its lead", q, c));
+      fork
+        write_eg_ctx(q, c, 1, eg_ctx[q][c].base, eg_ctx[q][c].size);
+        begin
+          @(posedge apb_psel);
+          lead = (visit * fab_period_ns - $realtime) / fab_period_ns;
+        end
+      join
+      last_enable = now_cycle();
+      if (lead < lead_lo) lead_lo = lead;
+      if (lead > lead_hi) lead_hi = lead;
+      if (verbose) info($sformatf("port %0d context %0d enabled %0.2f cycles before its visit at %0d", q, c, lead, visit));
+    end
+    info($sformatf("port %0d: %0d egress enables started %0.2f to %0.2f cycles before a visit, %0.2f cycles apart",
+                   q, leads, lead_lo, lead_hi, step));
+  endtask
+
+  // Each context enabled again shows words within two rounds
+  task automatic wait_restarts(int q, int contexts [$]);
+    int deadline = now_cycle() + 2 * ROUND_CYCLES;
+    foreach (contexts[i]) while (eg_fresh[q][contexts[i]] && now_cycle() < deadline) wait_cycles(8);
+    foreach (contexts[i])
+      if (eg_fresh[q][contexts[i]])
+        fail($sformatf("port %0d context %0d: no word within two rounds of its last enable", q, contexts[i]));
+  endtask
+
   // 1. WORKLOAD
   // Four full ports, all TS in step, with a window of whole rounds. The
   // ports are enabled one at a time at the real pclk, all after the lock,
@@ -180,8 +273,15 @@
     end_of_run();
   endtask
 
-  // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS
+  // 3. FIRST CELL TO AN IDLE PORT, ONE CONTEXT, WRITES BEHIND READS,
+  // EGRESS ENABLES AT VISITS
   task automatic run_first_cell();
+    int one_ts [12] = '{1, 3, 10, 24, 30, 35, 42, 60, 63, 80, 85, 88};
+    int two_ts [4] = '{5, 12, 20, 27};
+    int three_ts [2] = '{8, 15};
+    int remote [$];
+    int traffic_start;
+    int phase_start;
     watchdog_us = 60;
     reset_all();
     bring_up(4'hF);
@@ -194,12 +294,34 @@
     end
     provision();
     start_traffic(0);
-    wait_rounds(2);
+    traffic_start = now_cycle();
+
+    // Egress port 0: contexts of one to three TS from ports 2 and 3, whose
+    // egress sides are enabled again at their visits below
+    foreach (one_ts[i]) begin
+      plan_context(2, 10 + i, 1, one_ts[i], 1, TS_GBPS, 0.0, 4 * instance_id, 10 + i);
+      remote.push_back(10 + i);
+    end
+    foreach (two_ts[i]) begin
+      plan_context(3, 30 + i, 2, two_ts[i], 45, 2 * TS_GBPS, 0.0, 4 * instance_id, 30 + i, 22, 0);
+      remote.push_back(30 + i);
+    end
+    foreach (three_ts[i]) begin
+      plan_context(3, 40 + i, 3, three_ts[i], 30, 3 * TS_GBPS, 0.0, 4 * instance_id, 40 + i, 15, 0);
+      remote.push_back(40 + i);
+    end
+    provision();
+    start_traffic(0);
+    if (now_cycle() < traffic_start + 2 * ROUND_CYCLES) wait_cycles(traffic_start + 2 * ROUND_CYCLES - now_cycle());
+
     // Port 3 has seen no cell since reset; the first arrives now
     plan_context(0, 5, 1, 60, 1, TS_GBPS, 0.0, 4 * instance_id + 3, 7);
     provision();
     start_traffic(0);
-    wait_rounds(3);
+    phase_start = now_cycle();
+    enables_at_visits(0, remote, 6.0, 40.0);
+    wait_restarts(0, remote);
+    if (now_cycle() < phase_start + 3 * ROUND_CYCLES) wait_cycles(phase_start + 3 * ROUND_CYCLES - now_cycle());
     if (eg_words[3][7] == 0) fail("no word reached mapper 3 from its first cells");
     if (eg_words[2][0] == 0) fail("no word reached mapper 2 from its only context");
     require_clean_ports();
@@ -432,12 +554,14 @@
     pulse_rx_reset(1, 6);
     wait_rounds(2);
 
-    // tx of port 2: mapper valid is 0 during the reset. Meanwhile entries
-    // that the fab reset must clear are written to port 3's tables.
-    pulse_tx_reset(2, 6);
+    // tx of port 2: mapper valid is 0 during the reset, and EG_WORDS_OUT
+    // counts every word taken. Meanwhile entries that the fab reset must
+    // clear are written to port 3's tables.
+    pulse_tx_reset(2, 10);
     phase_start = now_cycle();
     foreach (written[i]) apb_write(port_addr(3, written[i].word), written[i].value);
     wait_cycles(phase_start + ROUND_CYCLES - now_cycle());
+    check_words_out(2, "after a tx reset");
 
     // The unvisited ring holds 9 words, partly read ones included, and has
     // dropped every later word. Words of the last 64 cycles may still be
@@ -449,15 +573,18 @@
       fail($sformatf("port 3 IN_DROP_RING = %0d with a full ring, expected %0d to %0d", value,
                      sent_before - oldest - 9, sent[3][3] - oldest - 9));
 
-    // fab: an access in flight to a partition ends with pslverr
+    // fab: an access to a partition ends with pslverr when the reset comes
+    // in its first access cycle, 300 ps after the edge of pclk
     fork
       begin
         u_apb.access(0, port_addr(0, W_IN_CTX + 0), 0, value, err, aborted);
         if (aborted || !err) fail($sformatf("partition read caught by fab reset: pslverr %0d, aborted %0d", err, aborted));
       end
       begin
-        wait (apb_psel && apb_penable);
-        assert_fab_reset();
+        wait (apb_psel);
+        @(posedge pclk);
+        #0.3;
+        assert_fab_reset(1);
       end
     join
     // While the pclk side sees the fab reset, a top counter ends with
@@ -792,6 +919,9 @@
         apb_expect(port_addr(p, W_IN_CAL1 + i), 0, "IN_CAL1 reset");
         apb_expect(port_addr(p, W_EG_CAL0 + i), 0, "EG_CAL0 reset");
       end
+      // A ring written with its enable clear has nothing allocated
+      apb_write(port_addr(p, W_EG_CTX + 11), 32'h00BB_0082);
+      apb_expect(port_addr(p, W_EG_STAT + 11), 0, $sformatf("port %0d EG_STAT[11] of a context never enabled", p));
     end
     // Read-only words keep their value, while the tables are still empty
     for (int p = 0; p < NPORT; p++) begin
@@ -1084,5 +1214,69 @@
     start_traffic(0);
     wait_rounds(3);
     if (eg_words[0][0] == 0) fail("no word reached the mapper");
+    end_of_run();
+  endtask
+
+  // LISTED MISSES
+  // Runs that fail on the design as it stands, kept apart from the bench's
+  // twelve runs.
+  function automatic real bytes_per_round_gbps(real bytes);
+    return bytes * 8.0 / (ROUND_CYCLES * fab_period_ns);
+  endfunction
+
+  // 13. RATES MIXED ON ONE PORT
+  // Port 0 alone carries 64 one-TS contexts in loopback, each a smooth
+  // client at its own rate from 104.5 to 111.5 bytes a round, all enabled
+  // together. Every word must reach its ring, far from a full ring.
+  int rate_mix_rounds = 30;
+
+  task automatic run_rate_mix();
+    void'($value$plusargs("rounds=%d", rate_mix_rounds));
+    watchdog_us = 20 + rate_mix_rounds;
+    reset_all();
+    bring_up(4'h1);
+    for (int c = 0; c < CONTEXTS; c++)
+      plan_loop(0, c, c * (ROUND_SLOTS - 1) / CONTEXTS, bytes_per_round_gbps(104.5 + 7.0 * c / (CONTEXTS - 1)), 0.0);
+    provision();
+    start_traffic(0);
+    for (int r = 1; r <= rate_mix_rounds && errors == 0; r++) begin
+      wait_rounds(1);
+      require_zero(0, C_IN_DROP_RING);
+      if (errors > 0) info($sformatf("word dropped in round %0d of the traffic", r));
+    end
+    // A round more shows the cell that lacks the word
+    if (errors > 0) wait_rounds(1);
+    end_of_run();
+  endtask
+
+  // 14. LATE WORDS
+  // One ODU0 context a port, each word due at its even time give or take up
+  // to 55 cycles, which keeps the demapper's limits. Once a context has
+  // started, every word must reach its cell.
+  int late_words_rounds = 60;
+
+  task automatic run_late_words();
+    logic [31:0] discarded [NPORT];
+    void'($value$plusargs("rounds=%d", late_words_rounds));
+    watchdog_us = 20 + late_words_rounds;
+    reset_all();
+    bring_up(4'hF);
+    for (int p = 0; p < NPORT; p++) begin
+      plan_loop(p, 10, 20 + 17 * p, ODU0_GBPS, 0.0);
+      client_jitter_ns[p][10] = 55.0 * fab_period_ns;
+    end
+    provision();
+    start_traffic(0);
+    for (int p = 0; p < NPORT; p++) while (ig_cells[p][10] == 0) wait_cycles(8);
+    for (int p = 0; p < NPORT; p++) apb_read(port_addr(p, W_COUNTERS + C_IN_DISCARD_WAIT), discarded[p]);
+    streams_whole = 1;
+    for (int r = 1; r <= late_words_rounds && errors == 0; r++) begin
+      wait_rounds(1);
+      if (errors > 0) info($sformatf("stream broken in round %0d after the first cells", r));
+    end
+    for (int p = 0; p < NPORT; p++) begin
+      apb_expect(port_addr(p, W_COUNTERS + C_IN_DISCARD_WAIT), discarded[p], $sformatf("port %0d IN_DISCARD_WAIT after the first cell", p));
+      require_zero(p, C_IN_DROP_RING);
+    end
     end_of_run();
   endtask

@@ -120,6 +120,20 @@ module tb_map_monitor #(
     end
   endfunction
 
+  // FIRST WORD AFTER AN ENABLE
+  // A context starts once A has first reached T + 64, and A holds only bytes
+  // of cells that arrived since the enable
+  function automatic void start_after_enable(int c, string where);
+    int ring = 32 * eg_ctx[PORT][c].size;
+    int start_level = (ring - 112) / 2 + 64;
+    int arrived = 0;
+    for (int i = 0; i < eg_cells[PORT][c].size(); i++)
+      if (!eg_cells[PORT][c][i].space_drop) arrived += eg_cells[PORT][c][i].count;
+    if (arrived < start_level)
+      fail($sformatf("%s: shown with at most %0d bytes committed since the enable, below the start level of %0d",
+                     where, arrived, start_level));
+  endfunction
+
   function automatic void shown(int c, logic [127:0] word, int t);
     logic [127:0] expected;
     bit lossy = in_tx_loss(PORT, t);
@@ -139,6 +153,12 @@ module tb_map_monitor #(
     if (!eg_ctx[PORT][c].en && !in_eg_transition(PORT, c, t)) begin
       fail($sformatf("%s: word for an egress context that is not enabled", where));
       return;
+    end
+
+    if (eg_fresh[PORT][c] && eg_ctx[PORT][c].en) begin
+      eg_fresh[PORT][c] = 0;
+      where = {where, $sformatf(" (the first since the enable of cycle %0d)", eg_enable_from[PORT][c])};
+      start_after_enable(c, where);
     end
 
     if (try_word(c, word, 0)) begin
@@ -269,25 +289,26 @@ module tb_map_monitor #(
     end
   end
 
+  // A reset is asserted between edges, so the word shown then is still
+  // taken at the next edge. A reset lasts at least 4 cycles, and by then
+  // valid must be 0.
   always @(posedge tx_clk) begin
-    if (tx_rst_n !== 1'b1) begin
-      reset_edges++;
-      // A reset lasts at least 4 cycles; by then the output must be 0
-      if (reset_edges >= 4 && valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
-    end else begin
-      reset_edges = 0;
-      if (valid === 1'b1) begin
-        if ($isunknown(ctx) || $isunknown(data)) begin
-          fail($sformatf("mapper %0d: unknown bits in a valid word", PORT));
-        end else begin
-          seen_data  = data;
-          seen_ctx   = int'(ctx);
-          seen_cycle = now_cycle();
-          -> word_seen;
-        end
-      end else if (valid !== 1'b0) begin
-        fail($sformatf("mapper %0d: valid unknown", PORT));
+    reset_edges = (tx_rst_n !== 1'b1) ? reset_edges + 1 : 0;
+    if (reset_edges >= 4) begin
+      if (valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
+    end else if (valid === 1'b1) begin
+      eg_taken[PORT]++;
+      eg_taken_cycle[PORT] = now_cycle();
+      if ($isunknown(ctx) || $isunknown(data)) begin
+        fail($sformatf("mapper %0d: unknown bits in a valid word", PORT));
+      end else begin
+        seen_data  = data;
+        seen_ctx   = int'(ctx);
+        seen_cycle = now_cycle();
+        -> word_seen;
       end
+    end else if (valid !== 1'b0 && reset_edges == 0) begin
+      fail($sformatf("mapper %0d: valid unknown", PORT));
     end
   end
 
