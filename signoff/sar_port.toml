@@ -102,8 +102,8 @@ reason = "the rx reset pin into its synchronizers, and the synchronized rx reset
 scheme = "reset"
 modes = ["func"]
 from = ["tx_rst_n"]
-to = ["u_tx_reset.stage", "u_egress_unloader.u_tx_into_fab.stage"]
-reason = "the tx reset pin into its synchronizers"
+to = ["u_tx_reset.stage"]
+reason = "the tx reset pin into its synchronizer"
 
 [[crossing]]
 scheme = "other"

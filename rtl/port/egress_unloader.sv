@@ -9,7 +9,6 @@ module egress_unloader
   input  logic                 fab_rst_n_raw,
   input  logic                 tx_clk,
   input  logic                 tx_rst_n,
-  input  logic                 tx_rst_n_raw,
   input  logic                 test_mode,
 
   // WORDS FROM THE READER
@@ -45,18 +44,14 @@ module egress_unloader
   endfunction
 
   // UNIT RESET
-  // Each side also holds the other side's reset, so both stay flushed until both are out.
-  logic tx_alive;      // fab_clk
+  // Each side holds its Gray pointer when its own reset asserts, and one edge later
+  // raises a held flag beside it, so the other side reads the last pointer in the first
+  // sample that shows the flag. A side clears its pointer only once it sees the other
+  // side's flag, so the other side never reads the clear as progress. The fab side
+  // raises its flag when it sees the tx side's, and lowers it when that flag falls.
+  // The fab reset also stops the tx side at once through its own synchronizer.
   logic fab_alive;     // tx_clk
-  logic fab_run;
   logic tx_run;
-
-  sar_reset_sync u_tx_into_fab (
-    .clk       (clk),
-    .rst_in_n  (tx_rst_n_raw),
-    .test_mode (test_mode),
-    .rst_out_n (tx_alive)
-  );
 
   sar_reset_sync u_fab_into_tx (
     .clk       (tx_clk),
@@ -65,29 +60,63 @@ module egress_unloader
     .rst_out_n (fab_alive)
   );
 
-  assign fab_run    = rst_n && tx_alive;
-  assign tx_run     = tx_rst_n && fab_alive;
-  assign fifo_flush = !fab_run;
+  assign tx_run = tx_rst_n && fab_alive;
 
   // STORAGE
   logic [FIFO_DEPTH-1:0][CTX_W+127:0] entry;
 
+  // CROSSING POINTERS
+  // Bit PTR_W of each is the side's held flag.
+  logic [PTR_W:0] write_gray;
+  logic [PTR_W:0] write_gray_tx;
+  logic [PTR_W:0] read_gray;
+  logic [PTR_W:0] read_gray_fab;
+
+  for (genvar b = 0; b <= PTR_W; b++) begin : g_read_sync
+    sar_sync u_sync (
+      .clk (clk),
+      .d   (read_gray[b]),
+      .q   (read_gray_fab[b])
+    );
+  end
+
+  for (genvar b = 0; b <= PTR_W; b++) begin : g_write_sync
+    sar_sync u_sync (
+      .clk (tx_clk),
+      .d   (write_gray[b]),
+      .q   (write_gray_tx[b])
+    );
+  end
+
+  // FAB SIDE STATE
+  logic fab_held;
+  logic tx_held;       // tx side's flag, fab_clk
+  logic tx_seen;       // tx side seen held since the fab side last ran
+
+  assign fab_held   = write_gray[PTR_W];
+  assign tx_held    = read_gray_fab[PTR_W];
+  assign fifo_flush = fab_held;
+
+  always_ff @(posedge clk) begin
+    tx_seen <= tx_held || (tx_seen && fab_held);
+  end
+
   // WRITE SIDE
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] write_gray;
   logic             push;
 
-  assign push = unit_valid && fab_run;
+  assign push = unit_valid && !fab_held;
 
-  // Push implies fab_run. An else-if would give two exclusive branches, which the
+  // Push implies !fab_held. An else-if would give two exclusive branches, which the
   // equivalence reference reads as a select with an unknown default.
   always_ff @(posedge clk) begin
-    if (!fab_run) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
+    write_gray[PTR_W] <= !rst_n || tx_held || (fab_held && !tx_seen);
+    if (fab_held) begin
+      write_ptr               <= '0;
+      write_gray[PTR_W-1:0]   <= '0;
     end else begin
-      write_ptr  <= write_ptr + PTR_W'(push);
-      write_gray <= to_gray(write_ptr + PTR_W'(push));
+      write_ptr               <= write_ptr + PTR_W'(push);
+      write_gray[PTR_W-1:0]   <= to_gray(write_ptr + PTR_W'(push));
     end
   end
 
@@ -114,23 +143,15 @@ module egress_unloader
     assign entry[e] = entry_row;
   end
 
-  // READ POINTER INTO FAB_CLK
-  logic [PTR_W-1:0] read_gray;
-  logic [PTR_W-1:0] read_gray_fab;
+  // WORDS SHOWN
+  // The sample that first shows the tx side held still counts, since its pointer is
+  // the last one.
   logic [PTR_W-1:0] freed_next;
 
-  for (genvar b = 0; b < PTR_W; b++) begin : g_read_sync
-    sar_sync u_sync (
-      .clk (clk),
-      .d   (read_gray[b]),
-      .q   (read_gray_fab[b])
-    );
-  end
-
-  assign freed_next = from_gray(read_gray_fab);
+  assign freed_next = from_gray(read_gray_fab[PTR_W-1:0]);
 
   always_ff @(posedge clk) begin
-    if (!fab_run) begin
+    if (fab_held) begin
       fifo_freed  <= '0;
       ev_eg_words <= '0;
     end else begin
@@ -139,34 +160,41 @@ module egress_unloader
     end
   end
 
-  // WRITE POINTER INTO TX_CLK
-  logic [PTR_W-1:0] write_gray_tx;
+  // TX SIDE STATE
+  logic tx_stopped;    // tx_run was low at the last edge
+  logic tx_cleared;    // the pointer was cleared at the last edge
+  logic fab_held_tx;
+  logic clear;
 
-  for (genvar b = 0; b < PTR_W; b++) begin : g_write_sync
-    sar_sync u_sync (
-      .clk (tx_clk),
-      .d   (write_gray[b]),
-      .q   (write_gray_tx[b])
-    );
-  end
+  assign fab_held_tx = write_gray_tx[PTR_W];
+  assign clear       = read_gray[PTR_W] && fab_held_tx;
 
   // READ SIDE
   logic [PTR_W-1:0] read_ptr;
   logic             empty;
+  logic             read;
 
-  assign empty = read_gray == write_gray_tx;
+  assign empty = read_gray[PTR_W-1:0] == write_gray_tx[PTR_W-1:0];
+  assign read  = tx_run && !read_gray[PTR_W] && !fab_held_tx && !empty;
+
+  always_ff @(posedge tx_clk) begin
+    tx_stopped       <= !tx_run;
+    tx_cleared       <= clear;
+    read_gray[PTR_W] <= tx_stopped || (read_gray[PTR_W] && !tx_cleared);
+    if (clear) begin
+      read_ptr             <= '0;
+      read_gray[PTR_W-1:0] <= '0;
+    end else if (read) begin
+      read_ptr             <= read_ptr + 1'b1;
+      read_gray[PTR_W-1:0] <= to_gray(read_ptr + 1'b1);
+    end
+  end
 
   always_ff @(posedge tx_clk) begin
     if (!tx_run) begin
-      read_ptr  <= '0;
-      read_gray <= '0;
       map_valid <= 1'b0;
     end else begin
-      map_valid <= !empty;
-      if (!empty) begin
-        read_ptr  <= read_ptr + 1'b1;
-        read_gray <= to_gray(read_ptr + 1'b1);
-      end
+      map_valid <= read;
     end
   end
 
@@ -178,6 +206,6 @@ module egress_unloader
 
   // CHECKS
   no_overflow: assert property (@(posedge clk)
-    (fab_run !== 1'b1) || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
+    (fab_held !== 1'b0) || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
 
 endmodule

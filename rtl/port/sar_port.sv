@@ -328,7 +328,6 @@ module sar_port
     .fab_rst_n_raw (fab_rst_n),
     .tx_clk        (tx_clk),
     .tx_rst_n      (tx_rst_n_sync),
-    .tx_rst_n_raw  (tx_rst_n),
     .test_mode     (test_mode),
     .word_data     (word_data),
     .unit_valid    (unit_valid),
