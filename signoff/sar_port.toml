@@ -87,16 +87,15 @@ reason = "egress FIFO words, read in tx_clk only at entries that the synchronize
 scheme = "reset"
 modes = ["func"]
 from = ["fab_rst_n"]
-to = ["u_fab_reset.stage", "u_ingress.u_cdc.u_fab_reset.stage", "u_ingress.u_cdc.u_rx_reset.stage",
-      "u_egress_unloader.u_fab_into_tx.stage"]
+to = ["u_fab_reset.stage", "u_ingress.u_cdc.u_rx_reset.stage", "u_egress_unloader.u_fab_into_tx.stage"]
 reason = "the fab reset pin, into the synchronizers of its own domain and of the FIFOs that span two domains"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rx_rst_n", "u_rx_reset.stage[1]"]
-to = ["u_rx_reset.stage", "u_ingress.u_cdc.u_rx_reset.stage", "u_ingress.u_cdc.u_fab_reset.stage"]
-reason = "the rx reset pin into its synchronizers, and the synchronized rx reset into the ingress FIFO's fab-side synchronizer, so that the FIFO is reset as a unit"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.stage", "u_ingress.u_cdc.u_rx_reset.stage"]
+reason = "the rx reset pin into its synchronizer and that of the ingress FIFO's rx side"
 
 [[crossing]]
 scheme = "reset"
@@ -108,5 +107,81 @@ reason = "the tx reset pin into its synchronizer"
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["fab_rst_n", "rx_rst_n", "tx_rst_n", "u_rx_reset.stage[1]"]
-reason = "assertion of a reset reaches the synchronous resets of each domain that it resets through the release gate and the asynchronous clear of that domain's synchronizer, at any time; every register then stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
+from = ["fab_rst_n"]
+to = [
+  "reset_done", "u_egress_admit.clear_valid", "u_egress_admit.decide_valid", "u_egress_admit.done_valid",
+  "u_egress_admit.ev_eg_accept", "u_egress_admit.ev_eg_drop_disabled", "u_egress_admit.ev_eg_drop_space",
+  "u_egress_admit.g_context[*].base_row", "u_egress_admit.g_context[*].enable_row",
+  "u_egress_admit.g_context[*].free_row", "u_egress_admit.g_context[*].generation_row",
+  "u_egress_admit.g_context[*].size_row", "u_egress_admit.g_context[*].to_end_row",
+  "u_egress_admit.g_context[*].u_setup_gate.u_icg.ENA", "u_egress_admit.g_context[*].u_space_gate.u_icg.ENA",
+  "u_egress_admit.grant_valid", "u_egress_admit.read_enable", "u_egress_admit.read_high",
+  "u_egress_admit.read_low", "u_egress_admit.read_stat", "u_egress_admit.read_table",
+  "u_egress_admit.request_valid", "u_egress_admit.reset_pending", "u_egress_admit.seq_valid",
+  "u_egress_admit.u_freed_queue.read_ptr", "u_egress_admit.u_freed_queue.write_ptr", "u_egress_admit.wgnt_valid",
+  "u_egress_admit.write_valid", "u_egress_calendar.active_page", "u_egress_calendar.fetch_valid",
+  "u_egress_calendar.next_page", "u_egress_calendar.phase", "u_egress_calendar.read_active",
+  "u_egress_calendar.read_delayed", "u_egress_calendar.read_next", "u_egress_calendar.slot",
+  "u_egress_calendar.sync_pin", "u_egress_pacer.clear_pending", "u_egress_pacer.entry_pending",
+  "u_egress_pacer.entry_valid", "u_egress_pacer.ev_eg_seq_gap", "u_egress_pacer.ev_eg_underrun",
+  "u_egress_pacer.init_active", "u_egress_pacer.init_addr", "u_egress_pacer.last_valid",
+  "u_egress_pacer.op_valid", "u_egress_pacer.read_data", "u_egress_pacer.release_valid",
+  "u_egress_pacer.second_valid", "u_egress_pacer.stat_valid", "u_egress_pacer.u_done_queue.read_ptr",
+  "u_egress_pacer.u_done_queue.write_ptr", "u_egress_pacer.u_fetch_queue.read_ptr",
+  "u_egress_pacer.u_fetch_queue.write_ptr", "u_egress_pacer.u_seq_queue.read_ptr",
+  "u_egress_pacer.u_seq_queue.write_ptr", "u_egress_pacer.u_visit_queue.read_ptr",
+  "u_egress_pacer.u_visit_queue.write_ptr", "u_egress_pacer.v1_valid", "u_egress_pacer.v2_valid",
+  "u_egress_pacer.v3_valid", "u_egress_pacer.v4_valid", "u_egress_pacer.v5_valid", "u_egress_reader.freed_valid",
+  "u_egress_reader.issued", "u_egress_reader.line_valid", "u_egress_reader.rreq_valid",
+  "u_egress_reader.u_release_queue.read_ptr", "u_egress_reader.u_release_queue.write_ptr",
+  "u_egress_reader.walk_active", "u_egress_reader.walk_left", "u_egress_unloader.map_valid",
+  "u_egress_unloader.read_gray", "u_egress_unloader.read_ptr", "u_egress_unloader.tx_stopped",
+  "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.order_count",
+  "u_ingress.u_buffer.order_head", "u_ingress.u_buffer.order_tail", "u_ingress.u_buffer.order_valid",
+  "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.queue_count",
+  "u_ingress.u_buffer.queue_head", "u_ingress.u_buffer.queue_tail", "u_ingress.u_buffer.reserved",
+  "u_ingress.u_buffer.row_turn", "u_ingress.u_buffer.turn_write", "u_ingress.u_buffer.written",
+  "u_ingress.u_builder.cell_first", "u_ingress.u_builder.cell_valid", "u_ingress.u_builder.out_active",
+  "u_ingress.u_builder.out_beat", "u_ingress.u_builder.read_on_q", "u_ingress.u_builder.stage1_valid",
+  "u_ingress.u_builder.stage2_valid", "u_ingress.u_builder.stage3_valid", "u_ingress.u_builder.stage4_valid",
+  "u_ingress.u_builder.stage5_valid", "u_ingress.u_builder.start_valid", "u_ingress.u_builder.step_left",
+  "u_ingress.u_builder.wait1", "u_ingress.u_builder.wait2", "u_ingress.u_calendar.abort",
+  "u_ingress.u_calendar.answer_ctrl", "u_ingress.u_calendar.back_valid", "u_ingress.u_calendar.held_done",
+  "u_ingress.u_calendar.held_valid", "u_ingress.u_calendar.lookup_now", "u_ingress.u_calendar.lookup_slot",
+  "u_ingress.u_calendar.merge_wait", "u_ingress.u_calendar.page_active", "u_ingress.u_calendar.page_request",
+  "u_ingress.u_calendar.phase", "u_ingress.u_calendar.plan_read", "u_ingress.u_calendar.plan_write",
+  "u_ingress.u_calendar.request_due", "u_ingress.u_calendar.request_next", "u_ingress.u_calendar.sync_q",
+  "u_ingress.u_calendar.synced", "u_ingress.u_calendar.tbl_rdata", "u_ingress.u_calendar.visit_request",
+  "u_ingress.u_calendar.word_written", "u_ingress.u_cdc.drop_count", "u_ingress.u_cdc.drop_gray",
+  "u_ingress.u_cdc.free_gray[5]", "u_ingress.u_cdc.held_cycles", "u_ingress.u_cdc.pin_valid",
+  "u_ingress.u_cdc.rx_stopped", "u_ingress.u_table.answer", "u_ingress.u_table.arrival_valid",
+  "u_ingress.u_table.commit_send", "u_ingress.u_table.ev_cell_sent", "u_ingress.u_table.ev_discard_wait",
+  "u_ingress.u_table.ev_drop_ring", "u_ingress.u_table.ev_drop_unprov", "u_ingress.u_table.ev_underrun",
+  "u_ingress.u_table.forward", "u_ingress.u_table.g_context[*].ring", "u_ingress.u_table.g_context[*].setup",
+  "u_ingress.u_table.g_context[*].u_ring_gate.u_icg.ENA",
+  "u_ingress.u_table.g_context[*].u_setup_gate.u_icg.ENA", "u_ingress.u_table.issue_valid",
+  "u_ingress.u_table.last_valid", "u_ingress.u_table.op_valid", "u_ingress.u_table.record_accept",
+  "u_ingress.u_table.record_discard", "u_ingress.u_table.record_valid", "u_ingress.u_table.setup_pending",
+  "u_ingress.u_table.setup_slip", "u_ingress.u_table.setup_valid", "u_ingress.u_table.tbl_rdata",
+  "u_ingress.u_table.token_enqueue", "u_ingress.u_table.token_valid", "u_ingress.u_table.visit_held_left",
+  "u_port_config.answer_line", "u_port_config.busy", "u_port_config.cfg_ack", "u_port_config.cfg_rdata",
+  "u_port_config.counter", "u_port_config.own_rdata", "u_port_config.read_delayed", "u_port_config.request",
+  "u_port_config.tbl_read", "u_port_config.tbl_write"
+]
+reason = "assertion of the fab reset reaches these registers at any time, through the release gates of its three synchronizers, and each takes its reset value at the next edges: the fab_clk registers (table rows and rings written with zeros through their clock gates, and the held flags beside the FIFOs' fab-side pointers), and the far sides of both FIFOs, which stop at once; the tx side holds its read pointer until the fab side's held flag has crossed and then clears it. Every register stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_ingress.u_cdc.pin_valid", "u_ingress.u_cdc.drop_count", "u_ingress.u_cdc.drop_gray",
+      "u_ingress.u_cdc.rx_stopped"]
+reason = "assertion of the rx reset reaches only these rx-side registers of the ingress FIFO, at any time, through the release gates of its two synchronizers, and each takes its reset value at the next edges; the fab side learns of the reset only from the held flag beside the Gray write pointer, which a register sets one edge later. The release comes only from the synchronizers' second flops"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_egress_unloader.map_valid", "u_egress_unloader.read_ptr", "u_egress_unloader.read_gray",
+      "u_egress_unloader.tx_stopped"]
+reason = "assertion of the tx reset reaches only these tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer: map_valid and the stop register take their reset values at the next edge, and the read pointer stops there and is cleared once the fab side has seen the held flag that a register sets beside it one edge later, so its last value crosses with that flag. The release comes only from the synchronizer's second flop"

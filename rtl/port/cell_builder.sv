@@ -250,9 +250,7 @@ module cell_builder
   always_comb begin
     left_next = step_left;
     sram_next = step_sram;
-    if (!rst_n || abort) begin
-      left_next = '0;
-    end else if (start_valid) begin
+    if (start_valid) begin
       left_next = start_words;
       sram_next = start_sram;
     end else if (read_valid) begin
@@ -262,6 +260,10 @@ module cell_builder
       end else begin
         sram_next = (step_sram == 2'd2) ? 2'd0 : step_sram + 2'd1;
       end
+    end
+    // Reset and abort clear only the count, so that the reset steers no data register
+    if (!rst_n || abort) begin
+      left_next = '0;
     end
     for (int q = 0; q < 3; q++) begin
       read_on_next[q] = (left_next != '0) && (sram_next == 2'(q));

@@ -7,6 +7,7 @@ module ingress_cdc
   input  logic                 rx_clk,
   input  logic                 rx_rst_n,        // raw pin
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 fab_rst_n_raw,   // raw pin
   input  logic                 test_mode,
 
@@ -45,11 +46,13 @@ module ingress_cdc
   endfunction
 
   // UNIT RESET
-  // Either pin flushes both sides, and each side leaves the flush on its own clock
-  // only once both pins are released.
+  // Either pin stops the rx side at once. Each side holds its Gray pointer when it
+  // stops, and one edge later raises a held flag beside it. A side clears its pointer
+  // only once it sees the other side's flag, and lowers its own flag once its reset
+  // has ended and its pointer is clear. The fab side raises its flag when it sees the
+  // rx side's, so it takes no word from a pointer that the rx side is clearing.
   logic unit_rst_n;
   logic rx_unit_rst_n;
-  logic fab_unit_rst_n;
 
   assign unit_rst_n = rx_rst_n & fab_rst_n_raw;
 
@@ -60,12 +63,12 @@ module ingress_cdc
     .rst_out_n (rx_unit_rst_n)
   );
 
-  sar_reset_sync u_fab_reset (
-    .clk       (clk),
-    .rst_in_n  (unit_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fab_unit_rst_n)
-  );
+  // CROSSING POINTERS
+  // Bit PTR_W of each is the side's held flag.
+  logic [PTR_W:0] write_gray;
+  logic [PTR_W:0] write_gray_fab;
+  logic [PTR_W:0] free_gray;
+  logic [PTR_W:0] free_gray_rx;
 
   // PIN REGISTERS
   logic [127:0]     pin_data;
@@ -85,26 +88,36 @@ module ingress_cdc
     end
   end
 
+  // RX SIDE STATE
+  logic rx_stopped;    // the unit reset was low at the last edge
+  logic rx_cleared;    // the pointer was cleared at the last edge
+  logic fab_held_rx;
+  logic clear;
+
+  assign fab_held_rx = free_gray_rx[PTR_W];
+  assign clear       = write_gray[PTR_W] && fab_held_rx;
+
   // WRITE POINTER
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] write_gray;
-  logic [PTR_W-1:0] free_gray_rx;
   logic [PTR_W-1:0] free_ptr_rx;
   logic             full;
   logic             push;
 
-  assign free_ptr_rx = from_gray(free_gray_rx);
+  assign free_ptr_rx = from_gray(free_gray_rx[PTR_W-1:0]);
   assign full = (write_ptr[INDEX_W] != free_ptr_rx[INDEX_W])
              && (write_ptr[INDEX_W-1:0] == free_ptr_rx[INDEX_W-1:0]);
-  assign push = pin_valid && !full;
+  assign push = pin_valid && !full && !write_gray[PTR_W] && !fab_held_rx;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_unit_rst_n) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
+    rx_stopped        <= !rx_unit_rst_n;
+    rx_cleared        <= clear;
+    write_gray[PTR_W] <= rx_stopped || (write_gray[PTR_W] && !rx_cleared);
+    if (clear) begin
+      write_ptr              <= '0;
+      write_gray[PTR_W-1:0]  <= '0;
     end else if (push) begin
-      write_ptr  <= write_ptr + 1'b1;
-      write_gray <= to_gray(write_ptr + 1'b1);
+      write_ptr              <= write_ptr + 1'b1;
+      write_gray[PTR_W-1:0]  <= to_gray(write_ptr + 1'b1);
     end
   end
 
@@ -148,10 +161,7 @@ module ingress_cdc
   end
 
   // CROSSINGS
-  logic [PTR_W-1:0] free_gray;
-  logic [PTR_W-1:0] write_gray_fab;
-
-  for (genvar i = 0; i < PTR_W; i++) begin : g_pointer_sync
+  for (genvar i = 0; i <= PTR_W; i++) begin : g_pointer_sync
     sar_sync u_write_sync (
       .clk (clk),
       .d   (write_gray[i]),
@@ -173,6 +183,32 @@ module ingress_cdc
     );
   end
 
+  // FAB SIDE STATE
+  // Words taken before the flush still release their entries for a few cycles, so
+  // the fab side stays held for DRAIN cycles at least, with its pointers at zero.
+  localparam int DRAIN = 7;
+
+  logic       fab_held;
+  logic       rx_held;       // rx side's flag, fab_clk
+  logic       rx_seen;       // rx side seen held since the fab side last ran
+  logic [2:0] held_cycles;
+
+  assign fab_held   = free_gray[PTR_W];
+  assign rx_held    = write_gray_fab[PTR_W];
+  assign word_flush = fab_held;
+
+  always_ff @(posedge clk) begin
+    rx_seen <= rx_held || (rx_seen && fab_held);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fab_held) begin
+      held_cycles <= '0;
+    end else if (held_cycles != 3'(DRAIN)) begin
+      held_cycles <= held_cycles + 1'b1;
+    end
+  end
+
   // READ SIDE
   // Words are issued at the head and freed in the same order once their data is taken,
   // so the writer sees only the free pointer.
@@ -180,9 +216,8 @@ module ingress_cdc
   logic [PTR_W-1:0] issue_ptr;
   logic [PTR_W-1:0] free_ptr;
 
-  assign write_ptr_fab = from_gray(write_gray_fab);
-  assign word_flush   = !fab_unit_rst_n;
-  assign word_valid   = fab_unit_rst_n && (issue_ptr != write_ptr_fab);
+  assign write_ptr_fab = from_gray(write_gray_fab[PTR_W-1:0]);
+  assign word_valid   = !fab_held && (issue_ptr != write_ptr_fab);
   assign word_ctx     = entry_q[issue_ptr[INDEX_W-1:0]][ENTRY_W-1:128];
   assign word_index   = issue_ptr[INDEX_W-1:0];
   always_comb begin
@@ -193,17 +228,19 @@ module ingress_cdc
   end
 
   always_ff @(posedge clk) begin
-    if (!fab_unit_rst_n) begin
-      issue_ptr <= '0;
-      free_ptr  <= '0;
-      free_gray <= '0;
+    free_gray[PTR_W] <= !rst_n || rx_held
+                     || (fab_held && !(rx_seen && held_cycles == 3'(DRAIN)));
+    if (fab_held) begin
+      issue_ptr             <= '0;
+      free_ptr              <= '0;
+      free_gray[PTR_W-1:0]  <= '0;
     end else begin
       if (word_take) begin
         issue_ptr <= issue_ptr + 1'b1;
       end
       if (release_word) begin
-        free_ptr  <= free_ptr + 1'b1;
-        free_gray <= to_gray(free_ptr + 1'b1);
+        free_ptr              <= free_ptr + 1'b1;
+        free_gray[PTR_W-1:0]  <= to_gray(free_ptr + 1'b1);
       end
     end
   end

@@ -58,6 +58,7 @@ module ingress_path
     .rx_clk        (rx_clk),
     .rx_rst_n      (rx_rst_n),
     .clk           (clk),
+    .rst_n         (rst_n),
     .fab_rst_n_raw (fab_rst_n_raw),
     .test_mode     (test_mode),
     .demap_data    (demap_data),
