@@ -40,7 +40,7 @@ for {set call 2} {$call <= 3} {incr call} {
 
 # Where the router leaves markers (seen at a memory pin), the signal nets that
 # they name and those of every pin within 2 um lose their wires and are
-# routed again from their guides, as in an ECO. Two rounds are allowed.
+# routed again from their guides, as in an ECO. Three rounds are allowed.
 proc nets_near_markers {report} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
@@ -70,11 +70,39 @@ proc nets_near_markers {report} {
   return [lsort -unique $names]
 }
 
+# From the second round on, no via may be dropped onto the memories that the
+# markers name, on the cut layers above their pins, while the nets are routed
+# again. The router otherwise climbs inside the outline from a pin on the edge,
+# and its via's enclosure reaches the memory's own supply rail (seen at a register
+# file pin 24 nm from the end of its VSS rail).
+proc marked_instances {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [lsort -unique [regexp -all -inline {inst:\S+} $text]]
+}
+
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
+set macro_cut_layers {V4 V5}
+set no_vias {}
+for {set round 1} {$round <= 3} {incr round} {
   set names [nets_near_markers $reports/5_2_route_drc.rpt]
   if {[llength $names] == 0} {
     break
+  }
+  if {$round > 1} {
+    foreach name [marked_instances $reports/5_2_route_drc.rpt] {
+      set inst [$block findInst [string range $name 5 end]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach layer $macro_cut_layers {
+        lappend no_vias [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      puts "routing round $round: no vias on [$inst getName]"
+    }
   }
   puts "routing round $round: rerouting [llength $names] nets: [join $names { }]"
   global_route -start_incremental
@@ -84,6 +112,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+foreach obstruction $no_vias {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # CHECKS
