@@ -24,11 +24,19 @@ The reset of one domain alone does the following.
 ==============  ==============================================================================
 Reset           Effect
 ==============  ==============================================================================
-``rx_rstN_n``   Port N's ingress FIFO is flushed on both sides. Demapper words are dropped
-                until both sides are out of reset. Context rings, calendars and counters in
+``rx_rstN_n``   Port N's ingress FIFO is flushed on both sides. Words already in the FIFO
+                may still be written into their rings for up to 6 fab_clk cycles after the
+                assertion. Demapper words are dropped until both sides are out of reset, and
+                every word sampled from the 8th rising edge of ``rx_clkN`` after
+                ``rx_rstN_n`` rises is taken. Context rings, calendars and counters in
                 fab_clk are kept, so the affected contexts see an underrun and restart.
-``tx_rstN_n``   Port N's egress FIFO is flushed on both sides. Released words are dropped
-                until both sides are out of reset. ``mapN_valid`` is 0 during the reset.
+``tx_rstN_n``   Port N's egress FIFO is flushed on both sides. The word shown when the pin
+                falls is taken at the next tx_clk edge, and ``mapN_valid`` is 0 from that
+                edge until the end of the reset. In each context's stream, the words
+                released but not yet shown at the assertion, and those that the partition
+                reads from the banks until both sides are out of reset, are dropped. The
+                words read after that, the rest of a release among them, are shown after
+                the reset in stream order.
 ``fab_rst_n``   Everything in fab_clk is reset: rings, tables, calendars, counters, aligner,
                 sprayer, bank writers. The ingress and egress FIFOs of every port are flushed.
                 A pending APB access ends with ``apb_pslverr``. The planes carry nothing
@@ -119,7 +127,7 @@ Demapper and mapper
 
 A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. A context of ``k`` TS gets at most ``k(7n + 1)`` words in any ``n x 720 + 16`` cycles. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
 
-The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them.
+The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them. The words of one release leave in consecutive tx_clk cycles, the first at most 18 fab_clk cycles after the start of the visit's slot, or in the tx_clk cycle after the last word of the releases before it, whichever is later.
 
 Cell format
 -----------
@@ -209,7 +217,7 @@ Address    Name                    Type  Reset        Fields
 
 Counters are 32 bits, wrap, and are cleared by ``fab_rst_n``. Registers in pclk are cleared by ``prst_n``.
 
-The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers a few cycles after each change. From power-up until the first copy, which comes a few pclk cycles after ``prst_n`` is first released, it uses their reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
+The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers at most 4 pclk cycles after the write, or after ``prst_n`` rises at most 5 pclk cycles after that rise, while fab_clk is out of reset. From power-up until the first copy it uses their reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -312,6 +320,9 @@ Boundary word of a cell while the previous cell's tail      The merge takes the 
 is still queued                                             write pipeline or the write queue.
 A bank read and a bank write in one cycle                   The read has priority; the write waits in the queue.
 A configuration write to a context in traffic               Takes effect at once; see ingress and egress rules.
+A cell's commit and a visit of its context                  The visit counts the cell if the cell's last word was
+                                                            at the receive pins 24 or more cycles before the
+                                                            egress slot starts; for a later cell the order is free.
 A calendar page switch                                      Takes effect at the next round start only.
 A configuration write and a read of the same table entry    Served in the order the bridge receives them.
 ==========================================================  ===================================================
