@@ -99,3 +99,26 @@ bench-reset-sync-faults:
 	    fi; \
 	  done; \
 	done < $(RESET_SYNC_DIR)/faults/list
+
+# INTERFACE FIGURES
+# The latency figures of the interface, measured beside the bench's runs (the
+# workload and registers runs at the real pclk period) and,
+# for the rx reset, on the ingress FIFO alone at 300 random phases
+FIGURE_RUNS := workload delay_step congestion rates registers
+FIGURE_DIR := $(BUILD)/figures
+
+.PHONY: interface-figures
+interface-figures: $(BENCH_DIR)/files.f
+	@mkdir -p $(FIGURE_DIR)
+	@for run in $(FIGURE_RUNS); do \
+	  $(SIMULATOR) sim -f $(BENCH_DIR)/files.f tb/figures/interface_figures.sv --top $(BENCH_TOP) --top interface_figures \
+	    --seed $(BENCH_SEED) --timescale 1ns/1ps --threads 2 +incdir+$(CURDIR)/tb +test=$$run \
+	    $$(if [ $$run = workload ] || [ $$run = registers ]; then :; else echo +pclk_ns=$(BENCH_PCLK_NS); fi) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(FIGURE_DIR)/$$run.log 2>&1; \
+	  grep -qx 'BENCH PASS' $(FIGURE_DIR)/$$run.log || { tail -3 $(FIGURE_DIR)/$$run.log; exit 1; }; \
+	  grep FIGURE $(FIGURE_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	done
+	@$(SIMULATOR) sim rtl/common/sar_pkg.sv rtl/common/sar_reset_sync.sv rtl/common/sar_sync.sv \
+	  rtl/common/sar_clock_gate.sv $(BENCH_MODELS) rtl/port/ingress_cdc.sv tb/figures/ingress_reset_tb.sv \
+	  --top ingress_reset_tb --seed $(BENCH_SEED) --timescale 1ns/1ps --threads 1 > $(FIGURE_DIR)/ingress_reset.log 2>&1
+	@grep FIGURE $(FIGURE_DIR)/ingress_reset.log || { tail -3 $(FIGURE_DIR)/ingress_reset.log; exit 1; }
