@@ -290,12 +290,15 @@ module tb_map_monitor #(
   end
 
   // A reset is asserted between edges, so the word shown then is still
-  // taken at the next edge. A reset lasts at least 4 cycles, and by then
-  // valid must be 0.
+  // taken at the next edge, and from the edge after it valid must be 0. A
+  // reset that holds from the start shows whatever the flops start with
+  // until its first edge.
+  bit running = 0;
+
   always @(posedge tx_clk) begin
     reset_edges = (tx_rst_n !== 1'b1) ? reset_edges + 1 : 0;
-    if (reset_edges >= 4) begin
-      if (valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
+    if (reset_edges >= 2 || (reset_edges == 1 && !running)) begin
+      if (reset_edges >= 2 && valid !== 1'b0) fail($sformatf("mapper %0d: valid not 0 during tx reset", PORT));
     end else if (valid === 1'b1) begin
       eg_taken[PORT]++;
       eg_taken_cycle[PORT] = now_cycle();
@@ -310,6 +313,7 @@ module tb_map_monitor #(
     end else if (valid !== 1'b0 && reset_edges == 0) begin
       fail($sformatf("mapper %0d: valid unknown", PORT));
     end
+    running = tx_rst_n === 1'b1;
   end
 
   always @(posedge fab_clk)
