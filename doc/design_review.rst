@@ -236,7 +236,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
      - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
      - Bench run late_and_wait: port 0 gets 27 one-TS contexts in blocks 0, 3, ..., 78, fed in step at line rate, and every word must reach its ring. It failed on the RTL before the fix (``IN_DROP_RING`` = 10, and cell payloads that do not continue their streams) and passes with it.
-     - fixed in the RTL for contexts started together: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks. Open: for contexts started at different times the plan bounds a run of writes to one SRAM at 3 words but not one SRAM's share, and no committed run covers that case.
+     - fixed in the RTL for contexts started together: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks. Open: for contexts of different rates or sizes one SRAM's share is not bounded, and bench run rate_mix (64 one-TS contexts at 104.5 to 111.5 bytes a round) drops a word in round 10. It is a listed miss; a mend needs added write storage (Bench on the RTL, section "Why the listed misses stay").
    * - W2
      - low
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
@@ -267,6 +267,58 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - The synchronizer's output is the AND of its input and its second flop (or ``test_mode``), through an instantiated kit cell whose arc from the input carries only the assertion and is left untimed in the functional mode.
      - Reset synchronizer bench (output low with the input from time 0 from random and unknown starts, release only at a clock edge, at least two edges low), each check seen to fail on a faulty copy; gate simulation of the top netlist in sign-off.
      - fixed in the RTL; every one of the 24 gate simulation runs of the top passes in the sign-off of top-route-6
+
+Faults found at the pins after the layout
+-----------------------------------------
+
+These were found by runs at ``sar_top``'s pins and by reading the RTL and constraints, after the layouts of port-route-10 and top-route-21. Each mend came with a run or assertion of the bench that failed on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - high
+     - Port 0 alone with 64 one-TS contexts of different rates: a word is dropped far from a full ring because one SRAM's write queue is full (W1).
+     - None yet: a bounded share needs about 70 words of write buffering per SRAM, or a free choice of each ring word's place with a record per word.
+     - Bench run rate_mix, a listed miss
+     - open
+   * - F2
+     - high
+     - A client whose words come up to 55 cycles off their even times underruns, waits, and its waiting ring discards words.
+     - None possible with a ring of 9 words a TS and cells of 104 to 112 bytes: a full-TS client that keeps the burst rule and brings 5 and then 8 words in two rounds overflows any such ring.
+     - Bench run late_words, a listed miss
+     - open, needs a change of the requirements or of the demapper rule
+   * - F3
+     - high
+     - An egress enable that reaches the pacer in the cycle in which the context's visit issues: the visit reads the old state, releases stale bytes and writes the state back over the clear.
+     - The visit is held in the cycle of a clear of its context.
+     - Bench run first_cell: 18 contexts enabled again 6 to 40 cycles before a visit, and the first word after each enable checked
+     - fixed in the RTL
+   * - F4
+     - low
+     - ``EG_WORDS_OUT`` missed the words taken at the mapper in the last cycles before a tx reset, because the fab side cleared its count before the read pointer had crossed.
+     - Each side of the egress FIFO holds its pointer at its reset and raises a held flag beside it, and clears the pointer only when it sees the other side's flag.
+     - Bench run resets: a tx reset 200 to 400 ps after a taking edge, and the counter against the words taken
+     - fixed in the RTL
+   * - F5
+     - low
+     - ``EG_STAT`` of an egress context never enabled read (size - 1) x 32 bytes of occupancy.
+     - Occupancy reads 0 while a context is disabled.
+     - Bench run registers
+     - fixed in the RTL
+   * - F6
+     - high
+     - Reset assertions steered registers that they do not reset, at any time in the cycle: the egress reader from the tx reset, the ingress context table from the rx reset, the cell builder from the fab reset, the APB slave from the fab reset (a hung bus), and the bridge's partition access and the mirror's snapshot from the pclk reset. The constraints and the crossing entries called every such register reset.
+     - Each such net now comes from flops of the receiving clock (the FIFOs through a held-flag handshake), and the crossing entries of each reset name only the registers it clears, so the crossing check reports any other endpoint.
+     - Assertions of the bench on ``fifo_flush``, ``word_flush`` and ``down`` (run resets, in the make runs only, since sign-off's bench refuses hierarchical references); sign-off's crossing check with the new lists
+     - fixed in the RTL
 
 Review of the hand-off
 ----------------------

@@ -143,7 +143,7 @@ Each reset is active low and asserted asynchronously, and must stay low for at l
 Each crossing FIFO and the configuration bridge stays flushed until both of its sides are out of reset, so the data paths accept the resets in any order. Three things set an order all the same:
 
 - The ingress round starts when the top's fab reset is released, and nothing else sets its phase. All instances of the switch must share one round phase, so the interface asks for ``fab_rst_n`` to rise in the same fab_clk cycle at every instance. The block cannot keep that rule as built. Even if the chip releases every pin in the same cycle, each instance's synchronizer leaves reset on the second or third edge, and the pin has no removal check that would fix the edge. Instances can therefore start their rounds one cycle apart. This is open (see "Open items for the chip team"). A fab reset of one instance alone restarts its round at its own release.
-- ``EGRESS_OFFSET`` is taken when the aligner locks, and a new value moves the egress rounds only at the next lock. The fab_clk logic uses a copy that follows the register a few pclk cycles after each change, and after a fab reset it starts from the reset value of 32. A different value must therefore be written before ``fab_rst_n`` is released, and the first marker pair must come back from the fabric after the copy has taken it.
+- ``EGRESS_OFFSET`` is taken when the aligner locks, and a new value moves the egress rounds only at the next lock. The fab_clk logic uses a copy that follows the register at most 4 pclk cycles after each write, and after a fab reset it starts from the reset value of 32. A different value must therefore be written before ``fab_rst_n`` is released, and the first marker pair must come back from the fabric after the copy has taken it.
 - ``prst_n`` clears ``PORT_ENABLE``, so every port stays disabled, in reset and with its clock gate closed, until software enables it.
 
 We bring the block up in this order:

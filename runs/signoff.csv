@@ -1,21 +1,21 @@
 name,figure,value
-sar_port,bench_cycles,23248
+sar_port,bench_cycles,23968
 sar_port,bench_payload_gbps,422.48
 sar_port,bench_window_end_ns,19800
 sar_port,bench_window_start_ns,17090
-sar_port,cell_area_um2,11479.7
-sar_port,core_area_um2,24186.5
-sar_port,die_area_um2,24863
-sar_port,excepted_endpoints,141724
+sar_port,cell_area_um2,11382.8
+sar_port,core_area_um2,24102.6
+sar_port,die_area_um2,24777.9
+sar_port,excepted_endpoints,141450
 sar_port,exceptions,19
-sar_port,hold_slack_ns,0.010235
+sar_port,hold_slack_ns,0.011042
 sar_port,max_delays_ns,15.941
 sar_port,period_ns,0.941
-sar_port,power_mw,34.2127
-sar_port,setup_slack_ns,0.053436
-sar_port,synth_cells,43968
-sar_port,timed_endpoints,101490
-sar_port,wire_length_um,428626
+sar_port,power_mw,34.7337
+sar_port,setup_slack_ns,0.073445
+sar_port,synth_cells,43624
+sar_port,timed_endpoints,101614
+sar_port,wire_length_um,413534
 sar_top,bench_cycles,23248
 sar_top,bench_payload_gbps,422.48
 sar_top,bench_window_end_ns,19800
