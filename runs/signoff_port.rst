@@ -1,6 +1,39 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-11, the RTL mends after the layout
+---------------------------------------------
+
+port-route-11 is the partition with the mends of faults F3 to F6 (design review, section "Faults found at the pins after the layout"), built at commit e19b73c on a new machine. Its first whole run failed gate simulation in all 24 runs at cycle 0, with ``mapper 2 context 122 word 0: word for an egress context that is not enabled``: the bench's mapper monitor had just begun to take the word shown at the first tx edge of a reset, and in gate simulation from random and all-ones states the tx reset holds from time 0, so that edge shows whatever the flops start with. The monitor now takes that word only when the port ran at the edge before (commit 2e1c586 is the bench of the second run), and sign-off's gate simulation alone then passed 24 of 24. The second whole run, on the same layout, took 34 min at ``-j 6``:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 819 s
+   PASS  bench        17 of 17 items passed, 1142 s
+   PASS  ir           2 of 2 items passed, 1318 s
+   PASS  drc          3 of 3 items passed, 1550 s
+   PASS  gatesim      24 of 24 items passed, 1648 s
+   PASS  mutants      2 of 2 items passed, 1834 s
+   PASS  clocks       22 of 22 items passed, 1866 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN sar_port (not signed off): 27 passed; open: goals
+
+=======================  ==================================
+Figure                   port-route-11
+=======================  ==================================
+setup slack              +73.4 ps (func SS)
+hold slack               +11.0 ps (FF)
+power, IR drop           34.73 mW, 0.35%
+coverage                 99.4% of lines, 98.9% of branches
+mutants                  90% over all, 95% in control logic
+bench                    24.7 s in sign-off's simulator, 422.48 Gb/s
+die                      24,778 um2, 157.41 um square (goal 24,020, pending)
+synthesized cells        43,624
+router markers, DRC      0 and 0
+=======================  ==================================
+
+The four survivors of the mutation check are the drop-count synchronizer bit, the release gate of the fab reset synchronizer, ``op_request`` in ``egress_admit`` and the reader's same-bank test, all listed with their reasons in Bench on the RTL.
+
 port-route-10 on the merge without time stamps
 ----------------------------------------------
 
