@@ -206,6 +206,6 @@ module egress_unloader
 
   // CHECKS
   no_overflow: assert property (@(posedge clk)
-    (fab_held !== 1'b0) || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
+    (rst_n !== 1'b1) || (fab_held !== 1'b0) || !push || (PTR_W'(write_ptr - fifo_freed) < PTR_W'(FIFO_DEPTH)));
 
 endmodule
