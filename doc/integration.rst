@@ -345,9 +345,9 @@ These points are not settled in the hand-off, and each needs an action or a deci
 Limits of what was checked
 --------------------------
 
-- No whole sign-off of top-route-21 has ended. The top's only whole sign-off that ended, of top-route-19, took 3 h 55 min and ended ``SIGNOFF FAIL`` on hold at FF and in shift (slack), clock-pin slew at TT (clocks), the line-port budgets in shift (sdc) and the partition's report (levels), with the die-area goal open and the other 24 checks passing (Whole sign-off of the top, section "top-route-19"). On top-route-21 only sign-off's slack check has run, and it passes. Sign-off's early check of the top's constraints passes on the synthesized netlist, without the partition's timing views.
-- The partition's whole sign-off of port-route-10 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-10").
-- The top's static drop with the partitions' power was measured by sign-off's IR check run alone, not in a whole sign-off.
+- The figures of these notes come from top-route-21 and port-route-10 (handoff-7). The layouts of the RTL mends, port-route-11 and top-route-22, were handed off as handoff-8, whose 484 check lines all pass, and the figures here were not brought up to them. The top's whole sign-off of top-route-22 ended ``SIGNOFF FAIL`` on gate simulation (an assertion's guard, mended since), power and IR (the workload at the real pclk fails on the machine of that run, cause not traced), with sdc, levels and the die-area goal open (Whole sign-off of the top, section "top-route-22").
+- The partition's whole sign-off of port-route-11 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-11, the RTL mends after the layout").
+- The top's static drop with the partitions' power was last measured on top-route-21.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
 - DRC ran only in the windows that sign-off draws, 52 of 256 on the partition (port-route-10). Markers in the rules that stock blocks break too are not judged (28,036 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
 - There is no antenna check, because the kit has no antenna rules.

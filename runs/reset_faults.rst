@@ -40,3 +40,5 @@ Left open
 
 - The tx side of the egress FIFO still stops its read at the first edge after a tx reset's assertion, from the synchronizer's output, so the read pointer, its Gray copy and ``map_valid`` can take that edge differently if the assertion falls inside their setup window. The pointer is cleared before the FIFO runs again, so no word is replayed, but ``EG_WORDS_OUT`` can then differ by one from the words taken. The crossing entry of the tx reset names these registers with that reason. Simulation cannot show it.
 - The top's crossing lists were seen to pass, not to fail on a bad input.
+- Two survivors of the top's mutation check sit in the new handshake: the fab reset's own term in the egress FIFO's fab-side flag (the tx side still flags a fab reset through its own synchronizer, so the FIFO is flushed either way), and the reset of the ingress FIFO's drain count, held on. The second, applied by hand to the RTL, stops every port's ingress and fails ``rates`` at once (``port 0 IN_WORDS = 0, expected 235``), so why sign-off's version of it survives is not known. Neither has a new test yet.
+- The egress FIFO's overflow assertion was guarded only by its held flag, which starts at random in gate simulation, and fired at 1 ns in all 24 of the top's gate simulation runs from seed 3. Its guard now also holds off while the fab reset is asserted (commit after e19b73c); the checked logic and the netlists are unchanged.

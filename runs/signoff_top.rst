@@ -1,6 +1,33 @@
 Whole sign-off of the top
 =========================
 
+top-route-22, the RTL mends after the layout
+--------------------------------------------
+
+top-route-22 is the top with the mends of faults F3 to F6, built at commit e19b73c on a new machine, with each partition's power of port-route-11 (34.734 mW). The whole run took 1 h 36 min at ``-j 12`` and ended ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 584 s
+   PASS  slack        42 of 42 items passed, 1411 s
+   ERROR power        0 of 1 items passed, 1148 s
+           error run: the workload test=workload +table_pclk_ns=10 fails on the final netlist: BENCH FAIL: 2 errors,
+           after: ERROR cycle 68210: port 0 context 38: no cell from a running context that held at least 160 bytes
+   ERROR ir           0 of 1 items passed, 1148 s
+   FAIL  gatesim      0 of 24 items passed, 1190 s
+           fail synth/test=xcheck,pclk_ns=1.25: fails from seed3: %Error: egress_unloader.sv:208: Assertion failed
+           in sar_tb.dut.u_u_port2.u_egress_unloader.no_overflow
+   PASS  mutants      2 of 2 items passed, 2481 s
+   OPEN  sdc          26 of 29 items passed, 5565 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL sar_top (not signed off): 23 passed; failed: gatesim, power, ir; open: sdc, levels, goals
+
+- Gate simulation: the egress FIFO's overflow assertion was guarded only by its held flag, a register that starts at random, and fired at 1 ns from seed 3 in every run. The guard now also holds off while the fab reset is asserted (commit f321770). Sign-off's gate simulation alone then passed 24 of 24 on the same netlist (run top-gatesim-22). The netlists are unchanged by the commit, but the partition's report now names a changed RTL file, so levels also reads ``changed since: rtl/port/egress_unloader.sv``.
+- Power and IR: the workload with the real 10 ns pclk in its table phase fails at cycle 68,210 in both simulators on this machine, with an ``IN_UNDERRUN`` one lower than the bench expects, on the RTL and bench of commit 3fe97a2 as well, whose sign-off on the earlier machine passed both checks. The bench's other runs use the fast pclk and pass. The cause is not traced, so the top's static drop and power were not measured on top-route-22.
+- sdc: the three pending 'tool:' items fail again, now at an offset of 196.5 ps, where top-route-21 had 146.4 ps.
+- Setup +20.8 ps and hold +6.3 ps in every mode and corner; the clocks' slew at most 59.9 ps; mutants 87% over all and 90% in control logic (26 of 30, 18 of 20); coverage 99.5% of lines and 99.1% of branches; the bench 30.1 s in sign-off's simulator.
+
 top-route-21
 ------------
 
