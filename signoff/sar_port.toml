@@ -135,8 +135,7 @@ to = [
   "u_egress_reader.issued", "u_egress_reader.line_valid", "u_egress_reader.rreq_valid",
   "u_egress_reader.u_release_queue.read_ptr", "u_egress_reader.u_release_queue.write_ptr",
   "u_egress_reader.walk_active", "u_egress_reader.walk_left", "u_egress_unloader.map_valid",
-  "u_egress_unloader.read_gray", "u_egress_unloader.read_ptr", "u_egress_unloader.tx_stopped",
-  "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.order_count",
+  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.order_count",
   "u_ingress.u_buffer.order_head", "u_ingress.u_buffer.order_tail", "u_ingress.u_buffer.order_valid",
   "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.queue_count",
   "u_ingress.u_buffer.queue_head", "u_ingress.u_buffer.queue_tail", "u_ingress.u_buffer.reserved",
@@ -168,7 +167,7 @@ to = [
   "u_port_config.counter", "u_port_config.own_rdata", "u_port_config.read_delayed", "u_port_config.request",
   "u_port_config.tbl_read", "u_port_config.tbl_write"
 ]
-reason = "assertion of the fab reset reaches these registers at any time, through the release gates of its three synchronizers, and each takes its reset value at the next edges: the fab_clk registers (table rows and rings written with zeros through their clock gates, and the held flags beside the FIFOs' fab-side pointers), and the far sides of both FIFOs, which stop at once; the tx side holds its read pointer until the fab side's held flag has crossed and then clears it. Every register stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
+reason = "assertion of the fab reset reaches these registers at any time, through the release gates of its three synchronizers, and each takes its reset value at the next edges: the fab_clk registers (table rows and rings written with zeros through their clock gates, and the held flags beside the FIFOs' fab-side pointers), and the far sides of both FIFOs, which stop at once; on the tx side only map_valid and the stop register take it, and the read side stops on the stop register. Every register stays in reset for at least two edges, and the release comes only from the synchronizer's second flop (reset synchronizer bench)"
 
 [[crossing]]
 scheme = "other"
@@ -182,6 +181,5 @@ reason = "assertion of the rx reset reaches only these rx-side registers of the 
 scheme = "other"
 modes = ["func"]
 from = ["tx_rst_n"]
-to = ["u_egress_unloader.map_valid", "u_egress_unloader.read_ptr", "u_egress_unloader.read_gray",
-      "u_egress_unloader.tx_stopped"]
-reason = "assertion of the tx reset reaches only these tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer: map_valid and the stop register take their reset values at the next edge, and the read pointer stops there and is cleared once the fab side has seen the held flag that a register sets beside it one edge later, so its last value crosses with that flag. The release comes only from the synchronizer's second flop"
+to = ["u_egress_unloader.map_valid", "u_egress_unloader.tx_stopped"]
+reason = "assertion of the tx reset reaches only these two tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer, and both take their reset values at the next edge. The read side stops on the stop register, so its pointers and output register move together whatever the phase of the assertion, and the crossing pointer counts only words that map_valid showed. The release comes only from the synchronizer's second flop"

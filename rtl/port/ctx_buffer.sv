@@ -18,8 +18,7 @@ module ctx_buffer
   input  logic [TS_W-1:0]        token_block,
   input  logic [3:0]             token_word,
   input  logic [INDEX_W-1:0]     token_index,
-  output logic [2:0]             queue_space,
-  output logic                   order_space,
+  output logic                   arrival_hold,   // take no arrival into the lane this cycle
 
   // ROW TURNS
   input  logic [BUF_ADDR_W-1:0]  ahead_row,
@@ -53,9 +52,17 @@ module ctx_buffer
   output logic [1:0]             ev_in_words
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_W     = $clog2(QUEUE_DEPTH);
   localparam int ORDER_DEPTH = 16;
   localparam int ORDER_W     = $clog2(ORDER_DEPTH);
+
+  // An arrival that the lane takes is counted in its queue 4 cycles later, and the 3 taken
+  // before it may not be counted yet, so the lane takes arrivals only while every queue
+  // has room for 4 more words. A word therefore never finds its queue full.
+  localparam int IN_FLIGHT   = 3;
+  localparam int QUEUE_HOLD  = QUEUE_DEPTH - IN_FLIGHT;
+  localparam int ORDER_HOLD  = ORDER_DEPTH - IN_FLIGHT;
 
   // ADDRESS STAGE
   // Ring word p of block t is at address 3t + p/3, the row of words 3(p/3) to 3(p/3) + 2.
@@ -147,10 +154,11 @@ module ctx_buffer
   logic [2:0]                  page_write_hit;
   logic [2:0]                  write_go;
   logic [2:0]                  token_hit;
-  logic [2:0][1:0]             queue_head;
-  logic [2:0][1:0]             queue_tail;
-  logic [2:0][2:0]             queue_count;
-  logic [2:0][2:0]             reserved;      // queued or on the way
+  logic [2:0][QUEUE_W-1:0]     queue_head;
+  logic [2:0][QUEUE_W-1:0]     queue_tail;
+  logic [2:0][QUEUE_W:0]       queue_count;
+  logic [2:0][QUEUE_W:0]       reserved;      // queued or on the way
+  logic [2:0]                  queue_hold;
   logic [BUF_ADDR_W-1:0]       queue_addr  [3][QUEUE_DEPTH];
   logic [127:0]                queue_data  [3][QUEUE_DEPTH];
   logic [2:0][BUF_ADDR_W-1:0]  sram_addr;
@@ -166,17 +174,17 @@ module ctx_buffer
     assign page_plan_hit[q]  = (q < 2) ? page_write_plan[q % 2] : 1'b0;
     assign page_write_hit[q] = (q < 2) ? page_write[q % 2] : 1'b0;
     assign write_go[q]       = !read_hit[q] && !page_read_hit[q] && !page_plan_hit[q]
-                            && (queue_count[q] != 3'd0);
+                            && (queue_count[q] != '0);
 
     // A word is reserved in its queue when the lane accepts it, two cycles before the push.
-    assign queue_space[q] = token_hit[q] ? (reserved[q] < 3'd3) : (reserved[q] < 3'd4);
+    assign queue_hold[q] = reserved[q] >= (QUEUE_W + 1)'(QUEUE_HOLD);
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       logic entry_clk;
 
       sar_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push[q] && (queue_tail[q] == 2'(e))),
+        .enable    (push[q] && (queue_tail[q] == QUEUE_W'(e))),
         .test_mode (test_mode),
         .gclk      (entry_clk)
       );
@@ -201,13 +209,13 @@ module ctx_buffer
         reserved[q]    <= '0;
       end else begin
         if (push[q]) begin
-          queue_tail[q] <= queue_tail[q] + 2'd1;
+          queue_tail[q] <= queue_tail[q] + 1'b1;
         end
         if (write_go[q]) begin
-          queue_head[q] <= queue_head[q] + 2'd1;
+          queue_head[q] <= queue_head[q] + 1'b1;
         end
-        queue_count[q] <= queue_count[q] + 3'(push[q]) - 3'(write_go[q]);
-        reserved[q]    <= reserved[q] + 3'(token_hit[q]) - 3'(write_go[q]);
+        queue_count[q] <= queue_count[q] + (QUEUE_W + 1)'(push[q]) - (QUEUE_W + 1)'(write_go[q]);
+        reserved[q]    <= reserved[q] + (QUEUE_W + 1)'(token_hit[q]) - (QUEUE_W + 1)'(write_go[q]);
       end
     end
 
@@ -284,9 +292,8 @@ module ctx_buffer
     end
   end
 
-  assign retire      = order_valid[order_head] && retire_written;
-  assign order_space = order_push ? (order_count < (ORDER_W + 1)'(ORDER_DEPTH - 1))
-                                  : (order_count < (ORDER_W + 1)'(ORDER_DEPTH));
+  assign retire       = order_valid[order_head] && retire_written;
+  assign arrival_hold = (|queue_hold) || (order_count >= (ORDER_W + 1)'(ORDER_HOLD));
 
   always_ff @(posedge clk) begin
     if (order_push) begin
@@ -364,7 +371,11 @@ module ctx_buffer
       (rst_n !== 1'b1) || !(read_hit[q] && (page_read_hit[q] || page_write_hit[q])));
 
     queue_overflow: assert property (@(posedge clk)
-      (rst_n !== 1'b1) || !push[q] || (queue_count[q] < 3'(QUEUE_DEPTH)));
+      (rst_n !== 1'b1) || !push[q] || (queue_count[q] < (QUEUE_W + 1)'(QUEUE_DEPTH)));
+
+    reserve_room: assert property (@(posedge clk)
+      (rst_n !== 1'b1) || !token_hit[q] || (reserved[q] < (QUEUE_W + 1)'(QUEUE_DEPTH))
+      || write_go[q]);
   end
 
   order_overflow: assert property (@(posedge clk)

@@ -170,23 +170,38 @@ module egress_unloader
   assign clear       = read_gray[PTR_W] && fab_held_tx;
 
   // READ SIDE
-  logic [PTR_W-1:0] read_ptr;
+  // A reset asserts at any time in the cycle, so the read stops on tx_stopped, a register,
+  // and the load pointer, the output register and map_valid move together. The crossing
+  // pointer counts a word at the edge that ends its cycle at the pins, from map_valid. A
+  // word loaded at an edge that also clears map_valid is therefore never counted, and the
+  // held flag rises only after the last counted word.
+  logic [PTR_W-1:0] load_ptr;
+  logic [PTR_W-1:0] load_gray;
+  logic [PTR_W-1:0] shown_ptr;
   logic             empty;
   logic             read;
 
-  assign empty = read_gray[PTR_W-1:0] == write_gray_tx[PTR_W-1:0];
-  assign read  = tx_run && !read_gray[PTR_W] && !fab_held_tx && !empty;
+  assign empty = load_gray == write_gray_tx[PTR_W-1:0];
+  assign read  = !tx_stopped && !read_gray[PTR_W] && !fab_held_tx && !empty;
 
   always_ff @(posedge tx_clk) begin
     tx_stopped       <= !tx_run;
     tx_cleared       <= clear;
-    read_gray[PTR_W] <= tx_stopped || (read_gray[PTR_W] && !tx_cleared);
+    read_gray[PTR_W] <= (tx_stopped && !map_valid) || (read_gray[PTR_W] && !tx_cleared);
     if (clear) begin
-      read_ptr             <= '0;
+      load_ptr             <= '0;
+      load_gray            <= '0;
+      shown_ptr            <= '0;
       read_gray[PTR_W-1:0] <= '0;
-    end else if (read) begin
-      read_ptr             <= read_ptr + 1'b1;
-      read_gray[PTR_W-1:0] <= to_gray(read_ptr + 1'b1);
+    end else begin
+      if (read) begin
+        load_ptr  <= load_ptr + 1'b1;
+        load_gray <= to_gray(load_ptr + 1'b1);
+      end
+      if (map_valid) begin
+        shown_ptr            <= shown_ptr + 1'b1;
+        read_gray[PTR_W-1:0] <= to_gray(shown_ptr + 1'b1);
+      end
     end
   end
 
@@ -200,7 +215,7 @@ module egress_unloader
 
   always_ff @(posedge tx_clk) begin
     if (!empty) begin
-      {map_ctx, map_data} <= entry[read_ptr[INDEX_W-1:0]];
+      {map_ctx, map_data} <= entry[load_ptr[INDEX_W-1:0]];
     end
   end
 

@@ -18,8 +18,7 @@ module ingress_context_table
   output logic                      word_take,
 
   // WORD TOKENS
-  input  logic [2:0]                queue_space,
-  input  logic                      order_space,
+  input  logic                      arrival_hold,
   output logic                      token_valid,
   output logic                      token_enqueue,
   output logic [CTX_W-1:0]          token_ctx,
@@ -218,7 +217,8 @@ module ingress_context_table
   // LANE ISSUE
   // The operation for the next cycle's read is chosen one cycle ahead, so the read
   // decodes a register. A visit announced by the cell builder owns that read, a pending
-  // configuration write goes next, then the arrival skid, then the FIFO head.
+  // configuration write goes next, then the arrival skid, then the FIFO head. Arrivals
+  // wait in the FIFO while the buffer holds them off.
   logic               arrival_valid;
   logic [CTX_W-1:0]   arrival_ctx;
   logic [INDEX_W-1:0] arrival_index;
@@ -231,8 +231,8 @@ module ingress_context_table
   logic [INDEX_W-1:0] issue_index;
 
   assign select_setup = !visit_valid && setup_pending;
-  assign select_skid  = !visit_valid && !setup_pending && arrival_valid && !word_flush;
-  assign select_head  = !visit_valid && !setup_pending && !arrival_valid && word_valid;
+  assign select_skid  = !visit_valid && !setup_pending && !arrival_hold && arrival_valid && !word_flush;
+  assign select_head  = !visit_valid && !setup_pending && !arrival_hold && !arrival_valid && word_valid;
   assign skid_load    = word_valid && !select_head && (!arrival_valid || select_skid);
   assign word_take    = select_head || skid_load;
 
@@ -440,16 +440,12 @@ module ingress_context_table
   // word follows its row: the recorded turn at a row start, one SRAM on inside the row.
   function automatic arrival_t arrive(input ring_t ring, input logic enable,
                                       input logic [TS_W-1:0] size, input logic [1:0] chosen,
-                                      input logic [1:0] kept, input logic held,
-                                      input logic [2:0] space_free, input logic order_free);
+                                      input logic [1:0] kept, input logic held);
     arrival_t   result;
     logic       enabled;
-    logic       space_ok;
     logic       wait_full;
     logic       free_row;
     logic [1:0] sram;
-    logic [3:0] space_all;
-    space_all = {1'b0, space_free};
     enabled   = enable;
     free_row  = !held && (ring.space >= SPACE_W'(3));
     if (!row_start(ring.write_at.word)) begin
@@ -459,11 +455,10 @@ module ingress_context_table
     end else begin
       sram = kept;
     end
-    space_ok  = space_all[sram] && order_free;
     // A waiting ring keeps the newest 8k words, a running ring takes up to 9k.
     wait_full = ring.space <= SPACE_W'((RING_WORDS_PER_TS - WAIT_WORDS_PER_TS) * size);
-    result.accept      = enabled && space_ok && (ring.running ? (ring.space != '0) : !wait_full);
-    result.discard     = enabled && space_ok && !ring.running && wait_full;
+    result.accept      = enabled && (ring.running ? (ring.space != '0) : !wait_full);
+    result.discard     = enabled && !ring.running && wait_full;
     result.drop_ring   = enabled && !result.accept && !result.discard;
     result.drop_unprov = !enabled;
     result.sram        = sram;
@@ -492,9 +487,9 @@ module ingress_context_table
   logic     drop_unprov;
 
   assign from_snap    = arrive(snap_ring, snap_setup.enable, snap_setup.size, chosen_sram,
-                               snap_ahead, reading, queue_space, order_space);
+                               snap_ahead, reading);
   assign from_record  = arrive(record_ring, record_setup.enable, record_setup.size, chosen_sram,
-                               snap_ahead, reading, queue_space, order_space);
+                               snap_ahead, reading);
   assign arrival      = forward ? from_record : from_snap;
   assign ring_arrival = arrival.ring;
   assign accept       = arrival_op && context_ok && arrival.accept;

@@ -76,8 +76,7 @@ module ingress_path
   );
 
   // CONTEXT TABLE
-  logic [2:0]                queue_space;
-  logic                      order_space;
+  logic                      arrival_hold;
   logic                      token_valid;
   logic                      token_enqueue;
   logic [CTX_W-1:0]          token_ctx;
@@ -122,8 +121,7 @@ module ingress_path
     .word_index      (word_index),
     .word_flush      (word_flush),
     .word_take       (word_take),
-    .queue_space     (queue_space),
-    .order_space     (order_space),
+    .arrival_hold    (arrival_hold),
     .token_valid     (token_valid),
     .token_enqueue   (token_enqueue),
     .token_ctx       (token_ctx),
@@ -196,8 +194,7 @@ module ingress_path
     .token_block   (token_block),
     .token_word    (token_word),
     .token_index   (token_index),
-    .queue_space   (queue_space),
-    .order_space   (order_space),
+    .arrival_hold  (arrival_hold),
     .ahead_row     (ahead_row),
     .ahead_turn    (ahead_turn),
     .turn_row      (turn_row),
