@@ -152,7 +152,7 @@ to = [
   "u_ingress.u_calendar.request_due", "u_ingress.u_calendar.request_next", "u_ingress.u_calendar.sync_q",
   "u_ingress.u_calendar.synced", "u_ingress.u_calendar.tbl_rdata", "u_ingress.u_calendar.visit_request",
   "u_ingress.u_calendar.word_written", "u_ingress.u_cdc.drop_count", "u_ingress.u_cdc.drop_gray",
-  "u_ingress.u_cdc.free_gray[5]", "u_ingress.u_cdc.held_cycles", "u_ingress.u_cdc.pin_valid",
+  "u_ingress.u_cdc.free_gray[6]", "u_ingress.u_cdc.held_cycles", "u_ingress.u_cdc.pin_valid",
   "u_ingress.u_cdc.rx_stopped", "u_ingress.u_table.answer", "u_ingress.u_table.arrival_valid",
   "u_ingress.u_table.commit_send", "u_ingress.u_table.ev_cell_sent", "u_ingress.u_table.ev_discard_wait",
   "u_ingress.u_table.ev_drop_ring", "u_ingress.u_table.ev_drop_unprov", "u_ingress.u_table.ev_underrun",

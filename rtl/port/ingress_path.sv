@@ -37,7 +37,7 @@ module ingress_path
   output logic [15:0]        rx_drop_gray
 );
 
-  localparam int INDEX_W   = 4;   // 16-word crossing FIFO
+  localparam int INDEX_W   = 5;   // 32-word crossing FIFO
   localparam int SPACE_W   = $clog2(RING_WORDS_PER_TS * N_TS + 1);
   localparam int LIMIT_W   = SPACE_W + 2;
   localparam int PENDING_W = 5;
