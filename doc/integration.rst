@@ -143,7 +143,7 @@ Each reset is active low and asserted asynchronously, and must stay low for at l
 Each crossing FIFO and the configuration bridge stays flushed until both of its sides are out of reset, so the data paths accept the resets in any order. Three things set an order all the same:
 
 - The ingress round starts when the top's fab reset is released, and nothing else sets its phase. All instances of the switch must share one round phase, so the interface asks for ``fab_rst_n`` to rise in the same fab_clk cycle at every instance. The block cannot keep that rule as built. Even if the chip releases every pin in the same cycle, each instance's synchronizer leaves reset on the second or third edge, and the pin has no removal check that would fix the edge. Instances can therefore start their rounds one cycle apart. This is open (see "Open items for the chip team"). A fab reset of one instance alone restarts its round at its own release.
-- ``EGRESS_OFFSET`` is taken when the aligner locks, and a new value moves the egress rounds only at the next lock. The fab_clk logic uses a copy that follows the register at most 4 pclk cycles after each write, and after a fab reset it starts from the reset value of 32. A different value must therefore be written before ``fab_rst_n`` is released, and the first marker pair must come back from the fabric after the copy has taken it.
+- ``EGRESS_OFFSET`` is taken when the aligner locks, and a new value moves the egress rounds only at the next lock. The fab_clk logic uses a copy that follows the register at most 4 pclk cycles after each write, and after a fab reset it starts from the reset value of 32 and takes the register's value at most 5 pclk cycles after ``fab_rst_n`` rises. A different value must therefore be written before ``fab_rst_n`` is released, and the first marker pair must come back from the fabric more than 5 pclk cycles after that release.
 - ``prst_n`` clears ``PORT_ENABLE``, so every port stays disabled, in reset and with its clock gate closed, until software enables it.
 
 We bring the block up in this order:
@@ -320,7 +320,7 @@ These rules come from the Bitterling-SAR interface, sections "Switch-wide provis
 - Disabling a port waits for the end of its slot period, asserts the partition's reset, runs its clock for 16 more cycles and closes its gate. Enabling opens the gate and releases the reset 16 cycles later, and the partition's tables must then be written again. An APB access to a port that is not ready ends at once with ``apb_pslverr``. A port enabled after the aligner has locked joins the running egress round at the next round start (review item W3).
 - The demapper delivers at most ``7n + 1`` words of a TS in any ``n x 720 + 16`` fab_clk cycles at the partition's pins, and at most one word each rx_clk cycle.
 
-The interface states no rule on ring rows, and any blocks may be given to any context, because the partition places each ring row by the order of the writes. Review item W1 is still open for one-TS contexts started at different times. For them the plan bounds a run of writes to one SRAM at 3 words but not that SRAM's share of the writes, and no run covers the case. A word lost this way is counted in ``IN_DROP_RING``.
+The interface states no rule on ring rows, and any blocks may be given to any context, because the partition places each ring row by the order of the writes. A word is never dropped for a full SRAM write queue: the partition holds the demapper's words in its ingress FIFO instead, which covers any mix of smooth clients. A demapper that bunches the words of many contexts onto one SRAM within the burst rule can still overflow that FIFO, and the words lost are counted in ``IN_DROP_RX`` (review item W1, open for that case).
 
 What the fabric must keep
 -------------------------

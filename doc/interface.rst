@@ -27,16 +27,17 @@ Reset           Effect
 ``rx_rstN_n``   Port N's ingress FIFO is flushed on both sides. Words already in the FIFO
                 may still be written into their rings for up to 6 fab_clk cycles after the
                 assertion. Demapper words are dropped until both sides are out of reset, and
-                every word sampled from the 8th rising edge of ``rx_clkN`` after
+                every word sampled from the 13th rising edge of ``rx_clkN`` after
                 ``rx_rstN_n`` rises is taken. Context rings, calendars and counters in
                 fab_clk are kept, so the affected contexts see an underrun and restart.
 ``tx_rstN_n``   Port N's egress FIFO is flushed on both sides. The word shown when the pin
                 falls is taken at the next tx_clk edge, and ``mapN_valid`` is 0 from that
                 edge until the end of the reset. In each context's stream, the words
-                released but not yet shown at the assertion, and those that the partition
-                reads from the banks until both sides are out of reset, are dropped. The
-                words read after that, the rest of a release among them, are shown after
-                the reset in stream order.
+                released but not yet shown at the assertion, and those whose bank reads
+                the partition requests (``rreq_valid``) before ``tx_rstN_n`` rises, are
+                dropped. Every word requested from the 15th rising edge of fab_clk after
+                that rise on, the rest of a release among them, is shown after the reset
+                in stream order. Words requested in between may be dropped or shown.
 ``fab_rst_n``   Everything in fab_clk is reset: rings, tables, calendars, counters, aligner,
                 sprayer, bank writers. The ingress and egress FIFOs of every port are flushed.
                 A pending APB access ends with ``apb_pslverr``. The planes carry nothing
@@ -176,7 +177,7 @@ Alignment
 
 The aligner keeps one deskew FIFO of 16 words per plane, which holds the legal skew of 8 words plus two cells. A FIFO keeps every cell of its plane, idle cells included, so cells are paired by position, and idle cells are discarded only when they are released. No cell is dropped ahead of the aligner, because a lost cell would pair the planes one slot apart. The header check is made after the aligner. Idle and marker cells are discarded by the aligner without a header check.
 
-The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A marker that the fabric loses leaves no cell in its place, and the fabric never sends another cell at a marker's position. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and then again every 720 cycles, at the start of each later egress round, from its own count; only a new lock moves that phase. A running port's calendar ends its round in the same cycle by itself, and a port that comes up after the lock joins the running ports' round at the next such start. An ``egress_sync`` inside a round starts slot 0 at once, and the old round's remaining slots are skipped. The egress round is never taken from a later marker, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
+The aligner is unlocked after reset. While unlocked, a FIFO takes a cell only if it is a marker or the FIFO already holds one, and a FIFO that fills while holding a marker is flushed whole. When both FIFO heads are markers, equal frame numbers lock the aligner and unequal ones flush both FIFOs. Once locked, the aligner releases the cells of both planes in pairs (plane 0's cell, then plane 1's cell of the same slot). It expects the next marker pair 180 cells after the last on each plane (two cells per slot period), with the frame number one higher than the last, and the expected frame number advances every round, missed rounds included. At that position, a missing marker, a marker on one plane only, or a wrong frame number counts one miss in ``MARKER_MISS``. A marker that the fabric loses leaves no cell in its place, and the fabric never sends another cell at a marker's position. Where one plane shows a marker and the other a cell, only the marker is removed, so the planes stay paired. A marker pair with the expected frame number clears the run of misses. After three misses in a row, loss is declared (``ALIGN_LOSS``), both FIFOs are flushed, and the aligner locks again on the next matching marker pair, at most one round plus the plane skew after the last fault. Cells are discarded only while unlocked or in the flush at a loss, so the sequence gaps at egress equal the data cells discarded. While unlocked, no data cell is released. A deskew FIFO that overflows while locked declares loss at once. The top asserts every port's ``egress_sync`` ``EGRESS_OFFSET`` cycles after the aligner releases the marker pair that locks it, and then again every 720 cycles, at the start of each later egress round, from its own count; only a new lock moves that phase. The aligner releases the marker pair that locks it 3 cycles after the rising edge of fab_clk at which the first word of the later plane's marker cell is at the receive pins. Counted from that edge, ``egress_sync`` and the start of the first egress round come ``EGRESS_OFFSET`` + 3 cycles later, and egress slot ``s`` of every round starts ``8s`` cycles after its round. A running port's calendar ends its round in the same cycle by itself, and a port that comes up after the lock joins the running ports' round at the next such start. An ``egress_sync`` inside a round starts slot 0 at once, and the old round's remaining slots are skipped. The egress round is never taken from a later marker, because every instance of the switch runs on the same fab_clk, so a delay step or a lost marker never moves or repeats an egress slot.
 
 Egress write path
 ~~~~~~~~~~~~~~~~~
@@ -217,7 +218,7 @@ Address    Name                    Type  Reset        Fields
 
 Counters are 32 bits, wrap, and are cleared by ``fab_rst_n``. Registers in pclk are cleared by ``prst_n``.
 
-The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers at most 4 pclk cycles after the write, or after ``prst_n`` rises at most 5 pclk cycles after that rise, while fab_clk is out of reset. From power-up until the first copy it uses their reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
+The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers at most 4 pclk cycles after the write, or after ``prst_n`` rises at most 5 pclk cycles after that rise, while fab_clk is out of reset. A fab reset sets the copies to the reset values, and they take the registers' values at most 5 pclk cycles after ``fab_rst_n`` rises. From power-up until the first copy the fab_clk logic uses the reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -267,7 +268,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit. A word accepted in those 25 cycles can still discard the oldest word of a full waiting ring before the visit.
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit, as long as no SRAM write queue has held 5 or more words in the 150 cycles before that beat. A word accepted in those 25 cycles can still discard the oldest word of a full waiting ring before the visit. Each SRAM has a write queue of 8 words, and while a queue holds 5 or more, the partition takes no demapper word out of its ingress FIFO of 32 words, so no word ever finds its queue full. Words held in the FIFO are written later, and every word at the pins 150 or more cycles before the first beat counts at the visit.
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 

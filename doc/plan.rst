@@ -81,7 +81,7 @@ While a context waits to start, its ring keeps only the newest 8 words per TS an
 Ring writes
 ~~~~~~~~~~~
 
-Each SRAM has a write queue of 4 words, and the cell builder's reads win. A word is reserved in its queue when the context table accepts it and leaves the queue at least 3 cycles later, when it is written. A word that finds its queue full is dropped and counted in ``IN_DROP_RING``, like a word for a full ring. Writes arrive at 0.766 words a cycle on average and at up to 0.82 (one each rx_clk cycle). A cell reads at most 8 consecutive ring words. These span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads in a slot, and SRAM 0 or 1 also serves the calendar lookup. An SRAM can therefore write at least 3 words in every slot.
+Each SRAM has a write queue of 8 words, and the cell builder's reads win. A word is reserved in its queue when the context table accepts it and leaves the queue at least 3 cycles later, when it is written. Writes arrive at 0.766 words a cycle on average and at up to 0.82 (one each rx_clk cycle). A cell reads at most 8 consecutive ring words. These span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads in a slot, and SRAM 0 or 1 also serves the calendar lookup. An SRAM can therefore write at least 3 words in every slot.
 
 A placement fixed by configuration can send every write of a pass to one SRAM. With ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``, as first planned, 27 one-TS contexts on blocks 0, 3, ..., 78 fed in step write 27 words in a row to one SRAM, and its queue overflows (review item W1). Every fixed function of context, TS or block number fails in the same way for some provisioning, and so do contexts enabled at different times, because the enable sets each context's word phase.
 
@@ -98,7 +98,12 @@ We take one-TS contexts fed in step, the traffic of W1. The demapper serves the 
 - Contexts that started together, as in W1, start every row in the same sweep and fill the SRAMs strictly in turn. A queue then gets at most every third word, one in 3.65 cycles, and at most 3 words in any slot, which its SRAM always writes. It holds at most the words of the last 11 cycles (3 to the write and 8 for the slot), which is 4 words.
 - Contexts started at different times have different positions ``i(x)`` within their rows. Neighbours ``x - 1`` and ``x`` of a sweep can meet on one SRAM only if ``x`` started its row in an earlier sweep, ``i(x - 1) < i(x)``. This happens at most twice in a row, so at most 3 consecutive writes go to one SRAM, against 27 with the fixed placement. This does not bound the share of one SRAM. Iterating the sweep gives it up to about half the words of a long sweep, 0.41 words a cycle, against the 3 to 5 writes that an SRAM takes in a slot.
 
-Contexts at random phases are not covered by the sweep argument either, and the bench has no run of them. The queue depth therefore stays at 4 words with an open bound for staggered starts, which the design review lists under W1.
+The placement therefore bounds runs but not shares, so the write path holds words back rather than drop them:
+
+- The context table takes an arrival from the ingress FIFO only while every write queue holds at most 4 reserved words and the commit order FIFO at most 12. An arrival is counted in its queue 4 cycles after it is taken, and up to 3 taken before it are not counted yet, so no word ever finds its queue full. A word is dropped only for a full ring.
+- Held arrivals wait in the ingress FIFO. At full rate about 10 of its entries hold words in flight through the two pointer crossings and the lane, so the FIFO has 32 entries, which leaves about 22 for held words.
+
+The words that wait depend on how the writes of a stretch of time fall on one SRAM. A smooth client of one TS brings a word every 103 cycles or more (at 112 bytes a round), so in any 103 cycles each of at most 64 contexts brings about one word. In the worst alignment all of them go to one SRAM, which writes at least 3 words a slot, 38 in that time. About 26 words then wait, and the queue (8) and the free part of the FIFO (about 22) hold them. The rate and size mixes of the bench stay far from this: no queue held more than 4 words, so the hold never acted. A demapper that times its words against the placement within the burst rule can bring up to 4/3 of a word more than its share per context to one SRAM within a short time, about 85 words over 64 contexts. The FIFO can then overflow and count the lost words in ``IN_DROP_RX``. This case stays open under W1.
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +312,7 @@ fab_clk flops behind regional gates         70%          about 76% (estimate)
 
 Across the branches the only common clock is the root at the entry, and the whole latency of both ends takes the 5% derate. Every fab_clk register of the top is balanced to the partitions' leaf arrival of about 450 ps, because the skew across the hierarchy is limited to 100 ps.
 
-The gated share counts the four partitions' fab_clk flops (about 10,400 of each 12,700, the rest mostly the 16-word ingress FIFO on the rx side) and the top's write queues and read registers as gated, and the top's aligner, delay line and sprayer as ungated. The deskew FIFOs are the largest ungated block, and a recount below 70% at the first synthesis would move them first.
+The gated share counts the four partitions' fab_clk flops (about 10,400 of each 12,700, the rest mostly the ingress FIFO on the rx side) and the top's write queues and read registers as gated, and the top's aligner, delay line and sprayer as ungated. The deskew FIFOs are the largest ungated block, and a recount below 70% at the first synthesis would move them first.
 
 Below the regional gates, and in the ungated parts, synthesis turns register enables into integrated clock gates of the library, one for each 4 to 6 flops that share an enable. They sit a tree level above their flops, take ``scan_en`` at their test enable so that every register behind them shifts, and are not counted as regional gates in the gated share. Enables that are late, untimed or shared by too few bits keep their multiplexer.
 
