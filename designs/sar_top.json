@@ -173,7 +173,8 @@
       "+test=congestion +pclk_ns=1.25",
       "+test=delay_step +pclk_ns=1.25",
       "+test=resets +pclk_ns=1.25",
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_mix +pclk_ns=1.25"
     ],
     "timescale": "1ns/1ps"
   },
