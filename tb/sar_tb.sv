@@ -189,6 +189,7 @@ module sar_tb;
   `RUN("late_and_wait", run_late_and_wait)
   `RUN("xcheck", run_xcheck)
   `RUN("rate_mix", run_rate_mix)
+  `RUN("size_mix", run_size_mix)
   `RUN("late_words", run_late_words)
   `undef RUN
 
@@ -196,7 +197,7 @@ module sar_tb;
     wait (ready_to_run);
     case (test_name)
       "workload", "rates", "first_cell", "delay_step", "markers", "port_disable", "resets",
-      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "late_words": ;
+      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "size_mix", "late_words": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

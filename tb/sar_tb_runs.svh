@@ -1217,17 +1217,14 @@
     end_of_run();
   endtask
 
-  // LISTED MISSES
-  // Runs that fail on the design as it stands, kept apart from the bench's
-  // twelve runs.
-  function automatic real bytes_per_round_gbps(real bytes);
-    return bytes * 8.0 / (ROUND_CYCLES * fab_period_ns);
-  endfunction
-
   // 13. RATES MIXED ON ONE PORT
   // Port 0 alone carries 64 one-TS contexts in loopback, each a smooth
   // client at its own rate from 104.5 to 111.5 bytes a round, all enabled
   // together. Every word must reach its ring, far from a full ring.
+  function automatic real bytes_per_round_gbps(real bytes);
+    return bytes * 8.0 / (ROUND_CYCLES * fab_period_ns);
+  endfunction
+
   int rate_mix_rounds = 30;
 
   task automatic run_rate_mix();
@@ -1249,7 +1246,79 @@
     end_of_run();
   endtask
 
-  // 14. LATE WORDS
+  // 14. SIZES MIXED ON ONE PORT
+  // Port 0 carries 40 contexts of one to three TS in loopback, 80 TS in
+  // all, first every TS at the full TS rate and then each context at its
+  // own rate from 104.5 to 111.5 bytes a round per TS. The slots s mod 15
+  // of one class hold either two three-TS contexts, three two-TS contexts
+  // or three one-TS ones, so sizes alternate slot by slot. Class 14 loses
+  // slot 89 to the marker and holds a three-TS context and two one-TS ones.
+  function automatic int size_mix_ts(int slot);
+    int r = slot % 15;
+    int j = slot / 15;
+    if (r == 14) return (j == 0) ? 3 : (j == 1 || j == 3) ? 1 : 0;
+    if (r % 3 == 0) return (j < 2) ? 3 : 0;
+    if (r == 2 || r == 5 || r == 8) return (j < 3) ? 1 : 0;
+    return (j < 3) ? 2 : 0;
+  endfunction
+
+  int size_mix_rounds = 150;
+  int size_mix_mixed_rounds = 60;
+
+  // Every word must reach its ring, so IN_DROP_RING and IN_DROP_RX stay 0
+  task automatic size_mix_phase(string name, int rounds);
+    for (int r = 1; r <= rounds && errors == 0; r++) begin
+      wait_rounds(1);
+      require_zero(0, C_IN_DROP_RING);
+      require_zero(0, C_IN_DROP_RX);
+      if (errors > 0) info($sformatf("word dropped in round %0d of the %s phase", r, name));
+    end
+    if (errors == 0) info($sformatf("%s: %0d rounds without a dropped word", name, rounds));
+  endtask
+
+  task automatic run_size_mix();
+    int contexts = 0;
+    int ts = 0;
+    void'($value$plusargs("rounds=%d", size_mix_rounds));
+    void'($value$plusargs("mixed_rounds=%d", size_mix_mixed_rounds));
+    watchdog_us = 20 + int'((size_mix_rounds + size_mix_mixed_rounds) * ROUND_CYCLES * fab_period_ns / 1000.0);
+    reset_all();
+    bring_up(4'h1);
+
+    // Egress slots are the ingress slots moved on by 15 slots, or 45 for
+    // one TS, which stays inside each class, so no two egress slots meet.
+    // That is 18 and 48 slots after an arrival.
+    for (int s = 0; s < MARKER_SLOT; s++) begin
+      int k = size_mix_ts(s);
+      if (k == 0) continue;
+      plan_context(0, contexts, k, s, ROUND_SLOTS / k, k * TS_GBPS, 0.0, 4 * instance_id, contexts);
+      plan_egress_slots(0, contexts, (s + ((k == 1) ? 45 : 15)) % ROUND_SLOTS, ROUND_SLOTS / k);
+      contexts++;
+      ts += k;
+    end
+    info($sformatf("port 0: %0d contexts of one to three TS, %0d TS", contexts, ts));
+    provision();
+    start_traffic(0);
+    size_mix_phase("full TS rate", size_mix_rounds);
+
+    if (errors == 0) begin
+      for (int c = 0; c < contexts; c++) begin
+        plan_gbps[0][c] = plan_ts[0][c] * bytes_per_round_gbps(104.5 + 7.0 * c / (contexts - 1));
+        client_rate[0][c] = words_per_ns(plan_gbps[0][c], 0.0);
+      end
+      clients_changed[0] = 1;
+      size_mix_phase("mixed rate", size_mix_mixed_rounds);
+    end
+    // A round more shows the cell that lacks the word
+    if (errors > 0) wait_rounds(1);
+    end_of_run();
+  endtask
+
+  // LISTED MISS
+  // A run that fails on the design as it stands, kept apart from the
+  // bench's runs.
+
+  // 15. LATE WORDS
   // One ODU0 context a port, each word due at its even time give or take up
   // to 55 cycles, which keeps the demapper's limits. Once a context has
   // started, every word must reach its cell.
