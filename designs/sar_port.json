@@ -104,7 +104,8 @@
       "+test=delay_step +pclk_ns=1.25",
       "+test=resets +pclk_ns=1.25",
       "+test=workload",
-      "+test=rate_mix +pclk_ns=1.25"
+      "+test=rate_mix +pclk_ns=1.25",
+      "+test=size_mix +pclk_ns=1.25"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"
