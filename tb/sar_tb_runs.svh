@@ -511,6 +511,20 @@
     provision();
   endtask
 
+  // The first word of a release at any mapper port
+  task automatic wait_release_start();
+    bit shown [NPORT] = '{default: 1};
+    forever begin
+      @(posedge line_clk);
+      for (int p = 0; p < NPORT; p++)
+        if (map_valid(p) && !shown[p]) begin
+          info($sformatf("mapper %0d starts a release", p));
+          return;
+        end
+      for (int p = 0; p < NPORT; p++) shown[p] = map_valid(p);
+    end
+  endtask
+
   // Entries written before a fab reset, all with the valid or enable bit
   // clear, so that they change no traffic
   typedef struct {
@@ -574,7 +588,10 @@
                      sent_before - oldest - 9, sent[3][3] - oldest - 9));
 
     // fab: an access to a partition ends with pslverr when the reset comes
-    // in its first access cycle, 300 ps after the edge of pclk
+    // in its first access cycle, 300 ps after the edge of pclk. The access
+    // starts with a release at a mapper, so that the reset also stops a
+    // read side that is taking words.
+    wait_release_start();
     fork
       begin
         u_apb.access(0, port_addr(0, W_IN_CTX + 0), 0, value, err, aborted);

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 module tb_reset_edge_check #(
-  parameter string NAME = ""
+  parameter string NAME = "",
+  parameter bit    OWN_RESET_EXEMPT = 1   // 0: no change outside an edge, in reset or not
 ) (
   input logic clock,
   input logic reset_n,
@@ -16,16 +17,22 @@ module tb_reset_edge_check #(
   always @(reset_n) reset_at = $realtime;
 
   // Judged a picosecond later, once every process of the time step has run.
-  // A change together with the receiving side's own reset is exempt, and so
-  // is test mode, where the synchronizers are bypassed.
+  // A change together with the receiving side's own reset is exempt unless
+  // OWN_RESET_EXEMPT is 0, and so is test mode, where the synchronizers are
+  // bypassed. Before the first edge the net only leaves its unknown start.
   always @(steer) begin
     automatic realtime changed = $realtime;
     fork
       begin
         #0.001;
-        assert (reset_n !== 1'b1 || reset_at == changed || test_mode !== 1'b0 || rise_at == changed)
-          else fail($sformatf("%m: %s changed %0.3f ns after a rising edge of its clock, with its own side out of reset",
-                              NAME, changed - rise_at));
+        if (OWN_RESET_EXEMPT)
+          assert (reset_n !== 1'b1 || reset_at == changed || test_mode !== 1'b0 || rise_at == changed)
+            else fail($sformatf("%m: %s changed %0.3f ns after a rising edge of its clock, with its own side out of reset",
+                                NAME, changed - rise_at));
+        else
+          assert (rise_at < 0.0 || test_mode !== 1'b0 || rise_at == changed)
+            else fail($sformatf("%m: %s changed %0.3f ns after a rising edge of its clock, %s",
+                                NAME, changed - rise_at, (reset_n === 1'b1) ? "with its own side out of reset" : "in its own side's reset"));
       end
     join_none
   end
@@ -45,4 +52,12 @@ bind ingress_context_table tb_reset_edge_check #(.NAME("word_flush")) u_word_flu
 
 bind cfg_bridge tb_reset_edge_check #(.NAME("down")) u_down_check (
   .clock (pclk), .reset_n (p_rst_n), .test_mode (test_mode), .steer (down)
+);
+
+// EGRESS FIFO READ SIDE
+// The read step moves the load pointer, which no reset clears, and feeds
+// map_valid, which must be 0 from the edge after a tx or fab reset asserts.
+// It may therefore change only at an edge of tx_clk, in reset too.
+bind egress_unloader tb_reset_edge_check #(.NAME("read"), .OWN_RESET_EXEMPT(0)) u_read_check (
+  .clock (tx_clk), .reset_n (tx_rst_n), .test_mode (test_mode), .steer (read)
 );
