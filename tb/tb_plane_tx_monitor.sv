@@ -263,7 +263,13 @@ module tb_plane_tx_monitor (
     int fill_lo;
     int lost;
     string where = $sformatf("port %0d context %0d", port, ctx);
-    if (ig_state[port][ctx] == IG_RUN) begin
+    // While the context's enable changes, the partition may already see the
+    // new value at the visit, so a running context may underrun or be off
+    if (ig_state[port][ctx] == IG_RUN && in_ctx_transition(port, ctx, t)) begin
+      expect_port(port, C_IN_UNDERRUN, 0, 1);
+      ig_state[port][ctx] = IG_WAIT;
+      ig_loose[port][ctx] = 1;
+    end else if (ig_state[port][ctx] == IG_RUN) begin
       ig_state[port][ctx] = IG_WAIT;
       ig_underruns[port][ctx]++;
       expect_port(port, C_IN_UNDERRUN, 1, 1);
@@ -276,7 +282,7 @@ module tb_plane_tx_monitor (
       end
     end else if (ig_state[port][ctx] == IG_WAIT) begin
       if (ig_fresh[port][ctx]) first_visit_idle[port][ctx]++;
-      if (ig_loose[port][ctx]) return;
+      if (ig_loose[port][ctx] || in_ctx_transition(port, ctx, t)) return;
       lost = lost_since(port, ctx, ig_offset[port][ctx] / 16, t - FILL_WINDOW);
       if (!ig_fresh[port][ctx] && lost == 0) lookback_note(port, ctx, ig_offset[port][ctx], 0, START_FILL - 1, t);
       if (ig_fresh[port][ctx])
