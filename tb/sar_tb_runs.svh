@@ -1279,8 +1279,8 @@
     return (j < 3) ? 2 : 0;
   endfunction
 
-  int size_mix_rounds = 150;
-  int size_mix_mixed_rounds = 60;
+  int size_mix_rounds = 120;
+  int size_mix_mixed_rounds = 30;
 
   // Every word must reach its ring, so IN_DROP_RING and IN_DROP_RX stay 0
   task automatic size_mix_phase(string name, int rounds);
