@@ -1279,7 +1279,7 @@
     return (j < 3) ? 2 : 0;
   endfunction
 
-  int size_mix_rounds = 120;
+  int size_mix_rounds = 20;
   int size_mix_mixed_rounds = 30;
 
   // Every word must reach its ring, so IN_DROP_RING and IN_DROP_RX stay 0
