@@ -173,9 +173,7 @@
       "+test=congestion +pclk_ns=1.25",
       "+test=delay_step +pclk_ns=1.25",
       "+test=resets +pclk_ns=1.25",
-      "+test=workload",
-      "+test=rate_mix +pclk_ns=1.25",
-      "+test=size_mix +pclk_ns=1.25"
+      "+test=workload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,3 +183,38 @@ modes = ["func"]
 from = ["tx_rst_n"]
 to = ["u_egress_unloader.map_valid", "u_egress_unloader.tx_stopped"]
 reason = "assertion of the tx reset reaches only these two tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer, and both take their reset values at the next edge. The read side stops on the stop register, so its pointers and output register move together whatever the phase of the assertion, and the crossing pointer counts only words that map_valid showed. The release comes only from the synchronizer's second flop"
+
+# The mixes of rates and sizes on one port (review item W1), kept out of the
+# bench's list of runs, which sign-off holds to twelve; they count for the
+# coverage and mutation checks
+[[extra_bench]]
+top = "sar_tb"
+files = [
+  "rtl/top/apb_regs.sv",
+  "rtl/top/bank_pair.sv",
+  "rtl/top/bank_queue.sv",
+  "rtl/top/bank_writer.sv",
+  "rtl/top/cell_sprayer.sv",
+  "rtl/top/cfg_bridge.sv",
+  "rtl/top/config_mirror.sv",
+  "rtl/top/deskew_fifo.sv",
+  "rtl/top/egress_dispatch.sv",
+  "rtl/top/egress_path.sv",
+  "rtl/top/egress_round_timer.sv",
+  "rtl/top/event_counters.sv",
+  "rtl/top/plane_aligner.sv",
+  "rtl/top/port_sequencer.sv",
+  "rtl/top/sar_top.sv",
+  "tb/sar_tb_pkg.sv",
+  "tb/sar_tb_env.sv",
+  "tb/tb_apb_master.sv",
+  "tb/tb_demap_driver.sv",
+  "tb/tb_plane_loop.sv",
+  "tb/tb_plane_tx_monitor.sv",
+  "tb/tb_plane_rx_monitor.sv",
+  "tb/tb_map_monitor.sv",
+  "tb/sar_tb.sv"
+]
+inc = ["tb"]
+plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25"]
+timescale = "1ns/1ps"
