@@ -34,10 +34,13 @@ set trunk_rule_spacing {M6:M7 0.096}
 # times the platform's closes that gap for 130 to 180 um of wire.
 set trunk_layer_rc {M6 0.027 0.176146 M7 0.027 0.147030}
 set trunk_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# Tree middles after the partition pins, at the slow and the fast corner,
-# where the tree builder left them in top-route-10, so that paths between the
-# levels keep the slack they had there
-set trunk_leaf_offset {225.0 145.0}   ;# ps
+# Tree middles after the partition pins, at the slow and the fast corner.
+# The partitions' own trees put their registers 238 to 284 ps behind the pin
+# at SS and 144 to 173 ps at FF (port-route-13), and the routed top trees come
+# out about 20 ps earlier than planned at SS. These offsets put the top's
+# registers inside that span, so that flat skew across the hierarchy stays
+# within 100 ps; with 225 and 145 ps it reached 104.7 ps (top-route-23).
+set trunk_leaf_offset {265.0 163.0}   ;# ps
 set trunk_tolerance 2.0               ;# ps
 set local_gate_tree_sinks 12           ;# flops that a local gate drives without a tree
 set local_gate_span 40.0               ;# um, width plus height of the flops that one gate drives
