@@ -1,0 +1,61 @@
+Ingress write hold and egress read stop
+=======================================
+
+Two faults remained after port-route-11 and top-route-22. At ``sar_top``'s pins, port 0 with 64 one-TS contexts at rates from 104.5 to 111.5 bytes a round dropped a word in round 10 with free ring words, counted in ``IN_DROP_RING``, because one SRAM's write queue was full (F1 of the design review, review item W1). Contexts of different sizes at one rate did the same. From the RTL and the crossing entries, the egress FIFO's read side took a tx or fab reset's assertion straight from the synchronizer outputs into its read pointer, which no reset clears, and into ``map_valid``, so an assertion in their setup window could count a word that was never shown (F7).
+
+The fixes are one RTL change (commit 4427d9f, and the FIFO depth in f20120d):
+
+- The write queues hold 8 words instead of 4. The context table takes an arrival from the ingress FIFO only while every queue holds at most 4 reserved words and the commit order FIFO at most 12, so the arrivals still on their way always fit and no word finds its queue full. Held arrivals wait in the ingress FIFO, which now has 32 entries, because at full rate about 10 of its 16 were taken by words in flight through its crossings and the lane.
+- The read side of the egress FIFO stops on ``tx_stopped``, a tx_clk register, so its pointers, its output register and ``map_valid`` move together. The crossing pointer counts a word from ``map_valid`` at the edge that ends its cycle at the pins, and the held flag rises only after the last counted word. The tx reset's crossing entry now names only ``map_valid`` and ``tx_stopped``.
+
+The bench's checks for both, and what they gave on the RTL before the change, are in Bench on the RTL, section "Write queues and the egress FIFO's read side".
+
+Queue occupancy
+---------------
+
+Before choosing the depth we ran the bench's ``rate_mix`` and four mixes of our own (64 one-TS contexts at mixed rates in two slot orders, and 40 contexts of one to three TS at one rate and at mixed rates) for 180 rounds each with the simulator's seeds 1 to 5, on a scratch copy of the old RTL whose queues were 32 deep and watched by a monitor. These runs are not in the repository. No queue ever held more than 4 reserved words, and the commit order FIFO at most 8, so the old queue of 4 with its check one word short of exact was just too small. With the new RTL the same mixes pass with seeds 1 to 3, and the bench's helper probe saw a queue reach 5 words, the hold's threshold, in one cycle of ``size_mix`` with seed 3. The plan, section "Ring writes", gives the bound for smooth clients and the case that stays open.
+
+Layouts
+-------
+
+================================  ==============  ==============  ==============
+Figure                            port-route-11   port-route-12   port-route-13
+================================  ==============  ==============  ==============
+commit                            e19b73c         4427d9f         f20120d
+ingress FIFO                      16 words        16 words        32 words
+synthesized cells                 43,628          46,085          49,464
+registers                         19,746          21,400          23,589
+synthesized cell area (um2)       12,911.2        13,508.2        14,298.9
+core side (um)                    155.25          158.76          163.35
+flow setup, fab_clk (ps)          +67.0           +24.8           +36.4
+flow hold at FF (ps)              +11.6           +7.8            +11.2
+global-route overflow             1               not read        2
+router markers                    0               0               0
+================================  ==============  ==============  ==============
+
+The synthesis figures of port-route-11 are those of commit 2a2035a, whose RTL differs from e19b73c only in an assertion. port-route-12 was built and timed only; the FIFO change followed before its top was routed. Its worst setup path, and that of port-route-13, runs in the egress pacer, which the change does not touch.
+
+At the top, top-route-23 (commit f20120d) took the larger partition into a box of 699.84 x 538.38 um, with flow setup +54.4 ps and hold +8.8 ps at FF. Its own checks failed flat skew across the hierarchy: 104.7 ps against 100, at 571.1 ps of insertion. The partitions' registers lie 238.5 to 284.2 ps behind their fab_clk pins at SS, and the top's registers, whose trees were planned 225 ps behind the pins, came out 179 to 226 ps behind them, with the pins at 280.9 to 295.3 ps. The trunk stage now plans the top's tree middles 265 ps behind the pins at SS and 163 ps at FF (commit 5da9a86), inside the partitions' span.
+
+==========================================  ==============  ==============
+Figure                                      top-route-23    top-route-24
+==========================================  ==============  ==============
+flow setup, fab_clk (ps)                    +54.4           +26.6
+flow hold at FF (ps)                        +8.8            +11.5
+top's fab_clk registers (ps at SS)          466.3 to 513.4  497.9 to 551.6
+partition fab_clk pins (ps at SS)           280.9 to 295.3  280.7 to 295.0
+flat fab_clk insertion (ps)                 571.1           570.7
+flat fab_clk skew (ps)                      104.7 (fails)   72.8
+flat setup at SS, hold at FF (ps)           +26.7, +10.7    +18.9, +11.2
+global-route overflow                       299             212
+router markers                              0               0
+==========================================  ==============  ==============
+
+The top's own setup fell by 27.8 ps, on paths between the levels, whose top ends now come 40 ps later.
+
+Not checked
+-----------
+
+- No run makes the hold act for more than a cycle, so its logic is exercised only by the mutation check's draw.
+- A demapper that times its words against the placement within the burst rule can overflow the ingress FIFO (W1, open); no run produces that case.
+- The setup window of the read side's stop is not simulated, since a zero-delay simulation has no such window. The bound check on the read enable and sign-off's crossing check stand in for it.
