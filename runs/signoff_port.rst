@@ -1,6 +1,39 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-13, the write hold and the read stop
+-----------------------------------------------
+
+port-route-13 is the partition with the hold on ingress arrivals, 8-word write queues, a 32-word ingress FIFO and the egress FIFO's read side stopped on a register (F1 and F7 of the design review), built at commit f20120d; its configuration and bench are those of commit cc5e19b. A first whole run failed the design check at once: with ``rate_mix`` and ``size_mix`` on the bench's list it had 14 runs, and sign-off allows twelve. They are now an extra bench of both levels, which the coverage and mutation checks run. The second run took 42 min at ``-j 6``:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 239 s
+   PASS  bench        17 of 17 items passed, 997 s
+   PASS  slack        45 of 45 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1830 s
+   PASS  gatesim      24 of 24 items passed, 2255 s
+   PASS  drc          3 of 3 items passed, 2284 s
+   PASS  mutants      2 of 2 items passed, 2534 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN sar_port (not signed off): 27 passed; open: goals
+
+=======================  ==================================  ==================================
+Figure                   port-route-11                       port-route-13
+=======================  ==================================  ==================================
+setup slack              +73.4 ps (func SS)                  +42.7 ps (func SS)
+hold slack               +11.0 ps (FF)                       +10.5 ps (FF)
+power, IR drop           34.73 mW, 0.35%                     34.86 mW, 0.41% (VSS)
+coverage                 99.4% of lines, 98.9% of branches   99.4% of lines, 98.9% of branches
+mutants                  90% over all, 95% in control logic  87% over all, 95% in control logic
+bench                    24.7 s, 422.48 Gb/s                 29.5 s, 422.48 Gb/s
+die                      24,778 um2, 157.41 um square        27,394 um2, 165.51 um square
+synthesized cells        43,624                              49,460
+router markers, DRC      0 and 0                             0 and 0
+=======================  ==================================  ==================================
+
+The die-area goal (24,020 um2) stays open with the figure and cause in the pending list. The mutation check drew one new survivor, in the hold's compare, which Bench on the RTL lists with its reason; the other three are those of port-route-11.
+
 port-route-11, the RTL mends after the layout
 ---------------------------------------------
 
