@@ -76,7 +76,19 @@ result [expr {$routed_pins > 0}] "$routed_pins notch pins to route"
 
 # ROUTING
 set_routing_layers -signal [lindex $routing_layers 0]-[lindex $routing_layers 1]
-global_route
+# The global router gives the gcells along a notch edge no capacity where the
+# abstract's obstruction covers all but the pin slots, and flags each pin
+# there as congested. The detailed route decides whether a pin is reached.
+global_route -allow_congestion -congestion_report_file $reports/notch_route_congestion.rpt
+set congested 0
+set channel [open $reports/notch_route_congestion.rpt]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr congested
+  }
+}
+close $channel
+note "$congested gcells over capacity after global routing, see $reports/notch_route_congestion.rpt"
 detailed_route -output_drc $reports/notch_route_drc.rpt
 set unrouted {}
 foreach net [$block getNets] {
