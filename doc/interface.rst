@@ -218,7 +218,7 @@ Address    Name                    Type  Reset        Fields
 
 Counters are 32 bits, wrap, and are cleared by ``fab_rst_n``. Registers in pclk are cleared by ``prst_n``.
 
-The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers at most 4 pclk cycles after the write, or after ``prst_n`` rises at most 5 pclk cycles after that rise, while fab_clk is out of reset. A fab reset sets the copies to the reset values, and they take the registers' values at most 5 pclk cycles after ``fab_rst_n`` rises. From power-up until the first copy the fab_clk logic uses the reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds 32 cycles after the locking marker pair.
+The fab_clk logic works from copies of ``INSTANCE``, ``EGRESS_OFFSET`` and ``RX_FILTER``, which follow the registers at most 4 pclk cycles after the write, or after ``prst_n`` rises at most 5 pclk cycles after that rise, while fab_clk is out of reset. A fab reset sets the copies to the reset values, and they take the registers' values at most 5 pclk cycles after ``fab_rst_n`` rises. From power-up until the first copy the fab_clk logic uses the reset values. An aligner lock while ``prst_n`` is still low therefore starts the egress rounds with the reset value of ``EGRESS_OFFSET``, 32.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
