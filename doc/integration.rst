@@ -199,9 +199,7 @@ partition, whole sign-off, every mode and    +42.7 ps         +10.5 ps         s
 corner
 partition, flow                              +36.4 ps         +11.2 ps         port-route-13
 top, flow (estimate)                         +26.6 ps         +11.5 ps         top-route-24
-top, sign-off's slack check                  +41.6 ps         +3.8 ps          sign-off's slack check on
-                                                                               top-route-21
-top, whole sign-off                          not ended        not ended        none ended on top-route-24
+top, whole sign-off, every mode and corner   +17.5 ps         +11.2 ps         sign-off of top-route-24
 flat, functional mode                        +18.9 ps         +11.2 ps         top-route-24
 flat, shift mode                             +2,091.5 ps      +11.2 ps         top-route-24
 rx_clk and tx_clk, top (estimate)            +25.1 ps *       not reported     top-route-24
@@ -255,26 +253,26 @@ M5, M6  every 5.4 um                                            standard cells
 
 Sign-off feeds the grid at bump sites on a 50 um grid of each rail. VDD sites lie at 25 um plus multiples of 50 um from the south-west corner in both axes, and VSS sites are offset by half a pitch (50 um plus multiples of 50 um). Each site moves onto the nearest M9 strap of its rail, and its 16 um pad joins every strap of that rail lying wholly under it (three at this pitch) at five points 4 um apart. On the outline and straps of top-route-18 this gave 100 VDD and 95 VSS sites, against about 80 in the plan. The sites on the larger box of top-route-24 have not been counted. The drop figures hold only for a bump plan with these sites.
 
-The static drop limit of 2% on each rail is split between the levels, because their drops add. The top's drop and power have not been measured on top-route-24, and the figures below come from top-route-18.
+The static drop limit of 2% on each rail is split between the levels, because their drops add. The figures below come from the whole sign-off of each level, which takes the partition's power from its own report.
 
 ==============================  ===============  ==================================================  ==================================
 Level                           Share at 0.63 V  Measured                                            Run
 ==============================  ===============  ==================================================  ==================================
 partition                       0.5%, 3.2 mV     0.329% on VDD (2.30 mV), 0.406% on VSS (2.84 mV),   sign-off of port-route-13
                                                  at 34.86 mW (estimate)
-top                             1.5%, 9.5 mV     1.36% on VDD (9.53 mV), 1.37% on VSS (9.61 mV),     sign-off's IR check alone on
-                                                 with each partition at 34.213 mW (estimate)         top-route-18
+top                             1.5%, 9.5 mV     0.98% on VDD (6.88 mV), 1.14% on VSS (7.99 mV),     sign-off of top-route-24
+                                                 with each partition at 34.857 mW (estimate)
 ==============================  ===============  ==================================================  ==================================
 
-Sign-off's IR check run alone takes a partition's power only from Liberty and its configuration's macro power, so the run of top-route-18 was given each partition's 34.213 mW, the power of the partition's own sign-off, in a run-time copy of the top's configuration. The analysis enters that power at one node at each partition's centre, where the worst drop of each rail lies (``u_port0`` on VDD, ``u_port2`` on VSS). The top's own cells and banks drew 63.4 mW in that run; alone, they drop 0.68% on VDD and 0.88% on VSS, worst at the trunk's root and delay buffers (Closure after the first full pass, section "Supply drop of the top").
+Sign-off's IR check takes a partition's power only from Liberty and its configuration's macro power, so the top's configuration states each partition's 34.857 mW, the power of the partition's own sign-off. The analysis enters that power at one node at each partition's centre, and the worst drop of both rails lies in ``u_port3`` on top-route-24. Alone, the top's own cells and banks dropped 0.68% on VDD and 0.88% on VSS on top-route-18, worst at the trunk's root and delay buffers (Closure after the first full pass, section "Supply drop of the top").
 
 ==================================  ======================================================  ==================================
 Power, workload at TT               Figure                                                  Run
 ==================================  ======================================================  ==================================
 one partition                       34.86 mW (estimate)                                     sign-off of port-route-13
 memories of one partition           23.8 of 34.86 mW (estimate)                             sign-off of port-route-13
-top's own cells and banks           63.4 mW (estimate)                                      sign-off's IR check on top-route-18
-whole block                         200.3 mW, the partitions at 34.213 mW each (estimate)   sign-off's IR check on top-route-18
+top's own cells and banks           65.2 mW (estimate)                                      sign-off of top-route-24
+whole block                         204.6 mW, the partitions at 34.857 mW each (estimate)   sign-off of top-route-24
 ==================================  ======================================================  ==================================
 
 Power rests on the memories' typical-only views and is marked as an estimate throughout.
@@ -340,16 +338,15 @@ These points are not settled in the hand-off, and each needs an action or a deci
 - **The trunk's wide wires depend on the extractor.** The fab_clk trunk runs on M6 and M7 at 0.16 um, five times the layers' minimum width. The router's extraction, from which every figure of these notes and the hand-off's SPEF come, gives those wires their width. Sign-off's extraction gives them the resistance and capacitance of minimum-width wires (2,371 against 719 ohm on one trunk net), reads the partition pins' clock 33.5 ps later at FF, and found 37 partition scan pins short of hold by up to 12.6 ps at FF on top-route-20 (Whole sign-off of the top, section "Hold at the partitions' scan pins"). The top's repair stage therefore repairs hold a second time, on an extraction of a copy of the routed DEF whose nets name no wide rule, which reads the trunk at minimum width as sign-off does (``flow/corners.tcl``, section "WIDE WIRES AS SIGN-OFF READS THEM"). On top-route-24 that extraction read hold at -3.1 ps before the repair, which then inserted 1,445 hold buffers. Sign-off's slack check passed in every mode and corner on top-route-21 (setup +41.6 ps, hold +3.8 ps). A chip flow should still check how its own extractor treats the trunk's nets before it relies on the hold margin at the partitions' inputs.
 - **One round phase cannot be guaranteed.** The rule that ``fab_rst_n`` rises in the same fab_clk cycle at every instance cannot be met through the block's two-flop synchronizer, which leaves reset on the second or third edge, while the pin has no removal check. Instances can start their rounds one fab_clk cycle apart, and nothing in the records checks the round phase across instances.
 - **The models' reset arcs.** In the functional mode each reset pin reaches reset synchronizers of other clocks besides its own (``fab_rst_n`` those of pclk and every line clock, ``tx_rstN_n`` those of fab_clk). The model writer gives each of them a recovery arc, counted against the synchronizer's clock with that clock's latency, as for any register. The hand-off copies fold these arcs onto the pin's own clock, keeping the worst value at every point of the table, so a chip reads every reset pin against the clock that it is released in. The constraints bound each reset pin by one fab_clk period (941 ps) from the pin, without clock latency and without a hold check, and that bound also covers the way from the pin to the synchronizers' release gates, which no model arc holds (370.4 ps at SS on port-route-10 from the partition's ``fab_rst_n`` to the release gate of its ingress synchronizer, where the bound allows 941 ps). A chip that times the block from its models must therefore keep that bound on the reset pins itself. A reset pin of a line clock is read against that clock's period of 1,144.8 ps, 203.8 ps more than the bound. In the shift models, where the synchronizers are bypassed and the reset pins reach the registers directly, the arcs are folded the same way.
-- **The top's static drop comes from an IR run alone.** The 1.36% and 1.37% of top-route-18 come from sign-off's IR check run alone with the partition's power stated in a run-time copy of the configuration; the top's whole sign-off, which takes that power from the partition's report, has not ended.
+- **The top's static drop rests on the partition's stated power.** The top's whole sign-off enters each partition at the 34.857 mW of the partition's own sign-off, stated in the top's configuration, at one node at its centre.
 
 Limits of what was checked
 --------------------------
 
-- The figures of these notes come from top-route-24 and port-route-13 (handoff-9) where no other run is named. The top's whole sign-off of top-route-24 has not ended. The last one to end, on top-route-22, gave ``SIGNOFF FAIL`` on gate simulation (an assertion's guard, mended since), power and IR (the workload at the real pclk fails on the machine of that run, cause not traced), with sdc, levels and the die-area goal open (Whole sign-off of the top, section "top-route-22").
+- The figures of these notes come from top-route-24 and port-route-13 (handoff-9) where no other run is named. The top's whole sign-off of top-route-24 ended ``SIGNOFF OPEN``: 26 checks passed, and sdc (three items of the command), levels and the die-area goal are open (Whole sign-off of the top, section "top-route-24, the write hold and the read stop").
 - The partition's whole sign-off of port-route-13 ended ``SIGNOFF OPEN``. Every check passed but the die-area goal (Whole sign-off of the partition, section "port-route-13, the write hold and the read stop").
-- The top's static drop with the partitions' power was last measured on top-route-21.
 - LVS was traced only. The kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted.
-- DRC ran only in the windows that sign-off draws, 58 of 289 on the partition (port-route-13). Markers in the rules that stock blocks break too are not judged (29,866 in 12 rules on the partition). The top's DRC was last run in top-route-9, on 674 of 3,366 windows.
+- DRC ran only in the windows that sign-off draws, 58 of 289 on the partition (port-route-13). Markers in the rules that stock blocks break too are not judged (29,866 in 12 rules on the partition). The top's DRC passed in the windows of the whole sign-off of top-route-24.
 - There is no antenna check, because the kit has no antenna rules.
 - The memories have typical views only, used at every corner with a 10% derate, so paths through them and their power are estimates.
 - Both die-area goals are missed, 27,394 um2 against 24,020 um2 for the partition (port-route-13) and 376,780 um2 against 332,800 um2 for the top (top-route-24).

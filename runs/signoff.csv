@@ -20,15 +20,16 @@ sar_top,bench_cycles,23968
 sar_top,bench_payload_gbps,422.48
 sar_top,bench_window_end_ns,19800
 sar_top,bench_window_start_ns,17090
-sar_top,cell_area_um2,21653.5
-sar_top,core_area_um2,340211
-sar_top,die_area_um2,342757
-sar_top,excepted_endpoints,75874
+sar_top,cell_area_um2,21648.7
+sar_top,core_area_um2,374110
+sar_top,die_area_um2,376780
+sar_top,excepted_endpoints,75884
 sar_top,exceptions,17
-sar_top,hold_slack_ns,0.006285
+sar_top,hold_slack_ns,0.011171
 sar_top,max_delays_ns,15.941
 sar_top,period_ns,0.941
-sar_top,setup_slack_ns,0.02081
+sar_top,power_mw,204.635
+sar_top,setup_slack_ns,0.017491
 sar_top,synth_cells,86604
-sar_top,timed_endpoints,182615
-sar_top,wire_length_um,1.85321e+06
+sar_top,timed_endpoints,182654
+sar_top,wire_length_um,1.88026e+06

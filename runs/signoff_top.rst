@@ -1,6 +1,44 @@
 Whole sign-off of the top
 =========================
 
+top-route-24, the write hold and the read stop
+----------------------------------------------
+
+top-route-24 is the top with the partition of port-route-13 (the hold on ingress arrivals, a 32-word ingress FIFO and the egress FIFO's read stop, F1 and F7 of the design review) and its trees planned 265 ps behind the partition pins, built at commit 5da9a86, with each partition at the power of port-route-13's sign-off (34.857 mW) and the bench of commit cc5e19b, whose real-pclk workload no longer fails. The whole run took 2 h 28 min at ``-j 8``, beside the hand-off, its checks and a CI run for most of its time, and ended ``SIGNOFF OPEN``, the first whole run of the top that ends with nothing failed:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 1102 s
+   PASS  power        12 of 12 items passed, 2330 s
+   PASS  gatesim      24 of 24 items passed, 2376 s
+   PASS  slack        42 of 42 items passed, 2415 s
+   PASS  ir           2 of 2 items passed, 3520 s
+   PASS  mutants      2 of 2 items passed, 5014 s
+   PASS  drc          3 of 3 items passed, 7195 s
+   OPEN  sdc          26 of 29 items passed, 7402 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN sar_top (not signed off): 26 passed; open: sdc, levels, goals
+
+=========================  ==================================  ==================================
+Figure                     top-route-22                        top-route-24
+=========================  ==================================  ==================================
+setup slack                +20.8 ps                            +17.5 ps (``u_port0/wgnt_valid`` to
+                                                               the bank writer's ``grant_base``)
+hold slack                 +6.3 ps (FF)                        +11.2 ps (FF)
+power, IR drop             not run (workload failed)           204.6 mW; 0.98% on VDD, 1.14% on VSS
+gate simulation            failed (assertion guard)            24 of 24
+mutants                    87% and 90%                         90% and 90% (27 of 30, 18 of 20)
+coverage                   99.5% and 99.1%                     99.5% and 99.1%
+bench                      30.1 s                              37.9 s
+clock slew                 59.9 ps                             52.8 ps
+die                        342,757 um2                         376,780 um2 (goal 332,800, pending)
+=========================  ==================================  ==================================
+
+- sdc: the three pending 'tool:' items fail again, now at an offset of 142.9 ps.
+- levels: the partition's own whole sign-off of port-route-13 ends ``SIGNOFF OPEN`` on its die-area goal, so the top's check of levels stays open.
+- The worst setup path now runs from a partition output into the top's bank writer, whose clock comes 40 ps later than in top-route-22's plan; the top's own paths keep +26.6 ps in the flow.
+
 top-route-22, the RTL mends after the layout
 --------------------------------------------
 

@@ -53,6 +53,11 @@ router markers                              0               0
 
 The top's own setup fell by 27.8 ps, on paths between the levels, whose top ends now come 40 ps later.
 
+Sign-off
+--------
+
+The partition's whole sign-off of port-route-13 ended ``SIGNOFF OPEN`` with 27 checks passed and only the die-area goal open (Whole sign-off of the partition, section "port-route-13, the write hold and the read stop"). The top's whole sign-off of top-route-24 ended ``SIGNOFF OPEN`` with 26 checks passed, gate simulation, power and IR among them, and sdc, levels and the die-area goal open (Whole sign-off of the top, section "top-route-24, the write hold and the read stop"). Both crossing checks pass with the tx reset's new list.
+
 Not checked
 -----------
 
