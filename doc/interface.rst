@@ -128,7 +128,7 @@ Demapper and mapper
 
 A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. A context of ``k`` TS gets at most ``k(7n + 1)`` words in any ``n x 720 + 16`` cycles. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
 
-The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them. The words of one release leave in consecutive tx_clk cycles, the first at most 18 fab_clk cycles after the start of the visit's slot, or in the tx_clk cycle after the last word of the releases before it, whichever is later.
+The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them. The words of one release leave in consecutive tx_clk cycles, the first at most 25 fab_clk cycles after the start of the visit's slot (section "Alignment"), or in the tx_clk cycle after the last word of the releases before it, whichever is later.
 
 Cell format
 -----------

@@ -20,13 +20,14 @@ module interface_figures;
     end
   end
 
-  int maxL = -1, minL = 1 << 30, minV = 1 << 30, maxV = -1, maxF = -1, gaps = 0, rel = 0, queued = 0;
+  int maxL = -1, minL = 1 << 30, minV = 1 << 30, maxV = -1; real maxF = -1; int gaps = 0, rel = 0, queued = 0;
   `define PORT(P) \
   if (1) begin : g_port``P \
     int q[64][$]; int wq[$]; int wkey[$]; int sync_t = 0; \
-    int rq_start[$]; int rq_words[$]; int first_seen = 0; int left = 0; int prev_t = -10; int tx = 0; \
+    realtime rq_start[$]; int rq_words[$]; realtime cal_slot_t = 0; realtime visit_t[128]; int first_seen = 0; int left = 0; int prev_t = -10; int tx = 0; \
     always @(posedge sar_tb.fab_clk) begin \
       if (sar_tb.dut.u_port``P.egress_sync) sync_t = cyc; \
+      if (sar_tb.dut.u_port``P.u_egress_calendar.phase == 0) cal_slot_t = $realtime - 2 * sar_tb_env::fab_period_ns; \
       if (sar_tb.dut.u_port``P.wreq_valid) begin wq.push_back(cyc); \
         wkey.push_back((P << 24) | (int'(sar_tb.dut.u_port``P.wreq_ctx) << 16) | int'(sar_tb.dut.u_port``P.wreq_seq)); end \
       if (sar_tb.dut.u_port``P.wgnt_valid) begin automatic int k; void'(wq.pop_front()); k = wkey.pop_front(); \
@@ -35,14 +36,15 @@ module interface_figures;
         int c = sar_tb.dut.u_port``P.u_egress_pacer.op_ctx; \
         if (q[c].size() > 0) begin automatic int L = cyc - q[c].pop_front(); if (L > maxL) maxL = L; if (L < minL) minL = L; end end \
       if (sar_tb.dut.u_port``P.u_egress_pacer.visit_issue) begin automatic int v = (cyc - sync_t) % 8; \
-        if (v < minV) minV = v; if (v > maxV) maxV = v; end \
+        if (v < minV) minV = v; if (v > maxV) maxV = v; \
+        visit_t[sar_tb.dut.u_port``P.u_egress_pacer.visit_head] = cal_slot_t; end \
       if (sar_tb.dut.u_port``P.u_egress_pacer.release_valid) begin \
-        rq_start.push_back(sync_t + ((cyc - sync_t) / 8) * 8); rq_words.push_back(sar_tb.dut.u_port``P.u_egress_pacer.release_words); end \
+        rq_start.push_back(visit_t[sar_tb.dut.u_port``P.u_egress_pacer.release_ctx]); rq_words.push_back(sar_tb.dut.u_port``P.u_egress_pacer.release_words); end \
     end \
     always @(posedge sar_tb.tx_clk``P) begin \
       if (sar_tb.map``P``_valid) begin \
-        if (left == 0 && rq_words.size() > 0) begin automatic int s = rq_start.pop_front(); left = rq_words.pop_front(); \
-          if (prev_t != tx - 1 && cyc - s > maxF) maxF = cyc - s; if (prev_t == tx - 1) queued++; rel++; end \
+        if (left == 0 && rq_words.size() > 0) begin automatic realtime s = rq_start.pop_front(); left = rq_words.pop_front(); \
+          if (prev_t != tx - 1 && ($realtime - s) / sar_tb_env::fab_period_ns > maxF) maxF = ($realtime - s) / sar_tb_env::fab_period_ns; if (prev_t == tx - 1) queued++; rel++; end \
         else if (left > 0 && prev_t != tx - 1) gaps++; \
         left--; prev_t = tx; end \
       tx++; \
@@ -63,6 +65,6 @@ module interface_figures;
 
   final begin
     $display("FIGURE commit: last word at the receive pins to the pacer's commit, %0d to %0d cycles; visit issue %0d to %0d cycles into the egress slot", minL, maxL, minV, maxV);
-    $display("FIGURE release: first word at most %0d fab_clk cycles after the slot start with no release before it in the FIFO; %0d releases, %0d behind the one before, %0d gaps inside a release", maxF, rel, queued, gaps);
+    $display("FIGURE release: first word at the pins at most %0.2f fab_clk cycles after the slot start with no release before it in the FIFO; %0d releases, %0d behind the one before, %0d gaps inside a release", maxF, rel, queued, gaps);
   end
 endmodule
