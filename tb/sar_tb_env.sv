@@ -76,6 +76,10 @@ package sar_tb_env;
   real client_jitter_ns [NPORT][NCTX];   // each word this much early or late at most
   bit  clients_changed [NPORT];          // rates changed while traffic runs
   bit  send_now [NPORT];                 // send a word in the next cycle, ahead of time if need be
+  // Words sent at set cycles instead of the clients' schedule
+  typedef struct { int cycle; int ctx; } scripted_t;
+  scripted_t scripted_q [NPORT][$];
+  bit        scripted_on [NPORT];
   int  inject_ctx [NPORT] = '{-1, -1, -1, -1};  // one word of this context once no client sends
   int  burst_ctx [NPORT];                // words owed at once to this context
   int  burst_words [NPORT];

@@ -1366,3 +1366,142 @@
     end
     end_of_run();
   endtask
+
+  // 16. ONE SRAM IN A BUNCH
+  // A demapper that times its words against the placement rule of the
+  // plan's ring writes, within the burst rule: 62 one-TS contexts whose
+  // rows all put their second word into SRAM X, which every context sends
+  // in one bunch, and two eight-TS contexts that fill the time that the
+  // burst rule leaves before the other words. Software rewrites the
+  // inactive ingress calendar page at the real pclk meanwhile. No word
+  // may be lost.
+  int bunch_periods = 150;
+  int bunch_pos    [NCTX];
+  int bunch_turn   [NCTX][24];
+  int bunch_ts     [NCTX];
+  int bunch_newest = 2;
+  bit bunch_apb_on = 0;
+
+  // SRAM of the next word of context c by the placement rule, for row
+  // starts whose row holds no unread word
+  function automatic int bunch_place(int c);
+    int row = bunch_pos[c] / 3;
+    int i = bunch_pos[c] % 3;
+    int sram;
+    if (i == 0) begin
+      sram = (bunch_newest + 1) % 3;
+      bunch_turn[c][row] = sram;
+    end else begin
+      sram = (bunch_turn[c][row] + i) % 3;
+    end
+    bunch_newest = sram;
+    bunch_pos[c] = (bunch_pos[c] + 1) % (9 * bunch_ts[c]);
+    return sram;
+  endfunction
+
+  task automatic run_sram_bunch();
+    localparam int BUNCHED  = 62;
+    localparam int X        = 0;
+    localparam int PERIOD   = 312;
+    localparam int FILLERS  = 40;
+    int filler_slots [2][8] = '{'{0, 11, 22, 33, 45, 56, 67, 78}, '{5, 16, 27, 38, 50, 61, 72, 83}};
+    bit filler_slot [ROUND_SLOTS];
+    int slot = 0;
+    int t;
+    void'($value$plusargs("periods=%d", bunch_periods));
+    watchdog_us = 40 + int'(bunch_periods * PERIOD * fab_period_ns / 1000.0);
+    reset_all();
+    bring_up(4'h1);
+
+    // Bunched contexts on the slots that the fillers leave
+    for (int f = 0; f < 2; f++)
+      for (int j = 0; j < 8; j++) filler_slot[filler_slots[f][j]] = 1;
+    for (int c = 0; c < BUNCHED; c++) begin
+      while (filler_slot[slot]) slot++;
+      plan_context(0, c, 1, slot, 1, 0.0, 0.0, 4 * instance_id, c);
+      bunch_ts[c] = 1;
+      slot++;
+    end
+    for (int f = 0; f < 2; f++) begin
+      plan_context(0, BUNCHED + f, 8, filler_slots[f][0], 11, 0.0, 0.0, 4 * instance_id, BUNCHED + f);
+      for (int j = 0; j < 8; j++) plan_slot_at(0, BUNCHED + f, j, filler_slots[f][j]);
+      bunch_ts[BUNCHED + f] = 8;
+    end
+    provision();
+
+    // The fillers wait without slots while the rows are laid out, so that
+    // no visit holds the turn of their row starts
+    for (int f = 0; f < 2; f++)
+      for (int j = 0; j < 8; j++) write_in_cal(0, 0, filler_slots[f][j], -1);
+    traffic_on = 1;
+    scripted_on[0] = 1;
+    wait_cycles(200);
+
+    // ROW LAYOUT
+    // Rows 0 and 1 of each bunched context start right after a word in
+    // SRAM X + 1, so their second words lie in X. The contexts stop before
+    // the second word of row 1.
+    t = now_cycle();
+    forever begin
+      int pick = -1;
+      bit done = 1;
+      for (int c = 0; c < BUNCHED; c++) if (bunch_pos[c] != 4) done = 0;
+      if (done) break;
+      if (bunch_newest == (X + 1) % 3)
+        for (int c = 0; c < BUNCHED && pick < 0; c++) if (bunch_pos[c] == 0 || bunch_pos[c] == 3) pick = c;
+      for (int c = 0; c < BUNCHED && pick < 0; c++) if (bunch_pos[c] == 2 || bunch_pos[c] == 1) pick = c;
+      if (pick < 0) pick = BUNCHED + (t % 2);
+      void'(bunch_place(pick));
+      scripted_q[0].push_back('{cycle: t, ctx: pick});
+      t += (pick >= BUNCHED) ? 12 : 3;
+    end
+    for (int c = 0; c < BUNCHED; c++)
+      if (bunch_turn[c][0] != (X + 2) % 3 || bunch_turn[c][1] != (X + 2) % 3)
+        fail($sformatf("bench: rows of context %0d start in SRAMs %0d and %0d", c, bunch_turn[c][0], bunch_turn[c][1]));
+    while (scripted_q[0].size() > 0) wait_cycles(8);
+
+    // The fillers start again from an empty ring, with their slots. While
+    // waiting they kept their newest 64 words and discarded the others.
+    for (int f = 0; f < 2; f++) begin
+      int c = BUNCHED + f;
+      if (sent[0][c] > 64) expect_port(0, C_IN_DISCARD_WAIT, sent[0][c] - 64, sent[0][c] - 64);
+      write_in_ctx(0, c, 0, in_ctx[0][c].dport, in_ctx[0][c].dctx, in_ctx[0][c].base, 8);
+      for (int j = 0; j < 8; j++) write_in_cal(0, 0, filler_slots[f][j], c);
+      wait_cycles(200);
+      write_in_ctx(0, c, 1, in_ctx[0][c].dport, in_ctx[0][c].dctx, in_ctx[0][c].base, 8);
+    end
+    wait_cycles(1500);
+
+    // BUNCHES
+    // Each period: the word in X of every bunched context, the fillers, then
+    // the next two words of each bunched context, the second a row start
+    // right after the first, which lies in X + 1. The burst rule needs the
+    // fillers' gap between a context's word in X and its next two.
+    set_pclk_period(10.0);
+    bunch_apb_on = !$test$plusargs("no_rewrite");
+    fork
+      while (bunch_apb_on)
+        for (int e = 0; e < MARKER_SLOT && bunch_apb_on; e++) write_in_cal(0, 1, e, in_cal[0][0][e]);
+    join_none
+    t = now_cycle();
+    for (int k = 0; k < bunch_periods; k++) begin
+      for (int c = 0; c < BUNCHED; c++) begin
+        if (bunch_place(c) != X) fail($sformatf("bench: bunched word of context %0d off SRAM %0d", c, X));
+        scripted_q[0].push_back('{cycle: t, ctx: c});
+      end
+      for (int g = 0; g < FILLERS; g++) scripted_q[0].push_back('{cycle: t, ctx: BUNCHED + (g % 2)});
+      for (int c = 0; c < BUNCHED; c++) begin
+        void'(bunch_place(c));
+        void'(bunch_place(c));
+        scripted_q[0].push_back('{cycle: t, ctx: c});
+        scripted_q[0].push_back('{cycle: t, ctx: c});
+      end
+      t += PERIOD;
+    end
+    while (scripted_q[0].size() > 0 && errors == 0) wait_cycles(64);
+    bunch_apb_on = 0;
+    wait_rounds(2);
+    for (int e = 0; e < MARKER_SLOT; e++) write_in_cal(0, 1, e, -1);
+    require_zero(0, C_IN_DROP_RX);
+    end_of_run();
+  endtask

@@ -87,53 +87,60 @@ module tb_demap_driver #(
     automatic real now = $realtime;
     automatic int cycle = now_cycle();
 
-    // Clients start at their phase once traffic is on, and stop with it
-    if (traffic_on != was_on) begin
-      schedule.delete();
-      due.delete();
-      for (int c = 0; c < NCTX; c++) begin
-        rate_now[c] = traffic_on ? client_rate[PORT][c] : 0.0;
-        if (rate_now[c] > 0.0) insert(c, now + client_phase[PORT][c] + 1.0 / rate_now[c]);
-      end
-      was_on = traffic_on;
-      clients_changed[PORT] = 0;
-    end
-    if (clients_changed[PORT]) begin
-      for (int c = 0; c < NCTX; c++) begin
-        if (client_rate[PORT][c] == rate_now[c]) continue;
-        if (rate_now[c] == 0.0) insert(c, now + client_phase[PORT][c] + 1.0 / client_rate[PORT][c]);
-        else if (client_rate[PORT][c] == 0.0)
-          for (int i = schedule.size() - 1; i >= 0; i--) if (schedule[i].ctx == c) schedule.delete(i);
-        rate_now[c] = client_rate[PORT][c];
-      end
-      clients_changed[PORT] = 0;
-    end
-    while (schedule.size() > 0 && schedule[0].due <= now) begin
-      automatic schedule_t s = schedule.pop_front();
-      due.push_back(s.ctx);
-      insert(s.ctx, s.even + 1.0 / rate_now[s.ctx]);
-    end
-    while (burst_words[PORT] > 0) begin
-      due.push_back(burst_ctx[PORT]);
-      burst_words[PORT]--;
-    end
-    // The earliest client's next word moves up to this cycle
-    if (send_now[PORT] && traffic_on && due.size() == 0 && schedule.size() > 0) begin
-      automatic schedule_t s = schedule.pop_front();
-      due.push_back(s.ctx);
-      insert(s.ctx, now + 1.0 / rate_now[s.ctx]);
-    end
+    // A scripted port sends its words in order, one a cycle, each from its cycle on
+    if (scripted_on[PORT]) begin
+      valid <= 1'b0;
+      if (scripted_q[PORT].size() > 0 && scripted_q[PORT][0].cycle <= cycle) send_word(scripted_q[PORT].pop_front().ctx, cycle);
+    end else begin
 
-    row_position = (row_position + 1) % ROW_WORDS;
-    valid <= 1'b0;
-    if (traffic_on && (send_now[PORT] || (row_position != 0 && row_position < ROW_PAYLOAD)) && due.size() > 0) begin
-      automatic int c = due.pop_front();
-      send_word(c, cycle);
-      if (send_now[PORT]) info($sformatf("demapper %0d: word of context %0d in the first cycle after the reset", PORT, c));
-      send_now[PORT] = 0;
-    end else if (due.size() == 0 && inject_ctx[PORT] >= 0) begin
-      send_word(inject_ctx[PORT], cycle);
-      inject_ctx[PORT] = -1;
+      // Clients start at their phase once traffic is on, and stop with it
+      if (traffic_on != was_on) begin
+        schedule.delete();
+        due.delete();
+        for (int c = 0; c < NCTX; c++) begin
+          rate_now[c] = traffic_on ? client_rate[PORT][c] : 0.0;
+          if (rate_now[c] > 0.0) insert(c, now + client_phase[PORT][c] + 1.0 / rate_now[c]);
+        end
+        was_on = traffic_on;
+        clients_changed[PORT] = 0;
+      end
+      if (clients_changed[PORT]) begin
+        for (int c = 0; c < NCTX; c++) begin
+          if (client_rate[PORT][c] == rate_now[c]) continue;
+          if (rate_now[c] == 0.0) insert(c, now + client_phase[PORT][c] + 1.0 / client_rate[PORT][c]);
+          else if (client_rate[PORT][c] == 0.0)
+            for (int i = schedule.size() - 1; i >= 0; i--) if (schedule[i].ctx == c) schedule.delete(i);
+          rate_now[c] = client_rate[PORT][c];
+        end
+        clients_changed[PORT] = 0;
+      end
+      while (schedule.size() > 0 && schedule[0].due <= now) begin
+        automatic schedule_t s = schedule.pop_front();
+        due.push_back(s.ctx);
+        insert(s.ctx, s.even + 1.0 / rate_now[s.ctx]);
+      end
+      while (burst_words[PORT] > 0) begin
+        due.push_back(burst_ctx[PORT]);
+        burst_words[PORT]--;
+      end
+      // The earliest client's next word moves up to this cycle
+      if (send_now[PORT] && traffic_on && due.size() == 0 && schedule.size() > 0) begin
+        automatic schedule_t s = schedule.pop_front();
+        due.push_back(s.ctx);
+        insert(s.ctx, now + 1.0 / rate_now[s.ctx]);
+      end
+
+      row_position = (row_position + 1) % ROW_WORDS;
+      valid <= 1'b0;
+      if (traffic_on && (send_now[PORT] || (row_position != 0 && row_position < ROW_PAYLOAD)) && due.size() > 0) begin
+        automatic int c = due.pop_front();
+        send_word(c, cycle);
+        if (send_now[PORT]) info($sformatf("demapper %0d: word of context %0d in the first cycle after the reset", PORT, c));
+        send_now[PORT] = 0;
+      end else if (due.size() == 0 && inject_ctx[PORT] >= 0) begin
+        send_word(inject_ctx[PORT], cycle);
+        inject_ctx[PORT] = -1;
+      end
     end
   end
 

@@ -262,6 +262,7 @@ module tb_plane_tx_monitor (
     int k = (in_ctx[port][ctx].ts > 0) ? in_ctx[port][ctx].ts : 1;
     int fill_lo;
     int lost;
+    int late;
     string where = $sformatf("port %0d context %0d", port, ctx);
     // While the context's enable changes, the partition may already see the
     // new value at the visit, so a running context may underrun or be off
@@ -290,7 +291,10 @@ module tb_plane_tx_monitor (
                         sent_by(port, ctx, ig_enable_cycle[port][ctx] + ENABLE_SETTLE) - lost);
       else
         fill_lo = 16 * (sent_by(port, ctx, t - FILL_WINDOW) - lost) - ig_offset[port][ctx];
-      if (fill_lo > 128 * k) fill_lo = 128 * k;
+      // A full waiting ring keeps 8k words. Each later word may have
+      // discarded the oldest before it was written, and one of them counts.
+      late = sent_by(port, ctx, t) - sent_by(port, ctx, t - FILL_WINDOW);
+      if (fill_lo > 128 * k - 16 * max_int(late - 1, 0)) fill_lo = 128 * k - 16 * max_int(late - 1, 0);
       if (fill_lo >= START_FILL)
         fail($sformatf("%s: no start at the visit of the cell slot of cycle %0d, although at least %0d bytes had been sent %0d cycles before (enabled by %0d, %0d words sent by then, %0d by the visit, last at %0d)",
                        where, t, fill_lo, FILL_WINDOW, ig_enable_cycle[port][ctx], sent_by(port, ctx, ig_enable_cycle[port][ctx] + ENABLE_SETTLE),
