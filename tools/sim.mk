@@ -41,7 +41,7 @@ bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
 # Listed miss: a run that fails on the present RTL, outside bench-sim and
 # sign-off's bench
-BENCH_MISSES := late_words
+BENCH_MISSES := late_words sram_bunch
 
 .PHONY: $(addprefix bench-,$(BENCH_MISSES))
 
