@@ -236,7 +236,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
      - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
      - Bench run late_and_wait: port 0 gets 27 one-TS contexts in blocks 0, 3, ..., 78, fed in step at line rate, and every word must reach its ring. It failed on the RTL before the fix (``IN_DROP_RING`` = 10, and cell payloads that do not continue their streams) and passes with it.
-     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks, and since F1 a word that would find its write queue full waits in the ingress FIFO instead (see F1). Open: a demapper that times its words against the placement within the burst rule can overflow that FIFO (``IN_DROP_RX``); the plan, section "Ring writes", gives the sizes.
+     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks, and since F1 a word that would find its write queue full waits in the ingress FIFO instead (see F1). Open: a demapper that times its words against the placement within the burst rule can fill that FIFO, and words are dropped (F8).
    * - W2
      - low
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
@@ -271,7 +271,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
 Faults found at the pins after the layout
 -----------------------------------------
 
-These were found by runs at ``sar_top``'s pins and by reading the RTL and constraints, after the layouts of port-route-10 and top-route-21 (F1 to F6) and of port-route-11 and top-route-22 (F7, from the RTL and the crossing entries). Each mend came with a run or assertion of the bench that failed on the RTL before it.
+These were found by runs at ``sar_top``'s pins and by reading the RTL and constraints, after the layouts of port-route-10 and top-route-21 (F1 to F6), of port-route-11 and top-route-22 (F7, from the RTL and the crossing entries) and of port-route-13 and top-route-24 (F8, a run built against the plan's placement rule). Each mend came with a run or assertion of the bench that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
      - Port 0 alone with 64 one-TS contexts of different rates, or contexts of different sizes at one rate: a word is dropped far from a full ring because one SRAM's write queue is full (W1).
      - The write queues hold 8 words, and the context table takes an arrival only while every queue has room for it and the 3 arrivals still on their way, so no word finds its queue full; held arrivals wait in the ingress FIFO, which now has 32 entries. Every mix of smooth clients fits (plan, section "Ring writes").
      - Bench runs rate_mix and size_mix, which dropped words on the RTL before the mend
-     - fixed in the RTL; open for a demapper that times its words against the placement (W1)
+     - fixed in the RTL for smooth clients; open for a demapper that times its words against the placement (F8)
    * - F2
      - high
      - A client whose words come up to 55 cycles off their even times underruns, waits, and its waiting ring discards words.
@@ -325,6 +325,12 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
      - The read side stops on a tx_clk register, so its pointers, its output register and ``map_valid`` move together, and the crossing pointer counts a word from ``map_valid`` at the edge that ends its cycle at the pins. The tx reset's crossing entry names only ``map_valid`` and the stop register.
      - Assertion of the bench that the read enable changes only at tx_clk edges, with no exemption for the tx side's own reset (make runs only); sign-off's crossing check
      - fixed in the RTL
+   * - F8
+     - high
+     - Port 0 with 62 one-TS and two eight-TS contexts, a demapper within the burst rule that lays out every row's second word in SRAM 0 and sends those words of all 62 contexts in one bunch every 312 cycles, and software rewriting the inactive ingress calendar page at 100 MHz: the ingress FIFO fills behind the hold and 2 words are dropped in 150 periods (``IN_DROP_RX``). Without the rewrites it fills to 29 of 32 words, and a word at the pins 45 cycles before a first beat misses that visit.
+     - None yet. The row start that follows the newest word lets the demapper choose one SRAM for a word of every context, and the cell reads and calendar writes share that SRAM's port. A mend needs a placement or capacity that bounds the words waiting for one SRAM for every input within the burst rule.
+     - Bench run sram_bunch, a listed miss
+     - open, needs a change of the ingress write path
 
 Review of the hand-off
 ----------------------

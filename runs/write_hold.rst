@@ -61,6 +61,29 @@ The partition's whole sign-off of port-route-13 ended ``SIGNOFF OPEN`` with 27 c
 Not checked
 -----------
 
-- No run makes the hold act for more than a cycle, so its logic is exercised only by the mutation check's draw.
-- A demapper that times its words against the placement within the burst rule can overflow the ingress FIFO (W1, open); no run produces that case.
+- No run of sign-off's benches makes the hold act for more than a cycle, so its logic is exercised there only by the mutation check's draw. The listed miss ``sram_bunch`` (below) holds arrivals for up to 9 cycles.
+- A demapper that times its words against the placement within the burst rule fills the ingress FIFO and words are dropped (below, F8, open).
 - The setup window of the read side's stop is not simulated, since a zero-delay simulation has no such window. The bound check on the read enable and sign-off's crossing check stand in for it.
+
+A bunch on one SRAM
+-------------------
+
+After top-route-24 we built a demapper within the burst rule that times its words against the placement rule of the plan's section "Ring writes", to see whether the ingress FIFO of 32 words can overflow. The row start that follows the newest word is what spreads contexts fed in step over the SRAMs, but it also lets the demapper choose: each row start placed right after a word in SRAM 1 puts the second word of that row into SRAM 0. With all rows of 62 one-TS contexts laid out so, every context's second word of a row can be sent in one bunch, 62 words for SRAM 0 in 75 cycles, while the visits' cell reads and the calendar lookups also take SRAM 0's port. The burst rule allows it every 312 cycles if each context's next two words come at least 112 cycles after its word in SRAM 0, and two eight-TS contexts fill that time with words of their own. The run is ``sram_bunch`` (Bench on the RTL, section "Listed miss").
+
+==========================================  ====================  ====================
+Figure, port 0, 150 periods of 312 cycles   calendar left alone   inactive page
+                                                                  rewritten at 100 MHz
+==========================================  ====================  ====================
+ingress FIFO fill, most (of 32)             29                    32
+longest hold (cycles)                       8                     9
+reserved words in SRAM 0's queue, most      6                     7
+words dropped (``IN_DROP_RX``)              0                     2
+oldest word at the pins that missed its     45                    not read, words
+visit (cycles before the first beat)                              were lost
+==========================================  ====================  ====================
+
+The FIFO and hold figures come from a monitor bound into the partition in a scratch copy of the bench, the others from the run itself. Each calendar write of software reads and writes the calendar's words in SRAMs 0 and 1, which takes cycles of SRAM 0's port, and a few of them are enough to turn a FIFO of 29 words into a full one. The run's first error comes at cycle 52,284: ``port 0 context 63 seq 384: payload byte 96 is 0a, expected stream byte 42800 (dc)``, from a word of an eight-TS context dropped behind the bunch, and at the end ``port 0 IN_DROP_RX = 2 during traffic, expected 0``.
+
+So the interface's claim that every word at the pins 150 cycles before a visit counts at it was false for legal input, and its 25-cycle figure holds only while no arrival is held back, which the pins do not show. The interface now says so, and the plan's section "Ring writes" gives the case in place of the estimate of 85 words that stood there. The loss is a fault of the design on legal input (F8 of the design review). It is not mended: a deeper FIFO would only move the margin, since every context can bring one word to SRAM 0 in each bunch, and a mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule. The RTL is unchanged, so the layouts and sign-offs of port-route-13 and top-route-24 stand.
+
+Not checked: the run keeps port 0 alone busy, and no bound on the words waiting for one SRAM is derived for the mend to meet.

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (figures, floorplan, clocki
 
 ## RTL freeze
 
-The RTL was frozen at the first full pass (commit 4748e02). It has changed since for review items W1 (ring rows placed by the order of the writes, commit 1f1a334) and W2 (array reads defined for every index, commit c9d93af), for a fault in the W1 fix that gate simulation found (the row-turn record cleared at reset, commit 62682f2), and for four faults found at the pins after the layout (F3 to F6 of the design review, commits 37e163c to 556da44, merged at d19a2ec): stale bytes after an egress enable at a visit, `EG_WORDS_OUT` across a tx reset, `EG_STAT` of a context never enabled, and reset assertions that steered registers they do not clear. The last RTL change (commits 4427d9f and f20120d) mends F1, a word dropped with free ring words when contexts of different rates or sizes share a port (W1's share of one SRAM), with a hold on arrivals, write queues of 8 words and an ingress FIFO of 32, and F7, a tx or fab reset that steered the egress FIFO's read pointer straight from its synchronizer. F2 (late demapper words) is not mended; its run stays in the bench as the listed miss. The outline at the partition's planned 54% utilization grew with the W1 fixes:
+The RTL was frozen at the first full pass (commit 4748e02). It has changed since for review items W1 (ring rows placed by the order of the writes, commit 1f1a334) and W2 (array reads defined for every index, commit c9d93af), for a fault in the W1 fix that gate simulation found (the row-turn record cleared at reset, commit 62682f2), and for four faults found at the pins after the layout (F3 to F6 of the design review, commits 37e163c to 556da44, merged at d19a2ec): stale bytes after an egress enable at a visit, `EG_WORDS_OUT` across a tx reset, `EG_STAT` of a context never enabled, and reset assertions that steered registers they do not clear. The last RTL change (commits 4427d9f and f20120d) mends F1, a word dropped with free ring words when contexts of different rates or sizes share a port (W1's share of one SRAM), with a hold on arrivals, write queues of 8 words and an ingress FIFO of 32, and F7, a tx or fab reset that steered the egress FIFO's read pointer straight from its synchronizer. F2 (late demapper words) and F8 (a demapper that bunches the words of many contexts onto one SRAM, found after this change) are not mended; their runs stay in the bench as listed misses. The outline at the partition's planned 54% utilization grew with the W1 fixes:
 
 | Level | Outline at the freeze | Outline now (port-route-13, top-route-24) |
 |---|---|---|
@@ -53,8 +53,8 @@ Closed: the specification and its review; the protocol models (`make model`); th
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
 - Neither level is signed off. The partition's whole sign-off ends `SIGNOFF OPEN` on its die-area goal alone (port-route-13). The top's whole sign-off of top-route-24 ends `SIGNOFF OPEN` on sdc, levels and the die-area goal. The top's check of levels cannot pass while the partition's own verdict is `SIGNOFF OPEN`.
-- Late demapper words (F2) are not mended, and their run `late_words` stays the one listed miss, outside `bench-sim` and sign-off's benches (`make bench-late_words`; Bench on the RTL, sections "Listed miss" and "Why late_words stays"). They can underrun a running context and lose words; no mechanism with a ring of 9 words a TS and cells of 104 to 112 bytes can carry every client that keeps the demapper's burst rule, since a full-TS client that brings 5 and then 8 words in two rounds overflows any such ring, so a mend needs a larger buffer, smaller cells or a rule that bounds lateness.
-- W1 is fixed for every mix of smooth clients, whose worst alignment on one SRAM leaves about 26 words waiting against about 30 that the write queue and the ingress FIFO hold (plan, section "Ring writes"). A demapper that times its words against the placement within the burst rule can still bring up to about 85 words above their share to one SRAM within a short time and overflow the ingress FIFO, counted in `IN_DROP_RX`; no run produces that case. No run holds arrivals back for more than a cycle, and the hold's compare is a mutation survivor (below).
+- Late demapper words (F2) are not mended, and their run `late_words` stays a listed miss, outside `bench-sim` and sign-off's benches (`make bench-late_words`; Bench on the RTL, sections "Listed miss" and "Why late_words stays"). They can underrun a running context and lose words; no mechanism with a ring of 9 words a TS and cells of 104 to 112 bytes can carry every client that keeps the demapper's burst rule, since a full-TS client that brings 5 and then 8 words in two rounds overflows any such ring, so a mend needs a larger buffer, smaller cells or a rule that bounds lateness.
+- A demapper that times its words against the placement of the ring words, within the burst rule, fills the ingress FIFO (F8): run `sram_bunch` gives port 0 62 one-TS contexts whose rows all put their second word into SRAM 0, sends those words of every context in one bunch each 312 cycles, and has software rewrite the inactive ingress calendar page at 100 MHz meanwhile, and 2 words are dropped (`IN_DROP_RX`). Without the rewrites the FIFO fills to 29 of its 32 words and a word at the pins 45 cycles before a first beat misses that visit, so the interface's 25-cycle figure holds only while no arrival is held back, which the pins do not show. The mend needs a change of the ingress write path and is open; the run is the second listed miss (`make bench-sram_bunch`; Bench on the RTL, section "Listed miss"). Every mix of smooth clients that the bench runs fits, as the plan's estimate for them says (section "Ring writes").
 - Sign-off counts the demapper and mapper budgets from pclk's mean arrival at SS: every bit in the shift mode on top-route-19 and top-route-21, and 136 demapper bits in the functional mode on top-route-21. On top-route-24 the same three items fail, now at an offset of 142.9 ps. The items are pending as faults of the command, with flat timing in both modes in their place.
 - Sign-off's extraction gives the trunk's 0.16 um M6 and M7 wires the resistance and capacitance of minimum-width wires (2,371 ohm against the router's 719 on one trunk net, top-route-21). The top's repair stage therefore repairs hold on both extractions; in top-route-21 that cost 6,243 hold buffers, which are needed only for sign-off's reading of the trunk.
 - The clock inputs of the local gates themselves reached 74.0 ps of slew at TT on sign-off's parasitics in top-route-21 (their flops stay under 45 ps, and sign-off judges the flops' pins); the flow limits neither at TT ([doc/trunk.rst](doc/trunk.rst), section "Open points").
@@ -81,6 +81,6 @@ Other targets:
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
 - `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition took 42 minutes at `-j 6` (port-route-13), and one of the top 2 h 28 min at `-j 8` (top-route-24), most of it in the constraint audit.
 - `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open and a slot in front of each notch pin), the SS, TT and FF timing models of the functional and shift modes (each with its abstract's size as its area and each reset pin's arcs on its own clock), the routed netlists, their SPEF at each corner, constraints of both modes at each corner that read no other file (the top's for its partition models and for flat timing), each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF and every pin's way from its edge, a route of every notch pin from a chip's edge, the top's GDS against the DEF and the partition's own GDS, each model's area against its abstract, each timing model against flat timing at its ports in its mode, and each constraint file in a plain timing session against the project's constraints and flat timing. The results are in [the hand-off record](runs/handoff.rst): on the layouts of port-route-13 and top-route-24 (handoff-9) all 482 check lines passed, once the notch route check let its global route end congested and judged the pins by the detailed route. The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
-- `make model` runs the protocol models outside CI (it needs the Debian package rumur), `make bench-sim` runs the fourteen bench runs in the simulator, `make bench-late_words` runs the listed miss, which fails, and `make interface-figures` measures the interface's latency figures.
+- `make model` runs the protocol models outside CI (it needs the Debian package rumur), `make bench-sim` runs the fourteen bench runs in the simulator, `make bench-late_words` and `make bench-sram_bunch` run the listed misses, which fail, and `make interface-figures` measures the interface's latency figures.
 
 `build/` holds every result and is rebuilt from the committed files.
