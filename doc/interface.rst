@@ -268,7 +268,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Each SRAM has a write queue of 8 words, and while a queue holds 5 or more, the partition takes no demapper word out of its ingress FIFO of 32 words, so no word finds its queue full. A word that finds the ingress FIFO full is dropped and counted in ``IN_DROP_RX``. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit if no arrival was held back in the 150 cycles before that beat, and every word at the pins 150 or more cycles before the first beat counts at the visit unless it was dropped. A word accepted in the last 25 cycles can still discard the oldest word of a full waiting ring before the visit. Whether arrivals are held back depends on how the words of a short stretch fall on the three SRAMs, which the partition chooses from the order of the words and the pins do not show. A demapper that times its words against that choice, within the burst rule, can keep words in the FIFO so long that a word at the pins 45 cycles before the first beat does not count, and while software rewrites the inactive ingress calendar page it can fill the FIFO, so that words are dropped (design review, F8, open).
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Each SRAM has a write queue of 8 words, and while a queue holds 5 or more, the partition takes no demapper word out of its ingress FIFO of 32 words, so no word finds its queue full. A word that finds the ingress FIFO full is dropped and counted in ``IN_DROP_RX``. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit if no arrival was held back in the 210 cycles before that beat, and every word at the pins 210 or more cycles before the first beat counts at the visit unless it was dropped. A word accepted in the last 25 cycles can still discard the oldest word of a full waiting ring before the visit. Whether arrivals are held back depends on how the words of a short stretch fall on the three SRAMs, which the partition chooses from the order of the words and the pins do not show. A demapper that times its words against that choice, within the burst rule, can keep words in the FIFO so long that a word at the pins 45 cycles before the first beat does not count, and while software rewrites the inactive ingress calendar page it can fill the FIFO, so that words are dropped (design review, F8, open).
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 

@@ -84,6 +84,6 @@ visit (cycles before the first beat)                              were lost
 
 The FIFO and hold figures come from a monitor bound into the partition in a scratch copy of the bench, the others from the run itself. Each calendar write of software reads and writes the calendar's words in SRAMs 0 and 1, which takes cycles of SRAM 0's port, and a few of them are enough to turn a FIFO of 29 words into a full one. The run's first error comes at cycle 52,284: ``port 0 context 63 seq 384: payload byte 96 is 0a, expected stream byte 42800 (dc)``, from a word of an eight-TS context dropped behind the bunch, and at the end ``port 0 IN_DROP_RX = 2 during traffic, expected 0``.
 
-So the interface's claim that every word at the pins 150 cycles before a visit counts at it was false for legal input, and its 25-cycle figure holds only while no arrival is held back, which the pins do not show. The interface now says so, and the plan's section "Ring writes" gives the case in place of the estimate of 85 words that stood there. The loss is a fault of the design on legal input (F8 of the design review). It is not mended: a deeper FIFO would only move the margin, since every context can bring one word to SRAM 0 in each bunch, and a mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule. The RTL is unchanged, so the layouts and sign-offs of port-route-13 and top-route-24 stand.
+So the interface's claim that every word at the pins 150 cycles before a visit counts at it was false for legal input, and its 25-cycle figure holds only while no arrival is held back, which the pins do not show. The 150 cycles also had no written derivation, and counting the words that can wait ahead of a word and the cycles that software's calendar accesses take gives 210 cycles for a word that is not dropped (plan, section "Ring writes"). The interface now says so, and the plan's section "Ring writes" gives the case in place of the estimate of 85 words that stood there. The loss is a fault of the design on legal input (F8 of the design review). It is not mended: a deeper FIFO would only move the margin, since every context can bring one word to SRAM 0 in each bunch, and a mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule. The RTL is unchanged, so the layouts and sign-offs of port-route-13 and top-route-24 stand.
 
 Not checked: the run keeps port 0 alone busy, and no bound on the words waiting for one SRAM is derived for the mend to meet.
