@@ -35,5 +35,5 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The bench's checks for the control-logic survivors of both draws, each on a scratch copy of the RTL with its mutant applied by hand (to one instance where the mutant sits in one), in the simulator of ``make bench-sim`` (`the bench record <bench.rst>`_, section "Control-logic survivors of both draws"). ``rates`` failed on egress context 55's inverted space match at cycle 3,868 (``mapper 1: unknown bits in a valid word``, then ``mapper 0 context 55: 0 bytes released at the visit of cycle 3842, the modulator gives 64 (A 112)``), on port 3's forwarded free-word bit held at 0 at cycle 6,104 (``port 3 context 9 seq 29: count 112, the count rule gives 104 to 104 for a fill of 112 to 112 bytes (running)``) and on port 2's grant-accept flag held at 1 at cycle 4,068 (``mapper 2 context 0 word 0: 0140fb4820ed19613851dfcbc917d670, expected 9046d6465f17d2130c2e254cda152cfa``). The reads of ``EG_STAT`` after the workload's enables failed on the pacer's one-cycle pending clear (``port 0 EG_STAT[36] after its enable (1a90) reads 0000000c, expected 00000000``, and the same for context 39). The pairs of ``congestion`` to egress port 1 failed on bit 6 of the merge mask held at 1 in bank 1 of port 1 (``mapper 1 context 59 word 6: 09ecdf7e4395008206bb6c7075ddfc73, expected 09ecdf7e4395988206bb6c7075ddfc73``). The write to another slave in ``registers`` failed on the inverted DECODE match of ``INSTANCE`` (``INSTANCE after a write to another slave (000c) reads 00000001, expected 00000002``). Each run ended with ``BENCH FAIL``, and each passes on the RTL as written. The top's four failed the same runs again in sign-off's mutation check of the new bench.
 - The notch route check with its global route allowed to end congested (commit 88a5cee), on a copy of the top's abstract of top-route-24 with an M5 obstruction added over the whole strip in front of the horizontal notch edge: ``FAIL 1656 router markers``. Before the change it stopped at global routing on the good abstract too, since the gcells along that edge have no capacity outside the pin slots.
 - The read-enable edge check of the egress FIFO, on the RTL before commit 4427d9f in ``resets``: ``read changed 0.303 ns after a rising edge of its clock, in its own side's reset`` at the tx reset of port 2, and ``0.675 ns ... with its own side out of reset`` at the fab reset.
-- The start check of a waiting context, with the bound for words that can discard before they are written (commit ce46624), on a scratch copy of the RTL whose context table starts a waiting context only from 136 bytes: ``rates`` failed at cycle 3,452 with ``port 0 context 55: no start at the visit of the cell slot of cycle 3449, although at least 128 bytes had been sent 96 cycles before`` and ``first_cell`` at cycle 3,248 for port 2 context 0. The check's old form failed in ``sram_bunch`` on the RTL as written (``port 0 context 41: no start at the visit of the cell slot of cycle 10529``), where two words sent 12 cycles before the visit had discarded the two oldest of a full waiting ring.
+- The start check of a waiting context, with the bound for words that can discard before they are written (commit ce46624), on a scratch copy of the RTL whose context table starts a waiting context only from 136 bytes: ``rates`` failed at cycle 3,452 with ``port 0 context 55: no start at the visit of the cell slot of cycle 3449, although at least 128 bytes had been sent 96 cycles before`` and ``first_cell`` at cycle 3,248 for port 2 context 0. The check's old form failed in a first version of ``sram_bunch`` on the RTL as written (``port 0 context 41: no start at the visit of the cell slot of cycle 10529``), where two words sent 12 cycles before the visit had discarded the two oldest of a full waiting ring.
 - Run ``sram_bunch`` is a listed miss and fails on the RTL as written (``port 0 IN_DROP_RX = 2 during traffic, expected 0``); with ``+no_rewrite`` it passes.
