@@ -184,7 +184,8 @@ from = ["tx_rst_n"]
 to = ["u_egress_unloader.map_valid", "u_egress_unloader.tx_stopped"]
 reason = "assertion of the tx reset reaches only these two tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer, and both take their reset values at the next edge. The read side stops on the stop register, so its pointers and output register move together whatever the phase of the assertion, and the crossing pointer counts only words that map_valid showed. The release comes only from the synchronizer's second flop"
 
-# The mixes of rates and sizes on one port (review item W1), kept out of the
+# The mixes of rates and sizes on one port (review item W1) and the bunches
+# on one SRAM that bring its write queue to the arrival hold, kept out of the
 # bench's list of runs, which sign-off holds to twelve; they count for the
 # coverage and mutation checks
 [[extra_bench]]
@@ -216,5 +217,5 @@ files = [
   "tb/sar_tb.sv"
 ]
 inc = ["tb"]
-plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25"]
+plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25"]
 timescale = "1ns/1ps"

@@ -192,13 +192,15 @@ module sar_tb;
   `RUN("size_mix", run_size_mix)
   `RUN("late_words", run_late_words)
   `RUN("sram_bunch", run_sram_bunch)
+  `RUN("queue_hold", run_queue_hold)
   `undef RUN
 
   initial begin
     wait (ready_to_run);
     case (test_name)
       "workload", "rates", "first_cell", "delay_step", "markers", "port_disable", "resets",
-      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "size_mix", "late_words", "sram_bunch": ;
+      "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "size_mix", "late_words", "sram_bunch",
+      "queue_hold": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -1380,6 +1380,7 @@
   int bunch_turn   [NCTX][24];
   int bunch_ts     [NCTX];
   int bunch_newest = 2;
+  bit bunch_rewrite = 1;
   bit bunch_apb_on = 0;
 
   // SRAM of the next word of context c by the placement rule, for row
@@ -1478,7 +1479,7 @@
     // right after the first, which lies in X + 1. The burst rule needs the
     // fillers' gap between a context's word in X and its next two.
     set_pclk_period(10.0);
-    bunch_apb_on = !$test$plusargs("no_rewrite");
+    bunch_apb_on = bunch_rewrite && !$test$plusargs("no_rewrite");
     fork
       while (bunch_apb_on)
         for (int e = 0; e < MARKER_SLOT && bunch_apb_on; e++) write_in_cal(0, 1, e, in_cal[0][0][e]);
@@ -1504,4 +1505,14 @@
     for (int e = 0; e < MARKER_SLOT; e++) write_in_cal(0, 1, e, -1);
     require_zero(0, C_IN_DROP_RX);
     end_of_run();
+  endtask
+
+  // 17. WRITE QUEUE AT ITS HOLD
+  // The bunches of sram_bunch for six periods, with the calendar left
+  // alone. The write queue of SRAM X fills until arrivals are held back in
+  // the ingress FIFO, and no word may be lost.
+  task automatic run_queue_hold();
+    bunch_rewrite = 0;
+    bunch_periods = 6;
+    run_sram_bunch();
   endtask
