@@ -287,7 +287,7 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
      - high
      - Port 0 alone with 64 one-TS contexts of different rates, or contexts of different sizes at one rate: a word is dropped far from a full ring because one SRAM's write queue is full (W1).
      - The write queues hold 8 words, and the context table takes an arrival only while every queue has room for it and the 3 arrivals still on their way, so no word finds its queue full; held arrivals wait in the ingress FIFO, which now has 32 entries. Every mix of smooth clients fits (plan, section "Ring writes").
-     - Bench runs rate_mix and size_mix, which dropped words on the RTL before the mend
+     - Bench runs rate_mix and size_mix, which dropped words on the RTL before the mend, and queue_hold, which brings one write queue to the hold and fails with the hold placed past the queue's depth
      - fixed in the RTL for smooth clients; open for a demapper that times its words against the placement (F8)
    * - F2
      - high

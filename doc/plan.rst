@@ -103,7 +103,7 @@ The placement therefore bounds runs but not shares, so the write path holds word
 - The context table takes an arrival from the ingress FIFO only while every write queue holds at most 4 reserved words and the commit order FIFO at most 12. An arrival is counted in its queue 4 cycles after it is taken, and up to 3 taken before it are not counted yet, so no word ever finds its queue full. A word is dropped only for a full ring.
 - Held arrivals wait in the ingress FIFO. At full rate about 10 of its entries hold words in flight through the two pointer crossings and the lane, so the FIFO has 32 entries, which leaves about 22 for held words.
 
-The words that wait depend on how the writes of a stretch of time fall on one SRAM. A smooth client of one TS brings a word every 103 cycles or more (at 112 bytes a round), so in any 103 cycles each of at most 64 contexts brings about one word. In the worst alignment all of them go to one SRAM, which writes at least 3 words a slot, 38 in that time. About 26 words then wait, and the queue (8) and the free part of the FIFO (about 22) hold them. The rate and size mixes of the bench stay far from this: no queue held more than 4 words, so the hold never acted. A demapper that times its words against the placement, within the burst rule, nearly fills the FIFO, because the row starts that follow the newest word let it choose the SRAM of each context's words. It lays out the rows of 62 one-TS contexts so that the second word of every row lies in one SRAM ``X``: each row start comes right after a word in ``X + 1``. Every 312 cycles, each context sends its word in ``X``, all in one bunch of 62 words in 75 cycles, while ``X`` also serves the cell reads of the visits. After the 112 cycles that the burst rule asks for, which two eight-TS contexts fill with their own words, each context sends its next two words back to back, the row start right after its own word in ``X + 1``, so the layout holds. ``X`` writes fewer words than arrive, the hold acts for up to 8 cycles at a time, and the FIFO fills to 29 of its 32 words. When software also rewrites the inactive ingress calendar page at the pclk of 100 MHz, whose writes take cycles of ``X``, the FIFO fills and words are dropped (bench run ``sram_bunch``). The mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule, and is open (design review, F8).
+The words that wait depend on how the writes of a stretch of time fall on one SRAM. A smooth client of one TS brings a word every 103 cycles or more (at 112 bytes a round), so in any 103 cycles each of at most 64 contexts brings about one word. In the worst alignment all of them go to one SRAM, which writes at least 3 words a slot, 38 in that time. About 26 words then wait, and the queue (8) and the free part of the FIFO (about 22) hold them. The rate and size mixes of the bench stay far from this: no queue held more than 4 words, so the hold never acted. A demapper that times its words against the placement, within the burst rule, nearly fills the FIFO, because the row starts that follow the newest word let it choose the SRAM of each context's words. It lays out the rows of 62 one-TS contexts so that the second word of every row lies in one SRAM ``X``: each row start comes right after a word in ``X + 1``. Every 312 cycles, each context sends its word in ``X``, all in one bunch of 62 words in 75 cycles, while ``X`` also serves the cell reads of the visits. After the 112 cycles that the burst rule asks for, which two eight-TS contexts fill with their own words, each context sends its next two words back to back, the row start right after its own word in ``X + 1``, so the layout holds. ``X`` writes fewer words than arrive, the hold acts for up to 8 cycles at a time, and the FIFO fills to 29 of its 32 words without losing one (bench run ``queue_hold`` runs six periods of this). When software also rewrites the inactive ingress calendar page at the pclk of 100 MHz, whose writes take cycles of ``X``, the FIFO fills and words are dropped (bench run ``sram_bunch``). The mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule, and is open (design review, F8).
 
 A word that is not dropped waits behind at most 31 words in the ingress FIFO, 3 in the lane and the 16 that the commit order FIFO holds. At worst all 50 go to one SRAM. That SRAM writes at least 3 words a slot less the cycles that software's calendar accesses take, at most 2 an access, and APB carries at most one access in 21 fab_clk cycles at 100 MHz, so it writes at least 2.25 words a slot and the 50 words within 178 cycles. With the 25 cycles that a word takes to count when it does not wait, every word at the demapper pins 210 cycles or more before the first beat of a visit's cell counts at that visit.
 

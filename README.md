@@ -48,7 +48,7 @@ The figures come from port-route-13 (the partition, commit f20120d) and top-rout
 
 ## State
 
-Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, frozen at the first full pass and changed since only for review items W1 and W2, the reset of the W1 record, and faults F1 and F3 to F7 found at the pins or in the RTL after the layout; the testbench, whose fourteen runs in `make bench-sim` cover the protocol models' counterexamples, the W1 case for contexts started together, in a staircase, at mixed rates (`rate_mix`) and of mixed sizes (`size_mix`), and a check of each mended fault that failed on the RTL before its mend, and pass in sign-off's simulator and in the four-state simulator (sign-off runs twelve of them as its bench and the two mixes as an extra bench for coverage and mutants), and the reset synchronizer's own bench; the interface's latency figures, measured by `make interface-figures` or derived from the RTL's handshakes; the constraints of both modes; synthesis with clock gates inferred from register enables at both levels; floorplans, power grids with the partitions strapped at their own pitch, scan, placement, the top's fab_clk trunk built by its own script, clock trees below it, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the hand-off views and their checks (`make handoff`, `make -k handoff-checks`, all 482 lines pass on handoff-9); the partition's whole sign-off, on which every check passes but the die-area goal (port-route-13); the crossing check of both levels with entries that name the registers each reset clears; the project's own checks on the routed layouts of port-route-13 and top-route-24 (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack of every regional and inferred gate, flat timing in both modes at SS and FF); review items W2, W3, W5 and W6 and, of the hand-off's review, H1 to H3, H5 to H10 and H12 to H15; the top's size, 86,616 synthesized cells against the 108,000 that sign-off allows.
+Closed: the specification and its review; the protocol models (`make model`); the RTL of both levels at full size, frozen at the first full pass and changed since only for review items W1 and W2, the reset of the W1 record, and faults F1 and F3 to F7 found at the pins or in the RTL after the layout; the testbench, whose fifteen runs in `make bench-sim` cover the protocol models' counterexamples, the W1 case for contexts started together, in a staircase, at mixed rates (`rate_mix`) and of mixed sizes (`size_mix`), a bunch of words on one SRAM that brings its write queue to the arrival hold (`queue_hold`), and a check of each mended fault that failed on the RTL before its mend, and pass in sign-off's simulator and in the four-state simulator (sign-off runs twelve of them as its bench, and the two mixes and `queue_hold` as an extra bench for coverage and mutants), and the reset synchronizer's own bench; the interface's latency figures, measured by `make interface-figures` or derived from the RTL's handshakes; the constraints of both modes; synthesis with clock gates inferred from register enables at both levels; floorplans, power grids with the partitions strapped at their own pitch, scan, placement, the top's fab_clk trunk built by its own script, clock trees below it, routing with no router marker, repair on extracted wires, fill and GDS of both levels; the hand-off views and their checks (`make handoff`, `make -k handoff-checks`, all 482 lines pass on handoff-9); the partition's whole sign-off, on which every check passes but the die-area goal (port-route-13); the crossing check of both levels with entries that name the registers each reset clears; the project's own checks on the routed layouts of port-route-13 and top-route-24 (scan shift through every chain of both levels, gated share, SLVT share, outline and channels, insertion, skew, trunk arrivals, enable slack of every regional and inferred gate, flat timing in both modes at SS and FF); review items W2, W3, W5 and W6 and, of the hand-off's review, H1 to H3, H5 to H10 and H12 to H15; the top's size, 86,616 synthesized cells against the 108,000 that sign-off allows.
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
@@ -61,6 +61,7 @@ Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own
 - The outline of the freeze no longer holds: the two W1 fixes added 3,402 and 5,840 cells to the partition, and at the required 54% utilization its die is 165.51 um square (27,394 um2 against the goal of 24,020) and the top's box 699.84 x 538.38 um (376,780 um2 against 332,800). A word lost on legal input outranks the goal.
 - The top's layout adds tens of thousands of repair buffers to its synthesized cells (44,866 in top-route-21, not recounted since), more than half of them for hold, counted by cause and bus in [runs/closure.rst](runs/closure.rst) and not removed at their source.
 - Mutation survivors: at the partition, bit 1 of a write queue's reserved count in the hold's compare (which holds arrivals back one word early, a few cycles that no run sees), the drop-count synchronizer bit, the fab reset synchronizer's release gate, `op_request` in `egress_admit` and the reader's same-bank test (sign-off of port-route-13); at the top, the mirror's handshake condition, the ctx_buffer gate's clock inverted, port 3's sequencer `ready`, the ingress FIFO's drain count held in reset (which, applied by hand to the RTL, fails `rates` at once, so why it survives in sign-off is not known), and the deskew FIFO's head load (sign-off of top-route-24). Their reasons are in [runs/bench.rst](runs/bench.rst).
+- Run `queue_hold` shows that a write queue overflows without the arrival hold, but not that the hold's threshold of 5 words is needed: on scratch copies of the RTL, holds at 6 and 7 words pass it and holds from 8 words fail it (Bench on the RTL, section "Write queue at its hold").
 - The interface's figures for the first word after an rx reset (13th rx_clk edge), the first shown word requested after a tx reset (15th fab_clk edge) and the pclk copies after a fab reset (5 pclk cycles) are derived from the RTL's handshakes and checked with a model of them outside the repository, not measured in a run beyond the simulation's own worst cases (Bench on the RTL, section "Interface figures"). The edge checks on the nets steered by another domain's reset, the egress read enable among them, bind into the design, which sign-off's bench refuses, so they run only in `make bench-resets`; the top's crossing lists were seen to pass, not to fail on a bad input.
 - The bench's twelve runs of sign-off take 29.5 s in sign-off's simulator on the partition (port-route-13). The `resets` run fails at the real 10 ns pclk, on the RTL before the mends too, with mapper words for a context that the bench holds disabled, and runs only at the bench's fast pclk; the cause is not traced.
 - The partition's scan chains hold up to 1,575 flops and the top's own up to 2,101 (at most 2,200 per the review; 16 chains cannot hold them at 1,000).
@@ -74,13 +75,13 @@ The test command, which CI runs on a clean clone:
 
     make check
 
-It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants` on the top, with the two mixes as an extra bench), the reset synchronizer's bench and its four faulty copies, the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run took 27 minutes on this machine beside a whole sign-off (commit 61f7958), 15 of them in the mutation check.
+It runs the sign-off checks of the RTL and bench (`signoff run --only lock,design,bench,mutants` on the top, with the two mixes and `queue_hold` as an extra bench), the reset synchronizer's bench and its four faulty copies, the early sign-off of both levels' constraints on the placed partition and the synthesized top, the partition's flow through placement with its floorplan and scan check, and an equivalence proof of the placed partition netlist against the RTL. A clean run took 27 minutes on this machine beside a whole sign-off (commit 61f7958), 15 of them in the mutation check.
 
 Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
 - `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition took 42 minutes at `-j 6` (port-route-13), and one of the top 2 h 28 min at `-j 8` (top-route-24), most of it in the constraint audit.
 - `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open and a slot in front of each notch pin), the SS, TT and FF timing models of the functional and shift modes (each with its abstract's size as its area and each reset pin's arcs on its own clock), the routed netlists, their SPEF at each corner, constraints of both modes at each corner that read no other file (the top's for its partition models and for flat timing), each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF and every pin's way from its edge, a route of every notch pin from a chip's edge, the top's GDS against the DEF and the partition's own GDS, each model's area against its abstract, each timing model against flat timing at its ports in its mode, and each constraint file in a plain timing session against the project's constraints and flat timing. The results are in [the hand-off record](runs/handoff.rst): on the layouts of port-route-13 and top-route-24 (handoff-9) all 482 check lines passed, once the notch route check let its global route end congested and judged the pins by the detailed route. The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
-- `make model` runs the protocol models outside CI (it needs the Debian package rumur), `make bench-sim` runs the fourteen bench runs in the simulator, `make bench-late_words` and `make bench-sram_bunch` run the listed misses, which fail, and `make interface-figures` measures the interface's latency figures.
+- `make model` runs the protocol models outside CI (it needs the Debian package rumur), `make bench-sim` runs the fifteen bench runs in the simulator, `make bench-late_words` and `make bench-sram_bunch` run the listed misses, which fail, and `make interface-figures` measures the interface's latency figures.
 
 `build/` holds every result and is rebuilt from the committed files.
