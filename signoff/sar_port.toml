@@ -135,23 +135,24 @@ to = [
   "u_egress_reader.issued", "u_egress_reader.line_valid", "u_egress_reader.rreq_valid",
   "u_egress_reader.u_release_queue.read_ptr", "u_egress_reader.u_release_queue.write_ptr",
   "u_egress_reader.walk_active", "u_egress_reader.walk_left", "u_egress_unloader.map_valid",
-  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.order_count",
+  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.held_valid",
+  "u_ingress.u_buffer.list_count", "u_ingress.u_buffer.order_count",
   "u_ingress.u_buffer.order_head", "u_ingress.u_buffer.order_tail", "u_ingress.u_buffer.order_valid",
-  "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.queue_count",
-  "u_ingress.u_buffer.queue_head", "u_ingress.u_buffer.queue_tail", "u_ingress.u_buffer.reserved",
-  "u_ingress.u_buffer.row_turn", "u_ingress.u_buffer.turn_write", "u_ingress.u_buffer.written",
+  "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.pool_free",
+  "u_ingress.u_buffer.reserved", "u_ingress.u_buffer.row_turn", "u_ingress.u_buffer.turn_write",
+  "u_ingress.u_buffer.written",
   "u_ingress.u_builder.cell_first", "u_ingress.u_builder.cell_valid", "u_ingress.u_builder.out_active",
   "u_ingress.u_builder.out_beat", "u_ingress.u_builder.read_on_q", "u_ingress.u_builder.stage1_valid",
   "u_ingress.u_builder.stage2_valid", "u_ingress.u_builder.stage3_valid", "u_ingress.u_builder.stage4_valid",
   "u_ingress.u_builder.stage5_valid", "u_ingress.u_builder.start_valid", "u_ingress.u_builder.step_left",
   "u_ingress.u_builder.wait1", "u_ingress.u_builder.wait2", "u_ingress.u_calendar.abort",
-  "u_ingress.u_calendar.answer_ctrl", "u_ingress.u_calendar.back_valid", "u_ingress.u_calendar.held_done",
-  "u_ingress.u_calendar.held_valid", "u_ingress.u_calendar.lookup_now", "u_ingress.u_calendar.lookup_slot",
-  "u_ingress.u_calendar.merge_wait", "u_ingress.u_calendar.page_active", "u_ingress.u_calendar.page_request",
-  "u_ingress.u_calendar.phase", "u_ingress.u_calendar.plan_read", "u_ingress.u_calendar.plan_write",
-  "u_ingress.u_calendar.request_due", "u_ingress.u_calendar.request_next", "u_ingress.u_calendar.sync_q",
-  "u_ingress.u_calendar.synced", "u_ingress.u_calendar.tbl_rdata", "u_ingress.u_calendar.visit_request",
-  "u_ingress.u_calendar.word_written", "u_ingress.u_cdc.drop_count", "u_ingress.u_cdc.drop_gray",
+  "u_ingress.u_calendar.answer_ctrl", "u_ingress.u_calendar.answer_entry",
+  "u_ingress.u_calendar.g_page[*].g_entry[*].entry",
+  "u_ingress.u_calendar.g_page[*].g_entry[*].u_gate.u_icg.ENA", "u_ingress.u_calendar.lookup_now",
+  "u_ingress.u_calendar.lookup_slot", "u_ingress.u_calendar.page_active", "u_ingress.u_calendar.page_request",
+  "u_ingress.u_calendar.phase", "u_ingress.u_calendar.request_due", "u_ingress.u_calendar.request_next",
+  "u_ingress.u_calendar.sync_q", "u_ingress.u_calendar.synced", "u_ingress.u_calendar.tbl_rdata",
+  "u_ingress.u_calendar.visit_request", "u_ingress.u_cdc.drop_count", "u_ingress.u_cdc.drop_gray",
   "u_ingress.u_cdc.free_gray[6]", "u_ingress.u_cdc.held_cycles", "u_ingress.u_cdc.pin_valid",
   "u_ingress.u_cdc.rx_stopped", "u_ingress.u_table.answer", "u_ingress.u_table.arrival_valid",
   "u_ingress.u_table.commit_send", "u_ingress.u_table.ev_cell_sent", "u_ingress.u_table.ev_discard_wait",
@@ -184,8 +185,8 @@ from = ["tx_rst_n"]
 to = ["u_egress_unloader.map_valid", "u_egress_unloader.tx_stopped"]
 reason = "assertion of the tx reset reaches only these two tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer, and both take their reset values at the next edge. The read side stops on the stop register, so its pointers and output register move together whatever the phase of the assertion, and the crossing pointer counts only words that map_valid showed. The release comes only from the synchronizer's second flop"
 
-# The mixes of rates and sizes on one port (review item W1) and the bunches
-# on one SRAM that bring its write queue to the arrival hold, kept out of the
+# The mixes of rates and sizes on one port (review item W1) and the two runs
+# that bunch words on one SRAM (review items F1 and F8), kept out of the
 # bench's list of runs, which sign-off holds to twelve; they count for the
 # coverage and mutation checks
 [[extra_bench]]
@@ -217,5 +218,6 @@ files = [
   "tb/sar_tb.sv"
 ]
 inc = ["tb"]
-plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25"]
+plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25",
+            "+test=sram_bunch +pclk_ns=1.25"]
 timescale = "1ns/1ps"

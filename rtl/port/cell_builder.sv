@@ -4,7 +4,7 @@ module cell_builder
 #(
   localparam int SPACE_W   = $clog2(RING_WORDS_PER_TS * N_TS + 1),
   localparam int LIMIT_W   = SPACE_W + 2,
-  localparam int PENDING_W = 5
+  localparam int PENDING_W = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -44,7 +44,6 @@ module cell_builder
 
   // RING READS
   output logic [2:0]                read_on,        // one-hot SRAM of this cycle's read
-  output logic [1:0]                read_next_on,   // the same for the next cycle, SRAMs 0 and 1
   output logic [BUF_ADDR_W-1:0]     read_addr,
   input  logic [2:0][127:0]         read_data,
   output logic [BUF_ADDR_W-1:0]     turn_row,       // row whose turn the next read takes
@@ -73,7 +72,7 @@ module cell_builder
   logic [CTX_W-1:0]     stage3_ctx;
   logic                 stage2_early;
   logic [SPACE_W:0]     stage3_nine;      // 9 x size
-  logic [5:0]           stage3_pending;   // pending + 7 + early words
+  logic [PENDING_W:0]   stage3_pending;   // pending + 7 + early words
   logic [PORT_W-1:0]    header_port;
   logic [CTX_W-1:0]     header_dest;
   logic                 hit1;
@@ -128,7 +127,8 @@ module cell_builder
     stage3_ctx     <= stage2_ctx;
     stage2_early   <= hit1;
     stage3_nine    <= (SPACE_W + 1)'({visit_size, 3'b000}) + (SPACE_W + 1)'(visit_size);
-    stage3_pending <= 6'(pending_count) + 6'(FILL_BASE) + 6'(stage2_early) + 6'(hit2);
+    stage3_pending <= (PENDING_W + 1)'(pending_count) + (PENDING_W + 1)'(FILL_BASE)
+                    + (PENDING_W + 1)'(stage2_early) + (PENDING_W + 1)'(hit2);
   end
 
   always_ff @(posedge clk) begin
@@ -147,7 +147,7 @@ module cell_builder
 
   always_ff @(posedge clk) begin
     visit_late    <= hit3;
-    visit_pending <= stage3_pending != 6'(FILL_BASE);
+    visit_pending <= stage3_pending != (PENDING_W + 1)'(FILL_BASE);
   end
 
   // READ ADDRESS START
@@ -234,8 +234,8 @@ module cell_builder
     start_sram = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   end
 
-  // The one-hot SRAM of the read is kept in flops, and its next value is given out too,
-  // so that SRAM port selection starts from registers.
+  // The one-hot SRAM of the read is kept in flops, so that SRAM port selection starts
+  // from registers.
   logic [3:0] left_next;
   logic [1:0] sram_next;
   logic [2:0] read_on_q;
@@ -245,7 +245,6 @@ module cell_builder
   assign read_valid   = step_left != '0;
   assign read_addr    = step_addr;
   assign read_on      = read_on_q;
-  assign read_next_on = read_on_next[1:0];
 
   always_comb begin
     left_next = step_left;

@@ -1,9 +1,9 @@
-// Context ring buffer in three SRAMs, with a write queue per SRAM and in-order commit of written words.
+// Context ring buffer in three SRAMs, with a shared write pool and in-order commit of written words.
 module ctx_buffer
   import sar_pkg::*;
 #(
   parameter  int INDEX_W   = 4,
-  localparam int PENDING_W = 5
+  localparam int PENDING_W = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -23,6 +23,8 @@ module ctx_buffer
   // ROW TURNS
   input  logic [BUF_ADDR_W-1:0]  ahead_row,
   output logic [1:0]             ahead_turn,
+  input  logic [BUF_ADDR_W-1:0]  beyond_row,
+  output logic [1:0]             beyond_turn,
   input  logic [BUF_ADDR_W-1:0]  turn_row,
   output logic [1:0]             turn_of_row,
 
@@ -35,14 +37,6 @@ module ctx_buffer
   input  logic [CTX_W-1:0]       pending_ctx,
   output logic [PENDING_W-1:0]   pending_count,
 
-  // CALENDAR PAGE WORDS
-  input  logic [1:0]             page_read,
-  input  logic [BUF_ADDR_W-1:0]  page_read_addr,
-  input  logic [1:0]             page_write_plan,
-  input  logic [1:0]             page_write,
-  input  logic [BUF_ADDR_W-1:0]  page_write_addr,
-  input  logic [127:0]           page_wdata,
-
   // CELL READS
   input  logic [2:0]             read_on,   // one-hot SRAM of the cell read
   input  logic [BUF_ADDR_W-1:0]  read_addr,
@@ -52,16 +46,18 @@ module ctx_buffer
   output logic [1:0]             ev_in_words
 );
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int QUEUE_W     = $clog2(QUEUE_DEPTH);
-  localparam int ORDER_DEPTH = 16;
+  localparam int POOL        = 48;
+  localparam int POOL_W      = $clog2(POOL);
+  localparam int ORDER_DEPTH = 128;
   localparam int ORDER_W     = $clog2(ORDER_DEPTH);
 
-  // An arrival that the lane takes is counted in its queue 4 cycles later, and the 3 taken
-  // before it may not be counted yet, so the lane takes arrivals only while every queue
-  // has room for 4 more words. A word therefore never finds its queue full.
+  // An arrival that the lane takes is counted in the pool 4 cycles later, and the 3 taken
+  // before it may not be counted yet. Within the demapper's burst rule neither hold is
+  // ever reached; they keep a word from finding the pool or the order FIFO full on input
+  // that breaks the rule, so that such words wait in the ingress FIFO and are counted
+  // there if it overflows.
   localparam int IN_FLIGHT   = 3;
-  localparam int QUEUE_HOLD  = QUEUE_DEPTH - IN_FLIGHT;
+  localparam int POOL_HOLD   = POOL - IN_FLIGHT;
   localparam int ORDER_HOLD  = ORDER_DEPTH - IN_FLIGHT;
 
   // ADDRESS STAGE
@@ -144,98 +140,179 @@ module ctx_buffer
   end
 
   assign ahead_turn  = turn_view[ahead_row];
+  assign beyond_turn = turn_view[beyond_row];
   assign turn_of_row = turn_view[turn_row];
 
-  // WRITE QUEUES
+  // WRITE POOL
+  // Words wait for their SRAM in one pool of entries shared by the three SRAMs, so a word
+  // for a busy SRAM never holds back a word for another one. Each SRAM keeps its entries
+  // in a linked list in the order of the words, and writes from a register of its own.
+  // Each cycle the pool refills one register that is empty or being written, that of the
+  // SRAM with the longest list.
   logic [2:0]                  push;
   logic [2:0]                  read_hit;
-  logic [2:0]                  page_read_hit;
-  logic [2:0]                  page_plan_hit;
-  logic [2:0]                  page_write_hit;
   logic [2:0]                  write_go;
-  logic [2:0]                  token_hit;
-  logic [2:0][QUEUE_W-1:0]     queue_head;
-  logic [2:0][QUEUE_W-1:0]     queue_tail;
-  logic [2:0][QUEUE_W:0]       queue_count;
-  logic [2:0][QUEUE_W:0]       reserved;      // queued or on the way
-  logic [2:0]                  queue_hold;
-  logic [BUF_ADDR_W-1:0]       queue_addr  [3][QUEUE_DEPTH];
-  logic [127:0]                queue_data  [3][QUEUE_DEPTH];
+  logic [2:0]                  refill;
+  logic [1:0]                  refill_sram;
+  logic                        refill_any;
+  logic [POOL-1:0]             pool_free;
+  logic [POOL_W-1:0]           alloc;
+  logic [POOL_W:0]             reserved;      // entries taken or on the way
+  logic [BUF_ADDR_W-1:0]       pool_addr  [POOL];
+  logic [127:0]                pool_data  [POOL];
+  logic [POOL_W-1:0]           pool_next  [POOL];
+  logic [2:0][POOL_W-1:0]      list_head;
+  logic [2:0][POOL_W-1:0]      list_tail;
+  logic [2:0][POOL_W:0]        list_count;
+  logic [POOL_W-1:0]           refill_entry;
+  logic [POOL_W-1:0]           refill_next;
+  logic [BUF_ADDR_W-1:0]       refill_addr;
+  logic [127:0]                refill_data;
+  logic [2:0]                  held_valid;
+  logic [2:0][BUF_ADDR_W-1:0]  held_addr;
+  logic [2:0][127:0]           held_data;
   logic [2:0][BUF_ADDR_W-1:0]  sram_addr;
   logic [2:0]                  sram_req;
   logic [2:0]                  sram_write;
-  logic [2:0][127:0]           sram_wdata;
 
-  for (genvar q = 0; q < 3; q++) begin : g_queue
-    assign push[q]      = place_enqueue && (place_sram == 2'(q));
-    assign token_hit[q] = token_valid && token_enqueue && (token_sram == 2'(q));
-    assign read_hit[q]       = read_on[q];
-    assign page_read_hit[q]  = (q < 2) ? page_read[q % 2] : 1'b0;
-    assign page_plan_hit[q]  = (q < 2) ? page_write_plan[q % 2] : 1'b0;
-    assign page_write_hit[q] = (q < 2) ? page_write[q % 2] : 1'b0;
-    assign write_go[q]       = !read_hit[q] && !page_read_hit[q] && !page_plan_hit[q]
-                            && (queue_count[q] != '0);
-
-    // A word is reserved in its queue when the lane accepts it, two cycles before the push.
-    assign queue_hold[q] = reserved[q] >= (QUEUE_W + 1)'(QUEUE_HOLD);
-
-    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-      logic entry_clk;
-
-      sar_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (push[q] && (queue_tail[q] == QUEUE_W'(e))),
-        .test_mode (test_mode),
-        .gclk      (entry_clk)
-      );
-
-      logic [BUF_ADDR_W-1:0] entry_addr;
-      logic [127:0]          entry_data;
-
-      always_ff @(posedge entry_clk) begin
-        entry_addr <= place_addr;
-        entry_data <= release_data;
+  // Lowest free entry
+  always_comb begin
+    alloc = '0;
+    for (int e = POOL - 1; e >= 0; e--) begin
+      if (pool_free[e]) begin
+        alloc = POOL_W'(e);
       end
-
-      assign queue_addr[q][e] = entry_addr;
-      assign queue_data[q][e] = entry_data;
     end
+  end
+
+  for (genvar e = 0; e < POOL; e++) begin : g_entry
+    logic entry_clk;
+
+    sar_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (place_enqueue && (alloc == POOL_W'(e))),
+      .test_mode (test_mode),
+      .gclk      (entry_clk)
+    );
+
+    logic [BUF_ADDR_W-1:0] entry_addr;
+    logic [127:0]          entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= place_addr;
+      entry_data <= release_data;
+    end
+
+    assign pool_addr[e] = entry_addr;
+    assign pool_data[e] = entry_data;
+  end
+
+  // REFILL
+  always_comb begin
+    logic [2:0] wants;
+    for (int q = 0; q < 3; q++) begin
+      wants[q] = (list_count[q] != '0) && (!held_valid[q] || write_go[q]);
+    end
+    refill_sram = 2'd0;
+    if (wants[1] && (!wants[0] || (list_count[1] > list_count[0]))) begin
+      refill_sram = 2'd1;
+    end
+    if (wants[2] && (!wants[refill_sram] || (list_count[2] > list_count[refill_sram]))) begin
+      refill_sram = 2'd2;
+    end
+    refill_any = |wants;
+    for (int q = 0; q < 3; q++) begin
+      refill[q] = refill_any && (refill_sram == 2'(q));
+    end
+  end
+
+  assign refill_entry = list_head[refill_sram];
+
+  always_comb begin
+    refill_addr = '0;
+    refill_data = '0;
+    refill_next = '0;
+    for (int e = 0; e < POOL; e++) begin
+      refill_addr = refill_addr | (pool_addr[e] & {BUF_ADDR_W{refill_entry == POOL_W'(e)}});
+      refill_data = refill_data | (pool_data[e] & {128{refill_entry == POOL_W'(e)}});
+      refill_next = refill_next | (pool_next[e] & {POOL_W{refill_entry == POOL_W'(e)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_free <= '1;
+      reserved  <= '0;
+    end else begin
+      pool_free <= (pool_free & ~(POOL'(place_enqueue) << alloc))
+                 | (POOL'(refill_any) << refill_entry);
+      reserved  <= reserved + (POOL_W + 1)'(token_valid && token_enqueue) - (POOL_W + 1)'(refill_any);
+    end
+  end
+
+  // LISTS
+  // A push links the new entry behind the tail, or starts the list when it is empty or
+  // its last entry leaves in the same cycle.
+  logic [2:0] link;
+
+  for (genvar q = 0; q < 3; q++) begin : g_list
+    assign push[q] = place_enqueue && (place_sram == 2'(q));
+    assign link[q] = push[q] && (list_count[q] > ((POOL_W + 1)'(refill[q])));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queue_head[q]  <= '0;
-        queue_tail[q]  <= '0;
-        queue_count[q] <= '0;
-        reserved[q]    <= '0;
+        list_count[q] <= '0;
       end else begin
-        if (push[q]) begin
-          queue_tail[q] <= queue_tail[q] + 1'b1;
-        end
-        if (write_go[q]) begin
-          queue_head[q] <= queue_head[q] + 1'b1;
-        end
-        queue_count[q] <= queue_count[q] + (QUEUE_W + 1)'(push[q]) - (QUEUE_W + 1)'(write_go[q]);
-        reserved[q]    <= reserved[q] + (QUEUE_W + 1)'(token_hit[q]) - (QUEUE_W + 1)'(write_go[q]);
+        list_count[q] <= list_count[q] + (POOL_W + 1)'(push[q]) - (POOL_W + 1)'(refill[q]);
       end
     end
 
-    // The cell read owns its SRAM. The calendar takes only a port that the cell read leaves
-    // free, and a planned calendar write holds the queue off for the cycle.
-    always_comb begin
-      if (read_hit[q]) begin
-        sram_addr[q] = read_addr;
-      end else if (page_read_hit[q]) begin
-        sram_addr[q] = page_read_addr;
-      end else if (page_plan_hit[q]) begin
-        sram_addr[q] = page_write_addr;
-      end else begin
-        sram_addr[q] = queue_addr[q][queue_head[q]];
+    always_ff @(posedge clk) begin
+      if (push[q]) begin
+        list_tail[q] <= alloc;
+      end
+      if (push[q] && !link[q]) begin
+        list_head[q] <= alloc;
+      end else if (refill[q]) begin
+        list_head[q] <= refill_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 3; q++) begin
+      if (link[q]) begin
+        pool_next[list_tail[q]] <= alloc;
+      end
+    end
+  end
+
+  // WRITE REGISTERS
+  // The cell read owns its SRAM
+  for (genvar q = 0; q < 3; q++) begin : g_write
+    assign read_hit[q] = read_on[q];
+    assign write_go[q] = held_valid[q] && !read_hit[q];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[q] <= 1'b0;
+      end else if (refill[q]) begin
+        held_valid[q] <= 1'b1;
+      end else if (write_go[q]) begin
+        held_valid[q] <= 1'b0;
       end
     end
 
-    assign sram_wdata[q] = page_plan_hit[q] ? page_wdata : queue_data[q][queue_head[q]];
-    assign sram_req[q]   = read_hit[q] || page_read_hit[q] || page_write_hit[q] || write_go[q];
-    assign sram_write[q] = page_write_hit[q] || write_go[q];
+    always_ff @(posedge clk) begin
+      if (refill[q]) begin
+        held_addr[q] <= refill_addr;
+        held_data[q] <= refill_data;
+      end
+    end
+
+    assign sram_addr[q]  = read_hit[q] ? read_addr : held_addr[q];
+    assign sram_req[q]   = read_hit[q] || write_go[q];
+    assign sram_write[q] = write_go[q];
   end
 
   // SRAMS
@@ -244,7 +321,7 @@ module ctx_buffer
     .req   (sram_req[0]),
     .write (sram_write[0]),
     .addr  (sram_addr[0]),
-    .wdata (sram_wdata[0]),
+    .wdata (held_data[0]),
     .rdata (read_data[0])
   );
 
@@ -253,7 +330,7 @@ module ctx_buffer
     .req   (sram_req[1]),
     .write (sram_write[1]),
     .addr  (sram_addr[1]),
-    .wdata (sram_wdata[1]),
+    .wdata (held_data[1]),
     .rdata (read_data[1])
   );
 
@@ -262,7 +339,7 @@ module ctx_buffer
     .req   (sram_req[2]),
     .write (sram_write[2]),
     .addr  (sram_addr[2]),
-    .wdata (sram_wdata[2]),
+    .wdata (held_data[2]),
     .rdata (read_data[2])
   );
 
@@ -293,7 +370,8 @@ module ctx_buffer
   end
 
   assign retire       = order_valid[order_head] && retire_written;
-  assign arrival_hold = (|queue_hold) || (order_count >= (ORDER_W + 1)'(ORDER_HOLD));
+  assign arrival_hold = (reserved >= (POOL_W + 1)'(POOL_HOLD))
+                     || (order_count >= (ORDER_W + 1)'(ORDER_HOLD));
 
   always_ff @(posedge clk) begin
     if (order_push) begin
@@ -366,17 +444,12 @@ module ctx_buffer
   end
 
   // CHECKS
-  for (genvar q = 0; q < 3; q++) begin : g_check
-    page_port_free: assert property (@(posedge clk)
-      (rst_n !== 1'b1) || !(read_hit[q] && (page_read_hit[q] || page_write_hit[q])));
+  pool_overflow: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !place_enqueue || (pool_free != '0));
 
-    queue_overflow: assert property (@(posedge clk)
-      (rst_n !== 1'b1) || !push[q] || (queue_count[q] < (QUEUE_W + 1)'(QUEUE_DEPTH)));
-
-    reserve_room: assert property (@(posedge clk)
-      (rst_n !== 1'b1) || !token_hit[q] || (reserved[q] < (QUEUE_W + 1)'(QUEUE_DEPTH))
-      || write_go[q]);
-  end
+  pool_reserve: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || !(token_valid && token_enqueue) || (reserved < (POOL_W + 1)'(POOL))
+    || refill_any);
 
   order_overflow: assert property (@(posedge clk)
     (rst_n !== 1'b1) || !order_push || (order_count < (ORDER_W + 1)'(ORDER_DEPTH)));

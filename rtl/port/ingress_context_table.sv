@@ -29,6 +29,8 @@ module ingress_context_table
   output logic [INDEX_W-1:0]        token_index,
   output logic [BUF_ADDR_W-1:0]     ahead_row,        // row after the row of a token
   input  logic [1:0]                ahead_turn,       // its recorded turn
+  output logic [BUF_ADDR_W-1:0]     beyond_row,       // the row after that one
+  input  logic [1:0]                beyond_turn,
 
   // VISITS
   input  logic                      setup_read,
@@ -73,6 +75,8 @@ module ingress_context_table
   localparam logic [1:0] OP_SETUP   = 2'd1;
   localparam logic [1:0] OP_VISIT   = 2'd2;
 
+  localparam logic [1:0] NO_SRAM    = 2'd3;
+
   // STATE LAYOUT
   typedef struct packed {
     logic [TS_W-1:0] block;
@@ -82,7 +86,7 @@ module ingress_context_table
   typedef struct packed {
     logic [SPACE_W-1:0] space;        // free ring words
     position_t          write_at;
-    logic [1:0]         write_sram;   // SRAM of the next word inside its row
+    logic [1:0]         write_sram;   // SRAM of the next word inside its row, none in a new ring
     position_t          read_at;
     logic [3:0]         offset;       // bytes already sent from the oldest word
     logic               running;
@@ -293,18 +297,22 @@ module ingress_context_table
   logic [RING_W-1:0]  lane_ring;
   lane_t              lane_setup;
   logic [1:0]         lane_ahead;
+  logic [1:0]         lane_beyond;
   logic               merge;
-  logic [1:0]         ahead_q [N_CTX];
+  logic [1:0]         ahead_q  [N_CTX];
+  logic [1:0]         beyond_q [N_CTX];
 
   always_comb begin
-    lane_ring  = '0;
-    lane_setup = '0;
-    lane_ahead = '0;
+    lane_ring   = '0;
+    lane_setup  = '0;
+    lane_ahead  = '0;
+    lane_beyond = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      lane_ring  = lane_ring  | (ring_q[c]  & {RING_W{issue_ctx == CTX_W'(c)}});
-      lane_setup = lane_setup | ({setup_q[c][SETUP_W-1], setup_q[c][2*TS_W-1:0]}
-                                 & {LANE_W{issue_ctx == CTX_W'(c)}});
-      lane_ahead = lane_ahead | (ahead_q[c] & {2{issue_ctx == CTX_W'(c)}});
+      lane_ring   = lane_ring   | (ring_q[c]  & {RING_W{issue_ctx == CTX_W'(c)}});
+      lane_setup  = lane_setup  | ({setup_q[c][SETUP_W-1], setup_q[c][2*TS_W-1:0]}
+                                   & {LANE_W{issue_ctx == CTX_W'(c)}});
+      lane_ahead  = lane_ahead  | (ahead_q[c]  & {2{issue_ctx == CTX_W'(c)}});
+      lane_beyond = lane_beyond | (beyond_q[c] & {2{issue_ctx == CTX_W'(c)}});
     end
   end
 
@@ -318,6 +326,7 @@ module ingress_context_table
   ring_t              snap_ring;
   lane_t              snap_setup;
   logic [1:0]         snap_ahead;  // recorded turn of the row after the write row
+  logic [1:0]         snap_beyond; // and of the row after that
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +344,8 @@ module ingress_context_table
     op_index   <= issue_index;
     snap_ring  <= merge ? record_ring : ring_t'(lane_ring);
     snap_setup <= merge ? record_setup : lane_setup;
-    snap_ahead <= lane_ahead;
+    snap_ahead  <= lane_ahead;
+    snap_beyond <= lane_beyond;
   end
 
   // DECISION INPUTS
@@ -356,6 +366,9 @@ module ingress_context_table
   // ROW TURNS
   // A row start that moves its row takes the SRAM after that of the newest accepted word,
   // so the writes of contexts fed in step rotate over the SRAMs whatever their blocks.
+  // It skips an SRAM that would put two consecutive words of its context into one SRAM:
+  // that of the context's previous word, and the one whose row would end in the SRAM
+  // where the next row starts if that row keeps its turn.
   logic       last_valid;
   logic [1:0] last_sram;
   logic [1:0] newest_sram;
@@ -381,18 +394,23 @@ module ingress_context_table
 
   logic [1:0][CTX_W-1:0] visit_held_ctx;
   logic [1:0][3:0]       visit_held_left;
-  logic                  reading;        // a cell read of the context is still to come
+  logic [1:0][3:0]       visit_held_freed;
+  logic [4:0]            recent_freed;   // words freed by visits whose reads may still come
 
-  assign reading = ((visit_held_left[0] != '0) && (visit_held_ctx[0] == op_ctx))
-                || ((visit_held_left[1] != '0) && (visit_held_ctx[1] == op_ctx));
+  assign recent_freed = (((visit_held_left[0] != '0) && (visit_held_ctx[0] == op_ctx))
+                    ? 5'(visit_held_freed[0]) : 5'd0)
+                 + (((visit_held_left[1] != '0) && (visit_held_ctx[1] == op_ctx))
+                    ? 5'(visit_held_freed[1]) : 5'd0);
 
   // Row of the ring after the write row, whose turn the token looks up for the next row start
   logic [BUF_ADDR_W-1:0] block_abs;
   logic [BUF_ADDR_W-1:0] base_row;
   logic [BUF_ADDR_W-1:0] write_row;
   logic [BUF_ADDR_W-1:0] row_after;
+  logic [BUF_ADDR_W-1:0] row_beyond;
   logic [1:0]            write_third;
   logic                  ring_end;
+  logic                  ring_end_after;
 
   always_comb begin
     if (ring_now.write_at.word >= 4'd6) begin
@@ -410,6 +428,10 @@ module ingress_context_table
   assign ring_end  = (write_third == 2'd2) && (ring_now.write_at.block + 1'b1 == setup_now.size);
   assign row_after = ring_end ? base_row : write_row + 1'b1;
 
+  // A ring has at least three rows, so only one of the two steps can wrap.
+  assign ring_end_after = (write_third == 2'd1) && (ring_now.write_at.block + 1'b1 == setup_now.size);
+  assign row_beyond     = ring_end_after ? base_row : row_after + 1'b1;
+
   // Each context's entry is written at the token of its row start, at least two cycles
   // before the lane reads it for the next row start.
   logic ahead_write;
@@ -419,7 +441,8 @@ module ingress_context_table
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CTX; c++) begin
       if (ahead_write && (token_ctx == CTX_W'(c))) begin
-        ahead_q[c] <= ahead_turn;
+        ahead_q[c]  <= ahead_turn;
+        beyond_q[c] <= beyond_turn;
       end
     end
   end
@@ -438,16 +461,40 @@ module ingress_context_table
 
   // A row start whose three slots hold no unread word takes the chosen SRAM, any other
   // word follows its row: the recorded turn at a row start, one SRAM on inside the row.
+  // The slots hold an unread word while fewer than 3 free words precede the words that
+  // recent visits freed, because those may still be read.
   function automatic arrival_t arrive(input ring_t ring, input logic enable,
-                                      input logic [TS_W-1:0] size, input logic [1:0] chosen,
-                                      input logic [1:0] kept, input logic held);
+                                      input logic [TS_W-1:0] size, input logic [1:0] first,
+                                      input logic [1:0] kept, input logic [1:0] beyond,
+                                      input logic [4:0] freed);
     arrival_t   result;
     logic       enabled;
     logic       wait_full;
     logic       free_row;
+    logic [1:0] previous;
+    logic [1:0] across;
+    logic [1:0] second;
+    logic [1:0] chosen;
     logic [1:0] sram;
     enabled   = enable;
-    free_row  = !held && (ring.space >= SPACE_W'(3));
+    free_row  = ring.space >= SPACE_W'(3) + SPACE_W'(freed);
+    case (ring.write_sram)
+      2'd0:    previous = 2'd2;
+      2'd1:    previous = 2'd0;
+      2'd2:    previous = 2'd1;
+      default: previous = NO_SRAM;
+    endcase
+    // The first row start of a new ring has no previous word, and its lookup of the next
+    // row's turn is from the ring's last enable. Every row of a new ring moves.
+    across    = (previous == NO_SRAM) ? NO_SRAM : next_sram(beyond);
+    second    = next_sram(first);
+    if ((first != previous) && (first != across)) begin
+      chosen = first;
+    end else if ((second != previous) && (second != across)) begin
+      chosen = second;
+    end else begin
+      chosen = next_sram(second);
+    end
     if (!row_start(ring.write_at.word)) begin
       sram = ring.write_sram;
     end else if (free_row) begin
@@ -487,9 +534,9 @@ module ingress_context_table
   logic     drop_unprov;
 
   assign from_snap    = arrive(snap_ring, snap_setup.enable, snap_setup.size, chosen_sram,
-                               snap_ahead, reading);
+                               snap_ahead, snap_beyond, recent_freed);
   assign from_record  = arrive(record_ring, record_setup.enable, record_setup.size, chosen_sram,
-                               snap_ahead, reading);
+                               snap_ahead, snap_beyond, recent_freed);
   assign arrival      = forward ? from_record : from_snap;
   assign ring_arrival = arrival.ring;
   assign accept       = arrival_op && context_ok && arrival.accept;
@@ -633,7 +680,8 @@ module ingress_context_table
   // VISITS IN FLIGHT
   // The words that a visit frees are read up to 10 cycles after its decision, and a word
   // decided now reaches its SRAM 3 cycles later at the earliest. For 8 cycles after a visit
-  // a row start of that context therefore keeps its turn, whose first slot is read first.
+  // a row start of that context whose slots may hold those words therefore keeps its
+  // turn, whose first slot is read first.
   localparam int READ_HOLD = 8;
 
   always_ff @(posedge clk) begin
@@ -653,8 +701,10 @@ module ingress_context_table
 
   always_ff @(posedge clk) begin
     if (visit_op && send) begin
-      visit_held_ctx[1] <= visit_held_ctx[0];
-      visit_held_ctx[0] <= op_ctx;
+      visit_held_ctx[1]   <= visit_held_ctx[0];
+      visit_held_ctx[0]   <= op_ctx;
+      visit_held_freed[1] <= visit_held_freed[0];
+      visit_held_freed[0] <= take_7 ? 4'd7 : 4'd6;
     end
   end
 
@@ -664,8 +714,9 @@ module ingress_context_table
   always_comb begin
     ring_setup = ring_now;
     if (setup_new.enable && !setup_now.enable) begin
-      ring_setup       = '0;
-      ring_setup.space = setup_new_space;
+      ring_setup            = '0;
+      ring_setup.space      = setup_new_space;
+      ring_setup.write_sram = NO_SRAM;
     end
   end
 
@@ -729,6 +780,7 @@ module ingress_context_table
     token_word  <= ring_now.write_at.word;
     token_index <= op_index;
     ahead_row   <= row_after;
+    beyond_row  <= row_beyond;
   end
 
   // COMMIT

@@ -40,7 +40,7 @@ module ingress_path
   localparam int INDEX_W   = 5;   // 32-word crossing FIFO
   localparam int SPACE_W   = $clog2(RING_WORDS_PER_TS * N_TS + 1);
   localparam int LIMIT_W   = SPACE_W + 2;
-  localparam int PENDING_W = 5;
+  localparam int PENDING_W = 8;
 
   // CROSSING
   logic               word_valid;
@@ -87,6 +87,8 @@ module ingress_path
   logic [INDEX_W-1:0]        token_index;
   logic [BUF_ADDR_W-1:0]     ahead_row;
   logic [1:0]                ahead_turn;
+  logic [BUF_ADDR_W-1:0]     beyond_row;
+  logic [1:0]                beyond_turn;
   logic                      setup_read;
   logic [CTX_W-1:0]          setup_read_ctx;
   logic                      setup_valid;
@@ -132,6 +134,8 @@ module ingress_path
     .token_index     (token_index),
     .ahead_row       (ahead_row),
     .ahead_turn      (ahead_turn),
+    .beyond_row      (beyond_row),
+    .beyond_turn     (beyond_turn),
     .setup_read      (setup_read),
     .setup_read_ctx  (setup_read_ctx),
     .setup_valid     (setup_valid),
@@ -165,16 +169,9 @@ module ingress_path
   );
 
   // RING BUFFER
-  logic [1:0]                page_read;
-  logic [BUF_ADDR_W-1:0]     page_read_addr;
-  logic [1:0]                page_write_plan;
-  logic [1:0]                page_write;
-  logic [BUF_ADDR_W-1:0]     page_write_addr;
-  logic [127:0]              page_wdata;
   logic [CTX_W-1:0]          pending_ctx;
   logic [PENDING_W-1:0]      pending_count;
   logic [2:0]                read_on;
-  logic [1:0]                read_next_on;
   logic [BUF_ADDR_W-1:0]     read_addr;
   logic [2:0][127:0]         read_data;
   logic [BUF_ADDR_W-1:0]     turn_row;
@@ -197,17 +194,13 @@ module ingress_path
     .arrival_hold  (arrival_hold),
     .ahead_row     (ahead_row),
     .ahead_turn    (ahead_turn),
+    .beyond_row    (beyond_row),
+    .beyond_turn   (beyond_turn),
     .turn_row      (turn_row),
     .turn_of_row   (turn_of_row),
     .release_select (release_select),
     .release_data  (release_data),
     .release_word  (release_word),
-    .page_read       (page_read),
-    .page_read_addr  (page_read_addr),
-    .page_write_plan (page_write_plan),
-    .page_write      (page_write),
-    .page_write_addr (page_write_addr),
-    .page_wdata      (page_wdata),
     .pending_ctx   (pending_ctx),
     .pending_count (pending_count),
     .read_on       (read_on),
@@ -224,19 +217,11 @@ module ingress_path
   ingress_calendar u_calendar (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .slot_sync         (slot_sync),
     .visit_request     (visit_request),
     .visit_request_ctx (visit_request_ctx),
     .abort             (abort),
-    .cell_read_on      (read_on[1:0]),
-    .cell_read_next_on (read_next_on),
-    .page_read         (page_read),
-    .page_read_addr    (page_read_addr),
-    .page_write_plan   (page_write_plan),
-    .page_write        (page_write),
-    .page_write_addr   (page_write_addr),
-    .page_wdata        (page_wdata),
-    .page_rdata        (read_data[1:0]),
     .tbl_write         (tbl_write),
     .tbl_read          (tbl_read),
     .tbl_addr          (tbl_addr),
@@ -276,7 +261,6 @@ module ingress_path
     .commit_size       (commit_size),
     .commit_sequence   (commit_sequence),
     .read_on           (read_on),
-    .read_next_on      (read_next_on),
     .read_addr         (read_addr),
     .read_data         (read_data),
     .turn_row          (turn_row),
