@@ -7,7 +7,8 @@ BENCH_TOP := sar_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := xcheck registers traffic_changes late_and_wait first_cell rates \
-  port_disable markers congestion delay_step resets workload rate_mix size_mix queue_hold
+  port_disable markers congestion delay_step resets workload rate_mix size_mix queue_hold \
+  sram_bunch
 
 # Every run but the workload takes a faster pclk, since its APB writes
 # dominate; the workload enables its ports at the real period and then
@@ -41,7 +42,7 @@ bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
 # Listed miss: a run that fails on the present RTL, outside bench-sim and
 # sign-off's bench
-BENCH_MISSES := late_words sram_bunch
+BENCH_MISSES := late_words
 
 .PHONY: $(addprefix bench-,$(BENCH_MISSES))
 
