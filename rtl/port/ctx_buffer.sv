@@ -146,15 +146,11 @@ module ctx_buffer
   // WRITE POOL
   // Words wait for their SRAM in one pool of entries shared by the three SRAMs, so a word
   // for a busy SRAM never holds back a word for another one. Each SRAM keeps its entries
-  // in a linked list in the order of the words, and writes from a register of its own.
-  // Each cycle the pool refills one register that is empty or being written, that of the
-  // SRAM with the longest list.
+  // in a linked list in the order of the words and writes from its list's head in every
+  // cycle that the cell read leaves it.
   logic [2:0]                  push;
   logic [2:0]                  read_hit;
   logic [2:0]                  write_go;
-  logic [2:0]                  refill;
-  logic [1:0]                  refill_sram;
-  logic                        refill_any;
   logic [POOL-1:0]             pool_free;
   logic [POOL_W-1:0]           alloc;
   logic [POOL_W:0]             reserved;      // entries taken or on the way
@@ -164,13 +160,9 @@ module ctx_buffer
   logic [2:0][POOL_W-1:0]      list_head;
   logic [2:0][POOL_W-1:0]      list_tail;
   logic [2:0][POOL_W:0]        list_count;
-  logic [POOL_W-1:0]           refill_entry;
-  logic [POOL_W-1:0]           refill_next;
-  logic [BUF_ADDR_W-1:0]       refill_addr;
-  logic [127:0]                refill_data;
-  logic [2:0]                  held_valid;
-  logic [2:0][BUF_ADDR_W-1:0]  held_addr;
-  logic [2:0][127:0]           held_data;
+  logic [2:0][BUF_ADDR_W-1:0]  head_addr;
+  logic [2:0][127:0]           head_data;
+  logic [2:0][POOL_W-1:0]      head_next;
   logic [2:0][BUF_ADDR_W-1:0]  sram_addr;
   logic [2:0]                  sram_req;
   logic [2:0]                  sram_write;
@@ -207,35 +199,14 @@ module ctx_buffer
     assign pool_data[e] = entry_data;
   end
 
-  // REFILL
-  always_comb begin
-    logic [2:0] wants;
-    for (int q = 0; q < 3; q++) begin
-      wants[q] = (list_count[q] != '0) && (!held_valid[q] || write_go[q]);
-    end
-    refill_sram = 2'd0;
-    if (wants[1] && (!wants[0] || (list_count[1] > list_count[0]))) begin
-      refill_sram = 2'd1;
-    end
-    if (wants[2] && (!wants[refill_sram] || (list_count[2] > list_count[refill_sram]))) begin
-      refill_sram = 2'd2;
-    end
-    refill_any = |wants;
-    for (int q = 0; q < 3; q++) begin
-      refill[q] = refill_any && (refill_sram == 2'(q));
-    end
-  end
-
-  assign refill_entry = list_head[refill_sram];
+  logic [POOL-1:0] freed;
 
   always_comb begin
-    refill_addr = '0;
-    refill_data = '0;
-    refill_next = '0;
-    for (int e = 0; e < POOL; e++) begin
-      refill_addr = refill_addr | (pool_addr[e] & {BUF_ADDR_W{refill_entry == POOL_W'(e)}});
-      refill_data = refill_data | (pool_data[e] & {128{refill_entry == POOL_W'(e)}});
-      refill_next = refill_next | (pool_next[e] & {POOL_W{refill_entry == POOL_W'(e)}});
+    freed = '0;
+    for (int q = 0; q < 3; q++) begin
+      if (write_go[q]) begin
+        freed[list_head[q]] = 1'b1;
+      end
     end
   end
 
@@ -244,26 +215,40 @@ module ctx_buffer
       pool_free <= '1;
       reserved  <= '0;
     end else begin
-      pool_free <= (pool_free & ~(POOL'(place_enqueue) << alloc))
-                 | (POOL'(refill_any) << refill_entry);
-      reserved  <= reserved + (POOL_W + 1)'(token_valid && token_enqueue) - (POOL_W + 1)'(refill_any);
+      pool_free <= (pool_free & ~(POOL'(place_enqueue) << alloc)) | freed;
+      reserved  <= reserved + (POOL_W + 1)'(token_valid && token_enqueue)
+                 - (POOL_W + 1)'(write_go[0]) - (POOL_W + 1)'(write_go[1])
+                 - (POOL_W + 1)'(write_go[2]);
     end
   end
 
   // LISTS
   // A push links the new entry behind the tail, or starts the list when it is empty or
-  // its last entry leaves in the same cycle.
+  // its last entry is written in the same cycle. The cell read owns its SRAM.
   logic [2:0] link;
 
   for (genvar q = 0; q < 3; q++) begin : g_list
-    assign push[q] = place_enqueue && (place_sram == 2'(q));
-    assign link[q] = push[q] && (list_count[q] > ((POOL_W + 1)'(refill[q])));
+    assign push[q]     = place_enqueue && (place_sram == 2'(q));
+    assign read_hit[q] = read_on[q];
+    assign write_go[q] = !read_hit[q] && (list_count[q] != '0);
+    assign link[q]     = push[q] && (list_count[q] > ((POOL_W + 1)'(write_go[q])));
+
+    always_comb begin
+      head_addr[q] = '0;
+      head_data[q] = '0;
+      head_next[q] = '0;
+      for (int e = 0; e < POOL; e++) begin
+        head_addr[q] = head_addr[q] | (pool_addr[e] & {BUF_ADDR_W{list_head[q] == POOL_W'(e)}});
+        head_data[q] = head_data[q] | (pool_data[e] & {128{list_head[q] == POOL_W'(e)}});
+        head_next[q] = head_next[q] | (pool_next[e] & {POOL_W{list_head[q] == POOL_W'(e)}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         list_count[q] <= '0;
       end else begin
-        list_count[q] <= list_count[q] + (POOL_W + 1)'(push[q]) - (POOL_W + 1)'(refill[q]);
+        list_count[q] <= list_count[q] + (POOL_W + 1)'(push[q]) - (POOL_W + 1)'(write_go[q]);
       end
     end
 
@@ -273,10 +258,14 @@ module ctx_buffer
       end
       if (push[q] && !link[q]) begin
         list_head[q] <= alloc;
-      end else if (refill[q]) begin
-        list_head[q] <= refill_next;
+      end else if (write_go[q]) begin
+        list_head[q] <= head_next[q];
       end
     end
+
+    assign sram_addr[q]  = read_hit[q] ? read_addr : head_addr[q];
+    assign sram_req[q]   = read_hit[q] || write_go[q];
+    assign sram_write[q] = write_go[q];
   end
 
   always_ff @(posedge clk) begin
@@ -287,41 +276,13 @@ module ctx_buffer
     end
   end
 
-  // WRITE REGISTERS
-  // The cell read owns its SRAM
-  for (genvar q = 0; q < 3; q++) begin : g_write
-    assign read_hit[q] = read_on[q];
-    assign write_go[q] = held_valid[q] && !read_hit[q];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        held_valid[q] <= 1'b0;
-      end else if (refill[q]) begin
-        held_valid[q] <= 1'b1;
-      end else if (write_go[q]) begin
-        held_valid[q] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (refill[q]) begin
-        held_addr[q] <= refill_addr;
-        held_data[q] <= refill_data;
-      end
-    end
-
-    assign sram_addr[q]  = read_hit[q] ? read_addr : held_addr[q];
-    assign sram_req[q]   = read_hit[q] || write_go[q];
-    assign sram_write[q] = write_go[q];
-  end
-
   // SRAMS
   sar_sram_256x128 u_sram0 (
     .clk   (clk),
     .req   (sram_req[0]),
     .write (sram_write[0]),
     .addr  (sram_addr[0]),
-    .wdata (held_data[0]),
+    .wdata (head_data[0]),
     .rdata (read_data[0])
   );
 
@@ -330,7 +291,7 @@ module ctx_buffer
     .req   (sram_req[1]),
     .write (sram_write[1]),
     .addr  (sram_addr[1]),
-    .wdata (held_data[1]),
+    .wdata (head_data[1]),
     .rdata (read_data[1])
   );
 
@@ -339,7 +300,7 @@ module ctx_buffer
     .req   (sram_req[2]),
     .write (sram_write[2]),
     .addr  (sram_addr[2]),
-    .wdata (held_data[2]),
+    .wdata (head_data[2]),
     .rdata (read_data[2])
   );
 
@@ -449,7 +410,7 @@ module ctx_buffer
 
   pool_reserve: assert property (@(posedge clk)
     (rst_n !== 1'b1) || !(token_valid && token_enqueue) || (reserved < (POOL_W + 1)'(POOL))
-    || refill_any);
+    || (|write_go));
 
   order_overflow: assert property (@(posedge clk)
     (rst_n !== 1'b1) || !order_push || (order_count < (ORDER_W + 1)'(ORDER_DEPTH)));
