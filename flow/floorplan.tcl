@@ -18,6 +18,11 @@ check_macros $macro_orientations
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Blockages that the level sets around the taps
+if {[info procs block_between_taps] ne ""} {
+  block_between_taps
+}
+
 # Cells that the level fixes by hand, between the taps
 if {[info procs place_fixed_cells] ne ""} {
   place_fixed_cells

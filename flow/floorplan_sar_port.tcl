@@ -95,11 +95,40 @@ foreach macro [macro_instances] {
     set strap_x [expr {$core_x0 + $strap_pitch / 2 \
       + floor(($x - $macro_halo - $core_x0 - $strap_pitch / 2) / $strap_pitch) * $strap_pitch}]
     set row_end [expr {$x - $macro_halo - $site_width - [to_microns [[[ord::get_db] findMaster $tap_master] getWidth]]}]
-    set gap [odb::dbBlockage_create [ord::get_db_block] \
-      [ord::microns_to_dbu [expr {$strap_x + $strap_reach}]] [ord::microns_to_dbu [expr {$y - $macro_halo}]] \
-      [ord::microns_to_dbu $row_end] [ord::microns_to_dbu [expr {$y + $height + $macro_halo}]]]
+    set regfile_gap [list [ord::microns_to_dbu [expr {$strap_x + $strap_reach}]] \
+      [ord::microns_to_dbu [expr {$y - $macro_halo}]] [ord::microns_to_dbu $row_end] \
+      [ord::microns_to_dbu [expr {$y + $height + $macro_halo}]]]
     puts [format "register file at %.3f um, cells kept out from %.3f to %.3f um" $x [expr {$strap_x + $strap_reach}] $row_end]
   }
+}
+
+# The gap is blocked once the taps stand, around any tap column that falls
+# into it, since a hard blockage over a fixed tap fails detailed placement.
+proc block_between_taps {} {
+  global regfile_gap tap_master
+  lassign $regfile_gap x0 y0 x1 y1
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  set from $x0
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column left right
+    if {$left > $from} {
+      odb::dbBlockage_create [ord::get_db_block] $from $y0 $left $y1
+    }
+    set from [expr {max($from, $right)}]
+  }
+  if {$from < $x1} {
+    odb::dbBlockage_create [ord::get_db_block] $from $y0 $x1 $y1
+  }
+  puts [format "register file gap blocked around %d tap columns" [llength $columns]]
 }
 
 # PINS
