@@ -1375,6 +1375,10 @@
   // burst rule leaves before the other words. Software rewrites the
   // inactive ingress calendar page at the real pclk meanwhile. No word
   // may be lost.
+  localparam int BUNCHED = 62;
+  localparam int X       = 0;
+  localparam int FILLERS = 40;
+
   int bunch_periods = 150;
   int bunch_pos    [NCTX];
   int bunch_turn   [NCTX][24];
@@ -1382,6 +1386,7 @@
   int bunch_newest = 2;
   bit bunch_rewrite = 1;
   bit bunch_apb_on = 0;
+  int filler_slots [2][8] = '{'{0, 11, 22, 33, 45, 56, 67, 78}, '{5, 16, 27, 38, 50, 61, 72, 83}};
 
   // SRAM of the next word of context c by the placement rule, for row
   // starts whose row holds no unread word
@@ -1400,17 +1405,12 @@
     return sram;
   endfunction
 
-  task automatic run_sram_bunch();
-    localparam int BUNCHED  = 62;
-    localparam int X        = 0;
-    localparam int PERIOD   = 312;
-    localparam int FILLERS  = 40;
-    int filler_slots [2][8] = '{'{0, 11, 22, 33, 45, 56, 67, 78}, '{5, 16, 27, 38, 50, 61, 72, 83}};
+  // Provisioning and the row layout, after which the fillers start again
+  // from an empty ring
+  task automatic bunch_setup();
     bit filler_slot [ROUND_SLOTS];
     int slot = 0;
     int t;
-    void'($value$plusargs("periods=%d", bunch_periods));
-    watchdog_us = 40 + int'(bunch_periods * PERIOD * fab_period_ns / 1000.0);
     reset_all();
     bring_up(4'h1);
 
@@ -1472,6 +1472,14 @@
       write_in_ctx(0, c, 1, in_ctx[0][c].dport, in_ctx[0][c].dctx, in_ctx[0][c].base, 8);
     end
     wait_cycles(1500);
+  endtask
+
+  task automatic run_sram_bunch();
+    localparam int PERIOD = 312;
+    int t;
+    void'($value$plusargs("periods=%d", bunch_periods));
+    watchdog_us = 40 + int'(bunch_periods * PERIOD * fab_period_ns / 1000.0);
+    bunch_setup();
 
     // BUNCHES
     // Each period: the word in X of every bunched context, the fillers, then
@@ -1515,4 +1523,164 @@
     bunch_rewrite = 0;
     bunch_periods = 6;
     run_sram_bunch();
+  endtask
+
+  // 18. LATE COUNT
+  // Listed miss. The rows of sram_bunch, with one bunched context, the
+  // victim, left out of the bunches and sent on a schedule of its own. Only
+  // a word at the pins 88 or more cycles before a visit's first beat is
+  // sure to count at that visit. The victim's newest word of round 1
+  // follows a bunch's words in X, waits behind them and counts only at the
+  // next visit, so visit 1 sends 104 bytes and the ring keeps two words. A
+  // round of 7 words keeps them, and a round of 8 words, which keeps
+  // 7n + 1 in every window, must still find room.
+  int late_count_lead = 37;
+
+  typedef struct {
+    int cycle;
+    int ctx;
+    bit in_x;   // lies in X by the placement rule
+  } planned_word_t;
+
+  planned_word_t late_count_q [$];
+
+  // Cycle of the k-th of a row of words from cycle t, one a demapper cycle
+  function automatic int demap_cycle(int t, int k);
+    return t + int'($floor(k * RX_PERIOD / fab_period_ns));
+  endfunction
+
+  // One period of sram_bunch from cycle t without the victim. Its late
+  // word follows the words in X. Fewer filler words than in sram_bunch
+  // leave the bunched contexts room in the burst rule for victim words
+  // among theirs.
+  localparam int LATE_COUNT_FILLERS = 34;
+
+  function automatic void late_count_period(int t, int victim, bit late);
+    int k = 0;
+    for (int c = 0; c < BUNCHED; c++) begin
+      if (c == victim) continue;
+      late_count_q.push_back('{cycle: demap_cycle(t, k), ctx: c, in_x: 1});
+      k++;
+    end
+    if (late) begin
+      late_count_q.push_back('{cycle: demap_cycle(t, k), ctx: victim, in_x: 1});
+      k++;
+    end
+    for (int g = 0; g < LATE_COUNT_FILLERS; g++) begin
+      late_count_q.push_back('{cycle: demap_cycle(t, k), ctx: BUNCHED + (g % 2), in_x: 0});
+      k++;
+    end
+    for (int c = 0; c < BUNCHED; c++)
+      for (int n = 0; n < 2 && c != victim; n++) begin
+        late_count_q.push_back('{cycle: demap_cycle(t, k), ctx: c, in_x: 0});
+        k++;
+      end
+  endfunction
+
+  // Victim words in a row from cycle t, between two contexts' words
+  function automatic void late_count_insert(int t, int victim, int words);
+    int i = 0;
+    while (i < late_count_q.size() && (late_count_q[i].cycle <= t || (i > 0 && late_count_q[i].ctx == late_count_q[i - 1].ctx)))
+      i++;
+    for (int n = 0; n < words; n++) late_count_q.insert(i + n, '{cycle: t, ctx: victim, in_x: 0});
+  endfunction
+
+  task automatic run_late_count();
+    localparam int PERIOD = 312;
+    int victim = BUNCHED - 1;
+    int waiting_visit;
+    int visit [5];
+    int bunch;
+    int seen [MAX_COUNT + 1];
+    void'($value$plusargs("lead=%d", late_count_lead));
+    watchdog_us = 40;
+    bunch_setup();
+
+    // VISITS
+    // The victim starts at visit 0; the visit before finds 7 words
+    waiting_visit = round_start_cycle + 8 * plan_slot[0][victim][0];
+    while (waiting_visit - 400 < now_cycle()) waiting_visit += ROUND_CYCLES;
+    for (int j = 0; j < 5; j++) visit[j] = waiting_visit + (j + 1) * ROUND_CYCLES;
+
+    // BUNCHES
+    // Periods of sram_bunch, placed so that the late word of round 1
+    // reaches the pins 'lead' cycles before the cell of visit 1
+    bunch = visit[1] - late_count_lead - demap_cycle(0, BUNCHED - 1);
+    for (int t = bunch - PERIOD * ((bunch - now_cycle() - 50) / PERIOD); t < visit[4]; t += PERIOD)
+      late_count_period(t, victim, t == bunch);
+
+    // VICTIM
+    // Its ring holds words 0 to 3 from the layout, so the late word is the
+    // second word of a row. Row starts come right after the word before
+    // them, which keeps the rows' turn.
+    late_count_insert(waiting_visit - 330, victim, 1);
+    late_count_insert(waiting_visit - 230, victim, 2);
+    late_count_insert(waiting_visit + 100, victim, 1);
+    late_count_insert(waiting_visit + 400, victim, 2);
+
+    // Rounds 1 and 2: 7 words each, the last of round 1 late
+    late_count_insert(visit[0] + 60, victim, 1);
+    late_count_insert(visit[0] + 200, victim, 2);
+    late_count_insert(visit[0] + 350, victim, 1);
+    late_count_insert(visit[0] + 500, victim, 2);
+    late_count_insert(visit[1] + 90, victim, 2);
+    late_count_insert(visit[1] + 230, victim, 1);
+    late_count_insert(visit[1] + 420, victim, 2);
+    late_count_insert(visit[1] + 560, victim, 2);
+
+    // Round 3: 7 words here and one more
+    late_count_insert(visit[2] + 110, victim, 1);
+    late_count_insert(visit[2] + 180, victim, 1);
+    late_count_insert(visit[2] + 260, victim, 1);
+    late_count_insert(visit[2] + 440, victim, 1);
+    late_count_insert(visit[2] + 500, victim, 1);
+    late_count_insert(visit[2] + 580, victim, 1);
+    late_count_insert(visit[2] + 650, victim, 1);
+
+    // Round 4: 5 words, enough for a cell
+    late_count_insert(visit[3] + 130, victim, 1);
+    late_count_insert(visit[3] + 220, victim, 1);
+    late_count_insert(visit[3] + 310, victim, 1);
+    late_count_insert(visit[3] + 470, victim, 1);
+    late_count_insert(visit[3] + 540, victim, 1);
+
+    foreach (late_count_q[i]) begin
+      int c = late_count_q[i].ctx;
+      if (c < BUNCHED && bunch_place(c) != X && late_count_q[i].in_x)
+        fail($sformatf("bench: word of context %0d off SRAM %0d", c, X));
+      scripted_q[0].push_back('{cycle: late_count_q[i].cycle, ctx: c});
+    end
+
+    // The eighth word of round 3 reaches the pins 1456 cycles after the
+    // late word, word 16 of the stream
+    fork
+      begin
+        int t;
+        int i = 0;
+        while (sent[0][victim] < 17) wait_cycles(1);
+        t = sent_cycle[0][victim][16] + 2 * ROUND_CYCLES + 16;
+        while (i < scripted_q[0].size() && (scripted_q[0][i].cycle <= t || (i > 0 && scripted_q[0][i].ctx == scripted_q[0][i - 1].ctx)))
+          i++;
+        scripted_q[0].insert(i, '{cycle: t, ctx: victim});
+      end
+    join_none
+
+    // VICTIM CELLS
+    for (int j = 0; j < 5; j++) begin
+      int count = 0;
+      int newest;
+      wait_cycles(visit[j] + 24 - now_cycle());
+      for (int n = MIN_COUNT; n <= MAX_COUNT; n++) if (ig_counts[0][victim][n] != seen[n]) count = n;
+      seen = ig_counts[0][victim];
+      newest = sent_cycle[0][victim][sent_by(0, victim, visit[j]) - 1];
+      info($sformatf("victim visit %0d: %s, %0d bytes kept, newest word at the pins %0d cycles before the cell",
+                     j, (count > 0) ? $sformatf("cell of %0d bytes", count) : "no cell that continues the stream",
+                     16 * sent_by(0, victim, visit[j]) - ig_offset[0][victim], visit[j] - newest));
+    end
+    info($sformatf("eighth word of round 3 at the pins %0d cycles after the late word, %0d cycles before the cell of visit 3",
+                   sent_cycle[0][victim][31] - sent_cycle[0][victim][16], visit[3] - sent_cycle[0][victim][31]));
+    while (scripted_q[0].size() > 0) wait_cycles(64);
+    require_zero(0, C_IN_DROP_RING);
+    require_zero(0, C_IN_DROP_RX);
+    end_of_run();
   endtask
