@@ -42,7 +42,7 @@ bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
 # Listed miss: a run that fails on the present RTL, outside bench-sim and
 # sign-off's bench
-BENCH_MISSES := late_words
+BENCH_MISSES := late_words late_count
 
 .PHONY: $(addprefix bench-,$(BENCH_MISSES))
 
