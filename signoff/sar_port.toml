@@ -135,8 +135,7 @@ to = [
   "u_egress_reader.issued", "u_egress_reader.line_valid", "u_egress_reader.rreq_valid",
   "u_egress_reader.u_release_queue.read_ptr", "u_egress_reader.u_release_queue.write_ptr",
   "u_egress_reader.walk_active", "u_egress_reader.walk_left", "u_egress_unloader.map_valid",
-  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.held_valid",
-  "u_ingress.u_buffer.list_count", "u_ingress.u_buffer.order_count",
+  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.list_count", "u_ingress.u_buffer.order_count",
   "u_ingress.u_buffer.order_head", "u_ingress.u_buffer.order_tail", "u_ingress.u_buffer.order_valid",
   "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.pool_free",
   "u_ingress.u_buffer.reserved", "u_ingress.u_buffer.row_turn", "u_ingress.u_buffer.turn_write",
