@@ -236,7 +236,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
      - About 27 one-TS contexts whose buffer blocks are equal modulo 3, fed in step word by word with the others idle, send every write of a pass to one SRAM. Its 4-entry write queue fills, and words are dropped and counted in ``IN_DROP_RING``. The plan's case of all 80 TS in step spreads over the three SRAMs and shows no drop.
      - Each ring row (three words at one address, one in each SRAM) has a recorded turn, the SRAM of its first word. A row start whose slots hold no unread word, and whose context had no visit in the last 8 cycles, takes the SRAM after that of the newest accepted word. Every other word follows its row's turn. No configuration enters the choice, so provisioning is free.
      - Bench run late_and_wait: port 0 gets 27 one-TS contexts in blocks 0, 3, ..., 78, fed in step at line rate, and every word must reach its ring. It failed on the RTL before the fix (``IN_DROP_RING`` = 10, and cell payloads that do not continue their streams) and passes with it.
-     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks, and since F1 a word that would find its write queue full waits in the ingress FIFO instead (see F1). Open: a demapper that times its words against the placement within the burst rule can fill that FIFO, and words are dropped (F8).
+     - fixed in the RTL: the order of the writes places each row, so contexts fed in step rotate over the SRAMs whatever their blocks, and since F8 the words wait for their SRAM in a shared pool, which the plan bounds for every input within the burst rule (see F1 and F8).
    * - W2
      - low
      - The RTL reads past the end of three arrays for out-of-range indexes (``ctx_buffer``, ``ingress_calendar``, ``port_config``), so the equivalence proof has to treat the RTL's x as don't-care and match registers freely instead of pairing them.
@@ -271,7 +271,7 @@ These were found by reasoning and by the engineers' own unit benches, not by a r
 Faults found at the pins after the layout
 -----------------------------------------
 
-These were found by runs at ``sar_top``'s pins and by reading the RTL and constraints, after the layouts of port-route-10 and top-route-21 (F1 to F6), of port-route-11 and top-route-22 (F7, from the RTL and the crossing entries) and of port-route-13 and top-route-24 (F8, a run built against the plan's placement rule). Each mend came with a run or assertion of the bench that failed on the RTL before it.
+These were found by runs at ``sar_top``'s pins and by reading the RTL and constraints, after the layouts of port-route-10 and top-route-21 (F1 to F6), of port-route-11 and top-route-22 (F7, from the RTL and the crossing entries) and of port-route-13 and top-route-24 (F8, a run built against the plan's placement rule, mended by the change reviewed in section "Review of the write pool" below). Each mend came with a run or assertion of the bench that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
      - Port 0 alone with 64 one-TS contexts of different rates, or contexts of different sizes at one rate: a word is dropped far from a full ring because one SRAM's write queue is full (W1).
      - The write queues hold 8 words, and the context table takes an arrival only while every queue has room for it and the 3 arrivals still on their way, so no word finds its queue full; held arrivals wait in the ingress FIFO, which now has 32 entries. Every mix of smooth clients fits (plan, section "Ring writes").
      - Bench runs rate_mix and size_mix, which dropped words on the RTL before the mend, and queue_hold, which brings one write queue to the hold and fails with the hold placed past the queue's depth
-     - fixed in the RTL for smooth clients; open for a demapper that times its words against the placement (F8)
+     - fixed in the RTL; since F8 the write queues are lists in a shared pool, and no arrival is held back within the burst rule
    * - F2
      - high
      - A client whose words come up to 55 cycles off their even times underruns, waits, and its waiting ring discards words.
@@ -328,9 +328,55 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
    * - F8
      - high
      - Port 0 with 62 one-TS and two eight-TS contexts, a demapper within the burst rule that lays out every row's second word in SRAM 0 and sends those words of all 62 contexts in one bunch every 312 cycles, and software rewriting the inactive ingress calendar page at 100 MHz: the ingress FIFO fills behind the hold and 2 words are dropped in 150 periods (``IN_DROP_RX``). Without the rewrites it fills to 29 of 32 words, and a word at the pins 45 cycles before a first beat misses that visit.
-     - None yet. The row start that follows the newest word lets the demapper choose one SRAM for a word of every context, and the cell reads and calendar writes share that SRAM's port. A mend needs a placement or capacity that bounds the words waiting for one SRAM for every input within the burst rule.
-     - Bench run sram_bunch, a listed miss
-     - open, needs a change of the ingress write path
+     - Words wait for their SRAM in a pool of 48 entries with a list per SRAM, so a word for a busy SRAM holds back no other word and the lane never stops for one SRAM. The calendar pages move into flops, so the SRAM ports serve only cell reads and ring writes, and each SRAM writes in every cycle that no cell read takes. A row start also skips an SRAM that would put two consecutive words of its context into one SRAM. Then at most 29 words wait for one SRAM and the pool holds at most 34 for any input within the burst rule (plan, section "Ring writes"), and the arrival holds at 45 pool entries and 125 commit order entries act only on input that breaks the rule.
+     - Bench run sram_bunch, with its calendar rewrites, in ``make bench-sim`` and sign-off's extra bench: it dropped 2 words on the RTL before the mend and passes with it, the pool holding at most 15 words and the ingress FIFO 8
+     - fixed in the RTL
+
+Review of the write pool
+------------------------
+
+The mend of F8 changes the ingress write path: words wait for their SRAM in a shared pool with a list per SRAM, the calendar pages move into flops, and a row start never puts two consecutive words of a context into one SRAM (plan, section "Ring writes"). It went through the same review as the plan, by a reviewer who had no part in it and got only the requirements, the plan and the interface. The reviewer worked the cases by hand and with a cycle model of the plan outside the repository. The turn is always found, first passes after an enable check the previous word, waiting rings that discard keep their turn consistently, rings of three rows and row starts right after visits write after the old reads, and the read count of 4 per cell and the single bunch's 28.5 words check. The faults it showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - high
+     - With one refill a cycle shared by the SRAMs (the first form of the pool), 64 contexts send their next word for SRAM 0 in cycles 0 to 72 and their following word for SRAM 1 in cycles 73 to 151. Once both lists are equally long the refill alternates between them, SRAM 0 writes about once in 4 cycles, and its last word waits 78 cycles against the 60 of the plan.
+     - Each SRAM writes straight from the head of its own list in every cycle that the cell read leaves it (commit 7a191f5), as the plan's bound assumes.
+     - The plan's derivation. No bench run gives two bunches in turn.
+     - fixed in the RTL
+   * - P2
+     - medium
+     - The same shared refill and four bunches in turn: 33 words listed for one SRAM and 36 in the pool, against the stated 29 and 34, and 64 words in the commit order FIFO against 56.
+     - With P1 the words for one SRAM are bounded by that SRAM's own writes. The pool bound is derived again for two and three SRAMs with waiting words: at most 37 of 48 entries, and the commit order FIFO at most 59 of 128.
+     - The plan's derivation; sram_bunch saw at most 15 pool words and 17 order entries
+     - fixed in the plan
+   * - P3
+     - high
+     - A one-TS context whose newest word of a round waits behind a bunch on its SRAM and counts only after the visit: that visit counts 112 bytes, sends 104 and keeps two ring words, the next round's 7 words keep them, and a round of 8 words, every window keeping ``7n + 1``, finds the ring full, so a word is dropped (``IN_DROP_RING``). The reviewer's case had two such rounds; the bench needs one. The rule's 16 cycles were to cover the write latency, which waits of up to 63 cycles exceed. The old arrival hold, with waits of up to 210 cycles, had the same fault.
+     - None yet. A visit would have to count words that are accepted but not yet written, and the cell read would then need them from the pool, or the rule would have to bound bunches on one SRAM. The interface states the waits and the loss.
+     - Bench run late_count, a listed miss: on the RTL of commit 7a191f5 it fails at cycle 15,044 with ``IN_DROP_RING`` = 1, for a word at the pins 36 to 38 cycles before the visit's cell
+     - open
+   * - P4
+     - low
+     - "The next row" was not defined at a ring's end, where the row after the last one at the next address belongs to another context.
+     - The plan names the next row of the ring, the first row after the last, as the RTL takes it.
+     - The plan's text
+     - fixed in the plan
+   * - P5
+     - low
+     - The plan did not say when a cell read takes a row's turn, against which a row start 9 cycles after a visit moves its row, and gave the lane's 4 words of slack without a reason.
+     - The read takes the turn when it enters the row, at most 10 cycles after the decision, and a row start 9 or more cycles after the visit changes the record 3 cycles later. The lane misses one cycle in 8 for the visit and one in 21 or fewer for a configuration write, so at most 3 words wait for it.
+     - The plan's text
+     - fixed in the plan
 
 Review of the hand-off
 ----------------------

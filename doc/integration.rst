@@ -318,7 +318,7 @@ These rules come from the Bitterling-SAR interface, sections "Switch-wide provis
 - Disabling a port waits for the end of its slot period, asserts the partition's reset, runs its clock for 16 more cycles and closes its gate. Enabling opens the gate and releases the reset 16 cycles later, and the partition's tables must then be written again. An APB access to a port that is not ready ends at once with ``apb_pslverr``. A port enabled after the aligner has locked joins the running egress round at the next round start (review item W3).
 - The demapper delivers at most ``7n + 1`` words of a TS in any ``n x 720 + 16`` fab_clk cycles at the partition's pins, and at most one word each rx_clk cycle.
 
-The interface states no rule on ring rows, and any blocks may be given to any context, because the partition places each ring row by the order of the writes. A word is never dropped for a full SRAM write queue: the partition holds the demapper's words in its ingress FIFO instead, which holds the words waiting in the worst alignment of smooth clients that the plan works out. A demapper that bunches the words of many contexts onto one SRAM within the burst rule can still fill that FIFO, and the words then dropped are counted in ``IN_DROP_RX`` (design review F8, open; bench run ``sram_bunch``).
+The interface states no rule on ring rows, and any blocks may be given to any context, because the partition places each ring row by the order of the writes. Words wait for their SRAM in a write pool whose size the plan derives for every input within the burst rule, so no word of such a demapper is dropped at the ingress FIFO. A demapper that breaks the rule can fill the FIFO, and the words then dropped are counted in ``IN_DROP_RX``.
 
 What the fabric must keep
 -------------------------

@@ -126,7 +126,7 @@ Port                                            Dir    Meaning
 Demapper and mapper
 -------------------
 
-A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. A context of ``k`` TS gets at most ``k(7n + 1)`` words in any ``n x 720 + 16`` cycles. The 16 cycles cover the spread of the write latency into the buffer. Words for a context that is not enabled are dropped and counted.
+A demapper word carries 16 bytes of one context's client stream, byte 0 in bits [127:120]. A context's words arrive in stream order. For each tributary slot (TS), the demapper delivers at most ``7n + 1`` words in any ``n x 720 + 16`` consecutive fab_clk cycles, counted at the partition's demapper pins, and at most one word each rx_clk cycle. A context of ``k`` TS gets at most ``k(7n + 1)`` words in any ``n x 720 + 16`` cycles. Words for a context that is not enabled are dropped and counted.
 
 The mapper side shows one word each tx_clk cycle while the egress FIFO holds data, with ``map_valid`` = 1. The words of each context leave in stream order. Words of different contexts interleave in the order the pacer releases them. The words of one release leave in consecutive tx_clk cycles, the first at most 25 fab_clk cycles after the start of the visit's slot (section "Alignment"), or in the tx_clk cycle after the last word of the releases before it, whichever is later.
 
@@ -268,7 +268,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. Each SRAM has a write queue of 8 words, and while a queue holds 5 or more, the partition takes no demapper word out of its ingress FIFO of 32 words, so no word finds its queue full. A word that finds the ingress FIFO full is dropped and counted in ``IN_DROP_RX``. Every word that is at the partition's demapper pins 25 or more fab_clk cycles before the first beat of a visit's cell counts at that visit if no arrival was held back in the 210 cycles before that beat, and every word at the pins 210 or more cycles before the first beat counts at the visit unless it was dropped. A word accepted in the last 25 cycles can still discard the oldest word of a full waiting ring before the visit. Whether arrivals are held back depends on how the words of a short stretch fall on the three SRAMs, which the partition chooses from the order of the words and the pins do not show. A demapper that times its words against that choice, within the burst rule, can keep words in the FIFO so long that a word at the pins 45 cycles before the first beat does not count, and while software rewrites the inactive ingress calendar page it can fill the FIFO, so that words are dropped (design review, F8, open).
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts a word once it is written into the SRAM, and a waiting context's fill also counts at most one word that is accepted but not yet written, because a start cell never reads its newest word. A word that finds the ingress FIFO of 32 words full is dropped and counted in ``IN_DROP_RX``; while the demapper keeps the burst rule, no word is dropped there. Every word that is at the partition's demapper pins 88 or more fab_clk cycles before the first beat of a visit's cell counts at that visit. A word counts within 25 cycles when no word waits ahead of it for its SRAM, and up to 63 cycles later behind a bunch of words for one SRAM, which the partition places by the order of the words and the pins do not show. A context whose words miss their visit in this way can find its ring full, within the burst rule, and the word is then dropped and counted in ``IN_DROP_RING`` (design review, P3). A word accepted in the last 25 cycles can still discard the oldest word of a full waiting ring before the visit.
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 

@@ -72,7 +72,7 @@ Partition
 Ingress ring
 ~~~~~~~~~~~~
 
-Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies at address ``3t + p div 3``, so each block is three rows of three words, and the three words of a row lie in the three SRAMs. Which SRAM holds which word is chosen as the words are written (see "Ring writes" below). The 48 spare words (6,144 bits) can hold both calendars' two pages (3,072 bits), where that is cheaper than flops.
+Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies at address ``3t + p div 3``, so each block is three rows of three words, and the three words of a row lie in the three SRAMs. Which SRAM holds which word is chosen as the words are written (see "Ring writes" below). The 48 spare words are not used. The ingress calendar's two pages are kept in flops, so that no calendar access takes a cycle from a ring write.
 
 A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover a word that arrives just before a visit and is written just after it. A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
 
@@ -81,31 +81,42 @@ While a context waits to start, its ring keeps only the newest 8 words per TS an
 Ring writes
 ~~~~~~~~~~~
 
-Each SRAM has a write queue of 8 words, and the cell builder's reads win. A word is reserved in its queue when the context table accepts it and leaves the queue at least 3 cycles later, when it is written. Writes arrive at 0.766 words a cycle on average and at up to 0.82 (one each rx_clk cycle). A cell reads at most 8 consecutive ring words. These span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads in a slot, and SRAM 0 or 1 also serves the calendar lookup. An SRAM can therefore write at least 3 words in every slot.
+The SRAM ports serve the cell reads and the ring writes only; the calendar pages are kept in flops. A cell read owns its SRAM for the cycle. A cell reads at most 8 consecutive ring words, one a cycle in its slot's 8 cycles, and these span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads of a cell and writes in the other cycles.
 
-A placement fixed by configuration can send every write of a pass to one SRAM. With ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``, as first planned, 27 one-TS contexts on blocks 0, 3, ..., 78 fed in step write 27 words in a row to one SRAM, and its queue overflows (review item W1). Every fixed function of context, TS or block number fails in the same way for some provisioning, and so do contexts enabled at different times, because the enable sets each context's word phase.
+Accepted words wait for their SRAM in a write pool of 48 entries shared by the three SRAMs. Each SRAM keeps its pool entries in a linked list in the order of the words and writes the head of its list in every cycle that the cell read leaves it. A word for a busy SRAM therefore never holds back a word for another one. Words of one context can be written out of order across the SRAMs, so a word counts in the fill once it and every older word are written (the commit order FIFO, 128 entries).
 
-The placement therefore follows the order of the writes:
+A placement fixed by configuration can send every write of a pass to one SRAM. With ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``, as first planned, 27 one-TS contexts on blocks 0, 3, ..., 78 fed in step write 27 words in a row to one SRAM (review item W1). Every fixed function of context, TS or block number fails in the same way for some provisioning, and so do contexts enabled at different times, because the enable sets each context's word phase. The placement therefore follows the order of the writes:
 
 - Word ``i`` (0 to 2) of a row lies in SRAM ``(r + i) mod 3``, where ``r`` is the row's turn. The partition records the turn of each of the 240 rows, and the cell reads look it up.
-- When a word starts a row and none of the row's slots holds an unread word (3 or more free words in the ring), the row takes the turn that puts this word in the SRAM after that of the newest accepted word.
-- Otherwise the row keeps its recorded turn, so the word takes the slot that the first word of the previous pass left. A row start also keeps the turn for 8 cycles after a visit of its context, because the words that a visit frees are read up to 10 cycles after its decision and a new word reaches its SRAM 3 cycles after it is accepted.
+- When a word starts a row and none of the row's slots holds an unread word, the row takes the turn that puts this word in the SRAM after that of the newest accepted word, skipping an SRAM that would put two consecutive words of the context into one SRAM: the SRAM of the context's previous word, and the one that would end the row in the SRAM where the next row of the ring (its first row after its last) starts if that row keeps its turn. Two SRAMs are excluded at most, so a turn is always left.
+- Otherwise the row keeps its recorded turn, so the word takes the slot that the first word of the previous pass left. The slots can hold an unread word while the ring has fewer than 3 free words, and also for 8 cycles after a visit of the context if the words that the visit freed are among the row's slots, because those are read up to 10 cycles after the visit's decision and a new word reaches its SRAM 3 cycles after it is accepted. The cell read takes a row's turn from the record when it enters the row, at most 10 cycles after the decision, and a row start decided 9 or more cycles after the visit changes the record 3 cycles later.
 
-No configuration enters this choice, so software sees no placement rule.
+No configuration enters this choice, so software sees no placement rule. Every row of a ring moves in the ring's first pass after an enable, and every later move checks both neighbours, so from the first pass on no two consecutive words of a context lie in one SRAM.
 
-We take one-TS contexts fed in step, the traffic of W1. The demapper serves the active TS in a fixed order, one word of each in a sweep, with any blocks, calendar and enable times. A context of ``k`` TS writes ``k`` consecutive ring words a sweep, which rotate over the SRAMs by themselves. A context that starts a row takes the SRAM after that of the word before it in the sweep, and from then on both move one SRAM on per sweep.
+Words that wait for one SRAM
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Contexts that started together, as in W1, start every row in the same sweep and fill the SRAMs strictly in turn. A queue then gets at most every third word, one in 3.65 cycles, and at most 3 words in any slot, which its SRAM always writes. It holds at most the words of the last 11 cycles (3 to the write and 8 for the slot), which is 4 words.
-- Contexts started at different times have different positions ``i(x)`` within their rows. Neighbours ``x - 1`` and ``x`` of a sweep can meet on one SRAM only if ``x`` started its row in an earlier sweep, ``i(x - 1) < i(x)``. This happens at most twice in a row, so at most 3 consecutive writes go to one SRAM, against 27 with the fixed placement. This does not bound the share of one SRAM. Iterating the sweep gives it up to about half the words of a long sweep, 0.41 words a cycle, against the 3 to 5 writes that an SRAM takes in a slot.
+The rotation spreads contexts fed in step over the SRAMs, but a demapper that times its words against the placement can still send many words for one SRAM ``X`` in a bunch. Each row has one word in ``X``, and no two consecutive words of a context lie in one SRAM, so ``w`` consecutive words of a context hold at most ``min(floor((w + 1) / 2), floor((w + 4) / 3))`` words in ``X``: 1, 1, 2, 2, 3, 3, 3, 4 for ``w`` = 1 to 8. Each context can send one word for ``X`` at once (its next word), and every further word for ``X`` costs it at least two words.
 
-The placement therefore bounds runs but not shares, so the write path holds words back rather than drop them:
+We bound the pool for every input within the burst rule. The demapper delivers at most one word per rx_clk cycle, 0.8221 words per fab_clk cycle, so at most ``0.8221 T + 1`` in any ``T`` cycles. The lane takes a word in every cycle but one in 8 for the visit and one in 21 or fewer for a configuration write, at least ``0.827 T - 2`` words in ``T`` cycles, so at most 3 words wait for it in the ingress FIFO and it accepts at most ``A = 0.8221 T + 4`` words in any ``T`` cycles. The reads of one cell are consecutive cycles of its slot, and SRAM ``X`` serves at most ``ceil(m / 2)`` of ``m`` consecutive reads of one cell, so in any ``T`` cycles it is read at most ``T / 2 + 1`` times and writes at least ``T / 2 - 1`` words while it has words waiting.
 
-- The context table takes an arrival from the ingress FIFO only while every write queue holds at most 4 reserved words and the commit order FIFO at most 12. An arrival is counted in its queue 4 cycles after it is taken, and up to 3 taken before it are not counted yet, so no word ever finds its queue full. A word is dropped only for a full ring.
-- Held arrivals wait in the ingress FIFO. At full rate about 10 of its entries hold words in flight through the two pointer crossings and the lane, so the FIFO has 32 entries, which leaves about 22 for held words.
+Of the ``A`` words accepted in ``T`` cycles, at most ``min(A, 64 + (A - 64) / 2)`` are for ``X``, with at most 64 contexts. Counting from the last cycle in which no word waited for ``X``, the words waiting for it therefore number at most
 
-The words that wait depend on how the writes of a stretch of time fall on one SRAM. A smooth client of one TS brings a word every 103 cycles or more (at 112 bytes a round), so in any 103 cycles each of at most 64 contexts brings about one word. In the worst alignment all of them go to one SRAM, which writes at least 3 words a slot, 38 in that time. About 26 words then wait, and the queue (8) and the free part of the FIFO (about 22) hold them. The rate and size mixes of the bench stay far from this: no queue held more than 4 words, so the hold never acted. A demapper that times its words against the placement, within the burst rule, nearly fills the FIFO, because the row starts that follow the newest word let it choose the SRAM of each context's words. It lays out the rows of 62 one-TS contexts so that the second word of every row lies in one SRAM ``X``: each row start comes right after a word in ``X + 1``. Every 312 cycles, each context sends its word in ``X``, all in one bunch of 62 words in 75 cycles, while ``X`` also serves the cell reads of the visits. After the 112 cycles that the burst rule asks for, which two eight-TS contexts fill with their own words, each context sends its next two words back to back, the row start right after its own word in ``X + 1``, so the layout holds. ``X`` writes fewer words than arrive, the hold acts for up to 8 cycles at a time, and the FIFO fills to 29 of its 32 words without losing one (bench run ``queue_hold`` runs six periods of this). When software also rewrites the inactive ingress calendar page at the pclk of 100 MHz, whose writes take cycles of ``X``, the FIFO fills and words are dropped (bench run ``sram_bunch``). The mend needs a placement or a capacity that bounds the words waiting for one SRAM for every input within the burst rule, and is open (design review, F8).
+``min(A, 64 + (A - 64) / 2) - (T / 2 - 1)``
 
-A word that is not dropped waits behind at most 31 words in the ingress FIFO, 3 in the lane and the 16 that the commit order FIFO holds. At worst all 50 go to one SRAM. That SRAM writes at least 3 words a slot less the cycles that software's calendar accesses take, at most 2 an access, and APB carries at most one access in 21 fab_clk cycles at 100 MHz, so it writes at least 2.25 words a slot and the 50 words within 178 cycles. With the 25 cycles that a word takes to count when it does not wait, every word at the demapper pins 210 cycles or more before the first beat of a visit's cell counts at that visit.
+which is largest when ``A`` reaches 64, at ``T`` = 73 cycles: 64 - 35.5 = 28.5, so at most 29 words, those accepted but not yet in the pool included. From then on ``X`` writes 0.5 words a cycle against at most 0.41 that arrive for it.
+
+Words for a second SRAM add little, because one SRAM is read per cycle: while two SRAMs both have words waiting they write at least ``T`` words in ``T`` cycles together, and all three at least ``2T``, against ``0.8221 T + 4`` arriving. Taking the SRAMs in the order in which their present waits began, the pool holds at most 29 + 4 + 4 = 37 words, counting those on the way, of its 48 entries.
+
+A word waits behind at most 28 others for its SRAM, which writes them and the word within 60 cycles, 63 cycles after the word is accepted. The oldest word not yet counted was accepted before every other word in the commit order FIFO and is written within 63 cycles of its acceptance, so the FIFO holds the words of at most 63 cycles, at most 56 words, with the pipeline stages up to 59 of its 128 entries.
+
+The lane takes no arrival while the pool holds 45 words, counting those on the way, or the commit order FIFO 125. Within the burst rule no input reaches either hold, by the bounds above. They act only on input that breaks the rule, which then waits in the ingress FIFO of 32 words and is dropped and counted there (``IN_DROP_RX``) rather than overwriting a pool entry. At full rate about 10 of the FIFO's entries hold words in flight through the two pointer crossings and the lane.
+
+The bench's run ``sram_bunch`` lays out the rows of 62 one-TS contexts so that the second word of every row lies in SRAM 0, sends those words of every context in one bunch of 62 words in 75 cycles every 312 cycles, and has software rewrite the inactive ingress calendar page meanwhile. The pool held at most 15 words, 14 of them for SRAM 0, the commit order FIFO 17 and the ingress FIFO 8, with no hold (run sram_bunch on commit 7a191f5; the figures come from a monitor bound into a scratch copy of the bench). Before this change the same input filled the ingress FIFO and lost words (design review, F8).
+
+Every word counts at most 63 cycles later than it would with no word waiting for its SRAM, so every word at the demapper pins 88 or more cycles before the first beat of a visit's cell counts at that visit (25 cycles with no wait, interface section "Ingress behaviour").
+
+The burst rule's 16 cycles were meant to cover the spread of this latency, and 63 cycles of wait do not fit in them: a one-TS context whose newest word of a round counts only after the visit, and which then brings 7 and 8 words in the next two rounds, overflows its ring within the rule (design review, section "Review of the write pool", P3, open).
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~

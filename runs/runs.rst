@@ -69,6 +69,10 @@ port-route-12     4427d9f   sar_port  routed      +24.8         0         +7.8  
 port-route-13     f20120d   sar_port  routed      +36.4         0         +11.2     2         0         32-word ingress FIFO; 49,464 cells; 165.51 um square
 top-route-23      f20120d   sar_top   routed      +54.4         0         +8.8      299       0         box 699.84 x 538.38 um; flat skew 104.7 ps (fails)
 top-route-24      5da9a86   sar_top   routed      +26.6         0         +11.5     212       0         top trees 265 / 163 ps behind the pins; flat skew 72.8 ps; whole sign-off OPEN
+port-route-14     ad27ae3   sar_port  routed      +39.4         0         +10.0     9         0         write pool with one shared refill; 64,165 cells; 181.71 um square
+port-place-15     7a191f5   sar_port  placement   not timed     not read  not read  not read  not read  pool read by each SRAM; 70,091 cells; a tap under the regfile gap blockage (DPL-0033)
+port-route-16     9b47a4c   sar_port  routed      +45.7         0         +11.5     76        0         gap blocked around the taps; 186.03 um square; insertion 346.5 ps
+top-route-25      9b47a4c   sar_top   routed      +35.6         0         +12.1     247       0         box 781.92 x 601.56 um; flat insertion 662.8 ps, skew 141.3 ps (fails)
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
 Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), a comment that differs (top-route-10, trunk-2), the memory clock's choice of leaf (port-gate-1 and top-gate-1, which took a leaf of gates and could take another memory's), the RTL of commit 285d20d (the three gate runs), the register file's placement and strip (port-regfile-2 and 3), the synthesis goal or effort (port-area-1 and 2, synthesis and floorplan only), or the soft blockages over the bank pin channels (top-route-17). The trunk runs start from the placed top of top-route-10, and the gate runs and port-route-6 and top-route-11 do not have the scripted trunk. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
@@ -87,5 +91,6 @@ Records
 - `Closure after the first full pass <closure.rst>`_
 - `Faults found at the pins after the layout <reset_faults.rst>`_
 - `Ingress write hold and egress read stop <write_hold.rst>`_
+- `Ingress write pool <write_pool.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
 - `Clock trunk of the top <../doc/trunk.rst>`_
