@@ -187,7 +187,8 @@ reason = "assertion of the tx reset reaches only these two tx-side registers of 
 # The mixes of rates and sizes on one port (review item W1) and the two runs
 # that bunch words on one SRAM (review items F1 and F8), kept out of the
 # bench's list of runs, which sign-off holds to twelve; they count for the
-# coverage and mutation checks
+# coverage and mutation checks. sram_bunch runs on port 2 here, where it
+# fills the pool entries that the mutation check draws in that instance.
 [[extra_bench]]
 top = "sar_tb"
 files = [
@@ -218,5 +219,5 @@ files = [
 ]
 inc = ["tb"]
 plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25",
-            "+test=sram_bunch +pclk_ns=1.25"]
+            "+test=sram_bunch +pclk_ns=1.25 +bunch_port=2"]
 timescale = "1ns/1ps"

@@ -1380,6 +1380,7 @@
   localparam int FILLERS = 40;
 
   int bunch_periods = 150;
+  int bunch_port = 0;      // +bunch_port=N moves the run to port N
   int bunch_pos    [NCTX];
   int bunch_turn   [NCTX][24];
   int bunch_ts     [NCTX];
@@ -1411,21 +1412,23 @@
     bit filler_slot [ROUND_SLOTS];
     int slot = 0;
     int t;
+    void'($value$plusargs("bunch_port=%d", bunch_port));
     reset_all();
-    bring_up(4'h1);
+    bring_up(1 << bunch_port);
 
     // Bunched contexts on the slots that the fillers leave
     for (int f = 0; f < 2; f++)
       for (int j = 0; j < 8; j++) filler_slot[filler_slots[f][j]] = 1;
     for (int c = 0; c < BUNCHED; c++) begin
       while (filler_slot[slot]) slot++;
-      plan_context(0, c, 1, slot, 1, 0.0, 0.0, 4 * instance_id, c);
+      plan_context(bunch_port, c, 1, slot, 1, 0.0, 0.0, 4 * instance_id + bunch_port, c);
       bunch_ts[c] = 1;
       slot++;
     end
     for (int f = 0; f < 2; f++) begin
-      plan_context(0, BUNCHED + f, 8, filler_slots[f][0], 11, 0.0, 0.0, 4 * instance_id, BUNCHED + f);
-      for (int j = 0; j < 8; j++) plan_slot_at(0, BUNCHED + f, j, filler_slots[f][j]);
+      plan_context(bunch_port, BUNCHED + f, 8, filler_slots[f][0], 11, 0.0, 0.0, 4 * instance_id + bunch_port,
+                   BUNCHED + f);
+      for (int j = 0; j < 8; j++) plan_slot_at(bunch_port, BUNCHED + f, j, filler_slots[f][j]);
       bunch_ts[BUNCHED + f] = 8;
     end
     provision();
@@ -1433,9 +1436,9 @@
     // The fillers wait without slots while the rows are laid out, so that
     // no visit holds the turn of their row starts
     for (int f = 0; f < 2; f++)
-      for (int j = 0; j < 8; j++) write_in_cal(0, 0, filler_slots[f][j], -1);
+      for (int j = 0; j < 8; j++) write_in_cal(bunch_port, 0, filler_slots[f][j], -1);
     traffic_on = 1;
-    scripted_on[0] = 1;
+    scripted_on[bunch_port] = 1;
     wait_cycles(200);
 
     // ROW LAYOUT
@@ -1453,23 +1456,25 @@
       for (int c = 0; c < BUNCHED && pick < 0; c++) if (bunch_pos[c] == 2 || bunch_pos[c] == 1) pick = c;
       if (pick < 0) pick = BUNCHED + (t % 2);
       void'(bunch_place(pick));
-      scripted_q[0].push_back('{cycle: t, ctx: pick});
+      scripted_q[bunch_port].push_back('{cycle: t, ctx: pick});
       t += (pick >= BUNCHED) ? 12 : 3;
     end
     for (int c = 0; c < BUNCHED; c++)
       if (bunch_turn[c][0] != (X + 2) % 3 || bunch_turn[c][1] != (X + 2) % 3)
         fail($sformatf("bench: rows of context %0d start in SRAMs %0d and %0d", c, bunch_turn[c][0], bunch_turn[c][1]));
-    while (scripted_q[0].size() > 0) wait_cycles(8);
+    while (scripted_q[bunch_port].size() > 0) wait_cycles(8);
 
     // The fillers start again from an empty ring, with their slots. While
     // waiting they kept their newest 64 words and discarded the others.
     for (int f = 0; f < 2; f++) begin
       int c = BUNCHED + f;
-      if (sent[0][c] > 64) expect_port(0, C_IN_DISCARD_WAIT, sent[0][c] - 64, sent[0][c] - 64);
-      write_in_ctx(0, c, 0, in_ctx[0][c].dport, in_ctx[0][c].dctx, in_ctx[0][c].base, 8);
-      for (int j = 0; j < 8; j++) write_in_cal(0, 0, filler_slots[f][j], c);
+      if (sent[bunch_port][c] > 64) expect_port(bunch_port, C_IN_DISCARD_WAIT, sent[bunch_port][c] - 64, sent[bunch_port][c] - 64);
+      write_in_ctx(bunch_port, c, 0, in_ctx[bunch_port][c].dport, in_ctx[bunch_port][c].dctx,
+                   in_ctx[bunch_port][c].base, 8);
+      for (int j = 0; j < 8; j++) write_in_cal(bunch_port, 0, filler_slots[f][j], c);
       wait_cycles(200);
-      write_in_ctx(0, c, 1, in_ctx[0][c].dport, in_ctx[0][c].dctx, in_ctx[0][c].base, 8);
+      write_in_ctx(bunch_port, c, 1, in_ctx[bunch_port][c].dport, in_ctx[bunch_port][c].dctx,
+                   in_ctx[bunch_port][c].base, 8);
     end
     wait_cycles(1500);
   endtask
@@ -1490,35 +1495,34 @@
     bunch_apb_on = bunch_rewrite && !$test$plusargs("no_rewrite");
     fork
       while (bunch_apb_on)
-        for (int e = 0; e < MARKER_SLOT && bunch_apb_on; e++) write_in_cal(0, 1, e, in_cal[0][0][e]);
+        for (int e = 0; e < MARKER_SLOT && bunch_apb_on; e++) write_in_cal(bunch_port, 1, e, in_cal[bunch_port][0][e]);
     join_none
     t = now_cycle();
     for (int k = 0; k < bunch_periods; k++) begin
       for (int c = 0; c < BUNCHED; c++) begin
         if (bunch_place(c) != X) fail($sformatf("bench: bunched word of context %0d off SRAM %0d", c, X));
-        scripted_q[0].push_back('{cycle: t, ctx: c});
+        scripted_q[bunch_port].push_back('{cycle: t, ctx: c});
       end
-      for (int g = 0; g < FILLERS; g++) scripted_q[0].push_back('{cycle: t, ctx: BUNCHED + (g % 2)});
+      for (int g = 0; g < FILLERS; g++) scripted_q[bunch_port].push_back('{cycle: t, ctx: BUNCHED + (g % 2)});
       for (int c = 0; c < BUNCHED; c++) begin
         void'(bunch_place(c));
         void'(bunch_place(c));
-        scripted_q[0].push_back('{cycle: t, ctx: c});
-        scripted_q[0].push_back('{cycle: t, ctx: c});
+        scripted_q[bunch_port].push_back('{cycle: t, ctx: c});
+        scripted_q[bunch_port].push_back('{cycle: t, ctx: c});
       end
       t += PERIOD;
     end
-    while (scripted_q[0].size() > 0 && errors == 0) wait_cycles(64);
+    while (scripted_q[bunch_port].size() > 0 && errors == 0) wait_cycles(64);
     bunch_apb_on = 0;
     wait_rounds(2);
-    for (int e = 0; e < MARKER_SLOT; e++) write_in_cal(0, 1, e, -1);
-    require_zero(0, C_IN_DROP_RX);
+    for (int e = 0; e < MARKER_SLOT; e++) write_in_cal(bunch_port, 1, e, -1);
+    require_zero(bunch_port, C_IN_DROP_RX);
     end_of_run();
   endtask
 
   // 17. WRITE QUEUE AT ITS HOLD
   // The bunches of sram_bunch for six periods, with the calendar left
-  // alone. The write queue of SRAM X fills until arrivals are held back in
-  // the ingress FIFO, and no word may be lost.
+  // alone. Words for SRAM X wait in the write pool, and no word may be lost.
   task automatic run_queue_hold();
     bunch_rewrite = 0;
     bunch_periods = 6;
