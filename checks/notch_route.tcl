@@ -79,15 +79,22 @@ set_routing_layers -signal [lindex $routing_layers 0]-[lindex $routing_layers 1]
 # The global router gives the gcells along a notch edge no capacity where the
 # abstract's obstruction covers all but the pin slots, and flags each pin
 # there as congested. The detailed route decides whether a pin is reached.
+# The router writes the report only when a gcell is over capacity, so an
+# old report is removed first and a missing one after the route counts none.
+file delete -force $reports/notch_route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/notch_route_congestion.rpt
 set congested 0
-set channel [open $reports/notch_route_congestion.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr congested
+if {[file exists $reports/notch_route_congestion.rpt]} {
+  set channel [open $reports/notch_route_congestion.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
   }
+  close $channel
+} else {
+  note "the global route wrote no congestion report: no gcell over capacity"
 }
-close $channel
 note "$congested gcells over capacity after global routing, see $reports/notch_route_congestion.rpt"
 detailed_route -output_drc $reports/notch_route_drc.rpt
 set unrouted {}
