@@ -1,6 +1,45 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-16, the write pool
+-----------------------------
+
+port-route-16 is the partition with the write pool, the calendar pages in flops and the placement that keeps consecutive words of a context apart (F8 of the design review, `Ingress write pool <write_pool.rst>`_), built at commit 9b47a4c. The whole run (``make signoff-port-run``, ``-j 6``) used the configuration of commit 98f4886 and the bench of commit 05db075, whose extra bench ran ``sram_bunch`` on port 0. It took 89 min and ended ``SIGNOFF OPEN``, with every check passed but the die-area goal:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 366 s
+   PASS  bench        17 of 17 items passed, 1264 s
+   PASS  coverage     3 of 3 items passed, 2282 s
+   PASS  slack        45 of 45 items passed, 2303 s
+   PASS  power        5 of 5 items passed, 2910 s
+   PASS  ir           2 of 2 items passed, 3440 s
+   PASS  gatesim      24 of 24 items passed, 3772 s
+   PASS  mutants      2 of 2 items passed, 4658 s
+   PASS  sdc          22 of 22 items passed, 5324 s
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 34607 (at most 24020)
+   SIGNOFF OPEN sar_port (not signed off): 27 passed; open: goals
+
+A first whole run of the same layout failed the crossing check (``u_ingress.u_buffer.held_valid: matches no crossing``), because the fab reset's entry still named the write registers of the first form of the pool, and was stopped; the entry was corrected in commit 98f4886. An earlier start was stopped too, because it read the bench while run ``late_count`` was being added and the bench did not build.
+
+==========================  ====================  ====================
+Figure                      port-route-13         port-route-16
+==========================  ====================  ====================
+synthesized cells           49,464                70,087
+die                         165.51 um square      186.03 um square
+setup, worst (ps)           +42.7                 +55.5, pool head to SRAM 1's data
+hold, worst (ps)            +10.5                 +11.0
+power (mW)                  34.86                 37.115
+static IR drop              0.41%                 0.32% on each rail
+lines, branches covered     99.4%, 98.9%          99.4%, 99.3%
+mutants, all and control    26 of 30, 19 of 20    26 of 30, 17 of 20
+bench payload (Gb/s)        422.5                 422.58
+run time at ``-j 6``        42 min                89 min
+==========================  ====================  ====================
+
+The run took twice as long as the last one, beside the top's layout build, the hand-off, a CI run and the top's mutation check. The mutation survivors are the ingress calendar's round counter bit 7 inverted in its next value, a bit of the drop-count synchronizer, the fab reset synchronizer's release gate, ``op_request`` in ``egress_admit``, and in the control draw the reader's same-bank test, the pool's link for SRAM 2 made on every push (which rewrites the next pointer of SRAM 2's tail when a word for another SRAM arrives; the next word for SRAM 2 writes it again before it is read, so the pins never show it), and a bit of the cell read's block step. Why the calendar's bit and the block step survive was not traced.
+
 port-route-13, the write hold and the read stop
 -----------------------------------------------
 
