@@ -1,6 +1,22 @@
 Whole sign-off of the top
 =========================
 
+top-route-25, the write pool
+----------------------------
+
+top-route-25 is the top with the partition of port-route-16 (the write pool, F8 of the design review), built at commit 9b47a4c, in a box of 781.92 x 601.56 um. Its whole sign-off (``make signoff-top-run``, ``-j 8``) was started at commit 489af74, with each partition at 28.115 mW: that figure summed the partition's instances and left out the 9 mW that power.macro_mw gives its memories, and the partition's own sign-off gives 37.115 mW (commit e067fce). The power and IR checks were therefore run again on their own with 37.115 mW (``signoff run --only power,ir``, 40 min at ``-j 4``):
+
+.. code-block:: text
+
+   PASS  power        12 of 12 items passed, 843 s
+   PASS  ir           2 of 2 items passed, 2392 s
+   figures: power_mw=213.79
+
+The static drop is 1.18% on VDD and 0.91% on VSS against the top's share of 1.5% (0.98% and 1.14% on top-route-24, with partitions at 34.857 mW), and with the partition's 0.32% the total on VDD is 1.50% of the 2% allowed. The top's mutation check of commit 489af74, as CI runs it, passed with 27 of 30 and 17 of 20 caught, after ``sram_bunch`` moved to port 2 in the extra bench (Bench on the RTL, and the commit's message): with it on port 0 the check had caught 25 of 30.
+
+The whole run had passed lock, size, design, structure and placement when this was written, beside the partition's sign-off, the hand-off and two CI runs, and it had not ended; it has no verdict here.
+
+
 top-route-24, the write hold and the read stop
 ----------------------------------------------
 
