@@ -3,8 +3,7 @@ module cell_builder
   import sar_pkg::*;
 #(
   localparam int SPACE_W   = $clog2(RING_WORDS_PER_TS * N_TS + 1),
-  localparam int LIMIT_W   = SPACE_W + 2,
-  localparam int PENDING_W = 8
+  localparam int LIMIT_W   = SPACE_W + 2
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -14,10 +13,6 @@ module cell_builder
   input  logic [CTX_W-1:0]          visit_request_ctx,
   input  logic                      abort,
 
-  // PENDING WORDS
-  output logic [CTX_W-1:0]          pending_ctx,
-  input  logic [PENDING_W-1:0]      pending_count,
-
   // CONTEXT TABLE
   output logic                      setup_read,
   output logic [CTX_W-1:0]          setup_read_ctx,
@@ -25,13 +20,9 @@ module cell_builder
   input  logic [PORT_W-1:0]         setup_port,
   input  logic [CTX_W-1:0]          setup_dest,
   input  logic [TS_W-1:0]           setup_size,
-  input  logic                      token_enqueue,
-  input  logic [CTX_W-1:0]          token_ctx,
   output logic                      visit_valid,
   output logic [CTX_W-1:0]          visit_ctx,
-  output logic [4:0][LIMIT_W-1:0]   visit_limit,
-  output logic                      visit_late,
-  output logic                      visit_pending,    // words of the context still on the way
+  output logic [3:0][LIMIT_W-1:0]   visit_limit,
   input  logic                      commit_send,
   input  logic [COUNT_W-1:0]        commit_count,
   input  logic [3:0]                commit_offset,
@@ -46,6 +37,8 @@ module cell_builder
   output logic [2:0]                read_on,        // one-hot SRAM of this cycle's read
   output logic [BUF_ADDR_W-1:0]     read_addr,
   input  logic [2:0][127:0]         read_data,
+  input  logic                      pool_read,
+  input  logic [127:0]              pool_data,
   output logic [BUF_ADDR_W-1:0]     turn_row,       // row whose turn the next read takes
   input  logic [1:0]                turn_of_row,
 
@@ -59,9 +52,7 @@ module cell_builder
 
   // VISIT PREPARATION
   // Stage 0 is the calendar register (slot start minus 10), stage 2 announces the visit,
-  // stage 3 reads the context in the lane and stage 4 commits. The pending count taken in
-  // stage 0 misses the words that the lane enqueues from stage 0 on, so they are counted
-  // here from the lane tokens.
+  // stage 3 reads the context in the lane and stage 4 commits.
   logic                 stage1_valid;
   logic                 stage2_valid;
   logic                 stage3_valid;
@@ -69,25 +60,14 @@ module cell_builder
   logic                 stage5_valid;
   logic [CTX_W-1:0]     stage1_ctx;
   logic [CTX_W-1:0]     stage2_ctx;
-  logic [CTX_W-1:0]     stage3_ctx;
-  logic                 stage2_early;
   logic [SPACE_W:0]     stage3_nine;      // 9 x size
-  logic [PENDING_W:0]   stage3_pending;   // pending + 7 + early words
   logic [PORT_W-1:0]    header_port;
   logic [CTX_W-1:0]     header_dest;
-  logic                 hit1;
-  logic                 hit2;
-  logic                 hit3;
 
-  assign pending_ctx    = visit_request_ctx;
   assign setup_read     = visit_request;
   assign setup_read_ctx = visit_request_ctx;
   assign visit_valid    = stage2_valid;
   assign visit_ctx      = stage2_ctx;
-
-  assign hit1 = token_enqueue && (token_ctx == stage1_ctx);
-  assign hit2 = token_enqueue && (token_ctx == stage2_ctx);
-  assign hit3 = token_enqueue && (token_ctx == stage3_ctx);
 
   // The setup read answers in stage 1, or in stage 2 when it met a table read.
   logic [TS_W-1:0]   held_size;
@@ -122,13 +102,9 @@ module cell_builder
   end
 
   always_ff @(posedge clk) begin
-    stage1_ctx     <= visit_request_ctx;
-    stage2_ctx     <= stage1_ctx;
-    stage3_ctx     <= stage2_ctx;
-    stage2_early   <= hit1;
-    stage3_nine    <= (SPACE_W + 1)'({visit_size, 3'b000}) + (SPACE_W + 1)'(visit_size);
-    stage3_pending <= (PENDING_W + 1)'(pending_count) + (PENDING_W + 1)'(FILL_BASE)
-                    + (PENDING_W + 1)'(stage2_early) + (PENDING_W + 1)'(hit2);
+    stage1_ctx  <= visit_request_ctx;
+    stage2_ctx  <= stage1_ctx;
+    stage3_nine <= (SPACE_W + 1)'({visit_size, 3'b000}) + (SPACE_W + 1)'(visit_size);
   end
 
   always_ff @(posedge clk) begin
@@ -138,16 +114,11 @@ module cell_builder
     end
   end
 
-  // Limit m bounds the free words for a fill of 7 + m committed words.
-  for (genvar m = 0; m < 5; m++) begin : g_limit
+  // Limit m bounds the free words for a fill of 6 + m words.
+  for (genvar m = 0; m < 4; m++) begin : g_limit
     always_ff @(posedge clk) begin
-      visit_limit[m] <= LIMIT_W'(stage3_nine) - LIMIT_W'(stage3_pending) - LIMIT_W'(m);
+      visit_limit[m] <= LIMIT_W'(stage3_nine) - LIMIT_W'(FILL_BASE - 1) - LIMIT_W'(m);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    visit_late    <= hit3;
-    visit_pending <= stage3_pending != (PENDING_W + 1)'(FILL_BASE);
   end
 
   // READ ADDRESS START
@@ -308,6 +279,7 @@ module cell_builder
 
   // READ DATA
   // The two newest ring words are kept every cycle. Words past the cell are masked later.
+  // A word still in the write pool comes from there.
   logic [2:0]   data_on;
   logic [127:0] data_word;
   logic [127:0] prev_word;
@@ -315,9 +287,13 @@ module cell_builder
   always_ff @(posedge clk) begin
     data_on   <= read_on_q;
     prev_word <= data_word;
-    data_word <= (read_data[0] & {128{data_on[0]}})
-               | (read_data[1] & {128{data_on[1]}})
-               | (read_data[2] & {128{data_on[2]}});
+    if (pool_read) begin
+      data_word <= pool_data;
+    end else begin
+      data_word <= (read_data[0] & {128{data_on[0]}})
+                 | (read_data[1] & {128{data_on[1]}})
+                 | (read_data[2] & {128{data_on[2]}});
+    end
   end
 
   // BEAT DESCRIPTOR

@@ -1,9 +1,8 @@
-// Context ring buffer in three SRAMs, with a shared write pool and in-order commit of written words.
+// Context ring buffer in three SRAMs, with a shared write pool that the cell reads also search.
 module ctx_buffer
   import sar_pkg::*;
 #(
-  parameter  int INDEX_W   = 4,
-  localparam int PENDING_W = 8
+  parameter  int INDEX_W = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -12,7 +11,6 @@ module ctx_buffer
   // WORD TOKENS
   input  logic                   token_valid,
   input  logic                   token_enqueue,
-  input  logic [CTX_W-1:0]       token_ctx,
   input  logic [1:0]             token_sram,
   input  logic [TS_W-1:0]        token_base,
   input  logic [TS_W-1:0]        token_block,
@@ -33,32 +31,26 @@ module ctx_buffer
   input  logic [127:0]           release_data,
   output logic                   release_word,
 
-  // PENDING WORDS
-  input  logic [CTX_W-1:0]       pending_ctx,
-  output logic [PENDING_W-1:0]   pending_count,
-
   // CELL READS
   input  logic [2:0]             read_on,   // one-hot SRAM of the cell read
   input  logic [BUF_ADDR_W-1:0]  read_addr,
   output logic [2:0][127:0]      read_data,
+  output logic                   pool_read,   // pool_data replaces the read data
+  output logic [127:0]           pool_data,
 
   // EVENTS
   output logic [1:0]             ev_in_words
 );
 
-  localparam int POOL        = 48;
-  localparam int POOL_W      = $clog2(POOL);
-  localparam int ORDER_DEPTH = 128;
-  localparam int ORDER_W     = $clog2(ORDER_DEPTH);
+  localparam int POOL      = 48;
+  localparam int POOL_W    = $clog2(POOL);
 
   // An arrival that the lane takes is counted in the pool 4 cycles later, and the 3 taken
-  // before it may not be counted yet. Within the demapper's burst rule neither hold is
-  // ever reached; they keep a word from finding the pool or the order FIFO full on input
-  // that breaks the rule, so that such words wait in the ingress FIFO and are counted
-  // there if it overflows.
-  localparam int IN_FLIGHT   = 3;
-  localparam int POOL_HOLD   = POOL - IN_FLIGHT;
-  localparam int ORDER_HOLD  = ORDER_DEPTH - IN_FLIGHT;
+  // before it may not be counted yet. Within the demapper's burst rule the hold is never
+  // reached. It keeps a word from finding the pool full on input that breaks the rule, so
+  // that such words wait in the ingress FIFO and are counted there if it overflows.
+  localparam int IN_FLIGHT = 3;
+  localparam int POOL_HOLD = POOL - IN_FLIGHT;
 
   // ADDRESS STAGE
   // Ring word p of block t is at address 3t + p/3, the row of words 3(p/3) to 3(p/3) + 2.
@@ -155,7 +147,8 @@ module ctx_buffer
   logic [POOL_W-1:0]           alloc;
   logic [POOL_W:0]             reserved;      // entries taken or on the way
   logic [BUF_ADDR_W-1:0]       pool_addr  [POOL];
-  logic [127:0]                pool_data  [POOL];
+  logic [1:0]                  pool_sram  [POOL];
+  logic [127:0]                pool_entry [POOL];
   logic [POOL_W-1:0]           pool_next  [POOL];
   logic [2:0][POOL_W-1:0]      list_head;
   logic [2:0][POOL_W-1:0]      list_tail;
@@ -188,15 +181,31 @@ module ctx_buffer
     );
 
     logic [BUF_ADDR_W-1:0] entry_addr;
+    logic [1:0]            entry_sram;
     logic [127:0]          entry_data;
 
     always_ff @(posedge entry_clk) begin
       entry_addr <= place_addr;
+      entry_sram <= place_sram;
       entry_data <= release_data;
     end
 
-    assign pool_addr[e] = entry_addr;
-    assign pool_data[e] = entry_data;
+    assign pool_addr[e]  = entry_addr;
+    assign pool_sram[e]  = entry_sram;
+    assign pool_entry[e] = entry_data;
+  end
+
+  // POOL SEARCH
+  // A visit counts every accepted word, so a cell read can find its word still waiting in
+  // the pool. The read's SRAM does not write in that cycle, and its head selection takes
+  // the matching entry instead. At most one entry holds a ring slot, because a word waits
+  // far less than its ring takes to come round to the slot again.
+  logic [POOL-1:0] pool_match;
+
+  always_comb begin
+    for (int e = 0; e < POOL; e++) begin
+      pool_match[e] = !pool_free[e] && (pool_addr[e] == read_addr) && read_on[pool_sram[e]];
+    end
   end
 
   logic [POOL-1:0] freed;
@@ -233,13 +242,16 @@ module ctx_buffer
     assign write_go[q] = !read_hit[q] && (list_count[q] != '0);
     assign link[q]     = push[q] && (list_count[q] > ((POOL_W + 1)'(write_go[q])));
 
+    logic [POOL-1:0] data_pick;
+
     always_comb begin
       head_addr[q] = '0;
       head_data[q] = '0;
       head_next[q] = '0;
       for (int e = 0; e < POOL; e++) begin
+        data_pick[e] = read_hit[q] ? pool_match[e] : (list_head[q] == POOL_W'(e));
         head_addr[q] = head_addr[q] | (pool_addr[e] & {BUF_ADDR_W{list_head[q] == POOL_W'(e)}});
-        head_data[q] = head_data[q] | (pool_data[e] & {128{list_head[q] == POOL_W'(e)}});
+        head_data[q] = head_data[q] | (pool_entry[e] & {128{data_pick[e]}});
         head_next[q] = head_next[q] | (pool_next[e] & {POOL_W{list_head[q] == POOL_W'(e)}});
       end
     end
@@ -304,96 +316,25 @@ module ctx_buffer
     .rdata (read_data[2])
   );
 
-  // COMMIT ORDER
-  // Words of one context may be written out of order across the SRAMs, so a word only
-  // counts as written once every older word has been written.
-  logic [CTX_W-1:0]   order_ctx  [ORDER_DEPTH];
-  logic [1:0]         order_sram [ORDER_DEPTH];
-  logic [ORDER_DEPTH-1:0] order_valid;
-  logic [ORDER_W-1:0] order_head;
-  logic [ORDER_W-1:0] order_tail;
-  logic [ORDER_W:0]   order_count;
-  logic [2:0][ORDER_W:0] written;   // written, not yet retired
-  logic [1:0]         retire_sram;
-  logic               retire_written;
-  logic               order_push;
-  logic               retire;
-
-  assign order_push  = token_valid && token_enqueue;
-  assign retire_sram = order_sram[order_head];
-
-  // SRAM number 3 names no SRAM and finds nothing written
-  always_comb begin
-    retire_written = 1'b0;
-    for (int q = 0; q < 3; q++) begin
-      retire_written = retire_written || ((retire_sram == 2'(q)) && (written[q] != '0));
-    end
-  end
-
-  assign retire       = order_valid[order_head] && retire_written;
-  assign arrival_hold = (reserved >= (POOL_W + 1)'(POOL_HOLD))
-                     || (order_count >= (ORDER_W + 1)'(ORDER_HOLD));
-
-  always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_ctx[order_tail]  <= token_ctx;
-      order_sram[order_tail] <= token_sram;
-    end
-  end
-
+  // POOL READS
+  // Aligned with the SRAMs' read data, one cycle after the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_valid <= '0;
-      order_head  <= '0;
-      order_tail  <= '0;
-      order_count <= '0;
+      pool_read <= 1'b0;
     end else begin
-      if (order_push) begin
-        order_valid[order_tail] <= 1'b1;
-        order_tail <= order_tail + 1'b1;
-      end
-      if (retire) begin
-        order_valid[order_head] <= 1'b0;
-        order_head <= order_head + 1'b1;
-      end
-      order_count <= order_count + (ORDER_W + 1)'(order_push) - (ORDER_W + 1)'(retire);
-    end
-  end
-
-  for (genvar q = 0; q < 3; q++) begin : g_written
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        written[q] <= '0;
-      end else begin
-        written[q] <= written[q] + (ORDER_W + 1)'(write_go[q])
-                    - (ORDER_W + 1)'(retire && (retire_sram == 2'(q)));
-      end
-    end
-  end
-
-  // PENDING COUNT
-  // Words of the visited context not yet retired, counted one cycle after the query.
-  logic [ORDER_DEPTH:0] pending_match;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ORDER_DEPTH; i++) begin
-      pending_match[i] <= order_valid[i] && (order_ctx[i] == pending_ctx);
-    end
-    pending_match[ORDER_DEPTH] <= order_push && (token_ctx == pending_ctx);
-  end
-
-  logic [PENDING_W-1:0] pending_total;
-
-  always_comb begin
-    pending_total = '0;
-    for (int i = 0; i <= ORDER_DEPTH; i++) begin
-      pending_total = pending_total + PENDING_W'(pending_match[i]);
+      pool_read <= |pool_match;
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_count <= pending_total;
+    if (|pool_match) begin
+      pool_data <= (head_data[0] & {128{read_hit[0]}})
+                 | (head_data[1] & {128{read_hit[1]}})
+                 | (head_data[2] & {128{read_hit[2]}});
+    end
   end
+
+  assign arrival_hold = reserved >= (POOL_W + 1)'(POOL_HOLD);
 
   // EVENTS
   always_ff @(posedge clk) begin
@@ -412,7 +353,7 @@ module ctx_buffer
     (rst_n !== 1'b1) || !(token_valid && token_enqueue) || (reserved < (POOL_W + 1)'(POOL))
     || (|write_go));
 
-  order_overflow: assert property (@(posedge clk)
-    (rst_n !== 1'b1) || !order_push || (order_count < (ORDER_W + 1)'(ORDER_DEPTH)));
+  pool_read_unique: assert property (@(posedge clk)
+    (rst_n !== 1'b1) || $onehot0(pool_match));
 
 endmodule

@@ -21,7 +21,6 @@ module ingress_context_table
   input  logic                      arrival_hold,
   output logic                      token_valid,
   output logic                      token_enqueue,
-  output logic [CTX_W-1:0]          token_ctx,
   output logic [1:0]                token_sram,
   output logic [TS_W-1:0]           token_base,
   output logic [TS_W-1:0]           token_block,
@@ -41,9 +40,7 @@ module ingress_context_table
   output logic [TS_W-1:0]           setup_size,
   input  logic                      visit_valid,      // lane read in the next cycle
   input  logic [CTX_W-1:0]          visit_ctx,
-  input  logic [4:0][LIMIT_W-1:0]   visit_limit,
-  input  logic                      visit_late,
-  input  logic                      visit_pending,
+  input  logic [3:0][LIMIT_W-1:0]   visit_limit,
   output logic                      commit_send,
   output logic [COUNT_W-1:0]        commit_count,
   output logic [3:0]                commit_offset,
@@ -76,6 +73,8 @@ module ingress_context_table
   localparam logic [1:0] OP_VISIT   = 2'd2;
 
   localparam logic [1:0] NO_SRAM    = 2'd3;
+
+  logic [CTX_W-1:0] token_ctx;
 
   // STATE LAYOUT
   typedef struct packed {
@@ -545,22 +544,17 @@ module ingress_context_table
   assign drop_unprov  = arrival_op && (!context_ok || arrival.drop_unprov);
 
   // VISIT
-  // The fill is tested on the snapshot. The previous decision may have added a word for
-  // this context: an accepted word leaves the committed fill alone, a discard removes the
-  // oldest word, and a configuration write cancels the visit. The limits give the bounds
-  // on free words for 7, 8 and 9 committed words, corrected for every word enqueued
-  // after the pending count except the last two decisions (visit_late and this one).
+  // The fill counts every accepted word and is tested on the snapshot. The previous
+  // decision may have changed this context: an accepted word adds to the fill, a discard
+  // removes the oldest word and adds the new one, and a configuration write cancels the
+  // visit. The limits give the bounds on free words for 6 to 9 words.
   logic               late_accept;
   logic               late_discard;
   logic               late_setup;
-  logic [1:0]         late_words;
-  logic [4:0]         under_limit;
+  logic [3:0]         under_limit;
   logic               fill_7;
   logic               fill_8;
   logic               fill_9;
-  logic               count_one;
-  logic               fill_8_seen;
-  logic               fill_9_seen;
   logic [3:0]         offset_now;
   logic [7:0]         fill_bytes;
   logic [7:0]         taken;
@@ -579,36 +573,22 @@ module ingress_context_table
   assign late_accept  = forward && record_accept;
   assign late_discard = forward && record_discard;
   assign late_setup   = forward && (record_kind == OP_SETUP);
-  assign late_words   = {1'b0, visit_late} + {1'b0, late_discard};
 
-  for (genvar m = 0; m < 5; m++) begin : g_under_limit
+  for (genvar m = 0; m < 4; m++) begin : g_under_limit
     assign under_limit[m] = $signed({2'b00, snap_ring.space}) <= $signed(visit_limit[m]);
   end
 
-  always_comb begin
-    case (late_words)
-      2'd0:    {fill_9, fill_8, fill_7} = under_limit[2:0];
-      2'd1:    {fill_9, fill_8, fill_7} = under_limit[3:1];
-      default: {fill_9, fill_8, fill_7} = under_limit[4:2];
-    endcase
-  end
-
-  // A word that arrives at a full waiting ring discards the oldest word at once but is
-  // counted only once written, so a waiting context counts one word still on its way.
-  // The start cell leaves the newest word unread, so it never reads that word.
-  assign count_one   = !snap_ring.running && (visit_pending || visit_late || late_accept || late_discard);
-  assign fill_8_seen = fill_8 || (fill_7 && count_one);
-  assign fill_9_seen = fill_9 || (fill_8 && count_one);
+  assign {fill_9, fill_8, fill_7} = late_accept ? under_limit[2:0] : under_limit[3:1];
 
   assign offset_now    = late_discard ? 4'd0 : snap_ring.offset;
   assign visit_enabled = snap_setup.enable && context_ok && !late_setup;
 
-  // The fill in bytes is exact for 7 and 8 committed words. From 9 words on it only needs
+  // The fill in bytes is exact for 7 and 8 words. From 9 words on it only needs
   // to exceed every threshold.
   always_comb begin
-    if (fill_9_seen) begin
+    if (fill_9) begin
       fill_bytes = 8'(16 * 9) - 8'(offset_now);
-    end else if (fill_8_seen) begin
+    end else if (fill_8) begin
       fill_bytes = 8'(16 * 8) - 8'(offset_now);
     end else if (fill_7) begin
       fill_bytes = 8'(16 * 7) - 8'(offset_now);

@@ -40,7 +40,6 @@ module ingress_path
   localparam int INDEX_W   = 5;   // 32-word crossing FIFO
   localparam int SPACE_W   = $clog2(RING_WORDS_PER_TS * N_TS + 1);
   localparam int LIMIT_W   = SPACE_W + 2;
-  localparam int PENDING_W = 8;
 
   // CROSSING
   logic               word_valid;
@@ -79,7 +78,6 @@ module ingress_path
   logic                      arrival_hold;
   logic                      token_valid;
   logic                      token_enqueue;
-  logic [CTX_W-1:0]          token_ctx;
   logic [1:0]                token_sram;
   logic [TS_W-1:0]           token_base;
   logic [TS_W-1:0]           token_block;
@@ -97,9 +95,7 @@ module ingress_path
   logic [TS_W-1:0]           setup_size;
   logic                      visit_valid;
   logic [CTX_W-1:0]          visit_ctx;
-  logic [4:0][LIMIT_W-1:0]   visit_limit;
-  logic                      visit_late;
-  logic                      visit_pending;
+  logic [3:0][LIMIT_W-1:0]   visit_limit;
   logic                      commit_send;
   logic [COUNT_W-1:0]        commit_count;
   logic [3:0]                commit_offset;
@@ -126,7 +122,6 @@ module ingress_path
     .arrival_hold    (arrival_hold),
     .token_valid     (token_valid),
     .token_enqueue   (token_enqueue),
-    .token_ctx       (token_ctx),
     .token_sram      (token_sram),
     .token_base      (token_base),
     .token_block     (token_block),
@@ -145,8 +140,6 @@ module ingress_path
     .visit_valid     (visit_valid),
     .visit_ctx       (visit_ctx),
     .visit_limit     (visit_limit),
-    .visit_late      (visit_late),
-    .visit_pending   (visit_pending),
     .commit_send     (commit_send),
     .commit_count    (commit_count),
     .commit_offset   (commit_offset),
@@ -169,11 +162,11 @@ module ingress_path
   );
 
   // RING BUFFER
-  logic [CTX_W-1:0]          pending_ctx;
-  logic [PENDING_W-1:0]      pending_count;
   logic [2:0]                read_on;
   logic [BUF_ADDR_W-1:0]     read_addr;
   logic [2:0][127:0]         read_data;
+  logic                      pool_read;
+  logic [127:0]              pool_data;
   logic [BUF_ADDR_W-1:0]     turn_row;
   logic [1:0]                turn_of_row;
 
@@ -185,7 +178,6 @@ module ingress_path
     .test_mode     (test_mode),
     .token_valid   (token_valid),
     .token_enqueue (token_enqueue),
-    .token_ctx     (token_ctx),
     .token_sram    (token_sram),
     .token_base    (token_base),
     .token_block   (token_block),
@@ -201,11 +193,11 @@ module ingress_path
     .release_select (release_select),
     .release_data  (release_data),
     .release_word  (release_word),
-    .pending_ctx   (pending_ctx),
-    .pending_count (pending_count),
     .read_on       (read_on),
     .read_addr     (read_addr),
     .read_data     (read_data),
+    .pool_read     (pool_read),
+    .pool_data     (pool_data),
     .ev_in_words   (ev_in_words)
   );
 
@@ -236,21 +228,15 @@ module ingress_path
     .visit_request     (visit_request),
     .visit_request_ctx (visit_request_ctx),
     .abort             (abort),
-    .pending_ctx       (pending_ctx),
-    .pending_count     (pending_count),
     .setup_read        (setup_read),
     .setup_read_ctx    (setup_read_ctx),
     .setup_valid       (setup_valid),
     .setup_port        (setup_port),
     .setup_dest        (setup_dest),
     .setup_size        (setup_size),
-    .token_enqueue     (token_enqueue),
-    .token_ctx         (token_ctx),
     .visit_valid       (visit_valid),
     .visit_ctx         (visit_ctx),
     .visit_limit       (visit_limit),
-    .visit_late        (visit_late),
-    .visit_pending     (visit_pending),
     .commit_send       (commit_send),
     .commit_count      (commit_count),
     .commit_offset     (commit_offset),
@@ -263,6 +249,8 @@ module ingress_path
     .read_on           (read_on),
     .read_addr         (read_addr),
     .read_data         (read_data),
+    .pool_read         (pool_read),
+    .pool_data         (pool_data),
     .turn_row          (turn_row),
     .turn_of_row       (turn_of_row),
     .cell_data         (cell_data),
