@@ -8,7 +8,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := xcheck registers traffic_changes late_and_wait first_cell rates \
   port_disable markers congestion delay_step resets workload rate_mix size_mix queue_hold \
-  sram_bunch
+  sram_bunch late_count
 
 # Every run but the workload takes a faster pclk, since its APB writes
 # dominate; the workload enables its ports at the real period and then
@@ -42,7 +42,7 @@ bench-sim: $(addprefix bench-,$(BENCH_RUNS))
 
 # Listed miss: a run that fails on the present RTL, outside bench-sim and
 # sign-off's bench
-BENCH_MISSES := late_words late_count
+BENCH_MISSES := late_words
 
 .PHONY: $(addprefix bench-,$(BENCH_MISSES))
 
