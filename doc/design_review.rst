@@ -328,7 +328,7 @@ These were found by runs at ``sar_top``'s pins and by reading the RTL and constr
    * - F8
      - high
      - Port 0 with 62 one-TS and two eight-TS contexts, a demapper within the burst rule that lays out every row's second word in SRAM 0 and sends those words of all 62 contexts in one bunch every 312 cycles, and software rewriting the inactive ingress calendar page at 100 MHz: the ingress FIFO fills behind the hold and 2 words are dropped in 150 periods (``IN_DROP_RX``). Without the rewrites it fills to 29 of 32 words, and a word at the pins 45 cycles before a first beat misses that visit.
-     - Words wait for their SRAM in a pool of 48 entries with a list per SRAM, so a word for a busy SRAM holds back no other word and the lane never stops for one SRAM. The calendar pages move into flops, so the SRAM ports serve only cell reads and ring writes, and each SRAM writes in every cycle that no cell read takes. A row start also skips an SRAM that would put two consecutive words of its context into one SRAM. Then at most 29 words wait for one SRAM and the pool holds at most 34 for any input within the burst rule (plan, section "Ring writes"), and the arrival holds at 45 pool entries and 125 commit order entries act only on input that breaks the rule.
+     - Words wait for their SRAM in a pool of 48 entries with a list per SRAM, so a word for a busy SRAM holds back no other word and the lane never stops for one SRAM. The calendar pages move into flops, so the SRAM ports serve only cell reads and ring writes, and each SRAM writes in every cycle that no cell read takes. A row start also skips an SRAM that would put two consecutive words of its context into one SRAM. Then at most 29 words wait for one SRAM and the pool holds at most 34 for any input within the burst rule (plan, section "Ring writes"), and the arrival hold at 45 pool entries acts only on input that breaks the rule.
      - Bench run sram_bunch, with its calendar rewrites, in ``make bench-sim`` and sign-off's extra bench: it dropped 2 words on the RTL before the mend and passes with it, the pool holding at most 15 words and the ingress FIFO 8
      - fixed in the RTL
 
@@ -356,15 +356,15 @@ The mend of F8 changes the ingress write path: words wait for their SRAM in a sh
    * - P2
      - medium
      - The same shared refill and four bunches in turn: 33 words listed for one SRAM and 36 in the pool, against the stated 29 and 34, and 64 words in the commit order FIFO against 56.
-     - With P1 the words for one SRAM are bounded by that SRAM's own writes. The pool bound is derived again for two and three SRAMs with waiting words: at most 37 of 48 entries, and the commit order FIFO at most 59 of 128.
-     - The plan's derivation; sram_bunch saw at most 15 pool words and 17 order entries
+     - With P1 the words for one SRAM are bounded by that SRAM's own writes. The pool bound is derived again for two and three SRAMs with waiting words: at most 37 of 48 entries. The commit order FIFO went with the mend of P3.
+     - The plan's derivation; sram_bunch saw at most 15 pool words
      - fixed in the plan
    * - P3
      - high
      - A one-TS context whose newest word of a round waits behind a bunch on its SRAM and counts only after the visit: that visit counts 112 bytes, sends 104 and keeps two ring words, the next round's 7 words keep them, and a round of 8 words, every window keeping ``7n + 1``, finds the ring full, so a word is dropped (``IN_DROP_RING``). The reviewer's case had two such rounds; the bench needs one. The rule's 16 cycles were to cover the write latency, which waits of up to 63 cycles exceed. The old arrival hold, with waits of up to 210 cycles, had the same fault.
-     - None yet. A visit would have to count words that are accepted but not yet written, and the cell read would then need them from the pool, or the rule would have to bound bunches on one SRAM. The interface states the waits and the loss.
-     - Bench run late_count, a listed miss: on the RTL of commit 7a191f5 it fails at cycle 15,044 with ``IN_DROP_RING`` = 1, for a word at the pins 36 to 38 cycles before the visit's cell
-     - open
+     - A visit counts every accepted word, written or still in the pool, and a cell read that finds its word in the pool takes it from there (commit 00de710, reviewed in section "Review of the pool reads" below). How long a word waits for its SRAM no longer changes which visit counts it, and the count latency spreads by 7 cycles, inside the rule's 16 (plan, section "When a word counts").
+     - Bench run late_count, in ``make bench-sim`` and sign-off's extra bench: on the RTL of commit 0d0abf0 it fails at cycle 15,044 with ``IN_DROP_RING`` = 1, for a word at the pins 36 to 38 cycles before the visit's cell, and passes since 00de710
+     - fixed in the RTL
    * - P4
      - low
      - "The next row" was not defined at a ring's end, where the row after the last one at the next address belongs to another context.

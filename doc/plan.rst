@@ -74,7 +74,7 @@ Ingress ring
 
 Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 80 TS. Ring word ``p`` of TS block ``t`` lies at address ``3t + p div 3``, so each block is three rows of three words, and the three words of a row lie in the three SRAMs. Which SRAM holds which word is chosen as the words are written (see "Ring writes" below). The 48 spare words are not used. The ingress calendar's two pages are kept in flops, so that no calendar access takes a cycle from a ring write.
 
-A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover a word that arrives just before a visit and is written just after it. A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
+A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover the spread of the time from the demapper pins to the count, at most 7 cycles (see "When a word counts" below). A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
 
 While a context waits to start, its ring keeps only the newest 8 words per TS and counts the older words it discards in ``IN_DISCARD_WAIT``. A start then finds at most 128 bytes, sends ``fill - 16`` and leaves 16, which is the state the bound above starts from. With a 9-word limit while waiting, a start could leave 32 bytes and the next full round would overflow. A visit below 104 bytes puts a running context back into the waiting state.
 
@@ -83,7 +83,9 @@ Ring writes
 
 The SRAM ports serve the cell reads and the ring writes only; the calendar pages are kept in flops. A cell read owns its SRAM for the cycle. A cell reads at most 8 consecutive ring words, one a cycle in its slot's 8 cycles, and these span at most four rows with one word of each row in an SRAM, so an SRAM serves at most 4 reads of a cell and writes in the other cycles.
 
-Accepted words wait for their SRAM in a write pool of 48 entries shared by the three SRAMs. Each SRAM keeps its pool entries in a linked list in the order of the words and writes the head of its list in every cycle that the cell read leaves it. A word for a busy SRAM therefore never holds back a word for another one. Words of one context can be written out of order across the SRAMs, so a word counts in the fill once it and every older word are written (the commit order FIFO, 128 entries).
+Accepted words wait for their SRAM in a write pool of 48 entries shared by the three SRAMs. Each SRAM keeps its pool entries in a linked list in the order of the words and writes the head of its list in every cycle that the cell read leaves it. A word for a busy SRAM therefore never holds back a word for another one.
+
+A visit counts every word that the lane accepted before its decision, written or not, so how long a word waits for its SRAM never changes which visit counts it. The cell read therefore searches the pool. Each entry keeps the word's SRAM and address, and every read compares them with its own. On a match the read's SRAM writes nothing in that cycle anyway, so its head multiplexer selects the matching entry, and the word is registered beside the SRAM's read data and replaces it. A word leaves the pool in the cycle its SRAM writes it, so a read finds it in exactly one of the two places. The reads of a cell start 3 cycles after the visit's decision, and a word accepted in the cycle before the decision is in the pool 2 cycles after it, so every word that a cell reads is already in its SRAM or in the pool.
 
 A placement fixed by configuration can send every write of a pass to one SRAM. With ring word ``p`` of block ``t`` in SRAM ``(p + t) mod 3``, as first planned, 27 one-TS contexts on blocks 0, 3, ..., 78 fed in step write 27 words in a row to one SRAM (review item W1). Every fixed function of context, TS or block number fails in the same way for some provisioning, and so do contexts enabled at different times, because the enable sets each context's word phase. The placement therefore follows the order of the writes:
 
@@ -108,15 +110,21 @@ which is largest when ``A`` reaches 64, at ``T`` = 73 cycles: 64 - 35.5 = 28.5, 
 
 Words for a second SRAM add little, because one SRAM is read per cycle: while two SRAMs both have words waiting they write at least ``T`` words in ``T`` cycles together, and all three at least ``2T``, against ``0.8221 T + 4`` arriving. Taking the SRAMs in the order in which their present waits began, the pool holds at most 29 + 4 + 4 = 37 words, counting those on the way, of its 48 entries.
 
-A word waits behind at most 28 others for its SRAM, which writes them and the word within 60 cycles, 63 cycles after the word is accepted. The oldest word not yet counted was accepted before every other word in the commit order FIFO and is written within 63 cycles of its acceptance, so the FIFO holds the words of at most 63 cycles, at most 56 words, with the pipeline stages up to 59 of its 128 entries.
+A word waits behind at most 28 others for its SRAM, which writes them and the word within 60 cycles, 63 cycles after the word is accepted.
 
-The lane takes no arrival while the pool holds 45 words, counting those on the way, or the commit order FIFO 125. Within the burst rule no input reaches either hold, by the bounds above. They act only on input that breaks the rule, which then waits in the ingress FIFO of 32 words and is dropped and counted there (``IN_DROP_RX``) rather than overwriting a pool entry. At full rate about 10 of the FIFO's entries hold words in flight through the two pointer crossings and the lane.
+The lane takes no arrival while the pool holds 45 words, counting those on the way. Within the burst rule no input reaches this hold, by the bound above. It acts only on input that breaks the rule, which then waits in the ingress FIFO of 32 words and is dropped and counted there (``IN_DROP_RX``) rather than overwriting a pool entry. At full rate about 10 of the FIFO's entries hold words in flight through the two pointer crossings and the lane.
 
-The bench's run ``sram_bunch`` lays out the rows of 62 one-TS contexts so that the second word of every row lies in SRAM 0, sends those words of every context in one bunch of 62 words in 75 cycles every 312 cycles, and has software rewrite the inactive ingress calendar page meanwhile. The pool held at most 15 words, 14 of them for SRAM 0, the commit order FIFO 17 and the ingress FIFO 8, with no hold (run sram_bunch on commit 7a191f5; the figures come from a monitor bound into a scratch copy of the bench). Before this change the same input filled the ingress FIFO and lost words (design review, F8).
+The bench's run ``sram_bunch`` lays out the rows of 62 one-TS contexts so that the second word of every row lies in SRAM 0, sends those words of every context in one bunch of 62 words in 75 cycles every 312 cycles, and has software rewrite the inactive ingress calendar page meanwhile. The pool held at most 15 words, 14 of them for SRAM 0, and the ingress FIFO 8, with no hold (run sram_bunch on commit 7a191f5, whose writes are those of today; the figures come from a monitor bound into a scratch copy of the bench). Before this change the same input filled the ingress FIFO and lost words (design review, F8).
 
-Every word counts at most 63 cycles later than it would with no word waiting for its SRAM, so every word at the demapper pins 88 or more cycles before the first beat of a visit's cell counts at that visit (25 cycles with no wait, interface section "Ingress behaviour").
+Pool reads
+^^^^^^^^^^
 
-The burst rule's 16 cycles were meant to cover the spread of this latency, and 63 cycles of wait do not fit in them: a one-TS context whose newest word of a round counts only after the visit, and which then brings 7 and 8 words in the next two rounds, overflows its ring within the rule (design review, section "Review of the write pool", P3, open).
+A read never finds two entries for its slot. A word waits at most 63 cycles, and the next word of a slot is read only once every older word of its ring has been sent, at least ``9k - 7`` words for a context of ``k`` TS, which takes until the same calendar slot of the next round, 720 cycles later. A visit can free a slot that its cell has still to read, and a new word can then be accepted into it. The freed slots are read first, one a cycle in ring order, from 3 cycles after the decision, and the words that take them are accepted one a cycle from the cycle after the decision at the earliest, each reaching the pool 3 cycles after its acceptance. The new word of a slot therefore reaches the pool or its SRAM one cycle after the read of the old word at the earliest (see also the row turns above, which keep such a row's turn). An assertion in ``ctx_buffer`` (``pool_read_unique``) checks that no read matches two entries.
+
+When a word counts
+^^^^^^^^^^^^^^^^^^
+
+A word at the demapper pins is sampled on an rx_clk edge, written into the ingress FIFO one rx_clk cycle (1.22 fab_clk cycles) later, seen by the fab side 2 edges after that, or 3 when the first synchronizer flop goes metastable, and issued to the lane in the next cycle, so the lane decides on it 3.2 to 5.2 cycles after the pins. Within the burst rule it waits behind at most 3 words in the ingress FIFO and for at most one visit and one configuration write, 5 cycles more. A visit decides 6 cycles before the first beat of its cell at the partition's cell pins, and counts the words decided before it. Every word at the pins 18 or more cycles before that first beat therefore counts at that visit, no word at the pins less than 10 cycles before it does, and the spread of 7 cycles fits in the burst rule's 16. The bench measures the boundary between 13 and 14 cycles (run late_count on commit 00de710, at the planes 5 cycles after the first beat).
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~

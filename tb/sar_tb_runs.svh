@@ -1530,14 +1530,14 @@
   endtask
 
   // 18. LATE COUNT
-  // Listed miss. The rows of sram_bunch, with one bunched context, the
-  // victim, left out of the bunches and sent on a schedule of its own. Only
-  // a word at the pins 88 or more cycles before a visit's first beat is
-  // sure to count at that visit. The victim's newest word of round 1
-  // follows a bunch's words in X, waits behind them and counts only at the
-  // next visit, so visit 1 sends 104 bytes and the ring keeps two words. A
-  // round of 7 words keeps them, and a round of 8 words, which keeps
-  // 7n + 1 in every window, must still find room.
+  // The rows of sram_bunch, with one bunched context, the victim, left out
+  // of the bunches and sent on a schedule of its own. The victim's newest
+  // word of round 1 follows a bunch's words in X and waits behind them for
+  // its SRAM. It must still count at visit 1, since it reaches the pins
+  // 'lead' cycles before the cell. A partition that counted it only once
+  // written sends 104 bytes at visit 1 and keeps two words, a round of 7
+  // words keeps them, and a round of 8 words, which keeps 7n + 1 in every
+  // window, then finds the ring full.
   int late_count_lead = 37;
 
   typedef struct {
