@@ -198,13 +198,17 @@ module ctx_buffer
   // POOL SEARCH
   // A visit counts every accepted word, so a cell read can find its word still waiting in
   // the pool. The read's SRAM does not write in that cycle, and its head selection takes
-  // the matching entry instead. At most one entry holds a ring slot, because a word waits
-  // far less than its ring takes to come round to the slot again.
+  // the matching entry instead. A slot can take a new word while its old one still waits,
+  // after a discard or a new enable, so each new entry retires any older entry of its slot
+  // from the search. The older one is still written, ahead of the new one.
+  logic [POOL-1:0] pool_live;   // holds the newest word of its slot
   logic [POOL-1:0] pool_match;
+  logic [POOL-1:0] superseded;
 
   always_comb begin
     for (int e = 0; e < POOL; e++) begin
-      pool_match[e] = !pool_free[e] && (pool_addr[e] == read_addr) && read_on[pool_sram[e]];
+      pool_match[e] = pool_live[e] && (pool_addr[e] == read_addr) && read_on[pool_sram[e]];
+      superseded[e] = place_enqueue && (pool_addr[e] == place_addr) && (pool_sram[e] == place_sram);
     end
   end
 
@@ -222,9 +226,11 @@ module ctx_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_free <= '1;
+      pool_live <= '0;
       reserved  <= '0;
     end else begin
       pool_free <= (pool_free & ~(POOL'(place_enqueue) << alloc)) | freed;
+      pool_live <= (pool_live & ~superseded & ~freed) | (POOL'(place_enqueue) << alloc);
       reserved  <= reserved + (POOL_W + 1)'(token_valid && token_enqueue)
                  - (POOL_W + 1)'(write_go[0]) - (POOL_W + 1)'(write_go[1])
                  - (POOL_W + 1)'(write_go[2]);
