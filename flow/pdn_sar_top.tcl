@@ -32,7 +32,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_col
 # supply pins take it in only where M7 crosses them. Over each partition the
 # M7 straps therefore stand at the partition's own strap pitch, a pair
 # centred on the partition, in place of the core's wider pitch.
-define_pdn_grid -name partitions -macro -cells $hardened_blocks -voltage_domains CORE
+# The core grid stops at the partitions' halo, where the rows stop too.
+# Without it a core M7 strap that straddles a partition's edge met the core
+# M6 strap beside the partition in a sliver at the corner, and the two
+# grids' vias there broke the V6 cut spacing.
+define_pdn_grid -name partitions -macro -cells $hardened_blocks -voltage_domains CORE \
+  -halo $macro_halo
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 \
   -pitch $partition_strap_pitch -offset $partition_strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
