@@ -378,6 +378,46 @@ The mend of F8 changes the ingress write path: words wait for their SRAM in a sh
      - The plan's text
      - fixed in the plan
 
+Review of the pool reads
+------------------------
+
+The mend of P3 changes what a visit counts: every word that the lane accepted before its decision, written or still in the write pool, and a cell read that finds its word in the pool takes it from there (plan, sections "Pool reads" and "When a word counts"). It went through the same review as the plan, by a reviewer who had no part in it and got only the requirements, the plan and the interface, and who worked the cases by hand and with a model of the lane queue outside the repository. The timing of acceptance, pool entry and reads, freed slots taken by new words one cycle after their reads, row turns around visits, adjacent calendar slots, the lane's queueing and the ring bound for one TS and for rings left with at most 16 bytes all check, and no input within the burst rule overflows the ring. The faults it showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - medium
+     - The interface's table of requests that meet on one resource still said that a cell read sees a ring word only once its write reached the SRAM, against the new text that counts every accepted word. "At the pins" and "the first beat" were not defined for the count figures, nor for a visit that sends no cell.
+     - The row says that the read returns the word whether its write has reached the SRAM or not. The figures count from the rx_clk edge that samples the word to the first beat cycle of the visit's slot.
+     - The interface's text
+     - fixed in the interface
+   * - Q2
+     - medium
+     - A slot emptied without a read: a one-TS waiting context whose words come back to back (outside the burst rule) while about 20 words wait for SRAM X. Word 0 waits for X in slot 0, word 8 discards it, word 9 takes slot 0 in X at the same address, and the start cell's read of slot 0 matches both entries, so the cell carries the discarded word or the OR of both. A context enabled again over words that still wait is the same case.
+     - Each new pool entry takes every older entry of its SRAM and address out of the search (commit 85d4f26); the older one is still written first. The suggested stricter reading of the burst rule (``n`` from 0) was not taken, since the interface defines the outcome for any input.
+     - Assertion ``pool_read_unique`` in every run. No bench run reaches the case: in the bench's bunches no word waits more than 17 cycles for its SRAM, and the read of a discarded word's slot comes at least 21 cycles after that word enters the pool. A run built for it passed on the RTL before the fix as well and was not kept.
+     - fixed in the RTL, not shown by a run
+   * - Q3
+     - low
+     - The plan's measured count boundary (13 to 14 cycles before the first beat, run late_count) looked like the old count point, since an idle lane decides on a word 3.2 to 5.2 cycles after the pins.
+     - The figure is from the new RTL. A scratch trace of the lane shows the late word decided 7 to 8 cycles after the cycle in which the bench drives it: the rx_clk edge that samples it comes up to 1.2 cycles later and the end of a bunch queues ahead of it. The plan now says so.
+     - The plan's text
+     - fixed in the plan
+   * - Q4
+     - low
+     - A start was said to leave 16 bytes, which holds only for one TS: a waiting ring of ``k`` TS keeps ``8k`` words, and its start leaves up to ``8k - 7``.
+     - Counted from the last visit before the start, which found at most 7 words, the rule's windows of whole rounds bound the fill before every later visit by ``9k`` words. The plan states the leftover and this bound.
+     - The plan's text
+     - fixed in the plan
+
 Review of the hand-off
 ----------------------
 

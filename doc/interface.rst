@@ -268,7 +268,7 @@ Ingress behaviour
 
 A context's ring is ``9 x k`` words of 16 bytes for ``k`` TS, made of TS blocks ``base`` to ``base + k - 1`` of the buffer (blocks 0 to 79). The partition places the words of a ring in its SRAMs as they are written, so any blocks may be given to any context. Enabling a context (``IN_CTX`` enable from 0 to 1) empties its ring, sets its sequence number to 0 and puts it in the waiting state. Changing base or size of an enabled context is not allowed and leaves that context's data undefined, and no other context is affected.
 
-Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts every accepted word, whether it is already written into the SRAM or still waits for it. A word that finds the ingress FIFO of 32 words full is dropped and counted in ``IN_DROP_RX``; while the demapper keeps the burst rule, no word is dropped there. Every word that is at the partition's demapper pins 18 or more fab_clk cycles before the first beat of a visit's cell counts at that visit, and no word that is there less than 10 cycles before it does. A word in between counts at that visit or at the next one, and it can discard the oldest word of a full waiting ring before the visit.
+Each arriving word of an enabled context is written to its ring. While the context waits to start, the ring keeps only the newest ``8 x k`` words: a word arriving at a full waiting ring discards the oldest word (``IN_DISCARD_WAIT``). While it runs, a word arriving at a ring that holds ``9 x k`` words, counting partly read ones, is dropped (``IN_DROP_RING``). Fill counts every accepted word, whether it is already written into the SRAM or still waits for it. A word that finds the ingress FIFO of 32 words full is dropped and counted in ``IN_DROP_RX``; while the demapper keeps the burst rule, no word is dropped there. Every word that the rx_clk edge at the partition's demapper pins samples 18 or more fab_clk cycles before the first beat cycle of a visit's slot (``T + 8 + 8s`` under "Rounds, slots and markers" above, whether or not the visit sends a cell) counts at that visit, and no word sampled less than 10 cycles before it does. A word in between counts at that visit or at the next one, and it can discard the oldest word of a full waiting ring before the visit.
 
 At each calendar slot whose entry is valid, the context of the entry is visited:
 
@@ -313,8 +313,9 @@ Requests that meet on one resource
 ==========================================================  ===================================================
 Case                                                        Outcome
 ==========================================================  ===================================================
-An ingress write and a cell read of one ring word           The read sees the word only if its write reached the
-                                                            SRAM earlier, because fill counts written words only.
+An ingress write and a cell read of one ring word           The read returns the word whether its write has
+                                                            reached the SRAM or not, because fill counts every
+                                                            accepted word.
 Two cells for one port in one cell slot                     Breaks the switch-wide rule. Lane 0's cell is written,
                                                             lane 1's is dropped, counted in ``CONGESTION_DROP``.
 Boundary word of a cell while the previous cell's tail      The merge takes the newest matching word from the

@@ -76,7 +76,7 @@ Each context owns 9 words of 16 bytes per TS, 720 of the buffer's 768 words at 8
 
 A running context sends ``clamp(fill - 16, 104, 112)`` bytes at each visit. A visit that finds 120 to 128 bytes leaves exactly 16, and one that finds less leaves under 16. When a TS delivers its 6 or 7 words a round evenly, the fill before a visit stays at or below 128 bytes, and the ninth word absorbs one word of bunching. The ring never overflows while a TS delivers at most ``7n + 1`` words in any ``n x 720 + 16`` cycles and the ``k`` slots of a context are evenly spaced, which is the interface's burst rule. The 16 cycles cover the spread of the time from the demapper pins to the count, at most 7 cycles (see "When a word counts" below). A limit of 8 words a round alone would not do: two rounds of 8 words after a visit that left 16 bytes reach 160 bytes.
 
-While a context waits to start, its ring keeps only the newest 8 words per TS and counts the older words it discards in ``IN_DISCARD_WAIT``. A start then finds at most 128 bytes, sends ``fill - 16`` and leaves 16, which is the state the bound above starts from. With a 9-word limit while waiting, a start could leave 32 bytes and the next full round would overflow. A visit below 104 bytes puts a running context back into the waiting state.
+While a context waits to start, its ring keeps only the newest 8 words per TS and counts the older words it discards in ``IN_DISCARD_WAIT``. A start of a one-TS context then finds at most 128 bytes, sends ``fill - 16`` and leaves 16, which is the state the bound above starts from. With a 9-word limit while waiting, a start could leave 32 bytes and the next full round would overflow. A context of ``k`` TS finds at most ``8k`` words at its start and leaves up to ``8k - 7``, so its first round does not start from that state. Counted from the last visit before the start, which found at most 7 words, the rule's windows of whole rounds still bound the fill before every later visit by ``9k`` words, which the ring holds exactly (design review, section "Review of the pool reads", Q4). A visit below 104 bytes puts a running context back into the waiting state.
 
 Ring writes
 ~~~~~~~~~~~
@@ -119,12 +119,12 @@ The bench's run ``sram_bunch`` lays out the rows of 62 one-TS contexts so that t
 Pool reads
 ^^^^^^^^^^
 
-A read never finds two entries for its slot. A word waits at most 63 cycles, and the next word of a slot is read only once every older word of its ring has been sent, at least ``9k - 7`` words for a context of ``k`` TS, which takes until the same calendar slot of the next round, 720 cycles later. A visit can free a slot that its cell has still to read, and a new word can then be accepted into it. The freed slots are read first, one a cycle in ring order, from 3 cycles after the decision, and the words that take them are accepted one a cycle from the cycle after the decision at the earliest, each reaching the pool 3 cycles after its acceptance. The new word of a slot therefore reaches the pool or its SRAM one cycle after the read of the old word at the earliest (see also the row turns above, which keep such a row's turn). An assertion in ``ctx_buffer`` (``pool_read_unique``) checks that no read matches two entries.
+A slot can take a new word while its old word still waits in the pool: a full waiting ring discards its oldest word unread, and a context enabled again, or a block given to another context, starts a new ring over words that may still wait. Each new entry therefore takes every older entry of its SRAM and address out of the search. Those are still written, ahead of the new one in their SRAM's list, so the SRAM ends with the new word, and a read finds at most one entry, the newest word of its slot. A visit can free a slot that its cell has still to read, and a new word can then be accepted into it. The freed slots are read first, one a cycle in ring order, from 3 cycles after the decision, and the words that take them are accepted one a cycle from the cycle after the decision at the earliest, each reaching the pool 3 cycles after its acceptance. The new word of a slot therefore reaches the pool or its SRAM one cycle after the read of the old word at the earliest, and takes the old entry out of the search only then (the row turns above keep such a row's turn). An assertion in ``ctx_buffer`` (``pool_read_unique``) checks that no read matches two entries.
 
 When a word counts
 ^^^^^^^^^^^^^^^^^^
 
-A word at the demapper pins is sampled on an rx_clk edge, written into the ingress FIFO one rx_clk cycle (1.22 fab_clk cycles) later, seen by the fab side 2 edges after that, or 3 when the first synchronizer flop goes metastable, and issued to the lane in the next cycle, so the lane decides on it 3.2 to 5.2 cycles after the pins. Within the burst rule it waits behind at most 3 words in the ingress FIFO and for at most one visit and one configuration write, 5 cycles more. A visit decides 6 cycles before the first beat of its cell at the partition's cell pins, and counts the words decided before it. Every word at the pins 18 or more cycles before that first beat therefore counts at that visit, no word at the pins less than 10 cycles before it does, and the spread of 7 cycles fits in the burst rule's 16. The bench measures the boundary between 13 and 14 cycles (run late_count on commit 00de710, at the planes 5 cycles after the first beat).
+A word at the demapper pins counts from the rx_clk edge that samples it. It is written into the ingress FIFO one rx_clk cycle (1.22 fab_clk cycles) later, seen by the fab side 2 edges after that, or 3 when the first synchronizer flop goes metastable, and issued to the lane in the next cycle, so the lane decides on it 3.2 to 5.2 cycles after the pins. Within the burst rule it waits behind at most 3 words in the ingress FIFO and for at most one visit and one configuration write, 5 cycles more. A visit decides 6 cycles before the first beat cycle of its slot at the partition's cell pins, and counts the words decided before it. Every word sampled 18 or more cycles before that cycle therefore counts at that visit, no word sampled less than 10 cycles before it does, and the spread of 7 cycles fits in the burst rule's 16. In run late_count the victim's late word follows the end of a bunch. The bench drives it in the cycle that it reports, the next rx_clk edge samples it, and the lane decides on it 7 to 8 cycles after that cycle: driven 14 cycles before the first beat it counts at the visit, driven 13 cycles before it misses by one cycle (scratch trace of the lane on commit 00de710).
 
 Egress ring and pacer
 ~~~~~~~~~~~~~~~~~~~~~
