@@ -135,11 +135,10 @@ to = [
   "u_egress_reader.issued", "u_egress_reader.line_valid", "u_egress_reader.rreq_valid",
   "u_egress_reader.u_release_queue.read_ptr", "u_egress_reader.u_release_queue.write_ptr",
   "u_egress_reader.walk_active", "u_egress_reader.walk_left", "u_egress_unloader.map_valid",
-  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.list_count", "u_ingress.u_buffer.order_count",
-  "u_ingress.u_buffer.order_head", "u_ingress.u_buffer.order_tail", "u_ingress.u_buffer.order_valid",
+  "u_egress_unloader.tx_stopped", "u_egress_unloader.write_gray[5]", "u_ingress.u_buffer.ev_in_words", "u_ingress.u_buffer.list_count",
   "u_ingress.u_buffer.place_enqueue", "u_ingress.u_buffer.place_valid", "u_ingress.u_buffer.pool_free",
+  "u_ingress.u_buffer.pool_live", "u_ingress.u_buffer.pool_read",
   "u_ingress.u_buffer.reserved", "u_ingress.u_buffer.row_turn", "u_ingress.u_buffer.turn_write",
-  "u_ingress.u_buffer.written",
   "u_ingress.u_builder.cell_first", "u_ingress.u_builder.cell_valid", "u_ingress.u_builder.out_active",
   "u_ingress.u_builder.out_beat", "u_ingress.u_builder.read_on_q", "u_ingress.u_builder.stage1_valid",
   "u_ingress.u_builder.stage2_valid", "u_ingress.u_builder.stage3_valid", "u_ingress.u_builder.stage4_valid",
