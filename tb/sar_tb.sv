@@ -194,6 +194,7 @@ module sar_tb;
   `RUN("sram_bunch", run_sram_bunch)
   `RUN("queue_hold", run_queue_hold)
   `RUN("late_count", run_late_count)
+  `RUN("pool_read", run_pool_read)
   `undef RUN
 
   initial begin
@@ -201,7 +202,7 @@ module sar_tb;
     case (test_name)
       "workload", "rates", "first_cell", "delay_step", "markers", "port_disable", "resets",
       "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "size_mix", "late_words", "sram_bunch",
-      "queue_hold", "late_count": ;
+      "queue_hold", "late_count", "pool_read": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -1688,3 +1688,231 @@
     require_zero(0, C_IN_DROP_RX);
     end_of_run();
   endtask
+
+  // 19. POOL READ
+  // The rows of sram_bunch, fed in periods of 342 cycles: the next word of
+  // every bunched context in a bunch for SRAM X, then a bunch for X + 1 and
+  // one of row starts for X + 2, then filler words. A context whose cell
+  // follows a bunch takes a turn there when its fill allows. Its word in
+  // the bunch comes among the last ones as the newest word of the visit,
+  // which finds 104 to 119 bytes, or its next word follows at once and the
+  // visit finds 136 bytes or starts the context. Either way the cell reads
+  // into the word, which can still wait behind the bunch in the write pool.
+  //
+  // The driver sends at most one word per rx_clk cycle, and each word, the
+  // fillers' included, is placed only where it keeps the burst rule for n
+  // up to 4 with 18 cycles in place of 16, which leaves 2 cycles for the
+  // driver's lag. The bunched contexts send 6.3 words a round, so the
+  // longer windows keep the rule too, and the run checks every window at
+  // its end. Contexts that run short underrun and start again.
+  //
+  // The newest word of a turn is due at the pins 22 cycles before the
+  // cell, 27 for the first turn of a bunch. A visit must count every word
+  // at the pins 25 or more cycles before its cell, however long the word
+  // waits for its SRAM.
+  localparam int POOL_READ_PERIOD      = 342;
+  localparam int POOL_READ_FILLERS     = 56;
+  localparam int POOL_READ_FROM        = 30;   // first place of a turn in its bunch
+  localparam int POOL_READ_AHEAD       = 22;
+  localparam int POOL_READ_FIRST_AHEAD = 27;
+  localparam int POOL_READ_SURE_AHEAD  = 25;
+
+  int pool_read_periods = 24;
+
+  typedef struct {
+    int ctx;
+    int visit;
+    int word;    // the turn's word in the bunch's SRAM
+    int words;   // 1, or 2 with the next word
+  } pool_read_t;
+
+  int pool_read_words [NCTX];         // stream words planned
+  int pool_read_cycles [NCTX][$];     // and the cycles of the last ones
+  int pool_read_turns;
+  int pool_read_counted;
+  int pool_read_sure_turns;
+  int pool_read_ahead_lo = 1 << 30;
+  int pool_read_ahead_hi;
+  bit pool_read_contexts [int];
+
+  // SRAM of the next word of a bunched context: 0 for X, 1 for X + 1, 2 for
+  // the row start in X + 2
+  function automatic int pool_read_sram(int c);
+    return (pool_read_words[c] + 2) % 3;
+  endfunction
+
+  // The visit of context c after place POOL_READ_FROM of a bunch from cycle
+  // t, and the last place whose word reaches the pins 'ahead' cycles before
+  // its cell
+  function automatic int pool_read_visit(int c, int t, int ahead, output int place);
+    int v = round_start_cycle + 8 * plan_slot[bunch_port][c][0];
+    while (v - ahead < demap_cycle(t, POOL_READ_FROM)) v += ROUND_CYCLES;
+    place = POOL_READ_FROM;
+    while (demap_cycle(t, place + 1) <= v - ahead) place++;
+    return v;
+  endfunction
+
+  // A word of context c at cycle t, after 'more' words of it placed just
+  // before, keeps the burst rule with the words planned before them
+  function automatic bit pool_read_rule(int c, int t, int more = 0);
+    for (int n = 1; n <= 4; n++) begin
+      int words = more;
+      for (int i = 0; i < pool_read_cycles[c].size(); i++)
+        if (pool_read_cycles[c][i] > t - n * ROUND_CYCLES - 18) words++;
+      if (words >= in_ctx[bunch_port][c].ts * (7 * n + 1)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void pool_read_send(int c, int t);
+    scripted_q[bunch_port].push_back('{cycle: t, ctx: c});
+    pool_read_words[c]++;
+    pool_read_cycles[c].push_back(t);
+    if (pool_read_cycles[c].size() > 32 * in_ctx[bunch_port][c].ts) void'(pool_read_cycles[c].pop_front());
+  endfunction
+
+  // The cell of a turn must end in its word in the bunch if the visit had
+  // to count the newest word of the turn
+  task automatic pool_read_check(pool_read_t turn);
+    int c = turn.ctx;
+    int ahead;
+    int ends;
+    wait_cycles(turn.visit + 16 - now_cycle());
+    ahead = turn.visit - sent_cycle[bunch_port][c][turn.word + turn.words - 1];
+    ends = ig_offset[bunch_port][c];
+    pool_read_turns++;
+    pool_read_contexts[c] = 1;
+    pool_read_ahead_lo = min_int(pool_read_ahead_lo, ahead);
+    pool_read_ahead_hi = max_int(pool_read_ahead_hi, ahead);
+    if (ahead >= POOL_READ_SURE_AHEAD) pool_read_sure_turns++;
+    if (ends > 16 * turn.word && ends <= 16 * turn.word + 16) pool_read_counted++;
+    else if (ahead >= POOL_READ_SURE_AHEAD)
+      fail($sformatf("port %0d context %0d: the visit of the cell of cycle %0d missed stream word %0d, at the pins %0d cycles before the cell (cells end at stream byte %0d)",
+                     bunch_port, c, turn.visit, turn.word + turn.words - 1, ahead, ends));
+  endtask
+
+  // One bunch for SRAM X + s from cycle t. Returns the cycle after it.
+  function automatic int pool_read_bunch(int s, int t);
+    int  place [BUNCHED];
+    int  visit [BUNCHED];
+    int  words [BUNCHED];
+    bit  taken [BUNCHED];
+    int  bunch [$];
+    int  length = 0;
+    int  first = -1;
+
+    // TURNS
+    for (int c = 0; c < BUNCHED; c++) begin
+      int fill = 16 * (pool_read_words[c] + 1) - ig_offset[bunch_port][c];
+      place[c] = -1;
+      if (pool_read_sram(c) != s) continue;
+      length++;
+      visit[c] = pool_read_visit(c, t, POOL_READ_AHEAD, place[c]);
+      words[c] = 1;
+      if (ig_loose[bunch_port][c]) place[c] = -1;
+      else if (ig_state[bunch_port][c] == IG_RUN && fill >= MIN_COUNT && fill < START_FILL) words[c] = 1;
+      else if (ig_state[bunch_port][c] == IG_RUN && fill == START_FILL) words[c] = 2;
+      else if (ig_state[bunch_port][c] == IG_WAIT && fill + 16 >= START_FILL) words[c] = 2;
+      else place[c] = -1;
+    end
+    foreach (place[c])
+      if (place[c] >= 0 && place[c] + words[c] <= length && (first < 0 || visit[c] < visit[first])) first = c;
+    if (first >= 0) visit[first] = pool_read_visit(first, t, POOL_READ_FIRST_AHEAD, place[first]);
+    foreach (place[c])
+      if (place[c] >= 0 && (place[c] + words[c] > length
+                            || !pool_read_rule(c, demap_cycle(t, place[c] + words[c] - 1), words[c] - 1)))
+        place[c] = -1;
+    foreach (place[c]) if (place[c] >= 0) length += words[c] - 1;
+
+    // BUNCH
+    // Turns on their places, the other contexts in order where their words
+    // keep the burst rule
+    for (int i = 0; i < length; i++) bunch.push_back(-1);
+    foreach (place[c])
+      if (place[c] >= 0) begin
+        bit free = 1;
+        for (int i = place[c]; i < place[c] + words[c]; i++) free &= bunch[i] < 0;
+        if (!free) begin
+          place[c] = -1;
+          continue;
+        end
+        for (int i = place[c]; i < place[c] + words[c]; i++) bunch[i] = c;
+        taken[c] = 1;
+      end
+    foreach (bunch[i]) begin
+      int c = bunch[i];
+      if (c < 0) begin
+        for (int n = 0; n < BUNCHED && c < 0; n++)
+          if (pool_read_sram(n) == s && !taken[n] && pool_read_rule(n, demap_cycle(t, i))) c = n;
+        if (c < 0) continue;
+        taken[c] = 1;
+      end else if (place[c] == i) begin
+        pool_read_t turn = '{ctx: c, visit: visit[c], word: pool_read_words[c], words: words[c]};
+        fork
+          pool_read_check(turn);
+        join_none
+      end
+      pool_read_send(c, demap_cycle(t, i));
+    end
+    for (int c = 0; c < BUNCHED; c++)
+      if (pool_read_sram(c) == s && !taken[c]) begin
+        fail($sformatf("bench: no place for context %0d in the bunch for SRAM X + %0d", c, s));
+        pool_read_send(c, demap_cycle(t, length++));
+      end
+    return demap_cycle(t, length);
+  endfunction
+
+  task automatic pool_read_period(int start);
+    int t = start;
+    int k = 0;
+    for (int s = 0; s < 3; s++) t = pool_read_bunch(s, t);
+    for (int g = 0; g < POOL_READ_FILLERS; g++)
+      if (pool_read_rule(BUNCHED + g % 2, demap_cycle(t, k))) pool_read_send(BUNCHED + g % 2, demap_cycle(t, k++));
+    if (demap_cycle(t, k) > start + POOL_READ_PERIOD) fail($sformatf("bench: period from cycle %0d ends at %0d", start, demap_cycle(t, k)));
+  endtask
+
+  // The burst rule in every window of the run, for every context
+  function automatic void check_burst_rule(int p);
+    for (int c = 0; c < NCTX; c++) begin
+      int k = (in_ctx[p][c].ts > 0) ? in_ctx[p][c].ts : 1;
+      int size = sent_cycle[p][c].size();
+      for (int n = 1; (n - 1) * ROUND_CYCLES < now_cycle(); n++)
+        for (int i = 0, j = 0; i < size; i++) begin
+          while (j < size && sent_cycle[p][c][j] - sent_cycle[p][c][i] < n * ROUND_CYCLES + 16) j++;
+          if (j - i > k * (7 * n + 1)) begin
+            fail($sformatf("bench: port %0d context %0d sent %0d words in %0d rounds and 16 cycles", p, c, j - i, n));
+            break;
+          end
+        end
+    end
+  endfunction
+
+  task automatic run_pool_read();
+    int t;
+    void'($value$plusargs("periods=%d", pool_read_periods));
+    watchdog_us = 40 + int'(pool_read_periods * POOL_READ_PERIOD * fab_period_ns / 1000.0);
+    bunch_setup();
+    for (int c = 0; c < NCTX; c++) begin
+      pool_read_words[c] = sent[bunch_port][c];
+      for (int i = 0; i < sent_cycle[bunch_port][c].size(); i++) pool_read_cycles[c].push_back(sent_cycle[bunch_port][c][i]);
+    end
+
+    // Each period is planned once the visits before its turns have been
+    // checked
+    t = now_cycle() + 400;
+    for (int j = 0; j < pool_read_periods; j++) begin
+      wait_cycles(t - 120 - now_cycle());
+      pool_read_period(t);
+      t += POOL_READ_PERIOD;
+    end
+    while (scripted_q[bunch_port].size() > 0) wait_cycles(64);
+    wait_rounds(1);
+    info($sformatf("%0d turns in %0d contexts, the newest word at the pins %0d to %0d cycles before the cell",
+                   pool_read_turns, pool_read_contexts.size(), pool_read_ahead_lo, pool_read_ahead_hi));
+    info($sformatf("%0d turns counted by their visit, %0d turns with the newest word %0d or more cycles ahead",
+                   pool_read_counted, pool_read_sure_turns, POOL_READ_SURE_AHEAD));
+    check_burst_rule(bunch_port);
+    require_zero(bunch_port, C_IN_DROP_RING);
+    require_zero(bunch_port, C_IN_DROP_RX);
+    end_of_run();
+  endtask
