@@ -184,7 +184,8 @@ to = ["u_egress_unloader.map_valid", "u_egress_unloader.tx_stopped"]
 reason = "assertion of the tx reset reaches only these two tx-side registers of the egress FIFO, at any time, through the release gate of its synchronizer, and both take their reset values at the next edge. The read side stops on the stop register, so its pointers and output register move together whatever the phase of the assertion, and the crossing pointer counts only words that map_valid showed. The release comes only from the synchronizer's second flop"
 
 # The mixes of rates and sizes on one port (review item W1) and the three
-# runs that bunch words on one SRAM (review items F1, F8 and P3), kept out
+# runs that bunch words on one SRAM (review items F1, F8 and P3) and the
+# run that reads words still in the write pool, kept out
 # of the bench's list of runs, which sign-off holds to twelve; they count
 # for the coverage and mutation checks. sram_bunch runs on port 2 here,
 # where it fills the pool entries that the mutation check draws in that
@@ -219,5 +220,6 @@ files = [
 ]
 inc = ["tb"]
 plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25",
-            "+test=sram_bunch +pclk_ns=1.25 +bunch_port=2", "+test=late_count +pclk_ns=1.25"]
+            "+test=sram_bunch +pclk_ns=1.25 +bunch_port=2", "+test=late_count +pclk_ns=1.25",
+            "+test=pool_read +pclk_ns=1.25"]
 timescale = "1ns/1ps"
