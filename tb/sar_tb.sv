@@ -195,6 +195,7 @@ module sar_tb;
   `RUN("queue_hold", run_queue_hold)
   `RUN("late_count", run_late_count)
   `RUN("pool_read", run_pool_read)
+  `RUN("pool_drop", run_pool_drop)
   `undef RUN
 
   initial begin
@@ -202,7 +203,7 @@ module sar_tb;
     case (test_name)
       "workload", "rates", "first_cell", "delay_step", "markers", "port_disable", "resets",
       "traffic_changes", "registers", "congestion", "late_and_wait", "xcheck", "rate_mix", "size_mix", "late_words", "sram_bunch",
-      "queue_hold", "late_count", "pool_read": ;
+      "queue_hold", "late_count", "pool_read", "pool_drop": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

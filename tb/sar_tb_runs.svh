@@ -1916,3 +1916,129 @@
     require_zero(bunch_port, C_IN_DROP_RX);
     end_of_run();
   endtask
+
+  // 20. POOL DROP
+  // The periods of late_count, with context 59, the victim, on a schedule
+  // of its own. Its visits find 8, 8, 8, 7.5 and 6.5 words, so the fifth
+  // leaves its ring empty before stream word 34, which lies in X. Ten
+  // words then follow the bunch for X back to back, breaking the burst rule
+  // on purpose. The first waits behind the bunch for its SRAM, the next
+  // eight fill the ring, and the tenth finds it full and is dropped just
+  // before visit 5. The drop places no word, so the first word must stay
+  // in the write pool's search, where the cell of visit 5 reads it. The
+  // cell of visit 6 must skip exactly the dropped word.
+  //
+  // The first word waits for X only while cells read X, and it is read
+  // about 4 cycles before its write. The fillers therefore get twelve more
+  // words in the period before the burst, so that their slots before the
+  // victim's carry cells. Of the last bunched contexts, context 59 leaves
+  // the widest margin.
+  localparam int POOL_DROP_BURST   = 10;
+  localparam int POOL_DROP_VICTIM  = 59;
+  localparam int POOL_DROP_FILLERS = 12;
+
+  int pool_drop_lead = 21;   // from the tenth word at the pins to the cell
+  int pool_drop_words [7] = '{4, 7, 7, 6, 6, 0, 6};   // victim words before each visit, the burst aside
+
+  // The driver takes any word past the burst rule for a fault of the
+  // bench, so it forgets the victim's words while the burst is sent
+  task automatic forget_words(int p, int c);
+    case (p)
+      0: u_demap0.burst_cycle[c].delete();
+      1: u_demap1.burst_cycle[c].delete();
+      2: u_demap2.burst_cycle[c].delete();
+      default: u_demap3.burst_cycle[c].delete();
+    endcase
+  endtask
+
+  task automatic run_pool_drop();
+    localparam int PERIOD = 312;
+    int victim = POOL_DROP_VICTIM;
+    int visit [8];
+    int first;
+    int bunch;
+    int burst_end;
+    int dropped;
+    void'($value$plusargs("lead=%d", pool_drop_lead));
+    watchdog_us = 40;
+    bunch_setup();
+    first = sent[bunch_port][victim];
+    for (int j = 0; j < 6; j++) first += pool_drop_words[j];
+    if (first % 3 != 1) fail($sformatf("bench: the burst starts at stream word %0d, off SRAM %0d", first, X));
+
+    // VISITS
+    visit[0] = round_start_cycle + 8 * plan_slot[bunch_port][victim][0] + ((bunch_port >= 2) ? 4 : 0);
+    while (visit[0] - 500 < now_cycle()) visit[0] += ROUND_CYCLES;
+    for (int j = 1; j < 8; j++) visit[j] = visit[j - 1] + ROUND_CYCLES;
+
+    // BUNCHES
+    // The words in X of one period end just before the burst
+    bunch = visit[5] - pool_drop_lead - demap_cycle(0, BUNCHED - 2 + POOL_DROP_BURST);
+    for (int t = bunch - PERIOD * ((bunch - now_cycle() - 50) / PERIOD); t < visit[7]; t += PERIOD) begin
+      late_count_period(t, victim, 0);
+      if (t == bunch - PERIOD)
+        for (int g = 0; g < POOL_DROP_FILLERS; g++)
+          late_count_q.push_back('{cycle: demap_cycle(t, 3 * (BUNCHED - 1) + LATE_COUNT_FILLERS + g), ctx: BUNCHED + (g % 2), in_x: 0});
+    end
+
+    // VICTIM
+    // The burst takes the place of ten filler words, which keeps the rest
+    // of its period on time
+    for (int i = 0; i < pool_drop_words[0]; i++) late_count_insert(visit[0] - 400 + 90 * i, victim, 1);
+    for (int j = 1; j < 7; j++)
+      for (int i = 0; i < pool_drop_words[j]; i++) late_count_insert(visit[j - 1] + 60 + 90 * i, victim, 1);
+    burst_end = demap_cycle(bunch, BUNCHED - 2 + POOL_DROP_BURST);
+    for (int i = late_count_q.size() - 1; i >= 0; i--)
+      if (late_count_q[i].ctx >= BUNCHED && late_count_q[i].cycle > demap_cycle(bunch, BUNCHED - 2) && late_count_q[i].cycle <= burst_end)
+        late_count_q.delete(i);
+    late_count_insert(demap_cycle(bunch, BUNCHED - 2), victim, POOL_DROP_BURST);
+
+    foreach (late_count_q[i]) begin
+      int c = late_count_q[i].ctx;
+      if (c < BUNCHED && bunch_place(c) != X && late_count_q[i].in_x)
+        fail($sformatf("bench: word of context %0d off SRAM %0d", c, X));
+      scripted_q[bunch_port].push_back('{cycle: late_count_q[i].cycle, ctx: c});
+    end
+
+    fork
+      begin
+        while (sent[bunch_port][victim] <= first) @(negedge line_clk);
+        while (sent[bunch_port][victim] < first + POOL_DROP_BURST) begin
+          @(negedge line_clk);
+          forget_words(bunch_port, victim);
+        end
+      end
+    join_none
+
+    // EMPTY RING
+    wait_cycles(visit[4] + 24 - now_cycle());
+    if (ig_offset[bunch_port][victim] != 16 * first || sent[bunch_port][victim] != first)
+      fail($sformatf("bench: the victim's cells end at stream byte %0d with %0d words sent, expected an empty ring before word %0d",
+                     ig_offset[bunch_port][victim], sent[bunch_port][victim], first));
+
+    // DROPPED WORD
+    // The driver has counted it as written
+    while (sent[bunch_port][victim] < first + POOL_DROP_BURST) wait_cycles(1);
+    dropped = sent_cycle[bunch_port][victim][first + POOL_DROP_BURST - 1];
+    rx_loss[bunch_port].push_back('{from: dropped, to: dropped});
+    expect_port(bunch_port, C_IN_WORDS, -1, -1);
+    expect_port(bunch_port, C_IN_DROP_RING, 1, 1);
+    info($sformatf("burst of stream words %0d to %0d at the pins %0d to %0d cycles before the cell of visit 5, the first %0d cycles after the last word in X",
+                   first, first + POOL_DROP_BURST - 1, visit[5] - sent_cycle[bunch_port][victim][first], visit[5] - dropped,
+                   sent_cycle[bunch_port][victim][first] - demap_cycle(bunch, BUNCHED - 2)));
+
+    // VICTIM CELLS
+    wait_cycles(visit[5] + 24 - now_cycle());
+    if (ig_offset[bunch_port][victim] != 16 * (first + 7))
+      fail($sformatf("victim: the cell of visit 5 ends at stream byte %0d, expected %0d", ig_offset[bunch_port][victim], 16 * (first + 7)));
+    wait_cycles(visit[6] + 24 - now_cycle());
+    if (ig_offset[bunch_port][victim] != 16 * (first + POOL_DROP_BURST + 5))
+      fail($sformatf("victim: the cell of visit 6 ends at stream byte %0d, expected %0d", ig_offset[bunch_port][victim],
+                     16 * (first + POOL_DROP_BURST + 5)));
+    info($sformatf("victim: %0d cells, the cell of visit 5 from stream word %0d, the cell of visit 6 without word %0d",
+                   ig_cells[bunch_port][victim], first, first + POOL_DROP_BURST - 1));
+    while (scripted_q[bunch_port].size() > 0) wait_cycles(64);
+    wait_rounds(1);
+    require_zero(bunch_port, C_IN_DROP_RX);
+    end_of_run();
+  endtask
