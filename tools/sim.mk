@@ -8,7 +8,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := xcheck registers traffic_changes late_and_wait first_cell rates \
   port_disable markers congestion delay_step resets workload rate_mix size_mix queue_hold \
-  sram_bunch late_count pool_read
+  sram_bunch late_count pool_read pool_drop
 
 # Every run but the workload takes a faster pclk, since its APB writes
 # dominate; the workload enables its ports at the real period and then
