@@ -185,7 +185,7 @@ reason = "assertion of the tx reset reaches only these two tx-side registers of 
 
 # The mixes of rates and sizes on one port (review item W1) and the three
 # runs that bunch words on one SRAM (review items F1, F8 and P3) and the
-# run that reads words still in the write pool, kept out
+# two runs that read words still in the write pool, kept out
 # of the bench's list of runs, which sign-off holds to twelve; they count
 # for the coverage and mutation checks. sram_bunch runs on port 2 here,
 # where it fills the pool entries that the mutation check draws in that
@@ -221,5 +221,6 @@ files = [
 inc = ["tb"]
 plusargs = ["+test=rate_mix +pclk_ns=1.25", "+test=size_mix +pclk_ns=1.25", "+test=queue_hold +pclk_ns=1.25",
             "+test=sram_bunch +pclk_ns=1.25 +bunch_port=2", "+test=late_count +pclk_ns=1.25",
-            "+test=pool_read +pclk_ns=1.25"]
+            "+test=pool_read +pclk_ns=1.25",
+            "+test=pool_drop +pclk_ns=1.25"]
 timescale = "1ns/1ps"
