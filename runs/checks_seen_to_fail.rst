@@ -37,5 +37,7 @@ Each check that the project writes was run once on a deliberately broken input, 
 - The read-enable edge check of the egress FIFO, on the RTL before commit 4427d9f in ``resets``: ``read changed 0.303 ns after a rising edge of its clock, in its own side's reset`` at the tx reset of port 2, and ``0.675 ns ... with its own side out of reset`` at the fab reset.
 - The start check of a waiting context, with the bound for words that can discard before they are written (commit ce46624), on a scratch copy of the RTL whose context table starts a waiting context only from 136 bytes: ``rates`` failed at cycle 3,452 with ``port 0 context 55: no start at the visit of the cell slot of cycle 3449, although at least 128 bytes had been sent 96 cycles before`` and ``first_cell`` at cycle 3,248 for port 2 context 0. The check's old form failed in a first version of ``sram_bunch`` on the RTL as written (``port 0 context 41: no start at the visit of the cell slot of cycle 10529``), where two words sent 12 cycles before the visit had discarded the two oldest of a full waiting ring.
 - Run ``sram_bunch`` fails on the RTL of the arrival hold (commit dafa26d) at cycle 52,284, with ``port 0 IN_DROP_RX = 2 during traffic, expected 0`` at the end, and passes on the RTL of the write pool (`Ingress write pool <write_pool.rst>`_).
-- The pool checks of ``ctx_buffer``, on a scratch copy of the RTL of the write pool with 8 entries and no hold: ``pool_reserve`` and ``pool_overflow`` fired at 10,476 ns in ``sram_bunch``, which then failed with ``port 0 context 62 seq 5: payload byte 64 is 5f, expected stream byte 3584 (68)``. The order check, on a copy with a commit order FIFO of 16 and no hold: ``order_overflow`` fired from 26,338 ns, and the run still passed.
+- The pool checks of ``ctx_buffer``, on a scratch copy of the RTL of the write pool with 8 entries and no hold: ``pool_reserve`` and ``pool_overflow`` fired at 10,476 ns in ``sram_bunch``, which then failed with ``port 0 context 62 seq 5: payload byte 64 is 5f, expected stream byte 3584 (68)``. The order check, on a copy with a commit order FIFO of 16 and no hold: ``order_overflow`` fired from 26,338 ns, and the run still passed (the commit order FIFO and its check went with commit 00de710).
 - Run ``queue_hold``, on a scratch copy of the RTL whose arrival hold acts only at 11 reserved words (``QUEUE_HOLD = QUEUE_DEPTH + IN_FLIGHT`` in ``ctx_buffer``), failed at cycle 11,348 with ``port 0 context 51 seq 0: payload byte 80 is 0c, expected stream byte 160 (29)`` and ``BENCH FAIL: 17 errors``, in the simulator of ``make bench-sim`` and in sign-off's mutation check with no mutant on (``ERROR mutants 0 of 1 items passed``). Holds at 8 and 9 words failed it too, at cycle 11,748; holds at 6 and 7 words pass it (`the bench record <bench.rst>`_, section "Write queue at its hold").
+- The pool search check of ``ctx_buffer`` (``pool_read_unique``), on a scratch copy of the RTL of commit 85d4f26 that compares only two bits of the address: it fired at 10,476,624 ps in ``sram_bunch``, which then failed with ``port 0 context 63 seq 0: payload byte 32 is df, expected stream byte 32 (78)`` (`Counting words in the write pool <pool_reads.rst>`_).
+- Run ``late_count`` fails on the RTL of commit 0d0abf0 at cycle 15,044 with ``port 0 IN_DROP_RING = 1 during traffic, expected 0``, and passes from commit 00de710 on.

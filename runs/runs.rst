@@ -73,6 +73,10 @@ port-route-14     ad27ae3   sar_port  routed      +39.4         0         +10.0 
 port-place-15     7a191f5   sar_port  placement   not timed     not read  not read  not read  not read  pool read by each SRAM; 70,091 cells; a tap under the regfile gap blockage (DPL-0033)
 port-route-16     9b47a4c   sar_port  routed      +45.7         0         +11.5     76        0         gap blocked around the taps; 186.03 um square; insertion 346.5 ps
 top-route-25      9b47a4c   sar_top   routed      +35.6         0         +12.1     247       0         box 781.92 x 601.56 um; flat insertion 662.8 ps, skew 141.3 ps (fails)
+port-route-17     00de710   sar_port  routed      +24.7         0         +11.1     not kept  0         visits count accepted words; 69,375 cells; 184.41 um square
+port-route-18     85d4f26   sar_port  routed      +13.4         0         +11.2     316       0         70,226 cells; 184.95 um square; insertion 324.0 ps
+top-route-26      85d4f26   sar_top   routed      not kept      n/a       not kept  not kept  4         V6 cut spacing at u_port3's north-east corner
+top-route-27      e180791   sar_top   routed      +27.7         0         +12.3     348       0         777.60 x 598.05 um; pins within 25.5 ps (fails)
 ================  ========  ========  ==========  ============  ========  ========  ========  ========  ===============================================
 
 Runs marked * were built from the working tree on the way to that commit, with only the budgets named (top-route-7 and 8), the mesh named (top-mesh-1), an earlier version of the trunk script (trunk-1), a comment that differs (top-route-10, trunk-2), the memory clock's choice of leaf (port-gate-1 and top-gate-1, which took a leaf of gates and could take another memory's), the RTL of commit 285d20d (the three gate runs), the register file's placement and strip (port-regfile-2 and 3), the synthesis goal or effort (port-area-1 and 2, synthesis and floorplan only), or the soft blockages over the bank pin channels (top-route-17). The trunk runs start from the placed top of top-route-10, and the gate runs and port-route-6 and top-route-11 do not have the scripted trunk. The overflow of top-route-10 is the global router's count of over-full gcell edges in its final congestion report (0.2% of the die above capacity, at most 111% in the tightest gcell), which detailed routing cleared; read the same way, top-route-9 has 408. The rx and tx clocks had at least 230 ps of slack and pclk over 5 ns in every placed run. Synthesis slack is the synthesis tool's own estimate with fan-out wires, before repair. The final runs repeat port-place-wait and top-place-6 exactly: the last RTL change rewrote a byte merge without changing its logic, and synthesis gave the same netlist.
@@ -92,5 +96,6 @@ Records
 - `Faults found at the pins after the layout <reset_faults.rst>`_
 - `Ingress write hold and egress read stop <write_hold.rst>`_
 - `Ingress write pool <write_pool.rst>`_
+- `Counting words in the write pool <pool_reads.rst>`_
 - `Checks seen to fail on bad inputs <checks_seen_to_fail.rst>`_
 - `Clock trunk of the top <../doc/trunk.rst>`_

@@ -1,21 +1,21 @@
 name,figure,value
 sar_port,bench_cycles,23968
-sar_port,bench_payload_gbps,422.58
+sar_port,bench_payload_gbps,422.62
 sar_port,bench_window_end_ns,19800
 sar_port,bench_window_start_ns,17090
-sar_port,cell_area_um2,18049.5
-sar_port,core_area_um2,33808.2
-sar_port,die_area_um2,34607.2
-sar_port,excepted_endpoints,222558
+sar_port,cell_area_um2,17907.8
+sar_port,core_area_um2,33412.2
+sar_port,die_area_um2,34206.5
+sar_port,excepted_endpoints,213578
 sar_port,exceptions,19
-sar_port,hold_slack_ns,0.010964
+sar_port,hold_slack_ns,0.009375
 sar_port,max_delays_ns,15.941
 sar_port,period_ns,0.941
-sar_port,power_mw,37.1147
-sar_port,setup_slack_ns,0.05548
-sar_port,synth_cells,70087
-sar_port,timed_endpoints,154214
-sar_port,wire_length_um,710454
+sar_port,power_mw,36.4408
+sar_port,setup_slack_ns,0.019861
+sar_port,synth_cells,70222
+sar_port,timed_endpoints,147407
+sar_port,wire_length_um,750445
 sar_top,bench_cycles,23968
 sar_top,bench_payload_gbps,422.48
 sar_top,bench_window_end_ns,19800

@@ -1,6 +1,51 @@
 Whole sign-off of the partition
 ===============================
 
+port-route-18, visits that count words in the pool
+--------------------------------------------------
+
+port-route-18 is the partition whose visits count every accepted word and whose cell reads search the write pool (P3 and Q2 of the design review, `Counting words in the write pool <pool_reads.rst>`_), built at commit 85d4f26. The whole run (``make signoff-port-run``, ``-j 6``, beside the hand-off and the top's own checks) used the configuration of commit 9ee4a3b, whose extra bench ran ``late_count`` but not yet ``pool_read``:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 769 s
+   PASS  bench        17 of 17 items passed, 1043 s
+   PASS  slack        45 of 45 items passed, 1050 s
+   PASS  coverage     3 of 3 items passed, 1982 s
+   PASS  power        5 of 5 items passed, 2880 s
+   PASS  ir           2 of 2 items passed, 3174 s
+   PASS  gatesim      24 of 24 items passed, 3261 s
+   PASS  sdc          22 of 22 items passed, 3664 s
+   FAIL  mutants      1 of 2 items passed, 3971 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 2 (all): rtl/port/ctx_buffer.sv:211: u_ingress.u_buffer.place_enqueue stuck at 1 in 'place_enqueue && (pool_addr[e] == place_addr)', in the logic of u_ingress.u_buffer.superseded
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 34207 (at most 24020)
+   SIGNOFF FAIL sar_port (not signed off): 26 passed; failed: mutants; open: goals
+
+Survivor 2 is new. With ``place_enqueue`` stuck at 1 in the supersede compare, an entry whose slot equals that of the place stage's registers loses its live bit although no word was placed, for instance the entry just loaded in the cycle after its own placement. Only a read of that word from the pool shows it, and in the run's benches only ``sram_bunch`` reads from the pool, twice. ``pool_read``, written for the pool reads and merged after this run had started (commit b3c6402), makes 64 of them; it joined the extra bench of both configurations (commit 3ad90f9), and the mutation check was run again on its own with it. The other four survivors of the draw over all modules and the three of the control draw are those of port-route-16.
+
+A first whole run of this layout failed crossings on the fab reset's entry, which still named the commit order FIFO's registers and not the pool's live bits and read flag (commit 9ee4a3b), and was stopped after 17 minutes.
+
+The mutation check was run twice more on its own (``signoff run --only mutants``, ``-j 4``), with ``pool_read`` in the extra bench (commit 3ad90f9) and then with ``pool_drop`` too (commit 36c69a7). Both times it caught 25 of 30 and 17 of 20, with the same survivors. The check mutates the synthesized netlist one bit at a time, and survivor 2 is the placement term of one entry's compare only, entry 29, which the pool fills only once entries 0 to 28 are taken. No run comes near: the pool held at most 12 to 13 entries in ``pool_drop``, 10 in ``queue_hold`` and 13 in 40 periods of ``sram_bunch`` (a probe on the netlist's ``pool_free`` in a scratch build of the second simulator's bench). ``pool_drop`` fails in the project's simulator on a copy of the RTL where every entry's compare ignores the placement, so it covers the case as written in the RTL, but not this mutant. Filling the pool past 29 entries is possible within the burst rule (the plan's bound is 37) but needs bunches near that bound, which no run builds. The survivor stands, and the partition's mutation figure is open (pending row sar_port:mutants:all).
+
+==========================  ====================  ====================
+Figure                      port-route-16         port-route-18
+==========================  ====================  ====================
+synthesized cells           70,087                70,222
+die                         186.03 um square      184.95 um square
+setup, worst (ps)           +55.5                 +19.9
+hold, worst (ps)            +11.0                 +9.4
+power (mW)                  37.115                36.441
+static IR drop              0.32%                 0.38% on each rail
+lines, branches covered     99.4%, 99.3%          99.0%, 98.7%
+mutants, all and control    26 of 30, 17 of 20    25 of 30, 17 of 20 (whole run)
+bench payload (Gb/s)        422.58                422.62
+run time at ``-j 6``        89 min                66 min
+==========================  ====================  ====================
+
+The worst setup path runs from the cell read's SRAM select (``read_on_q``) through the pool search to the pool word register (``pool_data``).
+
 port-route-16, the write pool
 -----------------------------
 
