@@ -363,7 +363,7 @@ The mend of F8 changes the ingress write path: words wait for their SRAM in a sh
      - high
      - A one-TS context whose newest word of a round waits behind a bunch on its SRAM and counts only after the visit: that visit counts 112 bytes, sends 104 and keeps two ring words, the next round's 7 words keep them, and a round of 8 words, every window keeping ``7n + 1``, finds the ring full, so a word is dropped (``IN_DROP_RING``). The reviewer's case had two such rounds; the bench needs one. The rule's 16 cycles were to cover the write latency, which waits of up to 63 cycles exceed. The old arrival hold, with waits of up to 210 cycles, had the same fault.
      - A visit counts every accepted word, written or still in the pool, and a cell read that finds its word in the pool takes it from there (commit 00de710, reviewed in section "Review of the pool reads" below). How long a word waits for its SRAM no longer changes which visit counts it, and the count latency spreads by 7 cycles, inside the rule's 16 (plan, section "When a word counts").
-     - Bench run late_count, in ``make bench-sim`` and sign-off's extra bench: on the RTL of commit 0d0abf0 it fails at cycle 15,044 with ``IN_DROP_RING`` = 1, for a word at the pins 36 to 38 cycles before the visit's cell, and passes since 00de710
+     - Bench runs late_count and pool_read, in ``make bench-sim`` and sign-off's extra bench. On the RTL of commit 0d0abf0 late_count fails at cycle 15,044 with ``IN_DROP_RING`` = 1, for a word at the pins 36 to 38 cycles before the visit's cell, and pool_read because 25 of 27 words at the pins 25 or more cycles before their cell miss their visit; both pass since 00de710, pool_read with 64 cell reads from the pool
      - fixed in the RTL
    * - P4
      - low
