@@ -17,19 +17,19 @@ sar_port,synth_cells,70222
 sar_port,timed_endpoints,147407
 sar_port,wire_length_um,750445
 sar_top,bench_cycles,23968
-sar_top,bench_payload_gbps,422.48
+sar_top,bench_payload_gbps,422.62
 sar_top,bench_window_end_ns,19800
 sar_top,bench_window_start_ns,17090
-sar_top,cell_area_um2,21648.7
-sar_top,core_area_um2,374110
-sar_top,die_area_um2,376780
-sar_top,excepted_endpoints,75884
+sar_top,cell_area_um2,21841.8
+sar_top,core_area_um2,462077
+sar_top,die_area_um2,465044
+sar_top,excepted_endpoints,75862
 sar_top,exceptions,17
-sar_top,hold_slack_ns,0.011171
+sar_top,hold_slack_ns,0.00804
 sar_top,max_delays_ns,15.941
 sar_top,period_ns,0.941
-sar_top,power_mw,204.635
-sar_top,setup_slack_ns,0.017491
+sar_top,power_mw,211.394
+sar_top,setup_slack_ns,0.049316
 sar_top,synth_cells,86604
-sar_top,timed_endpoints,182654
-sar_top,wire_length_um,1.88026e+06
+sar_top,timed_endpoints,182615
+sar_top,wire_length_um,1.96417e+06

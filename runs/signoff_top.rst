@@ -4,7 +4,7 @@ Whole sign-off of the top
 top-route-27, visits that count words in the pool
 -------------------------------------------------
 
-top-route-27 is the top with the partition of port-route-18 (P3 and Q2 of the design review, `Counting words in the write pool <pool_reads.rst>`_), built at commit e180791, in a box of 777.60 x 598.05 um. Its whole sign-off (``make signoff-top-run``, ``-j 8``) was started at commit 3ad90f9, with each partition at the 36.441 mW of port-route-18's sign-off and the bump sites of top-route-27, beside the partition's mutation checks, the hand-off and two CI runs. The lines it had printed when this was written, 2 h 21 min into the run:
+top-route-27 is the top with the partition of port-route-18 (P3 and Q2 of the design review, `Counting words in the write pool <pool_reads.rst>`_), built at commit e180791, in a box of 777.60 x 598.05 um. Its whole sign-off (``make signoff-top-run``, ``-j 8``) was started at commit 3ad90f9, with each partition at the 36.441 mW of port-route-18's sign-off and the bump sites of top-route-27, beside the partition's mutation checks, the hand-off and three CI runs. It ended after 2 h 39 min with ``SIGNOFF FAIL``:
 
 .. code-block:: text
 
@@ -16,17 +16,20 @@ top-route-27 is the top with the partition of port-route-18 (P3 and Q2 of the de
    PASS  ir           2 of 2 items passed, 3542 s
    FAIL  mutants      1 of 2 items passed, 4402 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-   PASS  drc, lvs, exceptions, constrained
    FAIL  clocks       14 of 16 items passed, 7344 s
            fail slew/func/TT: 67.528 ps (at most 60), u_cfg_bridge.cfg_wdata[28]$_DFFE_PP_/CLK; 1 of 31699 pins over
            fail slew/shift/TT: 67.528 ps (at most 60), u_cfg_bridge.cfg_wdata[28]$_DFFE_PP_/CLK; 1 of 31699 pins over
    OPEN  sdc          26 of 29 items passed, 7349 s
            fail input_delay/func: demap0_ctx[0], demap0_ctx[1], demap0_ctx[2] and 133 more: [-0.1974, 0.2026] ns against the mean clock arrival at SS
-
-The routing, levels and goals checks had not ended, so the run has no verdict here. It cannot pass: mutants and clocks failed.
+   PASS  routing      5 of 5 items passed, 9541 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail sar_port: build/signoff/sar_port.whole/report.json says FAIL
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 4.6504e+05 (at most 3.328e+05)
+   SIGNOFF FAIL sar_top (not signed off): 24 passed; failed: mutants, clocks; open: sdc, levels, goals
 
 - Setup is met by +49.3 ps at SS (a bank pair's write queue head to its bank), +212.2 ps at TT and +272.0 ps at FF, and hold by +30.8 ps at SS and +8.0 ps at FF, in the functional mode with the partitions' models.
-- The static drop is 1.20% on VDD and 1.11% on VSS against the top's share of 1.5% (1.18% and 0.91% on top-route-25); with the partition's 0.38% the total on VDD is 1.58% of the 2% allowed.
+- The power is 211.39 mW with the partitions and banks, and the static drop 1.20% on VDD and 1.11% on VSS against the top's share of 1.5% (1.18% and 0.91% on top-route-25); with the partition's 0.38% the total on VDD is 1.58% of the 2% allowed.
 - The mutation check of this run still had ``pool_read`` on port 0 in its extra bench, and a clock gate of pool entry 13 in ``u_port2`` held open survived. With ``pool_read`` on port 2 (commit bc4e113) the same check in CI caught 26 of 30 and 17 of 20.
 - The one clock pin over the slew limit is fed by the inferred gate ``clockgate$_14``, which drives only that flop over 104.2 um of M6 and 58.2 um of M7: placement left the gate by its enable logic and the flop by its data, and the trunk script copies only gates whose flops lie more than 40 um apart. It is open (pending row sar_top:clocks:slew/func/TT).
 - The three budget items of the sdc check are the open faults of the command listed since top-route-21, here at an offset of 197.4 ps.

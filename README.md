@@ -17,7 +17,7 @@ The RTL was frozen at the first full pass (commit 4748e02). It has changed since
 
 ## Targets and results
 
-The figures come from port-route-18 (the partition, commit 85d4f26) and top-route-27 (the top, commit e180791, with the partition of port-route-18), unless another run is named. Neither level is signed off. The partition's whole sign-off ended `SIGNOFF FAIL` on its mutation check, 25 of 30 caught against 26, with the die-area goal open ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off had failed its mutation check (its extra bench still ran `pool_read` on port 0; 26 of 30 with it on port 2, in CI) and the slew of one clock pin at TT, and its routing, levels and goals checks had not ended when this was written ([runs/signoff_top.rst](runs/signoff_top.rst)). The project's own checks on both routed layouts pass but flat timing and two of the top's clock figures (below; pending). The runs are listed in [runs/runs.rst](runs/runs.rst), the last RTL change and its layouts in [runs/pool_reads.rst](runs/pool_reads.rst), the mends before it in [runs/write_pool.rst](runs/write_pool.rst), [runs/write_hold.rst](runs/write_hold.rst) and [runs/reset_faults.rst](runs/reset_faults.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
+The figures come from port-route-18 (the partition, commit 85d4f26) and top-route-27 (the top, commit e180791, with the partition of port-route-18), unless another run is named. Neither level is signed off. The partition's whole sign-off ended `SIGNOFF FAIL` on its mutation check, 25 of 30 caught against 26, with the die-area goal open ([runs/signoff_port.rst](runs/signoff_port.rst)). The top's whole sign-off ended `SIGNOFF FAIL` on its mutation check (its extra bench still ran `pool_read` on port 0; 26 of 30 with it on port 2, in CI) and on the slew of one clock pin at TT, with the command's budget items, levels and the die-area goal open ([runs/signoff_top.rst](runs/signoff_top.rst)). The project's own checks on both routed layouts pass but flat timing and two of the top's clock figures (below; pending). The runs are listed in [runs/runs.rst](runs/runs.rst), the last RTL change and its layouts in [runs/pool_reads.rst](runs/pool_reads.rst), the mends before it in [runs/write_pool.rst](runs/write_pool.rst), [runs/write_hold.rst](runs/write_hold.rst) and [runs/reset_faults.rst](runs/reset_faults.rst), and the changes since the first full pass, class by class, in [runs/closure.rst](runs/closure.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The figures come from port-route-18 (the partition, commit 85d4f26) and top-rout
 | Top outline | 1.3:1 box, NE quarter notched | 777.60 x 598.05 um, notch 388.80 x 298.89 um | top-route-27 |
 | Top die area (goal, outline of the freeze) | 332,800 um2 | 465,044 um2 (miss, pending) | top-route-27 |
 | Static IR drop, partition share | 0.5% | 0.38% at 36.441 mW | sign-off of port-route-18 |
-| Static IR drop, top share | 1.5% | 1.20% on VDD, 1.11% on VSS, each partition at 36.441 mW | sign-off of top-route-27 |
+| Static IR drop, top share | 1.5% | 1.20% on VDD, 1.11% on VSS at 211.39 mW, each partition at 36.441 mW | sign-off of top-route-27 |
 | Scan shift through every chain, both levels | passes | the 80 chains of the flat design (16 of the top, 16 in each partition) and the partition's own 16 pass; longest chains 2,006 flops in the partition and 2,101 in the top | port-route-18, top-route-27 |
 | Partition cells (requirements' estimate; sign-off allows 72,000) | 24,000 (locked 48,000) | 70,222 synthesized at N_CTX = 64 | port-route-18 |
 | Top cells of its own (plan; sign-off allows 108,000) | 72,000 | 86,616 synthesized | top-route-27 |
@@ -52,7 +52,7 @@ Closed: the specification and its review; the protocol models (`make model`); th
 
 Open (each listed in [signoff/pending](signoff/pending) where sign-off or an own check judges it):
 
-- Neither level is signed off. The partition's whole sign-off ends `SIGNOFF FAIL` on mutants (25 of 30) with the die-area goal open (port-route-18). The top's whole sign-off of top-route-27 had failed mutants (25 of 30, with `pool_read` still on port 0) and the TT slew of one clock pin (67.5 ps against 60, an inferred gate 162 um from its only flop), had the three budget items of the command's fault open, and had not ended its routing, levels and goals checks when this was written; its last finished run, of top-route-24, ended `SIGNOFF OPEN`. The top's check of levels cannot pass while the partition's own verdict is not a pass.
+- Neither level is signed off. The partition's whole sign-off ends `SIGNOFF FAIL` on mutants (25 of 30) with the die-area goal open (port-route-18). The top's whole sign-off of top-route-27 ends `SIGNOFF FAIL` on mutants (25 of 30, with `pool_read` still on port 0) and on the TT slew of one clock pin (67.5 ps against 60, an inferred gate 162 um from its only flop), with the three budget items of the command's fault, levels and the die-area goal open; 24 checks pass, routing among them. The top's check of levels cannot pass while the partition's own verdict is not a pass.
 - fab_clk across the hierarchy misses: insertion 632.0 ps against 590 and skew 104.1 ps against 100 (top-route-27; 662.8 and 141.3 ps on top-route-25). The partition's tree reaches its memories at 324.0 ps, and the trunk still plans the top's trees 265 ps behind the pins. The partition's tree and the trunk have to be planned again for the outline of the write pool.
 - On top-route-27 the top's own fab_clk insertion is 598.4 ps against 590, and the four partition fab_clk pins lie within 25.5 ps against 20 (582.0 and 19.7 ps on top-route-25). The trunk script balanced the pins within 5.5 ps on its estimate; routed, the north branch came 30 ps later and the east one 10 to 15 ps, partly because the 93.5 um vertical feed of `u_port0` was routed on M5 instead of the wide M6 and M7 wires, for a reason not found ([runs/pool_reads.rst](runs/pool_reads.rst), section "Layouts").
 - Flat setup at SS misses by 39.6 ps on ten demapper inputs of `u_port1` (`demap1_data[1]` the worst), whose paths carry eight hold buffers, four in the top and four in the partition; the top's own timing with the partition's models gives rx_clk1 +6.8 ps (top-route-27, +10.5 ps on top-route-25).
@@ -84,7 +84,7 @@ It runs the sign-off checks of the RTL and bench (`signoff run --only lock,desig
 Other targets:
 
 - `make place-port route-port final-port gds-port` and the same for `-top` build a level stage by stage; each stage is redone only when the content of its inputs changes.
-- `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition took 66 minutes at `-j 6` beside other runs (port-route-18), and one of the top 2 h 28 min at `-j 8` (top-route-24); the run of top-route-27 had not ended after 2 h 21 min beside other runs, most of it in the constraint audit. Rebuilding both layouts from synthesis to GDS took about 6 minutes for the partition and 10 for the top on this machine.
+- `make signoff` builds the partition to GDS, runs its whole sign-off beside the top's layout build, then the top's whole sign-off and the project's own checks on the routed layouts (`metrics-port`, `metrics-top`, `metrics-clock-port`, `metrics-clock-top`, `flat-timing`, `scan-shift-top`, `xcheck`). Both sign-offs write their figures to `runs/signoff.csv`. A whole sign-off of the partition took 66 minutes at `-j 6` beside other runs (port-route-18), and one of the top 2 h 39 min at `-j 8` beside other runs (top-route-27), most of it in the constraint audit. Rebuilding both layouts from synthesis to GDS took about 6 minutes for the partition and 10 for the top on this machine.
 - `make handoff` collects the hand-off views of both levels in `build/handoff`: the GDS, the top's with the partitions merged in, the LEF abstracts (the top's with the notch left open and a slot in front of each notch pin), the SS, TT and FF timing models of the functional and shift modes (each with its abstract's size as its area and each reset pin's arcs on its own clock), the routed netlists, their SPEF at each corner, constraints of both modes at each corner that read no other file (the top's for its partition models and for flat timing), each level's pin order and a manifest of every file with its size and hash, the commit and the run. `make -k handoff-checks` reads them back: each abstract against its routed DEF and every pin's way from its edge, a route of every notch pin from a chip's edge, the top's GDS against the DEF and the partition's own GDS, each model's area against its abstract, each timing model against flat timing at its ports in its mode, and each constraint file in a plain timing session against the project's constraints and flat timing. The results are in [the hand-off record](runs/handoff.rst): on the layouts of port-route-18 and top-route-27 (handoff-11) all 484 check lines passed. The timing models must be read under the constraints' 5% derates, since their clock-to-output arcs are written without them.
 - `make model` runs the protocol models outside CI (it needs the Debian package rumur), `make bench-sim` runs the nineteen bench runs in the simulator, `make bench-late_words` runs the listed miss, which fails, and `make interface-figures` measures the interface's latency figures.
 
